@@ -1,0 +1,322 @@
+TFE specification
+=================
+
+The TFE tracks the uplink timing and frequency offset of up to 64 users in
+one satellite beam. It captures each slot's two DMRS symbols from the beam
+channelizer, correlates every active user's captured DMRS against the user's
+replica at a grid of delay hypotheses, and closes a second-order timing loop
+and a second-order frequency loop per user. The results go to the uplink
+demodulator as updates and to the L1 controller as records. A PRACH job seeds
+a new user's loops from a detected preamble. The block runs on ``clk_core`` at
+1105.92 MHz, 72 cycles per sample at 15.36 Msps. What is seen at the ports is
+in the TFE interface document. This document describes how the block works
+and gives every number and rule that verification needs.
+
+Data flow
+---------
+
+The ingress splits the stream into samples and configuration packets. The
+capture unit writes marked symbols into one of two capture SRAMs (u_cap0 and
+u_cap1, 1,024 samples each, four samples per 128-bit word). When a capture is
+full, the scheduler runs one job per active user in ascending user order. A
+job streams 518 samples of the user's window out of the capture SRAM at one
+per cycle. The derotator removes the user's Doppler with its NCO, the four
+interpolators produce the samples at fractional delays of 0, 1/4, 1/2 and 3/4,
+and each lane multiplies one interpolator's output by the user's replica and
+accumulates 512 products. At the end of the window each lane's sum goes to
+the discriminator, which finds the timing and frequency errors, and the loop
+filter updates the user's state word in u_state and writes the update and
+the record.
+
+Schedule
+--------
+
+A sample arrives every 72 cycles and a symbol of 548 samples lasts 39,456
+cycles. A DMRS capture is full when its 16-sample guard is in, 1,152 cycles
+into the next symbol. Its jobs then run back to back:
+
+=======================================  =============
+Step                                     Cycles
+=======================================  =============
+stream the window (512 + 6 samples)      518
+user switch (prefetch done in advance)   at most 40
+one DMRS job                             at most 560
+64 jobs                                  at most 35,840
+discriminator and loop filter            at most 500, overlapped
+=======================================  =============
+
+The next capture buffer becomes full at the earliest 39,456 cycles after this
+one, so 64 jobs leave 3,616 cycles of margin, more than one job's
+discriminator and write-back. The deadline of a buffer is the first write of
+the capture that reuses it.
+
+The user's state word is read one job ahead (the prefetch), and the start
+phase multiply and the grid are computed while the previous user streams.
+At the user boundary each lane reloads its accumulator with the first product
+of the new user and hands the finished sum to the discriminator in the same
+cycle, so the lanes never idle between users of one capture.
+
+A PRACH job sweeps ``NP`` passes of ``LANES`` hypotheses over one PRACH
+capture, 518 cycles of streaming a pass plus the switch. The limit of 64
+passes keeps one PRACH job under 36,000 cycles, inside one symbol.
+
+Two figures measure throughput. ``user_cycles`` is the longest DMRS job,
+from its start to the start of the next job of the same capture (for the last
+job, to the end of its switch). ``symbol_cycles`` is the longest time from a
+capture becoming full to the write-back of its last job, over DMRS and PRACH
+captures. Both are kept in counters that the read command returns (target 6),
+and are held to 560 and 39,456.
+
+Captures
+--------
+
+A marker of kind 2 to 6 starts a capture in a free buffer; the buffer that
+was not used last is taken first. A buffer is free when it holds no capture
+that is being written, waiting for its jobs or being read by them. The last
+job of a capture frees its buffer once the job's window has been streamed.
+Two captures can be written at once, one per buffer, which happens during a
+guard (the next symbol's first 16 samples go to both buffers) and when a
+marker arrives during a 1,024-sample PRACH capture. A marker that finds no
+free buffer is dropped and counted. A dropped first DMRS also clears every
+prompt-valid flag.
+
+Sample ``i`` of a capture (counted from its first sample) is stored in word
+``i / 4``, bits ``[32(i mod 4)+31 : 32(i mod 4)]``, with I in the low half.
+Full captures are queued in the order in which they became full, at most two.
+A DMRS capture gets one job per user whose active flag is set at the job's
+prefetch. A PRACH capture gets the pending PRACH request's job, or none, in
+which case it is freed at once.
+
+Arithmetic
+----------
+
+All arithmetic is on two's complement integers and the C model does the same
+operations in the same order. Two helpers are used throughout:
+
+- ``rhu(x, s)`` rounds half up at ``s`` fraction bits: ``floor((x + 2^(s-1)) / 2^s)``.
+- ``satN(x)`` clamps ``x`` to ``[-2^(N-1), 2^(N-1) - 1]``.
+
+Division is always ``floor`` with a positive divisor. ``>>>`` is an
+arithmetic shift right (a floor).
+
+State word
+~~~~~~~~~~
+
+Each user has one 256-bit word in u_state at address ``user``.
+
+==========  =====================================================
+Bits        Field
+==========  =====================================================
+[31:0]      NCO phase at sample ``stamp``, 2^-32 cycle
+[63:32]     stamp, sample index at which the phase holds
+[95:64]     NCO frequency ``F``, 2^-32 cycle per sample, signed
+[111:96]    delay ``D``, 1/64 sample, signed, from the DMRS body start
+[135:112]   timing integrator ``acc_t``, signed 24 bits
+[167:136]   frequency integrator ``acc_f``, signed 32 bits
+[197:168]   first prompt I, signed 30 bits
+[227:198]   first prompt Q, signed 30 bits
+[228]       first prompt's capture had a 44-sample cyclic prefix
+[255:229]   zero
+==========  =====================================================
+
+The active and prompt-valid flags are not in the word. They are 128 flops
+that reset clears.
+
+Grid
+~~~~
+
+Let ``c = floor(LANES / 2)`` and ``CP`` the capture's cyclic prefix (36 or
+44; 0 for PRACH). For a DMRS job the tracked delay is rounded to the quarter
+sample, ``Dq = rhu(D, 4)``, and the grid's first hypothesis is
+``h0 = Dq - c`` quarter samples. Lane ``k`` (0 to LANES - 1) tests the delay
+``h0 + k`` quarter samples from the body start, so lane ``c`` sits on the
+rounded tracked delay. Write ``h0 = 4 n0 + p0`` with ``p0`` in 0 to 3.
+Lane ``k`` takes interpolator ``pk = (p0 + k) mod 4`` and the replica delayed
+by ``sk = (p0 + k) / 4`` samples (0 to 3 for LANES up to 12).
+
+The window streams the capture's samples ``a0 = CP + n0 - 1`` to ``a0 + 517``.
+For a DMRS capture (564 or 572 samples) this needs ``1 - CP <= n0 <= 11``.
+If ``n0`` lies outside, it is clamped to the nearer bound, ``h0`` becomes
+``4 n0 + p0`` with the clamped ``n0``, and the record's window-clipped bit is
+set. An on-time user (``D`` = 0) at LANES = 8 has ``h0 = -4``, ``n0 = -1`` and
+reads samples ``CP - 2`` to ``CP + 515``, inside the capture with 11 samples
+to spare at the late end.
+
+For pass ``i`` of a PRACH job ``h0 = W0 + LANES * i``, and ``1 <= n0 <= 507``
+holds by the request check.
+
+NCO and derotator
+~~~~~~~~~~~~~~~~~
+
+The stored phase is the phase at the first sample of the capture named by
+``stamp``. For a job on a capture stamped ``nc`` the phase at its first
+streamed sample is::
+
+    phi0 = phase + F * (nc - stamp) + F * a0      (mod 2^32)
+
+and streamed sample ``j`` (0 to 517) is derotated with
+``phi_j = phi0 + j * F (mod 2^32)``. The addition of ``F * a0`` is never
+stored. A PRACH pass uses phase 0, ``stamp = nc`` and the request's frequency.
+
+The sine and cosine come from a quarter-wave table of 256 entries,
+``T[i] = round(2047 * sin(2 pi (i + 0.5) / 1024))``. With ``a = phi[31:22]``,
+``q = a[9:8]`` and ``i = a[7:0]``:
+
+=====  =============  =============
+q      sin            cos
+=====  =============  =============
+0      T[i]           T[255 - i]
+1      T[255 - i]     -T[i]
+2      -T[i]          -T[255 - i]
+3      -T[255 - i]    T[i]
+=====  =============  =============
+
+The derotated sample is::
+
+    yi = sat16(rhu(xi * cos + xq * sin, 11))
+    yq = sat16(rhu(xq * cos - xi * sin, 11))
+
+Interpolators
+~~~~~~~~~~~~~
+
+Interpolator ``p`` has four fixed taps (cubic Lagrange, scaled by 256):
+
+===  ======================
+p    taps h[0..3]
+===  ======================
+0    0, 256, 0, 0
+1    -14, 210, 70, -10
+2    -16, 144, 144, -16
+3    -10, 70, 210, -14
+===  ======================
+
+Its output ``m`` (0 to 514) is
+``z_p(m) = sat16(rhu(h[0] y_m + h[1] y_(m+1) + h[2] y_(m+2) + h[3] y_(m+3), 8))``
+for I and Q alike, the signal at capture sample ``a0 + m + 1 + p/4``.
+
+Lanes
+~~~~~
+
+The replica sample ``r_m`` (``m`` = 0 to 511) decodes to I and Q values in
+{+1, +3, -1, -3}. Lane ``k`` accumulates, for ``m`` = 0 to 511 in order::
+
+    Ci = sat30(Ci + zi * ri + zq * rq)
+    Cq = sat30(Cq + zq * ri - zi * rq)
+
+with ``z = z_pk(sk + m)``, starting from 0. ``C_k`` is the lane's sum and
+``P_k = Ci^2 + Cq^2`` its power (60 bits, unsigned).
+
+Discriminator
+~~~~~~~~~~~~~
+
+The peak lane ``k*`` has the largest power (the lowest ``k`` on a tie). The
+early-late pair sits half a sample either side of the peak, with the peak
+clamped so that both exist: ``kc = min(max(k*, 2), LANES - 3)``. With
+``E = P_(kc-2)``, ``L = P_(kc+2)`` and ``S = E + L``::
+
+    delta = floor((32 (L - E) + S) / (2 S))        (0 when S = 0)
+    e_t   = sat16(16 (h0 + kc) + delta - D)
+
+``delta`` is the offset from lane ``kc`` in 1/64 sample. For a triangular
+correlation peak ``(L - E) / S`` is about four times the offset in samples,
+so 16 times the ratio is the offset in 1/64 sample. The error is taken from
+the lane's real delay and the unrounded tracked delay, so the rounding of the
+grid costs nothing. The quality is the bit length of ``P_(k*)``.
+
+The prompt is lane ``c``'s sum. A first-DMRS job stores it in the state word.
+A second-DMRS job whose user has a valid first prompt ``B`` and its own
+prompt ``A`` computes the frequency error as follows. With ``m`` the largest
+magnitude among ``Ai, Aq, Bi, Bq`` and ``s = max(0, bitlength(m) - 15)``, the
+prompts are reduced to ``a = rhu(A, s)`` and ``b = rhu(B, s)`` (both parts;
+no rounding when ``s`` = 0), and::
+
+    Zi = ai bi + aq bq
+    Zq = aq bi - ai bq
+
+The angle of ``Z`` in 2^-16 turn comes from a 16-step CORDIC. If ``Z`` is 0
+the angle is 0. Otherwise it starts from ``(x, y, t) = (Zi, Zq, 0)`` when
+``Zi >= 0``, ``(Zq, -Zi, 16384)`` when ``Zi < 0`` and ``Zq >= 0``, and
+``(-Zq, Zi, -16384)`` otherwise. Each step ``i`` = 0 to 15 then does::
+
+    if y >= 0: x, y, t = x + (y >>> i), y - (x >>> i), t + A[i]
+    else:      x, y, t = x - (y >>> i), y + (x >>> i), t - A[i]
+
+with ``A = 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1, 1,
+0`` (``round(65536 atan(2^-i) / 2 pi)``). The angle is ``dphi = t``. The time
+between the prompts is ``dn = nc + CP - stamp - CP1 (mod 2^32)``, where
+``CP1`` is the first capture's prefix from bit 228 and ``stamp`` the stored
+one. When ``dn`` is 0 or at least 2^31 the prompt is not valid. Otherwise the
+frequency error in Hz is::
+
+    e_f = sat16(floor((3750 dphi + 8 dn) / (16 dn)))
+
+which rounds ``dphi * 15.36e6 / (65536 dn)`` half up.
+
+Loop filter
+~~~~~~~~~~~
+
+Both loops are second order: an integrator of the error, and a state that
+integrates the proportional term and the integrator. With the capture's gains::
+
+    acc_t' = sat24(acc_t + ki_t * e_t)
+    D'     = sat16(D + rhu(kp_t * e_t + acc_t', 8))
+
+    E_F    = 280 * e_f                      (Hz to NCO steps, 0.14% high)
+    acc_f' = sat32(acc_f + rhu(ki_f * E_F, 8))
+    F'     = sat32(F + rhu(kp_f * E_F, 8) + acc_f')
+
+When the frequency error is not valid, ``acc_f`` and ``F`` are kept.
+
+Write-back
+~~~~~~~~~~
+
+Every DMRS job writes the user's word back with ``phase' = phase + F (nc -
+stamp) (mod 2^32)`` (with the frequency before the update) and
+``stamp' = nc``, so the NCO stays continuous across the symbols that are not
+captured.
+
+- A first-DMRS job stores the prompt and bit 228 (``CP`` = 44), leaves the
+  loops as they are and sets the prompt-valid flag. It writes no update and
+  no record.
+- A second-DMRS job writes ``D'``, ``acc_t'``, ``F'`` and ``acc_f'``, clears
+  the prompt-valid flag, and writes one update and one DMRS record.
+- A PRACH job takes the best hypothesis ``h*`` over all passes (the first
+  one found on a tie, passes and lanes in ascending order), and seeds the user
+  with ``D = sat16(16 h* + offset)``, the request's frequency, phase 0 at the
+  PRACH capture's stamp and both integrators at 0. It sets the active flag,
+  clears the prompt-valid flag and writes one update and one PRACH record.
+
+Units
+-----
+
+=====================  ==========================================================
+Unit                   Function
+=====================  ==========================================================
+tfe                    ports, unit instances, clock gates, reset registers
+tfe_ingress            skid buffer, sample and packet split, packet parser
+tfe_capture            sample packing, capture SRAMs, framing, guard writes,
+                       sample counter, stamps, drop count
+tfe_scheduler          capture queue, job order, prefetch, PRACH passes,
+                       throughput counters
+tfe_sample_reader      window read and realignment to one sample a cycle
+tfe_derotator          start phase multiply, NCO, sine and cosine, complex multiply
+tfe_interpolator       one fractional delay, four taps (four instances)
+tfe_replica            replica SRAMs, bank mux, replica delay line
+tfe_lane               interpolator and replica-delay select, multiply, accumulate
+tfe_discriminator      powers, peak, early-late, CORDIC, frequency error
+tfe_loop_filter        both loops, write-back word, update and record
+tfe_state              u_state port, flags, hold entries for users in flight
+tfe_egress             update and result FIFOs and port registers
+tfe_sram_256x128       wrapper of fakeram_256x128
+tfe_sram_64x256        wrapper of fakeram7_64x256
+tfe_clock_gate         wrapper of the kit's ICG cell, test enable from scan_en
+=====================  ==========================================================
+
+``LANES`` sets the number of lanes (6 to 12). Each lane adds a quarter sample
+of pull-in range, and a DMRS job stays within 560 cycles at any ``LANES``
+because the window length does not depend on it.
+
+The two one-cycle loops are the NCO phase accumulate and the lane
+accumulate with its reload at the user boundary. Both take a new input every
+cycle, so they close in one cycle without a timing exception. The product
+and the reload value are registered ahead of the adder.
