@@ -1,0 +1,39 @@
+{
+  "top": "tfe",
+  "files": [
+    "rtl/tfe_sram_256x128.sv",
+    "rtl/tfe_sram_64x256.sv",
+    "rtl/tfe_clock_gate.sv",
+    "rtl/tfe_ingress.sv",
+    "rtl/tfe_capture.sv",
+    "rtl/tfe_scheduler.sv",
+    "rtl/tfe_sample_reader.sv",
+    "rtl/tfe_derotator.sv",
+    "rtl/tfe_interpolator.sv",
+    "rtl/tfe_replica.sv",
+    "rtl/tfe_lane.sv",
+    "rtl/tfe_discriminator.sv",
+    "rtl/tfe_loop_filter.sv",
+    "rtl/tfe_state.sv",
+    "rtl/tfe_egress.sv",
+    "rtl/tfe.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk_core", "period_ns": 0.9042, "target_ns": 0.9042}],
+  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "tfe_tb",
+    "files": ["tb/tfe_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "plusargs": ["+test=workload"]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/tfe_model.c",
+  "macros": ["fakeram_256x128", "fakeram7_64x256"],
+  "platform": "asap7",
+  "flow": {"config": "Makefile", "sdc": ["constraints/tfe_func.sdc"]},
+  "goal": {"figure": "bench_symbol_cycles", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

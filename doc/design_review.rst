@@ -1,0 +1,143 @@
+Design review record
+====================
+
+The plan was reviewed twice before the RTL, each time by reviewers who had
+only the requirements and the plan, and asked to show each fault with a
+concrete case. The table keeps every finding that held, the change it caused
+and the test or run that covers it. The first round's findings are R1 to R10.
+The second round's are S1 to S5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - With the ready inputs registered, a beat presented while ready has just
+       risen is taken twice, or lost when ready falls again.
+     - high
+     - ``upd_ready`` and ``m_axis_tready`` drive the output register's load
+       enable and the FIFO pop directly. Data and valid stay registered.
+     - bench runs ``egress`` with random and with single-cycle ready, an
+       exactly-once scoreboard and hold assertions on both ports
+   * - R2
+     - A user with exactly the right NCO frequency reads a frequency error of
+       several hundred hertz, because the NCO does not advance over the symbols
+       between the two captures.
+     - high
+     - Each capture is stamped by a sample counter. The start phase is the
+       stored phase plus the frequency times the samples since its stamp.
+     - model test of constant Doppler (0 +/- 1 Hz over several slots), bench
+       run ``doppler``
+   * - R3
+     - A grid that starts at the integer delay has no early lane for a user
+       whose peak falls on lane 0, and at 6 or 7 lanes cannot be centred.
+     - high
+     - The grid is centred on the delay rounded to a quarter sample. Each
+       lane's interpolator and replica delay are set per job in registers.
+     - model test sweeping the delay over every 1/64 sample at LANES 6, 8 and
+       12, bench run ``doppler``
+   * - R4
+     - A window with its interpolator taps and late lanes reads past the end of
+       a 548-sample capture, and a 44-sample prefix loses body samples.
+     - high
+     - A DMRS capture holds the prefix, the body and 16 guard samples, and the
+       next captured symbol's first 16 samples go to both buffers. Windows are
+       clamped to the capture.
+     - bench run ``window`` (users from 4 samples early to 8 late, marker
+       prefill), assertion in tfe_capture on a read past the written count
+   * - R5
+     - Flags kept in the state SRAM are unknown after power-up, and a unit
+       whose clock gate is closed at reset keeps its state.
+     - high
+     - The 64 active and 64 prompt-valid flags are flops that reset clears.
+       Reset holds every clock gate open and lasts at least 4 cycles.
+     - bench run ``reset`` (random start, reset in mid-batch, access in the
+       first cycle after), four-state reset simulation
+   * - R6
+     - With the SRAM clock pins at the north edge, insertion delay from the
+       southwest clock pin exceeds 350 ps.
+     - high
+     - Every macro is mirrored so that its clock pin faces south, next to the
+       logic, and the trunk ends at the centroid of the sinks.
+     - floorplan check (macro orientation), insertion and skew report after
+       the clock tree
+   * - R7
+     - A PRACH seed between the two DMRS symbols leaves the seed's contents
+       where the first prompt was, and the frequency loop jumps.
+     - medium
+     - A seed clears the prompt-valid flag, and a second DMRS without it holds
+       the frequency loop and marks the record.
+     - bench run ``prach_seed``
+   * - R8
+     - A user write or seed to a user whose word is in flight is overwritten by
+       the job's write-back.
+     - medium
+     - tfe_state keeps a hold entry per job slot. The write replaces the job's
+       write-back, and the ingress is never stalled.
+     - bench run ``state_sweep`` (write and seed swept over the window, one of
+       the two stated outcomes accepted)
+   * - R9
+     - With halos outside the channels the macro band is wider than the core
+       that 53% utilization gives.
+     - medium
+     - Channels are 16 um between pin faces with the halos inside, backs abut
+       and the band is flush with the north edge (about 198 um).
+     - floorplan at the synthesized area, floorplan check of band against core
+       width
+   * - R10
+     - A PRACH job of two passes counts as a job of over 560 cycles.
+     - medium
+     - ``user_cycles`` counts DMRS jobs only. ``symbol_cycles`` spans DMRS and
+       PRACH captures.
+     - bench run ``workload`` prints both figures
+   * - S1
+     - The prompt-valid flag is never cleared after use, so a second DMRS in
+       the next slot whose first DMRS was dropped compares against a prompt
+       750 us old and reports three times the real offset.
+     - high
+     - The flag is cleared by the second-DMRS job that uses it, by a user
+       write and by a seed, and all flags are cleared when a first-DMRS capture
+       is dropped.
+     - bench run ``overrun``, bench run ``prach_seed``
+   * - S2
+     - With an even lane count, lanes at ``k - (LANES-1)/2`` quarters need
+       delays of 1/8 sample that the interpolators cannot make, so the loop
+       settles 8/64 sample off.
+     - high
+     - Lane ``floor(LANES/2)`` sits on the rounded delay, and the timing error
+       is the lane's real delay minus the unrounded tracked delay.
+     - model test sweeping the delay at LANES 6, 8 and 12 (settles on the true
+       delay), bench run ``doppler``
+   * - S3
+     - A PRACH request over the full window runs for three symbols and loses
+       the next DMRS captures of every user.
+     - medium
+     - A request is limited to 64 passes (under 36,000 cycles) and rejected
+       otherwise. A buffer's deadline is the first write of the capture that
+       reuses it.
+     - bench run ``config_traffic`` (rejected request), bench run
+       ``workload`` (``symbol_cycles``)
+   * - S4
+     - A held state write for one user in flight forces the second or third
+       write to be lost or to stall the ingress, and a stalled result port
+       stalls the ingress through its replies.
+     - medium
+     - Configuration never stalls the ingress. Three hold entries, one per job
+       slot, the later write winning. Reply space is reserved at the header,
+       and a packet without it is discarded and counted.
+     - bench run ``state_sweep``, ready assertion in every bench run
+       (``s_axis_tready`` high outside reset)
+   * - S5
+     - A start phase advanced from the capture stamp but applied at a later
+       first sample, with prefixes of 44 and 36 samples, reads as a 42 Hz
+       error at 20 kHz Doppler.
+     - medium
+     - The stored phase is the phase at the capture's first sample. Each job
+       adds the frequency times the offset of its first streamed sample and
+       stores nothing of it.
+     - bench runs ``workload`` and ``doppler`` (long and normal prefixes)

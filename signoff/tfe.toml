@@ -1,0 +1,33 @@
+include = "signoff/tfe.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/synth/tfe.v"
+def = "build/final/tfe.def"
+gds = "build/final/tfe.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/tfe_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/tfe_shift.sdc"]
+
+# kit SRAMs; the 64x256 ships only an empty stub
+[[macro]]
+name = "fakeram_256x128"
+
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
+# scan chains are stitched after global placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops replace the flops after the floorplan and are stitched by location after global placement"
+
+[power]
+workload = "test=workload"
