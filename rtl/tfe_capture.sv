@@ -1,0 +1,232 @@
+// Symbol capture into the two capture SRAMs.
+// A marker of kind 2 to 6 starts a capture in a free buffer, the one not used last first, and the
+// buffer then takes every sample until it holds the capture's length. Both buffers can fill at once,
+// so the guard samples of one DMRS capture are also the first samples of the next. A full buffer is
+// reported to the scheduler and stays busy until the scheduler releases it.
+module tfe_capture (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic         sample_valid,
+  input  logic [31:0]  sample_data,
+  input  logic [2:0]   sample_marker,
+  output logic [31:0]  sample_count,
+
+  output logic [1:0]   full,
+  output logic [1:0]   kind [2],
+  output logic [1:0]   cp_long,
+  output logic [31:0]  stamp [2],
+  input  logic         release_valid,
+  input  logic         release_buf,
+  output logic         drop_first,
+  output logic [15:0]  drop_count,
+
+  input  logic         rd_en,
+  input  logic         rd_buf,
+  input  logic [7:0]   rd_addr,
+  output logic [127:0] rd_data
+);
+
+  localparam logic [1:0] KIND_FIRST  = 2'd1;
+  localparam logic [1:0] KIND_SECOND = 2'd2;
+  localparam logic [1:0] KIND_PRACH  = 2'd3;
+
+  // Sample counter
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sample_count <= '0;
+    end else if (sample_valid) begin
+      sample_count <= sample_count + 32'd1;
+    end
+  end
+
+  // Marker decode
+  logic       start;
+  logic [1:0] start_kind;
+  logic       start_cp_long;
+
+  always_comb begin
+    start         = sample_valid;
+    start_kind    = KIND_PRACH;
+    start_cp_long = 1'b0;
+    case (sample_marker)
+      3'd2: begin
+        start_kind    = KIND_FIRST;
+      end
+      3'd3: begin
+        start_kind    = KIND_FIRST;
+        start_cp_long = 1'b1;
+      end
+      3'd4: begin
+        start_kind    = KIND_SECOND;
+      end
+      3'd5: begin
+        start_kind    = KIND_SECOND;
+        start_cp_long = 1'b1;
+      end
+      3'd6: begin
+        start_kind    = KIND_PRACH;
+      end
+      default: begin
+        start         = 1'b0;
+      end
+    endcase
+  end
+
+  // Buffer choice
+  logic [1:0] busy;
+  logic       last_used;
+  logic       pick_other;
+  logic       pick_last;
+  logic       take;
+  logic       take_buf;
+
+  assign pick_other = ~busy[~last_used];
+  assign pick_last  = ~busy[last_used];
+  assign take       = start & (pick_other | pick_last);
+  assign take_buf   = pick_other ? ~last_used : last_used;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      last_used  <= 1'b1;
+      drop_first <= 1'b0;
+      drop_count <= '0;
+    end else begin
+      drop_first <= start & ~take & (start_kind == KIND_FIRST);
+      if (take) begin
+        last_used <= take_buf;
+      end
+      if (start & ~take & (drop_count != 16'hffff)) begin
+        drop_count <= drop_count + 16'd1;
+      end
+    end
+  end
+
+  // Per-buffer filling
+  logic [1:0]   filling;
+  logic [8:0]   words [2];
+  logic [1:0]   position [2];
+  logic [95:0]  packed_samples [2];
+  logic [1:0]   write_en;
+  logic [7:0]   write_addr [2];
+  logic [127:0] write_data [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_buffer
+    logic       first;
+    logic       store;
+    logic [1:0] slot;
+    logic [8:0] length_words;
+
+    assign first        = take & (take_buf == 1'(b));
+    assign store        = sample_valid & (filling[b] | first);
+    assign slot         = first ? 2'd0 : position[b];
+
+    always_comb begin
+      if (kind[b] == KIND_PRACH) begin
+        length_words = 9'd256;
+      end else if (cp_long[b]) begin
+        length_words = 9'd143;
+      end else begin
+        length_words = 9'd141;
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        busy[b]     <= 1'b0;
+        filling[b]  <= 1'b0;
+        full[b]     <= 1'b0;
+        write_en[b] <= 1'b0;
+      end else begin
+        full[b]     <= 1'b0;
+        write_en[b] <= store & (slot == 2'd3);
+        if (first) begin
+          busy[b]    <= 1'b1;
+          filling[b] <= 1'b1;
+        end else if (store & (slot == 2'd3) & (words[b] == length_words - 9'd1)) begin
+          filling[b] <= 1'b0;
+          full[b]    <= 1'b1;
+        end
+        if (release_valid & (release_buf == 1'(b))) begin
+          busy[b] <= 1'b0;
+        end
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (first) begin
+        kind[b]    <= start_kind;
+        cp_long[b] <= start_cp_long;
+        stamp[b]   <= sample_count;
+        words[b]   <= '0;
+      end else if (store & (slot == 2'd3)) begin
+        words[b]   <= words[b] + 9'd1;
+      end
+      if (store) begin
+        position[b] <= slot + 2'd1;
+        case (slot)
+          2'd0: packed_samples[b][31:0]  <= sample_data;
+          2'd1: packed_samples[b][63:32] <= sample_data;
+          2'd2: packed_samples[b][95:64] <= sample_data;
+          default: begin
+          end
+        endcase
+      end
+      if (store & (slot == 2'd3)) begin
+        write_addr[b] <= words[b][7:0];
+        write_data[b] <= {sample_data, packed_samples[b]};
+      end
+    end
+  end
+
+  // Capture SRAMs
+  // Writes come from registers. The sample reader drives the read enable and address from its own
+  // registers, and reads target only full buffers, so the two never meet on one macro.
+  logic [1:0]   sram_ce;
+  logic [7:0]   sram_addr [2];
+  logic [127:0] sram_rdata [2];
+
+  for (genvar b = 0; b < 2; b++) begin : g_sram_port
+    assign sram_ce[b]   = write_en[b] | (rd_en & (rd_buf == 1'(b)));
+    assign sram_addr[b] = write_en[b] ? write_addr[b] : rd_addr;
+  end
+
+  tfe_sram_256x128 u_cap0 (
+    .clk   (clk),
+    .ce    (sram_ce[0]),
+    .we    (write_en[0]),
+    .addr  (sram_addr[0]),
+    .wdata (write_data[0]),
+    .rdata (sram_rdata[0])
+  );
+
+  tfe_sram_256x128 u_cap1 (
+    .clk   (clk),
+    .ce    (sram_ce[1]),
+    .we    (write_en[1]),
+    .addr  (sram_addr[1]),
+    .wdata (write_data[1]),
+    .rdata (sram_rdata[1])
+  );
+
+  // Read data register
+  logic read_buf;
+
+  always_ff @(posedge clk) begin
+    read_buf <= rd_buf;
+    rd_data  <= read_buf ? sram_rdata[1] : sram_rdata[0];
+  end
+
+  // Read bound
+  // A read of a buffer must stay below the words written into it (a window never leaves the capture).
+  read_inside_capture : assert property (
+    @(posedge clk) disable iff (rst)
+    rd_en |-> (busy[rd_buf] & ~filling[rd_buf] & ({1'b0, rd_addr} < words[rd_buf]))
+  );
+
+  read_write_apart : assert property (
+    @(posedge clk) disable iff (rst)
+    rd_en |-> ~write_en[rd_buf]
+  );
+
+endmodule
