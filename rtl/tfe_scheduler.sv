@@ -1,0 +1,493 @@
+// Job scheduler.
+// Full captures wait in a queue of two, oldest first. A DMRS capture gets one job per active user in
+// ascending order, each prefetched from the state port while the previous job streams, and a PRACH
+// capture gets the passes of the request attached to it when it became full. A buffer is released
+// once the last window on it has streamed. The scheduler also keeps the throughput counters and the
+// enables of the two datapath clock gates.
+module tfe_scheduler #(
+  parameter int LANES = 8
+) (
+  input  logic         clk,
+  input  logic         rst,
+
+  input  logic [1:0]   cap_full,
+  input  logic [1:0]   cap_kind [2],
+  input  logic [1:0]   cap_cp_long,
+  input  logic [31:0]  cap_stamp [2],
+  output logic         cap_release,
+  output logic         cap_release_buf,
+  input  logic [31:0]  gains,
+
+  input  logic         prach_valid,
+  input  logic [5:0]   prach_user,
+  input  logic [6:0]   prach_passes,
+  input  logic [15:0]  prach_start,
+  input  logic [15:0]  prach_offset,
+  input  logic [31:0]  prach_freq,
+  output logic         prach_pending,
+
+  input  logic [63:0]  user_active,
+  output logic         prefetch_request,
+  output logic [5:0]   prefetch_user,
+  input  logic         prefetch_done,
+  input  logic [255:0] prefetch_word,
+  input  logic         prefetch_prompt_valid,
+
+  input  logic [3:0]   upd_free,
+  input  logic [4:0]   res_free,
+  output logic         upd_reserve,
+  output logic         rec_reserve,
+
+  output logic         job_valid,
+  input  logic         job_ready,
+  output logic [1:0]   job_kind,
+  output logic         job_buf,
+  output logic [5:0]   job_user,
+  output logic [31:0]  job_stamp,
+  output logic         job_cp_long,
+  output logic [255:0] job_state,
+  output logic         job_prompt_valid,
+  output logic [31:0]  job_gains,
+  output logic [15:0]  job_h0,
+  output logic         job_pass_first,
+  output logic         job_pass_last,
+  output logic [15:0]  job_offset,
+
+  input  logic         stream_start,
+  input  logic         stream_done,
+  input  logic         job_done,
+
+  output logic [31:0]  longest_job,
+  output logic [31:0]  longest_capture,
+  output logic         stream_clock_enable,
+  output logic         post_clock_enable
+);
+
+  localparam logic [1:0] KIND_SECOND = 2'd2;
+  localparam logic [1:0] KIND_PRACH  = 2'd3;
+
+  // Stream gate hold after the last window, covering the datapath pipeline behind the sample reader
+  localparam logic [6:0] STREAM_TAIL = 7'd64;
+  localparam logic [2:0] POST_TAIL   = 3'd4;
+
+  // PRACH request
+  // A pending request is attached to the next PRACH capture that becomes full, which frees the
+  // pending register for the next request.
+  logic        attach;
+  logic        attach_buf;
+  logic [1:0]  attached;
+  logic [5:0]  pending_user;
+  logic [6:0]  pending_passes;
+  logic [15:0] pending_start;
+  logic [15:0] pending_offset;
+  logic [31:0] pending_freq;
+  logic [5:0]  request_user [2];
+  logic [6:0]  request_passes [2];
+  logic [15:0] request_start [2];
+  logic [15:0] request_offset [2];
+  logic [31:0] request_freq [2];
+
+  assign attach     = prach_pending
+                    & ((cap_full[0] & (cap_kind[0] == KIND_PRACH)) | (cap_full[1] & (cap_kind[1] == KIND_PRACH)));
+  assign attach_buf = ~(cap_full[0] & (cap_kind[0] == KIND_PRACH));
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      prach_pending <= 1'b0;
+    end else if (prach_valid) begin
+      prach_pending <= 1'b1;
+    end else if (attach) begin
+      prach_pending <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (prach_valid) begin
+      pending_user   <= prach_user;
+      pending_passes <= prach_passes;
+      pending_start  <= prach_start;
+      pending_offset <= prach_offset;
+      pending_freq   <= prach_freq;
+    end
+    if (attach) begin
+      request_user[attach_buf]   <= pending_user;
+      request_passes[attach_buf] <= pending_passes;
+      request_start[attach_buf]  <= pending_start;
+      request_offset[attach_buf] <= pending_offset;
+      request_freq[attach_buf]   <= pending_freq;
+    end
+  end
+
+  // Capture queue
+  logic [1:0]  queued;
+  logic        head;
+  logic        take;
+  logic [31:0] capture_gains [2];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      queued   <= '0;
+      head     <= 1'b0;
+      attached <= '0;
+    end else begin
+      if (take) begin
+        queued[head] <= 1'b0;
+        head         <= ~head;
+      end
+      if (cap_full != 2'b00) begin
+        if ((queued == 2'b00) | (take & ~queued[~head])) begin
+          head <= ~cap_full[0];
+        end
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (cap_full[b]) begin
+          queued[b]   <= 1'b1;
+          attached[b] <= attach & (attach_buf == 1'(b));
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int b = 0; b < 2; b++) begin
+      if (cap_full[b]) begin
+        capture_gains[b] <= gains;
+      end
+    end
+  end
+
+  // Job sequence
+  typedef enum logic [2:0] {
+    IDLE,
+    SCAN,
+    PREFETCH,
+    OFFER,
+    PASS
+  } phase_t;
+
+  phase_t      phase;
+  logic        current;
+  logic        current_prach;
+  logic [6:0]  cursor;
+  logic [6:0]  pass;
+  logic        offer;
+  logic        space;
+  logic        needs_output;
+  logic        accept;
+  logic        next_found;
+  logic [5:0]  next_user;
+  logic [63:0] candidates;
+  logic [1:0]  issued_all;
+
+  assign candidates = user_active & ~((64'd1 << cursor[5:0]) - 64'd1) & {64{~cursor[6]}};
+
+  always_comb begin
+    next_found = 1'b0;
+    next_user  = '0;
+    for (int user = 63; user >= 0; user--) begin
+      if (candidates[user]) begin
+        next_found = 1'b1;
+        next_user  = 6'(user);
+      end
+    end
+  end
+
+  assign take         = (phase == IDLE) & queued[head];
+  assign needs_output = (job_kind == KIND_SECOND) | ((job_kind == KIND_PRACH) & job_pass_first);
+  assign space        = ~needs_output | ((upd_free != 4'd0) & (res_free >= 5'd3));
+  assign job_valid    = offer & stream_clock_enable & space;
+  assign accept       = job_valid & job_ready;
+  assign upd_reserve  = accept & needs_output;
+  assign rec_reserve  = accept & needs_output;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      phase            <= IDLE;
+      offer            <= 1'b0;
+      prefetch_request <= 1'b0;
+      issued_all       <= '0;
+    end else begin
+      prefetch_request <= 1'b0;
+      case (phase)
+        IDLE: begin
+          if (take) begin
+            issued_all[head] <= 1'b0;
+            if (cap_kind[head] != KIND_PRACH) begin
+              phase <= SCAN;
+            end else if (attached[head]) begin
+              phase <= PASS;
+              offer <= 1'b1;
+            end else begin
+              issued_all[head] <= 1'b1;
+            end
+          end
+        end
+        SCAN: begin
+          if (next_found) begin
+            phase            <= PREFETCH;
+            prefetch_request <= 1'b1;
+          end else begin
+            phase               <= IDLE;
+            issued_all[current] <= 1'b1;
+          end
+        end
+        PREFETCH: begin
+          if (prefetch_done) begin
+            phase <= OFFER;
+            offer <= 1'b1;
+          end
+        end
+        OFFER: begin
+          if (accept) begin
+            phase <= SCAN;
+            offer <= 1'b0;
+          end
+        end
+        PASS: begin
+          if (accept & job_pass_last) begin
+            phase               <= IDLE;
+            offer               <= 1'b0;
+            issued_all[current] <= 1'b1;
+          end
+        end
+        default: begin
+          phase <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (take) begin
+      current       <= head;
+      current_prach <= cap_kind[head] == KIND_PRACH;
+      cursor        <= '0;
+      pass          <= '0;
+      job_h0        <= request_start[head];
+    end
+    if ((phase == SCAN) & next_found) begin
+      prefetch_user <= next_user;
+    end
+    if (accept) begin
+      cursor <= {1'b0, job_user} + 7'd1;
+      pass   <= pass + 7'd1;
+      job_h0 <= job_h0 + 16'(LANES);
+    end
+  end
+
+  // Descriptor
+  logic [255:0] prach_state;
+
+  assign prach_state      = {144'd0, 16'd0, request_freq[current], cap_stamp[current], 32'd0};
+  assign job_kind         = cap_kind[current];
+  assign job_buf          = current;
+  assign job_user         = current_prach ? request_user[current] : prefetch_user;
+  assign job_stamp        = cap_stamp[current];
+  assign job_cp_long      = cap_cp_long[current];
+  assign job_state        = current_prach ? prach_state : prefetch_word;
+  assign job_prompt_valid = ~current_prach & prefetch_prompt_valid;
+  assign job_gains        = capture_gains[current];
+  assign job_pass_first   = ~current_prach | (pass == 7'd0);
+  assign job_pass_last    = ~current_prach | (pass == request_passes[current] - 7'd1);
+  assign job_offset       = request_offset[current];
+
+  // Windows and jobs in flight
+  // Each accepted descriptor is remembered until its window has streamed, and each job until its
+  // write-back, so that stream and job events are matched to their buffer in order.
+  logic [3:0] stream_buffer;
+  logic [3:0] stream_dmrs;
+  logic [1:0] stream_write_ptr;
+  logic [1:0] stream_start_ptr;
+  logic [1:0] stream_done_ptr;
+  logic [3:0] job_buf_fifo;
+  logic [1:0] job_write_ptr;
+  logic [1:0] job_read_ptr;
+  logic [2:0] streams_open [2];
+  logic [2:0] jobs_open [2];
+  logic [1:0] in_use;
+  logic [1:0] released;
+  logic       done_buf;
+  logic       done_last;
+  logic       job_end_buf;
+
+  assign done_buf    = stream_buffer[stream_done_ptr];
+  assign done_last   = stream_done & issued_all[done_buf] & (streams_open[done_buf] == 3'd1);
+  assign job_end_buf = job_buf_fifo[job_read_ptr];
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      stream_buffer[stream_write_ptr] <= current;
+      stream_dmrs[stream_write_ptr]   <= ~current_prach;
+    end
+    if (accept & job_pass_first) begin
+      job_buf_fifo[job_write_ptr] <= current;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stream_write_ptr <= '0;
+      stream_start_ptr <= '0;
+      stream_done_ptr  <= '0;
+      job_write_ptr    <= '0;
+      job_read_ptr     <= '0;
+      in_use           <= '0;
+      released         <= '0;
+      cap_release      <= 1'b0;
+      for (int b = 0; b < 2; b++) begin
+        streams_open[b] <= '0;
+        jobs_open[b]    <= '0;
+      end
+    end else begin
+      cap_release <= 1'b0;
+      if (accept) begin
+        stream_write_ptr <= stream_write_ptr + 2'd1;
+      end
+      if (stream_start) begin
+        stream_start_ptr <= stream_start_ptr + 2'd1;
+      end
+      if (stream_done) begin
+        stream_done_ptr <= stream_done_ptr + 2'd1;
+      end
+      if (accept & job_pass_first) begin
+        job_write_ptr <= job_write_ptr + 2'd1;
+      end
+      if (job_done) begin
+        job_read_ptr <= job_read_ptr + 2'd1;
+      end
+      for (int b = 0; b < 2; b++) begin
+        streams_open[b] <= streams_open[b] + {2'd0, accept & (current == 1'(b))}
+                         - {2'd0, stream_done & (done_buf == 1'(b))};
+        jobs_open[b]    <= jobs_open[b] + {2'd0, accept & job_pass_first & (current == 1'(b))}
+                         - {2'd0, job_done & (job_end_buf == 1'(b))};
+      end
+      if (take) begin
+        in_use[head]   <= 1'b1;
+        released[head] <= 1'b0;
+      end
+      if (in_use[0] & issued_all[0] & (streams_open[0] == 3'd0) & ~released[0]) begin
+        released[0]     <= 1'b1;
+        cap_release     <= 1'b1;
+        cap_release_buf <= 1'b0;
+      end else if (in_use[1] & issued_all[1] & (streams_open[1] == 3'd0) & ~released[1]) begin
+        released[1]     <= 1'b1;
+        cap_release     <= 1'b1;
+        cap_release_buf <= 1'b1;
+      end
+      for (int b = 0; b < 2; b++) begin
+        if (in_use[b] & issued_all[b] & (jobs_open[b] == 3'd0) & released[b]) begin
+          in_use[b] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  // Longest DMRS job
+  // A job counts from its stream start to the next job's stream start, and the last job of a
+  // capture to the end of its window.
+  logic        job_timing;
+  logic [31:0] job_cycles;
+  logic        start_dmrs;
+
+  assign start_dmrs = stream_start & stream_dmrs[stream_start_ptr];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      job_timing  <= 1'b0;
+      job_cycles  <= '0;
+      longest_job <= '0;
+    end else begin
+      if (job_cycles != 32'hffff_ffff) begin
+        job_cycles <= job_cycles + 32'd1;
+      end
+      if (start_dmrs) begin
+        job_timing <= 1'b1;
+        job_cycles <= 32'd1;
+      end else if (done_last) begin
+        job_timing <= 1'b0;
+      end
+      if ((start_dmrs | done_last) & job_timing & (job_cycles > longest_job)) begin
+        longest_job <= job_cycles;
+      end
+    end
+  end
+
+  // Longest capture
+  // From the cycle a buffer becomes full to the write-back of its last job.
+  logic [31:0] capture_cycles [2];
+  logic [1:0]  capture_finish;
+
+  for (genvar b = 0; b < 2; b++) begin : g_capture_timer
+    assign capture_finish[b] = in_use[b] & issued_all[b] & (jobs_open[b] == 3'd0) & released[b];
+
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        capture_cycles[b] <= '0;
+      end else if (cap_full[b]) begin
+        capture_cycles[b] <= 32'd1;
+      end else if (capture_cycles[b] != 32'hffff_ffff) begin
+        capture_cycles[b] <= capture_cycles[b] + 32'd1;
+      end
+    end
+  end
+
+  logic [31:0] finished_cycles [2];
+  logic [31:0] finished_longer;
+
+  assign finished_cycles[0] = capture_finish[0] ? capture_cycles[0] : 32'd0;
+  assign finished_cycles[1] = capture_finish[1] ? capture_cycles[1] : 32'd0;
+  assign finished_longer    = (finished_cycles[1] > finished_cycles[0]) ? finished_cycles[1] : finished_cycles[0];
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      longest_capture <= '0;
+    end else if (finished_longer > longest_capture) begin
+      longest_capture <= finished_longer;
+    end
+  end
+
+  // Clock gate enables
+  // Both gates are open in reset so that gated units see it. After the last event each gate stays
+  // open a few cycles, long enough for the units' one-cycle pulses to fall back to zero.
+  logic [6:0] stream_hold;
+  logic [2:0] post_hold;
+  logic       stream_busy;
+  logic       post_busy;
+
+  assign stream_busy = offer | (streams_open[0] != 3'd0) | (streams_open[1] != 3'd0);
+  assign post_busy   = (jobs_open[0] != 3'd0) | (jobs_open[1] != 3'd0);
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stream_hold         <= STREAM_TAIL;
+      post_hold           <= POST_TAIL;
+      stream_clock_enable <= 1'b1;
+      post_clock_enable   <= 1'b1;
+    end else begin
+      if (stream_busy) begin
+        stream_hold <= STREAM_TAIL;
+      end else if (stream_hold != 7'd0) begin
+        stream_hold <= stream_hold - 7'd1;
+      end
+      if (post_busy) begin
+        post_hold <= POST_TAIL;
+      end else if (post_hold != 3'd0) begin
+        post_hold <= post_hold - 3'd1;
+      end
+      stream_clock_enable <= stream_busy | (stream_hold != 7'd0);
+      post_clock_enable   <= post_busy | (post_hold != 3'd0);
+    end
+  end
+
+  // Queue bounds
+  full_buffer_not_queued : assert property (
+    @(posedge clk) disable iff (rst)
+    (cap_full != 2'b00) |-> ((cap_full & (queued | in_use)) == 2'b00)
+  );
+
+  stream_fifo_bound : assert property (
+    @(posedge clk) disable iff (rst)
+    accept |-> (stream_write_ptr + 2'd1 != stream_done_ptr)
+  );
+
+endmodule
