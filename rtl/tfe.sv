@@ -135,6 +135,7 @@ module tfe #(
   logic [255:0] prefetch_word;
   logic         prefetch_prompt_valid;
 
+  logic         post_busy;
   logic [31:0]  longest_job;
   logic [31:0]  longest_capture;
 
@@ -266,6 +267,7 @@ module tfe #(
     .stream_start          (stream_start),
     .stream_done           (stream_done),
     .job_done              (job_done),
+    .post_busy             (post_busy),
     .longest_job           (longest_job),
     .longest_capture       (longest_capture),
     .stream_clock_enable   (stream_clock_enable),
@@ -333,10 +335,16 @@ module tfe #(
   );
 
   // Datapath units
+  logic         job_accept;
   logic         grid_valid;
   logic [9:0]   grid_a0;
   logic [1:0]   grid_p0;
   logic         setup_done;
+  logic         stream_end;
+  logic [5:0]   stream_user;
+  logic [15:0]  stream_h0;
+  logic         stream_clipped;
+  logic [31:0]  stream_phase;
   logic         x_valid;
   logic         x_first;
   logic [15:0]  x_i;
@@ -352,59 +360,80 @@ module tfe #(
   logic [3:0]   rep_valid;
   logic [3:0]   rep_first;
   logic [3:0]   rep_last;
-  logic [31:0]  stream_phase;
   logic [29:0]  sum_i [LANES];
   logic [29:0]  sum_q [LANES];
   logic [LANES-1:0] sum_done;
+  logic [1:0]   ctx_kind;
+  logic         ctx_pass_first;
+  logic         ctx_cp_long;
+  logic [31:0]  ctx_stamp;
+  logic [15:0]  ctx_h0;
+  logic [255:0] ctx_state;
+  logic         ctx_prompt_valid;
+  logic         disc_valid;
+  logic [15:0]  disc_timing_error;
+  logic [15:0]  disc_freq_error;
+  logic         disc_freq_valid;
+  logic [7:0]   disc_quality;
+  logic [3:0]   disc_peak_lane;
+  logic [15:0]  disc_best_h;
+  logic [59:0]  disc_prompt;
+
+  assign job_accept = job_valid & job_ready;
 
   tfe_sample_reader #(
     .LANES (LANES)
   ) u_sample_reader (
-    .clk              (clk_stream),
-    .rst              (rst),
-    .job_valid        (job_valid),
-    .job_ready        (job_ready),
-    .job_kind         (job_kind),
-    .job_buf          (job_buf),
-    .job_cp_long      (job_cp_long),
-    .job_delay        (job_state[111:96]),
-    .job_h0           (job_h0),
-    .setup_done       (setup_done),
-    .grid_valid       (grid_valid),
-    .grid_a0          (grid_a0),
-    .grid_p0          (grid_p0),
-    .stream_start     (stream_start),
-    .stream_done      (stream_done),
-    .cap_rd_en        (cap_rd_en),
-    .cap_rd_buf       (cap_rd_buf),
-    .cap_rd_addr      (cap_rd_addr),
-    .cap_rd_data      (cap_rd_data),
-    .x_valid          (x_valid),
-    .x_first          (x_first),
-    .x_i              (x_i),
-    .x_q              (x_q)
+    .clk            (clk_stream),
+    .rst            (rst),
+    .job_valid      (job_valid),
+    .job_ready      (job_ready),
+    .job_kind       (job_kind),
+    .job_buf        (job_buf),
+    .job_user       (job_user),
+    .job_cp_long    (job_cp_long),
+    .job_delay      (job_state[111:96]),
+    .job_h0         (job_h0),
+    .grid_valid     (grid_valid),
+    .grid_a0        (grid_a0),
+    .setup_done     (setup_done),
+    .stream_start   (stream_start),
+    .stream_end     (stream_end),
+    .stream_done    (stream_done),
+    .stream_user    (stream_user),
+    .grid_p0        (grid_p0),
+    .stream_h0      (stream_h0),
+    .stream_clipped (stream_clipped),
+    .cap_rd_en      (cap_rd_en),
+    .cap_rd_buf     (cap_rd_buf),
+    .cap_rd_addr    (cap_rd_addr),
+    .cap_rd_data    (cap_rd_data),
+    .x_valid        (x_valid),
+    .x_first        (x_first),
+    .x_i            (x_i),
+    .x_q            (x_q)
   );
 
   tfe_derotator u_derotator (
-    .clk              (clk_stream),
-    .rst              (rst),
-    .job_accept       (job_valid & job_ready),
-    .job_stamp        (job_stamp),
-    .job_phase        (job_state[31:0]),
-    .job_phase_stamp  (job_state[63:32]),
-    .job_freq         (job_state[95:64]),
-    .grid_valid       (grid_valid),
-    .grid_a0          (grid_a0),
-    .setup_done       (setup_done),
-    .stream_start     (stream_start),
-    .stream_phase     (stream_phase),
-    .x_valid          (x_valid),
-    .x_first          (x_first),
-    .x_i              (x_i),
-    .x_q              (x_q),
-    .y_first          (y_first),
-    .y_i              (y_i),
-    .y_q              (y_q)
+    .clk             (clk_stream),
+    .rst             (rst),
+    .job_accept      (job_accept),
+    .job_stamp       (job_stamp),
+    .job_phase       (job_state[31:0]),
+    .job_phase_stamp (job_state[63:32]),
+    .job_freq        (job_state[95:64]),
+    .grid_valid      (grid_valid),
+    .grid_a0         (grid_a0),
+    .setup_done      (setup_done),
+    .stream_start    (stream_start),
+    .stream_phase    (stream_phase),
+    .x_valid         (x_valid),
+    .x_first         (x_first),
+    .x_i             (x_i),
+    .x_q             (x_q),
+    .y_first         (y_first),
+    .y_i             (y_i),
+    .y_q             (y_q)
   );
 
   for (genvar phase = 0; phase < 4; phase++) begin : g_interpolator
@@ -429,10 +458,8 @@ module tfe #(
     .rep_wr_user  (rep_wr_user),
     .rep_wr_word  (rep_wr_word),
     .rep_wr_data  (rep_wr_data),
-    .job_valid    (job_valid),
-    .job_ready    (job_ready),
-    .job_user     (job_user),
     .stream_start (stream_start),
+    .stream_user  (stream_user),
     .rep_load     (rep_load),
     .rep_data     (rep_data),
     .rep_valid    (rep_valid),
@@ -462,14 +489,6 @@ module tfe #(
     );
   end
 
-  logic         disc_valid;
-  logic [15:0]  disc_timing_error;
-  logic [15:0]  disc_freq_error;
-  logic         disc_freq_valid;
-  logic [7:0]   disc_quality;
-  logic [3:0]   disc_peak_lane;
-  logic [255:0] disc_prompt;
-
   tfe_discriminator #(
     .LANES (LANES)
   ) u_discriminator (
@@ -477,43 +496,57 @@ module tfe #(
     .rst               (rst),
     .sum_i             (sum_i),
     .sum_q             (sum_q),
-    .sum_done          (sum_done[0]),
-    .job_valid         (job_valid),
-    .job_ready         (job_ready),
-    .job_kind          (job_kind),
-    .job_state         (job_state),
-    .job_prompt_valid  (job_prompt_valid),
-    .job_h0            (job_h0),
-    .job_pass_first    (job_pass_first),
-    .job_pass_last     (job_pass_last),
+    .sum_done          (sum_done[LANES-1]),
+    .ctx_kind          (ctx_kind),
+    .ctx_pass_first    (ctx_pass_first),
+    .ctx_cp_long       (ctx_cp_long),
+    .ctx_stamp         (ctx_stamp),
+    .ctx_h0            (ctx_h0),
+    .ctx_state         (ctx_state),
+    .ctx_prompt_valid  (ctx_prompt_valid),
     .disc_valid        (disc_valid),
     .disc_timing_error (disc_timing_error),
     .disc_freq_error   (disc_freq_error),
     .disc_freq_valid   (disc_freq_valid),
     .disc_quality      (disc_quality),
     .disc_peak_lane    (disc_peak_lane),
+    .disc_best_h       (disc_best_h),
     .disc_prompt       (disc_prompt)
   );
 
   tfe_loop_filter u_loop_filter (
     .clk               (clk_post),
     .rst               (rst),
-    .job_valid         (job_valid),
-    .job_ready         (job_ready),
+    .job_accept        (job_accept),
     .job_kind          (job_kind),
     .job_user          (job_user),
     .job_stamp         (job_stamp),
     .job_cp_long       (job_cp_long),
     .job_state         (job_state),
+    .job_prompt_valid  (job_prompt_valid),
     .job_gains         (job_gains),
+    .job_pass_first    (job_pass_first),
+    .job_pass_last     (job_pass_last),
     .job_offset        (job_offset),
+    .stream_start      (stream_start),
+    .stream_end        (stream_end),
+    .stream_h0         (stream_h0),
+    .stream_clipped    (stream_clipped),
     .stream_phase      (stream_phase),
+    .ctx_kind          (ctx_kind),
+    .ctx_pass_first    (ctx_pass_first),
+    .ctx_cp_long       (ctx_cp_long),
+    .ctx_stamp         (ctx_stamp),
+    .ctx_h0            (ctx_h0),
+    .ctx_state         (ctx_state),
+    .ctx_prompt_valid  (ctx_prompt_valid),
     .disc_valid        (disc_valid),
     .disc_timing_error (disc_timing_error),
     .disc_freq_error   (disc_freq_error),
     .disc_freq_valid   (disc_freq_valid),
     .disc_quality      (disc_quality),
     .disc_peak_lane    (disc_peak_lane),
+    .disc_best_h       (disc_best_h),
     .disc_prompt       (disc_prompt),
     .wb_valid          (wb_valid),
     .wb_user           (wb_user),
@@ -524,7 +557,8 @@ module tfe #(
     .rec_push          (rec_push),
     .rec_word          (rec_word),
     .job_done          (job_done),
-    .job_done_user     (job_done_user)
+    .job_done_user     (job_done_user),
+    .post_busy         (post_busy)
   );
 
 endmodule

@@ -56,6 +56,7 @@ module tfe_scheduler #(
   input  logic         stream_start,
   input  logic         stream_done,
   input  logic         job_done,
+  input  logic         post_busy,
 
   output logic [31:0]  longest_job,
   output logic [31:0]  longest_capture,
@@ -195,7 +196,7 @@ module tfe_scheduler #(
   assign take         = (phase == IDLE) & queued[head];
   assign needs_output = (job_kind == KIND_SECOND) | ((job_kind == KIND_PRACH) & job_pass_first);
   assign space        = ~needs_output | ((upd_free != 4'd0) & (res_free >= 5'd3));
-  assign job_valid    = offer & stream_clock_enable & space;
+  assign job_valid    = offer & stream_clock_enable & post_clock_enable & space;
   assign accept       = job_valid & job_ready;
   assign upd_reserve  = accept & needs_output;
   assign rec_reserve  = accept & needs_output;
@@ -452,10 +453,10 @@ module tfe_scheduler #(
   logic [6:0] stream_hold;
   logic [2:0] post_hold;
   logic       stream_busy;
-  logic       post_busy;
+  logic       post_open;
 
   assign stream_busy = offer | (streams_open[0] != 3'd0) | (streams_open[1] != 3'd0);
-  assign post_busy   = (jobs_open[0] != 3'd0) | (jobs_open[1] != 3'd0);
+  assign post_open   = offer | post_busy | (jobs_open[0] != 3'd0) | (jobs_open[1] != 3'd0);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -469,13 +470,13 @@ module tfe_scheduler #(
       end else if (stream_hold != 7'd0) begin
         stream_hold <= stream_hold - 7'd1;
       end
-      if (post_busy) begin
+      if (post_open) begin
         post_hold <= POST_TAIL;
       end else if (post_hold != 3'd0) begin
         post_hold <= post_hold - 3'd1;
       end
       stream_clock_enable <= stream_busy | (stream_hold != 7'd0);
-      post_clock_enable   <= post_busy | (post_hold != 3'd0);
+      post_clock_enable   <= post_open | (post_hold != 3'd0);
     end
   end
 
