@@ -47,6 +47,7 @@ module tfe_discriminator #(
     DELTA,
     DELTA_WAIT,
     TIMING,
+    SHIFT,
     REDUCE,
     PRODUCT,
     PRODUCT_WAIT,
@@ -204,6 +205,7 @@ module tfe_discriminator #(
   logic signed [29:0] prompt_a [2];
   logic signed [29:0] prompt_b [2];
   logic [29:0]        prompt_or;
+  logic [29:0]        prompt_bits;
   logic [4:0]         prompt_length;
   logic [3:0]         reduce_shift;
   logic signed [16:0] reduced_a [2];
@@ -222,7 +224,7 @@ module tfe_discriminator #(
     end
     prompt_length = '0;
     for (int bit_index = 0; bit_index < 30; bit_index++) begin
-      if (prompt_or[bit_index]) begin
+      if (prompt_bits[bit_index]) begin
         prompt_length = 5'(bit_index + 1);
       end
     end
@@ -293,20 +295,23 @@ module tfe_discriminator #(
   // Frequency error
   logic [31:0]        elapsed;
   logic               elapsed_valid;
+  logic signed [37:0] scaled_angle;
   logic signed [37:0] freq_numerator;
   logic [37:0]        freq_magnitude;
   logic [35:0]        freq_divisor;
   logic signed [24:0] freq_quotient;
 
-  assign elapsed       = ctx_stamp + (ctx_cp_long ? 32'd44 : 32'd36) - ctx_state[63:32]
-                         - (ctx_state[228] ? 32'd44 : 32'd36);
+  always_ff @(posedge clk) begin
+    if (state == IDLE) begin
+      elapsed <= ctx_stamp + (ctx_cp_long ? 32'd44 : 32'd36) - ctx_state[63:32] - (ctx_state[228] ? 32'd44 : 32'd36);
+    end
+  end
+
   assign elapsed_valid = (elapsed != 32'd0) && !elapsed[31];
   assign freq_divisor  = {elapsed, 4'd0};
 
-  always_comb begin
-    freq_numerator = (cordic_t[17] ? -38'(mul_product[26:0]) : 38'(mul_product[26:0])) + 38'({elapsed, 3'd0});
-    freq_magnitude = freq_numerator[37] ? 38'(-freq_numerator) + 38'(freq_divisor) - 38'd1 : 38'(freq_numerator);
-  end
+  assign scaled_angle   = (cordic_t[17] ? -38'(mul_product[26:0]) : 38'(mul_product[26:0])) + 38'({elapsed, 3'd0});
+  assign freq_magnitude = freq_numerator[37] ? 38'(-freq_numerator) + 38'(freq_divisor) - 38'd1 : 38'(freq_numerator);
 
   assign freq_quotient = freq_numerator[37] ? -25'(div_quotient) : 25'(div_quotient);
 
@@ -372,7 +377,8 @@ module tfe_discriminator #(
             state <= TIMING;
           end
         end
-        TIMING: state <= (ctx_kind == KIND_SECOND && ctx_prompt_valid && elapsed_valid) ? REDUCE : FINISH;
+        TIMING: state <= (ctx_kind == KIND_SECOND && ctx_prompt_valid && elapsed_valid) ? SHIFT : FINISH;
+        SHIFT: state <= REDUCE;
         REDUCE: state <= PRODUCT;
         PRODUCT: state <= PRODUCT_WAIT;
         PRODUCT_WAIT: begin
@@ -518,7 +524,10 @@ module tfe_discriminator #(
         disc_peak_lane    <= peak_lane;
         disc_freq_error   <= '0;
         disc_freq_valid   <= 1'b0;
-        reduce_shift      <= (prompt_length > 5'd15) ? 4'(prompt_length - 5'd15) : 4'd0;
+        prompt_bits       <= prompt_or;
+      end
+      SHIFT: begin
+        reduce_shift <= (prompt_length > 5'd15) ? 4'(prompt_length - 5'd15) : 4'd0;
       end
       REDUCE: begin
         for (int k = 0; k < 2; k++) begin
@@ -571,6 +580,11 @@ module tfe_discriminator #(
           cordic_x <= cordic_x - shifted_y;
           cordic_y <= cordic_y + shifted_x;
           cordic_t <= cordic_t - 18'(ATAN[cordic_step]);
+        end
+      end
+      SCALE_WAIT: begin
+        if (mul_done) begin
+          freq_numerator <= scaled_angle;
         end
       end
       FREQ_WAIT: begin
