@@ -33,24 +33,30 @@ module tfe_egress (
 );
 
   // Update FIFO
+  // Pointers carry a wrap bit, so emptiness is exact in every cycle. The count behind the free
+  // space takes each pop one cycle late, which keeps the ready input out of the adders and only
+  // understates the space for that cycle.
   logic [63:0] upd_fifo [8];
-  logic [2:0]  upd_write_ptr;
-  logic [2:0]  upd_read_ptr;
+  logic [3:0]  upd_write_ptr;
+  logic [3:0]  upd_read_ptr;
   logic [3:0]  upd_count;
   logic [3:0]  upd_reserved;
+  logic [3:0]  upd_reserved_next;
+  logic [3:0]  upd_count_next;
+  logic        upd_popped;
+  logic        upd_nonempty;
   logic        upd_load;
   logic        upd_pop;
-  logic [3:0]  upd_count_base;
-  logic [3:0]  upd_free_base;
 
-  assign upd_load       = upd_ready | ~upd_valid;
-  assign upd_pop        = upd_load & (upd_count != 4'd0);
-  assign upd_count_base = upd_count + {3'd0, upd_push};
-  assign upd_free_base  = 4'd8 - upd_count_base - (upd_reserved + {3'd0, upd_reserve} - {3'd0, upd_push});
+  assign upd_nonempty      = upd_write_ptr != upd_read_ptr;
+  assign upd_load          = upd_ready | ~upd_valid;
+  assign upd_pop           = upd_load & upd_nonempty;
+  assign upd_count_next    = upd_count + {3'd0, upd_push} - {3'd0, upd_popped};
+  assign upd_reserved_next = upd_reserved + {3'd0, upd_reserve} - {3'd0, upd_push};
 
   always_ff @(posedge clk) begin
     if (upd_push) begin
-      upd_fifo[upd_write_ptr] <= upd_word;
+      upd_fifo[upd_write_ptr[2:0]] <= upd_word;
     end
   end
 
@@ -60,27 +66,29 @@ module tfe_egress (
       upd_read_ptr  <= '0;
       upd_count     <= '0;
       upd_reserved  <= '0;
+      upd_popped    <= 1'b0;
       upd_free      <= 4'd8;
       upd_valid     <= 1'b0;
     end else begin
       if (upd_push) begin
-        upd_write_ptr <= upd_write_ptr + 3'd1;
+        upd_write_ptr <= upd_write_ptr + 4'd1;
       end
       if (upd_pop) begin
-        upd_read_ptr <= upd_read_ptr + 3'd1;
+        upd_read_ptr <= upd_read_ptr + 4'd1;
       end
-      upd_count    <= upd_pop ? upd_count_base - 4'd1 : upd_count_base;
-      upd_reserved <= upd_reserved + {3'd0, upd_reserve} - {3'd0, upd_push};
-      upd_free     <= upd_pop ? upd_free_base + 4'd1 : upd_free_base;
+      upd_popped   <= upd_pop;
+      upd_count    <= upd_count_next;
+      upd_reserved <= upd_reserved_next;
+      upd_free     <= 4'd8 - upd_count_next - upd_reserved_next;
       if (upd_load) begin
-        upd_valid <= upd_count != 4'd0;
+        upd_valid <= upd_nonempty;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (upd_load) begin
-      upd_data <= upd_fifo[upd_read_ptr];
+      upd_data <= upd_fifo[upd_read_ptr[2:0]];
     end
   end
 
@@ -88,17 +96,18 @@ module tfe_egress (
   // A record and a two-word reply can arrive in the same cycle, so up to three words are written at
   // once, the record first. The two words of a reply stay adjacent.
   logic [65:0] res_fifo [16];
-  logic [3:0]  res_write_ptr;
-  logic [3:0]  res_read_ptr;
+  logic [4:0]  res_write_ptr;
+  logic [4:0]  res_read_ptr;
   logic [4:0]  res_count;
   logic [4:0]  res_reserved;
   logic [65:0] res_in [3];
   logic [1:0]  res_writes;
+  logic        res_popped;
+  logic        res_nonempty;
   logic        res_load;
   logic        res_pop;
-  logic [4:0]  res_count_base;
+  logic [4:0]  res_count_next;
   logic [4:0]  res_reserved_next;
-  logic [4:0]  res_free_base;
 
   always_comb begin
     res_in[0] = {1'b1, 1'b1, reply_header};
@@ -114,16 +123,16 @@ module tfe_egress (
   end
 
   assign res_writes        = reply_count + {1'b0, rec_push};
-  assign res_count_base    = res_count + {3'd0, res_writes};
+  assign res_count_next    = res_count + {3'd0, res_writes} - {4'd0, res_popped};
   assign res_reserved_next = res_reserved + {3'd0, reply_reserve} + {4'd0, rec_reserve} - {3'd0, res_writes};
-  assign res_free_base     = 5'd16 - res_count_base - res_reserved_next;
+  assign res_nonempty      = res_write_ptr != res_read_ptr;
   assign res_load          = m_axis_tready | ~m_axis_tvalid;
-  assign res_pop           = res_load & (res_count != 5'd0);
+  assign res_pop           = res_load & res_nonempty;
 
   always_ff @(posedge clk) begin
     for (int entry = 0; entry < 16; entry++) begin
       logic [3:0] offset;
-      offset = 4'(entry) - res_write_ptr;
+      offset = 4'(entry) - res_write_ptr[3:0];
       if (offset < {2'd0, res_writes}) begin
         res_fifo[entry] <= res_in[offset[1:0]];
       end
@@ -136,37 +145,39 @@ module tfe_egress (
       res_read_ptr  <= '0;
       res_count     <= '0;
       res_reserved  <= '0;
+      res_popped    <= 1'b0;
       res_free      <= 5'd16;
       m_axis_tvalid <= 1'b0;
     end else begin
-      res_write_ptr <= res_write_ptr + {2'd0, res_writes};
+      res_write_ptr <= res_write_ptr + {3'd0, res_writes};
       if (res_pop) begin
-        res_read_ptr <= res_read_ptr + 4'd1;
+        res_read_ptr <= res_read_ptr + 5'd1;
       end
-      res_count    <= res_pop ? res_count_base - 5'd1 : res_count_base;
+      res_popped   <= res_pop;
+      res_count    <= res_count_next;
       res_reserved <= res_reserved_next;
-      res_free     <= res_pop ? res_free_base + 5'd1 : res_free_base;
+      res_free     <= 5'd16 - res_count_next - res_reserved_next;
       if (res_load) begin
-        m_axis_tvalid <= res_count != 5'd0;
+        m_axis_tvalid <= res_nonempty;
       end
     end
   end
 
   always_ff @(posedge clk) begin
     if (res_load) begin
-      {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= res_fifo[res_read_ptr];
+      {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= res_fifo[res_read_ptr[3:0]];
     end
   end
 
   // FIFO invariants
   upd_push_reserved : assert property (
     @(posedge clk) disable iff (rst)
-    upd_push |-> (upd_reserved != 4'd0) && (upd_count != 4'd8)
+    upd_push |-> (upd_reserved != 4'd0) && (upd_write_ptr != {~upd_read_ptr[3], upd_read_ptr[2:0]})
   );
 
   res_push_reserved : assert property (
     @(posedge clk) disable iff (rst)
-    (res_writes != 2'd0) |-> ({3'd0, res_writes} <= res_reserved) && (res_count_base <= 5'd16)
+    (res_writes != 2'd0) |-> ({3'd0, res_writes} <= res_reserved) && (res_count_next <= 5'd16)
   );
 
 endmodule
