@@ -161,6 +161,7 @@ module tfe_scheduler #(
   typedef enum logic [2:0] {
     IDLE,
     SCAN,
+    PICK,
     PREFETCH,
     OFFER,
     PASS
@@ -169,7 +170,8 @@ module tfe_scheduler #(
   phase_t      phase;
   logic        current;
   logic        current_prach;
-  logic [6:0]  cursor;
+  logic [63:0] remaining;
+  logic [63:0] candidates;
   logic [6:0]  pass;
   logic        offer;
   logic        space;
@@ -177,21 +179,33 @@ module tfe_scheduler #(
   logic        accept;
   logic        next_found;
   logic [5:0]  next_user;
-  logic [63:0] candidates;
   logic [1:0]  issued_all;
 
-  assign candidates = user_active & ~((64'd1 << cursor[5:0]) - 64'd1) & {64{~cursor[6]}};
+  // Lowest candidate, found in groups of eight
+  logic [7:0] group_any;
+  logic [2:0] group_first [8];
+  logic [2:0] first_group;
 
   always_comb begin
-    next_found = 1'b0;
-    next_user  = '0;
-    for (int user = 63; user >= 0; user--) begin
-      if (candidates[user]) begin
-        next_found = 1'b1;
-        next_user  = 6'(user);
+    for (int group = 0; group < 8; group++) begin
+      group_any[group]   = candidates[8*group +: 8] != 8'd0;
+      group_first[group] = '0;
+      for (int bit_index = 7; bit_index >= 0; bit_index--) begin
+        if (candidates[8*group + bit_index]) begin
+          group_first[group] = 3'(bit_index);
+        end
+      end
+    end
+    first_group = '0;
+    for (int group = 7; group >= 0; group--) begin
+      if (group_any[group]) begin
+        first_group = 3'(group);
       end
     end
   end
+
+  assign next_found = group_any != 8'd0;
+  assign next_user  = {first_group, group_first[first_group]};
 
   assign take         = (phase == IDLE) & queued[head];
   assign needs_output = (job_kind == KIND_SECOND) | ((job_kind == KIND_PRACH) & job_pass_first);
@@ -224,6 +238,9 @@ module tfe_scheduler #(
           end
         end
         SCAN: begin
+          phase <= PICK;
+        end
+        PICK: begin
           if (next_found) begin
             phase            <= PREFETCH;
             prefetch_request <= 1'b1;
@@ -262,16 +279,19 @@ module tfe_scheduler #(
     if (take) begin
       current       <= head;
       current_prach <= cap_kind[head] == KIND_PRACH;
-      cursor        <= '0;
+      remaining     <= '1;
       pass          <= '0;
       job_h0        <= request_start[head];
     end
-    if ((phase == SCAN) & next_found) begin
+    if (phase == SCAN) begin
+      candidates <= user_active & remaining;
+    end
+    if ((phase == PICK) & next_found) begin
       prefetch_user <= next_user;
     end
     if (accept) begin
-      cursor <= {1'b0, job_user} + 7'd1;
-      pass   <= pass + 7'd1;
+      remaining <= remaining & ~((64'd2 << job_user) - 64'd1);
+      pass      <= pass + 7'd1;
       job_h0 <= job_h0 + 16'(LANES);
     end
   end
@@ -398,9 +418,7 @@ module tfe_scheduler #(
       job_cycles  <= '0;
       longest_job <= '0;
     end else begin
-      if (job_cycles != 32'hffff_ffff) begin
-        job_cycles <= job_cycles + 32'd1;
-      end
+      job_cycles <= job_cycles + 32'd1;
       if (start_dmrs) begin
         job_timing <= 1'b1;
         job_cycles <= 32'd1;
@@ -426,7 +444,7 @@ module tfe_scheduler #(
         capture_cycles[b] <= '0;
       end else if (cap_full[b]) begin
         capture_cycles[b] <= 32'd1;
-      end else if (capture_cycles[b] != 32'hffff_ffff) begin
+      end else begin
         capture_cycles[b] <= capture_cycles[b] + 32'd1;
       end
     end
