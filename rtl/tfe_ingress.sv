@@ -211,18 +211,28 @@ module tfe_ingress #(
   assign packet_end = packet_beat & beat_last & ~(header_beat ? ~reply_room : packet_lost);
   assign execute    = packet_end & (status == 2'd0);
 
+  // Packet outputs
+  // The gains register loads one cycle after the last beat, from the registered word, to keep the
+  // wide enable off the parser path. A capture that becomes full in the cycle after the last beat
+  // still sees the new gains, because its full event is two cycles behind its last sample.
+  logic [6:0]  cfg_passes;
+  logic [15:0] cfg_offset;
+  logic        gains_write;
+
   always_ff @(posedge clk) begin
     if (rst) begin
       cfg_valid   <= 1'b0;
       cfg_write   <= 1'b0;
       prach_valid <= 1'b0;
+      gains_write <= 1'b0;
       gains       <= GAINS_RESET;
     end else begin
       cfg_valid   <= packet_end;
       cfg_write   <= execute & (cmd == CMD_USER);
       prach_valid <= execute & (cmd == CMD_PRACH);
-      if (execute & (cmd == CMD_GAINS)) begin
-        gains <= beat_data;
+      gains_write <= execute & (cmd == CMD_GAINS);
+      if (gains_write) begin
+        gains <= cfg_freq;
       end
     end
   end
@@ -234,21 +244,19 @@ module tfe_ingress #(
       cfg_status <= status;
       cfg_target <= (cmd == CMD_READ) ? fields[3:0] : 4'd0;
       cfg_active <= active;
+      cfg_passes <= passes;
       cfg_delay  <= word_one[15:0];
+      cfg_offset <= word_one[31:16];
       cfg_freq   <= beat_data;
       cfg_stamp  <= sample_count;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (execute & (cmd == CMD_PRACH)) begin
-      prach_user   <= user;
-      prach_passes <= passes;
-      prach_start  <= word_one[15:0];
-      prach_offset <= word_one[31:16];
-      prach_freq   <= beat_data;
-    end
-  end
+  assign prach_user   = cfg_user;
+  assign prach_passes = cfg_passes;
+  assign prach_start  = cfg_delay;
+  assign prach_offset = cfg_offset;
+  assign prach_freq   = cfg_freq;
 
   // Replica words
   // Four beats make one SRAM word of 32 samples. Words go out as they complete, so a packet whose
