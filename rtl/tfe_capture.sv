@@ -40,16 +40,38 @@ module tfe_capture (
     end
   end
 
+  // Input register
+  // The sample counter runs at the ingress beat so that a user write takes the count of the samples
+  // before it. Each sample then waits one cycle here with its own index before it is stored.
+  logic        in_valid;
+  logic [31:0] in_data;
+  logic [2:0]  in_marker;
+  logic [31:0] in_index;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      in_valid <= 1'b0;
+    end else begin
+      in_valid <= sample_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    in_data   <= sample_data;
+    in_marker <= sample_marker;
+    in_index  <= sample_count;
+  end
+
   // Marker decode
   logic       start;
   logic [1:0] start_kind;
   logic       start_cp_long;
 
   always_comb begin
-    start         = sample_valid;
+    start         = in_valid;
     start_kind    = KIND_PRACH;
     start_cp_long = 1'b0;
-    case (sample_marker)
+    case (in_marker)
       3'd2: begin
         start_kind    = KIND_FIRST;
       end
@@ -118,7 +140,7 @@ module tfe_capture (
     logic [8:0] length_words;
 
     assign first        = take & (take_buf == 1'(b));
-    assign store        = sample_valid & (filling[b] | first);
+    assign store        = in_valid & (filling[b] | first);
     assign slot         = first ? 2'd0 : position[b];
 
     always_comb begin
@@ -157,7 +179,7 @@ module tfe_capture (
       if (first) begin
         kind[b]    <= start_kind;
         cp_long[b] <= start_cp_long;
-        stamp[b]   <= sample_count;
+        stamp[b]   <= in_index;
         words[b]   <= '0;
       end else if (store & (slot == 2'd3)) begin
         words[b]   <= words[b] + 9'd1;
@@ -165,16 +187,16 @@ module tfe_capture (
       if (store) begin
         position[b] <= slot + 2'd1;
         case (slot)
-          2'd0: packed_samples[b][31:0]  <= sample_data;
-          2'd1: packed_samples[b][63:32] <= sample_data;
-          2'd2: packed_samples[b][95:64] <= sample_data;
+          2'd0: packed_samples[b][31:0]  <= in_data;
+          2'd1: packed_samples[b][63:32] <= in_data;
+          2'd2: packed_samples[b][95:64] <= in_data;
           default: begin
           end
         endcase
       end
       if (store & (slot == 2'd3)) begin
         write_addr[b] <= words[b][7:0];
-        write_data[b] <= {sample_data, packed_samples[b]};
+        write_data[b] <= {in_data, packed_samples[b]};
       end
     end
   end
