@@ -265,13 +265,14 @@ module tfe_state #(
   logic [1:0]  reply_words;
   logic [15:0] reply_fields;
   logic        reply_from_sram;
+  logic        reply_from_flags;
+  logic [5:0]  reply_user;
   logic [1:0]  reply_part;
   logic [63:0] reply_value;
   logic [63:0] cfg_value;
 
   always_comb begin
     case (cfg_target[2:0])
-      3'd4:    cfg_value = {62'd0, prompt_valid[cfg_user], user_active[cfg_user]};
       3'd5:    cfg_value = {sample_count, lost_count, drop_count};
       3'd6:    cfg_value = {longest_capture, longest_job};
       3'd7:    cfg_value = {32'd0, gains};
@@ -294,15 +295,23 @@ module tfe_state #(
 
   always_ff @(posedge clk) begin
     if (cfg_valid) begin
-      reply_words     <= (cfg_cmd == CMD_READ) ? 2'd2 : 2'd1;
-      reply_fields    <= {cfg_target, cfg_status, cfg_user, cfg_cmd};
-      reply_from_sram <= cfg_read;
-      reply_part      <= cfg_target[1:0];
-      reply_value     <= cfg_value;
+      reply_words      <= (cfg_cmd == CMD_READ) ? 2'd2 : 2'd1;
+      reply_fields     <= {cfg_target, cfg_status, cfg_user, cfg_cmd};
+      reply_from_sram  <= cfg_read;
+      reply_from_flags <= (cfg_target == 4'd4) & (cfg_status == 2'd0);
+      reply_user       <= cfg_user;
+      reply_part       <= cfg_target[1:0];
+      reply_value      <= cfg_value;
     end
     if (reply_valid) begin
       reply_header <= {48'd0, reply_fields};
-      reply_data   <= reply_from_sram ? sram_rdata[64*reply_part +: 64] : reply_value;
+      if (reply_from_sram) begin
+        reply_data <= sram_rdata[64*reply_part +: 64];
+      end else if (reply_from_flags) begin
+        reply_data <= {62'd0, prompt_valid[reply_user], user_active[reply_user]};
+      end else begin
+        reply_data <= reply_value;
+      end
     end
   end
 
