@@ -127,8 +127,8 @@ The second round's are S1 to S5.
        write to be lost or to stall the ingress, and a stalled result port
        stalls the ingress through its replies.
      - medium
-     - Configuration never stalls the ingress. Three hold entries, one per job
-       slot, the later write winning. Reply space is reserved at the header,
+     - Configuration never stalls the ingress. Four hold entries, one per job
+       in flight, the later write winning. Reply space is reserved at the header,
        and a packet without it is discarded and counted.
      - bench run ``state_sweep``, ready assertion in every bench run
        (``s_axis_tready`` high outside reset)

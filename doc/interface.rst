@@ -110,7 +110,9 @@ Command  Name             Beats  Words after the header
 =======  ===============  =====  =============================================
 
 A packet whose length differs from the table, or whose command is not listed,
-is discarded and answered with status 2. A header beat that arrives while a
+is discarded and answered with status 2. A replica write that ends early has
+already written the whole 128-bit words that it delivered. Marker bits
+``s_axis_tuser[3:1]`` on a packet beat are ignored. A header beat that arrives while a
 packet is still open (no ``s_axis_tlast`` yet) is taken as a word of that
 packet, so a lost ``s_axis_tlast`` costs exactly the packets up to the next
 one that ends at its stated length.
@@ -147,8 +149,9 @@ signed delay offset in 1/64 sample. Word 2 gives the NCO frequency word for
 the seeded user. The request is rejected (status 1) when a request is already
 pending, when ``NP`` is 0 or over 64, or when a pass would read outside the
 capture (``W0 / 4`` below 1, or ``(W0 + LANES * (NP - 1)) / 4`` above 507,
-both rounded down). An accepted request waits for the next PRACH capture that
-becomes full after its last beat. The job correlates the capture against the
+both rounded down). An accepted request is pending until the next PRACH capture
+that becomes full after its last beat takes it, and a new request can be
+accepted from then on, while the first job still runs. The job correlates the capture against the
 replica stored for the named user, so the controller loads the preamble's
 reference into that user's replica first.
 
@@ -173,7 +176,9 @@ Replies
 Every packet is answered on the result port with ``m_axis_tuser`` = 1. A read
 is answered by two beats (a header beat, then the data word with
 ``m_axis_tlast``), every other command by a header beat alone with
-``m_axis_tlast``.
+``m_axis_tlast``. A read keeps its two beats when it fails, with a zero data
+word. A packet with a command that is not listed gets one beat with its
+header's command and user fields and status 2.
 
 =============  ==============================================
 Reply bits     Meaning
@@ -264,7 +269,8 @@ Requests that meet
 **State write or PRACH seed to a user in flight.** A user's state word is in
 flight from its prefetch (during the previous job) to its write-back after the
 discriminator, up to about 1,600 cycles. tfe_state keeps one hold entry for
-each of the three job slots (prefetched, streaming, in the discriminator). A
+each of the four places where a job can be (prefetched in the scheduler, in
+the grid and start-phase setup, streaming, in the discriminator). A
 user write or seed to a user in flight goes into that user's hold entry and
 replaces the job's write-back, so the job itself runs on the old state, its
 update and record are sent as computed, and the next job sees the written

@@ -192,12 +192,12 @@ module tfe_discriminator #(
 
   // Early-late quotient and timing error
   logic [60:0]        early_late_sum;
-  logic [66:0]        weighted;
-  logic signed [6:0]  delta;
+  logic [69:0]        weighted;
+  logic signed [8:0]  delta;
   logic signed [21:0] timing_sum;
 
   assign early_late_sum = 61'(early) + 61'(late);
-  assign weighted       = (67'(late) << 6) + 67'(late) + 67'(early);
+  assign weighted       = (70'(late) << 8) + 70'(late) + 70'(early);
   assign timing_sum     = ((22'(signed'(ctx_h0)) + 22'(centre_lane)) <<< 4) + 22'(delta)
                           - 22'(signed'(ctx_state[111:96]));
 
@@ -419,10 +419,10 @@ module tfe_discriminator #(
     mul_a               = 32'(magnitude_i);
     mul_b               = 32'(magnitude_i);
     div_start           = 1'b0;
-    div_remainder_start = 68'(weighted >> 6);
-    div_low_start       = {weighted[5:0], 18'd0};
+    div_remainder_start = 68'(weighted >> 8);
+    div_low_start       = {weighted[7:0], 16'd0};
     div_divisor_start   = 67'({early_late_sum, 1'b0});
-    div_bits            = 5'd6;
+    div_bits            = 5'd8;
     case (state)
       POWER_I: begin
         mul_start = 1'b1;
@@ -507,14 +507,14 @@ module tfe_discriminator #(
         power_step <= EARLY;
       end
       DELTA: begin
-        delta <= -7'sd16;
+        delta <= -9'sd64;
         if (early_late_sum == '0) begin
-          delta <= 7'sd0;
+          delta <= 9'sd0;
         end
       end
       DELTA_WAIT: begin
         if (div_done) begin
-          delta <= 7'(div_quotient[5:0]) - 7'sd16;
+          delta <= 9'(div_quotient[7:0]) - 9'sd64;
         end
       end
       TIMING: begin
