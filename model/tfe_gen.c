@@ -57,6 +57,12 @@ static int finish(struct stim *stim, const char *name, const char *description)
     return stim_write(stim, directory, description);
 }
 
+/* Last sample of the capture that starts at a symbol */
+static int full_sample(struct stim *stim, int symbol, int cp)
+{
+    return stim_start(stim, symbol) + (cp ? cp + TFE_BODY + TFE_GUARD : TFE_PRACH_LENGTH) - 1;
+}
+
 /* 64 users, three slots, one PRACH request, throughput read at the end */
 static int workload(void)
 {
@@ -147,6 +153,514 @@ static int egress(void)
     return result;
 }
 
+/* Configuration packets, format errors and rejects among the samples and jobs */
+static int config_traffic(void)
+{
+    struct stim *stim = stim_new(lanes, 303);
+    uint64_t state = 303;
+    struct air air[12];
+    int id[12];
+    int setup, slot[3][4], at, result;
+    uint32_t words[8];
+
+    for (int u = 0; u < 12; u++) {
+        id[u] = 5 * u + 3;
+        air[u].delay = uniform_between(&state, 0.0, 4.0);
+        air[u].doppler = uniform_between(&state, -9000.0, 9000.0);
+        air[u].index = stim_user(stim, id[u], air[u].delay, air[u].doppler, 700.0);
+    }
+    setup = stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+    for (int k = 0; k < 3; k++) {
+        slot[k][0] = stim_symbol(stim, TFE_MARKER_DMRS1, 36, 72);
+        slot[k][1] = stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+        slot[k][2] = stim_symbol(stim, k == 1 ? TFE_MARKER_DMRS2_LONG : TFE_MARKER_DMRS2, k == 1 ? 44 : 36, 72);
+        slot[k][3] = stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+    }
+
+    /* users 0 to 7 loaded with a few idle cycles between words, so packets span several samples */
+    stim_spread(stim, 3);
+    configure(stim, air, id, 8, stim_start(stim, setup), 12, -90.0);
+    stim_gains(stim, stim_start(stim, setup) + 300, 5, 96, 8, 160, 24);
+    stim_read(stim, stim_start(stim, setup) + 310, 5, 0, 7, 0);
+
+    /* users 8 to 11: replicas while the first DMRS is captured, activation before it is full */
+    stim_spread(stim, 7);
+    for (int u = 8; u < 12; u++)
+        stim_replica(stim, stim_start(stim, slot[0][0]) + 40 + 60 * (u - 8), 2, air[u].index);
+    stim_spread(stim, 0);
+    for (int u = 8; u < 12; u++)
+        stim_user_write(stim, stim_start(stim, slot[0][0]) + 400 + 4 * u, 9, id[u], 1,
+                        stim_delay_word(air[u].delay) - 20, stim_freq_word(air[u].doppler + 70.0), 0);
+
+    /* gains that end in the middle of the second DMRS apply to it */
+    stim_gains(stim, stim_start(stim, slot[0][2]) + 270, 33, 200, 30, 64, 4);
+
+    /* gains that end among slot 0's second-DMRS jobs apply from the next capture on */
+    at = full_sample(stim, slot[0][2], 36);
+    stim_gains(stim, at, 2000, 128, 16, 128, 16);
+    stim_read(stim, at, 2020, 0, 7, 0);
+
+    /* status and state reads, away from the users' jobs */
+    at = stim_start(stim, slot[0][3]) + 300;
+    for (unsigned target = 0; target < 16; target++)
+        stim_read(stim, at + (int)target, 3, id[2], target, target == 5 || target == 6 ? TFE_BEAT_DONT_CARE : 0);
+
+    /* format errors: short user write, long gains, commands 0, 6 and 15, a read of 2 beats */
+    at = stim_start(stim, slot[1][1]) + 100;
+    words[0] = (2u << 28) | (7u << 22) | (1u << 21);
+    words[1] = 5;
+    stim_packet(stim, at, 2, words, 2, 0);
+    words[0] = 3u << 28;
+    words[1] = 0x10801080u;
+    words[2] = 0x10801080u;
+    stim_packet(stim, at + 1, 2, words, 3, 0);
+    words[0] = 0u << 28 | (9u << 22);
+    stim_packet(stim, at + 2, 2, words, 1, 0);
+    words[0] = 6u << 28 | (10u << 22);
+    words[1] = 1;
+    stim_packet(stim, at + 3, 2, words, 2, 0);
+    words[0] = 15u << 28 | (11u << 22);
+    stim_packet(stim, at + 4, 2, words, 1, 0);
+    words[0] = (5u << 28) | (12u << 22) | 4;
+    words[1] = 0;
+    stim_packet(stim, at + 5, 2, words, 2, 0);
+
+    /* a lost tlast: the next header is taken as a word, both are answered as one format error */
+    words[0] = 3u << 28;
+    words[1] = 0x01010101u;
+    words[2] = (5u << 28) | (14u << 22) | 7;
+    stim_packet(stim, at + 6, 2, words, 3, 0);
+
+    /* PRACH rejects: 0 and 65 passes, first window below sample 1, last window past sample 507 */
+    at = stim_start(stim, slot[1][1]) + 200;
+    stim_prach(stim, at, 2, 20, 0, 100, 0, 0, 0);
+    stim_prach(stim, at + 1, 2, 20, 65, 100, 0, 0, 0);
+    stim_prach(stim, at + 2, 2, 20, 4, 3, 0, 0, 0);
+    stim_prach(stim, at + 3, 2, 20, 4, 2032 - lanes * 3, 0, 0, 0);
+
+    /* an accepted request, then one that finds it pending */
+    stim_prach(stim, at + 4, 2, 20, 4, 2031 - lanes * 3, 0, 0, 0);
+    stim_prach(stim, at + 5, 2, 21, 1, 400, 0, 0, 0);
+
+    /* user 7 leaves between slots 1 and 2, user 2 is written again between its DMRS of slot 2 */
+    stim_user_write(stim, stim_start(stim, slot[1][3]) + 300, 5, id[7], 0, 0, 0, 0);
+    stim_user_write(stim, stim_start(stim, slot[2][1]) + 300, 5, id[2], 1,
+                    stim_delay_word(air[2].delay), stim_freq_word(air[2].doppler), 0);
+    stim_read(stim, stim_start(stim, slot[2][1]) + 310, 5, id[2], 4, 0);
+
+    stim_read(stim, stim_samples(stim) - 1, 8000, 0, 5, 0);
+    stim_read(stim, stim_samples(stim) - 1, 8000, id[7], 4, 0);
+
+    result = finish(stim, "config_traffic",
+                    "Configuration while samples flow: replica and user writes spread over many\n"
+                    "samples, also during captures and jobs of other users; gains that end in the\n"
+                    "middle of a second DMRS (they apply to it) and gains that end among its jobs\n"
+                    "(they apply from the next capture); reads of all 16 targets; format errors\n"
+                    "(wrong lengths, commands 0, 6 and 15, a lost tlast); PRACH rejects (0 and 65\n"
+                    "passes, windows outside the capture, a second request while one is pending);\n"
+                    "a user leaving and a user written between its two DMRS (frequency valid 0).\n");
+    stim_free(stim);
+    return result;
+}
+
+/* A PRACH seed between a user's first and second DMRS, and a new user found by PRACH */
+static int prach_between(void)
+{
+    struct stim *stim = stim_new(lanes, 404);
+    uint64_t state = 404;
+    struct air air[7];
+    int id[7] = {2, 5, 11, 17, 23, 30, 40};
+    int setup, p0, p1, result;
+
+    for (int u = 0; u < 7; u++) {
+        air[u].delay = uniform_between(&state, 0.5, 4.5);
+        air[u].doppler = uniform_between(&state, -9000.0, 9000.0);
+        air[u].index = stim_user(stim, id[u], air[u].delay, air[u].doppler, 800.0);
+    }
+    setup = stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+
+    /* slot 0: user 17 found again between its DMRS */
+    stim_symbol(stim, TFE_MARKER_DMRS1, 36, 72);
+    p0 = stim_symbol(stim, TFE_MARKER_PRACH, 36, 72);
+    stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+    stim_symbol(stim, TFE_MARKER_DMRS2, 36, 72);
+    stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+
+    /* slot 1: user 23 written between its DMRS; then user 40 joins by PRACH */
+    stim_symbol(stim, TFE_MARKER_DMRS1_LONG, 44, 72);
+    stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+    stim_symbol(stim, TFE_MARKER_DMRS2, 36, 72);
+    stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+    p1 = stim_symbol(stim, TFE_MARKER_PRACH, 36, 72);
+    stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+
+    /* slot 2: all seven */
+    stim_symbol(stim, TFE_MARKER_DMRS1, 36, 72);
+    stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+    stim_symbol(stim, TFE_MARKER_DMRS2, 36, 72);
+    stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+
+    configure(stim, air, id, 6, stim_start(stim, setup), 8, 80.0);
+    stim_replica(stim, stim_start(stim, setup) + 100, 1, air[6].index);
+    stim_user_span(stim, air[6].index, p1, STIM_MAX_SYMBOLS);
+
+    stim_preamble(stim, air[3].index, p0, 150);
+    stim_prach(stim, stim_start(stim, setup) + 200, 1, id[3], 4,
+               4 * (150 + (int)floor(air[3].delay)) - 12, -64 * 150, stim_freq_word(air[3].doppler), 0);
+    stim_user_write(stim, stim_start(stim, p1 - 2) + 100, 1, id[4], 1, stim_delay_word(air[4].delay),
+                    stim_freq_word(air[4].doppler), 0);
+    stim_preamble(stim, air[6].index, p1, 300);
+    stim_prach(stim, stim_start(stim, p1 - 1) + 200, 1, id[6], 6,
+               4 * (300 + (int)floor(air[6].delay)) - 20, -64 * 300, stim_freq_word(air[6].doppler), 0);
+
+    stim_read(stim, stim_start(stim, p0 + 1) + 500, 5, id[3], 4, 0);
+    stim_read(stim, stim_start(stim, p0 + 1) + 501, 5, id[3], 1, 0);
+    stim_read(stim, stim_samples(stim) - 1, 8000, id[6], 4, 0);
+
+    result = finish(stim, "prach_between",
+                    "PRACH between the DMRS: user 17 is seeded again by a PRACH capture between\n"
+                    "its first and second DMRS (its second-DMRS record has frequency valid 0 and the\n"
+                    "frequency loop holds); user 23 gets a user write between its DMRS in slot 1\n"
+                    "(same outcome); user 40, inactive, is found by PRACH after slot 1 and tracked\n"
+                    "in slot 2.\n");
+    stim_free(stim);
+    return result;
+}
+
+/* Windows from 4 samples early to 8 late over buffers prefilled with a marker */
+static int window(void)
+{
+    struct stim *stim = stim_new(lanes, 505);
+    uint64_t state = 505;
+    struct air air[64];
+    int id[64];
+    int setup, result;
+    const uint32_t marker = 0x80017fffu;
+
+    for (int u = 0; u < 64; u++) {
+        id[u] = u;
+        if (u < 62)
+            air[u].delay = (-256 + (768 * u) / 61) / 64.0;
+        else
+            air[u].delay = u == 62 ? 14.0 : -40.0;
+        air[u].doppler = uniform_between(&state, -5000.0, 5000.0);
+        air[u].index = stim_user(stim, u, air[u].delay, air[u].doppler, 250.0);
+    }
+
+    /* two PRACH captures of the marker with no request pending fill both buffers */
+    stim_fill(stim, TFE_MARKER_PRACH, TFE_PRACH_LENGTH, marker, 72);
+    stim_fill(stim, TFE_MARKER_NONE, 40, marker, 72);
+    stim_fill(stim, TFE_MARKER_PRACH, TFE_PRACH_LENGTH, marker, 72);
+    stim_fill(stim, TFE_MARKER_NONE, 40, marker, 72);
+    setup = stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+
+    stim_symbol(stim, TFE_MARKER_DMRS1_LONG, 44, 72);
+    stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+    stim_symbol(stim, TFE_MARKER_DMRS2, 36, 72);
+    stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+    stim_symbol(stim, TFE_MARKER_DMRS1, 36, 72);
+    stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+    stim_symbol(stim, TFE_MARKER_DMRS2_LONG, 44, 72);
+    stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+
+    configure(stim, air, id, 64, stim_start(stim, 0) + 10, 0, 0.0);
+    (void)setup;
+
+    result = finish(stim, "window",
+                    "Window edges: both capture buffers are first filled with the marker sample\n"
+                    "I = 32767, Q = -32768 by two PRACH captures with no request pending. Users 0\n"
+                    "to 61 sit from 4 samples early to 8 samples late (1/64 steps spread over the\n"
+                    "users, tracked delay equal to the true one); user 62 is 14 samples late and user\n"
+                    "63 is 40 samples early, so their windows are clipped. Two slots, prefixes 44/36\n"
+                    "and 36/44. No job may read a sample that its capture did not write.\n");
+    stim_free(stim);
+    return result;
+}
+
+/* User writes and PRACH seeds swept across users' in-flight windows */
+static int inflight(void)
+{
+    struct stim *stim = stim_new(lanes, 606);
+    uint64_t state = 606;
+    struct air air[8];
+    int id[8];
+    int setup, d1[7], p[7], d2[7], u[7], tail, result;
+
+    for (int k = 0; k < 8; k++) {
+        id[k] = k;
+        air[k].delay = uniform_between(&state, 0.5, 4.5);
+        air[k].doppler = uniform_between(&state, -9000.0, 9000.0);
+        air[k].index = stim_user(stim, k, air[k].delay, air[k].doppler, 700.0);
+    }
+    setup = stim_symbol(stim, TFE_MARKER_SKIP, 36, FAST);
+    for (int k = 0; k < 7; k++) {
+        d1[k] = stim_symbol(stim, TFE_MARKER_DMRS1, 36, 72);
+        p[k] = stim_symbol(stim, TFE_MARKER_PRACH, 36, 72);
+        d2[k] = stim_symbol(stim, TFE_MARKER_DMRS2, 36, 72);
+        u[k] = stim_symbol(stim, TFE_MARKER_SKIP, 36, FAST);
+    }
+    tail = stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+    configure(stim, air, id, 8, stim_start(stim, setup), 0, 0.0);
+
+    for (int k = 0; k < 7; k++) {
+        int next = k + 1 < 7 ? d1[k + 1] : tail;
+        int d1_full = full_sample(stim, d1[k], 36);
+        int d2_full = full_sample(stim, d2[k], 36);
+
+        /* user 3 written across its first-DMRS job, from 400 cycles before the capture is full */
+        stim_user_write(stim, d1_full - 10, 10 * TFE_SAMPLE_CYCLES - 400 + 450 * k, 3, 1,
+                        stim_delay_word(air[3].delay) + 40, stim_freq_word(air[3].doppler + 400.0),
+                        TFE_BEAT_RACE);
+
+        /* user 5 written across its second-DMRS job */
+        stim_user_write(stim, d2_full, 1000 + 500 * k, 5, 1, stim_delay_word(air[5].delay) - 40,
+                        stim_freq_word(air[5].doppler - 400.0), TFE_BEAT_RACE);
+
+        /* user 1 seeded by PRACH jobs of 9 to 13 passes that end around its second-DMRS job */
+        if (k < 5) {
+            int passes = 9 + k;
+            int w0 = 4 * (100 + (int)floor(air[1].delay)) - 4 * passes + 4;
+            stim_preamble(stim, air[1].index, p[k], 100);
+            stim_prach(stim, stim_start(stim, d1[k]) + 100, 3, 1, passes, w0, -64 * 100,
+                       stim_freq_word(air[1].doppler), TFE_BEAT_RACE);
+        }
+
+        /* users 2, 4 and 6 written back to back among the second-DMRS jobs */
+        if (k == 6) {
+            for (int v = 2; v <= 6; v += 2)
+                stim_user_write(stim, d2_full, 1900, v, 1, stim_delay_word(air[v].delay) + 16,
+                                stim_freq_word(air[v].doppler + 200.0), TFE_BEAT_RACE);
+        }
+
+        /* every swept user set again once the jobs are over */
+        for (int v = 1; v <= 6; v++)
+            stim_user_write(stim, stim_start(stim, next) + 60, 1, v, 1, stim_delay_word(air[v].delay),
+                            stim_freq_word(air[v].doppler), 0);
+        (void)u;
+    }
+    for (unsigned target = 0; target < 5; target++)
+        stim_read(stim, stim_samples(stim) - 1, 8000, 3, target, 0);
+
+    result = finish(stim, "inflight",
+                    "Requests that meet a job in flight, with outcomes A and B per sweep point:\n"
+                    "a user write to user 3 swept over its first-DMRS job (seven slots, 450-cycle\n"
+                    "steps), a user write to user 5 swept over its second-DMRS job (500-cycle steps),\n"
+                    "PRACH seeds of user 1 whose jobs of 9 to 13 passes end around its second-DMRS\n"
+                    "job, and in the last slot back-to-back writes to users 2, 4 and 6. Users 1 to 6\n"
+                    "are written again before the next slot, which ends every point.\n");
+    stim_free(stim);
+    return result;
+}
+
+/* Reset of the minimum length in the middle of a first-DMRS batch */
+static int reset(void)
+{
+    struct stim *stim = stim_new(lanes, 707);
+    uint64_t state = 707;
+    struct air air[16];
+    int id[16];
+    int setup, slot[3][4], at, offset, result;
+    uint32_t words[2];
+
+    for (int u = 0; u < 16; u++) {
+        id[u] = 4 * u + 2;
+        air[u].delay = uniform_between(&state, 0.0, 4.0);
+        air[u].doppler = uniform_between(&state, -9000.0, 9000.0);
+        air[u].index = stim_user(stim, id[u], air[u].delay, air[u].doppler, 500.0);
+    }
+    setup = stim_symbol(stim, TFE_MARKER_SKIP, 36, FAST);
+    for (int k = 0; k < 3; k++) {
+        slot[k][0] = stim_symbol(stim, TFE_MARKER_DMRS1, 36, 72);
+        slot[k][1] = stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+        slot[k][2] = stim_symbol(stim, TFE_MARKER_DMRS2, 36, 72);
+        slot[k][3] = stim_symbol(stim, TFE_MARKER_SKIP, 36, k == 2 ? 72 : FAST);
+    }
+    configure(stim, air, id, 16, stim_start(stim, setup), 10, 100.0);
+    stim_gains(stim, stim_start(stim, setup) + 300, 1, 100, 12, 90, 10);
+
+    /* a user write cut by the reset, which comes 4,000 cycles into slot 1's first-DMRS jobs */
+    at = full_sample(stim, slot[1][0], 36);
+    offset = 4000;
+    words[0] = (2u << 28) | ((uint32_t)id[0] << 22) | (1u << 21);
+    words[1] = 0;
+    stim_packet(stim, at, offset, words, 2, STIM_OPEN);
+    stim_reset(stim, at, offset, 4);
+
+    /* the first beat after the reset is a user write, then every user again */
+    for (int u = 0; u < 16; u++)
+        stim_user_write(stim, at, offset, id[u], 1, stim_delay_word(air[u].delay),
+                        stim_freq_word(air[u].doppler), 0);
+    stim_read(stim, at + 40, 1, 0, 7, 0);
+    stim_read(stim, at + 40, 2, id[3], 4, 0);
+
+    stim_read(stim, stim_samples(stim) - 1, 8000, 0, 5, 0);
+    stim_read(stim, stim_samples(stim) - 1, 8000, id[3], 4, 0);
+
+    result = finish(stim, "reset",
+                    "Reset of 4 cycles 4,000 cycles into the first-DMRS jobs of slot 1, with a user\n"
+                    "write cut by it (no reply). The beat after the reset is offered at once (idle 0)\n"
+                    "and is the first of 16 user writes that activate the users again; gains return\n"
+                    "to their defaults. Slot 1's second DMRS then gives records with frequency valid\n"
+                    "0 (frequency loop held); slot 2 is normal. Outputs before the marker may be cut\n"
+                    "short by the reset.\n");
+    stim_free(stim);
+    return result;
+}
+
+/* Constant Doppler equal to the NCO frequency, including a PRACH-seeded user */
+static int doppler(void)
+{
+    struct stim *stim = stim_new(lanes, 808);
+    const double hertz = 20000.0;
+    struct air air[24];
+    int id[24];
+    int setup, prach, result;
+
+    /* delays over one sample in distinct 1/64 steps */
+    for (int u = 0; u < 24; u++) {
+        id[u] = u < 23 ? 2 * u + 1 : 63;
+        air[u].delay = 2.0 + ((21 * u) % 64) / 64.0;
+        air[u].doppler = hertz;
+        air[u].index = stim_user(stim, id[u], air[u].delay, hertz, 250.0);
+        stim_user_quiet(stim, air[u].index);
+    }
+    stim_noise(stim, 0.0);
+
+    setup = stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+    prach = stim_symbol(stim, TFE_MARKER_PRACH, 36, 72);
+    stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+    for (int k = 0; k < 3; k++) {
+        for (int s = 0; s < 14; s++) {
+            unsigned marker = TFE_MARKER_SKIP;
+            int cp = s == 0 ? 44 : 36;
+            if (k == 0 && s == 0)
+                marker = TFE_MARKER_DMRS1_LONG;
+            if (k > 0 && s == 2)
+                marker = TFE_MARKER_DMRS1;
+            if (s == 11) {
+                marker = k == 2 ? TFE_MARKER_DMRS2_LONG : TFE_MARKER_DMRS2;
+                cp = k == 2 ? 44 : 36;
+            }
+            stim_symbol(stim, marker, cp, marker == TFE_MARKER_SKIP ? FAST : 72);
+        }
+    }
+    configure(stim, air, id, 23, stim_start(stim, setup), 0, 0.0);
+    stim_replica(stim, stim_start(stim, setup) + 400, 1, air[23].index);
+    stim_preamble(stim, air[23].index, prach, 200);
+    stim_prach(stim, stim_start(stim, setup) + 400, 5, 63, 2, 4 * 202 - 4, -64 * 200,
+               stim_freq_word(hertz), 0);
+
+    result = finish(stim, "doppler",
+                    "Constant Doppler of 20 kHz for 24 users whose NCO frequency is exactly that:\n"
+                    "the odd users 1 to 45 by user writes, user 63 by a PRACH seed. Delays spread\n"
+                    "over one sample in distinct 1/64 steps, 2 + ((21 k) mod 64)/64 samples for the\n"
+                    "k-th user. Three slots: DMRS in symbols 0 (44-sample prefix)\n"
+                    "and 11, then 2 and 11, then 2 and 11 with a 44-sample prefix on the second.\n"
+                    "The users send only their DMRS and preamble. Every DMRS record must read\n"
+                    "0 +/- 1 Hz with frequency valid.\n");
+    {
+        int count;
+        const struct tfe_job_note *jobs = tfe_model_jobs(stim_model(stim), &count);
+        for (int j = 0; j < count; j++) {
+            if (jobs[j].kind == TFE_JOB_DMRS2 && (!jobs[j].errors.freq_valid || abs(jobs[j].errors.e_f) > 1)) {
+                fprintf(stderr, "doppler: user %d reads %d Hz, valid %d\n", jobs[j].user,
+                        jobs[j].errors.e_f, jobs[j].errors.freq_valid);
+                result = 1;
+            }
+        }
+    }
+    stim_free(stim);
+    return result;
+}
+
+/* 64 users over every 1/64 step of one sample */
+static int grid(void)
+{
+    struct stim *stim = stim_new(lanes, 909);
+    uint64_t state = 909;
+    struct air air[64];
+    int setup, result;
+
+    for (int u = 0; u < 64; u++) {
+        air[u].delay = 3.0 + ((u * 37) % 64) / 64.0;
+        air[u].doppler = uniform_between(&state, -6000.0, 6000.0);
+        air[u].index = stim_user(stim, u, air[u].delay, air[u].doppler, 250.0);
+    }
+    setup = stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+    for (int k = 0; k < 4; k++) {
+        stim_symbol(stim, TFE_MARKER_DMRS1, 36, 72);
+        stim_symbol(stim, TFE_MARKER_SKIP, 36, FAST);
+        stim_symbol(stim, TFE_MARKER_DMRS2, 36, 72);
+        stim_symbol(stim, TFE_MARKER_SKIP, 36, FAST);
+    }
+    for (int u = 0; u < 64; u++) {
+        stim_replica(stim, stim_start(stim, setup), 1, air[u].index);
+        stim_user_write(stim, stim_start(stim, setup), 1, u, 1,
+                        stim_delay_word(air[u].delay) + (u % 5 - 2) * 9,
+                        stim_freq_word(air[u].doppler + (u % 3 - 1) * 150.0), 0);
+    }
+
+    result = finish(stim, "grid",
+                    "Grid phases: user u sits at 3 + ((37 u) mod 64)/64 samples, so the 64 users\n"
+                    "cover every 1/64 step of one sample, each starting up to 18/64 sample and\n"
+                    "150 Hz off. Four slots.\n");
+    stim_free(stim);
+    return result;
+}
+
+/* A first DMRS that finds both buffers busy */
+static int overrun(void)
+{
+    struct stim *stim = stim_new(lanes, 1001);
+    uint64_t state = 1001;
+    struct air air[9];
+    int id[9] = {0, 1, 2, 3, 4, 5, 6, 7, 40};
+    int setup, p1, result;
+
+    for (int u = 0; u < 9; u++) {
+        air[u].delay = uniform_between(&state, 0.5, 4.0);
+        air[u].doppler = uniform_between(&state, -8000.0, 8000.0);
+        air[u].index = stim_user(stim, id[u], air[u].delay, air[u].doppler, 700.0);
+    }
+    setup = stim_symbol(stim, TFE_MARKER_SKIP, 36, FAST);
+    stim_symbol(stim, TFE_MARKER_DMRS1, 36, 72);
+    stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+    stim_symbol(stim, TFE_MARKER_DMRS2, 36, 72);
+    stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+    stim_symbol(stim, TFE_MARKER_DMRS1, 36, 72);
+    stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+    p1 = stim_symbol(stim, TFE_MARKER_PRACH, 36, 72);
+    stim_symbol(stim, TFE_MARKER_PRACH, 36, 72);
+    stim_symbol(stim, TFE_MARKER_DMRS1, 36, 72);
+    stim_symbol(stim, TFE_MARKER_DMRS2, 36, 72);
+    stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
+
+    configure(stim, air, id, 8, stim_start(stim, setup), 0, 60.0);
+    stim_replica(stim, stim_start(stim, setup) + 100, 1, air[8].index);
+    stim_user_span(stim, air[8].index, p1, STIM_MAX_SYMBOLS);
+    stim_preamble(stim, air[8].index, p1, 150);
+    stim_prach(stim, stim_start(stim, p1 - 1) + 100, 1, 40, 64, 4 * (150 + (int)floor(air[8].delay)) - 200,
+               -64 * 150, stim_freq_word(air[8].doppler), 0);
+
+    stim_read(stim, stim_samples(stim) - 1, 8000, 0, 5, 0);
+    stim_read(stim, stim_samples(stim) - 1, 8000, 0, 4, 0);
+    stim_read(stim, stim_samples(stim) - 1, 8000, 40, 4, 0);
+
+    result = finish(stim, "overrun",
+                    "Overrun: after a normal slot and a first DMRS, a PRACH request of 64 passes\n"
+                    "(user 40) takes the first of two back-to-back PRACH captures. The first DMRS\n"
+                    "that follows finds one buffer in the PRACH job and the other still capturing,\n"
+                    "so it is dropped and every prompt-valid flag is cleared: the next second DMRS\n"
+                    "gives records with frequency valid 0. Read target 5 at the end shows one\n"
+                    "dropped capture and the full sample count.\n");
+    if (tfe_model_dropped(stim_model(stim)) != 1) {
+        fprintf(stderr, "overrun: %d captures dropped, expected 1\n", tfe_model_dropped(stim_model(stim)));
+        result = 1;
+    }
+    stim_free(stim);
+    return result;
+}
+
 struct entry {
     const char *name;
     int (*make)(void);
@@ -155,6 +669,14 @@ struct entry {
 static const struct entry cases[] = {
     {"workload", workload},
     {"egress", egress},
+    {"config_traffic", config_traffic},
+    {"prach_between", prach_between},
+    {"window", window},
+    {"inflight", inflight},
+    {"reset", reset},
+    {"doppler", doppler},
+    {"grid", grid},
+    {"overrun", overrun},
 };
 
 int main(int argc, char **argv)

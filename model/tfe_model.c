@@ -736,6 +736,30 @@ static void settle_seeds(struct tfe_model *model, int64_t before)
     }
 }
 
+/* A seed still in flight that may land on either side of user u's prefetch */
+static int meet_seed(struct tfe_model *model, int u, const struct timing *t)
+{
+    for (int s = 0; s < model->seeds; s++) {
+        struct seed *seed = &model->seed[s];
+        struct tfe_state state;
+
+        if (seed->user != u || seed->lo > t->p_hi)
+            continue;
+        state = seed->state;
+        if (!seed->race) {
+            error(model, "seed of user %d meets the user's next job", u);
+            apply_seed(model, s);
+            return 1;
+        }
+        for (int k = s; k + 1 < model->seeds; k++)
+            model->seed[k] = model->seed[k + 1];
+        model->seeds--;
+        start_race(model, u, &state, 1);
+        return 1;
+    }
+    return 0;
+}
+
 /* Runs every job whose prefetch is certainly before cycle "now" */
 
 static void finish_batch(struct tfe_model *model, int64_t free_lo, int64_t free_hi)
@@ -800,6 +824,8 @@ static void advance(struct tfe_model *model, int64_t now)
             }
             settle_seeds(model, t.p_lo);
             if (!user_has_job(model, batch, u, -1))
+                continue;
+            if (meet_seed(model, u, &t))
                 continue;
             for (int v = batch->cursor; v < u; v++) {
                 if (user_has_job(model, batch, v, -1)) {
@@ -891,41 +917,68 @@ static void capture_full(struct tfe_model *model, int b)
     note(model, "capture full in buffer %d, kind %d, stamp %u", b, batch->kind, batch->stamp);
 }
 
+/* Buffer choice for a marker: the free one, or the one not used last when both are */
+static int choose_buffer(const struct tfe_model *model, const int free[2])
+{
+    if (free[0] && free[1])
+        return 1 - model->last_buffer;
+    if (free[0])
+        return 0;
+    if (free[1])
+        return 1;
+    return -1;
+}
+
 static void start_capture(struct tfe_model *model, unsigned marker)
 {
     int64_t free_lo[4], free_hi[4];
     struct timing t;
-    int candidate[2];
-    int count = 0;
+    int state[2];           /* 0 busy, 1 free, 2 either */
+    int choice = -2;
 
     project(model, -1, -1, -1, &t, free_lo, free_hi);
     for (int b = 0; b < 2; b++) {
         const struct buffer *buffer = &model->buffer[b];
         int64_t lo = buffer->free_lo, hi = buffer->free_hi;
-        int free;
 
         if (buffer->writing) {
-            free = 0;
-        } else if (buffer->queued) {
+            state[b] = 0;
+            continue;
+        }
+        if (buffer->queued) {
             for (int k = 0; k < model->batches; k++) {
                 if (model->batch[k].buf == b) {
                     lo = free_lo[k];
                     hi = free_hi[k];
                 }
             }
-            free = model->cycle > hi + LATENCY;
-            if (!free && model->cycle >= lo - LATENCY)
-                error(model, "marker %u meets the end of buffer %d's jobs", marker, b);
-        } else {
-            free = 1;
-            if (model->cycle <= hi + LATENCY)
-                error(model, "marker %u meets the end of buffer %d's jobs", marker, b);
         }
-        if (free)
-            candidate[count++] = b;
+        if (model->cycle > hi + LATENCY)
+            state[b] = 1;
+        else if (model->cycle < lo - LATENCY)
+            state[b] = 0;
+        else
+            state[b] = 2;
     }
 
-    if (count == 0) {
+    /* a buffer whose end of jobs is near only matters if it changes the choice */
+    for (int a = 0; a < 2; a++) {
+        for (int c = 0; c < 2; c++) {
+            int free[2];
+            int pick;
+            if ((state[0] != 2 && a) || (state[1] != 2 && c))
+                continue;
+            free[0] = state[0] == 2 ? a : state[0];
+            free[1] = state[1] == 2 ? c : state[1];
+            pick = choose_buffer(model, free);
+            if (choice == -2)
+                choice = pick;
+            else if (choice != pick)
+                error(model, "marker %u meets the end of a buffer's jobs", marker);
+        }
+    }
+
+    if (choice < 0) {
         if (model->dropped < 0xffff)
             model->dropped++;
         note(model, "marker %u dropped", marker);
@@ -941,10 +994,15 @@ static void start_capture(struct tfe_model *model, unsigned marker)
     }
 
     {
-        int b = count == 2 ? 1 - model->last_buffer : candidate[0];
-        struct buffer *buffer = &model->buffer[b];
+        struct buffer *buffer = &model->buffer[choice];
 
-        model->last_buffer = b;
+        if (buffer->queued) {
+            /* jobs certainly over: the batch is done with this buffer */
+            for (int k = 0; k < model->batches; k++)
+                if (model->batch[k].buf == choice)
+                    error(model, "marker %u takes buffer %d before its jobs are run", marker, choice);
+        }
+        model->last_buffer = choice;
         buffer->writing = 1;
         buffer->queued = 0;
         buffer->kind = (int)marker;
@@ -966,7 +1024,7 @@ static void start_capture(struct tfe_model *model, unsigned marker)
         }
         buffer->length = marker == TFE_MARKER_PRACH ? TFE_PRACH_LENGTH
                                                     : buffer->cp + TFE_BODY + TFE_GUARD;
-        note(model, "marker %u starts a capture in buffer %d, stamp %u", marker, b, buffer->stamp);
+        note(model, "marker %u starts a capture in buffer %d, stamp %u", marker, choice, buffer->stamp);
     }
 }
 

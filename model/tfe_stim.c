@@ -517,7 +517,7 @@ int stim_build(struct stim *stim)
             } else {
                 event->beat.data = packet->words[w];
                 event->beat.tuser = 1;
-                event->beat.last = w == words - 1;
+                event->beat.last = w == words - 1 && !(packet->flags & STIM_OPEN);
                 event->beat.flags = w == words - 1 ? packet->flags : 0;
             }
             cursor += length + (w + 1 < words ? packet->spread : 0);
@@ -581,6 +581,8 @@ int stim_build(struct stim *stim)
     free(cycle);
 
     stim->model = tfe_model_new(stim->lanes);
+    if (getenv("TFE_LOG"))
+        tfe_model_log(stim->model, stderr);
     for (int b = 0; b < stim->beat_count; b++)
         errors += tfe_model_beat(stim->model, &stim->beat[b]);
     errors += tfe_model_finish(stim->model);

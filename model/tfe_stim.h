@@ -36,6 +36,7 @@ int stim_start(const struct stim *stim, int symbol);
 int stim_samples(const struct stim *stim);
 
 /* Packets and resets, placed after sample "at" (absolute index), "offset" cycles later */
+#define STIM_OPEN 0x100u    /* packet flag: the last word goes without tlast */
 void stim_packet(struct stim *stim, int at, int offset, const uint32_t *words, int count,
                  unsigned flags);
 void stim_replica(struct stim *stim, int at, int offset, int user);
