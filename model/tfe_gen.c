@@ -242,6 +242,19 @@ static int config_traffic(void)
     stim_prach(stim, at + 4, 2, 20, 4, 2031 - lanes * 3, 0, 0, 0);
     stim_prach(stim, at + 5, 2, 21, 1, 400, 0, 0, 0);
 
+    /* a replica write cut short after 37 words keeps its first nine whole 128-bit words */
+    {
+        uint32_t part[38];
+        const uint8_t *codes = stim_replica_codes(stim, air[11].index);
+        part[0] = (1u << 28) | ((uint32_t)id[11] << 22);
+        for (int w = 0; w < 37; w++) {
+            part[1 + w] = 0;
+            for (int i = 0; i < 8; i++)
+                part[1 + w] |= (uint32_t)((codes[8 * w + i] ^ 2) & 15) << (4 * i);
+        }
+        stim_packet(stim, stim_start(stim, slot[1][1]) + 250, 2, part, 38, 0);
+    }
+
     /* user 7 leaves between slots 1 and 2, user 2 is written again between its DMRS of slot 2 */
     stim_user_write(stim, stim_start(stim, slot[1][3]) + 300, 5, id[7], 0, 0, 0, 0);
     stim_user_write(stim, stim_start(stim, slot[2][1]) + 300, 5, id[2], 1,
@@ -256,7 +269,9 @@ static int config_traffic(void)
                     "samples, also during captures and jobs of other users; gains that end in the\n"
                     "middle of a second DMRS (they apply to it) and gains that end among its jobs\n"
                     "(they apply from the next capture); reads of all 16 targets; format errors\n"
-                    "(wrong lengths, commands 0, 6 and 15, a lost tlast); PRACH rejects (0 and 65\n"
+                    "(wrong lengths, commands 0, 6 and 15, a lost tlast, a replica write cut after\n"
+                    "37 words, which keeps its first nine whole 128-bit words with the I signs of\n"
+                    "user 58's samples 0 to 287 flipped); PRACH rejects (0 and 65\n"
                     "passes, windows outside the capture, a second request while one is pending);\n"
                     "a user leaving and a user written between its two DMRS (frequency valid 0).\n");
     stim_free(stim);

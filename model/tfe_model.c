@@ -308,6 +308,11 @@ void tfe_model_log(struct tfe_model *model, FILE *log)
 
 /* Job timing */
 
+/*
+ * A job's state word can be fetched while the job two ahead of it still
+ * streams (one job in the setup stage, one waiting in the scheduler), so
+ * the prefetch window opens at the start of that earlier job.
+ */
 static void job_timing(const struct tfe_model *model, const struct batch *batch, int passes,
                        int64_t prev_start_lo, int64_t prev_end_lo, int64_t prev_end_hi,
                        struct timing *t)
@@ -318,7 +323,7 @@ static void job_timing(const struct tfe_model *model, const struct batch *batch,
     (void)model;
     t->start_lo = max64(full_lo, prev_end_lo);
     t->start_hi = max64(full_hi, prev_end_hi + SWITCH);
-    t->p_lo = max64(full_lo, prev_start_lo - LATENCY);
+    t->p_lo = max64(full_lo, prev_start_lo - STREAM - SWITCH - LATENCY);
     t->p_hi = t->start_hi;
     t->end_lo = t->start_lo + (int64_t)passes * STREAM;
     t->end_hi = t->start_hi + (int64_t)passes * STREAM + (int64_t)(passes - 1) * SWITCH;
@@ -1154,6 +1159,24 @@ static void run_read(struct tfe_model *model, unsigned u, unsigned target, int d
     }
 }
 
+/* Replica words 1 to "words" of the open packet, which whole 128-bit words they make */
+static void write_replica(struct tfe_model *model, unsigned u, int words)
+{
+    struct user *user = &model->user[u];
+    struct timing t;
+
+    if (words <= 0)
+        return;
+    if (overlap(user->stream_lo, user->stream_hi, model->packet_first_cycle, model->cycle + LATENCY) ||
+        (next_job_of(model, (int)u, -1, NULL, &t) && t.start_lo <= model->cycle + LATENCY))
+        error(model, "replica write to user %d meets its job", u);
+    for (int w = 0; w < words; w++)
+        for (int i = 0; i < 8; i++)
+            user->replica[8 * w + i] = (model->packet[1 + w] >> (4 * i)) & 15;
+    user->replica_lo = model->packet_first_cycle;
+    user->replica_hi = model->cycle + LATENCY;
+}
+
 static void run_packet(struct tfe_model *model, unsigned flags)
 {
     static const int beats[16] = {0, 65, 3, 2, 3, 1};
@@ -1164,25 +1187,24 @@ static void run_packet(struct tfe_model *model, unsigned flags)
 
     if (command > 5 || beats[command] == 0 || beats[command] != count) {
         note(model, "packet %08x of %d beats: format error", header, count);
+        if (command == TFE_CMD_READ) {
+            reply(model, command, u, TFE_STATUS_FORMAT, header & 15, 0);
+            emit(model, &model->results, 0, 0, 0, 1, 1, 0);
+            return;
+        }
+        if (command == TFE_CMD_REPLICA && count > beats[command])
+            error(model, "replica write of %d beats, whose extra words the interface leaves open", count);
+        if (command == TFE_CMD_REPLICA)
+            write_replica(model, u, (count - 1) / 4 * 4);
         reply(model, command, u, TFE_STATUS_FORMAT, 0, 1);
         return;
     }
 
     switch (command) {
-    case TFE_CMD_REPLICA: {
-        struct user *user = &model->user[u];
-        struct timing t;
-        if (overlap(user->stream_lo, user->stream_hi, model->packet_first_cycle, model->cycle + LATENCY) ||
-            (next_job_of(model, (int)u, -1, NULL, &t) && t.start_lo <= model->cycle + LATENCY))
-            error(model, "replica write to user %d meets its job", u);
-        for (int w = 0; w < 64; w++)
-            for (int i = 0; i < 8; i++)
-                user->replica[8 * w + i] = (model->packet[1 + w] >> (4 * i)) & 15;
-        user->replica_lo = model->packet_first_cycle;
-        user->replica_hi = model->cycle + LATENCY;
+    case TFE_CMD_REPLICA:
+        write_replica(model, u, 64);
         reply(model, command, u, TFE_STATUS_DONE, 0, 1);
         break;
-    }
     case TFE_CMD_USER: {
         struct tfe_state state;
         memset(&state, 0, sizeof state);
