@@ -13,7 +13,7 @@ LANES ?= $(if $(RTL_LANES),$(RTL_LANES),8)
 MODEL := tfe_arith.c tfe_model.c tfe_stim.c
 HEADERS := tfe_model.h tfe_stim.h
 
-.PHONY: all cases test test-faults clean
+.PHONY: all cases check-cases test test-faults clean
 
 all: $(BUILD)/tfe_gen $(BUILD)/tfe_test $(BUILD)/tfe_run
 
@@ -24,6 +24,13 @@ $(BUILD)/%: %.c $(MODEL) $(HEADERS)
 cases: $(BUILD)/tfe_gen
 	@mkdir -p $(CASES)
 	$(BUILD)/tfe_gen $(LANES) $(CASES) $(CASE)
+
+# The committed cases must be what the generator writes now
+check-cases: $(BUILD)/tfe_gen
+	rm -rf $(BUILD)/cases
+	mkdir -p $(BUILD)/cases
+	$(BUILD)/tfe_gen $(LANES) $(BUILD)/cases
+	diff -r -q $(BUILD)/cases $(CASES)
 
 test: $(BUILD)/tfe_test
 	$(BUILD)/tfe_test

@@ -1,18 +1,15 @@
-/*
- * Transaction-level model of the TFE. Beats are taken in order with their
- * cycle, jobs run in ascending user order once their capture is full, and
- * each job is executed when its prefetch is certainly over. Cycle bounds on
- * every internal event tell whether an outcome depends on timing that the
- * model does not know; such a case is reported as an error, or gives two
- * outcomes where the generator asked for a race.
- */
+/* Transaction-level model of the TFE block */
 #include <stdarg.h>
 #include <stdlib.h>
 #include <string.h>
 
 #include "tfe_model.h"
 
-/* Timing bounds, in cycles */
+/*
+ * Bounds on internal timing, in cycles. Every event gets a window from these,
+ * and an outcome that depends on where inside a window something lands is
+ * reported, or split into outcomes A and B where the generator asked for it.
+ */
 #define LATENCY 300
 #define STREAM 518
 #define SWITCH 42

@@ -1,5 +1,6 @@
 /* Model tests: tfe_test [--fault=NAME] [--expect-failure] [TEST...] */
 #include <math.h>
+#include <stdarg.h>
 #include <stdio.h>
 #include <stdlib.h>
 #include <string.h>
@@ -13,10 +14,6 @@
 
 static int checks_failed;
 
-static void check(int condition, const char *format, ...)
-    __attribute__((format(printf, 2, 3)));
-
-#include <stdarg.h>
 static void check(int condition, const char *format, ...)
 {
     va_list args;
