@@ -33,11 +33,11 @@ $(BUILD)/files.f: $(DESIGN) $(MAKEFILE_LIST)
 	mkdir -p $(@D)
 	printf '%s\n' $(foreach file,$(SOURCES),$(if $(filter /%,$(file)),$(file),$(ROOT)/$(file))) > $@
 
-$(BUILD)/verilator/Vtfe_tb: $(BUILD)/files.f $(shell cat $(BUILD)/files.f 2>/dev/null)
+$(BUILD)/verilator/Vtfe_tb: $(BUILD)/files.f $(BUILD)/models/fakeram_256x128.v $(shell cat $(BUILD)/files.f 2>/dev/null)
 	mkdir -p $(@D)
 	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 \
 	  --top-module tfe_tb -Mdir $(@D)/obj -o ../Vtfe_tb -f $(BUILD)/files.f > $(@D)/build.log 2>&1 \
-	  || { tail -30 $(@D)/build.log; exit 1; }
+	  || { grep -A4 '%Error' $(@D)/build.log; exit 1; }
 
 # Each run must end on BENCH PASS; the log of every run stays in build/tb
 RUN_DIR ?= $(ROOT)

@@ -453,10 +453,44 @@ module tfe_tb;
   endfunction
 
   // Monitor
+  // Tasks are inlined with all their locals into the calling block in Verilator, which made the bench cost
+  // more than the design. The block below only samples and flags, and a second block runs when needed.
+
+  localparam int TREADY_IN_RESET = 0;
+  localparam int UPD_VALID_IN_RESET = 1;
+  localparam int M_VALID_IN_RESET = 2;
+  localparam int TREADY_LATE = 3;
+  localparam int INGRESS_CHANGED = 4;
+  localparam int UPD_DROPPED = 5;
+  localparam int UPD_CHANGED = 6;
+  localparam int M_DROPPED = 7;
+  localparam int M_CHANGED = 8;
+  localparam int CONTROL_UNKNOWN = 9;
+  localparam int UPD_UNKNOWN = 10;
+  localparam int M_UNKNOWN = 11;
+  localparam int WATCHDOG = 12;
+
+  event cycle_event;
+  logic [12:0] faults = '0;
+  bit reset_edge = 1'b0;
+  bit segment_jump = 1'b0;
+  bit upd_take = 1'b0;
+  bit m_take = 1'b0;
+  int seen_since_release = 0;
+  logic [63:0] seen_upd_data = '0;
+  logic [65:0] seen_m_beat = '0;
+  logic [63:0] before_upd_data = '0;
+  logic [65:0] before_m_beat = '0;
+  logic [2:0] seen_control = '0;
 
   always @(posedge clk_core) begin
     cycle++;
     ingress_taken = 1'b0;
+    reset_edge = 1'b0;
+    segment_jump = 1'b0;
+    faults = '0;
+    upd_take = 1'b0;
+    m_take = 1'b0;
 
     // Reset tracking, counted in samples of rst_core_n
     if (!rst_core_n) begin
@@ -474,19 +508,43 @@ module tfe_tb;
     // The port register and one more register put three edges between rst_core_n and the outputs
     if (reset_low_cycles == 4) begin
       reset_acted = 1'b1;
-      if (stim_reset_pending) begin
-        stim_reset_pending = 1'b0;
-        skip_to_next_segment();
-      end
-      reply_open = 1'b0;
-      figure_next = 1'b0;
+      reset_edge = 1'b1;
+      segment_jump = stim_reset_pending;
+      stim_reset_pending = 1'b0;
     end
 
     if (reset_acted && loaded && !finished) begin
-      check_reset_outputs();
-      check_handshake_rules();
-      check_unknowns();
-      monitor_beats();
+      faults[TREADY_IN_RESET] = reset_low_cycles >= 4 && s_axis_tready;
+      faults[UPD_VALID_IN_RESET] = (reset_low_cycles >= 4 || awaiting_ready) && upd_valid;
+      faults[M_VALID_IN_RESET] = (reset_low_cycles >= 4 || awaiting_ready) && m_axis_tvalid;
+      faults[TREADY_LATE] = reset_low_cycles == 0 && cycles_since_release > 3 && !s_axis_tready;
+      faults[INGRESS_CHANGED] = last_s_valid && !last_s_ready &&
+                                (!s_axis_tvalid || {s_axis_tlast, s_axis_tuser, s_axis_tdata} != last_s_beat);
+      faults[UPD_DROPPED] = reset_low_cycles == 0 && last_upd_valid && !last_upd_ready && !upd_valid;
+      faults[UPD_CHANGED] = reset_low_cycles == 0 && last_upd_valid && !last_upd_ready && upd_valid &&
+                            upd_data != last_upd_data;
+      faults[M_DROPPED] = reset_low_cycles == 0 && last_m_valid && !last_m_ready && !m_axis_tvalid;
+      faults[M_CHANGED] = reset_low_cycles == 0 && last_m_valid && !last_m_ready && m_axis_tvalid &&
+                          {m_axis_tlast, m_axis_tuser, m_axis_tdata} != last_m_beat;
+      faults[CONTROL_UNKNOWN] = $isunknown({s_axis_tready, upd_valid, m_axis_tvalid});
+      faults[UPD_UNKNOWN] = upd_valid === 1'b1 && $isunknown(upd_data);
+      faults[M_UNKNOWN] = m_axis_tvalid === 1'b1 && $isunknown({m_axis_tdata, m_axis_tuser, m_axis_tlast});
+      if (reset_low_cycles == 0 && s_axis_tready)
+        awaiting_ready = 1'b0;
+      ingress_taken = s_axis_tvalid && s_axis_tready;
+      upd_take = upd_valid && upd_ready;
+      m_take = m_axis_tvalid && m_axis_tready;
+    end
+    faults[WATCHDOG] = loaded && !finished && cycle > cycle_limit;
+
+    if (reset_edge || faults != 0 || upd_take || m_take) begin
+      seen_since_release = cycles_since_release;
+      seen_upd_data = upd_data;
+      seen_m_beat = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
+      before_upd_data = last_upd_data;
+      before_m_beat = last_m_beat;
+      seen_control = {s_axis_tready, upd_valid, m_axis_tvalid};
+      ->cycle_event;
     end
 
     last_s_valid = s_axis_tvalid;
@@ -498,117 +556,103 @@ module tfe_tb;
     last_m_valid = m_axis_tvalid;
     last_m_ready = m_axis_tready;
     last_m_beat = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
+  end
 
-    if (loaded && !finished && cycle > cycle_limit) begin
+  always @(cycle_event) begin
+    if (reset_edge) begin
+      reply_open = 1'b0;
+      figure_next = 1'b0;
+      $asserton;
+    end
+    if (segment_jump)
+      skip_to_next_segment();
+    report_faults();
+    if (upd_take)
+      take_beat(UPDATES, seen_upd_data, 1'b0);
+    if (m_take)
+      take_result_beat(seen_m_beat[63:0], seen_m_beat[64], seen_m_beat[65]);
+    if (faults[WATCHDOG]) begin
       report_error($sformatf("case %s: watchdog at %0d cycles, stimulus line %0d of %0d", case_name, cycle,
                              stim_position, stim_count));
       finish_run();
     end
   end
 
-  task automatic check_reset_outputs();
-    begin
-      if (reset_low_cycles >= 4 && s_axis_tready)
-        report_error("s_axis_tready high while rst_core_n has been low for 4 cycles");
-      if ((reset_low_cycles >= 4 || awaiting_ready) && upd_valid)
-        report_error("upd_valid high during reset or before s_axis_tready has risen after it");
-      if ((reset_low_cycles >= 4 || awaiting_ready) && m_axis_tvalid)
-        report_error("m_axis_tvalid high during reset or before s_axis_tready has risen after it");
-      if (reset_low_cycles == 0 && cycles_since_release > 3 && !s_axis_tready)
-        report_error($sformatf("s_axis_tready low in cycle %0d after rst_core_n rose (at most 3 allowed)",
-                               cycles_since_release));
-    end
-    if (reset_low_cycles == 0 && s_axis_tready)
-      awaiting_ready = 1'b0;
-  endtask
-
-  task automatic check_handshake_rules();
-    if (last_s_valid && !last_s_ready) begin
-      if (!s_axis_tvalid || {s_axis_tlast, s_axis_tuser, s_axis_tdata} != last_s_beat)
-        report_error("bench: ingress beat changed or withdrawn before its handshake");
-    end
-    if (reset_low_cycles == 0 && last_upd_valid && !last_upd_ready) begin
-      if (!upd_valid)
-        report_error($sformatf("upd_valid fell before the handshake (upd_data %h)", last_upd_data));
-      else if (upd_data != last_upd_data)
-        report_error($sformatf("upd_data changed before the handshake: %h then %h", last_upd_data, upd_data));
-    end
-    if (reset_low_cycles == 0 && last_m_valid && !last_m_ready) begin
-      if (!m_axis_tvalid)
-        report_error($sformatf("m_axis_tvalid fell before the handshake (m_axis_tdata %h)", last_m_beat[63:0]));
-      else if ({m_axis_tlast, m_axis_tuser, m_axis_tdata} != last_m_beat)
-        report_error($sformatf("m_axis beat changed before the handshake: data %h user %0d last %0d, then %h %0d %0d",
-                               last_m_beat[63:0], last_m_beat[64], last_m_beat[65],
-                               m_axis_tdata, m_axis_tuser, m_axis_tlast));
-    end
-  endtask
-
-  task automatic check_unknowns();
-    if ($isunknown({s_axis_tready, upd_valid, m_axis_tvalid}))
+  task automatic report_faults();
+    if (faults[TREADY_IN_RESET])
+      report_error("s_axis_tready high while rst_core_n has been low for 4 cycles");
+    if (faults[UPD_VALID_IN_RESET])
+      report_error("upd_valid high during reset or before s_axis_tready has risen after it");
+    if (faults[M_VALID_IN_RESET])
+      report_error("m_axis_tvalid high during reset or before s_axis_tready has risen after it");
+    if (faults[TREADY_LATE])
+      report_error($sformatf("s_axis_tready low in cycle %0d after rst_core_n rose (at most 3 allowed)",
+                             seen_since_release));
+    if (faults[INGRESS_CHANGED])
+      report_error("bench: ingress beat changed or withdrawn before its handshake");
+    if (faults[UPD_DROPPED])
+      report_error($sformatf("upd_valid fell before the handshake (upd_data %h)", before_upd_data));
+    if (faults[UPD_CHANGED])
+      report_error($sformatf("upd_data changed before the handshake: %h then %h", before_upd_data, seen_upd_data));
+    if (faults[M_DROPPED])
+      report_error($sformatf("m_axis_tvalid fell before the handshake (m_axis_tdata %h)", before_m_beat[63:0]));
+    if (faults[M_CHANGED])
+      report_error($sformatf("m_axis beat changed before the handshake: data %h user %0d last %0d, then %h %0d %0d",
+                             before_m_beat[63:0], before_m_beat[64], before_m_beat[65],
+                             seen_m_beat[63:0], seen_m_beat[64], seen_m_beat[65]));
+    if (faults[CONTROL_UNKNOWN])
       report_error($sformatf("unknown control output: s_axis_tready %b upd_valid %b m_axis_tvalid %b",
-                             s_axis_tready, upd_valid, m_axis_tvalid));
-    if (upd_valid === 1'b1 && $isunknown(upd_data))
-      report_error($sformatf("unknown bits in upd_data %h", upd_data));
-    if (m_axis_tvalid === 1'b1 && $isunknown({m_axis_tdata, m_axis_tuser, m_axis_tlast}))
-      report_error($sformatf("unknown bits in the result beat %h user %b last %b", m_axis_tdata, m_axis_tuser,
-                             m_axis_tlast));
+                             seen_control[2], seen_control[1], seen_control[0]));
+    if (faults[UPD_UNKNOWN])
+      report_error($sformatf("unknown bits in upd_data %h", seen_upd_data));
+    if (faults[M_UNKNOWN])
+      report_error($sformatf("unknown bits in the result beat %h user %b last %b", seen_m_beat[63:0],
+                             seen_m_beat[64], seen_m_beat[65]));
   endtask
 
-  task automatic monitor_beats();
-    ingress_taken = s_axis_tvalid && s_axis_tready;
-
-    if (upd_valid && upd_ready)
-      take_beat(UPDATES, upd_data, 1'b0);
-
-    if (m_axis_tvalid && m_axis_tready) begin
-      if (reply_open && !m_axis_tuser)
-        report_error($sformatf("record %h sent between the two beats of a reply", m_axis_tdata));
-      if (m_axis_tuser) begin
-        if (figure_next) begin
-          figure_word = m_axis_tdata;
-          figure_seen = 1'b1;
-        end
-        figure_next = !m_axis_tlast && m_axis_tdata[3:0] == 4'd5 && m_axis_tdata[15:12] == 4'd6;
-        reply_open = !m_axis_tlast;
-      end else begin
-        check_record_property(m_axis_tdata);
+  task automatic take_result_beat(logic [63:0] data, logic user, logic last);
+    if (reply_open && !user)
+      report_error($sformatf("record %h sent between the two beats of a reply", data));
+    if (user) begin
+      if (figure_next) begin
+        figure_word = data;
+        figure_seen = 1'b1;
       end
-      take_beat(m_axis_tuser ? REPLIES : RECORDS, m_axis_tdata, m_axis_tlast);
-    end
-  endtask
-
-  task automatic check_record_property(logic [63:0] record);
-    if (test_name == "doppler" && record[63:56] == 8'd1 && record[46]) begin
-      if ($signed(record[31:16]) > 1 || $signed(record[31:16]) < -1)
+      figure_next = !last && data[3:0] == 4'd5 && data[15:12] == 4'd6;
+      reply_open = !last;
+    end else if (test_name == "doppler" && data[63:56] == 8'd1 && data[46]) begin
+      if ($signed(data[31:16]) > 1 || $signed(data[31:16]) < -1)
         report_error($sformatf("user %0d reports %0d Hz under constant Doppler (at most 1 Hz allowed)",
-                               record[45:40], $signed(record[31:16])));
+                               data[45:40], $signed(data[31:16])));
     end
+    take_beat(user ? REPLIES : RECORDS, data, last);
   endtask
 
   // Egress ready patterns
 
+  int ready_pattern = 0;
+  int ready_gap [2] = '{0, 0};
+
   initial begin
-    automatic int gap [2] = '{0, 0};
     void'($value$plusargs("ready=%s", ready_mode));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    upd_ready = 1'b1;
-    m_axis_tready = 1'b1;
-    forever begin
-      @(negedge clk_core);
-      if (ready_mode == "random") begin
-        upd_ready = 1'($urandom_range(0, 1));
-        m_axis_tready = 1'($urandom_range(0, 1));
-      end else if (ready_mode == "single") begin
-        // One cycle high, then low for 1 to 3 cycles
-        for (int p = 0; p < 2; p++) begin
-          if (gap[p] == 0)
-            gap[p] = $urandom_range(2, 4);
-          gap[p]--;
-        end
-        upd_ready = (gap[0] == 0);
-        m_axis_tready = (gap[1] == 0);
+    ready_pattern = (ready_mode == "random") ? 1 : (ready_mode == "single") ? 2 : 0;
+  end
+
+  always @(negedge clk_core) begin
+    if (ready_pattern == 1) begin
+      upd_ready <= 1'($urandom_range(0, 1));
+      m_axis_tready <= 1'($urandom_range(0, 1));
+    end else if (ready_pattern == 2) begin
+      // One cycle high, then low for 1 to 3 cycles
+      for (int p = 0; p < 2; p++) begin
+        if (ready_gap[p] == 0)
+          ready_gap[p] = $urandom_range(2, 4);
+        ready_gap[p]--;
       end
+      upd_ready <= (ready_gap[0] == 0);
+      m_axis_tready <= (ready_gap[1] == 0);
     end
   end
 
@@ -619,25 +663,74 @@ module tfe_tb;
     forever #(period_ns / 2.0) clk_core = ~clk_core;
   end
 
-  // Stimulus
+  // Stimulus, driven on the falling edge
 
-  task automatic apply_reset(int length);
+  typedef enum {STOPPED, POWER_ON, RESETTING, WAITING, OFFERING, DONE} driver_state_t;
+  driver_state_t driver_state = STOPPED;
+  int countdown = 0;
+
+  task automatic start_entry();
+    logic [63:0] entry;
     s_axis_tvalid = 1'b0;
-    rst_core_n = 1'b0;
-    stim_reset_pending = 1'b1;
-    repeat (length) @(negedge clk_core);
-    rst_core_n = 1'b1;
+    if (stim_position >= stim_count) begin
+      driver_state = DONE;
+      return;
+    end
+    entry = stim[stim_position];
+    if (entry[37]) begin
+      rst_core_n = 1'b0;
+      stim_reset_pending = 1'b1;
+      countdown = int'(entry[63:48]);
+      driver_state = RESETTING;
+    end else if (entry[63:48] != 0) begin
+      countdown = int'(entry[63:48]);
+      driver_state = WAITING;
+    end else begin
+      offer_beat(entry);
+    end
   endtask
 
   task automatic offer_beat(logic [63:0] entry);
-    s_axis_tvalid = 1'b0;
-    repeat (entry[63:48]) @(negedge clk_core);
     s_axis_tdata = entry[31:0];
     s_axis_tuser = entry[35:32];
     s_axis_tlast = entry[36];
     s_axis_tvalid = 1'b1;
-    do @(negedge clk_core); while (!ingress_taken && !finished);
+    driver_state = OFFERING;
   endtask
+
+  always @(negedge clk_core) begin
+    if (!finished) begin
+      case (driver_state)
+        POWER_ON: begin
+          countdown--;
+          if (countdown == 0) begin
+            rst_core_n = 1'b1;
+            start_entry();
+          end
+        end
+        RESETTING: begin
+          countdown--;
+          if (countdown == 0) begin
+            rst_core_n = 1'b1;
+            stim_position++;
+            start_entry();
+          end
+        end
+        WAITING: begin
+          countdown--;
+          if (countdown == 0)
+            offer_beat(stim[stim_position]);
+        end
+        OFFERING: begin
+          if (ingress_taken) begin
+            stim_position++;
+            start_entry();
+          end
+        end
+        default: ;
+      endcase
+    end
+  end
 
   task automatic finish_run();
     if (finished)
@@ -670,7 +763,7 @@ module tfe_tb;
              period_ns);
 
     if (!(test_name inside {"workload", "config_traffic", "prach_between", "egress", "window", "inflight",
-                            "reset", "doppler", "grid"}))
+                            "reset", "doppler", "grid", "overrun"}))
       report_error($sformatf("unknown test %s", test_name));
     if (!(ready_mode inside {"always", "random", "single"}))
       report_error($sformatf("unknown ready pattern %s", ready_mode));
@@ -681,19 +774,11 @@ module tfe_tb;
       return;
     end
 
-    // Power-on reset
+    // Power-on reset, then the stimulus
     rst_core_n = 1'b0;
-    repeat (power_on_cycles) @(negedge clk_core);
-    rst_core_n = 1'b1;
-
-    for (int i = 0; i < stim_count && !finished; i++) begin
-      if (stim[i][37])
-        apply_reset(int'(stim[i][63:48]));
-      else
-        offer_beat(stim[i]);
-      stim_position = i + 1;
-    end
-    s_axis_tvalid = 1'b0;
+    countdown = power_on_cycles;
+    driver_state = POWER_ON;
+    wait (driver_state == DONE || finished);
 
     while (!all_consumed() && !finished)
       @(negedge clk_core);
@@ -720,7 +805,10 @@ module tfe_tb;
     finish_run();
   endtask
 
+  // A random start state can break the design's assertions before its reset registers have loaded, so
+  // they are held off until the power-on reset has acted.
   initial begin
+    $assertoff;
     for (int p = 0; p < 256; p++)
       point_choice[p] = 0;
     run_test();
