@@ -409,8 +409,6 @@ module tfe_tb;
                                  case_name, describe_expected(stream, index), data, point,
                                  differences(stream, 1'b0, line[63:0], data),
                                  differences(stream, 1'b0, other[63:0], data)));
-        if (point_choice[point] != 0)
-          $display("note: sweep point %0d shows outcome %s", point, point_choice[point] == 1 ? "A" : "B");
       end else if (point_choice[point] == 1 && !match_a) begin
         report_error($sformatf("case %s: %s beat %h breaks outcome A, which sweep point %0d showed earlier:%s",
                                case_name, describe_expected(stream, index), data, point,
@@ -633,13 +631,6 @@ module tfe_tb;
   int ready_pattern = 0;
   int ready_gap [2] = '{0, 0};
 
-  initial begin
-    void'($value$plusargs("ready=%s", ready_mode));
-    void'($value$plusargs("seed=%d", seed));
-    void'($urandom(seed));
-    ready_pattern = (ready_mode == "random") ? 1 : (ready_mode == "single") ? 2 : 0;
-  end
-
   always @(negedge clk_core) begin
     if (ready_pattern == 1) begin
       upd_ready <= 1'($urandom_range(0, 1));
@@ -754,6 +745,10 @@ module tfe_tb;
 
   task automatic run_test();
     void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("ready=%s", ready_mode));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    ready_pattern = (ready_mode == "random") ? 1 : (ready_mode == "single") ? 2 : 0;
     case_name = test_name;
     void'($value$plusargs("case=%s", case_name));
     case_dir = {"tests/cases/", case_name};
