@@ -19,21 +19,62 @@
     "rtl/tfe.sv"
   ],
   "inc": [],
-  "clocks": [{"port": "clk_core", "period_ns": 0.9042, "target_ns": 0.9042}],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": true},
+  "clocks": [
+    {
+      "port": "clk_core",
+      "period_ns": 0.9042,
+      "target_ns": 0.9042
+    }
+  ],
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "tfe_tb",
-    "files": ["tb/tfe_tb.sv"],
+    "files": [
+      "tb/tfe_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=config_traffic",
+      "+test=prach_between",
+      "+test=egress +ready=random +seed=3",
+      "+test=egress +ready=single +seed=5",
+      "+test=window",
+      "+test=inflight",
+      "+test=reset +verilator+rand+reset+2",
+      "+test=doppler",
+      "+test=grid",
+      "+test=overrun"
+    ],
+    "timescale": "1ns/1ps"
   },
   "spec": "doc/spec.rst",
   "model": "model/tfe_model.c",
-  "macros": ["fakeram_256x128", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/tfe_func.sdc"]},
-  "goal": {"figure": "bench_symbol_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/tfe_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_symbol_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -40,7 +40,7 @@ The second round's are S1 to S5.
      - The grid is centred on the delay rounded to a quarter sample. Each
        lane's interpolator and replica delay are set per job in registers.
      - model test sweeping the delay over every 1/64 sample at LANES 6, 8 and
-       12, bench run ``doppler``
+       12, bench run ``grid``
    * - R4
      - A window with its interpolator taps and late lanes reads past the end of
        a 548-sample capture, and a 44-sample prefix loses body samples.
@@ -72,14 +72,14 @@ The second round's are S1 to S5.
      - medium
      - A seed clears the prompt-valid flag, and a second DMRS without it holds
        the frequency loop and marks the record.
-     - bench run ``prach_seed``
+     - bench run ``prach_between``
    * - R8
      - A user write or seed to a user whose word is in flight is overwritten by
        the job's write-back.
      - medium
      - tfe_state keeps a hold entry per job slot. The write replaces the job's
        write-back, and the ingress is never stalled.
-     - bench run ``state_sweep`` (write and seed swept over the window, one of
+     - bench run ``inflight`` (write and seed swept over the window, one of
        the two stated outcomes accepted)
    * - R9
      - With halos outside the channels the macro band is wider than the core
@@ -103,7 +103,7 @@ The second round's are S1 to S5.
      - The flag is cleared by the second-DMRS job that uses it, by a user
        write and by a seed, and all flags are cleared when a first-DMRS capture
        is dropped.
-     - bench run ``overrun``, bench run ``prach_seed``
+     - bench run ``overrun``, bench run ``prach_between``
    * - S2
      - With an even lane count, lanes at ``k - (LANES-1)/2`` quarters need
        delays of 1/8 sample that the interpolators cannot make, so the loop
@@ -112,7 +112,7 @@ The second round's are S1 to S5.
      - Lane ``floor(LANES/2)`` sits on the rounded delay, and the timing error
        is the lane's real delay minus the unrounded tracked delay.
      - model test sweeping the delay at LANES 6, 8 and 12 (settles on the true
-       delay), bench run ``doppler``
+       delay), bench run ``grid``
    * - S3
      - A PRACH request over the full window runs for three symbols and loses
        the next DMRS captures of every user.
@@ -130,7 +130,7 @@ The second round's are S1 to S5.
      - Configuration never stalls the ingress. Four hold entries, one per job
        in flight, the later write winning. Reply space is reserved at the header,
        and a packet without it is discarded and counted.
-     - bench run ``state_sweep``, ready assertion in every bench run
+     - bench run ``inflight``, ready assertion in every bench run
        (``s_axis_tready`` high outside reset)
    * - S5
      - A start phase advanced from the capture stamp but applied at a later

@@ -253,10 +253,11 @@ Reset
 -----
 
 ``rst_core_n`` is sampled by a register at the port and reaches the units
-through one more register. It must be held low for at least 4 cycles. While
-it is low, and until at most three cycles after it rises, ``s_axis_tready``,
-``upd_valid`` and ``m_axis_tvalid`` are low, and every clock gate is held
-open. Reset clears every user's active and prompt-valid flag, both FIFOs,
+through one more register. It must be held low for at least 4 cycles. From
+the third clock edge after it is sampled low until at most three cycles after
+it rises, ``s_axis_tready``, ``upd_valid`` and ``m_axis_tvalid`` are low, and
+every clock gate is held open. Before that third edge a beat can still
+transfer. Reset clears every user's active and prompt-valid flag, both FIFOs,
 the captures in progress and waiting, a pending PRACH request, the status
 counters and the sample counter, and sets the default gains. It does not
 clear the SRAMs: replicas and state words keep their contents but are not
