@@ -1,0 +1,102 @@
+# Sundance-TFE: synthesis and layout
+
+include tools/tools.mk
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+LANES   ?= 8
+THREADS ?= 8
+WORK    := build/flow/lanes$(LANES)
+
+export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+export FLOW_WORK := $(WORK)
+export THREADS
+
+RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+
+.PHONY: synth floorplan scan pdn gpl place cts route eco ci-flow eqcheck layout-check layout-check-fails FORCE
+.SECONDARY:
+.DELETE_ON_ERROR:
+
+synth: $(WORK)/synth/tfe.v
+floorplan scan pdn gpl place cts route eco: %: $(WORK)/%.odb
+
+# Stamps
+# A stage runs again when the content of its inputs or settings changes, not
+# their dates. Each stamp holds a hash of both and is only rewritten when that
+# hash changes.
+define stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(sort $(filter-out FORCE,$^)); echo '$(1)'; echo '$(TOOL_VERSIONS)'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# Synthesis
+$(WORK)/synth.stamp: $(RTL) design.json tools/synth.tcl tools/tools.mk constraints/tfe_func.sdc FORCE
+	$(call stamp,LANES=$(LANES) SLVT_PRICE=$(SLVT_PRICE) SLVT_CAP=$(SLVT_CAP))
+
+$(WORK)/synth/tfe.v: $(WORK)/synth.stamp
+	@mkdir -p $(@D) $(WORK)/logs
+	rm -rf $(@D)/stages
+	printf '%s\n' $(RTL) > $(@D)/files.f
+	$(call synthesize,$(@D),$(LANES),$(@D)/files.f) > $(WORK)/logs/synth.log 2>&1 \
+		|| { tail -20 $(WORK)/logs/synth.log; exit 1; }
+	grep -h 'FLOW-040' $(WORK)/logs/synth.log
+	cat $(@D)/vt.rpt
+
+# Layout stages, each on the database of the one before. A stage is the
+# script flow/STAGE.tcl, which loads the database of the stage before it and
+# saves its own. The clock tree, routing and ECO stages slot in the same way.
+FLOW_COMMON := flow/setup.tcl constraints/tfe_func.sdc constraints/tfe_shift.sdc tools/tools.mk
+floorplan_inputs := $(WORK)/synth/tfe.v
+scan_inputs := $(WORK)/floorplan.odb
+pdn_inputs := $(WORK)/scan.odb
+gpl_inputs := $(WORK)/pdn.odb flow/stitch.tcl
+place_inputs := $(WORK)/gpl.odb flow/report.tcl
+cts_inputs := $(WORK)/place.odb flow/report.tcl
+route_inputs := $(WORK)/cts.odb flow/report.tcl
+eco_inputs := $(WORK)/route.odb flow/report.tcl
+
+.SECONDEXPANSION:
+$(WORK)/%.stamp: $$($$*_inputs) flow/%.tcl $(FLOW_COMMON) FORCE
+	$(call stamp,$*)
+
+$(WORK)/%.odb: $(WORK)/%.stamp
+	@mkdir -p $(WORK)/logs
+	$(call layout,flow/$*.tcl,$(WORK)/logs/$*.log) > /dev/null \
+		|| { grep -E 'ERROR|Error' $(WORK)/logs/$*.log | tail -5; exit 1; }
+	@if [ -f $(WORK)/$*.rpt ]; then cat $(WORK)/$*.rpt; fi
+
+# CI: through global placement, then the flow's own checks
+ci-flow: $(WORK)/gpl.odb
+	CHECK_STAGE=gpl $(call layout,flow/checks.tcl,$(WORK)/logs/checks.log) | grep -E '^FAIL|checks'
+	@if grep -E '^\[WARNING STA-[0-9]+\] .*(not found|does nothing)' $(WORK)/logs/checks.log; then \
+		echo 'constraints name objects that do not exist'; exit 1; fi
+	$(MAKE) --no-print-directory layout-check LAYOUT_STAGE=floorplan
+	$(MAKE) --no-print-directory layout-check LAYOUT_STAGE=gpl
+
+# Layout targets: utilization, keep-outs, pin sides, macro orientation, chains
+# and routing layers, read from a stage's DEF
+LAYOUT_STAGE ?= gpl
+LAYOUT_DEF ?= $(WORK)/$(LAYOUT_STAGE).def
+layout-check: $(WORK)/$(LAYOUT_STAGE).odb
+	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_STAGE=$(LAYOUT_STAGE) \
+		openroad -no_init -no_splash -exit -threads 4 scripts/check_layout.tcl | grep -E '^(pass|FAIL|layout)' 
+
+# The check has to fail on a copy with a macro turned back to R0 and on one
+# with an egress pin moved to the west edge.
+layout-check-fails: $(WORK)/gpl.odb
+	python3 scripts/broken_layouts.py $(WORK)/gpl.def $(WORK)/broken
+	for case in macro_r0 pin_west; do \
+		if LAYOUT_DEF=$(WORK)/broken/$$case.def LAYOUT_STAGE=gpl \
+			openroad -no_init -no_splash -exit -threads 4 scripts/check_layout.tcl > $(WORK)/broken/$$case.log 2>&1; then \
+			echo "layout check passed the broken copy $$case"; exit 1; fi; \
+		grep -q "^FAIL $$(sed -n 1p $(WORK)/broken/$$case.expect)" $(WORK)/broken/$$case.log \
+			|| { echo "layout check failed $$case for another reason"; tail $(WORK)/broken/$$case.log; exit 1; }; \
+		echo "layout check fails $$case as it should"; \
+	done
+
+# Equivalence of the last CI netlist with the RTL, scan held off
+eqcheck: $(WORK)/gpl.odb
+	$(call prove,$(WORK)/eqcheck,$(LANES),$(WORK)/synth/files.f,$(WORK)/gpl.v,$(WORK)/synth/stages)

@@ -1,0 +1,124 @@
+# Outline, macro band, pins and taps
+source flow/setup.tcl
+
+read_verilog $work/synth/tfe.v
+link_design tfe
+read_modes
+set_wire_values
+
+# Outline from the synthesized area
+set block [ord::get_db_block]
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {[microns [$master getWidth]] * [microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+    } else {
+        set cell_area [expr {$cell_area + $area}]
+    }
+}
+set utilization 0.53
+set aspect 1.5
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+
+# Rows come in eights, so that a macro flush with the north edge has its M4
+# pins on track whether it is mirrored (MX) or turned (R180).
+set row_height 0.27
+set site_width 0.054
+set margin 1.08
+set rows [expr {8 * round(sqrt($core_area / $aspect) / $row_height / 8)}]
+set core_height [expr {$rows * $row_height}]
+set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+set core_left $margin
+set core_bottom $margin
+set core_right [expr {$margin + $core_width}]
+set core_top [expr {$margin + $core_height}]
+set die_right [expr {$core_right + $margin}]
+set die_top [expr {$core_top + $margin}]
+initialize_floorplan -site asap7sc7p5t -die_area [list 0 0 $die_right $die_top] \
+    -core_area [list $core_left $core_bottom $core_right $core_top]
+source $platform/openRoad/make_tracks.tcl
+puts [format "core %.3f x %.3f um for %.1f um2 of cells and %.1f um2 of macros" \
+    $core_width $core_height $cell_area $macro_area]
+
+# Macro band along the north edge
+# Pairs face each other over a channel, and neighbouring pairs abut back to
+# back. An SRAM has its pins on the west edge in R0, with the clock pin at the
+# top. R180 turns the pins east and MX keeps them west, and both bring the
+# clock pin to the south side next to the logic.
+set channel 16.0
+set halo 2.0
+set band {
+    u_cap0 fakeram_256x128 R180
+    u_cap1 fakeram_256x128 MX
+    u_rep0 fakeram_256x128 R180
+    u_rep1 fakeram_256x128 MX
+    u_rep2 fakeram_256x128 R180
+    u_rep3 fakeram_256x128 MX
+    u_state fakeram7_64x256 MX
+}
+set x $core_left
+set placed {}
+set channels {}
+foreach {level master orient} $band {
+    set inst [find_macro $master $level]
+    set width [microns [[$inst getMaster] getWidth]]
+    set bottom [expr {$core_top - [microns [[$inst getMaster] getHeight]]}]
+    if {$level eq "u_state"} {
+        set left [expr {$core_right - $width}]
+        set band_width [expr {$x + $channel + $width - $core_left}]
+        if {$band_width > $core_width} {
+            error [format "the macro band needs %.2f um, the core is %.2f um wide" $band_width $core_width]
+        }
+    } elseif {$orient eq "MX"} {
+        set left [expr {$x + $channel}]
+    } else {
+        set left $x
+    }
+    if {$left > $x} { lappend channels $x $left [expr {max($bottom, [lindex $placed end])}] }
+    place_macro -macro_name [$inst getName] -location [list $left $bottom] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    lappend placed $inst $orient $bottom
+    set x [expr {$left + $width}]
+}
+set band_bottom [tcl::mathfunc::min {*}[lmap {inst orient bottom} $placed {set bottom}]]
+puts [format "macro band %.2f um in a core %.2f um wide" $band_width $core_width]
+
+# Soft blockages in the channel mouths, below the SRAM registers
+set mouth 6.0
+foreach {left right bottom} $channels {
+    create_blockage -soft -region [list [expr {$left + $halo}] [expr {$bottom - $mouth}] \
+        [expr {$right - $halo}] $bottom]
+}
+
+# Rows and taps
+# Rows stop 2 um short of every macro edge. That is the halo on the pin faces
+# and the south edges, since the backs abut each other or the core edge, and
+# it leaves a strip free along the back of u_rep3.
+tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_ASAP7_75t_R \
+    -halo_width_x $halo -halo_width_y $halo
+
+# Pins
+# Ingress on the west edge below the band, reset near the southwest corner,
+# egress on the east edge below u_state. Each scan_in and scan_out pair sits
+# on the south edge under the column of flops that its chain will stitch.
+set chains 16
+set west_top [expr {$band_bottom - $halo}]
+set east_top [expr {[lindex $placed end] - $halo}]
+place_pin -pin_name clk_core -layer M5 -location [list [expr {$core_left + 0.5}] 0] -force_to_die_boundary
+place_pin -pin_name scan_en -layer M5 -location [list [expr {$core_left + $core_width / 2}] 0] -force_to_die_boundary
+for {set chain 0} {$chain < $chains} {incr chain} {
+    set centre [expr {$core_left + ($chain + 0.5) * $core_width / $chains}]
+    place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list [expr {$centre - 1}] 0] -force_to_die_boundary
+    place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$centre + 1}] 0] -force_to_die_boundary
+}
+set_io_pin_constraint -pin_names rst_core_n -region left:2-6
+set_io_pin_constraint -pin_names {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid s_axis_tready} \
+    -region left:8-$west_top
+set_io_pin_constraint -pin_names {upd_data[*] upd_valid upd_ready m_axis_tdata[*] m_axis_tuser m_axis_tlast m_axis_tvalid m_axis_tready} \
+    -region right:2-$east_top
+place_pins -hor_layers M4 -ver_layers M5
+
+save_stage floorplan
