@@ -5,7 +5,7 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-LANES   ?= 8
+LANES   ?= 6
 THREADS ?= 8
 WORK    := build/flow/lanes$(LANES)
 

@@ -1,6 +1,6 @@
 // TFE top: ports, reset registers, clock gates and unit instances
 module tfe #(
-  parameter int LANES = 8
+  parameter int LANES = 6
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,
