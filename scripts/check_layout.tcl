@@ -81,6 +81,31 @@ foreach inst $macros {
 }
 check macros [expr {[llength $macros] == 7}] "[llength $macros] SRAMs placed"
 
+# Macro band: flush with the north edge, inside the core width, and 16 um
+# channels between facing pin faces
+set needed 0.0
+foreach inst $macros {
+    set needed [expr {$needed + [um [[$inst getBBox] getDX]] + ([$inst getOrient] eq "MX" ? 16.0 : 0.0)}]
+}
+set flush [llength [lmap inst $macros {expr {[[$inst getBBox] yMax] == [$core yMax] ? 1 : [continue]}}]]
+check band_width [expr {$needed <= [um [$core dx]]}] [format "the band needs %.2f um of a core %.2f um wide" $needed [um [$core dx]]]
+check band_north [expr {$flush == [llength $macros]}] "$flush of [llength $macros] SRAMs flush with the north core edge"
+foreach inst $macros {
+    if {[$inst getOrient] ne "MX"} continue
+    set box [$inst getBBox]
+    set gap ""
+    foreach other $macros {
+        set far [$other getBBox]
+        if {[$far xMax] <= [$box xMin] && [$far yMax] > [$box yMin] && [$box yMax] > [$far yMin]} {
+            set distance [expr {[$box xMin] - [$far xMax]}]
+            if {$gap eq "" || $distance < $gap} { set gap $distance }
+        }
+    }
+    if {$gap ne ""} {
+        check channel [expr {[um $gap] >= 15.99}] [format "%.2f um west of %s" [um $gap] [$inst getName]]
+    }
+}
+
 # Soft blockages in the channel mouths
 set soft 0
 foreach blockage [$block getBlockages] {
