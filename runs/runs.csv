@@ -4,3 +4,5 @@ place-l7-1,7,place,11.8,0.0,5650.3,22.0,0.0995,,57829,9000.0,9a9dd71,setup met,l
 place-l8-1,8,place,28.0,0.0,5647.2,22.5,0.0996,,58728,9171.1,9a9dd71,setup met,lanes-trial.rst
 pdn-l8-before,8,pdn,,,,,,,,,9a9dd71,grid in 7 parts,power-grid-stacks.rst
 pdn-l8-1,8,pdn,,,,,,,,,9a9dd71,grid whole,power-grid-stacks.rst
+eqcheck-l8-1,8,gpl,,,,,,,,,9a9dd71,equivalent,
+eqcheck-l6-1,6,gpl,,,,,,,,,5a93547,equivalent,
