@@ -64,12 +64,6 @@ module tfe_state #(
   logic [SLOT_BITS-1:0] slot_head;
   logic [SLOT_BITS-1:0] slot_tail;
 
-  function automatic logic [SLOTS-1:0] in_flight(input logic [5:0] user);
-    for (int slot = 0; slot < SLOTS; slot++) begin
-      in_flight[slot] = slot_valid[slot] & (slot_user[slot] == user);
-    end
-  endfunction
-
   logic [SLOTS-1:0] cfg_hit;
   logic [SLOTS-1:0] wb_hit;
   logic [SLOTS-1:0] prefetch_hit;
@@ -82,9 +76,11 @@ module tfe_state #(
   logic         pending_prefetch;
   logic [5:0]   pending_prefetch_user;
 
-  assign cfg_hit      = in_flight(cfg_user);
-  assign wb_hit       = in_flight(pending_wb_user);
-  assign prefetch_hit = in_flight(pending_prefetch_user);
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_hit
+    assign cfg_hit[slot]      = slot_valid[slot] & (slot_user[slot] == cfg_user);
+    assign wb_hit[slot]       = slot_valid[slot] & (slot_user[slot] == pending_wb_user);
+    assign prefetch_hit[slot] = slot_valid[slot] & (slot_user[slot] == pending_prefetch_user);
+  end
 
   // Port arbitration
   logic cfg_read;
