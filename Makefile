@@ -100,3 +100,11 @@ layout-check-fails: $(WORK)/gpl.odb
 # Equivalence of the last CI netlist with the RTL, scan held off
 eqcheck: $(WORK)/gpl.odb
 	$(call prove,$(WORK)/eqcheck,$(LANES),$(WORK)/synth/files.f,$(WORK)/gpl.v,$(WORK)/synth/stages)
+
+# Continuous integration, the test command of the README
+.PHONY: ci placed-def
+ci:
+	scripts/ci.sh
+
+placed-def:
+	@echo $(WORK)/gpl.def

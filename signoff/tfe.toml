@@ -2,9 +2,9 @@ include = "signoff/tfe.limits.toml"
 design = "design.json"
 
 [files]
-synth = "build/synth/tfe.v"
-def = "build/final/tfe.def"
-gds = "build/final/tfe.gds"
+synth = "build/flow/lanes6/synth/tfe.v"
+def = "build/flow/lanes6/final.def"
+gds = "build/flow/lanes6/final.gds"
 
 [[mode]]
 name = "func"

@@ -1,0 +1,59 @@
+#!/usr/bin/env bash
+# Every landing: model, testbench and mutants, the flow through global
+# placement with its checks, equivalence, early sign-off and the layout check.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+threads=${THREADS:-8}
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    echo "=== $name"
+    if "$@"; then
+        passed=$((passed + 1))
+        echo "=== $name: pass ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "=== $name: FAIL ($((SECONDS - start)) s)"
+    fi
+}
+
+# Sign-off verdicts: PARTIAL and OPEN are the passing ones here
+signoff_step() {
+    local out=$1
+    shift
+    signoff run signoff/tfe.toml --out "$out" -j "$threads" "$@" | tee "$out.log"
+    local status=${PIPESTATUS[0]}
+    [ "$status" -eq 0 ] && tail -1 "$out.log" | grep -qE '^SIGNOFF (PARTIAL|OPEN|PASS)'
+}
+
+mkdir -p build/signoff
+
+# model
+step "model tests" make -C model test
+step "model tests fail on planted faults" make -C model test-faults
+step "committed cases match the generator" make -C model check-cases
+
+# RTL, testbench and mutants
+step "sign-off lock, design, bench, coverage, mutants" \
+    signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants
+
+# layout through global placement
+step "flow through global placement with its checks" make ci-flow THREADS="$threads"
+step "layout check fails on broken layouts" make layout-check-fails THREADS="$threads"
+step "equivalence of the placed netlist with the RTL" make eqcheck THREADS="$threads"
+step "early sign-off on the placed layout" \
+    signoff_step build/signoff/ci_early --early "$(make -s --no-print-directory placed-def)"
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
