@@ -225,7 +225,7 @@ uint64_t tfe_beat_encode(const struct tfe_beat *beat)
 {
     return (uint64_t)beat->data | ((uint64_t)(beat->tuser & 15) << 32) |
            ((uint64_t)(beat->last & 1) << 36) | ((uint64_t)(beat->reset & 1) << 37) |
-           ((uint64_t)(beat->idle & 0xffff) << 48);
+           ((uint64_t)(beat->repeat & TFE_REPEAT_MAX) << 40) | ((uint64_t)(beat->idle & 0xffff) << 48);
 }
 
 void tfe_beat_decode(uint64_t line, struct tfe_beat *beat)
@@ -234,6 +234,7 @@ void tfe_beat_decode(uint64_t line, struct tfe_beat *beat)
     beat->tuser = (unsigned)(line >> 32) & 15;
     beat->last = (unsigned)(line >> 36) & 1;
     beat->reset = (unsigned)(line >> 37) & 1;
+    beat->repeat = (unsigned)(line >> 40) & TFE_REPEAT_MAX;
     beat->idle = (unsigned)(line >> 48) & 0xffff;
     beat->flags = 0;
 }
@@ -1346,12 +1347,14 @@ int tfe_model_beat(struct tfe_model *model, const struct tfe_beat *beat)
 
     model->cycle += beat->idle;
 
-    advance(model, model->cycle);
-    if (beat->tuser & 1)
-        take_packet_beat(model, beat);
-    else
-        take_sample(model, beat);
-    model->cycle += 1;
+    for (unsigned copy = 0; copy <= beat->repeat; copy++) {
+        advance(model, model->cycle);
+        if (beat->tuser & 1)
+            take_packet_beat(model, beat);
+        else
+            take_sample(model, beat);
+        model->cycle += 1;
+    }
     return model->errors - before;
 }
 

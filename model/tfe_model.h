@@ -132,8 +132,10 @@ struct tfe_beat {
     unsigned last;
     unsigned reset;
     unsigned idle;
+    unsigned repeat;    /* further copies of a sample beat, back to back */
     unsigned flags;     /* generator notes, not part of the file */
 };
+#define TFE_REPEAT_MAX 255u
 #define TFE_BEAT_DONT_CARE 1u   /* the reply's data word is timing dependent */
 #define TFE_BEAT_RACE 2u        /* the write may meet the user's job in flight */
 

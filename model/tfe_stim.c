@@ -637,10 +637,29 @@ static int write_outputs(const char *path, const struct tfe_output_list *list, i
     return 0;
 }
 
+/* Plain samples that follow beat b back to back and equal it, which one line can carry */
+static unsigned repeats_after(const struct stim *stim, int b)
+{
+    const struct tfe_beat *first = &stim->beat[b];
+    unsigned count = 0;
+
+    if (first->reset || first->tuser != 0)
+        return 0;
+    while (count < TFE_REPEAT_MAX && b + 1 + (int)count < stim->beat_count) {
+        const struct tfe_beat *next = &stim->beat[b + 1 + (int)count];
+        if (next->reset || next->tuser != 0 || next->idle != 0 || next->data != first->data ||
+            next->last != first->last)
+            break;
+        count++;
+    }
+    return count;
+}
+
 int stim_write(const struct stim *stim, const char *directory, const char *description)
 {
     char path[1024];
     FILE *file;
+    int lines = 0;
     const struct tfe_output_list *updates = tfe_model_updates(stim->model);
     const struct tfe_output_list *results = tfe_model_results(stim->model);
 
@@ -655,8 +674,13 @@ int stim_write(const struct stim *stim, const char *directory, const char *descr
         perror(path);
         return 1;
     }
-    for (int b = 0; b < stim->beat_count; b++)
-        fprintf(file, "%016llx\n", (unsigned long long)tfe_beat_encode(&stim->beat[b]));
+    for (int b = 0; b < stim->beat_count; b++) {
+        struct tfe_beat beat = stim->beat[b];
+        beat.repeat = repeats_after(stim, b);
+        fprintf(file, "%016llx\n", (unsigned long long)tfe_beat_encode(&beat));
+        b += (int)beat.repeat;
+        lines++;
+    }
     fclose(file);
 
     snprintf(path, sizeof path, "%s/upd.hex", directory);
@@ -672,7 +696,7 @@ int stim_write(const struct stim *stim, const char *directory, const char *descr
         perror(path);
         return 1;
     }
-    fprintf(file, "%x\n%x\n%x\n", stim->beat_count, updates->count, results->count);
+    fprintf(file, "%x\n%x\n%x\n", lines, updates->count, results->count);
     fclose(file);
 
     snprintf(path, sizeof path, "%s/case.txt", directory);
