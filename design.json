@@ -52,7 +52,8 @@
       "+test=reset +verilator+rand+reset+2",
       "+test=doppler",
       "+test=grid",
-      "+test=overrun"
+      "+test=overrun",
+      "+test=long_run +ready=hold"
     ],
     "timescale": "1ns/1ps"
   },

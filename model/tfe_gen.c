@@ -676,6 +676,78 @@ static int overrun(void)
     return result;
 }
 
+/* A sample count past 2^18, a held update port and captures with no signal */
+static int long_run(void)
+{
+    struct stim *stim = stim_new(lanes, 1103);
+    uint64_t state = 1103;
+    struct air air[16];
+    int id[16];
+    int setup, pause, quiet, between, at, result;
+
+    for (int u = 0; u < 16; u++) {
+        id[u] = 3 * u + 4;
+        air[u].delay = uniform_between(&state, 0.5, 4.0);
+        air[u].doppler = uniform_between(&state, -8000.0, 8000.0);
+        air[u].index = stim_user(stim, id[u], air[u].delay, air[u].doppler, 500.0);
+    }
+    setup = stim_symbol(stim, TFE_MARKER_SKIP, 36, FAST);
+
+    /* 16 second-DMRS jobs, more than the update FIFO takes while the port is held */
+    stim_symbol(stim, TFE_MARKER_DMRS2, 36, 72);
+    stim_symbol(stim, TFE_MARKER_SKIP, 36, FAST);
+
+    /* samples at one a cycle until the sample counter is past 2^18 */
+    stim_fill(stim, TFE_MARKER_SKIP, 270000, 0x00050003u, 1);
+    pause = stim_symbol(stim, TFE_MARKER_SKIP, 36, FAST);
+
+    stim_symbol(stim, TFE_MARKER_DMRS1, 36, 72);
+    stim_symbol(stim, TFE_MARKER_SKIP, 36, FAST);
+    stim_symbol(stim, TFE_MARKER_DMRS2_LONG, 44, 72);
+    quiet = stim_symbol(stim, TFE_MARKER_SKIP, 36, FAST);
+
+    /* no signal at all: quality 0 in every record */
+    stim_fill(stim, TFE_MARKER_DMRS2, 36 + TFE_BODY + TFE_GUARD, 0, 72);
+    stim_symbol(stim, TFE_MARKER_SKIP, 36, FAST);
+    stim_fill(stim, TFE_MARKER_PRACH, TFE_PRACH_LENGTH, 0, 72);
+    between = stim_symbol(stim, TFE_MARKER_SKIP, 36, FAST);
+    stim_fill(stim, TFE_MARKER_PRACH, TFE_PRACH_LENGTH, 0, 72);
+    stim_symbol(stim, TFE_MARKER_SKIP, 36, FAST);
+
+    configure(stim, air, id, 16, stim_start(stim, setup), 8, 100.0);
+
+    /* user written once the count has bit 18 set, then read back at once */
+    at = stim_start(stim, pause) + 10;
+    stim_user_write(stim, at, 1, id[0], 1, stim_delay_word(air[0].delay) - 12,
+                    stim_freq_word(air[0].doppler - 60.0), 0);
+    stim_read(stim, at + 20, 1, id[0], 0, 0);
+    stim_read(stim, at + 20, 2, id[0], 1, 0);
+
+    /* one pass, then two, so the best of the passes is taken both ways */
+    stim_prach(stim, stim_start(stim, quiet) + 100, 1, id[5], 1, 400, -64 * 100,
+               stim_freq_word(air[5].doppler), 0);
+    stim_prach(stim, stim_start(stim, between) + 100, 1, id[6], 2, 600, -64 * 150,
+               stim_freq_word(air[6].doppler), 0);
+
+    stim_read(stim, stim_samples(stim) - 1, 8000, id[5], 0, 0);
+    stim_read(stim, stim_samples(stim) - 1, 8000, id[5], 1, 0);
+    stim_read(stim, stim_samples(stim) - 1, 8000, id[6], 0, 0);
+    stim_read(stim, stim_samples(stim) - 1, 8000, id[9], 0, 0);
+    stim_read(stim, stim_samples(stim) - 1, 8000, 0, 5, 0);
+    stim_read(stim, stim_samples(stim) - 1, 8000, 0, 6, TFE_BEAT_DONT_CARE);
+
+    result = finish(stim, "long_run",
+                    "Long run: 16 users (3u + 4) with a second DMRS whose 16 updates overflow the\n"
+                    "update FIFO when the port is held (run with ready hold), then 270,000 samples at\n"
+                    "one a cycle, so the sample counter and every later stamp have bit 18 set. User 4\n"
+                    "is written and read back, a first and a second DMRS follow, then a second DMRS\n"
+                    "and two PRACH captures of zero samples, whose records have quality 0 (one pass\n"
+                    "seeds user 19, two passes seed user 22). Reads of targets 0, 1, 5 and 6 at the\n"
+                    "end (target 6 data don't care; the bench bounds it).\n");
+    stim_free(stim);
+    return result;
+}
+
 struct entry {
     const char *name;
     int (*make)(void);
@@ -692,6 +764,7 @@ static const struct entry cases[] = {
     {"doppler", doppler},
     {"grid", grid},
     {"overrun", overrun},
+    {"long_run", long_run},
 };
 
 int main(int argc, char **argv)

@@ -8,6 +8,8 @@ module tfe_tb;
   localparam int QUIET_CYCLES = 5000;
   localparam int DRAIN_CYCLES = 200000;
   localparam int ERROR_LIMIT = 20;
+  localparam int HOLD_CYCLES = 40000;
+  localparam int LONGEST_JOB_MIN = 20000;
 
   localparam int UPDATES = 0;
   localparam int RECORDS = 1;
@@ -274,7 +276,7 @@ module tfe_tb;
 
     // Stimulus
     for (int i = 0; i < stim_count; i++) begin
-      if (stim[i][47:38] != 0) begin
+      if (stim[i][39:38] != 0 || (stim[i][37] && stim[i][47:40] != 0)) begin
         report_error($sformatf("case %s: stim.hex line %0d has reserved bits set (%h)", case_name, i + 1, stim[i]));
         finish_run();
         return;
@@ -289,7 +291,7 @@ module tfe_tb;
         stim_resets++;
         stim_cycles += stim[i][63:48];
       end else begin
-        stim_cycles += stim[i][63:48] + 1;
+        stim_cycles += stim[i][63:48] + 1 + stim[i][47:40];
       end
     end
 
@@ -630,6 +632,7 @@ module tfe_tb;
 
   int ready_pattern = 0;
   int ready_gap [2] = '{0, 0};
+  int hold_count = 0;
 
   always @(negedge clk_core) begin
     if (ready_pattern == 1) begin
@@ -644,6 +647,11 @@ module tfe_tb;
       end
       upd_ready <= (ready_gap[0] == 0);
       m_axis_tready <= (ready_gap[1] == 0);
+    end else if (ready_pattern == 3) begin
+      // Update port low until HOLD_CYCLES after the first update appears
+      if (hold_count > 0 || (reset_acted && upd_valid))
+        hold_count++;
+      upd_ready <= (hold_count > HOLD_CYCLES);
     end
   end
 
@@ -659,6 +667,7 @@ module tfe_tb;
   typedef enum {STOPPED, POWER_ON, RESETTING, WAITING, OFFERING, DONE} driver_state_t;
   driver_state_t driver_state = STOPPED;
   int countdown = 0;
+  int repeats_left = 0;
 
   task automatic start_entry();
     logic [63:0] entry;
@@ -686,6 +695,7 @@ module tfe_tb;
     s_axis_tuser = entry[35:32];
     s_axis_tlast = entry[36];
     s_axis_tvalid = 1'b1;
+    repeats_left = int'(entry[47:40]);
     driver_state = OFFERING;
   endtask
 
@@ -713,7 +723,9 @@ module tfe_tb;
             offer_beat(stim[stim_position]);
         end
         OFFERING: begin
-          if (ingress_taken) begin
+          if (ingress_taken && repeats_left > 0) begin
+            repeats_left--;
+          end else if (ingress_taken) begin
             stim_position++;
             start_entry();
           end
@@ -748,7 +760,9 @@ module tfe_tb;
     void'($value$plusargs("ready=%s", ready_mode));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    ready_pattern = (ready_mode == "random") ? 1 : (ready_mode == "single") ? 2 : 0;
+    ready_pattern = (ready_mode == "random") ? 1 : (ready_mode == "single") ? 2 : (ready_mode == "hold") ? 3 : 0;
+    if (ready_pattern == 3)
+      upd_ready = 1'b0;
     case_name = test_name;
     void'($value$plusargs("case=%s", case_name));
     case_dir = {"tests/cases/", case_name};
@@ -758,9 +772,9 @@ module tfe_tb;
              period_ns);
 
     if (!(test_name inside {"workload", "config_traffic", "prach_between", "egress", "window", "inflight",
-                            "reset", "doppler", "grid", "overrun"}))
+                            "reset", "doppler", "grid", "overrun", "long_run"}))
       report_error($sformatf("unknown test %s", test_name));
-    if (!(ready_mode inside {"always", "random", "single"}))
+    if (!(ready_mode inside {"always", "random", "single", "hold"}))
       report_error($sformatf("unknown ready pattern %s", ready_mode));
     if (errors == 0)
       load_case();
@@ -796,6 +810,19 @@ module tfe_tb;
         if (figure_word[63:32] == 0 || figure_word[63:32] > 39456)
           report_error($sformatf("symbol_cycles %0d outside 1 to 39,456", figure_word[63:32]));
       end
+    end
+
+    // The held update port stops one capture's jobs for most of HOLD_CYCLES
+    if (test_name == "long_run") begin
+      if (ready_mode != "hold")
+        report_error("long_run: the longest-job bound needs +ready=hold");
+      else if (!figure_seen)
+        report_error("long_run: no reply to a read of target 6");
+      else if (figure_word[31:0] < LONGEST_JOB_MIN)
+        report_error($sformatf("longest DMRS job %0d cycles after a %0d-cycle hold of the update port, at least %0d expected",
+                               figure_word[31:0], HOLD_CYCLES, LONGEST_JOB_MIN));
+      else
+        $display("longest DMRS job %0d cycles", figure_word[31:0]);
     end
     finish_run();
   endtask
