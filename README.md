@@ -27,8 +27,9 @@ specification against the latest measured figure and the commit that gave it.
 | SLVT share | at most 25% of cells | 4.3% placed | run lanes-trial, 5a93547 |
 | Insertion delay, skew | 350 ps, 80 ps | not measured yet (no clock tree) | |
 | Static IR drop | 2% per rail | not measured yet | |
-| Mutants caught | 26 of 30, 14 of 20 in control | 25 of 30, 15 of 20 | sign-off mutants, 358bb2b |
-| Coverage | 90% of lines and branches | passes | sign-off coverage, 358bb2b |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off mutants, d17d003 |
+| Coverage | 90% of lines and branches | passes | sign-off coverage, d17d003 |
+| Testbench on the synthesized netlist, three random starts and all ones | every run passes | 12 of 12 runs pass (final netlist not yet built) | sign-off gatesim, 5a93547 |
 
 Open items stand in `signoff/pending` and `tb/pending` with their figures.
 
