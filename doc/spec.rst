@@ -286,6 +286,118 @@ captured.
   PRACH capture's stamp and both integrators at 0. It sets the active flag,
   clears the prompt-valid flag and writes one update and one PRACH record.
 
+Floorplan
+---------
+
+The block is a rectangle of about 1.5:1 with its long side east-west, sized
+so that cells and macros fill 53% of the core. With the synthesized cells at
+LANES 6 (7,818 um2 after the scan flops, run lanes-trial) and the macros at
+9,983 um2, the core needs ``(7,818 + 9,983) / 0.53 = 33,587`` um2, which at
+1.5:1 gives 225.3 by 149.0 um. Rows are counted in groups of eight (0.27 um
+each), so that a macro flush with the north edge has its pins on the routing
+tracks in either orientation.
+
+The seven macros stand in one band along the north edge, flush with it,
+because at 84 um they leave no room for a second row. The SRAMs have all
+their pins on one vertical edge, so they go in face-to-face pairs that share a
+16 um channel between pin faces, with the 2 um halos inside that width, while
+the backs of neighbouring pairs abut:
+
+====================  ============================  =============
+Part of the band      Width                         Total
+====================  ============================  =============
+u_cap0, u_cap1        16.72 + 16 + 16.72            49.44 um
+u_rep0, u_rep1        16.72 + 16 + 16.72            49.44 um
+u_rep2, u_rep3        16.72 + 16 + 16.72            49.44 um
+u_state               16 + 33.25                    49.25 um
+====================  ============================  =============
+
+The band needs 197.6 um of the 225.3 um core, and the 27.7 um left over
+widens the channel in front of u_state in the northeast corner. The band
+would still fit a core of 197.6 um, which 53% reaches at about 3,800 um2 of
+cells. Each SRAM is mirrored so that its clock pin comes to the south side of
+the band (MX where the pins face west, R180 where they face east), next to
+the logic and to the clock tree. The channels hold each SRAM's input and
+output registers, the shared write bus and the first read mux of a pair, and
+soft blockages keep other logic out of the channel mouths.
+
+The logic band below is 65 um high and follows the data from west to east:
+ingress and the parser under the capture pair, then the sample reader and
+derotator, the interpolators, the lanes under the replica pairs, the
+discriminator and loop filter under u_state, and the egress at the east edge.
+The ingress pins are on the west edge below the band, with ``rst_core_n``
+near the southwest corner, both egress ports are on the east edge, and
+``scan_en``, ``scan_in`` and ``scan_out`` are on the south edge, each chain's
+pair under the column of flops that the chain stitches. ``clk_core`` enters
+at the southwest corner, where the cluster spine ends. Signals and clocks use
+M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps over the whole
+core and the SRAMs (which join their M4 supply pins by vias), and M8 and M9
+straps that bring the supply in from the block pins on M9.
+
+Clocking and reset
+------------------
+
+``clk_core`` is the only clock, at 904.2 ps in the func mode and at 10 ns in
+the shift mode (``scan_en`` at 1). Every flop is a scan flop on one of 16
+chains, stitched by location after global placement and balanced to within
+10% of each other. The streaming units (sample reader, derotator,
+interpolators, lanes) and the post-processing units (discriminator and loop
+filter) each sit behind a clock gate whose enable comes from a register in
+the scheduler and whose test enable is ``scan_en``. Reset holds both gates
+open.
+
+The insertion delay from the clock pin to every flop and SRAM clock pin may
+be at most 350 ps, and the skew at most 80 ps, because the cluster spine
+balances all 16 instances. The budget is spent as follows, as an estimate
+before the tree is built:
+
+==========================================  ===========
+Part of the clock path                      Estimate
+==========================================  ===========
+trunk on M6/M7, corner to sink centroid     about 130 ps (160 um, four buffers)
+tree below the trunk, four levels           about 150 ps
+margin to the 350 ps limit                  about 70 ps
+==========================================  ===========
+
+The SRAM clock pins join the register tree rather than a tree of their own,
+so that the SRAMs are clocked with the registers that feed them. The tree is
+built with a skew bound of about half the 80 ps limit, because 5% OCV on 300
+ps of insertion already costs 30 ps between two sinks. That leaves almost no
+useful skew for the one-cycle loops, which must close as written.
+
+The reset is synchronous. ``rst_core_n`` is registered at the port and once
+more for distribution, and the units see an active-high reset after those
+two registers.
+
+Timing budgets
+--------------
+
+The func period is 904.2 ps at SS (0.63 V, 100 C), with 27 ps of setup
+uncertainty, 8 ps of hold uncertainty and 5% OCV on cells and nets (10% on
+the SRAMs, whose views are typical only). Port delays count from the mean
+clock arrival at the registers.
+
+=====================================  ==========  ==========================
+Path class                             Budget      Rule
+=====================================  ==========  ==========================
+register to register                   877 ps      one cycle less uncertainty
+ingress pin to port register           517 ps      360 ps outside, register next to the pin
+``s_axis_tready`` to pin               517 ps      from a register next to the pin
+``upd_data``, ``upd_valid`` to pin     427 ps      450 ps outside, register next to the pin
+``m_axis_*`` to pin                    472 ps      405 ps outside, register next to the pin
+``upd_ready`` to load enables          427 ps      ready drives the port register and the FIFO pop
+``m_axis_tready`` to load enables      472 ps      ready drives the port register and the FIFO pop
+SRAM read to channel register          877 ps      240 ps clock to output (218 ps typical, +10%)
+sample broadcast, replica mux hops     877 ps      registered at both ends of the hop
+=====================================  ==========  ==========================
+
+The two one-cycle loops are the NCO phase accumulate and each lane's
+accumulate with its reload at the user boundary. They take no timing
+exception. The product and the reload value are registered ahead of the
+adder, so each loop holds one 30- or 32-bit add, its saturation and a 2:1
+mux. SLVT cells are at most 25% of all cells and are kept for these loops and
+the hops that need them.
+
 Units
 -----
 
