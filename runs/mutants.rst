@@ -1,0 +1,46 @@
+Mutants
+=======
+
+The sign-off's mutants check draws 30 mutants over all modules and 20 more
+in control logic, and the testbench runs must catch 26 and 14 of them. The
+first run on the full RTL (LANES 8, eleven testbench runs, before commit
+7dba9c0) caught 25 and 15, so the first bar was missed.
+
+===================================  ===========  ============
+Run                                  All modules  Control
+===================================  ===========  ============
+eleven runs, LANES 8                 25 of 30     15 of 20
+twelve runs with long_run, LANES 6   29 of 30     16 of 20
+===================================  ===========  ============
+
+Three survivors showed what the runs never did. No run reached a sample
+count of 2^18, so a stuck bit 18 of the stamp in the state SRAM's write data
+was never seen. The longest-job counter was read as don't-care data, and every
+job of the workload has the same length, so a compare that always took the
+last job went unnoticed. Every tested user had a peak power of 48 bits or
+more, so a stuck bit 4 in the quality's bit length did nothing.
+
+The twelfth run, test=long_run with the update port held for 40,000 cycles
+(``+ready=hold``), sends 270,000 samples back to back so that later stamps
+carry bit 18, compares the read-back stamp and the status counters exactly,
+requires a longest DMRS job of at least 20,000 cycles (the RTL gives 36,640),
+and captures all-zero symbols, which give records of quality 0. The stim file
+takes a repeat count in bits [47:40] for this.
+
+Survivors that remain
+---------------------
+
+None of these can be seen at the ports, by reading the RTL, and hand-made
+copies of the first two pass all twelve runs.
+
+- A lane's ``product_valid`` reset value inverted: the sum made during reset
+  is overwritten by the next job's first product before anything reads it.
+- The sample reader's ``grid_step`` reset constant: once a job starts, the
+  grid is computed again from unchanged inputs.
+- The state port's ``prefetch_reading`` with its reset stuck off: the flag
+  clears on the second reset cycle, inside the 4-cycle minimum reset.
+- The sample reader's ``job_accept`` stuck at 1 for ``setup_kind``: the kind
+  changes at least two cycles after the grid steps have used it.
+- ``~wb_seed_hold`` stuck at 1 in the state port's write-back enable: it only
+  changes what a read of a user in mid-job returns in a short window, and the
+  interface leaves that order free.

@@ -27,7 +27,7 @@ specification against the latest measured figure and the commit that gave it.
 | SLVT share | at most 25% of cells | 4.3% placed | run lanes-trial, 5a93547 |
 | Insertion delay, skew | 350 ps, 80 ps | not measured yet (no clock tree) | |
 | Static IR drop | 2% per rail | not measured yet | |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | sign-off mutants, d17d003 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | sign-off mutants, 13add7d (runs/mutants.rst) |
 | Coverage | 90% of lines and branches | passes | sign-off coverage, d17d003 |
 | Testbench on the synthesized netlist, three random starts and all ones | every run passes | 12 of 12 runs pass (final netlist not yet built) | sign-off gatesim, 5a93547 |
 
