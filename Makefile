@@ -15,12 +15,12 @@ export THREADS
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth floorplan scan pdn gpl place cts route eco ci-flow eqcheck layout-check layout-check-fails FORCE
+.PHONY: synth floorplan scan pdn gpl place cts route eco final gds clock-check clock-check-fails ci-flow eqcheck layout-check layout-check-fails FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
 synth: $(WORK)/synth/tfe.v
-floorplan scan pdn gpl place cts route eco: %: $(WORK)/%.odb
+floorplan scan pdn gpl place cts route eco final: %: $(WORK)/%.odb
 
 # Stamps
 # A stage runs again when the content of its inputs or settings changes, not
@@ -54,9 +54,10 @@ scan_inputs := $(WORK)/floorplan.odb
 pdn_inputs := $(WORK)/scan.odb
 gpl_inputs := $(WORK)/pdn.odb flow/stitch.tcl
 place_inputs := $(WORK)/gpl.odb flow/report.tcl
-cts_inputs := $(WORK)/place.odb flow/report.tcl
-route_inputs := $(WORK)/cts.odb flow/report.tcl
-eco_inputs := $(WORK)/route.odb flow/report.tcl
+cts_inputs := $(WORK)/place.odb flow/report.tcl flow/corners.tcl
+route_inputs := $(WORK)/cts.odb flow/report.tcl flow/corners.tcl
+eco_inputs := $(WORK)/route.odb flow/report.tcl flow/corners.tcl
+final_inputs := $(WORK)/eco.odb
 
 .SECONDEXPANSION:
 $(WORK)/%.stamp: $$($$*_inputs) flow/%.tcl $(FLOW_COMMON) FORCE
@@ -67,6 +68,39 @@ $(WORK)/%.odb: $(WORK)/%.stamp
 	$(call layout,flow/$*.tcl,$(WORK)/logs/$*.log) > /dev/null \
 		|| { grep -E 'ERROR|Error' $(WORK)/logs/$*.log | tail -5; exit 1; }
 	@if [ -f $(WORK)/$*.rpt ]; then cat $(WORK)/$*.rpt; fi
+
+# GDS: the cells as instances of the kit's layouts, the SRAMs as black boxes
+PYTHON_EXE ?= python3
+gds: $(WORK)/final.gds
+$(WORK)/final.gds: $(WORK)/final.odb flow/stream.py
+	$(PYTHON_EXE) flow/stream.py $(WORK)/final.def $(WORK)/final.new.gds > $(WORK)/logs/stream.log 2>&1 \
+		|| { tail -5 $(WORK)/logs/stream.log; exit 1; }
+	mv $(WORK)/final.new.gds $@
+	cat $(WORK)/logs/stream.log
+
+# Clock insertion and skew at SS and FF, on extracted wires once routed
+CLOCK_DEF ?= $(WORK)/final.def
+CLOCK_INSERTION_LIMIT ?= 350
+CLOCK_SKEW_LIMIT ?= 80
+clock_check = CLOCK_DEF=$(1) CLOCK_INSERTION_LIMIT=$(2) CLOCK_SKEW_LIMIT=$(3) \
+	openroad -no_init -no_splash -exit -threads 4 scripts/clock_latency.tcl
+clock-check: $(WORK)/final.odb
+	$(call clock_check,$(CLOCK_DEF),$(CLOCK_INSERTION_LIMIT),$(CLOCK_SKEW_LIMIT)) | grep -E '^(SS|FF|pass|FAIL)'
+
+# The clock check has to fail on the tree with a limit below its insertion,
+# and on a copy with one west flop moved to the east edge.
+clock-check-fails: $(WORK)/cts.odb
+	@mkdir -p $(WORK)/broken
+	python3 scripts/far_sink.py $(WORK)/cts.def $(WORK)/broken/far_sink.def
+	for case in low_limit far_sink; do \
+		if [ $$case = low_limit ]; then def=$(WORK)/cts.def; limit=250; expect='FAIL ss insertion'; \
+		else def=$(WORK)/broken/far_sink.def; limit=$(CLOCK_INSERTION_LIMIT); expect='FAIL ss skew'; fi; \
+		if $(call clock_check,$$def,$$limit,$(CLOCK_SKEW_LIMIT)) > $(WORK)/broken/$$case.log 2>&1; then \
+			echo "clock check passed the broken case $$case"; exit 1; fi; \
+		grep -q "^$$expect" $(WORK)/broken/$$case.log \
+			|| { echo "clock check failed $$case for another reason"; tail $(WORK)/broken/$$case.log; exit 1; }; \
+		echo "clock check fails $$case as it should"; \
+	done
 
 # CI: through global placement, then the flow's own checks
 ci-flow: $(WORK)/gpl.odb

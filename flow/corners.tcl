@@ -1,0 +1,56 @@
+# FF corner beside SS, for hold repair and the reports after the clock tree
+
+# The FF views are read before any scene is defined, which read_liberty
+# requires once there are several. The dates are the platform's own, since
+# the kit holds a second, later FF view of the RVT simple cells.
+proc read_fast_libraries {} {
+    set ::fast_libs {}
+    foreach vt $::lib_vts {
+        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+            lappend ::fast_libs {*}[glob $::platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_FF_nldm_${date}.lib*]
+        }
+    }
+    foreach file $::fast_libs { read_liberty $file }
+
+    # The SRAMs have one view, which serves both corners.
+    foreach master $::sram_masters { lappend ::fast_libs $::platform/lib/NLDM/$master.lib }
+}
+
+proc define_fast_scenes {} {
+    foreach mode {func shift} {
+        define_scene ff_$mode -mode $mode -liberty $::fast_libs
+    }
+    set_mode func
+    set_wire_values
+}
+
+proc load_stage_corners {stage} {
+    read_fast_libraries
+    load_stage $stage
+    define_fast_scenes
+}
+
+# After the tree the port budgets count from the mean clock arrival, so the
+# constraints are read again once the tree stands.
+proc read_modes_after_tree {} {
+    set ::clock_tree_built 1
+    foreach mode {func shift} {
+        read_sdc -mode $mode constraints/tfe_$mode.sdc
+    }
+    set_mode func
+}
+
+proc report_fast {stage} {
+    set report [open $::work/$stage.rpt a]
+    foreach scene {ff_func ff_shift} {
+        lassign [scene_slack $scene max] wns tns
+        lassign [scene_slack $scene min] whs ths
+        puts $report [format "%-9s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" \
+            $scene $wns $tns $whs $ths]
+    }
+    close $report
+    foreach scene {ff_func ff_shift} {
+        report_checks -scenes $scene -path_delay min -group_path_count 10 -fields {slew cap fanout} \
+            > $::work/$stage.$scene.hold.rpt
+    }
+}

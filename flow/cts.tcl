@@ -1,0 +1,188 @@
+# Clock trunk and tree, hold at FF, setup at SS
+source flow/setup.tcl
+source flow/report.tcl
+source flow/corners.tcl
+load_stage_corners place
+
+set block [ord::get_db_block]
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+
+proc pin_xy {iterm} {
+    lassign [$iterm getAvgXY] ok x y
+    list [microns $x] [microns $y]
+}
+
+# Centroid of the clock sinks
+set sum_x 0.0
+set sum_y 0.0
+set sinks 0
+set srams {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} {
+        set pin [$inst findITerm clk]
+        lappend srams $inst
+    } elseif {[string match SDF* [$master getName]]} {
+        set pin [$inst findITerm CLK]
+    } else {
+        continue
+    }
+    lassign [pin_xy $pin] x y
+    set sum_x [expr {$sum_x + $x}]
+    set sum_y [expr {$sum_y + $y}]
+    incr sinks
+}
+set centre_x [expr {$sum_x / $sinks}]
+set centre_y [expr {$sum_y / $sinks}]
+puts [format "clock sinks %d, centroid at (%.1f, %.1f) um" $sinks $centre_x $centre_y]
+
+# SRAM clock pins off the net
+# The tree builder would give the SRAMs a macro tree of their own, clocked
+# well apart from the registers that they talk to. They are hung on the
+# register tree once it stands.
+foreach inst $srams {
+    [$inst findITerm clk] disconnect
+}
+
+# Trunk from the corner pin to the centroid
+# One strong buffer just inside the corner, then one every 100 um or less
+# along the way, the last one at the centroid. Each stop costs about 25 ps at
+# SS, and the wide trunk carries 100 um for less than that. The width table
+# of M6 and M7 has no double width (0.032 um, then 0.16 um), so the trunk
+# takes the next legal width with double spacing. Each trunk net keeps to M6 and
+# M7 at double width and spacing.
+set port_net [[$block findBTerm clk_core] getNet]
+set start_x 3.0
+set start_y 3.0
+set length [expr {abs($centre_x - $start_x) + abs($centre_y - $start_y)}]
+set stops [expr {int(ceil($length / 100.0))}]
+set trunk_cell [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+set loads [$port_net getITerms]
+set trunk_nets [list [$port_net getName]]
+set trunk_cells {}
+set net $port_net
+for {set stop 0} {$stop <= $stops} {incr stop} {
+    set x [expr {$start_x + ($centre_x - $start_x) * $stop / $stops}]
+    set y [expr {$start_y + ($centre_y - $start_y) * $stop / $stops}]
+    set buffer [odb::dbInst_create $block $trunk_cell clk_trunk_$stop]
+    $buffer setLocation [dbu $x] [dbu $y]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $block clk_trunk_$stop]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    lappend trunk_cells clk_trunk_$stop
+    if {$stop < $stops} { lappend trunk_nets clk_trunk_$stop }
+    puts [format "trunk buffer clk_trunk_%d at (%.1f, %.1f) um" $stop $x $y]
+}
+foreach load $loads {
+    $load disconnect
+    $load connect $net
+}
+set root_net [$net getName]
+global_connect
+
+create_ndr -name clock_trunk -spacing {M6:M7 *2}
+foreach name $trunk_nets {
+    assign_ndr -ndr clock_trunk -net $name
+}
+set_net_routing -layers M6-M7 $trunk_nets
+
+# The trunk stays where it is put: the tree builder would otherwise take its
+# buffers for its own and move them to the centroid.
+detailed_placement
+foreach name $trunk_cells {
+    [$block findInst $name] setPlacementStatus FIRM
+}
+set_dont_touch [get_cells $trunk_cells]
+set_dont_touch [get_nets $trunk_nets]
+
+# Tree below the trunk
+# Built from the clock's source, the builder keeps the trunk buffers as the
+# design's own and balances the gated branches against the free one.
+clock_tree_synthesis \
+    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
+    -root_buf BUFx12f_ASAP7_75t_SL \
+    -max_skew 30 -max_slew 60
+set_propagated_clock [all_clocks]
+
+# SRAM clock pins onto the nearest leaf of the free-running tree
+# Leaves behind a clock gate are passed over, since the SRAMs run on every
+# edge.
+set leaves {}
+set queue [list [$block findNet $root_net]]
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set has_flops 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        set inst [$iterm getInst]
+        set name [[$inst getMaster] getName]
+        if {[string match SDF* $name]} { set has_flops 1; continue }
+        if {[regexp {^(BUF|INV|CKINV|HB)} $name]} {
+            set out [[$inst findITerm Y] getNet]
+            if {$out ne "NULL"} { lappend queue $out }
+        }
+    }
+    if {$has_flops} {
+        set driver [$net getFirstOutput]
+        if {$driver ne "NULL"} { lappend leaves $net $driver }
+    }
+}
+puts "free-running leaves: [expr {[llength $leaves] / 2}]"
+foreach inst $srams {
+    set pin [$inst findITerm clk]
+    lassign [pin_xy $pin] x y
+    set best ""
+    set best_distance 1e9
+    foreach {net driver} $leaves {
+        lassign [pin_xy $driver] dx dy
+        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
+        }
+    }
+    $pin connect $best
+    puts [format "%s clock from %s, %.1f um away" [$inst getName] [$best getName] $best_distance]
+}
+
+# Timing with the tree
+read_modes_after_tree
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+repair_timing -setup -setup_margin 10
+report_clock_skew
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_placement -verbose
+
+# Scan enable tree
+set queue [list [[$block findBTerm scan_en] getNet]]
+set buffers 0
+set widest 0
+set enables 0
+while {[llength $queue]} {
+    set queue [lassign $queue net]
+    set fanout 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm getIoType] ne "INPUT"} continue
+        incr fanout
+        set inst [$iterm getInst]
+        if {[regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
+            incr buffers
+            lappend queue [[$inst findITerm Y] getNet]
+        } else {
+            incr enables
+        }
+    }
+    set widest [expr {max($widest, $fanout)}]
+}
+puts "scan_en reaches $enables pins through $buffers buffers, largest fanout $widest"
+
+estimate_parasitics -placement
+report_stage cts
+report_fast cts
+report_clock_skew > $work/cts.skew.rpt
+save_stage cts

@@ -1,0 +1,54 @@
+# Global route, repair on global routes, detailed route and fill
+source flow/setup.tcl
+source flow/report.tcl
+source flow/corners.tcl
+load_stage_corners cts
+read_modes_after_tree
+set_propagated_clock [all_clocks]
+
+# Global route
+# Signals and clocks stay on M2 to M7, M1 only for pin access. M8 and M9
+# belong to the supply. The router stops with an error on any overflow, so
+# a run that goes on has none.
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+global_route -verbose -congestion_report_file $work/route.congestion.rpt
+
+# Repair on global routes
+estimate_parasitics -global_routing
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin 10
+repair_timing -hold -hold_margin 10
+detailed_placement
+global_route -end_incremental -congestion_report_file $work/route.congestion.rpt
+
+estimate_parasitics -global_routing
+report_stage groute
+report_fast groute
+
+# Antennas
+# The technology LEF carries no antenna rules, so this check only proves
+# that nothing is left for the router to cure.
+check_antennas
+
+# Detailed route
+detailed_route -output_drc $work/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+
+# Fill
+# Plain fillers only: decap cells placed after routing can break spacing to
+# the wires. The taps stay where they are.
+# Each threshold voltage has its own implant, so each gap takes a filler
+# that matches its neighbours.
+filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
+global_connect
+check_placement -verbose
+
+save_stage route
+write_verilog $work/route.v
+
+# Timing on extracted wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+report_stage route
+report_fast route
