@@ -46,6 +46,8 @@ foreach inst $srams {
 }
 
 # Trunk from the corner pin to the centroid
+# Buffers and nets take different names: a SPEF reader takes a buffer's pin
+# for a node of the net of the same name and leaves the net unannotated.
 # One strong buffer just inside the corner, then one every 100 um or less
 # along the way, the last one at the centroid. Each stop costs about 25 ps at
 # SS, and the wide trunk carries 100 um for less than that. The width table
@@ -65,16 +67,16 @@ set net $port_net
 for {set stop 0} {$stop <= $stops} {incr stop} {
     set x [expr {$start_x + ($centre_x - $start_x) * $stop / $stops}]
     set y [expr {$start_y + ($centre_y - $start_y) * $stop / $stops}]
-    set buffer [odb::dbInst_create $block $trunk_cell clk_trunk_$stop]
+    set buffer [odb::dbInst_create $block $trunk_cell clk_trunk_buffer_$stop]
     $buffer setLocation [dbu $x] [dbu $y]
     $buffer setPlacementStatus PLACED
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $block clk_trunk_$stop]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
-    lappend trunk_cells clk_trunk_$stop
+    lappend trunk_cells clk_trunk_buffer_$stop
     if {$stop < $stops} { lappend trunk_nets clk_trunk_$stop }
-    puts [format "trunk buffer clk_trunk_%d at (%.1f, %.1f) um" $stop $x $y]
+    puts [format "trunk buffer %d at (%.1f, %.1f) um" $stop $x $y]
 }
 foreach load $loads {
     $load disconnect
@@ -146,6 +148,10 @@ foreach inst $srams {
     }
     $pin connect $best
     puts [format "%s clock from %s, %.1f um away" [$inst getName] [$best getName] $best_distance]
+
+    # The SRAM's clock pin would slow that leaf's edges past the clock slew
+    # limit, so its buffer takes the largest size.
+    [[$best getFirstOutput] getInst] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
 }
 
 # Timing with the tree
