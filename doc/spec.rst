@@ -91,7 +91,7 @@ Arithmetic
 ----------
 
 All arithmetic is on two's complement integers and the C model does the same
-operations in the same order. Two helpers are used throughout:
+operations in the same order. Two functions are used throughout:
 
 - ``rhu(x, s)`` rounds half up at ``s`` fraction bits: ``floor((x + 2^(s-1)) / 2^s)``.
 - ``satN(x)`` clamps ``x`` to ``[-2^(N-1), 2^(N-1) - 1]``.

@@ -57,7 +57,7 @@ enum tfe_fault {
 };
 extern int tfe_fault;
 
-/* Arithmetic helpers */
+/* Arithmetic functions */
 int64_t tfe_rhu(int64_t x, int s);
 int64_t tfe_sat(int64_t x, int bits);
 int tfe_bitlength(uint64_t x);
