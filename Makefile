@@ -15,7 +15,7 @@ export THREADS
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth floorplan scan pdn gpl place cts route eco final gds clock-check clock-check-fails ci-flow eqcheck layout-check layout-check-fails FORCE
+.PHONY: synth floorplan scan pdn gpl place cts route eco final gds clock-check clock-check-fails layout-picture signoff ci-flow eqcheck layout-check layout-check-fails FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -101,6 +101,27 @@ clock-check-fails: $(WORK)/cts.odb
 			|| { echo "clock check failed $$case for another reason"; tail $(WORK)/broken/$$case.log; exit 1; }; \
 		echo "clock check fails $$case as it should"; \
 	done
+
+# Picture of the routed block for the README
+layout-picture: $(WORK)/final.odb
+	QT_QPA_PLATFORM=offscreen DEF=$(WORK)/final.def PNG=$(WORK)/layout.png openroad -no_init -no_splash -exit -threads 2 \
+		scripts/layout_picture.tcl > $(WORK)/logs/picture.log 2>&1 || { tail -3 $(WORK)/logs/picture.log; exit 1; }
+	convert $(WORK)/layout.png -colors 64 doc/layout.png
+
+# Sign-off: the layout to GDS, the whole sign-off run, then the checks that
+# sign-off leaves to the project. Every check runs, and the target fails if
+# any of them failed.
+SIGNOFF_OUT ?= build/signoff/tfe
+OWN_CHECKS := clock-check scan-sim reset-sim slvt-check
+signoff: $(WORK)/final.gds
+	@mkdir -p $(dir $(SIGNOFF_OUT))
+	@failed=; \
+	signoff run signoff/tfe.toml --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || failed=" sign-off"; \
+	grep -E '^(PASS|FAIL|OPEN|N/A)|^SIGNOFF' $(SIGNOFF_OUT).log; \
+	for check in $(OWN_CHECKS); do \
+		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "failed:$$failed"; exit 1; fi
 
 # CI: through global placement, then the flow's own checks
 ci-flow: $(WORK)/gpl.odb
