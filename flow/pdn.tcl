@@ -30,8 +30,11 @@ add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 
-# Cut pitches that keep the stacked vias within the deck's spacing
-add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078
+# Cut pitches that keep the stacked vias within the deck's spacing. The
+# stacks to M8 keep six rows of cuts: with one row for each 78 nm of the 1 um
+# M8 strap, the M6 landing grows to 1 um, over the deck's 640 nm limit on its
+# height (M6.W.2).
+add_pdn_connect -grid core -layers {M5 M8} -cut_pitch 0.078 -max_rows 6
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 
 # SRAM grid: vias from the M4 supply pins up to the M5 straps that cross them
