@@ -54,9 +54,9 @@ scan_inputs := $(WORK)/floorplan.odb
 pdn_inputs := $(WORK)/scan.odb
 gpl_inputs := $(WORK)/pdn.odb flow/stitch.tcl
 place_inputs := $(WORK)/gpl.odb flow/report.tcl
-cts_inputs := $(WORK)/place.odb flow/report.tcl flow/corners.tcl
-route_inputs := $(WORK)/cts.odb flow/report.tcl flow/corners.tcl
-eco_inputs := $(WORK)/route.odb flow/report.tcl flow/corners.tcl
+cts_inputs := $(WORK)/place.odb flow/report.tcl flow/corners.tcl tools/layout_hooks.tcl
+route_inputs := $(WORK)/cts.odb flow/report.tcl flow/corners.tcl tools/layout_hooks.tcl
+eco_inputs := $(WORK)/route.odb flow/report.tcl flow/corners.tcl tools/layout_hooks.tcl
 final_inputs := $(WORK)/eco.odb
 
 .SECONDEXPANSION:

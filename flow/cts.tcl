@@ -2,6 +2,7 @@
 source flow/setup.tcl
 source flow/report.tcl
 source flow/corners.tcl
+source tools/layout_hooks.tcl
 load_stage_corners place
 
 set block [ord::get_db_block]
@@ -46,14 +47,14 @@ foreach inst $srams {
 }
 
 # Trunk from the corner pin to the centroid
-# Buffers and nets take different names: a SPEF reader takes a buffer's pin
-# for a node of the net of the same name and leaves the net unannotated.
-# One strong buffer just inside the corner, then one every 100 um or less
-# along the way, the last one at the centroid. Each stop costs about 25 ps at
-# SS, and the wide trunk carries 100 um for less than that. The width table
-# of M6 and M7 has no double width (0.032 um, then 0.16 um), so the trunk
-# takes the next legal width with double spacing. Each trunk net keeps to M6 and
-# M7 at double width and spacing.
+# One strong buffer just inside the corner, then one every 100 um or less,
+# the last at the centroid. Each stop costs about 25 ps at SS, and the trunk
+# carries 100 um for less than that. The trunk nets keep to M6 and M7 with
+# double spacing. The width table of those layers has no double width
+# (0.032 um, then 0.16 um), so they take 0.16 um.
+# Buffers and nets take different names, since a SPEF reader takes a
+# buffer's pin for a node of the net of the same name and leaves that net
+# unannotated.
 set port_net [[$block findBTerm clk_core] getNet]
 set start_x 3.0
 set start_y 3.0
@@ -85,11 +86,11 @@ foreach load $loads {
 set root_net [$net getName]
 global_connect
 
-create_ndr -name clock_trunk -spacing {M6:M7 *2}
+create_ndr -name clock_trunk -width {M6:M7 0.16} -spacing {M6:M7 *2}
 foreach name $trunk_nets {
     assign_ndr -ndr clock_trunk -net $name
 }
-set_net_routing -layers M6-M7 $trunk_nets
+route_nets_on $trunk_nets M6-M7
 
 # The trunk stays where it is put: the tree builder would otherwise take its
 # buffers for its own and move them to the centroid.
@@ -106,7 +107,7 @@ set_dont_touch [get_nets $trunk_nets]
 clock_tree_synthesis \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -root_buf BUFx12f_ASAP7_75t_SL \
-    -max_skew 30 -max_slew 60
+    {*}[clock_tree_bounds 30 60]
 set_propagated_clock [all_clocks]
 
 # SRAM clock pins onto the nearest leaf of the free-running tree
@@ -159,7 +160,6 @@ read_modes_after_tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 repair_timing -setup -setup_margin 10
-report_clock_skew
 repair_timing -hold -hold_margin 10
 detailed_placement
 check_placement -verbose

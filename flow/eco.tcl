@@ -2,12 +2,13 @@
 source flow/setup.tcl
 source flow/report.tcl
 source flow/corners.tcl
+source tools/layout_hooks.tcl
 load_stage_corners route
 read_modes_after_tree
 set_propagated_clock [all_clocks]
 
 define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 
 # Timing
 # A routed repair reroutes and extracts again, so it runs only when a scene
@@ -23,29 +24,20 @@ foreach scene {ss_func ss_shift ff_func ff_shift} {
     }
 }
 if {$missed} {
-    repair_routed_timing -setup_margin 5 -hold_margin 5 \
-        -extract_args [list -ext_model_file $platform/rcx_patterns.rules]
+    repair_routed 5 5 $platform/rcx_patterns.rules
 }
 
 # Router markers
-proc count_markers {file} {
-    set channel [open $file]
-    set markers [regexp -all -line {^\s*violation type} [read $channel]]
-    close $channel
-    return $markers
-}
-file delete $work/eco.drc.rpt
-detailed_route -check_only -output_drc $work/eco.drc.rpt
-set markers [count_markers $work/eco.drc.rpt]
+set markers [router_markers $work/eco.drc.rpt]
 puts "router markers before the repair: $markers"
 if {$markers > 0} {
-    set markers [finish_route]
+    set markers [mend_router_markers]
     puts "router markers after the repair: $markers"
 }
 global_connect
 
 save_stage eco
 
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 report_stage eco
 report_fast eco

@@ -2,6 +2,7 @@
 source flow/setup.tcl
 source flow/report.tcl
 source flow/corners.tcl
+source tools/layout_hooks.tcl
 load_stage_corners cts
 read_modes_after_tree
 set_propagated_clock [all_clocks]
@@ -49,6 +50,6 @@ write_verilog $work/route.v
 
 # Timing on extracted wires
 define_process_corner -ext_model_index 0 X
-extract_parasitics -for_timing -ext_model_file $platform/rcx_patterns.rules
+extract_for_timing $platform/rcx_patterns.rules
 report_stage route
 report_fast route
