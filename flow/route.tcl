@@ -37,10 +37,9 @@ check_antennas
 detailed_route -output_drc $work/route.drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
 # Fill
-# Plain fillers only: decap cells placed after routing can break spacing to
-# the wires. The taps stay where they are.
-# Each threshold voltage has its own implant, so each gap takes a filler
-# that matches its neighbours.
+# Every gap of every row takes a plain filler of its neighbours' Vt, since
+# decap cells placed after routing can break spacing to the wires. The taps
+# stay where they are.
 filler_placement {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL}
 global_connect
 check_placement -verbose
