@@ -130,6 +130,22 @@ TT      +216.4      +5754.8      +13.4      +13.4
 FF      +264.8      +5805.2      +6.6       +6.6
 ======  ==========  ===========  =========  ==========
 
+From a clean checkout
+---------------------
+
+``make signoff`` in a fresh clone of commit 128c391 (signoff-l6-3) built the
+block from synthesis to GDS in about four minutes, with stage reports equal
+to those above, and then ran the whole sign-off and the project's own
+checks. The sign-off figures matched ``runs/signoff.csv``::
+
+    PASS  record       16 of 16 items passed, 0 s
+    SIGNOFF PASS tfe: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    pass ss insertion: 255.2 ps within 350 ps
+    pass ss skew: 22.2 ps within 80 ps
+    SHIFT PASS
+    RESET PASS
+    slvt_check pass: SLVT 5.7% of cells, limit 25%
+
 Not checked here
 ----------------
 
