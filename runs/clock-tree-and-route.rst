@@ -60,10 +60,15 @@ LEF. Timing on extracted wires, from the stage reports of the route
 The clock check (``make clock-check``) on the final DEF, with extracted
 wires::
 
-    pass ss insertion: 255.2 ps within 350 ps
-    pass ss skew: 22.2 ps within 80 ps
-    pass ff insertion: 167.1 ps within 350 ps
-    pass ff skew: 18.3 ps within 80 ps
+    pass ss insertion: 246.0 ps within 350 ps
+    pass ss skew: 21.4 ps within 80 ps
+    pass ff insertion: 156.2 ps within 350 ps
+    pass ff skew: 15.4 ps within 80 ps
+
+Up to commit e937426 the check also applied the platform's wire values to
+the extracted DEF, which read 9 ps later (255.2 ps at SS). It applies them
+now only to a placed DEF, where they are needed, and the routed figure comes
+nearer sign-off's mean arrival of 227 ps at SS plus the 5% derate.
 
 It fails as it should on the placed tree with a limit of 250 ps, and on a
 copy with one flop of the west end moved to the east edge (101.6 ps of skew

@@ -24,8 +24,8 @@ set clock_tree_built 1
 read_sdc -mode func constraints/tfe_func.sdc
 
 # Routed wires are extracted, placed ones estimated with clock wires on M5.
-# The extraction reaches the scenes as a SPEF file of its own.
-source $platform/setRC.tcl
+# The extraction reaches the scenes as a SPEF file of its own, and the wire
+# values are set only once the scenes exist, which the estimate needs.
 set routed 0
 foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} { set routed 1; break }
@@ -43,6 +43,7 @@ if {$routed} {
     define_scene ss -mode func -liberty [dict get $libs SS]
     define_scene ff -mode func -liberty [dict get $libs FF]
     set_propagated_clock [all_clocks]
+    source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
     estimate_parasitics -placement
 }
