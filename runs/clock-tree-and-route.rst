@@ -71,7 +71,7 @@ now only to a placed DEF, where they are needed, and the routed figure comes
 nearer sign-off's mean arrival of 227 ps at SS plus the 5% derate.
 
 It fails as it should on the placed tree with a limit of 250 ps, and on a
-copy with one flop of the west end moved to the east edge (101.6 ps of skew
+copy with one flop of the west end moved to the east edge (111.4 ps of skew
 at SS), in ``make clock-check-fails``.
 
 Sign-off findings
