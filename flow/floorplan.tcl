@@ -6,7 +6,11 @@ link_design tfe
 read_modes
 set_wire_values
 
-# Outline from the synthesized area
+# Outline, fixed at RTL freeze
+# The frozen netlist holds 7,818.3 um2 of cells and 9,983.0 um2 of macros,
+# which fill 53% of 33,585 um2. At 1.5:1 that is 552 rows of 0.27 um (a
+# multiple of eight, so that a macro flush with the north edge has its M4
+# pins on track in either orientation) and 4,173 sites of 0.054 um.
 set block [ord::get_db_block]
 set cell_area 0.0
 set macro_area 0.0
@@ -19,18 +23,11 @@ foreach inst [$block getInsts] {
         set cell_area [expr {$cell_area + $area}]
     }
 }
-set utilization 0.53
-set aspect 1.5
-set core_area [expr {($cell_area + $macro_area) / $utilization}]
-
-# Rows come in eights, so that a macro flush with the north edge has its M4
-# pins on track whether it is mirrored (MX) or turned (R180).
 set row_height 0.27
 set site_width 0.054
 set margin 1.08
-set rows [expr {8 * round(sqrt($core_area / $aspect) / $row_height / 8)}]
-set core_height [expr {$rows * $row_height}]
-set core_width [expr {$site_width * round($core_area / $core_height / $site_width)}]
+set core_height [expr {552 * $row_height}]
+set core_width [expr {4173 * $site_width}]
 set core_left $margin
 set core_bottom $margin
 set core_right [expr {$margin + $core_width}]

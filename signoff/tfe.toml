@@ -31,3 +31,14 @@ reason = "scan flops replace the flops after the floorplan and are stitched by l
 
 [power]
 workload = "test=workload"
+
+# outline fixed at RTL freeze: 53% of the frozen netlist's cells and macros, 1.5:1
+[[goal]]
+figure = "core_width_um"
+min = 225.3
+max = 225.4
+
+[[goal]]
+figure = "core_height_um"
+min = 149.0
+max = 149.1
