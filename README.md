@@ -9,36 +9,50 @@ Updates go to the uplink demodulator and records to the L1 controller. It is a
 flat ASAP7 block clocked by `clk_core` at 1105.92 MHz (904.2 ps), with seven
 SRAM macros and six correlator lanes (`LANES` = 6).
 
-![Placed block, LANES 6: SRAM band along the north edge, logic below](doc/placement.png)
+![Routed block, LANES 6: SRAM band along the north edge, logic below](doc/layout.png)
 
-The design is **not signed off**. The table gives each target of the
-specification against the latest measured figure and the commit that gave it.
+The routed block passes the sign-off command (SIGNOFF PASS, run signoff-l6-2
+on commit 2e8597b, and again from a clean checkout of commit 128c391 with
+`make signoff`), and the project's own checks pass. The RTL is frozen (run
+record `runs/rtl-freeze.rst`). The table gives each target of the
+specification against the measured figure and the run that gave it.
 
-| Target | Limit | Measured | Source |
+| Target | Limit | Measured | Run |
 |---|---|---|---|
-| Setup at SS, func (period 904.2 ps, 27 ps uncertainty, 5% OCV) | WNS >= 0 | +19.9 ps after placement, ideal clocks | run lanes-trial, 5a93547 |
-| Setup at SS, shift (10 ns) | WNS >= 0 | +5,666 ps after placement | run lanes-trial, 5a93547 |
-| Hold at FF | WNS >= 0 | not measured yet (no clock tree) | |
-| One user's DMRS job (`bench_user_cycles`) | 560 cycles | 519 | testbench run test=workload, 5a93547 |
-| 64 users in one symbol (`bench_symbol_cycles`) | 39,456 cycles | 33,540 | testbench run test=workload, 5a93547 |
-| Placed cells | about 50,000 | 57,028 (LANES 6, the nearest of 6, 7 and 8) | run lanes-trial, 5a93547 |
-| Utilization at the start | 53% | 53.0% at floorplan, 56.1% placed | run lanes-trial, 5a93547 |
-| Outline | about 1.5:1, long side east-west | 225.3 x 149.0 um core (1.51:1) | run lanes-trial, 5a93547 |
-| SLVT share | at most 25% of cells | 4.3% placed | run lanes-trial, 5a93547 |
-| Insertion delay, skew | 350 ps, 80 ps | not measured yet (no clock tree) | |
-| Static IR drop | 2% per rail | not measured yet | |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | sign-off mutants, 13add7d (runs/mutants.rst) |
-| Coverage | 90% of lines and branches | passes | sign-off coverage, d17d003 |
-| Testbench on the synthesized netlist, three random starts and all ones | every run passes | 12 of 12 runs pass (final netlist not yet built) | sign-off gatesim, 5a93547 |
+| Setup, func, SS (904.2 ps, 27 ps uncertainty, 5% OCV) | WNS >= 0 | +47.6 ps (TT +216.4, FF +264.8) | signoff-l6-2 |
+| Setup, shift, SS (10 ns) | WNS >= 0 | +5,651.4 ps | signoff-l6-2 |
+| Hold, FF (8 ps uncertainty) | WNS >= 0 | +6.6 ps (SS +20.7) | signoff-l6-2 |
+| One user's DMRS job (`bench_user_cycles`) | 560 cycles | 519 | signoff-l6-2, test=workload |
+| 64 users in one symbol (`bench_symbol_cycles`) | 39,456 cycles | 33,540 | signoff-l6-2, test=workload |
+| Insertion delay, clock pin to every flop and SRAM | 350 ps | 246.0 ps at SS, 156.2 ps at FF | `make clock-check` on signoff-l6-2's layout |
+| Clock skew | 80 ps | 21.4 ps at SS, 15.4 ps at FF | `make clock-check` on signoff-l6-2's layout |
+| SLVT share | at most 25% of cells | 5.7% | `make slvt-check`, signoff-l6-3 |
+| Static IR drop, SRAMs at 3 mW | 2% per rail | 1.59% | signoff-l6-2 |
+| Placed cells | about 50,000 | 59,552 routed (57,028 placed; LANES 6, the nearest of 6, 7 and 8) | signoff-l6-2, lanes-trial |
+| Utilization at the start | 53% | 53.0% at floorplan, 56.7% routed | lanes-trial, signoff-l6-2 |
+| Outline | about 1.5:1, long side east-west | core 225.342 x 149.040 um (1.51:1), fixed at RTL freeze | rtl-freeze |
+| Pins | ingress west, egress east, scan south, clock at the southwest corner | as stated | `make layout-check` |
+| Signal layers | M1 to M7, supply on M8 and M9 | as stated | signoff-l6-2 (routing) |
+| Coverage | 90% of lines and branches | 99.3% and 96.1% | signoff-l6-2 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | signoff-l6-2 |
+| Scan shift through all 16 chains | every chain intact, balanced within 10% | pass | `make scan-sim`, signoff-l6-3 |
+| Four-state reset, no control output unknown | pass | pass | `make reset-sim`, signoff-l6-3 |
 
-Open items stand in `signoff/pending` and `tb/pending` with their figures.
+The placed cell count lies 19% above the plan's 50,000 even at six lanes, the
+smallest count accepted. Nothing was added or cut to reach a size. Figures
+that touch the SRAMs rest on their typical-only views and are estimates, and
+the DRC deck reads a sample of 74 windows of the die.
+
+No item is open in `signoff/pending` or `tb/pending`. The hand-off views for
+cluster integration (abstract LEF, Liberty timing model per corner, SPEF) are
+not built yet, and the GDS holds the SRAMs as black boxes of their LEF.
 
 ## Documents
 
 - `doc/spec.rst`: the specification, with the schedule, arithmetic, floorplan and clocking.
 - `doc/interface.rst`: ports, packets, replies, records, updates, reset and the outcome of requests that meet.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
-- `runs/`: the table of runs (`runs/runs.csv`) and a record of each run that decided something.
+- `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`) and a record of each run that decided something.
 
 ## Building and testing
 
@@ -50,9 +64,11 @@ It runs the model tests, the sign-off command on the RTL and testbench
 (lock, design, bench, coverage and mutants), the flow through global
 placement with its checks, the layout check and its failing copies, the
 equivalence check of the placed netlist against the RTL, and the early
-sign-off on the placed layout. `make place` builds the layout through
-detailed placement, and `make -f tb/Makefile verilator` runs the testbench
-alone. `make -C model cases` regenerates the test cases in `tests/cases/`
+sign-off on the placed layout. `make signoff` builds the block from a clean
+checkout to GDS and runs the whole sign-off and the project's own checks
+(clock insertion and skew, scan shift, four-state reset, SLVT share). `make
+place` builds the layout through detailed placement, and `make -f
+tb/Makefile verilator` runs the testbench alone. `make -C model cases` regenerates the test cases in `tests/cases/`
 from the C model.
 
 The project needs the `signoff` command (the project's sign-off), a
