@@ -16,7 +16,8 @@ aim of 60 ps at SS. The seven SRAM clock pins are taken off the net first and
 then joined to the nearest leaf of the free-running tree, whose buffer is
 raised to BUFx16f. Both clock gates (``u_post_clock_gate``,
 ``u_stream_clock_gate``, about 3,100 and 3,300 flops) are balanced by the
-builder against the free-running flops.
+builder against the free-running flops. The scan enable reaches its 12,071
+pins through a tree of 735 buffers, none of which drives more than 32.
 
 Four trees were tried on the same placement before this one. Their figures
 are at SS, with placement wires and clock wires estimated on M5.

@@ -13,3 +13,4 @@ signoff-l6-1,6,final,32.6,0.0,5613.7,7.4,0,150,59703,8927.3,fcf90b4,"FAIL drc: 1
 route-l6-2,6,eco,44.6,0.0,5653.6,6.6,0,0,59552,8924.2,2e8597b,"routed, no overflow or router marker",clock-tree-and-route.rst
 signoff-l6-2,6,final,47.6,0.0,5651.4,6.6,0,0,59552,8924.2,2e8597b,SIGNOFF PASS,clock-tree-and-route.rst
 signoff-l6-3,6,final,47.6,0.0,5651.4,6.6,0,0,59552,8924.2,128c391,"SIGNOFF PASS from a clean checkout, own checks pass",clock-tree-and-route.rst
+signoff-l6-4,6,final,47.6,0.0,5651.4,6.6,0,0,59552,8924.2,74d8c3d,"make signoff: SIGNOFF PASS, own checks pass",clock-tree-and-route.rst
