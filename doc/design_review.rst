@@ -57,15 +57,17 @@ The second round's are S1 to S5.
      - The 64 active and 64 prompt-valid flags are flops that reset clears.
        Reset holds every clock gate open and lasts at least 4 cycles.
      - bench run ``reset`` (random start, reset in mid-batch, access in the
-       first cycle after), four-state reset simulation
+       first cycle after), four-state reset simulation of the netlist
+       (``make reset-sim``)
    * - R6
      - With the SRAM clock pins at the north edge, insertion delay from the
        southwest clock pin exceeds 350 ps.
      - high
      - Every macro is mirrored so that its clock pin faces south, next to the
        logic, and the trunk ends at the centroid of the sinks.
-     - floorplan check (macro orientation), insertion and skew report after
-       the clock tree
+     - layout check (macro orientation, ``make layout-check``), insertion and
+       skew check at SS and FF after the clock tree (``make clock-check``:
+       246 ps and 21 ps at SS in run signoff-l6-2)
    * - R7
      - A PRACH seed between the two DMRS symbols leaves the seed's contents
        where the first prompt was, and the frequency loop jumps.
@@ -87,8 +89,8 @@ The second round's are S1 to S5.
      - medium
      - Channels are 16 um between pin faces with the halos inside, backs abut
        and the band is flush with the north edge (about 198 um).
-     - floorplan at the synthesized area, floorplan check of band against core
-       width
+     - floorplan at the synthesized area, layout check of the band against the
+       core width (197.6 um in 225.3 um)
    * - R10
      - A PRACH job of two passes counts as a job of over 560 cycles.
      - medium
