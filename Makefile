@@ -15,7 +15,7 @@ export THREADS
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth floorplan scan pdn gpl place cts route eco final gds clock-check clock-check-fails layout-picture signoff ci-flow eqcheck layout-check layout-check-fails FORCE
+.PHONY: synth floorplan scan pdn gpl place cts route eco final gds clock-check clock-check-fails layout-picture signoff ci-flow equivalence layout-check layout-check-fails FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
@@ -153,8 +153,8 @@ layout-check-fails: $(WORK)/gpl.odb
 	done
 
 # Equivalence of the last CI netlist with the RTL, scan held off
-eqcheck: $(WORK)/gpl.odb
-	$(call prove,$(WORK)/eqcheck,$(LANES),$(WORK)/synth/files.f,$(WORK)/gpl.v,$(WORK)/synth/stages)
+equivalence: $(WORK)/gpl.odb
+	$(call prove,$(WORK)/equivalence,$(LANES),$(WORK)/synth/files.f,$(WORK)/gpl.v,$(WORK)/synth/stages)
 
 # Continuous integration, the test command of the README
 .PHONY: ci placed-def

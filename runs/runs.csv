@@ -4,8 +4,8 @@ place-l7-1,7,place,11.8,0.0,5650.3,22.0,0.0995,,57829,9000.0,9a9dd71,setup met,l
 place-l8-1,8,place,28.0,0.0,5647.2,22.5,0.0996,,58728,9171.1,9a9dd71,setup met,lanes-trial.rst
 pdn-l8-before,8,pdn,,,,,,,,,9a9dd71,grid in 7 parts,power-grid-stacks.rst
 pdn-l8-1,8,pdn,,,,,,,,,9a9dd71,grid whole,power-grid-stacks.rst
-eqcheck-l8-1,8,gpl,,,,,,,,,9a9dd71,equivalent,
-eqcheck-l6-1,6,gpl,,,,,,,,,5a93547,equivalent,
+equiv-l8-1,8,gpl,,,,,,,,,9a9dd71,equivalent,
+equiv-l6-1,6,gpl,,,,,,,,,5a93547,equivalent,
 cts-l6-gated,6,cts,2.0,0.0,5549.3,10.0,,,62317,9362.9,fd31ce8,"trial: a tree per clock gate net, 268 ps setup skew and 4,982 hold buffers",clock-tree-and-route.rst
 cts-l6-1,6,cts,25.1,0.0,5605.9,10.0,,,58633,8996.3,ae1f4df,"trunk held, a buffer every 100 um; SS insertion 320 ps, skew 35 ps",clock-tree-and-route.rst
 route-l6-1,6,eco,26.5,0.0,5607.2,9.8,0,0,59703,8927.3,fcf90b4,"routed, no overflow or router marker",clock-tree-and-route.rst

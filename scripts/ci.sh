@@ -47,7 +47,7 @@ step "sign-off lock, design, bench, coverage, mutants" \
 # layout through global placement
 step "flow through global placement with its checks" make ci-flow THREADS="$threads"
 step "layout check fails on broken layouts" make layout-check-fails THREADS="$threads"
-step "equivalence of the placed netlist with the RTL" make eqcheck THREADS="$threads"
+step "equivalence of the placed netlist with the RTL" make equivalence THREADS="$threads"
 step "early sign-off on the placed layout" \
     signoff_step build/signoff/ci_early --early "$(make -s --no-print-directory placed-def)"
 
