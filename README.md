@@ -43,15 +43,19 @@ smallest count accepted. Nothing was added or cut to reach a size. Figures
 that touch the SRAMs rest on their typical-only views and are estimates, and
 the DRC deck reads a sample of 74 windows of the die.
 
-No item is open in `signoff/pending` or `tb/pending`. The hand-off views for
-cluster integration (abstract LEF, Liberty timing model per corner, SPEF) are
-not built yet, and the GDS holds the SRAMs as black boxes of their LEF.
+No item is open in `signoff/pending` or `tb/pending`. `make handoff` writes
+the views for cluster integration into `build/handoff/` (GDS, abstract LEF,
+netlist, SPEF and a Liberty timing model per corner, SDC per mode), and
+`make handoff-check` reads them back. The GDS holds the SRAMs as black boxes
+of their LEF, and the three SPEF files are one extraction, since the kit has
+one set of RC rules.
 
 ## Documents
 
 - `doc/spec.rst`: the specification, with the schedule, arithmetic, floorplan and clocking.
 - `doc/interface.rst`: ports, packets, replies, records, updates, reset and the outcome of requests that meet.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
+- `doc/integration.rst`: the hand-off views, pins, clock, reset, supply and scan at the block boundary.
 - `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`) and a record of each run that decided something.
 
 ## Building and testing
