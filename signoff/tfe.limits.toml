@@ -83,3 +83,8 @@ max = 560
 [[goal]]
 figure = "bench_symbol_cycles"
 max = 39456
+
+# outline fixed at RTL freeze: core 225.342 x 149.040 um, die 227.502 x 151.200 um
+[[goal]]
+figure = "die_area_um2"
+max = 34400
