@@ -163,9 +163,21 @@ module tfe_egress (
     end
   end
 
+  // The port register loads only a word that the FIFO holds, so it keeps
+  // its last word while the port is idle. tlast and tuser are control
+  // outputs and are cleared in reset; tdata is data and is not.
   always_ff @(posedge clk) begin
-    if (res_load) begin
-      {m_axis_tlast, m_axis_tuser, m_axis_tdata} <= res_fifo[res_read_ptr[3:0]];
+    if (rst) begin
+      m_axis_tlast <= 1'b0;
+      m_axis_tuser <= 1'b0;
+    end else if (res_pop) begin
+      {m_axis_tlast, m_axis_tuser} <= res_fifo[res_read_ptr[3:0]][65:64];
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (res_pop) begin
+      m_axis_tdata <= res_fifo[res_read_ptr[3:0]][63:0];
     end
   end
 
