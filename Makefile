@@ -167,3 +167,5 @@ placed-def:
 # Own sign-off checks (scan shift, reset, SLVT share) and the hand-off views
 include mk/checks.mk
 include mk/handoff.mk
+include mk/supply.mk
+include mk/reports.mk
