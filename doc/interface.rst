@@ -264,6 +264,32 @@ clear the SRAMs: replicas and state words keep their contents but are not
 used until a user write activates the user again. A beat offered in the first
 cycle that ``s_axis_tready`` is high is accepted normally.
 
+Every control output has a known value from the third clock edge after
+``rst_core_n`` is sampled low, also after power-on, when the flops start
+unknown. The data outputs are not reset and carry meaning only with their
+valid.
+
+==================  ==========================  ==========================================
+Output              In reset                    After reset, until the first beat
+==================  ==========================  ==========================================
+``s_axis_tready``   0                           1 from at most three cycles after the rise
+``upd_valid``       0                           0
+``m_axis_tvalid``   0                           0
+``m_axis_tlast``    0                           0
+``m_axis_tuser``    0                           0
+``upd_data``        a stale FIFO word,          a stale FIFO word
+                    unknown after power-on
+``m_axis_tdata``    the last beat's word,       unchanged
+                    unknown after power-on
+``scan_out``        last flop of each chain     follows that flop
+==================  ==========================  ==========================================
+
+The result port loads its register only with a word that its FIFO holds, so
+``m_axis_tdata``, ``m_axis_tuser`` and ``m_axis_tlast`` keep the last beat's
+values while the port is idle. The update port reloads ``upd_data`` from its
+FIFO in every cycle in which ``upd_valid`` is low, so ``upd_data`` can change
+while the port is idle.
+
 Requests that meet
 ------------------
 
