@@ -38,6 +38,7 @@ test: $(BUILD)/tfe_test
 # Each test run with a fault that it must catch
 test-faults: $(BUILD)/tfe_test
 	$(BUILD)/tfe_test --expect-failure --fault=nco r2
+	$(BUILD)/tfe_test --expect-failure --fault=nco leak
 	$(BUILD)/tfe_test --expect-failure --fault=grid r3
 	$(BUILD)/tfe_test --expect-failure --fault=grid example
 	$(BUILD)/tfe_test --expect-failure --fault=rhu arithmetic

@@ -9,6 +9,7 @@
 
 #define DELAY_TOLERANCE 4
 #define FREQ_TOLERANCE 5.0
+#define LEAK_TOLERANCE 7
 #define R3_SLOTS 40
 #define R3_SETTLE 8
 
@@ -185,16 +186,18 @@ static void test_example(void)
 
 /* R2: constant Doppler equal to the NCO frequency reads 0 +/- 1 Hz over several slots */
 
-static void r2_run(double doppler, int long_first, int users, double *worst, int *records)
+static void r2_run(double doppler, int long_first, int users, int quiet, int limit, double *worst,
+                   int *records)
 {
     struct stim *stim = stim_new(8, 31 + (uint64_t)fabs(doppler));
     int air[8], setup;
 
     stim_noise(stim, 1.0);
-    /* the users send only their DMRS, so the prompts differ by nothing but the NCO */
+    /* quiet users send only their DMRS, so the prompts differ by nothing but the NCO */
     for (int u = 0; u < users; u++) {
         air[u] = stim_user(stim, 3 * u + 2, 1.0 + 0.37 * u, doppler, 1500.0);
-        stim_user_quiet(stim, air[u]);
+        if (quiet)
+            stim_user_quiet(stim, air[u]);
     }
 
     /* slots of 14 symbols, DMRS in symbols 2 and 11 or 0 and 11 */
@@ -227,7 +230,7 @@ static void r2_run(double doppler, int long_first, int users, double *worst, int
                 continue;
             (*records)++;
             check(jobs[j].errors.freq_valid, "R2 record of user %d without a valid frequency", jobs[j].user);
-            check(abs(jobs[j].errors.e_f) <= 1, "R2 at %.1f Hz: user %d reads %d Hz over %u samples",
+            check(abs(jobs[j].errors.e_f) <= limit, "R2 at %.1f Hz: user %d reads %d Hz over %u samples",
                   doppler, jobs[j].user, jobs[j].errors.e_f, jobs[j].errors.dn);
             if (fabs((double)jobs[j].errors.e_f) > *worst)
                 *worst = fabs((double)jobs[j].errors.e_f);
@@ -243,11 +246,27 @@ static void test_r2(void)
     int records = 0;
 
     for (size_t d = 0; d < sizeof doppler / sizeof doppler[0]; d++) {
-        r2_run(doppler[d], 0, 4, &worst, &records);
-        r2_run(doppler[d], 1, 4, &worst, &records);
+        r2_run(doppler[d], 0, 4, 1, 1, &worst, &records);
+        r2_run(doppler[d], 1, 4, 1, 1, &worst, &records);
     }
     printf("  R2: %d records, largest frequency error %.0f Hz\n", records, worst);
     check(records == 6 * 2 * 4 * 4, "R2 expected %d records, saw %d", 6 * 2 * 4 * 4, records);
+}
+
+/* R2 with every user sending data in the symbols around its DMRS */
+
+static void test_leak(void)
+{
+    static const double doppler[] = {10000.0, -10000.0, 20000.0, -20000.0, 3333.3, 0.0};
+    double worst = 0.0;
+    int records = 0;
+
+    for (size_t d = 0; d < sizeof doppler / sizeof doppler[0]; d++) {
+        r2_run(doppler[d], 0, 4, 0, LEAK_TOLERANCE, &worst, &records);
+        r2_run(doppler[d], 1, 4, 0, LEAK_TOLERANCE, &worst, &records);
+    }
+    printf("  leak: %d records, largest frequency error %.0f Hz\n", records, worst);
+    check(records == 6 * 2 * 4 * 4, "leak expected %d records, saw %d", 6 * 2 * 4 * 4, records);
 }
 
 /* R3: delays over every 1/64 of one sample at LANES 6, 8 and 12 */
@@ -338,6 +357,7 @@ static const struct test tests[] = {
     {"example", test_example},
     {"r2", test_r2},
     {"r3", test_r3},
+    {"leak", test_leak},
 };
 
 int main(int argc, char **argv)
