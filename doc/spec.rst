@@ -267,6 +267,26 @@ integrates the proportional term and the integrator. With the capture's gains::
 
 When the frequency error is not valid, ``acc_f`` and ``F`` are kept.
 
+The factor 280 converts hertz to NCO steps of ``2^32 / 15.36e6`` = 279.62 per
+hertz, so it is 0.14% high. The frequency loop's gain is 0.14% above its
+nominal value, which the loop absorbs. It is a property of the arithmetic,
+and the C model and the RTL use 280 alike.
+
+Known properties
+~~~~~~~~~~~~~~~~
+
+The 518-sample window reaches past the end of the DMRS body (an on-time user
+at LANES 6 reads samples ``CP - 2`` to ``CP + 515`` of a body that ends at
+``CP + 511``, and a later user reads further), so a user who sends data in
+the symbol after its DMRS puts that data into the last products of the
+window. The prompts then carry a small term
+that the NCO does not explain, and the frequency error moves by a few hertz.
+The model's leak test (``make -C model test``, r2's four users at six Doppler
+values with data in every symbol around the DMRS) reads 172 of 192 records
+within 1 Hz, 5 above 4 Hz and at most 7 Hz, all at the shorter DMRS spacing
+of 6,028 samples. With the users silent outside their DMRS (test r2) every
+record reads 0 Hz. This follows from the specified window and is not a miss.
+
 Write-back
 ~~~~~~~~~~
 
@@ -368,6 +388,13 @@ useful skew for the one-cycle loops, which must close as written.
 The reset is synchronous. ``rst_core_n`` is registered at the port and once
 more for distribution, and the units see an active-high reset after those
 two registers.
+
+The TFE has one clock domain and one reset, so the requirements' tests of
+several resets together, and of a reset in each cycle of a transfer between
+clocks, have nothing to act on here: no other reset can be asserted with
+``rst_core_n`` and no transfer crosses between clocks. The reset is tested
+alone, in mid-traffic on every port, with a transfer in the first cycle after
+it ends, at its minimum length of 4 cycles and from a random start state.
 
 Timing budgets
 --------------
