@@ -23,6 +23,9 @@ UNITS = [
 ]
 UNIT_OF_LEVEL = {level: unit for unit, levels in UNITS for level in levels}
 
+# Parts of a unit that the table splits in a note below it
+PARTS = {"g_lane": "lanes", "g_interpolator": "interpolators"}
+
 # Cells added by the layout flow, by the names that its steps give them
 CLOCK_TREE = "clock tree"
 SCAN_ENABLE = "scan-enable tree"
@@ -280,6 +283,7 @@ def classify(design, masters):
 
     classes = {}
     units = {}
+    parts = {}
     macros = {}
 
     # Physical cells, ties, macros and registers
@@ -296,6 +300,8 @@ def classify(design, masters):
             if master.block:
                 macros[name] = unit
             units[name] = unit
+            if level_of(name) in PARTS:
+                parts[name] = PARTS[level_of(name)]
 
     # Buffer trees of the clock and the scan enable, by their connections
     def tree(port, through_gates):
@@ -334,12 +340,16 @@ def classify(design, masters):
     # its fan-out cone, or failing any, in its fan-in cone. Ties go to the
     # unit that comes first by name. The walk passes through every
     # combinational cell, buffers of the layout flow included.
-    endpoints = sorted(units, key=lambda name: (units[name], name))
+    endpoints = sorted(units, key=lambda name: (units[name], parts.get(name, ""), name))
     index = {name: position for position, name in enumerate(endpoints)}
     spans = {}
+    part_spans = {}
     for position, name in enumerate(endpoints):
         first, _ = spans.get(units[name], (position, position))
         spans[units[name]] = (first, position + 1)
+        if name in parts:
+            first, _ = part_spans.get(parts[name], (position, position))
+            part_spans[parts[name]] = (first, position + 1)
 
     combinational = [name for name in design.instances
                      if name not in units and classes.get(name) != "physical"]
@@ -372,7 +382,7 @@ def classify(design, masters):
         for predecessor in predecessors[name]:
             fanin_bits[name] |= fanin_bits[predecessor]
 
-    def largest(bits):
+    def largest(bits, spans=spans):
         best = None
         for unit in sorted(spans):
             first, last = spans[unit]
@@ -395,6 +405,11 @@ def classify(design, masters):
             raise Failure(f"unassigned cell {name} ({design.instances[name]}): no class for its name")
         if cone_units[name]:
             units[name] = cone_units[name]
+            unit_parts = {part: span for part, span in part_spans.items()
+                          if any(UNIT_OF_LEVEL[level] == units[name] for level, other in PARTS.items() if other == part)}
+            if unit_parts:
+                bits = fanout_bits[name] or fanin_bits[name]
+                parts[name] = largest(bits, unit_parts)
         elif name in drives_port:
             # Cells with no register on either side that drive an output
             # (the scan outputs held low before the chains are stitched)
@@ -402,7 +417,7 @@ def classify(design, masters):
         else:
             raise Failure(f"unassigned cell {name} ({design.instances[name]}): "
                           "no register in its fan-out or fan-in cone")
-    return classes, units, macros, cone_units, by_fanin
+    return classes, units, parts, macros, cone_units, by_fanin
 
 
 def topological(names, successors, predecessors):
@@ -437,8 +452,11 @@ def table(headings, rows, alignments, total=True):
     return "\n".join([rule, line(headings), rule] + body + [rule])
 
 
-def report(design, masters, classes, units, macros, cone_units, by_fanin, label, expected):
+def report(design, masters, classes, units, parts, macros, cone_units, by_fanin, label, expected):
     rows = defaultdict(lambda: [0, 0.0, 0])
+    flop_area = 0.0
+    part_rows = defaultdict(lambda: [0, 0.0, 0])
+    instances = defaultdict(set)
     repair_units = defaultdict(Counter)
     physical = defaultdict(lambda: [0, 0.0])
     for name, master_name in design.instances.items():
@@ -455,6 +473,13 @@ def report(design, masters, classes, units, macros, cone_units, by_fanin, label,
         rows[group][1] += master.area
         if FLOP.match(master_name):
             rows[group][2] += 1
+            flop_area += master.area
+        if name in parts:
+            part_rows[parts[name]][0] += 1
+            part_rows[parts[name]][1] += master.area
+            if FLOP.match(master_name):
+                part_rows[parts[name]][2] += 1
+                instances[parts[name]].add(name.split(".")[0])
         if name in classes and name in cone_units and classes[name] != CLOCK_TREE:
             repair_units[classes[name]][cone_units[name] or "none"] += 1
 
@@ -478,6 +503,13 @@ def report(design, masters, classes, units, macros, cone_units, by_fanin, label,
     lines.append("")
     lines.append(table(["Unit", "Cells", "Area um2", "Flops", "Share of cells"], body, "lrrrr"))
     lines.append("")
+    for part in PARTS.values():
+        if part in part_rows:
+            count, part_area, flops = part_rows[part]
+            copies = len(instances[part]) or 1
+            lines.append(f"Of the lanes and interpolators, {part}: {count:,} cells, {part_area:,.1f} um2, {flops:,} flops "
+                         f"in {copies} instances, about {count / copies:,.0f} cells each")
+    lines.append(f"Flops: {flop_area:,.1f} um2, {100 * flop_area / area:.1f}% of the cell area")
     lines.append(f"Synthesis cells assigned by their fan-in cone, with no register in the fan-out cone: {by_fanin:,}")
 
     macro_rows = []
