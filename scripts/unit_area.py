@@ -35,8 +35,8 @@ NAMED_CLASSES = [
     (CLOCK_TREE, re.compile(r"^(clkbuf_|clk_trunk_buffer_\d+$)")),
     (PORT_BUFFERS, re.compile(r"^(input|output)\d+$")),
     ("scan flop data inverters", re.compile(r"_d_inv$")),
-    ("setup repair buffers", re.compile(r"^rebuffer\d+$")),
-    ("setup repair gates", re.compile(r"^remap\d+$")),
+    ("repair buffers", re.compile(r"^rebuffer\d+$")),
+    ("rebuilt gates", re.compile(r"^remap\d+$")),
     ("slew repair buffers", re.compile(r"^load_slew\d+$")),
     ("hold buffers", re.compile(r"^hold\d+$")),
 ]
