@@ -382,22 +382,34 @@ def classify(design, masters):
         for predecessor in predecessors[name]:
             fanin_bits[name] |= fanin_bits[predecessor]
 
-    def largest(bits, spans=spans):
-        best = None
+    tied = set()
+
+    def largest(bits, spans=spans, name=None):
+        found = []
         for unit in sorted(spans):
             first, last = spans[unit]
             count = ((bits >> first) & ((1 << (last - first)) - 1)).bit_count()
-            if count and (best is None or count > best[0]):
-                best = (count, unit)
-        return best[1] if best else None
+            if count:
+                found.append((-count, unit))
+        if not found:
+            return None
+        found.sort()
+        if name and len(found) > 1 and found[0][0] == found[1][0]:
+            tied.add(name)
+        return found[0][1]
 
     cone_units = {}
-    by_fanin = 0
+    counts = Counter()
     for name in combinational:
-        cone_units[name] = largest(fanout_bits[name])
+        cone_units[name] = largest(fanout_bits[name], name=name)
+        if name in classes:
+            continue
         if cone_units[name] is None:
-            cone_units[name] = largest(fanin_bits[name])
-            by_fanin += name not in classes and cone_units[name] is not None
+            cone_units[name] = largest(fanin_bits[name], name=name)
+            counts["fan-in"] += cone_units[name] is not None
+        elif largest(fanin_bits[name]) not in (None, cone_units[name]):
+            counts["crossing"] += 1
+    counts["tied"] = len(tied - set(classes))
     for name in combinational:
         if name in classes:
             continue
@@ -417,7 +429,7 @@ def classify(design, masters):
         else:
             raise Failure(f"unassigned cell {name} ({design.instances[name]}): "
                           "no register in its fan-out or fan-in cone")
-    return classes, units, parts, macros, cone_units, by_fanin
+    return classes, units, parts, macros, cone_units, counts
 
 
 def topological(names, successors, predecessors):
@@ -452,7 +464,7 @@ def table(headings, rows, alignments, total=True):
     return "\n".join([rule, line(headings), rule] + body + [rule])
 
 
-def report(design, masters, classes, units, parts, macros, cone_units, by_fanin, label, expected):
+def report(design, masters, classes, units, parts, macros, cone_units, counts, label, expected):
     rows = defaultdict(lambda: [0, 0.0, 0])
     flop_area = 0.0
     part_rows = defaultdict(lambda: [0, 0.0, 0])
@@ -510,7 +522,9 @@ def report(design, masters, classes, units, parts, macros, cone_units, by_fanin,
             lines.append(f"Of the lanes and interpolators, {part}: {count:,} cells, {part_area:,.1f} um2, {flops:,} flops "
                          f"in {copies} instances, about {count / copies:,.0f} cells each")
     lines.append(f"Flops: {flop_area:,.1f} um2, {100 * flop_area / area:.1f}% of the cell area")
-    lines.append(f"Synthesis cells assigned by their fan-in cone, with no register in the fan-out cone: {by_fanin:,}")
+    lines.append(f"Synthesis cells by their fan-out cone whose fan-in cone leads in another unit: {counts['crossing']:,}")
+    lines.append(f"Synthesis cells by their fan-in cone, with no register in the fan-out cone: {counts['fan-in']:,}")
+    lines.append(f"Synthesis cells with two units level at the top of a cone, given to the first by name: {counts['tied']:,}")
 
     macro_rows = []
     for name in sorted(macros, key=lambda name: (macros[name], name)):
