@@ -401,13 +401,12 @@ def classify(design, masters):
     cone_units = {}
     counts = Counter()
     for name in combinational:
+        gate = name not in classes
         cone_units[name] = largest(fanout_bits[name], name=name)
-        if name in classes:
-            continue
         if cone_units[name] is None:
             cone_units[name] = largest(fanin_bits[name], name=name)
-            counts["fan-in"] += cone_units[name] is not None
-        elif largest(fanin_bits[name]) not in (None, cone_units[name]):
+            counts["fan-in"] += gate and cone_units[name] is not None
+        elif gate and largest(fanin_bits[name]) not in (None, cone_units[name]):
             counts["crossing"] += 1
     counts["tied"] = len(tied - set(classes))
     for name in combinational:
