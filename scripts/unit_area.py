@@ -111,8 +111,8 @@ class Design:
 
 
 # Verilog netlist as synthesis and the router write it
-INSTANCE_HEAD = re.compile(r"^\s*(\S+)\s+(\S+)\s*\($", re.M)
-STATEMENT = re.compile(r"^\s*([A-Za-z_][\w$]*)\s+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
+INSTANCE_HEAD = re.compile(r"^[ \t]*(\S+)[ \t]+(\S+)[ \t]*\(", re.M)
+STATEMENT = re.compile(r"^[ \t]*([A-Za-z_][\w$]*)[ \t]+(\\\S+|[A-Za-z_][\w$]*)\s*\((.*?)\)\s*;", re.M | re.S)
 PIN = re.compile(r"\.(\w+)\s*\(\s*(\{[^}]*\}|\\\S+|[^()\s]*)\s*\)")
 DECLARATION = re.compile(r"^\s*(input|output|wire)\s+(?:\[(\d+):(\d+)\]\s+)?(\\\S+|[A-Za-z_]\w*)\s*;", re.M)
 KEYWORDS = {"module", "input", "output", "inout", "wire", "assign", "reg"}
