@@ -243,7 +243,9 @@ Not checked
 -----------
 
 The cone rule was not compared with a hierarchical synthesis, which would
-need a change to the flow. The SRAM areas are the outlines of their LEF
+need a change to the flow. The routed netlist (``final.v``) read through the
+netlist reader gives the same table as ``final.def``, which checks the two
+readers against each other but not the rule. The SRAM areas are the outlines of their LEF
 abstracts (the Liberty views give 1,375.9 um2 for a fakeram_256x128). The
 layout of the egress change had not been through sign-off when these tables
 were made.
