@@ -82,10 +82,13 @@ $(WORK)/final.gds: $(WORK)/final.odb flow/stream.py
 CLOCK_DEF ?= $(WORK)/final.def
 CLOCK_INSERTION_LIMIT ?= 350
 CLOCK_SKEW_LIMIT ?= 80
-clock_check = CLOCK_DEF=$(1) CLOCK_INSERTION_LIMIT=$(2) CLOCK_SKEW_LIMIT=$(3) \
-	openroad -no_init -no_splash -exit -threads 4 scripts/clock_latency.tcl
+CLOCK_CORNERS ?= SS TT FF
+clock_check = (failed=0; for corner in $(CLOCK_CORNERS); do \
+	CLOCK_CORNER=$$corner CLOCK_DEF=$(1) CLOCK_INSERTION_LIMIT=$(2) CLOCK_SKEW_LIMIT=$(3) \
+	openroad -no_init -no_splash -exit -threads 4 scripts/clock_latency.tcl || failed=1; \
+	export CLOCK_REUSE_SPEF=1; done; test $$failed = 0)
 clock-check: $(WORK)/final.odb
-	$(call clock_check,$(CLOCK_DEF),$(CLOCK_INSERTION_LIMIT),$(CLOCK_SKEW_LIMIT)) | grep -E '^(SS|FF|pass|FAIL)'
+	$(call clock_check,$(CLOCK_DEF),$(CLOCK_INSERTION_LIMIT),$(CLOCK_SKEW_LIMIT)) | grep -E '^(SS|TT|FF|pass|FAIL)'
 
 # The clock check has to fail on the tree with a limit below its insertion,
 # and on a copy with one west flop moved to the east edge.

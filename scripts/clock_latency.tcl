@@ -1,4 +1,4 @@
-# Clock insertion delay and skew at every flop and SRAM clock pin, at SS and FF
+# Clock insertion delay and skew at every flop and SRAM clock pin, one corner a session
 set platform $env(PLATFORM_DIR)
 set insertion_limit $env(CLOCK_INSERTION_LIMIT)
 set skew_limit $env(CLOCK_SKEW_LIMIT)
@@ -7,17 +7,17 @@ read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
 foreach master {fakeram_256x128 fakeram7_64x256} { read_lef $platform/lef/$master.lef }
 
-# Both corners are read before any scene exists.
-set libs [dict create SS {} FF {}]
-foreach corner {SS FF} {
-    foreach vt {LVT RVT SLVT} {
-        foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-            dict lappend libs $corner {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib*]
-        }
+# Only this corner's libraries are loaded, so no delay of another corner can
+# reach the figures.
+set corner $env(CLOCK_CORNER)
+set libs {}
+foreach vt {LVT RVT SLVT} {
+    foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
+        lappend libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${corner}_nldm_${date}.lib*]
     }
-    foreach master {fakeram_256x128 fakeram7_64x256} { dict lappend libs $corner $platform/lib/NLDM/$master.lib }
 }
-foreach file [lsort -unique [concat {*}[dict values $libs]]] { read_liberty $file }
+foreach master {fakeram_256x128 fakeram7_64x256} { lappend libs $platform/lib/NLDM/$master.lib }
+foreach file $libs { read_liberty $file }
 read_def $env(CLOCK_DEF)
 
 set clock_tree_built 1
@@ -31,17 +31,18 @@ foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] eq "CLOCK" && [$net getWire] ne "NULL"} { set routed 1; break }
 }
 if {$routed} {
-    define_process_corner -ext_model_index 0 X
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    # The rules hold one RC model, so the first corner's extraction serves all.
     set spef [file rootname $env(CLOCK_DEF)].clock.spef
-    write_spef $spef
+    if {![info exists env(CLOCK_REUSE_SPEF)]} {
+        define_process_corner -ext_model_index 0 X
+        extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+        write_spef $spef
+    }
     read_spef -name routed $spef
-    define_scene ss -mode func -liberty [dict get $libs SS] -spef routed
-    define_scene ff -mode func -liberty [dict get $libs FF] -spef routed
+    define_scene [string tolower $corner] -mode func -liberty $libs -spef routed
     set_propagated_clock [all_clocks]
 } else {
-    define_scene ss -mode func -liberty [dict get $libs SS]
-    define_scene ff -mode func -liberty [dict get $libs FF]
+    define_scene [string tolower $corner] -mode func -liberty $libs
     set_propagated_clock [all_clocks]
     source $platform/setRC.tcl
     set_wire_rc -clock -layer M5
@@ -70,7 +71,7 @@ if {$routed && $partial} {
     incr failures
 }
 set head "(clk_core ^) r "
-foreach scene {ss ff} {
+foreach scene [string tolower $corner] {
     set latest ""
     set earliest ""
     set missing 0
