@@ -25,6 +25,7 @@ UNIT_OF_LEVEL = {level: unit for unit, levels in UNITS for level in levels}
 
 # Parts of a unit that the table splits in a note below it
 PARTS = {"g_lane": "lanes", "g_interpolator": "interpolators"}
+UNIT_OF_PART = {part: UNIT_OF_LEVEL[level] for level, part in PARTS.items()}
 
 # Cells added by the layout flow, by the names that its steps give them
 CLOCK_TREE = "clock tree"
@@ -416,8 +417,7 @@ def classify(design, masters):
             raise Failure(f"unassigned cell {name} ({design.instances[name]}): no class for its name")
         if cone_units[name]:
             units[name] = cone_units[name]
-            unit_parts = {part: span for part, span in part_spans.items()
-                          if any(UNIT_OF_LEVEL[level] == units[name] for level, other in PARTS.items() if other == part)}
+            unit_parts = {part: span for part, span in part_spans.items() if UNIT_OF_PART[part] == units[name]}
             if unit_parts:
                 bits = fanout_bits[name] or fanin_bits[name]
                 parts[name] = largest(bits, unit_parts)
