@@ -11,8 +11,8 @@ load_stage final
 write_abstract_lef -bloat_occupied_layers $out/tfe.lef
 
 # The M9 obstruction is cut open over the supply straps, which are the block's
-# supply pins. Under a whole-die obstruction the cluster's grid could not
-# land on them.
+# supply pins. A cluster strap laid on a pin would otherwise overlap the
+# obstruction.
 set block [ord::get_db_block]
 set die [$block getDieArea]
 set columns {}
