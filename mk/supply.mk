@@ -1,1 +1,59 @@
 # Current in the supply grid from the sign-off's static IR-drop run; included by the Makefile
+
+# Current density per layer, via and pin from the branch currents of the
+# IR-drop run in IR_DIR, with widths and cuts from the routed DEF it read
+SUPPLY ?= build/supply
+IR_DIR ?= $(SIGNOFF_OUT)/ir
+SUPPLY_DEF ?= $(WORK)/final.def
+SUPPLY_REPORT ?= $(SUPPLY)/$(notdir $(IR_DIR)).rpt
+SUPPLY_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+SUPPLY_MACRO_LEFS := $(foreach macro,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))'),\
+	$(PLATFORM_DIR)/lef/$(macro).lef)
+supply_current = python3 scripts/supply_current.py --ir $(1) --def $(SUPPLY_DEF) --tech-lef $(SUPPLY_TECH_LEF) \
+	$(addprefix --macro-lef ,$(SUPPLY_MACRO_LEFS))
+
+.PHONY: supply-current supply-current-fails
+supply-current:
+	@mkdir -p $(dir $(SUPPLY_REPORT))
+	$(call supply_current,$(IR_DIR)) > $(SUPPLY_REPORT).new
+	mv $(SUPPLY_REPORT).new $(SUPPLY_REPORT)
+	cat $(SUPPLY_REPORT)
+
+# The report has to fail on copies of the run with a line cut short, with the
+# current column removed, with a line left out, with a segment moved off the
+# metal, with a current file missing, and with a log whose power is twice the
+# real one.
+SUPPLY_BROKEN := $(SUPPLY)/broken
+supply-current-fails:
+	@rm -rf $(SUPPLY_BROKEN)
+	@for case in line_cut column_removed line_dropped segment_moved missing_file power_doubled; do \
+		mkdir -p $(SUPPLY_BROKEN)/$$case; \
+		for file in $(abspath $(wildcard $(IR_DIR)/*.csv $(IR_DIR)/*.log $(IR_DIR)/*.tcl)); do \
+			ln -s $$file $(SUPPLY_BROKEN)/$$case/; \
+		done; \
+	done
+	rm $(SUPPLY_BROKEN)/line_cut/VDD.current.csv
+	awk -F, 'NR == 5000 { print $$1 "," $$2 "," $$3; next } { print }' $(IR_DIR)/VDD.current.csv \
+		> $(SUPPLY_BROKEN)/line_cut/VDD.current.csv
+	rm $(SUPPLY_BROKEN)/column_removed/VSS.current.csv
+	cut -d, -f1-6 $(IR_DIR)/VSS.current.csv > $(SUPPLY_BROKEN)/column_removed/VSS.current.csv
+	rm $(SUPPLY_BROKEN)/line_dropped/VDD.current.csv
+	sed 5000d $(IR_DIR)/VDD.current.csv > $(SUPPLY_BROKEN)/line_dropped/VDD.current.csv
+	rm $(SUPPLY_BROKEN)/segment_moved/VDD.current.csv
+	awk -F, -v OFS=, 'NR >= 5000 && !moved && $$1 == "M1" && $$4 == "M1" { $$3 += 0.135; $$6 += 0.135; moved = 1 } { print }' \
+		$(IR_DIR)/VDD.current.csv > $(SUPPLY_BROKEN)/segment_moved/VDD.current.csv
+	rm $(SUPPLY_BROKEN)/missing_file/VSS.current.csv
+	rm $(SUPPLY_BROKEN)/power_doubled/VDD.log
+	awk '/^Total power/ { printf "Total power      : %.2e W\n", 2 * $$4; next } { print }' $(IR_DIR)/VDD.log \
+		> $(SUPPLY_BROKEN)/power_doubled/VDD.log
+	@for case in line_cut:'VDD.current.csv:5000: 3 fields' column_removed:'VSS.current.csv:1: header is' \
+		line_dropped:'rows, and the log counts' segment_moved:'M1 segment .* to ' \
+		missing_file:'VSS.current.csv does not exist' \
+		power_doubled:'^VDD .*FAIL'; do \
+		name=$${case%%:*}; \
+		if $(call supply_current,$(SUPPLY_BROKEN)/$$name) > $(SUPPLY_BROKEN)/$$name.log 2>&1; then \
+			echo "supply_current passed the broken copy $$name"; exit 1; fi; \
+		grep -q "$${case#*:}" $(SUPPLY_BROKEN)/$$name.log \
+			|| { echo "supply_current failed $$name for another reason"; tail -3 $(SUPPLY_BROKEN)/$$name.log; exit 1; }; \
+		echo "supply_current fails $$name as it should: $$(grep -m1 "$${case#*:}" $(SUPPLY_BROKEN)/$$name.log)"; \
+	done
