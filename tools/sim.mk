@@ -11,5 +11,5 @@ sim_command = $(SIM_TOOL) $(SIM_OPTIONS) --seed $(2) -f $(1) $(3)
 NETLIST_SIM := $(SIM_TOOL) sim --threads 1 --timescale 1ns/1ps -nospecify
 
 # The same from a two-state start of every flop in module $(2): $(1) is
-# random:SEED, 0 or 1. The rest of the bench and the SRAM models stay four-state.
+# random:SEED, 0 or 1. The bench itself stays four-state.
 netlist_sim_from = $(NETLIST_SIM) --two-state=$(1) --two-state-module $(2)
