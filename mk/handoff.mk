@@ -2,7 +2,8 @@
 
 # Hand-off views for chip integration: GDS, netlists, abstract, parasitics,
 # mode constraints and a timing model per corner
-HANDOFF := build/handoff
+HANDOFF ?= build/handoff
+HANDOFF_DEF ?= $(WORK)/final.def
 HANDOFF_CORNERS := ss tt ff
 HANDOFF_VIEWS := $(HANDOFF)/tfe.gds $(HANDOFF)/tfe.v $(HANDOFF)/tfe.pg.v $(HANDOFF)/tfe.lef \
 	$(HANDOFF)/tfe_func.sdc $(HANDOFF)/tfe_shift.sdc \
@@ -41,24 +42,72 @@ $(HANDOFF)/tfe_%.lib: $(HANDOFF)/tfe_%.spef $(HANDOFF)/model/tfe_func.sdc $(WORK
 	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* $(call layout,flow/timing_model.tcl,$(HANDOFF)/logs/model_$*.log) > /dev/null \
 		|| { grep -E 'ERROR|Error' $(HANDOFF)/logs/model_$*.log | tail -5; exit 1; }
 
-# Reading the views back
-handoff_check = HANDOFF_DIR=$(1) HANDOFF_DEF=$(WORK)/final.def \
-	openroad -no_init -no_splash -exit -threads 4 scripts/check_handoff.tcl
-handoff-check: handoff
+# Port timing of the models against the routed block
+# Both views read the constraints that the models were written from, so the
+# inputs have no driver and the outputs the func loads in both. Each corner
+# is timed in a session of its own, the block flat from the DEF with its
+# extraction and the model as the one cell of a top.
+MODEL_TOLERANCE ?= 3
+MODEL_INPUTS := s_axis_tdata s_axis_tuser s_axis_tlast s_axis_tvalid rst_core_n upd_ready m_axis_tready scan_en scan_in
+MODEL_OUTPUTS := s_axis_tready upd_data upd_valid m_axis_tdata m_axis_tuser m_axis_tlast m_axis_tvalid scan_out
+# scan_en is held at 0 in the func mode, so neither view has an arc from it.
+MODEL_UNTIMED := scan_en
+HANDOFF_PORTS := $(foreach view,flat model,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ports/$(view)_$(corner).tsv))
+
+# $(call port_timing,VIEW,FOLDER,CORNER), VIEW flat or model
+port_timing = PORT_VIEW=$(1) PORT_CORNER=$(3) PORT_SDC=$(HANDOFF)/model/tfe_func.sdc PORT_DEF=$(HANDOFF_DEF) \
+	PORT_SPEF=$(2)/tfe_$(3).spef PORT_LIB=$(2)/tfe_$(3).lib PORT_OUT=$(2)/ports/$(1)_$(3).tsv \
+	$(if $(filter flat,$(1)),openroad,sta) -no_init -no_splash -exit -threads 4 scripts/model_port_timing.tcl \
+	> $(2)/ports/$(1)_$(3).log 2>&1 || { tail -5 $(2)/ports/$(1)_$(3).log; exit 1; }
+
+$(HANDOFF)/ports/flat_%.tsv: $(HANDOFF_DEF) $(HANDOFF)/tfe_%.spef $(HANDOFF)/model/tfe_func.sdc scripts/model_port_timing.tcl
+	@mkdir -p $(@D)
+	$(call port_timing,flat,$(HANDOFF),$*)
+
+$(HANDOFF)/ports/model_%.tsv: $(HANDOFF)/tfe_%.lib $(HANDOFF)/model/tfe_func.sdc scripts/model_port_timing.tcl
+	@mkdir -p $(@D)
+	$(call port_timing,model,$(HANDOFF),$*)
+
+# Reading the views back: $(call handoff_check,FOLDER), logs in FOLDER/logs
+handoff_check = mkdir -p $(1)/logs; status=0; \
+	HANDOFF_DIR=$(1) HANDOFF_DEF=$(HANDOFF_DEF) openroad -no_init -no_splash -exit -threads 4 scripts/check_handoff.tcl \
+		> $(1)/logs/check.log 2>&1 || status=1; \
+	HANDOFF_LEF=$(1)/tfe.lef HANDOFF_DEF=$(HANDOFF_DEF) openroad -no_init -no_splash -exit -threads 4 scripts/handoff_supply.tcl \
+		> $(1)/logs/supply.log 2>&1 || status=1; \
+	python3 scripts/model_compare.py $(1)/ports $(HANDOFF_CORNERS) --tolerance $(MODEL_TOLERANCE) \
+		--inputs $(MODEL_INPUTS) --outputs $(MODEL_OUTPUTS) --untimed $(MODEL_UNTIMED) \
+		> $(1)/logs/ports.log 2>&1 || status=1
+
+handoff-check: handoff $(HANDOFF_PORTS)
 	@cmp -s $(WORK)/final.gds $(HANDOFF)/tfe.gds || { echo "FAIL gds: $(HANDOFF)/tfe.gds differs from the routed block"; exit 1; }
 	@echo "pass gds: equal to $(WORK)/final.gds"
-	@$(call handoff_check,$(HANDOFF)) > $(HANDOFF)/logs/check.log 2>&1; status=$$?; \
+	@$(call handoff_check,$(HANDOFF)); \
 		grep -E '^(pass|FAIL|lef signal|delay|clk_core|m_axis|upd_valid|s_axis|scan_out|handoff check)' $(HANDOFF)/logs/check.log; \
-		grep -E '^Error' $(HANDOFF)/logs/check.log; exit $$status
+		grep -E '^(pass|FAIL|net|VDD|VSS|obstruction|supply check)' $(HANDOFF)/logs/supply.log; \
+		cat $(HANDOFF)/logs/ports.log; \
+		grep -h -E '^Error' $(HANDOFF)/logs/check.log $(HANDOFF)/logs/supply.log; exit $$status
 
-# The check has to fail on a copy with a pin taken out of the FF model and
-# on an abstract one row taller than the die.
-handoff-check-fails: handoff
+# The check has to fail on each broken copy, for the reason in its .expect
+# file and not for one that the good views share: a model without a pin, a
+# model with one arc 10% slow, an abstract taller than the die, one without
+# its supply pins and one with M9 blocked over them. Each copy's models are
+# timed again, and the flat timing is the good views' own.
+HANDOFF_BROKEN := lib_pin lib_arc lef_size lef_pg lef_obs
+handoff-check-fails: handoff $(HANDOFF_PORTS)
 	python3 scripts/broken_views.py $(HANDOFF) $(HANDOFF)/broken
-	@for case in lib_pin lef_size; do \
-		if $(call handoff_check,$(HANDOFF)/broken/$$case) > $(HANDOFF)/broken/$$case.log 2>&1; then \
+	@$(call handoff_check,$(HANDOFF)) || true
+	@for case in $(HANDOFF_BROKEN); do \
+		folder=$(HANDOFF)/broken/$$case; expect="$$(sed -n 1p $$folder.expect)"; \
+		mkdir -p $$folder/ports; \
+		for corner in $(HANDOFF_CORNERS); do \
+			ln -sf $(abspath $(HANDOFF))/ports/flat_$$corner.tsv $$folder/ports/flat_$$corner.tsv; \
+			$(call port_timing,model,$$folder,$$corner); \
+		done; \
+		if ($(call handoff_check,$$folder); exit $$status); then \
 			echo "handoff check passed the broken copy $$case"; exit 1; fi; \
-		grep -q "^FAIL $$(sed -n 1p $(HANDOFF)/broken/$$case.expect)" $(HANDOFF)/broken/$$case.log \
-			|| { echo "handoff check failed $$case for another reason"; tail $(HANDOFF)/broken/$$case.log; exit 1; }; \
-		echo "handoff check fails $$case as it should: $$(grep -m1 '^FAIL' $(HANDOFF)/broken/$$case.log)"; \
+		if cat $(HANDOFF)/logs/*.log | grep -q "^FAIL $$expect"; then \
+			echo "the good views already fail with '$$expect', so $$case shows nothing"; exit 1; fi; \
+		grep -q "^FAIL $$expect" $$folder/logs/*.log \
+			|| { echo "handoff check failed $$case for another reason"; grep -h '^FAIL' $$folder/logs/*.log | head -5; exit 1; }; \
+		echo "handoff check fails $$case as it should: $$(grep -h -m1 "^FAIL $$expect" $$folder/logs/*.log)"; \
 	done

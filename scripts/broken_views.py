@@ -22,24 +22,62 @@ def copy_with(case, name, text, expect):
     (folder / f'{case}.expect').write_text(expect + '\n')
 
 
+def group(text, head, start=0):
+    """Start and end of the braced group that begins with head."""
+    begin = text.find(head, start)
+    if begin < 0:
+        sys.exit(f'{head} not found')
+    depth = 0
+    for end in range(begin, len(text)):
+        if text[end] == '{':
+            depth += 1
+        elif text[end] == '}':
+            depth -= 1
+            if depth == 0:
+                return begin, end + 1
+    sys.exit(f'{head} is not closed')
+
+
 # The FF model without its upd_ready pin
 model = (views / 'tfe_ff.lib').read_text()
-start = model.find('pin("upd_ready") {')
-if start < 0:
-    sys.exit('upd_ready not found in tfe_ff.lib')
-depth = 0
-for end in range(start, len(model)):
-    if model[end] == '{':
-        depth += 1
-    elif model[end] == '}':
-        depth -= 1
-        if depth == 0:
-            break
-copy_with('lib_pin', 'tfe_ff.lib', model[:start] + model[end + 1:], 'lib ff: 1 ports missing')
+start, end = group(model, 'pin("upd_ready") {')
+copy_with('lib_pin', 'tfe_ff.lib', model[:start] + model[end:], 'lib ff: 1 ports missing')
 
-# An abstract one row taller than the die
+# The FF model with the late rising clock to output of upd_valid 10% slower.
+# The late arcs are the groups without an sdf_cond.
+pin_start, pin_end = group(model, 'pin("upd_valid") {')
+at = pin_start
+while True:
+    timing_start, timing_end = group(model, 'timing() {', at)
+    if timing_start > pin_end:
+        sys.exit('no late timing group at upd_valid in tfe_ff.lib')
+    if 'sdf_cond' not in model[timing_start:timing_end]:
+        break
+    at = timing_end
+table_start, table_end = group(model, 'cell_rise(', timing_start)
+table = model[table_start:table_end]
+values = re.search(r'values\((.*?)\);', table, re.S)
+scaled = re.sub(r'-?\d+(\.\d+)?', lambda number: f'{float(number[0]) * 1.1:.2f}', values[1])
+table = table[:values.start(1)] + scaled + table[values.end(1):]
+copy_with('lib_arc', 'tfe_ff.lib', model[:table_start] + table + model[table_end:], 'model ff upd_valid late')
+
+# An abstract one row (0.27 um) taller than the die
 abstract = (views / 'tfe.lef').read_text()
-abstract, count = re.subn(r'SIZE (\S+) BY 151\.2 ;', r'SIZE \1 BY 151.47 ;', abstract)
-if count != 1:
+size = re.search(r'SIZE (\S+) BY (\S+) ;', abstract)
+if not size:
     sys.exit('SIZE of tfe not found in tfe.lef')
-copy_with('lef_size', 'tfe.lef', abstract, 'lef: size')
+width, height = size[1], size[2]
+taller = abstract[:size.start()] + f'SIZE {width} BY {float(height) + 0.27:g} ;' + abstract[size.end():]
+copy_with('lef_size', 'tfe.lef', taller, 'lef: size')
+
+# An abstract without its supply pins
+unpowered, count = re.subn(r'\n  PIN (VDD|VSS)\n.*?\n  END \1(?=\n)', '', abstract, flags=re.S)
+if count != 2:
+    sys.exit('PIN VDD and PIN VSS not found in tfe.lef')
+copy_with('lef_pg', 'tfe.lef', unpowered, 'supply VDD: the abstract has no pin VDD')
+
+# An abstract with M9 blocked over the supply pins too
+blocked, count = re.subn(r'(\n    LAYER M9 ;\n)(     RECT [^\n]*\n)+', rf'\1     RECT  0 0 {width} {height} ;\n', abstract)
+if count != 1:
+    sys.exit('M9 obstruction not found in tfe.lef')
+copy_with('lef_obs', 'tfe.lef', blocked, 'supply: M9 obstruction covers')

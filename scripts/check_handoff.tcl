@@ -121,13 +121,6 @@ if {$master eq "NULL"} {
     } else {
         puts "pass lef pins: all [llength $ports] ports"
     }
-    foreach supply {VDD VSS} {
-        if {![dict exists $layers $supply] || [lsort -unique [dict get $layers $supply]] ne "M9"} {
-            fail "lef: $supply has no pin on M9 alone"
-        } else {
-            puts "pass lef $supply: [llength [dict get $layers $supply]] shapes on M9"
-        }
-    }
     set blocked [lmap box [$master getObstructions] { [$box getTechLayer] getName }]
     foreach layer {M1 M2 M3 M4 M5 M6 M7 M8 M9} {
         if {$layer ni $blocked} { fail "lef: no obstruction on $layer" }
