@@ -109,6 +109,154 @@ Port               SS        TT        FF
 least 4 cycles of ``clk_core`` (TFE interface, section Reset), and it is
 timed like any other input, with 360 ps outside the block.
 
+Timing models against the routed block
+--------------------------------------
+
+``make handoff-check`` times every port of the block twice at each corner and
+compares the two: once flat, from the routed DEF with the extraction of that
+corner (``tfe_ss.spef`` and so on), and once through the Liberty model, as
+the only cell of an otherwise empty top. Both are timed with OpenSTA, the
+timer of the sign-off, and each corner runs in a session of its own, because
+a session that holds a second corner lends its delays to the first.
+
+Both views read the constraints that the model was written from, which are
+the func constraints without ``set_driving_cell``. The inputs therefore switch
+with a zero transition in both views, the outputs carry the func loads (5 fF
+on ``s_axis_tready`` and ``scan_out``, 10 fF on the others), and both see the
+same derates and clock uncertainty. The constraints are read before the clock
+is propagated, so every port delay counts from the edge at the ``clk_core``
+pin rather than from the register that the sign-off takes as reference. We
+compare the figures that the model itself holds:
+
+* setup of an input: the data delay from the pin to the register, less the
+  capture clock delay, plus the register's setup time,
+* hold of an input: the capture clock delay plus the hold time, less the
+  shortest data delay,
+* clock to output, late and early: the arrival at the output pin after the
+  edge at ``clk_core``, at the func load.
+
+Clock uncertainty is left out of all of them. Each group of ports is given
+by its worst port, and the check also compares every port on its own.
+
+The tolerance is 3 ps in either direction. At the conditions that the model
+was written for, only three things can part the two views: the rounding of
+the Liberty values to 0.01 ps, the linear interpolation of the clock to
+output between the points of the model's load axis (1.44 or 2.88 fF and
+11.52 fF around the func loads), and any difference between the router's
+timer, which writes the model, and OpenSTA. Apart from the two ready inputs
+below, all three together stay within 0.5 ps on every port at every corner.
+3 ps is six times that, and still small against the margins that the cluster
+adds at the ports (27 ps of setup and 8 ps of hold uncertainty), so a model
+within it cannot use up the cluster's margin.
+
+The model's setup and hold already include the block's derates (0.95 early,
+1.05 late). Its clock to output arcs do not, and the timer derates them as it
+would a cell. The cluster must therefore time the TFE instance with the same
+cell derates as the func constraints give, or the late clock to output comes
+out 5% short (about 12 ps at FF). With the derates taken out of both views
+at FF, the model's setup at ``s_axis_tvalid`` stayed at 7.5 ps while the flat
+one fell to -3.7 ps, and the late clock to output of ``upd_valid`` fell from
+248.2 to 236.3 ps in the model and to 236.0 ps flat.
+
+The figures below are from ``make handoff-check`` on the routed block of
+commit 6638824 (``build/flow/lanes6`` after the egress reset change), in ps.
+For an input group the first three columns give the setup time and the last
+three the hold time. For an output group they give the late and the early
+clock to output. Diff is the model less the flat figure.
+
+SS (0.63 V, 100 C):
+
+=================  ========  ========  ======  ========  ========  ======
+Port group         Model     Flat      Diff    Model     Flat      Diff
+=================  ========  ========  ======  ========  ========  ======
+``s_axis_tdata``       77.3      77.1    +0.2     118.2     118.2    +0.0
+``s_axis_tuser``       53.2      53.1    +0.1     126.1     126.2    -0.1
+``s_axis_tlast``      -48.1     -48.3    +0.2     138.0     138.1    -0.1
+``s_axis_tvalid``      78.5      78.3    +0.1      64.4      64.5    -0.1
+``rst_core_n``          1.8       1.6    +0.2      78.5      78.6    -0.1
+``upd_ready``         109.7     102.7    +7.0     117.2     105.5   +11.7
+``m_axis_tready``     122.0     121.2    +0.8     127.1     122.4    +4.7
+``scan_en``              --        --                --        --
+``scan_in``            14.1      13.9    +0.3     142.7     142.8    -0.1
+``s_axis_tready``     515.3     515.2    +0.1     427.8     428.0    -0.2
+``upd_data``          439.3     439.0    +0.3     351.1     351.3    -0.2
+``upd_valid``         440.5     440.2    +0.3     362.1     362.3    -0.2
+``m_axis_tdata``      497.4     497.1    +0.3     349.6     349.8    -0.2
+``m_axis_tuser``      440.7     440.4    +0.3     363.0     363.2    -0.2
+``m_axis_tlast``      435.9     435.6    +0.3     358.8     359.0    -0.2
+``m_axis_tvalid``     443.8     443.6    +0.3     365.1     365.3    -0.2
+``scan_out``          457.6     457.3    +0.3     320.6     320.8    -0.3
+=================  ========  ========  ======  ========  ========  ======
+
+TT:
+
+=================  ========  ========  ======  ========  ========  ======
+Port group         Model     Flat      Diff    Model     Flat      Diff
+=================  ========  ========  ======  ========  ========  ======
+``s_axis_tdata``       29.2      29.2    -0.0      99.3      99.3    +0.0
+``s_axis_tuser``       19.2      19.2    -0.0     100.6     100.7    -0.1
+``s_axis_tlast``      -47.3     -47.3    -0.1     107.9     108.0    -0.1
+``s_axis_tvalid``      32.0      32.0    -0.0      56.8      56.8    -0.0
+``rst_core_n``        -13.9     -13.9    -0.0      72.2      72.2    -0.0
+``upd_ready``          61.6      57.2    +4.4      97.3      92.5    +4.8
+``m_axis_tready``      68.4      67.9    +0.5     107.4     102.6    +4.7
+``scan_en``              --        --                --        --
+``scan_in``            -8.0      -8.0    -0.1     117.4     117.5    -0.0
+``s_axis_tready``     365.1     364.9    +0.2     308.4     308.4    -0.1
+``upd_data``          316.9     316.5    +0.4     258.5     258.6    -0.0
+``upd_valid``         317.5     317.2    +0.3     265.1     265.1    +0.0
+``m_axis_tdata``      353.7     353.3    +0.4     257.1     257.2    -0.1
+``m_axis_tuser``      316.1     315.7    +0.4     265.4     265.4    +0.0
+``m_axis_tlast``      313.1     312.8    +0.3     262.7     262.7    +0.0
+``m_axis_tvalid``     319.1     318.6    +0.4     266.7     266.7    +0.0
+``scan_out``          330.6     330.4    +0.3     236.9     237.0    -0.1
+=================  ========  ========  ======  ========  ========  ======
+
+FF:
+
+=================  ========  ========  ======  ========  ========  ======
+Port group         Model     Flat      Diff    Model     Flat      Diff
+=================  ========  ========  ======  ========  ========  ======
+``s_axis_tdata``       -0.2      -0.2    -0.0      92.2      92.1    +0.0
+``s_axis_tuser``       -2.6      -2.6    -0.0      89.6      89.6    -0.0
+``s_axis_tlast``      -47.0     -46.9    -0.0      93.9      93.9    +0.0
+``s_axis_tvalid``       7.5       7.5    +0.0      56.6      56.8    -0.1
+``rst_core_n``        -23.0     -23.1    +0.1      70.6      70.5    +0.0
+``upd_ready``          37.2      34.0    +3.2      87.3      87.1    +0.2
+``m_axis_tready``      40.8      40.4    +0.4      95.8      93.4    +2.5
+``scan_en``              --        --                --        --
+``scan_in``           -23.5     -23.5    -0.0     107.8     107.7    +0.0
+``s_axis_tready``     280.9     280.7    +0.2     241.0     241.1    -0.1
+``upd_data``          248.2     247.8    +0.3     206.1     206.1    +0.0
+``upd_valid``         248.2     247.8    +0.4     210.0     210.0    -0.0
+``m_axis_tdata``      272.8     272.5    +0.3     204.5     204.6    -0.0
+``m_axis_tuser``      246.5     246.2    +0.4     210.4     210.4    -0.0
+``m_axis_tlast``      244.6     244.2    +0.4     208.5     208.6    -0.0
+``m_axis_tvalid``     248.4     248.1    +0.3     211.0     211.1    -0.1
+``scan_out``          260.3     260.0    +0.2     190.9     191.0    -0.1
+=================  ========  ========  ======  ========  ========  ======
+
+``scan_en`` has no arc in either view, since the func mode holds it at 0.
+No path of any port group enters or leaves an SRAM, so no figure here rests
+on the typical SRAM views. The SRAM clock pins do load a few leaves of the
+clock tree with their typical capacitance at every corner, and we have not
+separated that from the clock delays in the table.
+
+Every group agrees within 0.5 ps except the two ready inputs, where the
+model is the more pessimistic by up to 11.7 ps (``upd_ready`` hold at SS).
+These rows fail the check. Both signals fan out to the load enables of a
+whole port register, and several gates take the same ready net on two of
+their inputs. The router's timer, which wrote the model, treats such inputs
+as switching together, and OpenSTA times them one by one. Timed by the
+router with that treatment turned off, the block gives the flat figures
+above to 0.1 ps (``upd_ready`` at SS: 102.8 ps setup and 105.4 ps hold), and
+models written that way agreed within 0.5 ps at every port and corner. The
+error lies on the safe side for both setup and hold, so the present models
+can be used as they are, at the cost of up to 12 ps at these two ports.
+
+The models hold the func mode only. The shift mode and the scan ports in it
+are not modelled, and so not compared.
+
 Supply
 ------
 
@@ -117,6 +265,52 @@ height of the block at a pitch of 21.6 um. The top connects its grid to them
 by M9 or by vias from a layer above. The static IR drop inside the block is
 1.59% of the supply with the SRAMs at 3 mW (run signoff-l6-2), against the
 block's share of 2% per rail. The drop of the top's own grid adds to this.
+
+Connecting the cluster grid
+---------------------------
+
+The block takes its supply on M9 alone. ``VDD`` and ``VSS`` each have 11
+vertical straps, 1.6 um wide, that run from 1.071 um to 150.129 um, a little
+inside the north and south edges of the die. Both nets repeat every 21.6 um.
+The ``VSS`` straps start at x = 4.28 um and the ``VDD`` straps at 7.48 um
+(left edges), so every ``VSS`` strap has a ``VDD`` strap 1.6 um east of its
+right edge. Below them, 7 horizontal M8 straps per net (1 um wide, also at a
+pitch of 21.6 um) carry the current down into the core grid. The M8 straps
+are internal and not pins.
+
+These 22 M9 straps are the supply pins, in the DEF and in the abstract alike,
+one shape per strap. ``make handoff-check`` compares the abstract's pins with
+the routed block's M9 straps shape by shape, and fails on a missing or moved
+pin or on an obstruction over one. The figures in this section are from that
+check on the routed block of commit 6638824.
+
+=========  ========================================================
+Layer      In the abstract
+=========  ========================================================
+M1 to M8   blocked over the whole die
+M9         blocked except for 22 columns over the supply pins, each
+           as wide as its pin (1.6 um) and as high as the die, which
+           leave 5,322 um2 (15.5% of the die) open
+Pad        not blocked
+=========  ========================================================
+
+The cluster connects its grid by running its own M9 straps straight across
+the block in these columns, ``VDD`` over the ``VDD`` columns and ``VSS`` over
+the ``VSS`` columns, no wider than 1.6 um. The columns are open over the full
+height of the die, so a strap that comes in from the north or south edge
+reaches the pin without touching the obstruction. We expect the cluster to
+land a strap on every column, and we have not analysed the block fed through
+fewer of them. The cluster may also run straps on the layer above M9 across
+the block and drop vias onto the pins.
+
+The cluster cannot route signals or clocks over the block on any layer from
+M1 to M9, nor run a strap of its own on M9 outside the columns, even though
+the block has no metal between its M9 straps. The layer above M9 is free for
+the cluster's own use.
+
+We have not placed the abstract in a cluster grid and run the cluster's
+power grid or router over it, so the reach of the pins is shown by the
+abstract's shapes alone.
 
 GDS and SRAMs
 -------------
