@@ -18,7 +18,7 @@ export NETLIST_SIM
 export SHIFT_PERIOD_NS := $(shell awk '$$1 == "create_clock" { for (i = 2; i < NF; i++) if ($$i == "-period") print $$(i + 1) / 1000 }' constraints/tfe_shift.sdc)
 export FUNC_PERIOD_NS := $(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])')
 
-.PHONY: scan-sim reset-sim slvt-check scan-sim-fails reset-sim-fails slvt-check-fails
+.PHONY: scan-sim reset-sim reset-sim-random slvt-check scan-sim-fails reset-sim-fails slvt-check-fails
 
 $(CELL_MODELS): scripts/cell_models.py
 	python3 scripts/cell_models.py $(PLATFORM_DIR)/verilog/stdcell $@
@@ -38,33 +38,53 @@ scan-sim: $(CHECKS)/tfe.v $(GATE_MODELS)
 reset-sim: $(CHECKS)/tfe.v $(GATE_MODELS)
 	scripts/reset_sim.sh $< $(CHECKS)/reset $(GATE_MODELS)
 
+# The same reset from random two-state starts of the block's flops
+RESET_SEEDS ?= 1 2 3
+
+reset-sim-random: $(CHECKS)/tfe.v $(GATE_MODELS)
+	@failed=0; for seed in $(RESET_SEEDS); do \
+		RESET_START=random NETLIST_SIM="$(call netlist_sim_from,random:$$seed,tfe)" \
+			scripts/reset_sim.sh $< $(CHECKS)/reset-random-$$seed $(GATE_MODELS) || failed=1; \
+	done; exit $$failed
+
 slvt-check:
 	python3 scripts/slvt_share.py $(CHECK_DEF) $(SLVT_LIMIT)
 
 # Each check has to fail on broken copies: the scan shift on two chain tails
 # swapped, on a scan input cut and on chains out of balance, the reset run on
-# a user flag without its reset, the SLVT share on inverters and buffers moved
-# to SLVT and on a limit below the measured share.
-$(CHECKS)/broken/flag_reset.v: $(CHECKS)/tfe.v scripts/broken_netlists.py
+# a user flag and on m_axis_tlast without their reset (from an unknown start
+# and from a two-state start of zeros), the SLVT share on inverters and
+# buffers moved to SLVT and on a limit below the measured share.
+BROKEN := $(CHECKS)/broken
+
+$(BROKEN)/tlast_reset.v: $(CHECKS)/tfe.v scripts/broken_netlists.py
 	python3 scripts/broken_netlists.py $< $(@D)
 
-scan-sim-fails: $(CHECKS)/broken/flag_reset.v $(GATE_MODELS)
+scan-sim-fails: $(BROKEN)/tlast_reset.v $(GATE_MODELS)
 	@for case in scan_swap:'SHIFT FAIL: 2 of 16 chains broken' scan_cut:'SHIFT FAIL: 1 of 16 chains broken' \
 		scan_unbalanced:'chains differ by more than 10%'; do \
 		name=$${case%%:*}; \
-		if scripts/scan_sim.sh $(CHECKS)/broken/$$name.v $(CHECKS)/broken/$$name $(GATE_MODELS) \
-			> $(CHECKS)/broken/$$name.log 2>&1; then echo "scan_sim passed the broken copy $$name"; exit 1; fi; \
-		grep -q "$${case#*:}" $(CHECKS)/broken/$$name.log \
-			|| { echo "scan_sim failed $$name for another reason"; tail $(CHECKS)/broken/$$name.log; exit 1; }; \
-		echo "scan_sim fails $$name as it should: $$(grep -m1 "$${case#*:}" $(CHECKS)/broken/$$name.log)"; \
+		if scripts/scan_sim.sh $(BROKEN)/$$name.v $(BROKEN)/$$name $(GATE_MODELS) \
+			> $(BROKEN)/$$name.log 2>&1; then echo "scan_sim passed the broken copy $$name"; exit 1; fi; \
+		grep -q "$${case#*:}" $(BROKEN)/$$name.log \
+			|| { echo "scan_sim failed $$name for another reason"; tail $(BROKEN)/$$name.log; exit 1; }; \
+		echo "scan_sim fails $$name as it should: $$(grep -m1 "$${case#*:}" $(BROKEN)/$$name.log)"; \
 	done
 
-reset-sim-fails: $(CHECKS)/broken/flag_reset.v $(GATE_MODELS)
-	@if scripts/reset_sim.sh $< $(CHECKS)/broken/flag_reset $(GATE_MODELS) > $(CHECKS)/broken/flag_reset.log 2>&1; then \
-		echo "reset_sim passed the broken copy flag_reset"; exit 1; fi
-	@grep -q '^RESET FAIL' $(CHECKS)/broken/flag_reset.log \
-		|| { echo "reset_sim failed flag_reset for another reason"; tail $(CHECKS)/broken/flag_reset.log; exit 1; }
-	@echo "reset_sim fails flag_reset as it should: $$(grep -E 'unknown in [1-9]' $(CHECKS)/broken/flag_reset.log | grep -v judged | cut -d' ' -f2 | tr '\n' ' ')unknown"
+# $(1) broken copy, $(2) start for the bench, $(3) simulator, $(4) what the failure must say
+define reset_fails
+	@if RESET_START=$(2) NETLIST_SIM="$(3)" scripts/reset_sim.sh $(BROKEN)/$(1).v $(BROKEN)/$(1)-$(2) $(GATE_MODELS) \
+		> $(BROKEN)/$(1)-$(2).log 2>&1; then echo "reset_sim passed the broken copy $(1) from a start $(2)"; exit 1; fi
+	@grep -q '$(4)' $(BROKEN)/$(1)-$(2).log \
+		|| { echo "reset_sim failed $(1) from a start $(2) for another reason"; tail $(BROKEN)/$(1)-$(2).log; exit 1; }
+	@echo "reset_sim fails $(1) from a start $(2) as it should: $$(grep -m1 '$(4)' $(BROKEN)/$(1)-$(2).log)"
+endef
+
+reset-sim-fails: $(BROKEN)/tlast_reset.v $(GATE_MODELS)
+	$(call reset_fails,flag_reset,unknown,$(NETLIST_SIM),^RESET FAIL: control outputs)
+	$(call reset_fails,tlast_reset,unknown,$(NETLIST_SIM),^RESET FAIL: control outputs.* m_axis_tlast)
+	$(call reset_fails,flag_reset,zeros,$(call netlist_sim_from,0,tfe),^RESET FAIL: control outputs.* upd_valid)
+	$(call reset_fails,tlast_reset,zeros,$(call netlist_sim_from,0,tfe),^RESET FAIL: control outputs.* m_axis_tlast)
 
 slvt-check-fails:
 	@mkdir -p $(CHECKS)/broken

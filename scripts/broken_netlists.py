@@ -49,8 +49,8 @@ write("scan_unbalanced",
        (long_buffer, "A", netlist.net(short_buffer, "A"))],
       "last 100 flops of chain 3 moved to the end of chain 4")
 
-# A user flag without its reset
-# The reset term of the flag's next-state logic is tied to its value outside
+# Flops without their reset
+# The reset term of the flop's next-state logic is tied to its value outside
 # reset, as if the reset had been left out of the RTL for this one flop.
 reset_flop = next((name for name in netlist.cells if re.match(r"\\?rst\$", name)), None)
 if reset_flop is None:
@@ -69,23 +69,31 @@ while pending:
                 outside_reset[out] = outside_reset[net] ^ is_inverter(master)
                 pending.append(out)
 
-flag = next((name for name in netlist.cells if re.match(r"\\?u_state_port\.user_active\[0\]\$", name)), None)
-if flag is None:
-    sys.exit("no flop of u_state_port.user_active[0] in the netlist")
-cone = [netlist.net(flag, "D")]
-change = None
-for _ in range(3):
-    following = []
-    for net in cone:
-        if net not in netlist.drivers or len(netlist.loads[net]) != 1:
-            continue
-        gate = netlist.drivers[net][0]
-        for pin, source in netlist.cells[gate][1].items():
-            if source in outside_reset and change is None:
-                change = (gate, pin, f"1'b{outside_reset[source]}")
-            elif pin != netlist.drivers[net][1]:
-                following.append(source)
-    cone = following
-if change is None:
-    sys.exit(f"no reset term found in the next-state logic of {flag}")
-write("flag_reset", [change], f"{flag.strip()} loses its reset ({change[0]} pin {change[1]} tied to {change[2]})")
+
+def without_reset(case, register):
+    """Tie off the first reset term found in the logic that only this flop reads."""
+    pattern = rf"\\?{re.escape(register)}\$"
+    flop = next((name for name in netlist.cells if re.match(pattern, name)), None)
+    if flop is None:
+        sys.exit(f"no flop of {register} in the netlist")
+    cone = [netlist.net(flop, "D")]
+    change = None
+    for _ in range(3):
+        following = []
+        for net in cone:
+            if net not in netlist.drivers or len(netlist.loads[net]) != 1:
+                continue
+            gate = netlist.drivers[net][0]
+            for pin, source in netlist.cells[gate][1].items():
+                if source in outside_reset and change is None:
+                    change = (gate, pin, f"1'b{outside_reset[source]}")
+                elif pin != netlist.drivers[net][1]:
+                    following.append(source)
+        cone = following
+    if change is None:
+        sys.exit(f"no reset term found in the next-state logic of {flop}")
+    write(case, [change], f"{flop.strip()} loses its reset ({change[0]} pin {change[1]} tied to {change[2]})")
+
+
+without_reset("flag_reset", "u_state_port.user_active[0]")
+without_reset("tlast_reset", "u_egress.m_axis_tlast")

@@ -1,15 +1,17 @@
 `timescale 1ns / 1ps
 
-// Power-on reset of a netlist from unknown state, then a capture before any configuration
+// Power-on reset of a netlist from an unknown or random start, then a capture before any configuration
 module reset_tb;
 
   localparam int RESET_CYCLES = 4;
   localparam int ACTED_EDGE = 4;
   localparam int READY_WAIT = 8;
+  localparam int READY_LIMIT = 3;
   localparam int SAMPLE_SPACING = 3;
   localparam int QUIET_CYCLES = 5000;
 
   real period_ns = 0.9042;
+  string start_kind = "unknown";
 
   logic        clk_core = 1'b0;
   logic        rst_core_n = 1'b0;
@@ -53,42 +55,74 @@ module reset_tb;
   always @(posedge clk_core) edges <= edges + 1;
 
   // Output watch
-  // The valids and s_axis_tready must be known once reset has acted, and no
-  // update or record may appear. m_axis_tlast and m_axis_tuser qualify a beat
-  // only while m_axis_tvalid is high, and the scan outputs follow functional
-  // flops while scan_en is low, so both are counted but judged only with a beat.
-  localparam int WATCHED = 6;
-  localparam int JUDGED = 3;
-  string names [WATCHED] = '{"s_axis_tready", "upd_valid", "m_axis_tvalid", "m_axis_tlast",
-                              "m_axis_tuser", "scan_out"};
-  int unknown [WATCHED];
-  int first_unknown [WATCHED];
-  int beat_unknown = 0;
-  int updates = 0;
-  int records = 0;
+  // Control outputs must be known from the acted edge on. The valids, tlast
+  // and tuser must also stay 0, because no configuration is sent and so no
+  // beat may ever leave. Data outputs carry meaning only with a valid, and
+  // scan_out follows functional flops while scan_en is low: those are counted.
+  localparam int OUTPUTS = 8;
+  localparam int CONTROLS = 5;
+  string names [OUTPUTS] = '{"s_axis_tready", "upd_valid", "m_axis_tvalid", "m_axis_tlast", "m_axis_tuser",
+                             "upd_data", "m_axis_tdata", "scan_out"};
+  int unknown [OUTPUTS];
+  int first_unknown [OUTPUTS];
+  int set [CONTROLS];
+  int first_set [CONTROLS];
+  int ready_dropped = 0;
+  bit ready_seen = 1'b0;
 
   initial begin
-    for (int output_index = 0; output_index < WATCHED; output_index++) begin
+    for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
       unknown[output_index] = 0;
       first_unknown[output_index] = -1;
+    end
+    for (int output_index = 0; output_index < CONTROLS; output_index++) begin
+      set[output_index] = 0;
+      first_set[output_index] = -1;
     end
   end
 
   always @(negedge clk_core) begin
     if (edges >= ACTED_EDGE) begin
-      logic [WATCHED-1:0] bad;
-      bad = {$isunknown(scan_out), $isunknown(m_axis_tuser), $isunknown(m_axis_tlast),
-             $isunknown(m_axis_tvalid), $isunknown(upd_valid), $isunknown(s_axis_tready)};
-      for (int output_index = 0; output_index < WATCHED; output_index++) begin
+      logic [OUTPUTS-1:0] bad;
+      logic [CONTROLS-1:1] high;
+      bad = {$isunknown(scan_out), $isunknown(m_axis_tdata), $isunknown(upd_data), $isunknown(m_axis_tuser),
+             $isunknown(m_axis_tlast), $isunknown(m_axis_tvalid), $isunknown(upd_valid),
+             $isunknown(s_axis_tready)};
+      high = {m_axis_tuser !== 1'b0, m_axis_tlast !== 1'b0, m_axis_tvalid !== 1'b0, upd_valid !== 1'b0};
+      for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
         if (bad[output_index]) begin
           if (unknown[output_index] == 0) first_unknown[output_index] = edges;
           unknown[output_index]++;
         end
       end
-      if (m_axis_tvalid === 1'b1 && $isunknown({m_axis_tlast, m_axis_tuser})) beat_unknown++;
-      if (upd_valid === 1'b1) updates++;
-      if (m_axis_tvalid === 1'b1) records++;
+      for (int output_index = 1; output_index < CONTROLS; output_index++) begin
+        if (high[output_index]) begin
+          if (set[output_index] == 0) first_set[output_index] = edges;
+          set[output_index]++;
+        end
+      end
+
+      // s_axis_tready is 0 in reset and high for good once it has risen
+      if (rst_core_n === 1'b0) begin
+        if (s_axis_tready !== 1'b0) begin
+          if (set[0] == 0) first_set[0] = edges;
+          set[0]++;
+        end
+      end else if (s_axis_tready === 1'b1) begin
+        ready_seen = 1'b1;
+      end else if (ready_seen) begin
+        ready_dropped++;
+      end
     end
+  end
+
+  // The start state, seen at the scan outputs before the first edge
+  logic [15:0] scan_at_start;
+  bit start_as_asked;
+
+  initial begin
+    #(period_ns / 4);
+    scan_at_start = scan_out;
   end
 
   // One sample beat, held until it is taken. Inputs change and s_axis_tready
@@ -118,6 +152,7 @@ module reset_tb;
 
   initial begin
     void'($value$plusargs("period_ns=%f", period_ns));
+    void'($value$plusargs("start=%s", start_kind));
 
     // Reset at its minimum length with the inputs idle
     repeat (RESET_CYCLES) @(posedge clk_core);
@@ -128,8 +163,8 @@ module reset_tb;
       @(negedge clk_core);
       ready_after++;
     end
-    $display("reset: %0d cycles low, s_axis_tready high %0d cycles after release", RESET_CYCLES,
-             ready_after);
+    $display("reset: %0d cycles low from a start %s, s_axis_tready high %0d cycles after release",
+             RESET_CYCLES, start_kind, ready_after);
 
     // First and second DMRS before any configuration, samples every third cycle
     send_symbol(3'd2, 548);
@@ -142,21 +177,45 @@ module reset_tb;
 
   // Results
   task automatic report();
-    int failed;
-    failed = 0;
-    for (int output_index = 0; output_index < WATCHED; output_index++) begin
-      $display("reset: %s unknown in %0d cycles%s%s", names[output_index], unknown[output_index],
-               unknown[output_index] > 0 ? $sformatf(", first at edge %0d", first_unknown[output_index]) : "",
-               output_index < JUDGED ? "" : output_index < WATCHED - 1 ? " (judged only with a beat)" : " (not judged)");
-      if (output_index < JUDGED && unknown[output_index] > 0) failed++;
+    string failed_names;
+    failed_names = "";
+
+    // A four-state run starts unknown, a random one known with both values
+    case (start_kind)
+      "unknown":       start_as_asked = (scan_at_start ^ scan_at_start) === 16'hxxxx;
+      "random":        start_as_asked = !$isunknown(scan_at_start) && scan_at_start != '0 && scan_at_start != '1;
+      "ones", "zeros": start_as_asked = !$isunknown(scan_at_start);
+      default:         start_as_asked = 1'b0;
+    endcase
+    $display("reset: scan_out before the first edge %b, start %s %s", scan_at_start, start_kind,
+             start_as_asked ? "as asked" : "NOT as asked");
+
+    for (int output_index = 0; output_index < OUTPUTS; output_index++) begin
+      bit judged = output_index < CONTROLS;
+      string text;
+      text = $sformatf("reset: %s unknown in %0d cycles", names[output_index], unknown[output_index]);
+      if (unknown[output_index] > 0)
+        text = {text, $sformatf(", first at edge %0d", first_unknown[output_index])};
+      if (judged && output_index > 0)
+        text = {text, $sformatf(", not 0 in %0d", set[output_index])};
+      if (judged && output_index == 0)
+        text = {text, $sformatf(", not 0 in reset in %0d, low after rising in %0d", set[0], ready_dropped)};
+      if (judged && set[output_index] > 0)
+        text = {text, $sformatf(", first at edge %0d", first_set[output_index])};
+      text = {text, judged ? " (control)" : " (data, counted only)"};
+      $display("%s", text);
+      if (judged && (unknown[output_index] > 0 || set[output_index] > 0 || (output_index == 0 && ready_dropped > 0)))
+        failed_names = {failed_names, " ", names[output_index]};
     end
-    $display("reset: %0d update cycles, %0d record cycles, %0d beats with unknown last or user over %0d edges",
-             updates, records, beat_unknown, edges);
-    if (ready_after >= READY_WAIT) begin
-      $display("RESET FAIL: s_axis_tready never rose");
-    end else if (failed > 0 || updates > 0 || records > 0 || beat_unknown > 0) begin
-      $display("RESET FAIL: %0d control outputs unknown, %0d update and %0d record cycles", failed,
-               updates, records);
+    $display("reset: %0d edges", edges);
+
+    if (!start_as_asked) begin
+      $display("RESET FAIL: the start state is not %s", start_kind);
+    end else if (ready_after > READY_LIMIT) begin
+      $display("RESET FAIL: s_axis_tready %s", ready_after >= READY_WAIT ? "never rose" :
+               $sformatf("rose %0d cycles after release, %0d allowed", ready_after, READY_LIMIT));
+    end else if (failed_names != "") begin
+      $display("RESET FAIL: control outputs unknown or not at their reset value:%s", failed_names);
     end else begin
       $display("RESET PASS");
     end
