@@ -522,6 +522,97 @@ static int reset(void)
     return result;
 }
 
+/* Resets with beats waiting on both egress ports, with packets and a capture cut short */
+static int reset_traffic(void)
+{
+    struct stim *stim = stim_new(lanes, 1207);
+    uint64_t state = 1207;
+    struct air air[8];
+    int id[8];
+    int setup, slot[3][4], at, result;
+    uint32_t words[21];
+
+    for (int u = 0; u < 8; u++) {
+        id[u] = 7 * u + 3;
+        air[u].delay = uniform_between(&state, 0.5, 4.0);
+        air[u].doppler = uniform_between(&state, -8000.0, 8000.0);
+        air[u].index = stim_user(stim, id[u], air[u].delay, air[u].doppler, 500.0);
+    }
+    setup = stim_symbol(stim, TFE_MARKER_SKIP, 36, FAST);
+    for (int k = 0; k < 3; k++) {
+        slot[k][0] = stim_symbol(stim, TFE_MARKER_DMRS1, 36, 72);
+        slot[k][1] = stim_symbol(stim, TFE_MARKER_SKIP, 36, FAST);
+        slot[k][2] = stim_symbol(stim, TFE_MARKER_DMRS2, 36, 72);
+        slot[k][3] = stim_symbol(stim, TFE_MARKER_SKIP, 36, FAST);
+        stim_symbol(stim, TFE_MARKER_SKIP, 36, FAST);
+        stim_symbol(stim, TFE_MARKER_SKIP, 36, FAST);
+    }
+    configure(stim, air, id, 8, stim_start(stim, setup), 6, 100.0);
+    stim_gains(stim, stim_start(stim, setup) + 300, 1, 100, 12, 90, 10);
+
+    /* slot 0's second-DMRS jobs: a user write cut by the reset, 4,500 cycles into them */
+    at = full_sample(stim, slot[0][2], 36);
+    words[0] = (2u << 28) | ((uint32_t)id[0] << 22) | (1u << 21);
+    words[1] = 0;
+    stim_packet(stim, at, 4500, words, 2, STIM_OPEN);
+    stim_reset(stim, at, 4500, 4);
+
+    /* flags, gains and sample count read at once, then the users again */
+    stim_read(stim, at, 4500, id[1], 4, 0);
+    stim_read(stim, at, 4500, 0, 7, 0);
+    stim_read(stim, at, 4500, 0, 5, 0);
+    for (int u = 0; u < 8; u++)
+        stim_user_write(stim, at, 4500, id[u], 1, stim_delay_word(air[u].delay),
+                        stim_freq_word(air[u].doppler), 0);
+
+    /* three reads whose replies are still held, and a replica write cut after 20 of its 64 words */
+    at = stim_start(stim, slot[0][3] + 1) + 400;
+    for (int r = 0; r < 3; r++)
+        stim_read(stim, at, 1000 + 100 * r, 0, 7, 0);
+    {
+        const uint8_t *codes = stim_replica_codes(stim, air[2].index);
+        words[0] = (1u << 28) | ((uint32_t)id[2] << 22);
+        for (int w = 0; w < 20; w++) {
+            words[1 + w] = 0;
+            for (int i = 0; i < 8; i++)
+                words[1 + w] |= (uint32_t)(codes[8 * w + i] & 15) << (4 * i);
+        }
+    }
+    stim_packet(stim, at, 2000, words, 21, STIM_OPEN);
+    stim_reset(stim, at, 2000, 4);
+    for (int u = 0; u < 8; u++)
+        stim_user_write(stim, at, 2000, id[u], 1, stim_delay_word(air[u].delay),
+                        stim_freq_word(air[u].doppler), 0);
+    stim_replica(stim, at, 2000, air[2].index);
+
+    /* two resets one cycle apart, 300 samples into slot 1's second DMRS */
+    at = stim_start(stim, slot[1][2]) + 300;
+    stim_reset(stim, at, 10, 4);
+    stim_reset_gap(stim, at, 10, 4, 1);
+    for (int u = 0; u < 8; u++)
+        stim_user_write(stim, at, 10, id[u], 1, stim_delay_word(air[u].delay),
+                        stim_freq_word(air[u].doppler), 0);
+
+    stim_read(stim, stim_samples(stim) - 1, 8000, 0, 5, 0);
+    stim_read(stim, stim_samples(stim) - 1, 8000, id[3], 4, 0);
+    stim_read(stim, stim_samples(stim) - 1, 8000, 0, 7, 0);
+
+    result = finish(stim, "reset_traffic",
+                    "Resets in traffic, 4 cycles each, 8 users (7u + 3). Run with ready reset,\n"
+                    "which holds both egress readies low for the 4,000 cycles before each reset.\n"
+                    "The first reset comes 4,500 cycles into slot 0's second-DMRS jobs, with\n"
+                    "updates and records held and a user write cut by it (no reply). Reads of\n"
+                    "user 10's flags (0), the gains (defaults) and the sample count follow at\n"
+                    "once, then the users are written again. The second reset meets three read\n"
+                    "replies that are held and a replica write to user 17 cut after 20 words (no\n"
+                    "reply); the users and user 17's replica are written again at once. Two\n"
+                    "resets one cycle apart cut slot 1's second DMRS 300 samples in; its other\n"
+                    "samples are not captured, so that DMRS gives no record, and slot 2 is\n"
+                    "normal. Outputs before each marker may be cut short by its reset.\n");
+    stim_free(stim);
+    return result;
+}
+
 /* Constant Doppler equal to the NCO frequency, including a PRACH-seeded user */
 static int doppler(void)
 {
@@ -761,6 +852,7 @@ static const struct entry cases[] = {
     {"window", window},
     {"inflight", inflight},
     {"reset", reset},
+    {"reset_traffic", reset_traffic},
     {"doppler", doppler},
     {"grid", grid},
     {"overrun", overrun},

@@ -40,6 +40,7 @@ struct packet {
     int offset;
     int order;
     int reset;
+    int gap;
     int spread;
     unsigned flags;
     int count;
@@ -305,10 +306,16 @@ void stim_read(struct stim *stim, int at, int offset, int id, unsigned target, u
     stim_packet(stim, at, offset, &word, 1, flags);
 }
 
-void stim_reset(struct stim *stim, int at, int offset, int length)
+void stim_reset_gap(struct stim *stim, int at, int offset, int length, int gap)
 {
     struct packet *packet = new_packet(stim, at, offset);
     packet->reset = length;
+    packet->gap = gap;
+}
+
+void stim_reset(struct stim *stim, int at, int offset, int length)
+{
+    stim_reset_gap(stim, at, offset, length, 0);
 }
 
 /* Signal */
@@ -497,7 +504,7 @@ int stim_build(struct stim *stim)
         if (cursor < earliest)
             cursor = earliest;
         for (int w = 0; w < words; w++) {
-            int64_t length = packet->reset ? packet->reset + 3 : 1;
+            int64_t length = packet->reset ? packet->gap + packet->reset + 3 : 1;
             struct event *event;
 
             for (;;) {
@@ -514,6 +521,7 @@ int stim_build(struct stim *stim)
             if (packet->reset) {
                 event->beat.reset = 1;
                 event->beat.idle = (unsigned)packet->reset;
+                event->beat.repeat = (unsigned)packet->gap;
             } else {
                 event->beat.data = packet->words[w];
                 event->beat.tuser = 1;
@@ -560,8 +568,8 @@ int stim_build(struct stim *stim)
 
         *beat = event->beat;
         if (event->beat.reset) {
-            /* a reset line has no idle count, so it starts as the previous beat ends */
-            previous_end += event->beat.idle;
+            /* a reset line has no idle count, so it starts its gap after the previous line ends */
+            previous_end += event->beat.repeat + event->beat.idle;
             reset_slot_end = event->cycle + event->length;
             continue;
         }
@@ -676,9 +684,11 @@ int stim_write(const struct stim *stim, const char *directory, const char *descr
     }
     for (int b = 0; b < stim->beat_count; b++) {
         struct tfe_beat beat = stim->beat[b];
-        beat.repeat = repeats_after(stim, b);
+        if (!beat.reset) {
+            beat.repeat = repeats_after(stim, b);
+            b += (int)beat.repeat;
+        }
         fprintf(file, "%016llx\n", (unsigned long long)tfe_beat_encode(&beat));
-        b += (int)beat.repeat;
         lines++;
     }
     fclose(file);

@@ -48,6 +48,8 @@ void stim_prach(struct stim *stim, int at, int offset, int id, int passes, int w
                 int32_t freq, unsigned flags);
 void stim_read(struct stim *stim, int at, int offset, int id, unsigned target, unsigned flags);
 void stim_reset(struct stim *stim, int at, int offset, int length);
+/* A reset that follows the previous line after "gap" cycles with rst_core_n high */
+void stim_reset_gap(struct stim *stim, int at, int offset, int length, int gap);
 void stim_spread(struct stim *stim, int idle);
 
 /* Signal, beats and the model run */
