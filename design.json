@@ -49,7 +49,7 @@
       "+test=egress +ready=single +seed=5",
       "+test=window",
       "+test=inflight",
-      "+test=reset +verilator+rand+reset+2",
+      "+test=reset_traffic +ready=reset +verilator+rand+reset+2",
       "+test=doppler",
       "+test=grid",
       "+test=overrun",

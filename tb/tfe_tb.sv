@@ -10,6 +10,7 @@ module tfe_tb;
   localparam int ERROR_LIMIT = 20;
   localparam int HOLD_CYCLES = 40000;
   localparam int LONGEST_JOB_MIN = 20000;
+  localparam int STALL_CYCLES = 4000;
 
   localparam int UPDATES = 0;
   localparam int RECORDS = 1;
@@ -76,6 +77,7 @@ module tfe_tb;
   int res_count = 0;
   int stim_resets = 0;
   longint stim_cycles = 0;
+  longint reset_ahead [STIM_DEPTH];
 
   // Expected streams, split from the files
   logic [79:0] expected [3][EXPECT_DEPTH];
@@ -98,6 +100,8 @@ module tfe_tb;
   bit stim_reset_pending = 1'b0;
 
   int reset_low_cycles = 0;
+  localparam longint NO_RESET = longint'(1) << 62;
+  longint reset_due = NO_RESET;
   int cycles_since_release = 0;
   bit reset_acted = 1'b0;
   bit awaiting_ready = 1'b0;
@@ -276,7 +280,7 @@ module tfe_tb;
 
     // Stimulus
     for (int i = 0; i < stim_count; i++) begin
-      if (stim[i][39:38] != 0 || (stim[i][37] && stim[i][47:40] != 0)) begin
+      if (stim[i][39:38] != 0) begin
         report_error($sformatf("case %s: stim.hex line %0d has reserved bits set (%h)", case_name, i + 1, stim[i]));
         finish_run();
         return;
@@ -289,7 +293,7 @@ module tfe_tb;
           return;
         end
         stim_resets++;
-        stim_cycles += stim[i][63:48];
+        stim_cycles += stim[i][63:48] + stim[i][47:40];
       end else begin
         stim_cycles += stim[i][63:48] + 1 + stim[i][47:40];
       end
@@ -363,6 +367,18 @@ module tfe_tb;
         end
         reply_header[i] = next_is_header;
         next_is_header = expected[REPLIES][i][65];
+      end
+    end
+
+    // Cycles from the start of each line to the next reset, for +ready=reset
+    begin
+      longint ahead = -1;
+      for (int i = stim_count - 1; i >= 0; i--) begin
+        if (stim[i][37])
+          ahead = longint'(stim[i][47:40]);
+        else if (ahead >= 0)
+          ahead += stim[i][63:48] + 1 + stim[i][47:40];
+        reset_ahead[i] = ahead;
       end
     end
 
@@ -469,11 +485,13 @@ module tfe_tb;
   localparam int UPD_UNKNOWN = 10;
   localparam int M_UNKNOWN = 11;
   localparam int WATCHDOG = 12;
+  localparam int RESULT_FLAGS = 13;
 
   event cycle_event;
-  logic [12:0] faults = '0;
+  logic [13:0] faults = '0;
   bit reset_edge = 1'b0;
   bit segment_jump = 1'b0;
+  int withdrawn [3] = '{0, 0, 0};
   bit upd_take = 1'b0;
   bit m_take = 1'b0;
   int seen_since_release = 0;
@@ -481,7 +499,8 @@ module tfe_tb;
   logic [65:0] seen_m_beat = '0;
   logic [63:0] before_upd_data = '0;
   logic [65:0] before_m_beat = '0;
-  logic [2:0] seen_control = '0;
+  logic [4:0] seen_control = '0;
+  bit result_beat_since_reset = 1'b0;
 
   always @(posedge clk_core) begin
     cycle++;
@@ -505,12 +524,22 @@ module tfe_tb;
       cycles_since_release++;
     end
 
+    // Beats that a reset finds held
+    if (reset_low_cycles == 1 && reset_acted && loaded) begin
+      if (upd_valid === 1'b1 && upd_ready !== 1'b1)
+        withdrawn[UPDATES]++;
+      if (m_axis_tvalid === 1'b1 && m_axis_tready !== 1'b1)
+        withdrawn[m_axis_tuser ? REPLIES : RECORDS]++;
+    end
+
     // The port register and one more register put three edges between rst_core_n and the outputs
     if (reset_low_cycles == 4) begin
       reset_acted = 1'b1;
+      result_beat_since_reset = 1'b0;
       reset_edge = 1'b1;
       segment_jump = stim_reset_pending;
       stim_reset_pending = 1'b0;
+      reset_due = NO_RESET;
     end
 
     if (reset_acted && loaded && !finished) begin
@@ -526,7 +555,8 @@ module tfe_tb;
       faults[M_DROPPED] = reset_low_cycles == 0 && last_m_valid && !last_m_ready && !m_axis_tvalid;
       faults[M_CHANGED] = reset_low_cycles == 0 && last_m_valid && !last_m_ready && m_axis_tvalid &&
                           {m_axis_tlast, m_axis_tuser, m_axis_tdata} != last_m_beat;
-      faults[CONTROL_UNKNOWN] = $isunknown({s_axis_tready, upd_valid, m_axis_tvalid});
+      faults[CONTROL_UNKNOWN] = $isunknown({s_axis_tready, upd_valid, m_axis_tvalid, m_axis_tlast, m_axis_tuser});
+      faults[RESULT_FLAGS] = !result_beat_since_reset && m_axis_tvalid !== 1'b1 && {m_axis_tlast, m_axis_tuser} != 2'b00;
       faults[UPD_UNKNOWN] = upd_valid === 1'b1 && $isunknown(upd_data);
       faults[M_UNKNOWN] = m_axis_tvalid === 1'b1 && $isunknown({m_axis_tdata, m_axis_tuser, m_axis_tlast});
       if (reset_low_cycles == 0 && s_axis_tready)
@@ -543,7 +573,7 @@ module tfe_tb;
       seen_m_beat = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
       before_upd_data = last_upd_data;
       before_m_beat = last_m_beat;
-      seen_control = {s_axis_tready, upd_valid, m_axis_tvalid};
+      seen_control = {s_axis_tready, upd_valid, m_axis_tvalid, m_axis_tlast, m_axis_tuser};
       ->cycle_event;
     end
 
@@ -553,6 +583,8 @@ module tfe_tb;
     last_upd_valid = upd_valid;
     last_upd_ready = upd_ready;
     last_upd_data = upd_data;
+    if (reset_low_cycles == 0 && m_axis_tvalid === 1'b1)
+      result_beat_since_reset = 1'b1;
     last_m_valid = m_axis_tvalid;
     last_m_ready = m_axis_tready;
     last_m_beat = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
@@ -601,8 +633,11 @@ module tfe_tb;
                              before_m_beat[63:0], before_m_beat[64], before_m_beat[65],
                              seen_m_beat[63:0], seen_m_beat[64], seen_m_beat[65]));
     if (faults[CONTROL_UNKNOWN])
-      report_error($sformatf("unknown control output: s_axis_tready %b upd_valid %b m_axis_tvalid %b",
-                             seen_control[2], seen_control[1], seen_control[0]));
+      report_error($sformatf("unknown control output: s_axis_tready %b upd_valid %b m_axis_tvalid %b m_axis_tlast %b m_axis_tuser %b",
+                             seen_control[4], seen_control[3], seen_control[2], seen_control[1], seen_control[0]));
+    if (faults[RESULT_FLAGS])
+      report_error($sformatf("m_axis_tlast %b m_axis_tuser %b after the reset has acted and before the first result beat",
+                             seen_control[1], seen_control[0]));
     if (faults[UPD_UNKNOWN])
       report_error($sformatf("unknown bits in upd_data %h", seen_upd_data));
     if (faults[M_UNKNOWN])
@@ -652,6 +687,10 @@ module tfe_tb;
       if (hold_count > 0 || (reset_acted && upd_valid))
         hold_count++;
       upd_ready <= (hold_count > HOLD_CYCLES);
+    end else if (ready_pattern == 4) begin
+      // Both ports low from STALL_CYCLES before each reset of the stimulus until it has acted
+      upd_ready <= (reset_due - cycle > STALL_CYCLES);
+      m_axis_tready <= (reset_due - cycle > STALL_CYCLES);
     end
   end
 
@@ -664,7 +703,7 @@ module tfe_tb;
 
   // Stimulus, driven on the falling edge
 
-  typedef enum {STOPPED, POWER_ON, RESETTING, WAITING, OFFERING, DONE} driver_state_t;
+  typedef enum {STOPPED, POWER_ON, RESET_GAP, RESETTING, WAITING, OFFERING, DONE} driver_state_t;
   driver_state_t driver_state = STOPPED;
   int countdown = 0;
   int repeats_left = 0;
@@ -677,17 +716,25 @@ module tfe_tb;
       return;
     end
     entry = stim[stim_position];
-    if (entry[37]) begin
-      rst_core_n = 1'b0;
-      stim_reset_pending = 1'b1;
-      countdown = int'(entry[63:48]);
-      driver_state = RESETTING;
+    reset_due = reset_ahead[stim_position] < 0 ? NO_RESET : cycle + reset_ahead[stim_position];
+    if (entry[37] && entry[47:40] != 0) begin
+      countdown = int'(entry[47:40]);
+      driver_state = RESET_GAP;
+    end else if (entry[37]) begin
+      start_reset(entry);
     end else if (entry[63:48] != 0) begin
       countdown = int'(entry[63:48]);
       driver_state = WAITING;
     end else begin
       offer_beat(entry);
     end
+  endtask
+
+  task automatic start_reset(logic [63:0] entry);
+    rst_core_n = 1'b0;
+    stim_reset_pending = 1'b1;
+    countdown = int'(entry[63:48]);
+    driver_state = RESETTING;
   endtask
 
   task automatic offer_beat(logic [63:0] entry);
@@ -708,6 +755,11 @@ module tfe_tb;
             rst_core_n = 1'b1;
             start_entry();
           end
+        end
+        RESET_GAP: begin
+          countdown--;
+          if (countdown == 0)
+            start_reset(stim[stim_position]);
         end
         RESETTING: begin
           countdown--;
@@ -760,21 +812,22 @@ module tfe_tb;
     void'($value$plusargs("ready=%s", ready_mode));
     void'($value$plusargs("seed=%d", seed));
     void'($urandom(seed));
-    ready_pattern = (ready_mode == "random") ? 1 : (ready_mode == "single") ? 2 : (ready_mode == "hold") ? 3 : 0;
+    ready_pattern = (ready_mode == "random") ? 1 : (ready_mode == "single") ? 2 : (ready_mode == "hold") ? 3 :
+                    (ready_mode == "reset") ? 4 : 0;
     if (ready_pattern == 3)
       upd_ready = 1'b0;
     case_name = test_name;
     void'($value$plusargs("case=%s", case_name));
     case_dir = {"tests/cases/", case_name};
-    if (test_name == "reset")
+    if (test_name inside {"reset", "reset_traffic"})
       power_on_cycles = 4;
     $display("test %s, case %s, ready %s, seed %0d, period %0.4f ns", test_name, case_name, ready_mode, seed,
              period_ns);
 
     if (!(test_name inside {"workload", "config_traffic", "prach_between", "egress", "window", "inflight",
-                            "reset", "doppler", "grid", "overrun", "long_run"}))
+                            "reset", "reset_traffic", "doppler", "grid", "overrun", "long_run"}))
       report_error($sformatf("unknown test %s", test_name));
-    if (!(ready_mode inside {"always", "random", "single", "hold"}))
+    if (!(ready_mode inside {"always", "random", "single", "hold", "reset"}))
       report_error($sformatf("unknown ready pattern %s", ready_mode));
     if (errors == 0)
       load_case();
@@ -810,6 +863,16 @@ module tfe_tb;
         if (figure_word[63:32] == 0 || figure_word[63:32] > 39456)
           report_error($sformatf("symbol_cycles %0d outside 1 to 39,456", figure_word[63:32]));
       end
+    end
+
+    // With +ready=reset, each kind of beat must have been waiting at some reset
+    if (stim_resets > 0)
+      $display("waiting when a reset came, and withdrawn: %0d updates, %0d records, %0d replies",
+               withdrawn[UPDATES], withdrawn[RECORDS], withdrawn[REPLIES]);
+    if (ready_mode == "reset") begin
+      for (int s = 0; s < 3; s++)
+        if (withdrawn[s] == 0)
+          report_error($sformatf("ready reset: no %s was waiting when a reset came", stream_name[s]));
     end
 
     // The held update port stops one capture's jobs for most of HOLD_CYCLES
