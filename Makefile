@@ -115,7 +115,7 @@ layout-picture: $(WORK)/final.odb
 # sign-off leaves to the project. Every check runs, and the target fails if
 # any of them failed.
 SIGNOFF_OUT ?= build/signoff/tfe
-OWN_CHECKS := clock-check scan-sim reset-sim slvt-check
+OWN_CHECKS := clock-check scan-sim reset-sim reset-sim-random slvt-check
 signoff: $(WORK)/final.gds
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@failed=; \
