@@ -1,10 +1,12 @@
 # Current in the supply grid from the sign-off's static IR-drop run; included by the Makefile
 
 # Current density per layer, via and pin from the branch currents of the
-# IR-drop run in IR_DIR, with widths and cuts from the routed DEF it read
+# IR-drop run in IR_DIR, with widths and cuts from the routed DEF it read.
+# The default DEF is the sign-off's own export beside IR_DIR, because the
+# flow's final.def can be rebuilt while a sign-off runs.
 SUPPLY ?= build/supply
 IR_DIR ?= $(SIGNOFF_OUT)/ir
-SUPPLY_DEF ?= $(WORK)/final.def
+SUPPLY_DEF ?= $(dir $(IR_DIR))layout/final.def
 SUPPLY_REPORT ?= $(SUPPLY)/$(notdir $(IR_DIR)).rpt
 SUPPLY_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
 SUPPLY_MACRO_LEFS := $(foreach macro,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))'),\
