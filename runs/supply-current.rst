@@ -14,13 +14,18 @@ We took the current of every branch of this grid from the sign-off's static
 IR-drop run (check group ir, SS corner, the activity of the workload test) and
 divided it by the width of metal or the number of cuts that carries it.
 ``make supply-current`` runs ``scripts/supply_current.py`` on the run's folder
-and on the routed DEF that the run read. Every figure below comes from::
+and on the routed DEF that the run read, which by default are the last
+sign-off's ``ir`` folder and its export of the layout beside it. We ran it on
+two sign-offs, each from a copy of its folders::
 
     make supply-current IR_DIR=build/supply/ir-signoff-l6-4 \
         SUPPLY_DEF=build/supply/layout-signoff-l6-4/final.def
+    make supply-current IR_DIR=build/supply/ir-signoff-rebuild \
+        SUPPLY_DEF=build/supply/layout-signoff-rebuild/final.def
 
-which reads copies of the IR-drop folder of sign-off run signoff-l6-4 and of
-that run's export of the routed LANES 6 layout (commit 74d8c3d).
+The first reads sign-off run signoff-l6-4 and its layout (commit 74d8c3d). The
+second reads the sign-off of the block rebuilt with the egress change of
+commit 6638824, which is the run given below wherever one run is named.
 
 Matching the currents to the layout
 -----------------------------------
@@ -41,20 +46,20 @@ A line between two layers is a via. It goes to the nearest via array of its
 cut layer within the solver's node spacing, and the current per cut is the
 current of a window of that array over the cuts in the window. A window is at
 least twice the node spacing long, so the V1 arrays along the rails fall into
-windows of 25 cuts and every other array is a single window. Cuts are counted
-as the kit's cut classes count them (a 24 by 288 nm V5 bar is 8 cuts), and the
-cut area comes from the DEF's via definitions.
+windows of 25 or 26 cuts and every other array is a single window. Cuts are
+counted as the kit's cut classes count them (a 24 by 288 nm V5 bar is 8 cuts),
+and the cut area comes from the DEF's via definitions.
 
 The script stops when a file is missing, when a line has the wrong number of
 fields or an unreadable number, when the number of lines differs from the
-resistor count in the log, and when any line matches no shape. All 762,820
-lines of ``VDD.current.csv`` and 763,242 of ``VSS.current.csv`` were matched,
-with these widths.
+resistor count in the log, and when any line matches no shape. All 762,183
+lines of ``VDD.current.csv`` and 763,394 of ``VSS.current.csv`` were matched
+(762,820 and 763,242 in signoff-l6-4), with these widths.
 
-=====  ==========  ==================
-Layer  Width (um)  Segments (both nets)
-=====  ==========  ==================
-M1     0.018       383,486
+=====  ==========  ====================================
+Layer  Width (um)  Segments, both nets
+=====  ==========  ====================================
+M1     0.018       383,515
 M2     0.018       377,887
 M4     0.096       6,171
 M5     0.120       25,560
@@ -62,7 +67,7 @@ M6     0.288       3,588
 M7     0.032       728
 M8     1.000       1,421, and 1,071 across the strap
 M9     1.600       4,378, and 616 across the strap
-=====  ==========  ==================
+=====  ==========  ====================================
 
 M3 carries the supply only as landing pads inside the V2 to V4 stacks, and the
 solver gives it no segment. The M4 segments are the SRAMs' supply pins.
@@ -72,13 +77,13 @@ the pin's shape to a node off every pin shape. For each net the pin currents
 must add up to the run's power over the supply voltage within 1%::
 
     net    power (log)  supply       P/V   pin sum    diff   power list  result
-    VDD       57.70 mW 0.630 V  91.59 mA  91.64 mA  +0.06%    57.735 mW  pass
-    VSS       57.70 mW 0.630 V  91.59 mA  91.64 mA  +0.06%    57.735 mW  pass
+    VDD       57.70 mW 0.630 V  91.59 mA  91.59 mA  +0.00%    57.702 mW  pass
+    VSS       57.70 mW 0.630 V  91.59 mA  91.59 mA  +0.00%    57.702 mW  pass
 
-The log gives the power to three digits. The run's own power list sums to
-57.735 mW, which is 91.64 mA at 0.63 V, equal to the pin sum. The largest
-branch currents, 1.038 mA on VDD and 1.519 mA on VSS, match the log's maximum
-currents of 1.04e-03 and 1.52e-03 A.
+In signoff-l6-4 the pins gave 91.64 mA, 0.06% over the log's three-digit
+power, and equal to the run's own power list of 57.735 mW. The largest branch
+currents, 1.038 mA on VDD and 1.519 mA on VSS, match the log's maximum
+currents of 1.04e-03 and 1.52e-03 A in both runs.
 
 Peak current density
 --------------------
@@ -86,30 +91,30 @@ Peak current density
 =====  ==========  ============  =========  ========================  ===
 Layer  Peak mA/um  Current (mA)  Width um   Place (x, y um)           Net
 =====  ==========  ============  =========  ========================  ===
-M1     1.135       0.0204        0.018      (80.433, 98.820)          VSS
-M2     1.616       0.0291        0.018      (79.785, 98.820)          VSS
+M1     1.691       0.0304        0.018      (23.409, 66.420)          VSS
+M2     2.350       0.0423        0.018      (23.409, 66.420)          VSS
 M4     3.615       0.347         0.096      (209.619, 110.904)        VSS
-M5     3.579       0.430         0.120      (8.560, 113.456)          VDD
+M5     3.570       0.428         0.120      (8.560, 113.456)          VDD
 M6     0.697       0.201         0.288      (207.280, 110.080)        VSS
-M7     2.739       0.0877        0.032      (8.560, 134.920)          VDD
+M7     2.731       0.0874        0.032      (8.560, 134.920)          VDD
 M8     1.519       1.519         1.000      (200.453, 132.891)        VSS
-M9     0.000       0.0000        1.600      (201.939, 113.092)        VDD
+M9     0.000       0.0000        1.600      (223.539, 91.492)         VDD
 =====  ==========  ============  =========  ========================  ===
 
-Across the M8 straps the largest current is 0.638 mA over a piece 0.456 um
+Across the M8 straps the largest current is 0.639 mA over a piece 0.456 um
 long (1.400 mA per um of strap) at (200.107, 132.988), on VSS.
 
 =====  ==============  =========  ===========  =======  ====  ===================  ===
 Layer  Via             mA/cut     mA/um2 cut   mA       Cuts  Place (x, y um)      Net
 =====  ==============  =========  ===========  =======  ====  ===================  ===
-V1     rail, 1 x 6259  0.00479    14.8         0.120    25    (18.672, 62.640)     VSS
-V2     1 x 3           0.0140     43.2         0.0420   3     (77.680, 98.550)     VDD
-V3     1 x 2           0.0210     48.6         0.0420   2     (77.680, 98.550)     VDD
+V1     rail, 1 x 1104  0.00530    16.4         0.138    26    (187.991, 110.160)   VSS
+V2     1 x 3           0.0211     65.0         0.0632   3     (23.680, 66.420)     VSS
+V3     1 x 2           0.0316     73.2         0.0632   2     (23.680, 66.420)     VSS
 V4     1 x 2           0.112      194.6        0.224    2     (209.440, 110.904)   VSS
-V5     6 x 1           0.131      170.8        0.787    6     (8.560, 134.920)     VDD
-V6     6 x 1           0.131      128.1        0.787    6     (8.560, 134.920)     VDD
-V7     6 x 1           0.131      128.1        0.787    6     (8.560, 134.920)     VDD
-V8     9 x 14          0.0206     12.8         2.590    126   (48.280, 89.560)     VSS
+V5     6 x 1           0.131      170.3        0.785    6     (8.560, 134.920)     VDD
+V6     6 x 1           0.131      127.7        0.785    6     (8.560, 134.920)     VDD
+V7     6 x 1           0.131      127.7        0.785    6     (8.560, 134.920)     VDD
+V8     9 x 14          0.0205     12.8         2.582    126   (48.280, 89.560)     VSS
 =====  ==============  =========  ===========  =======  ====  ===================  ===
 
 The report lists the five worst segments or via windows of every layer. They
@@ -120,14 +125,41 @@ fall in four places.
   VDD stacks under the westmost VDD strap of M9 (x 8.56 um, over ``u_cap0``),
   followed by a VSS stack at x 92.80 um. The M5 strap beside the stack and
   the M7 pad inside it are the densest pieces of their layers.
-- ``u_state`` draws its current through the VSS pins on its west side. The
-  V4 pair at (209.440, 110.904) um carries 0.224 mA, and the M4 pin beside it
-  3.6 mA/um, the highest density of any metal layer.
-- The rails and the V2 to V4 stacks peak in the channel between ``u_rep0`` and
-  ``u_rep1`` (x 77 to 81 um, y 98.5 to 98.8 um), where the SRAM registers and
-  the first read mux sit.
+- ``u_state`` takes its current from the M5 straps that cross its M4 supply
+  pins. The V4 pair at (209.440, 110.904) um, on a VSS pin under the VSS strap
+  at x 209.44 um, carries 0.224 mA, and the pin beside it 3.6 mA/um, the
+  highest density of any metal layer.
+- The rails and the V2 to V4 stacks peak where strong cells sit close
+  together. The worst is the VSS rail at (23.409, 66.420) um, at the south end
+  of the channel between ``u_cap0`` and ``u_cap1``, beside the
+  BUFx16f clock leaf buffer ``clkbuf_leaf_0_clk_trunk_2`` (46 uW at the
+  workload). The next rail peaks are at x 188 um, y 110.16 um and at x 112 um,
+  y 61.83 um.
 - The M8 straps peak on VSS at x 200.45 um, beside the VSS strap of M9 at
   x 198.68 to 200.28 um, from which the current runs along M8 to the stacks.
+
+The rebuild left the grid as it was, so only the rails and the stacks down to
+them moved. Every other peak is within 1% of signoff-l6-4.
+
+=====  ===================  ===================  ===============================
+Layer  signoff-l6-4         rebuild              Where the rebuild's peak is
+=====  ===================  ===================  ===============================
+M1     1.135 mA/um          1.691 mA/um          rail by a clock leaf buffer
+M2     1.616 mA/um          2.350 mA/um          rail by a clock leaf buffer
+M4     3.615 mA/um          3.615 mA/um          ``u_state`` VSS pin
+M5     3.579 mA/um          3.570 mA/um          strap beside a stack
+M6     0.697 mA/um          0.697 mA/um          strap
+M7     2.739 mA/um          2.731 mA/um          stack pad
+M8     1.519 mA/um          1.519 mA/um          strap
+V1     0.00479 mA/cut       0.00530 mA/cut       rail
+V2     0.0140 mA/cut        0.0211 mA/cut        stack by a clock leaf buffer
+V3     0.0210 mA/cut        0.0316 mA/cut        stack by a clock leaf buffer
+V4     0.112 mA/cut         0.112 mA/cut         ``u_state`` VSS pin
+V5     0.131 mA/cut         0.131 mA/cut         M5 to M8 stack
+V6     0.131 mA/cut         0.131 mA/cut         M5 to M8 stack
+V7     0.131 mA/cut         0.131 mA/cut         M5 to M8 stack
+V8     0.0206 mA/cut        0.0205 mA/cut        M8 to M9 array
+=====  ===================  ===================  ===============================
 
 Current through the pins
 ------------------------
@@ -135,23 +167,23 @@ Current through the pins
 =====  ==================  ========  ==================  ========
 Strap  VDD x (um)          VDD (mA)  VSS x (um)          VSS (mA)
 =====  ==================  ========  ==================  ========
-1      7.480 to 9.080      8.622     4.280 to 5.880      7.537
-2      29.080 to 30.680    8.668     25.880 to 27.480    8.013
-3      50.680 to 52.280    11.279    47.480 to 49.080    11.067
-4      72.280 to 73.880    9.406     69.080 to 70.680    9.992
-5      93.880 to 95.480    11.556    90.680 to 92.280    11.388
-6      115.480 to 117.080  9.613     112.280 to 113.880  10.137
-7      137.080 to 138.680  8.699     133.880 to 135.480  8.300
-8      158.680 to 160.280  5.833     155.480 to 157.080  6.460
-9      180.280 to 181.880  5.242     177.080 to 178.680  5.194
-10     201.880 to 203.480  7.661     198.680 to 200.280  7.475
-11     223.480 to 225.080  5.064     220.280 to 221.880  6.080
-Sum                        91.643                        91.643
+1      7.480 to 9.080      8.598     4.280 to 5.880      7.516
+2      29.080 to 30.680    8.652     25.880 to 27.480    7.996
+3      50.680 to 52.280    11.275    47.480 to 49.080    11.068
+4      72.280 to 73.880    9.347     69.080 to 70.680    9.940
+5      93.880 to 95.480    11.514    90.680 to 92.280    11.330
+6      115.480 to 117.080  9.524     112.280 to 113.880  10.058
+7      137.080 to 138.680  8.605     133.880 to 135.480  8.206
+8      158.680 to 160.280  5.963     155.480 to 157.080  6.547
+9      180.280 to 181.880  5.343     177.080 to 178.680  5.307
+10     201.880 to 203.480  7.693     198.680 to 200.280  7.516
+11     223.480 to 225.080  5.076     220.280 to 221.880  6.107
+Sum                        91.590                        91.591
 =====  ==================  ========  ==================  ========
 
 Every strap runs from y 1.071 to 150.129 um. The straps over the west and
 middle SRAM pairs carry the most, because the SRAMs take 42.7 mW of the
-57.7 mW.
+57.7 mW. No strap moved by more than 0.13 mA from signoff-l6-4.
 
 Thickness and its sources
 -------------------------
@@ -182,7 +214,7 @@ Why the peaks matter
 The kit publishes no electromigration limits, so these figures are measured
 and not judged against any limit. They are the figures an electromigration
 check would compare with the foundry's limits, and the peaks are where it
-would look first. Lifetime falls steeply with current density: Black's
+would look first. Lifetime falls steeply with current density. Black's
 equation gives the median time to failure as A J^-n exp(Ea/kT), with n between
 1 and 2 (*Electromigration: What It Is and Why It Kills Chips*, sections "What
 Drives Electromigration?" and "How Does Black's Equation Relate to
@@ -199,10 +231,9 @@ experience more electromigration?"). The number of cuts in an array
 multiplies the current the junction can carry (same document, section "Layout
 rules"), and power grids are expected to have redundant via arrays (the
 knowledge-base article *Black's equation*, paragraph on electromigration design
-rules).
-Here the M5 to M8 stacks are the narrowest path of the grid: six cuts per
-layer carry all of a stack's current, and V5 to V7 have the highest current
-per cut of any via layer.
+rules). Here the M5 to M8 stacks are the narrowest path of the grid. Six cuts
+per layer carry all of a stack's current, and V5 to V7 have the highest
+current per cut of any via layer.
 
 What was not computed
 ---------------------
@@ -216,21 +247,21 @@ What was not computed
   per cut is a window's average.
 - The current along the M9 straps. The sign-off feeds each net over the whole
   of every pin shape, and the pins cover the straps end to end, so M9 carries
-  no current in this run (at most 2.2e-10 A). What each strap carries depends
-  on where the top connects it. A strap fed from one end only would carry its
-  whole pin current, 11.56 mA on 1.6 um or 7.2 mA/um.
+  no current in these runs (at most 2.9e-10 A). What each strap carries
+  depends on where the top connects it. A strap fed from one end only would
+  carry its whole pin current, 11.51 mA on 1.6 um or 7.2 mA/um.
 - Cell pins below the rails, the SRAMs' own grids (black boxes) and the
   length of each segment against a Blech criterion.
 
-The run's power list gives each SRAM 6.105 to 6.109 mW, 42.742 mW for the
+Both runs' power lists give each SRAM 6.105 to 6.109 mW, 42.742 mW for the
 seven. The sign-off's power table gives each SRAM 3.10 to 3.11 mW from its
 Liberty model, so the IR-drop run counted every SRAM at its model's power
 plus the 3 mW of the limits, about twice the 3 mW that the specification
-assumes. The currents here, and the 1.59% IR drop of the same runs, are
-therefore on the high side for the SRAMs.
+assumes. The currents here, and the IR drop of the same runs, are therefore on
+the high side for the SRAMs.
 
 ``make supply-current-fails`` runs the script on broken copies of the IR-drop
-folder, and it fails on each for the reason expected::
+folder, and it fails on each for the reason expected (signoff-l6-4's folder)::
 
     fails line_cut: VDD.current.csv:5000: 3 fields, expected 7
     fails column_removed: VSS.current.csv:1: header is [... 6 names], expected [... 'Current']
@@ -243,28 +274,29 @@ For the integration notes
 -------------------------
 
 The block's own grid was checked for current density from the sign-off's
-static IR-drop run at the SS corner with the workload's activity (run
-signoff-l6-4, ``make supply-current``), with the top taken to hold every M9
-strap at the supply over its whole length. No limit is applied, because the
-kit publishes no electromigration rules. The top should compare these figures
-with its own rules, and note that the current along each M9 strap depends on
-how it is connected: fed from one end, the busiest strap would carry
-11.56 mA, or 7.2 mA/um.
+static IR-drop run at the SS corner with the workload's activity (the
+sign-off of the block with the egress change of commit 6638824,
+``make supply-current``), with the top taken to hold every M9 strap at the
+supply over its whole length. No limit is applied, because the kit publishes
+no electromigration rules. The top should compare these figures with its own
+rules, and note that the current along each M9 strap depends on how it is
+connected. Fed from one end, the busiest strap would carry 11.51 mA, or
+7.2 mA/um.
 
 =====  =================  ===================
 Layer  Peak current       Where
 =====  =================  ===================
-M1     1.14 mA/um         rail, SRAM channel
-M2     1.62 mA/um         rail, SRAM channel
+M1     1.69 mA/um         rail
+M2     2.35 mA/um         rail
 M4     3.61 mA/um         ``u_state`` VSS pin
-M5     3.58 mA/um         strap at a stack
+M5     3.57 mA/um         strap at a stack
 M6     0.70 mA/um         strap
-M7     2.74 mA/um         stack pad
+M7     2.73 mA/um         stack pad
 M8     1.52 mA/um         strap
 M9     not resolved       pin over the strap
-V1     0.0048 mA/cut      rail
-V2     0.014 mA/cut       rail stack
-V3     0.021 mA/cut       rail stack
+V1     0.0053 mA/cut      rail
+V2     0.021 mA/cut       rail stack
+V3     0.032 mA/cut       rail stack
 V4     0.112 mA/cut       ``u_state`` VSS pin
 V5     0.131 mA/cut       M5 to M8 stack
 V6     0.131 mA/cut       M5 to M8 stack
@@ -275,18 +307,18 @@ V8     0.021 mA/cut       M8 to M9 array
 =====  ========  ========
 Strap  VDD (mA)  VSS (mA)
 =====  ========  ========
-1      8.62      7.54
-2      8.67      8.01
+1      8.60      7.52
+2      8.65      8.00
 3      11.28     11.07
-4      9.41      9.99
-5      11.56     11.39
-6      9.61      10.14
-7      8.70      8.30
-8      5.83      6.46
-9      5.24      5.19
-10     7.66      7.48
-11     5.06      6.08
-Sum    91.64     91.64
+4      9.35      9.94
+5      11.51     11.33
+6      9.52      10.06
+7      8.61      8.21
+8      5.96      6.55
+9      5.34      5.31
+10     7.69      7.52
+11     5.08      6.11
+Sum    91.59     91.59
 =====  ========  ========
 
 Straps are numbered from the west edge. VDD strap n spans x = 7.48 + 21.6 (n - 1)
