@@ -3,12 +3,12 @@ Cells and area by unit
 
 The Requirements ask for about 50,000 placed cells, and the Sundance-TFE
 architecture sized the block for that, but it came out at 56,630 placed and
-59,519 routed at LANES 6. To see where they went we gave
+59,523 routed at LANES 6. To see where they went we gave
 every cell of the synthesized netlist and of the layout a unit of the RTL and
 counted cells, cell area and flops per unit with ``make unit-area``
 (``scripts/unit_area.py``, rules in ``mk/reports.mk``). It read the LANES 6
 layout in ``build/flow/lanes6`` as rebuilt for the egress reset change (RTL
-of commit 6638824, routed DEF with sha256 358e7df2). The figures of the older
+of commit 6638824, routed DEF with sha256 c0947d99). The figures of the older
 layout below come from the same target on copies of the signed-off layout of
 signoff-l6-2 (``make unit-area AREA=build/area/signoff-l6-2`` with each
 ``AREA_*`` input set to its copy), checked against the counts of that run's
@@ -57,7 +57,7 @@ Class                Found by                        Added by
 ===================  ==============================  ===============================================
 clock tree           ``clkbuf_*``, ``clk_trunk_*``   the clock tree stage (``flow/cts.tcl``)
 scan-enable tree     buffers reached from            design repair in global placement, once every
-                     ``scan_en``, whatever the name  flop has become a scan flop
+                     ``scan_en``, whatever the name  flop has become a scan flop, and 4 at routing
 port buffers         ``inputN``, ``outputN``         port buffering at placement
 tie cells            ``TIEHI``, ``TIELO`` masters    placement, which gives each tied pin its own
 repair buffers       ``rebufferN``                   design repair in global placement, then
@@ -159,7 +159,7 @@ egress                    6,463   1,080.2   1,747           10.9%
 clock gates                   2       1.4       0            0.0%
 reset registers               2       0.8       2            0.0%
 clock tree                  271      61.6       0            0.5%
-scan-enable tree            733      53.1       0            1.2%
+scan-enable tree            737      53.7       0            1.2%
 port buffers                207      12.1       0            0.3%
 tie cells                   214       9.4       0            0.4%
 repair buffers            2,046     154.5       0            3.4%
@@ -167,11 +167,11 @@ rebuilt gates             1,239     105.3       0            2.1%
 slew repair buffers           6       0.4       0            0.0%
 hold buffers              2,528     155.0       0            4.2%
 -----------------------  ------  --------  ------  --------------
-total                    59,519   8,919.1  12,069          100.0%
+total                    59,523   8,919.8  12,069          100.0%
 =======================  ======  ========  ======  ==============
 
-The routed layout also holds 4,374 taps and row ends (127.5 um2) and 453,589
-fill cells (12,954.9 um2), which are not counted. The SRAMs are listed apart
+The routed layout also holds 4,374 taps and row ends (127.5 um2) and 453,566
+fill cells (12,954.2 um2), which are not counted. The SRAMs are listed apart
 at the size of their LEF outlines:
 
 ============================  ===============  ========  ========
@@ -201,7 +201,8 @@ From stage to stage
 The units' own cells shrink a little through the flow, because repair takes
 out some synthesis buffers and rebuilds gates under its own names, while the
 other classes grow. The netlist of the egress change has 243 cells fewer than
-the older one, and the difference carries through to the routed block.
+the older one and the placed block 398 fewer, but it takes more hold buffers
+(2,528 against 2,229), so the routed blocks differ by 29 cells.
 
 =====================  ========  ==========  ==========  ========  ===================
 Stage                  Cells     Units' own  Classes     Area um2  Cells, signoff-l6-2
@@ -210,7 +211,7 @@ synthesized netlist    53,588    53,571      17          7,800.8   53,831
 global placement       56,224    53,418      2,806       8,681.2   56,500
 placement              56,630    52,650      3,980       8,697.7   57,028
 clock tree             58,137    52,650      5,487       8,839.5   58,284
-routed                 59,519    52,275      7,244       8,919.1   59,552
+routed                 59,523    52,275      7,248       8,919.8   59,552
 =====================  ========  ==========  ==========  ========  ===================
 
 Global placement already holds the 733 buffers of the scan-enable tree and
@@ -256,7 +257,7 @@ For the specification
 Cells by unit
 ~~~~~~~~~~~~~
 
-The routed block at LANES 6 holds 59,519 cells of 8,919 um2 besides the
+The routed block at LANES 6 holds 59,523 cells of 8,920 um2 besides the
 seven SRAMs (9,983 um2), taps and fill. We count as a placed cell every cell
 of the layout except the SRAMs, taps and fill, as the flow's stage reports
 do. Each flop, clock gate and SRAM belongs to the unit in its instance name,
@@ -282,14 +283,14 @@ state                    4,800        4,677   4,677   779.8     1,211   7.9%
 egress                   6,570        6,467   6,463   1,080.2   1,747   10.9%
 clock gates and reset    4            4       4       2.2       2       0.0%
 clock tree                                    271     61.6              0.5%
-scan-enable tree                      733     733     53.1              1.2%
+scan-enable tree                      733     737     53.7              1.2%
 port buffers             16           207     207     12.1              0.3%
 tie cells                1            214     214     9.4               0.4%
 repair buffers                        2,055   2,052   154.9             3.4%
 rebuilt gates                         771     1,239   105.3             2.1%
 hold buffers                                  2,528   155.0             4.2%
 -----------------------  -----------  ------  ------  --------  ------  ------
-total                    53,588       56,630  59,519  8,919.1   12,069  100.0%
+total                    53,588       56,630  59,523  8,919.8   12,069  100.0%
 =======================  ===========  ======  ======  ========  ======  ======
 
 The Requirements ask for about 50,000 placed cells, and the block exceeds
@@ -306,6 +307,7 @@ repair takes out buffers and rebuilds gates, and the layout flow has added
 3,980, for 56,630 in all. They are the scan-enable tree (733 buffers, built
 once every flop is a scan flop), 2,055 other repair buffers, 771 gates rebuilt
 by setup repair, 214 tie cells and 207 port buffers. The clock tree (271
-buffers) and hold repair (2,528 buffers) bring the routed block to 59,519. In
-all, 52,275 routed cells (88%) are the units' own and 7,244 (12%) were added
-by the layout flow, of which hold and repair buffers make up 4,580.
+buffers), hold repair (2,528 buffers) and 4 more buffers on the scan enable
+bring the routed block to 59,523. In all, 52,275 routed cells (88%) are the
+units' own and 7,248 (12%) were added by the layout flow, of which hold and
+repair buffers make up 4,580.
