@@ -706,7 +706,7 @@ def analyse(args):
             shown = "\n  ".join(unmatched[:12])
             raise InputError(f"{net}: rows of the current file that match no shape of the layout:\n  {shown}")
 
-        # Pins: current from pin nodes into nodes outside every pin
+        # Current from the nodes on a pin into nodes off every pin
         inside = []
         for layer, rect in pins[net]:
             number = layer_names.index(layer)
