@@ -25,7 +25,9 @@ two sign-offs, each from a copy of its folders::
 
 The first reads sign-off run signoff-l6-4 and its layout (commit 74d8c3d). The
 second reads the sign-off of the block rebuilt with the egress change of
-commit 6638824, which is the run given below wherever one run is named.
+commit 6638824, which is the run given below wherever one run is named. That
+sign-off passed its ir group and failed its electrical group on the slew of
+11 scan enable pins, which has no bearing on these figures.
 
 Matching the currents to the layout
 -----------------------------------
