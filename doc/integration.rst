@@ -154,12 +154,13 @@ The model's setup and hold already include the block's derates (0.95 early,
 would a cell. The cluster must therefore time the TFE instance with the same
 cell derates as the func constraints give, or the late clock to output comes
 out 5% short (about 12 ps at FF). With the derates taken out of both views
-at FF, the model's setup at ``s_axis_tvalid`` stayed at 7.5 ps while the flat
-one fell to -3.7 ps, and the late clock to output of ``upd_valid`` fell from
-248.2 to 236.3 ps in the model and to 236.0 ps flat.
+at FF, the model's setup at ``s_axis_tvalid`` stayed at 3.5 ps while the flat
+one fell to -7.6 ps, and the late clock to output of ``upd_valid`` fell from
+248.1 to 236.3 ps in the model and to 235.9 ps flat.
 
-The figures below are from ``make handoff-check`` on the routed block of
-commit 6638824 (``build/flow/lanes6`` after the egress reset change), in ps.
+The figures below are from ``make handoff-check`` on the routed block in
+``build/flow/lanes6`` as rebuilt for the egress reset change (RTL of commit
+6638824, routed DEF with sha256 c0947d99), in ps.
 For an input group the first three columns give the setup time and the last
 three the hold time. For an output group they give the late and the early
 clock to output. Diff is the model less the flat figure.
@@ -169,23 +170,23 @@ SS (0.63 V, 100 C):
 =================  ========  ========  ======  ========  ========  ======
 Port group         Model     Flat      Diff    Model     Flat      Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``       77.3      77.1    +0.2     118.2     118.2    +0.0
-``s_axis_tuser``       53.2      53.1    +0.1     126.1     126.2    -0.1
-``s_axis_tlast``      -48.1     -48.3    +0.2     138.0     138.1    -0.1
-``s_axis_tvalid``      78.5      78.3    +0.1      64.4      64.5    -0.1
-``rst_core_n``          1.8       1.6    +0.2      78.5      78.6    -0.1
-``upd_ready``         109.7     102.7    +7.0     117.2     105.5   +11.7
-``m_axis_tready``     122.0     121.2    +0.8     127.1     122.4    +4.7
+``s_axis_tdata``       75.5      75.3    +0.2     118.5     118.5    +0.0
+``s_axis_tuser``       62.8      62.6    +0.1     126.6     126.7    -0.1
+``s_axis_tlast``      -50.1     -50.3    +0.2     139.3     139.6    -0.2
+``s_axis_tvalid``      71.2      71.1    +0.1      69.9      70.0    -0.1
+``rst_core_n``          1.2       1.0    +0.2      79.1      79.2    -0.1
+``upd_ready``         109.8     102.8    +7.0     117.1     105.4   +11.7
+``m_axis_tready``     122.1     121.3    +0.8     126.7     121.9    +4.7
 ``scan_en``              --        --                --        --
-``scan_in``            14.1      13.9    +0.3     142.7     142.8    -0.1
-``s_axis_tready``     515.3     515.2    +0.1     427.8     428.0    -0.2
-``upd_data``          439.3     439.0    +0.3     351.1     351.3    -0.2
-``upd_valid``         440.5     440.2    +0.3     362.1     362.3    -0.2
-``m_axis_tdata``      497.4     497.1    +0.3     349.6     349.8    -0.2
-``m_axis_tuser``      440.7     440.4    +0.3     363.0     363.2    -0.2
-``m_axis_tlast``      435.9     435.6    +0.3     358.8     359.0    -0.2
-``m_axis_tvalid``     443.8     443.6    +0.3     365.1     365.3    -0.2
-``scan_out``          457.6     457.3    +0.3     320.6     320.8    -0.3
+``scan_in``            14.0      13.8    +0.2     142.7     142.8    -0.1
+``s_axis_tready``     516.1     516.1    +0.1     428.6     428.9    -0.2
+``upd_data``          439.1     438.8    +0.3     350.9     351.2    -0.2
+``upd_valid``         440.4     440.1    +0.2     362.0     362.2    -0.2
+``m_axis_tdata``      497.4     497.1    +0.3     349.5     349.7    -0.2
+``m_axis_tuser``      440.5     440.2    +0.3     362.9     363.1    -0.2
+``m_axis_tlast``      435.9     435.6    +0.3     358.7     358.9    -0.2
+``m_axis_tvalid``     443.7     443.4    +0.3     364.9     365.1    -0.2
+``scan_out``          457.9     457.6    +0.3     320.5     320.8    -0.3
 =================  ========  ========  ======  ========  ========  ======
 
 TT:
@@ -193,23 +194,23 @@ TT:
 =================  ========  ========  ======  ========  ========  ======
 Port group         Model     Flat      Diff    Model     Flat      Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``       29.2      29.2    -0.0      99.3      99.3    +0.0
-``s_axis_tuser``       19.2      19.2    -0.0     100.6     100.7    -0.1
-``s_axis_tlast``      -47.3     -47.3    -0.1     107.9     108.0    -0.1
-``s_axis_tvalid``      32.0      32.0    -0.0      56.8      56.8    -0.0
-``rst_core_n``        -13.9     -13.9    -0.0      72.2      72.2    -0.0
-``upd_ready``          61.6      57.2    +4.4      97.3      92.5    +4.8
-``m_axis_tready``      68.4      67.9    +0.5     107.4     102.6    +4.7
+``s_axis_tdata``       27.9      27.9    -0.0      99.6      99.6    +0.0
+``s_axis_tuser``       26.0      26.0    -0.0     101.1     101.2    -0.1
+``s_axis_tlast``      -48.7     -48.7    -0.0     109.1     109.2    -0.1
+``s_axis_tvalid``      26.6      26.6    +0.0      60.9      60.9    +0.0
+``rst_core_n``        -14.3     -14.3    -0.0      72.6      72.7    -0.0
+``upd_ready``          61.7      57.3    +4.4      97.2      92.4    +4.8
+``m_axis_tready``      68.5      68.0    +0.5     107.1     102.3    +4.7
 ``scan_en``              --        --                --        --
-``scan_in``            -8.0      -8.0    -0.1     117.4     117.5    -0.0
-``s_axis_tready``     365.1     364.9    +0.2     308.4     308.4    -0.1
-``upd_data``          316.9     316.5    +0.4     258.5     258.6    -0.0
-``upd_valid``         317.5     317.2    +0.3     265.1     265.1    +0.0
-``m_axis_tdata``      353.7     353.3    +0.4     257.1     257.2    -0.1
-``m_axis_tuser``      316.1     315.7    +0.4     265.4     265.4    +0.0
-``m_axis_tlast``      313.1     312.8    +0.3     262.7     262.7    +0.0
-``m_axis_tvalid``     319.1     318.6    +0.4     266.7     266.7    +0.0
-``scan_out``          330.6     330.4    +0.3     236.9     237.0    -0.1
+``scan_in``            -8.3      -8.3    -0.1     117.4     117.4    -0.0
+``s_axis_tready``     365.8     365.5    +0.2     309.0     309.0    -0.1
+``upd_data``          316.8     316.4    +0.4     258.4     258.5    -0.0
+``upd_valid``         317.4     317.1    +0.3     265.0     265.0    +0.0
+``m_axis_tdata``      353.7     353.3    +0.4     257.0     257.1    -0.0
+``m_axis_tuser``      316.1     315.6    +0.4     265.3     265.3    +0.0
+``m_axis_tlast``      313.1     312.8    +0.3     262.6     262.6    +0.0
+``m_axis_tvalid``     318.9     318.5    +0.4     266.6     266.6    +0.0
+``scan_out``          330.9     330.6    +0.3     236.9     237.0    -0.1
 =================  ========  ========  ======  ========  ========  ======
 
 FF:
@@ -217,23 +218,23 @@ FF:
 =================  ========  ========  ======  ========  ========  ======
 Port group         Model     Flat      Diff    Model     Flat      Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``       -0.2      -0.2    -0.0      92.2      92.1    +0.0
-``s_axis_tuser``       -2.6      -2.6    -0.0      89.6      89.6    -0.0
-``s_axis_tlast``      -47.0     -46.9    -0.0      93.9      93.9    +0.0
-``s_axis_tvalid``       7.5       7.5    +0.0      56.6      56.8    -0.1
-``rst_core_n``        -23.0     -23.1    +0.1      70.6      70.5    +0.0
-``upd_ready``          37.2      34.0    +3.2      87.3      87.1    +0.2
-``m_axis_tready``      40.8      40.4    +0.4      95.8      93.4    +2.5
+``s_axis_tdata``       -1.1      -1.1    -0.0      92.4      92.4    +0.0
+``s_axis_tuser``        1.9       1.9    -0.0      89.9      90.0    -0.0
+``s_axis_tlast``      -48.0     -48.0    -0.0      94.8      94.8    +0.0
+``s_axis_tvalid``       3.5       3.4    +0.0      60.0      60.0    -0.0
+``rst_core_n``        -23.4     -23.4    +0.1      70.9      70.9    +0.0
+``upd_ready``          37.3      34.1    +3.2      87.2      87.0    +0.2
+``m_axis_tready``      40.8      40.5    +0.4      95.6      93.3    +2.3
 ``scan_en``              --        --                --        --
-``scan_in``           -23.5     -23.5    -0.0     107.8     107.7    +0.0
-``s_axis_tready``     280.9     280.7    +0.2     241.0     241.1    -0.1
-``upd_data``          248.2     247.8    +0.3     206.1     206.1    +0.0
-``upd_valid``         248.2     247.8    +0.4     210.0     210.0    -0.0
-``m_axis_tdata``      272.8     272.5    +0.3     204.5     204.6    -0.0
-``m_axis_tuser``      246.5     246.2    +0.4     210.4     210.4    -0.0
-``m_axis_tlast``      244.6     244.2    +0.4     208.5     208.6    -0.0
-``m_axis_tvalid``     248.4     248.1    +0.3     211.0     211.1    -0.1
-``scan_out``          260.3     260.0    +0.2     190.9     191.0    -0.1
+``scan_in``           -23.7     -23.7    +0.0     107.7     107.7    +0.0
+``s_axis_tready``     281.4     281.2    +0.2     241.5     241.6    -0.1
+``upd_data``          248.1     247.7    +0.3     206.0     206.0    +0.0
+``upd_valid``         248.1     247.7    +0.4     209.9     209.9    -0.0
+``m_axis_tdata``      272.8     272.5    +0.3     204.5     204.5    -0.0
+``m_axis_tuser``      246.5     246.1    +0.4     210.4     210.4    -0.0
+``m_axis_tlast``      244.5     244.2    +0.4     208.5     208.5    -0.0
+``m_axis_tvalid``     248.4     248.0    +0.3     211.0     211.0    -0.1
+``scan_out``          260.5     260.3    +0.2     190.9     191.0    -0.1
 =================  ========  ========  ======  ========  ========  ======
 
 ``scan_en`` has no arc in either view, since the func mode holds it at 0.
@@ -245,14 +246,14 @@ separated that from the clock delays in the table.
 Every group agrees within 0.5 ps except the two ready inputs, where the
 model is the more pessimistic by up to 11.7 ps (``upd_ready`` hold at SS).
 These rows fail the check. Both signals fan out to the load enables of a
-whole port register, and several gates take the same ready net on two of
-their inputs. The router's timer, which wrote the model, treats such inputs
-as switching together, and OpenSTA times them one by one. Timed by the
-router with that treatment turned off, the block gives the flat figures
-above to 0.1 ps (``upd_ready`` at SS: 102.8 ps setup and 105.4 ps hold), and
-models written that way agreed within 0.5 ps at every port and corner. The
-error lies on the safe side for both setup and hold, so the present models
-can be used as they are, at the cost of up to 12 ps at these two ports.
+whole port register. The router's timer, which wrote the model, times the
+inputs of a gate that carry one signal as switching together, and OpenSTA
+times them one by one. That alone makes the difference here. Written with
+that treatment turned off, the models give the flat figures above to 0.2 ps
+(``upd_ready`` at SS: 103.0 ps setup and 105.3 ps hold), and every port at
+every corner then agrees within 0.5 ps. The error lies on the safe side for
+both setup and hold, so the present models can be used as they are, at the
+cost of up to 12 ps at these two ports.
 
 The models hold the func mode only. The shift mode and the scan ports in it
 are not modelled, and so not compared.
@@ -282,7 +283,7 @@ These 22 M9 straps are the supply pins, in the DEF and in the abstract alike,
 one shape per strap. ``make handoff-check`` compares the abstract's pins with
 the routed block's M9 straps shape by shape, and fails on a missing or moved
 pin or on an obstruction over one. The figures in this section are from that
-check on the routed block of commit 6638824.
+check on the same routed block (routed DEF with sha256 c0947d99).
 
 =========  ========================================================
 Layer      In the abstract
