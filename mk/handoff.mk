@@ -68,15 +68,17 @@ $(HANDOFF)/ports/model_%.tsv: $(HANDOFF)/tfe_%.lib $(HANDOFF)/model/tfe_func.sdc
 	@mkdir -p $(@D)
 	$(call port_timing,model,$(HANDOFF),$*)
 
-# Reading the views back: $(call handoff_check,FOLDER), logs in FOLDER/logs
+# Reading the views back: $(call handoff_check,FOLDER), logs in FOLDER/logs.
+# A step that exits with an error adds a FAIL line of its own, so that a
+# crash shows even where the step printed none.
 handoff_check = mkdir -p $(1)/logs; status=0; \
 	HANDOFF_DIR=$(1) HANDOFF_DEF=$(HANDOFF_DEF) openroad -no_init -no_splash -exit -threads 4 scripts/check_handoff.tcl \
-		> $(1)/logs/check.log 2>&1 || status=1; \
+		> $(1)/logs/check.log 2>&1 || { code=$$?; status=1; echo "FAIL read-back: exit status $$code" >> $(1)/logs/check.log; }; \
 	HANDOFF_LEF=$(1)/tfe.lef HANDOFF_DEF=$(HANDOFF_DEF) openroad -no_init -no_splash -exit -threads 4 scripts/handoff_supply.tcl \
-		> $(1)/logs/supply.log 2>&1 || status=1; \
+		> $(1)/logs/supply.log 2>&1 || { code=$$?; status=1; echo "FAIL supply check: exit status $$code" >> $(1)/logs/supply.log; }; \
 	python3 scripts/model_compare.py $(1)/ports $(HANDOFF_CORNERS) --tolerance $(MODEL_TOLERANCE) \
 		--inputs $(MODEL_INPUTS) --outputs $(MODEL_OUTPUTS) --untimed $(MODEL_UNTIMED) \
-		> $(1)/logs/ports.log 2>&1 || status=1
+		> $(1)/logs/ports.log 2>&1 || { code=$$?; status=1; echo "FAIL model check: exit status $$code" >> $(1)/logs/ports.log; }
 
 handoff-check: handoff $(HANDOFF_PORTS)
 	@cmp -s $(WORK)/final.gds $(HANDOFF)/tfe.gds || { echo "FAIL gds: $(HANDOFF)/tfe.gds differs from the routed block"; exit 1; }
