@@ -16,18 +16,22 @@ divided it by the width of metal or the number of cuts that carries it.
 ``make supply-current`` runs ``scripts/supply_current.py`` on the run's folder
 and on the routed DEF that the run read, which by default are the last
 sign-off's ``ir`` folder and its export of the layout beside it. We ran it on
-two sign-offs, each from a copy of its folders::
+three sign-offs, each from a copy of its folders::
 
     make supply-current IR_DIR=build/supply/ir-signoff-l6-4 \
         SUPPLY_DEF=build/supply/layout-signoff-l6-4/final.def
     make supply-current IR_DIR=build/supply/ir-signoff-rebuild \
         SUPPLY_DEF=build/supply/layout-signoff-rebuild/final.def
+    make supply-current IR_DIR=build/supply/ir-signoff-rebuild-2 \
+        SUPPLY_DEF=build/supply/layout-signoff-rebuild-2/final.def
 
 The first reads sign-off run signoff-l6-4 and its layout (commit 74d8c3d). The
 second reads the sign-off of the block rebuilt with the egress change of
-commit 6638824, which is the run given below wherever one run is named. That
-sign-off passed its ir group and failed its electrical group on the slew of
-11 scan enable pins, which has no bearing on these figures.
+commit 6638824, which passed its ir group and failed its electrical group on
+the slew of 11 scan enable pins. The third reads the sign-off of the same block
+rerouted with the scan enable repair of commit 1c15bb5 (routed DEF sha256
+c0947d99), which passed every group. The third is the run given below
+wherever one run is named. The second gave the same figures to three digits.
 
 Matching the currents to the layout
 -----------------------------------
@@ -54,14 +58,14 @@ and the cut area comes from the DEF's via definitions.
 
 The script stops when a file is missing, when a line has the wrong number of
 fields or an unreadable number, when the number of lines differs from the
-resistor count in the log, and when any line matches no shape. All 762,183
-lines of ``VDD.current.csv`` and 763,394 of ``VSS.current.csv`` were matched
+resistor count in the log, and when any line matches no shape. All 762,182
+lines of ``VDD.current.csv`` and 763,398 of ``VSS.current.csv`` were matched
 (762,820 and 763,242 in signoff-l6-4), with these widths.
 
 =====  ==========  ====================================
 Layer  Width (um)  Segments, both nets
 =====  ==========  ====================================
-M1     0.018       383,515
+M1     0.018       383,518
 M2     0.018       377,887
 M4     0.096       6,171
 M5     0.120       25,560
@@ -79,13 +83,13 @@ the pin's shape to a node off every pin shape. For each net the pin currents
 must add up to the run's power over the supply voltage within 1%::
 
     net    power (log)  supply       P/V   pin sum    diff   power list  result
-    VDD       57.70 mW 0.630 V  91.59 mA  91.59 mA  +0.00%    57.702 mW  pass
-    VSS       57.70 mW 0.630 V  91.59 mA  91.59 mA  +0.00%    57.702 mW  pass
+    VDD       57.70 mW 0.630 V  91.59 mA  91.59 mA  +0.01%    57.703 mW  pass
+    VSS       57.70 mW 0.630 V  91.59 mA  91.59 mA  +0.00%    57.703 mW  pass
 
 In signoff-l6-4 the pins gave 91.64 mA, 0.06% over the log's three-digit
 power, and equal to the run's own power list of 57.735 mW. The largest branch
 currents, 1.038 mA on VDD and 1.519 mA on VSS, match the log's maximum
-currents of 1.04e-03 and 1.52e-03 A in both runs.
+currents of 1.04e-03 and 1.52e-03 A in every run.
 
 Peak current density
 --------------------
@@ -93,14 +97,14 @@ Peak current density
 =====  ==========  ============  =========  ========================  ===
 Layer  Peak mA/um  Current (mA)  Width um   Place (x, y um)           Net
 =====  ==========  ============  =========  ========================  ===
-M1     1.691       0.0304        0.018      (23.409, 66.420)          VSS
-M2     2.350       0.0423        0.018      (23.409, 66.420)          VSS
+M1     1.690       0.0304        0.018      (23.409, 66.420)          VSS
+M2     2.349       0.0423        0.018      (23.409, 66.420)          VSS
 M4     3.615       0.347         0.096      (209.619, 110.904)        VSS
 M5     3.570       0.428         0.120      (8.560, 113.456)          VDD
 M6     0.697       0.201         0.288      (207.280, 110.080)        VSS
 M7     2.731       0.0874        0.032      (8.560, 134.920)          VDD
 M8     1.519       1.519         1.000      (200.453, 132.891)        VSS
-M9     0.000       0.0000        1.600      (223.539, 91.492)         VDD
+M9     0.000       0.0000        1.600      (201.939, 113.092)        VDD
 =====  ==========  ============  =========  ========================  ===
 
 Across the M8 straps the largest current is 0.639 mA over a piece 0.456 um
@@ -111,7 +115,7 @@ Layer  Via             mA/cut     mA/um2 cut   mA       Cuts  Place (x, y um)   
 =====  ==============  =========  ===========  =======  ====  ===================  ===
 V1     rail, 1 x 1104  0.00530    16.4         0.138    26    (187.991, 110.160)   VSS
 V2     1 x 3           0.0211     65.0         0.0632   3     (23.680, 66.420)     VSS
-V3     1 x 2           0.0316     73.2         0.0632   2     (23.680, 66.420)     VSS
+V3     1 x 2           0.0316     73.1         0.0632   2     (23.680, 66.420)     VSS
 V4     1 x 2           0.112      194.6        0.224    2     (209.440, 110.904)   VSS
 V5     6 x 1           0.131      170.3        0.785    6     (8.560, 134.920)     VDD
 V6     6 x 1           0.131      127.7        0.785    6     (8.560, 134.920)     VDD
@@ -140,14 +144,14 @@ fall in four places.
 - The M8 straps peak on VSS at x 200.45 um, beside the VSS strap of M9 at
   x 198.68 to 200.28 um, from which the current runs along M8 to the stacks.
 
-The rebuild left the grid as it was, so only the rails and the stacks down to
-them moved. Every other peak is within 1% of signoff-l6-4.
+The rebuilt block has the same grid, and only the peaks of the rails and of
+the stacks down to them moved. Every other peak is within 1% of signoff-l6-4.
 
 =====  ===================  ===================  ===============================
-Layer  signoff-l6-4         rebuild              Where the rebuild's peak is
+Layer  signoff-l6-4         1c15bb5              Where the peak is now
 =====  ===================  ===================  ===============================
-M1     1.135 mA/um          1.691 mA/um          rail by a clock leaf buffer
-M2     1.616 mA/um          2.350 mA/um          rail by a clock leaf buffer
+M1     1.135 mA/um          1.690 mA/um          rail by a clock leaf buffer
+M2     1.616 mA/um          2.349 mA/um          rail by a clock leaf buffer
 M4     3.615 mA/um          3.615 mA/um          ``u_state`` VSS pin
 M5     3.579 mA/um          3.570 mA/um          strap beside a stack
 M6     0.697 mA/um          0.697 mA/um          strap
@@ -172,15 +176,15 @@ Strap  VDD x (um)          VDD (mA)  VSS x (um)          VSS (mA)
 1      7.480 to 9.080      8.598     4.280 to 5.880      7.516
 2      29.080 to 30.680    8.652     25.880 to 27.480    7.996
 3      50.680 to 52.280    11.275    47.480 to 49.080    11.068
-4      72.280 to 73.880    9.347     69.080 to 70.680    9.940
+4      72.280 to 73.880    9.347     69.080 to 70.680    9.939
 5      93.880 to 95.480    11.514    90.680 to 92.280    11.330
-6      115.480 to 117.080  9.524     112.280 to 113.880  10.058
+6      115.480 to 117.080  9.525     112.280 to 113.880  10.058
 7      137.080 to 138.680  8.605     133.880 to 135.480  8.206
 8      158.680 to 160.280  5.963     155.480 to 157.080  6.547
 9      180.280 to 181.880  5.343     177.080 to 178.680  5.307
-10     201.880 to 203.480  7.693     198.680 to 200.280  7.516
+10     201.880 to 203.480  7.694     198.680 to 200.280  7.516
 11     223.480 to 225.080  5.076     220.280 to 221.880  6.107
-Sum                        91.590                        91.591
+Sum                        91.592                        91.590
 =====  ==================  ========  ==================  ========
 
 Every strap runs from y 1.071 to 150.129 um. The straps over the west and
@@ -263,21 +267,24 @@ assumes. The currents here, and the IR drop of the same runs, are therefore on
 the high side for the SRAMs.
 
 ``make supply-current-fails`` runs the script on broken copies of the IR-drop
-folder, and it fails on each for the reason expected (signoff-l6-4's folder)::
+folder, and it fails on each for the reason expected. On the third run's
+folder it gave::
 
     fails line_cut: VDD.current.csv:5000: 3 fields, expected 7
     fails column_removed: VSS.current.csv:1: header is [... 6 names], expected [... 'Current']
-    fails line_dropped: VDD.current.csv: 762819 rows, and the log counts 762820 resistors
-    fails segment_moved: M1 segment (5.427, 41.985) to (5.643, 41.985)
+    fails line_dropped: VDD.current.csv: 762181 rows, and the log counts 762182 resistors
+    fails segment_moved: M1 segment (5.427, 37.125) to (5.643, 37.125)
     fails missing_file: current file .../VSS.current.csv does not exist
-    fails power_doubled: VDD 115.00 mW 0.630 V 182.54 mA 91.64 mA -49.80% ... FAIL, over 1.0%
+    fails power_doubled: VDD 115.00 mW 0.630 V 182.54 mA 91.59 mA -49.82% ... FAIL, over 1.0%
+
+It failed in the same way on the folders of the first two runs.
 
 For the integration notes
 -------------------------
 
 The block's own grid was checked for current density from the sign-off's
 static IR-drop run at the SS corner with the workload's activity (the
-sign-off of the block with the egress change of commit 6638824,
+sign-off of the block rerouted at commit 1c15bb5, routed DEF sha256 c0947d99,
 ``make supply-current``), with the top taken to hold every M9 strap at the
 supply over its whole length. No limit is applied, because the kit publishes
 no electromigration rules. The top should compare these figures with its own
