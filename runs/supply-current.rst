@@ -259,8 +259,8 @@ What was not computed
 - Cell pins below the rails, the SRAMs' own grids (black boxes) and the
   length of each segment against a Blech criterion.
 
-Both runs' power lists give each SRAM 6.105 to 6.109 mW, 42.742 mW for the
-seven. The sign-off's power table gives each SRAM 3.10 to 3.11 mW from its
+The power lists of all three runs give each SRAM 6.105 to 6.109 mW, 42.742 mW
+for the seven. The sign-off's power table gives each SRAM 3.10 to 3.11 mW from its
 Liberty model, so the IR-drop run counted every SRAM at its model's power
 plus the 3 mW of the limits, about twice the 3 mW that the specification
 assumes. The currents here, and the IR drop of the same runs, are therefore on
@@ -316,18 +316,18 @@ V8     0.021 mA/cut       M8 to M9 array
 =====  ========  ========
 Strap  VDD (mA)  VSS (mA)
 =====  ========  ========
-1      8.60      7.52
-2      8.65      8.00
-3      11.28     11.07
-4      9.35      9.94
-5      11.51     11.33
-6      9.52      10.06
-7      8.61      8.21
-8      5.96      6.55
-9      5.34      5.31
-10     7.69      7.52
-11     5.08      6.11
-Sum    91.59     91.59
+1      8.598     7.516
+2      8.652     7.996
+3      11.275    11.068
+4      9.347     9.939
+5      11.514    11.330
+6      9.525     10.058
+7      8.605     8.206
+8      5.963     6.547
+9      5.343     5.307
+10     7.694     7.516
+11     5.076     6.107
+Sum    91.592    91.590
 =====  ========  ========
 
 Straps are numbered from the west edge. VDD strap n spans x = 7.48 + 21.6 (n - 1)
