@@ -38,3 +38,11 @@ proc repair_routed {setup_margin hold_margin rules} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
         -extract_args [list -ext_model_file $rules]
 }
+
+# Timing model: gate inputs that carry one signal are timed one by one, as
+# the sign-off timer does. laypnr's default takes them as switching together,
+# which made the models of upd_ready and m_axis_tready up to 11.7 ps
+# pessimistic against flat timing.
+proc timing_model_settings {} {
+    set_joint_inputs 0
+}
