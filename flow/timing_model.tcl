@@ -3,6 +3,7 @@ set platform $env(PLATFORM_DIR)
 set work $env(FLOW_WORK)
 set out $env(HANDOFF_DIR)
 set corner $env(HANDOFF_CORNER)
+source tools/layout_hooks.tcl
 
 read_lef $platform/lef/asap7_tech_1x_201209.lef
 foreach vt {L R SL} { read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }
@@ -29,4 +30,5 @@ read_sdc $out/model/tfe_func.sdc
 set_propagated_clock [all_clocks]
 read_spef $out/tfe_$corner.spef
 
+timing_model_settings
 write_timing_model -library_name tfe_$corner -cell_name tfe $out/tfe_$corner.lib
