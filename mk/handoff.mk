@@ -37,7 +37,7 @@ $(HANDOFF)/model/tfe_func.sdc: constraints/tfe_func.sdc
 
 # One session a corner, since a session with several corners gives every
 # model the slowest clock to output.
-$(HANDOFF)/tfe_%.lib: $(HANDOFF)/tfe_%.spef $(HANDOFF)/model/tfe_func.sdc $(WORK)/final.odb flow/timing_model.tcl
+$(HANDOFF)/tfe_%.lib: $(HANDOFF)/tfe_%.spef $(HANDOFF)/model/tfe_func.sdc $(WORK)/final.odb flow/timing_model.tcl tools/layout_hooks.tcl
 	@mkdir -p $(HANDOFF)/logs
 	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* $(call layout,flow/timing_model.tcl,$(HANDOFF)/logs/model_$*.log) > /dev/null \
 		|| { grep -E 'ERROR|Error' $(HANDOFF)/logs/model_$*.log | tail -5; exit 1; }
