@@ -19,7 +19,7 @@ database of ``make final``, and ``make handoff-check`` reads them back.
 File                    Contents
 ======================  ==============================================================
 ``tfe.gds``             layout, equal to the routed block's GDS
-``tfe.lef``             abstract: size, pins on their layers, every metal blocked
+``tfe.lef``             abstract: size, pins on their layers, M1 to M8 blocked, M9 blocked outside the supply pins
 ``tfe.v``               final netlist
 ``tfe.pg.v``            final netlist with the ``VDD`` and ``VSS`` connections
 ``tfe_ss.lib``          timing model at SS (0.63 V, 100 C)
@@ -38,7 +38,7 @@ slowest clock to output, which would hide hold misses at the top. The models
 are written from the func constraints with the ``set_driving_cell`` lines
 taken out, since the model would otherwise count that driver into every arc
 from an input. They hold the func mode only. The shift mode runs at 10 ns
-with 5,651 ps of setup slack at SS (run signoff-l6-2), and its constraints
+with 5,627 ps of setup slack at SS (run signoff-l6-6), and its constraints
 are in ``tfe_shift.sdc``.
 
 The platform's extraction rules hold a single RC model, so the three SPEF
@@ -68,8 +68,9 @@ Pins                                                      Edge    Layer  Count
 ========================================================  ======  =====  =========
 
 Signals inside the block use M1 to M7, and M8 and M9 carry the supply. The
-abstract blocks every layer from M1 to M9 over the whole block, so the top
-must not route across it.
+abstract blocks M1 to M8 over the whole block and M9 everywhere but over the
+supply pins (see `Connecting the cluster grid`_), so the top must not route
+signals across it.
 
 Clock and reset
 ---------------
@@ -78,13 +79,19 @@ Clock and reset
 cluster spine ends. The block's own tree then adds the insertion delay below,
 which the spine must allow for when it balances the 16 copies.
 
-=========================  ==========  ==========  =======================================
-Figure                     SS          FF          Source
-=========================  ==========  ==========  =======================================
-insertion delay, latest    246.0 ps    156.2 ps    ``make clock-check``, run signoff-l6-2
-skew inside the block      21.4 ps     15.4 ps     ``make clock-check``, run signoff-l6-2
-clock tree in the model    236.0 ps    158.2 ps    ``make handoff-check`` on that layout
-=========================  ==========  ==========  =======================================
+The figures below are from ``make clock-check`` and ``make handoff-check``
+on the routed block of run signoff-l6-6. The earliest and the latest sink
+bound what the spine sees, and the clock tree in the model is the arrival
+that the timing model gives at its registers.
+
+=========================  ==========  ==========  ==========
+Figure                     SS          TT          FF
+=========================  ==========  ==========  ==========
+insertion delay, earliest  218.0 ps    168.8 ps    141.9 ps
+insertion delay, latest    233.7 ps    184.4 ps    158.5 ps
+skew inside the block      15.7 ps     15.7 ps     16.6 ps
+clock tree in the model    221.6 ps    175.6 ps    151.1 ps
+=========================  ==========  ==========  ==========
 
 The port budgets are given in the TFE specification, section Timing budgets.
 They count from the mean clock arrival at the block's registers, so the cluster
@@ -93,21 +100,32 @@ register next to its pin. ``upd_ready`` and ``m_axis_tready`` are the
 exceptions on the input side, since they drive a load enable in the same
 cycle and have 427 ps and 472 ps inside the block.
 
+In the shift mode (10 ns) every input and output has 4,000 ps outside the
+block and a minimum delay of 0, with the same uncertainty and derates as the
+func mode. The worst shift path has 5,627 ps of setup slack at SS, and hold
+in the shift mode equals the func mode's (run signoff-l6-6).
+
 The clock to output of a few ports, as the models give it at zero load, is
-listed below (``make handoff-check`` on the signed-off layout).
+listed below (``make handoff-check`` on the layout of run signoff-l6-6).
 
 =================  ========  ========  ========
 Port               SS        TT        FF
 =================  ========  ========  ========
-``m_axis_tvalid``  355.4 ps  257.6 ps  202.9 ps
-``upd_valid``      370.9 ps  268.9 ps  211.4 ps
-``s_axis_tready``  419.0 ps  302.8 ps  239.2 ps
-``scan_out[0]``    327.6 ps  247.3 ps  203.8 ps
+``m_axis_tvalid``  355.7 ps  258.5 ps  203.9 ps
+``upd_valid``      353.1 ps  257.4 ps  203.8 ps
+``s_axis_tready``  439.8 ps  313.1 ps  242.4 ps
+``scan_out[0]``    406.2 ps  294.7 ps  232.5 ps
 =================  ========  ========  ========
 
 ``rst_core_n`` is synchronous and active low. It must be held low for at
 least 4 cycles of ``clk_core`` (TFE interface, section Reset), and it is
-timed like any other input, with 360 ps outside the block.
+timed like any other input, with 360 ps outside the block. From the third
+clock edge after it is sampled low, every valid, ``s_axis_tready``,
+``m_axis_tlast`` and ``m_axis_tuser`` are 0, also after power-on, and a beat
+that was waiting on an egress port is withdrawn. ``s_axis_tready`` rises at
+most three cycles after the reset ends, and a beat offered in that cycle is
+taken. The data outputs are not reset. The TFE interface lists the value of
+every output in and after reset.
 
 Timing models against the routed block
 --------------------------------------
@@ -143,8 +161,8 @@ was written for, only three things can part the two views: the rounding of
 the Liberty values to 0.01 ps, the linear interpolation of the clock to
 output between the points of the model's load axis (1.44 or 2.88 fF and
 11.52 fF around the func loads), and any difference between the router's
-timer, which writes the model, and OpenSTA. Apart from the two ready inputs
-below, all three together stay within 0.5 ps on every port at every corner.
+timer, which writes the model, and OpenSTA. All three together stay within
+0.5 ps on every port at every corner.
 3 ps is six times that, and still small against the margins that the cluster
 adds at the ports (27 ps of setup and 8 ps of hold uncertainty), so a model
 within it cannot use up the cluster's margin.
@@ -158,9 +176,8 @@ at FF, the model's setup at ``s_axis_tvalid`` stayed at 3.5 ps while the flat
 one fell to -7.6 ps, and the late clock to output of ``upd_valid`` fell from
 248.1 to 236.3 ps in the model and to 235.9 ps flat.
 
-The figures below are from ``make handoff-check`` on the routed block in
-``build/flow/lanes6`` as rebuilt for the egress reset change (RTL of commit
-6638824, routed DEF with sha256 c0947d99), in ps.
+The figures below are from ``make handoff-check`` on the routed block of run
+signoff-l6-6 (routed DEF with sha256 c0947d99), in ps.
 For an input group the first three columns give the setup time and the last
 three the hold time. For an output group they give the late and the early
 clock to output. Diff is the model less the flat figure.
@@ -175,8 +192,8 @@ Port group         Model     Flat      Diff    Model     Flat      Diff
 ``s_axis_tlast``      -50.1     -50.3    +0.2     139.3     139.6    -0.2
 ``s_axis_tvalid``      71.2      71.1    +0.1      69.9      70.0    -0.1
 ``rst_core_n``          1.2       1.0    +0.2      79.1      79.2    -0.1
-``upd_ready``         109.8     102.8    +7.0     117.1     105.4   +11.7
-``m_axis_tready``     122.1     121.3    +0.8     126.7     121.9    +4.7
+``upd_ready``         103.0     102.8    +0.1     105.3     105.4    -0.1
+``m_axis_tready``     121.4     121.3    +0.1     121.9     121.9    -0.1
 ``scan_en``              --        --                --        --
 ``scan_in``            14.0      13.8    +0.2     142.7     142.8    -0.1
 ``s_axis_tready``     516.1     516.1    +0.1     428.6     428.9    -0.2
@@ -199,8 +216,8 @@ Port group         Model     Flat      Diff    Model     Flat      Diff
 ``s_axis_tlast``      -48.7     -48.7    -0.0     109.1     109.2    -0.1
 ``s_axis_tvalid``      26.6      26.6    +0.0      60.9      60.9    +0.0
 ``rst_core_n``        -14.3     -14.3    -0.0      72.6      72.7    -0.0
-``upd_ready``          61.7      57.3    +4.4      97.2      92.4    +4.8
-``m_axis_tready``      68.5      68.0    +0.5     107.1     102.3    +4.7
+``upd_ready``          57.3      57.3    -0.0      92.4      92.4    +0.0
+``m_axis_tready``      68.0      68.0    +0.0     102.3     102.3    -0.0
 ``scan_en``              --        --                --        --
 ``scan_in``            -8.3      -8.3    -0.1     117.4     117.4    -0.0
 ``s_axis_tready``     365.8     365.5    +0.2     309.0     309.0    -0.1
@@ -223,8 +240,8 @@ Port group         Model     Flat      Diff    Model     Flat      Diff
 ``s_axis_tlast``      -48.0     -48.0    -0.0      94.8      94.8    +0.0
 ``s_axis_tvalid``       3.5       3.4    +0.0      60.0      60.0    -0.0
 ``rst_core_n``        -23.4     -23.4    +0.1      70.9      70.9    +0.0
-``upd_ready``          37.3      34.1    +3.2      87.2      87.0    +0.2
-``m_axis_tready``      40.8      40.5    +0.4      95.6      93.3    +2.3
+``upd_ready``          34.0      34.1    -0.0      87.0      87.0    +0.0
+``m_axis_tready``      40.5      40.5    -0.0      93.3      93.3    +0.0
 ``scan_en``              --        --                --        --
 ``scan_in``           -23.7     -23.7    +0.0     107.7     107.7    +0.0
 ``s_axis_tready``     281.4     281.2    +0.2     241.5     241.6    -0.1
@@ -243,17 +260,13 @@ on the typical SRAM views. The SRAM clock pins do load a few leaves of the
 clock tree with their typical capacitance at every corner, and we have not
 separated that from the clock delays in the table.
 
-Every group agrees within 0.5 ps except the two ready inputs, where the
-model is the more pessimistic by up to 11.7 ps (``upd_ready`` hold at SS).
-These rows fail the check. Both signals fan out to the load enables of a
-whole port register. The router's timer, which wrote the model, times the
-inputs of a gate that carry one signal as switching together, and OpenSTA
-times them one by one. That alone makes the difference here. Written with
-that treatment turned off, the models give the flat figures above to 0.2 ps
-(``upd_ready`` at SS: 103.0 ps setup and 105.3 ps hold), and every port at
-every corner then agrees within 0.5 ps. The error lies on the safe side for
-both setup and hold, so the present models can be used as they are, at the
-cost of up to 12 ps at these two ports.
+Every group agrees within 0.5 ps. Both ready inputs fan out to the load
+enables of a whole port register, and their first models came out up to
+11.7 ps pessimistic (``upd_ready`` hold at SS), because the router's timer,
+which writes the model, timed the inputs of a gate that carry one signal as
+switching together, where OpenSTA times them one by one. The models are now
+written with the inputs timed one by one, and these two groups agree within
+0.1 ps.
 
 The models hold the func mode only. The shift mode and the scan ports in it
 are not modelled, and so not compared.
@@ -264,8 +277,12 @@ Supply
 ``VDD`` and ``VSS`` each have 11 straps on M9, 1.6 um wide and running the
 height of the block at a pitch of 21.6 um. The top connects its grid to them
 by M9 or by vias from a layer above. The static IR drop inside the block is
-1.59% of the supply with the SRAMs at 3 mW (run signoff-l6-2), against the
-block's share of 2% per rail. The drop of the top's own grid adds to this.
+1.36% of the supply (8.5 mV on ``VSS``, 8.2 mV on ``VDD``, both at the
+``u_state`` SRAM, run signoff-l6-6), against the block's share of 2% per rail.
+The drop of the top's own grid adds to this. The sign-off adds the 3 mW that
+the specification takes for each SRAM to the SRAM's own Liberty power of about
+3.1 mW, so the drop was found with about 6.1 mW per SRAM and is pessimistic
+against the specification's 3 mW.
 
 Connecting the cluster grid
 ---------------------------
@@ -312,6 +329,70 @@ the cluster's own use.
 We have not placed the abstract in a cluster grid and run the cluster's
 power grid or router over it, so the reach of the pins is shown by the
 abstract's shapes alone.
+
+Current in the supply grid
+--------------------------
+
+The current in the block's own grid comes from the sign-off's static IR-drop
+run at the SS corner with the workload's activity (run signoff-l6-6, routed
+DEF sha256 c0947d99, ``make supply-current``), with the top taken to hold
+every M9 strap at the supply over its whole length. No limit is applied, because the kit publishes
+no electromigration rules. The cluster should compare these figures with its own
+rules, and note that the current along each M9 strap depends on how it is
+connected. Fed from one end, the busiest strap would carry 11.51 mA, or
+7.2 mA/um.
+
+=====  =================  ===================
+Layer  Peak current       Where
+=====  =================  ===================
+M1     1.69 mA/um         rail
+M2     2.35 mA/um         rail
+M4     3.61 mA/um         ``u_state`` VSS pin
+M5     3.57 mA/um         strap at a stack
+M6     0.70 mA/um         strap
+M7     2.73 mA/um         stack pad
+M8     1.52 mA/um         strap
+M9     not resolved       pin over the strap
+V1     0.0053 mA/cut      rail
+V2     0.021 mA/cut       rail stack
+V3     0.032 mA/cut       rail stack
+V4     0.112 mA/cut       ``u_state`` VSS pin
+V5     0.131 mA/cut       M5 to M8 stack
+V6     0.131 mA/cut       M5 to M8 stack
+V7     0.131 mA/cut       M5 to M8 stack
+V8     0.021 mA/cut       M8 to M9 array
+=====  =================  ===================
+
+=====  ========  ========
+Strap  VDD (mA)  VSS (mA)
+=====  ========  ========
+1      8.598     7.516
+2      8.652     7.996
+3      11.275    11.068
+4      9.347     9.939
+5      11.514    11.330
+6      9.525     10.058
+7      8.605     8.206
+8      5.963     6.547
+9      5.343     5.307
+10     7.694     7.516
+11     5.076     6.107
+Sum    91.592    91.590
+=====  ========  ========
+
+Straps are numbered from the west edge. VDD strap n spans x = 7.48 + 21.6 (n - 1)
+to 9.08 + 21.6 (n - 1) um and VSS strap n lies 3.2 um west of it.
+
+Lifetime falls steeply with current density (Black's equation, with an
+exponent of 1 to 2, in *Electromigration: What It Is and Why It Kills
+Chips*, section "How Does Black's Equation Relate to Electromigration?"), and
+vias are where damage starts, because current crowds at the edges of a cut
+(same document, question "Why do vias and narrow metal lines experience more
+electromigration?"). The M5 to M8 via stacks, at 0.131 mA a cut, and the
+``u_state`` pin vias are therefore the places to check first. The kit gives
+no metal thickness, so no current per cross-section is given. The run record
+``runs/supply-current.rst`` has the worst places by layer and how the shapes
+were matched.
 
 GDS and SRAMs
 -------------
