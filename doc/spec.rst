@@ -311,8 +311,8 @@ Floorplan
 
 The block is a rectangle of about 1.5:1 with its long side east-west, sized
 so that cells and macros fill 53% of the core. With the synthesized cells at
-LANES 6 (7,818 um2 after the scan flops, run lanes-trial) and the macros at
-9,983 um2, the core needs ``(7,818 + 9,983) / 0.53 = 33,587`` um2, which at
+LANES 6 (7,818 um2 before the scan flops are swapped in, run lanes-trial)
+and the macros at 9,983 um2, the core needs ``(7,818 + 9,983) / 0.53 = 33,587`` um2, which at
 1.5:1 gives 225.3 by 149.0 um. Rows are counted in groups of eight (0.27 um
 each), so that a macro flush with the north edge has its pins on the routing
 tracks in either orientation.
@@ -353,6 +353,63 @@ at the southwest corner, where the cluster spine ends. Signals and clocks use
 M1 to M7. The power grid has M1 and M2 rails, M5 and M6 straps over the whole
 core and the SRAMs (which join their M4 supply pins by vias), and M8 and M9
 straps that bring the supply in from the block pins on M9.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The routed block at LANES 6 holds 59,523 cells of 8,920 um2 besides the
+seven SRAMs (9,983 um2), taps and fill. We count as a placed cell every cell
+of the layout except the SRAMs, taps and fill, as the flow's stage reports
+do. Each flop, clock gate and SRAM belongs to the unit in its instance name,
+and each gate from synthesis to the unit with the most registers in its
+fan-out cone. The cells that the layout flow adds are counted apart. The
+figures come from ``make unit-area`` on the LANES 6 layout built from the RTL
+of commit 6638824.
+
+=======================  ===========  ======  ======  ========  ======  ======
+Unit                     Synthesized  Placed  Routed  Routed    Flops   Share
+                         cells        cells   cells   um2               routed
+=======================  ===========  ======  ======  ========  ======  ======
+ingress                  1,572        1,531   1,529   270.0     506     2.6%
+capture                  2,348        2,321   2,321   423.7     811     3.9%
+sample reader            1,054        1,054   1,054   187.7     334     1.8%
+scheduler                2,825        2,696   2,692   425.9     680     4.5%
+replica                  2,390        2,370   2,370   425.6     753     4.0%
+derotator                4,561        4,482   4,361   626.4     667     7.3%
+lanes and interpolators  11,235       11,108  10,896  1,743.1   2,263   18.3%
+discriminator            10,349       10,175  10,144  1,420.9   1,445   17.0%
+loop filter              5,863        5,765   5,764   982.4     1,650   9.7%
+state                    4,800        4,677   4,677   779.8     1,211   7.9%
+egress                   6,570        6,467   6,463   1,080.2   1,747   10.9%
+clock gates and reset    4            4       4       2.2       2       0.0%
+clock tree                                    271     61.6              0.5%
+scan-enable tree                      733     737     53.7              1.2%
+port buffers             16           207     207     12.1              0.3%
+tie cells                1            214     214     9.4               0.4%
+repair buffers                        2,055   2,052   154.9             3.4%
+rebuilt gates                         771     1,239   105.3             2.1%
+hold buffers                                  2,528   155.0             4.2%
+-----------------------  -----------  ------  ------  --------  ------  ------
+total                    53,588       56,630  59,523  8,919.8   12,069  100.0%
+=======================  ===========  ======  ======  ========  ======  ======
+
+The plan counted on about 50,000 placed cells, and the block exceeds
+that before any layout step. The synthesized netlist holds 53,588 cells, of
+which the six lanes take 6,251 (about 1,040 each) and the four interpolators
+4,984. The discriminator, at 10,349, is nearly as large as the lanes and interpolators together, and the
+egress, loop filter, state and derotator hold 4,561 to 6,570 each. The
+12,069 flops are 23% of the synthesized cells but 45% of their area, and about
+half once they are scan flops.
+
+After placement the units hold 921 cells fewer than in synthesis, because
+repair takes out buffers and rebuilds gates, and the layout flow has added
+3,980, for 56,630 in all. They are the scan-enable tree (733 buffers, built
+once every flop is a scan flop), 2,055 other repair buffers, 771 gates rebuilt
+by setup repair, 214 tie cells and 207 port buffers. The clock tree (271
+buffers), hold repair (2,528 buffers) and 4 more buffers on the scan enable
+bring the routed block to 59,523. In all, 52,275 routed cells (88%) are the
+units' own and 7,248 (12%) were added by the layout flow, of which hold and
+repair buffers make up 4,580.
 
 Clocking and reset
 ------------------
