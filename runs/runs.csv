@@ -14,3 +14,6 @@ route-l6-2,6,eco,44.6,0.0,5653.6,6.6,0,0,59552,8924.2,2e8597b,"routed, no overfl
 signoff-l6-2,6,final,47.6,0.0,5651.4,6.6,0,0,59552,8924.2,2e8597b,SIGNOFF PASS,clock-tree-and-route.rst
 signoff-l6-3,6,final,47.6,0.0,5651.4,6.6,0,0,59552,8924.2,128c391,"SIGNOFF PASS from a clean checkout, own checks pass",clock-tree-and-route.rst
 signoff-l6-4,6,final,47.6,0.0,5651.4,6.6,0,0,59552,8924.2,74d8c3d,"make signoff: SIGNOFF PASS, own checks pass",clock-tree-and-route.rst
+signoff-l6-5,6,final,43.2,0.0,,3.3,0,0,59519,8919.1,6638824,"FAIL electrical: 11 scan enable pins at 393 ps slew (limit 320)",egress-reset-rebuild.rst
+elec-1,6,final,43.2,0.0,5627.3,4.0,0,0,59523,8919.8,1c15bb5,"electrical and slack only: pass",egress-reset-rebuild.rst
+signoff-l6-6,6,final,43.2,0.0,5627.3,4.0,0,0,59523,8919.8,1c15bb5,"SIGNOFF PASS, recorded",egress-reset-rebuild.rst
