@@ -35,9 +35,9 @@ Run    Layout                                        Parasitics and figures
 =====  ============================================  ==========================================
 A      signoff-l6-4, routed at 2e8597b               sign-off run signoff-l6-4 (PASS)
        (``final.def`` sha256 ed18032a875c7aeb)
-B      rebuilt with the egress change of 6638824     sign-off run of the rebuilt block
+B      rebuilt with the egress change of 6638824     sign-off run signoff-l6-5
        (``final.def`` sha256 358e7df24223d90a)       (FAIL on scan enable slew only)
-C      B rerouted with the scan enable slew repair   sign-off run of the rerouted block
+C      B rerouted with the scan enable slew repair   sign-off run signoff-l6-6
        of 1c15bb5 (``final.def`` sha256              (PASS)
        c0947d992c8937d3)
 =====  ============================================  ==========================================

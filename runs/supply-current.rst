@@ -26,10 +26,10 @@ three sign-offs, each from a copy of its folders::
         SUPPLY_DEF=build/supply/layout-signoff-rebuild-2/final.def
 
 The first reads sign-off run signoff-l6-4 and its layout (commit 74d8c3d). The
-second reads the sign-off of the block rebuilt with the egress change of
-commit 6638824, which passed its ir group and failed its electrical group on
-the slew of 11 scan enable pins. The third reads the sign-off of the same block
-rerouted with the scan enable repair of commit 1c15bb5 (routed DEF sha256
+second reads sign-off run signoff-l6-5, of the block rebuilt with the egress
+change of commit 6638824, which passed its ir group and failed its electrical group on
+the slew of 11 scan enable pins. The third reads sign-off run signoff-l6-6, of the
+same block rerouted with the scan enable repair of commit 1c15bb5 (routed DEF sha256
 c0947d99), which passed every group. The third is the run given below
 wherever one run is named. The second gave the same figures to three digits.
 
