@@ -408,7 +408,10 @@ Scan
 Every flop is a scan flop on one of 16 chains, stitched by location and
 balanced to within 10% of each other. The 12,069 flops give chains of 754
 flops, and chains 3, 6, 9, 12 and 15 hold 755, so one load or unload takes
-755 shift cycles (7.55 us at 10 ns). No chain inverts its data. Each chain has its own ``scan_in`` and
+755 shift cycles (7.55 us at 10 ns). The scan flops have an inverted output
+only, so every flop inverts the data it passes on, and the five chains of 755
+flops give their data inverted at ``scan_out`` while the others do not
+(``make scan-sim`` traces each chain and says which). Each chain has its own ``scan_in`` and
 ``scan_out`` pin on the south edge, under the column of flops that it
 stitches. ``scan_en`` at 1 selects the shift mode (10 ns clock) and opens
 every clock gate, and it must be held at 0 in functional operation.
