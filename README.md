@@ -50,6 +50,21 @@ rest on their typical-only views and are estimates, and the DRC deck reads a
 sample of the die. The hold margin at FF is thin (+4.0 ps) and the clock slew
 at TT reads 57.9 ps against its limit of 60 ps.
 
+What stays open, none of it a failing check:
+
+- The DRC deck reads a sample of the die, so markers outside its windows are
+  not seen.
+- The SRAMs have typical-only views, so every timing and power figure that
+  touches them is an estimate, and they are black boxes in the GDS.
+- The kit has one set of RC rules, so the three SPEF corners are one
+  extraction, and it gives no metal thickness or electromigration rule, so
+  the supply current is reported per um of width and not judged.
+- The timing models cover the func mode only.
+- Five mutants survive the testbench, listed with their reasons in
+  `runs/mutants.rst`.
+- Data symbols next to a DMRS move the frequency reading by up to 7 Hz in the
+  model (specification, section Known properties).
+
 No item is open in `signoff/pending` or `tb/pending`. `make handoff` writes
 the views for cluster integration into `build/handoff/` (GDS, abstract LEF
 with its supply pins, netlist, SPEF and a Liberty timing model per corner,
