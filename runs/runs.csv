@@ -17,3 +17,5 @@ signoff-l6-4,6,final,47.6,0.0,5651.4,6.6,0,0,59552,8924.2,74d8c3d,"make signoff:
 signoff-l6-5,6,final,43.2,0.0,,3.3,0,0,59519,8919.1,6638824,"FAIL electrical: 11 scan enable pins at 393 ps slew (limit 320)",egress-reset-rebuild.rst
 elec-1,6,final,43.2,0.0,5627.3,4.0,0,0,59523,8919.8,1c15bb5,"electrical and slack only: pass",egress-reset-rebuild.rst
 signoff-l6-6,6,final,43.2,0.0,5627.3,4.0,0,0,59523,8919.8,1c15bb5,"SIGNOFF PASS, recorded",egress-reset-rebuild.rst
+release-1.0,6,final,43.2,0.0,5627.3,4.0,0,0,59523,8919.8,0d8fd8f,"make signoff from a fresh clone: SIGNOFF PASS, own checks pass",release-1.0.rst
+release-1.0-bars,6,final,43.2,0.0,5627.3,4.0,0,0,59523,8919.8,0d8fd8f,"signoff --release on the release build: SIGNOFF PASS",release-1.0.rst

@@ -11,6 +11,11 @@ SRAM macros and six correlator lanes (`LANES` = 6).
 
 ![Routed block, LANES 6: SRAM band along the north edge, logic below](doc/layout.png)
 
+Release 1.0 is commit 0d8fd8f, tagged `v1.0`. A fresh clone of it builds the
+block from RTL to GDS with `make signoff` and passes the whole sign-off
+(SIGNOFF PASS, 29 checks) and the project's own checks, with every figure
+equal to those below (run record `runs/release-1.0.rst`).
+
 The routed block passes the sign-off command (SIGNOFF PASS, run signoff-l6-6
 on commit 1c15bb5, recorded in `runs/signoff.csv`), and the project's own
 checks pass. The RTL is frozen (run record `runs/rtl-freeze.rst`); one change
@@ -80,7 +85,7 @@ needs, including the current in the supply grid (`make supply-current`).
 - `doc/interface.rst`: ports, packets, replies, records, updates, reset and the outcome of requests that meet.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
 - `doc/integration.rst`: the hand-off views, pins, clock, reset, supply and scan at the block boundary.
-- `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`) and a record of each run that decided something.
+- `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`), a record of each run that decided something, and the release record (`runs/release-1.0.rst`).
 
 ## Building and testing
 
