@@ -14,13 +14,14 @@ SRAM macros and six correlator lanes (`LANES` = 6).
 Release 1.0 is commit 0d8fd8f, tagged `v1.0`. A fresh clone of it builds the
 block from RTL to GDS with `make signoff` and passes the whole sign-off
 (SIGNOFF PASS, 29 checks) and the project's own checks, with every figure
-equal to those below (run record `runs/release-1.0.rst`).
+equal to those below, and the sign-off's release bars pass on the same build
+(run record `runs/release-1.0.rst`).
 
 The routed block passes the sign-off command (SIGNOFF PASS, run signoff-l6-6
 on commit 1c15bb5, recorded in `runs/signoff.csv`), and the project's own
-checks pass. The RTL is frozen (run record `runs/rtl-freeze.rst`); one change
-came after the freeze, at the closure review, so that `m_axis_tlast` and
-`m_axis_tuser` are known after reset (`runs/egress-reset-rebuild.rst`). The
+checks pass. The RTL is frozen (run record `runs/rtl-freeze.rst`). One change
+came after the freeze, so that `m_axis_tlast` and `m_axis_tuser` are known
+after reset (`runs/egress-reset-rebuild.rst`). The
 table gives each target of the specification against the measured figure and
 the run that gave it.
 
