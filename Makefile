@@ -5,7 +5,10 @@ include tools/tools.mk
 SHELL := /bin/bash
 .SHELLFLAGS := -o pipefail -c
 
-LANES   ?= 6
+# Lane count: the RTL's default unless given on the command line
+ifeq ($(origin LANES),undefined)
+LANES   := $(shell sed -n 's/^`define TFE_LANES *\([0-9][0-9]*\).*/\1/p' rtl/tfe.sv)
+endif
 THREADS ?= 8
 WORK    := build/flow/lanes$(LANES)
 
@@ -114,12 +117,12 @@ layout-picture: $(WORK)/final.odb
 # Sign-off: the layout to GDS, the whole sign-off run, then the checks that
 # sign-off leaves to the project. Every check runs, and the target fails if
 # any of them failed.
-SIGNOFF_OUT ?= build/signoff/tfe
+SIGNOFF_OUT ?= build/signoff/tfe-lanes$(LANES)
 OWN_CHECKS := clock-check scan-sim reset-sim reset-sim-random slvt-check
 signoff: $(WORK)/final.gds
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@failed=; \
-	signoff run signoff/tfe.toml --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || failed=" sign-off"; \
+	signoff run signoff/tfe.toml -D lanes=$(LANES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || failed=" sign-off"; \
 	grep -E '^(PASS|FAIL|OPEN|N/A)|^SIGNOFF' $(SIGNOFF_OUT).log; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \

@@ -7,7 +7,7 @@ CFLAGS := -std=c99 -O2 -Wall -Wextra
 LDLIBS := -lm
 
 # LANES follows the RTL's default unless given on the command line
-RTL_LANES := $(shell sed -n 's/.*parameter[^;]*\<LANES\> *= *\([0-9][0-9]*\).*/\1/p' ../rtl/tfe.sv 2>/dev/null | head -n 1)
+RTL_LANES := $(shell sed -n 's/^`define TFE_LANES *\([0-9][0-9]*\).*/\1/p' ../rtl/tfe.sv 2>/dev/null | head -n 1)
 LANES ?= $(if $(RTL_LANES),$(RTL_LANES),8)
 
 MODEL := tfe_arith.c tfe_model.c tfe_stim.c

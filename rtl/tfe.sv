@@ -1,6 +1,12 @@
 // TFE top: ports, reset registers, clock gates and unit instances
+
+// Lane count of the build, 6 unless the build defines TFE_LANES
+`ifndef TFE_LANES
+`define TFE_LANES 6
+`endif
+
 module tfe #(
-  parameter int LANES = 6
+  parameter int LANES = `TFE_LANES
 ) (
   input  logic        clk_core,
   input  logic        rst_core_n,

@@ -1,10 +1,14 @@
-include = "signoff/tfe.limits.toml"
-design = "design.json"
+include = ["signoff/tfe.limits.toml", "signoff/tfe-lanes$lanes.toml"]
+name = "tfe-lanes$lanes"
+
+# release 1.0 has six lanes; -D lanes=8 gives the derivative
+[vars]
+lanes = "6"
 
 [files]
-synth = "build/flow/lanes6/synth/tfe.v"
-def = "build/flow/lanes6/final.def"
-gds = "build/flow/lanes6/final.gds"
+synth = "build/flow/lanes$lanes/synth/tfe.v"
+def = "build/flow/lanes$lanes/final.def"
+gds = "build/flow/lanes$lanes/final.gds"
 
 [[mode]]
 name = "func"

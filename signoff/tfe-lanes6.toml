@@ -1,0 +1,2 @@
+# six lanes, the default build
+design = "design.json"

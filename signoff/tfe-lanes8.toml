@@ -1,0 +1,2 @@
+# eight lanes, the derivative
+design = "design-lanes8.json"
