@@ -10,7 +10,7 @@ ifeq ($(origin LANES),undefined)
 LANES   := $(shell sed -n 's/^`define TFE_LANES *\([0-9][0-9]*\).*/\1/p' rtl/tfe.sv)
 endif
 THREADS ?= 8
-WORK    := build/flow/lanes$(LANES)
+WORK    ?= build/flow/lanes$(LANES)
 
 export PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 export FLOW_WORK := $(WORK)
@@ -52,7 +52,7 @@ $(WORK)/synth/tfe.v: $(WORK)/synth.stamp
 # script flow/STAGE.tcl, which loads the database of the stage before it and
 # saves its own. The clock tree, routing and ECO stages slot in the same way.
 FLOW_COMMON := flow/setup.tcl constraints/tfe_func.sdc constraints/tfe_shift.sdc tools/tools.mk
-floorplan_inputs := $(WORK)/synth/tfe.v
+floorplan_inputs := $(WORK)/synth/tfe.v flow/pins.tcl
 scan_inputs := $(WORK)/floorplan.odb
 pdn_inputs := $(WORK)/scan.odb
 gpl_inputs := $(WORK)/pdn.odb flow/stitch.tcl
@@ -142,20 +142,43 @@ ci-flow: $(WORK)/gpl.odb
 LAYOUT_STAGE ?= gpl
 LAYOUT_DEF ?= $(WORK)/$(LAYOUT_STAGE).def
 layout-check: $(WORK)/$(LAYOUT_STAGE).odb
-	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_STAGE=$(LAYOUT_STAGE) \
-		openroad -no_init -no_splash -exit -threads 4 scripts/check_layout.tcl | grep -E '^(pass|FAIL|layout)' 
+	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_STAGE=$(LAYOUT_STAGE) LAYOUT_LANES=$(LANES) \
+		openroad -no_init -no_splash -exit -threads 4 scripts/check_layout.tcl | grep -E '^(pass|FAIL|OPEN|layout)' 
 
 # The check has to fail on a copy with a macro turned back to R0 and on one
 # with an egress pin moved to the west edge.
 layout-check-fails: $(WORK)/gpl.odb
 	python3 scripts/broken_layouts.py $(WORK)/gpl.def $(WORK)/broken
 	for case in macro_r0 pin_west; do \
-		if LAYOUT_DEF=$(WORK)/broken/$$case.def LAYOUT_STAGE=gpl \
+		if LAYOUT_DEF=$(WORK)/broken/$$case.def LAYOUT_STAGE=gpl LAYOUT_LANES=$(LANES) \
 			openroad -no_init -no_splash -exit -threads 4 scripts/check_layout.tcl > $(WORK)/broken/$$case.log 2>&1; then \
 			echo "layout check passed the broken copy $$case"; exit 1; fi; \
 		grep -q "^FAIL $$(sed -n 1p $(WORK)/broken/$$case.expect)" $(WORK)/broken/$$case.log \
 			|| { echo "layout check failed $$case for another reason"; tail $(WORK)/broken/$$case.log; exit 1; }; \
 		echo "layout check fails $$case as it should"; \
+	done
+
+# Both lane counts must give the same abstract: outline, signal pins,
+# supply pins and obstructions.
+ABSTRACTS := build/handoff/lanes6/tfe.lef build/handoff/lanes8/tfe.lef
+.PHONY: abstract-check abstract-check-fails
+abstract-check:
+	$(MAKE) --no-print-directory LANES=6 build/handoff/lanes6/tfe.lef
+	$(MAKE) --no-print-directory LANES=8 build/handoff/lanes8/tfe.lef
+	python3 scripts/compare_abstracts.py $(ABSTRACTS)
+
+# The comparison has to fail on a copy with one pin moved by a track and on
+# one with a supply strap moved.
+abstract-check-fails: abstract-check
+	@mkdir -p build/handoff/broken-abstracts
+	python3 scripts/broken_abstracts.py build/handoff/lanes8/tfe.lef build/handoff/broken-abstracts
+	for case in pin_moved strap_moved; do \
+		if python3 scripts/compare_abstracts.py build/handoff/lanes6/tfe.lef build/handoff/broken-abstracts/$$case.lef \
+			> build/handoff/broken-abstracts/$$case.log; then \
+			echo "abstract comparison passed the broken copy $$case"; exit 1; fi; \
+		grep -q '^FAIL abstract: .*moved' build/handoff/broken-abstracts/$$case.log \
+			|| { echo "abstract comparison failed $$case for another reason"; cat build/handoff/broken-abstracts/$$case.log; exit 1; }; \
+		echo "abstract comparison fails $$case as it should"; \
 	done
 
 # Equivalence of the last CI netlist with the RTL, scan held off

@@ -99,23 +99,20 @@ tapcell -distance 25 -tapcell_master TAPCELL_ASAP7_75t_R -endcap_master TAPCELL_
 
 # Pins
 # Ingress on the west edge below the band, reset near the southwest corner,
-# egress on the east edge below u_state. Each scan_in and scan_out pair sits
-# on the south edge under the column of flops that its chain will stitch.
-set chains 16
-set west_top [expr {$band_bottom - $halo}]
-set east_top [expr {[lindex $placed end] - $halo}]
-place_pin -pin_name clk_core -layer M5 -location [list [expr {$core_left + 0.5}] 0] -force_to_die_boundary
-place_pin -pin_name scan_en -layer M5 -location [list [expr {$core_left + $core_width / 2}] 0] -force_to_die_boundary
-for {set chain 0} {$chain < $chains} {incr chain} {
-    set centre [expr {$core_left + ($chain + 0.5) * $core_width / $chains}]
-    place_pin -pin_name "scan_in\[$chain\]" -layer M5 -location [list [expr {$centre - 1}] 0] -force_to_die_boundary
-    place_pin -pin_name "scan_out\[$chain\]" -layer M5 -location [list [expr {$centre + 1}] 0] -force_to_die_boundary
+# egress on the east edge below u_state, clock and scan on the south edge,
+# each scan_in and scan_out pair under the column of flops that its chain
+# will stitch. The positions are those of release 1.0 and are read from a
+# file, because the pin placer picks positions inside its edge ranges from
+# the netlist, and every lane count must keep the same abstract.
+source flow/pins.tcl
+set placed_pins 0
+foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] ne "SIGNAL"} continue
+    if {[$bterm getFirstPinPlacementStatus] eq "NONE"} {
+        error "pin [$bterm getName] is not in the pin file"
+    }
+    incr placed_pins
 }
-set_io_pin_constraint -pin_names rst_core_n -region left:2-6
-set_io_pin_constraint -pin_names {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid s_axis_tready} \
-    -region left:8-$west_top
-set_io_pin_constraint -pin_names {upd_data[*] upd_valid upd_ready m_axis_tdata[*] m_axis_tuser m_axis_tlast m_axis_tvalid m_axis_tready} \
-    -region right:2-$east_top
-place_pins -hor_layers M4 -ver_layers M5
+puts "pins placed from the pin file: $placed_pins"
 
 save_stage floorplan

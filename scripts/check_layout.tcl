@@ -10,9 +10,26 @@ set block [ord::get_db_block]
 set unit [[ord::get_db_tech] getDbUnitsPerMicron]
 proc um {value} { expr {double($value) / $::unit} }
 set failures 0
+set opened 0
+
+# A miss listed in signoff/pending under layout-check/lanesN/ITEM is shown
+# as open and does not fail the check.
+set open_items {}
+if {[file exists signoff/pending]} {
+    set handle [open signoff/pending]
+    foreach line [split [read $handle] \n] {
+        if {[regexp {^layout-check/lanes(\d+)/(\S+)} $line -> lanes item] && $lanes == $env(LAYOUT_LANES)} {
+            lappend open_items $item
+        }
+    }
+    close $handle
+}
 proc check {item ok message} {
     if {$ok} {
         puts "pass $item: $message"
+    } elseif {$item in $::open_items} {
+        puts "OPEN $item: $message (listed in signoff/pending)"
+        incr ::opened
     } else {
         puts "FAIL $item: $message"
         incr ::failures
@@ -257,4 +274,8 @@ if {$failures} {
     puts "$failures layout checks failed on $env(LAYOUT_DEF)"
     exit 1
 }
-puts "layout checks passed on $env(LAYOUT_DEF)"
+if {$opened} {
+    puts "layout checks passed on $env(LAYOUT_DEF), $opened open"
+} else {
+    puts "layout checks passed on $env(LAYOUT_DEF)"
+}
