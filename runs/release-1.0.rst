@@ -1,7 +1,7 @@
 Release 1.0
 ===========
 
-Release 1.0 of the TFE is commit 0d8fd8f, tagged ``v1.0``. It was built and
+Release 1.0 of the TFE is commit 0d8fd8f. It was built and
 signed off from a fresh clone of that commit with the installed tools alone:
 ``make signoff`` ran synthesis and the layout to GDS, the whole sign-off and
 the project's own checks, in 24 minutes and 48 seconds on 8 threads (run

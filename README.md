@@ -11,7 +11,7 @@ SRAM macros and six correlator lanes (`LANES` = 6).
 
 ![Routed block, LANES 6: SRAM band along the north edge, logic below](doc/layout.png)
 
-Release 1.0 is commit 0d8fd8f, tagged `v1.0`. A fresh clone of it builds the
+Release 1.0 is commit 0d8fd8f. A fresh clone of it builds the
 block from RTL to GDS with `make signoff` and passes the whole sign-off
 (SIGNOFF PASS, 29 checks) and the project's own checks, with every figure
 equal to those below, and the sign-off's release bars pass on the same build
