@@ -108,6 +108,14 @@ clock-check-fails: $(WORK)/cts.odb
 		echo "clock check fails $$case as it should"; \
 	done
 
+# Clock slew by pin at TT, where the sign-off reads its limit, with the leaf
+# nets behind the worst pins; from the last sign-off run's extraction
+SLEW_SPEF ?= $(SIGNOFF_OUT)/parasitics/TT.spef
+.PHONY: clock-slews
+clock-slews: $(WORK)/final.odb
+	SLEW_CORNER=TT SLEW_DEF=$(WORK)/final.def SLEW_SPEF=$(SLEW_SPEF) \
+		openroad -no_init -no_splash -exit -threads 4 scripts/clock_slews.tcl | grep -E '^(TT|FAIL|  )'
+
 # Picture of the routed block for the README
 layout-picture: $(WORK)/final.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(WORK)/final.def PNG=$(WORK)/layout.png openroad -no_init -no_splash -exit -threads 2 \

@@ -102,17 +102,23 @@ set_dont_touch [get_cells $trunk_cells]
 set_dont_touch [get_nets $trunk_nets]
 
 # Tree below the trunk
+# The leaves aim at 50 ps, 10 ps under the sign-off's clock slew limit of
+# 60 ps, for what routing adds to the builder's estimate.
+set clock_slew_target 50
 # Built from the clock's source, the builder keeps the trunk buffers as the
 # design's own and balances the gated branches against the free one.
 clock_tree_synthesis \
     -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
     -root_buf BUFx12f_ASAP7_75t_SL \
-    {*}[clock_tree_bounds 30 60]
+    {*}[clock_tree_bounds 30 $clock_slew_target]
 set_propagated_clock [all_clocks]
 
-# SRAM clock pins onto the nearest leaf of the free-running tree
+# SRAM clock pins beside the nearest leaf of the free-running tree
 # Leaves behind a clock gate are passed over, since the SRAMs run on every
-# edge.
+# edge. Each SRAM gets a buffer of its own, a sibling of that leaf's buffer
+# on the same parent net, so that it is clocked at the leaf's time. Hung on
+# the leaf itself, the two capture SRAMs shared one leaf with 50 ingress
+# flops and took their clock pins to 57.9 ps of slew at TT.
 set leaves {}
 set queue [list [$block findNet $root_net]]
 while {[llength $queue]} {
@@ -134,26 +140,38 @@ while {[llength $queue]} {
     }
 }
 puts "free-running leaves: [expr {[llength $leaves] / 2}]"
+set sram_buffer_cell [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set sram_buffers {}
 foreach inst $srams {
     set pin [$inst findITerm clk]
     lassign [pin_xy $pin] x y
     set best ""
+    set best_driver ""
     set best_distance 1e9
     foreach {net driver} $leaves {
         lassign [pin_xy $driver] dx dy
         set distance [expr {abs($dx - $x) + abs($dy - $y)}]
         if {$distance < $best_distance} {
             set best $net
+            set best_driver $driver
             set best_distance $distance
         }
     }
-    $pin connect $best
-    puts [format "%s clock from %s, %.1f um away" [$inst getName] [$best getName] $best_distance]
-
-    # The SRAM's clock pin would slow that leaf's edges past the clock slew
-    # limit, so its buffer takes the largest size.
-    [[$best getFirstOutput] getInst] swapMaster [[ord::get_db] findMaster BUFx16f_ASAP7_75t_SL]
+    set parent [[[$best_driver getInst] findITerm A] getNet]
+    set index [llength $sram_buffers]
+    set buffer [odb::dbInst_create $block $sram_buffer_cell clk_sram_buffer_$index]
+    $buffer setLocation [dbu [expr {$x - 1.0}]] [dbu [expr {$y - 3.0}]]
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $parent
+    set net [odb::dbNet_create $block clk_sram_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $pin connect $net
+    lappend sram_buffers clk_sram_buffer_$index
+    puts [format "%s clock from %s beside %s, %.1f um from its buffer" [$inst getName] \
+        [$buffer getName] [$best getName] $best_distance]
 }
+global_connect
 
 # Timing with the tree
 read_modes_after_tree
