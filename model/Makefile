@@ -44,6 +44,7 @@ test-faults: $(BUILD)/tfe_test
 	$(BUILD)/tfe_test --expect-failure --fault=rhu arithmetic
 	$(BUILD)/tfe_test --expect-failure --fault=sat arithmetic
 	$(BUILD)/tfe_test --expect-failure --fault=cordic arithmetic
+	$(BUILD)/tfe_test --expect-failure --fault=clamp pullin
 
 clean:
 	rm -rf $(BUILD)

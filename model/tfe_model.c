@@ -492,6 +492,8 @@ static void dmrs_job(struct tfe_model *model, const struct batch *batch, int u,
     e.kc = lanes.peak < 2 ? 2 : lanes.peak;
     if (e.kc > model->lanes - 3)
         e.kc = model->lanes - 3;
+    if (tfe_fault == TFE_FAULT_CLAMP)
+        e.kc = centre;
 
     if (batch->kind == TFE_JOB_DMRS1) {
         r->after.prompt_i = (int32_t)lanes.ci[centre];

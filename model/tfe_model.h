@@ -53,7 +53,8 @@ enum tfe_fault {
     TFE_FAULT_NCO,       /* start phase ignores the samples since the stamp */
     TFE_FAULT_RHU,       /* rounds half away from zero */
     TFE_FAULT_SAT,       /* interpolator outputs wrap instead of saturating */
-    TFE_FAULT_CORDIC     /* third quadrant taken as the second */
+    TFE_FAULT_CORDIC,    /* third quadrant taken as the second */
+    TFE_FAULT_CLAMP      /* early-late pair held on the centre lane */
 };
 extern int tfe_fault;
 

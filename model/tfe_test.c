@@ -12,6 +12,10 @@
 #define LEAK_TOLERANCE 7
 #define R3_SLOTS 40
 #define R3_SETTLE 8
+#define PULL_DELAYS 8
+#define PULL_STEP 4
+#define PULL_LIMIT 320
+#define LANE_SPACING 16
 
 static int checks_failed;
 
@@ -347,6 +351,108 @@ static void test_r3(void)
            jobs_checked, worst_delay, worst_freq);
 }
 
+/* Pull-in: how far off a user may start and still be tracked, at LANES 6 and 8 */
+
+/* One user "error" late (1/64 sample, true delay minus tracked delay; negative is early),
+   NCO on its Doppler, 40 slots; 1 when delay and frequency settle as in R3 */
+static int pull_in_settles(int lanes, double delay, int error)
+{
+    const double doppler = 1500.0;
+    struct stim *stim = stim_new(lanes, 11 + (uint64_t)lround(64.0 * delay));
+    int user, setup, count, seen = 0;
+    double mean_delay = 0.0, last_freq = 0.0;
+    const struct tfe_job_note *jobs;
+
+    stim_noise(stim, 1.0);
+    user = stim_user(stim, 9, delay, doppler, 3000.0);
+    setup = stim_symbol(stim, TFE_MARKER_SKIP, 36, 8);
+    for (int k = 0; k < R3_SLOTS; k++) {
+        stim_symbol(stim, TFE_MARKER_DMRS1, 36, 72);
+        stim_symbol(stim, TFE_MARKER_SKIP, 36, 8);
+        stim_symbol(stim, TFE_MARKER_DMRS2, 36, 72);
+        stim_symbol(stim, TFE_MARKER_SKIP, 36, 8);
+    }
+    stim_replica(stim, stim_start(stim, setup), 1, user);
+    stim_user_write(stim, stim_start(stim, setup), 1, 9, 1, stim_delay_word(delay) - error,
+                    stim_freq_word(doppler), 0);
+    check(stim_build(stim) == 0, "pull-in run has model errors");
+
+    jobs = tfe_model_jobs(stim_model(stim), &count);
+    for (int j = 0; j < count; j++) {
+        if (jobs[j].kind != TFE_JOB_DMRS2)
+            continue;
+        seen++;
+        if (seen > R3_SLOTS - 8)
+            mean_delay += (jobs[j].after.delay - 64.0 * delay) / 8.0;
+        last_freq = hertz(jobs[j].after.freq) - doppler;
+    }
+    stim_free(stim);
+    return seen == R3_SLOTS && fabs(mean_delay) <= DELAY_TOLERANCE && fabs(last_freq) <= FREQ_TOLERANCE;
+}
+
+/* Eight users spread over one sample, 3 + (8 p + 5)/64 samples */
+static double pull_in_delay(int p)
+{
+    return 3.0 + (8 * p + 5) / 64.0;
+}
+
+static int pull_in_all_settle(int lanes, int error)
+{
+    for (int p = 0; p < PULL_DELAYS; p++)
+        if (!pull_in_settles(lanes, pull_in_delay(p), error))
+            return 0;
+    return 1;
+}
+
+/* Last starting error on one side before one that leaves a user unsettled:
+   4/64 steps out from 0, then 1/64 steps past the last good one */
+static int pull_in_range(int lanes, int side)
+{
+    int range = 0;
+
+    while (range < PULL_LIMIT && pull_in_all_settle(lanes, side * (range + PULL_STEP)))
+        range += PULL_STEP;
+    for (int k = 1; k < PULL_STEP && pull_in_all_settle(lanes, side * (range + 1)); k++)
+        range++;
+    return range;
+}
+
+static void test_pullin(void)
+{
+    static const int lanes_list[2] = {6, 8};
+    /* one user beyond six lanes' reach on each side, at 3 + 21/64 samples */
+    static const int beyond[2] = {128, -140};
+    int late[2], early[2];
+
+    for (int l = 0; l < 2; l++) {
+        late[l] = pull_in_range(lanes_list[l], 1);
+        early[l] = pull_in_range(lanes_list[l], -1);
+        printf("  pull-in at LANES %d: %d/64 sample late, %d/64 early, %.2f samples in all\n", lanes_list[l],
+               late[l], early[l], (late[l] + early[l]) / 64.0);
+    }
+
+    /* two more lanes reach one lane further on each side */
+    check(abs(late[1] - late[0] - LANE_SPACING) <= PULL_STEP,
+          "late pull-in grows by %d/64 from LANES 6 to 8, expected %d/64", late[1] - late[0], LANE_SPACING);
+    check(abs(early[1] - early[0] - LANE_SPACING) <= PULL_STEP,
+          "early pull-in grows by %d/64 from LANES 6 to 8, expected %d/64", early[1] - early[0], LANE_SPACING);
+
+    for (int b = 0; b < 2; b++) {
+        int error = beyond[b];
+        int range6 = error > 0 ? late[0] : early[0];
+        int range8 = error > 0 ? late[1] : early[1];
+        int six = pull_in_settles(6, pull_in_delay(2), error);
+        int eight = pull_in_settles(8, pull_in_delay(2), error);
+
+        printf("  user %d/64 %s: %s at LANES 6, %s at LANES 8\n", abs(error), error > 0 ? "late" : "early",
+               six ? "pulled in" : "lost", eight ? "pulled in" : "lost");
+        check(abs(error) > range6 && abs(error) <= range8, "%d/64 is not between the pull-in of 6 and 8 lanes",
+              error);
+        check(eight, "user %d/64 off is not pulled in at LANES 8", error);
+        check(!six, "user %d/64 off is pulled in at LANES 6", error);
+    }
+}
+
 struct test {
     const char *name;
     void (*run)(void);
@@ -358,11 +464,12 @@ static const struct test tests[] = {
     {"r2", test_r2},
     {"r3", test_r3},
     {"leak", test_leak},
+    {"pullin", test_pullin},
 };
 
 int main(int argc, char **argv)
 {
-    static const char *faults[] = {"none", "grid", "nco", "rhu", "sat", "cordic"};
+    static const char *faults[] = {"none", "grid", "nco", "rhu", "sat", "cordic", "clamp"};
     int expect_failure = 0;
     int passed = 0, failed = 0;
     int selected = 0;
