@@ -34,9 +34,8 @@ static int configure(struct stim *stim, const struct air *air, const int *id, in
     return at;
 }
 
-static int finish(struct stim *stim, const char *name, const char *description)
+static int build(struct stim *stim, const char *name)
 {
-    char directory[1024];
     int errors = stim_build(stim);
     int count;
     const struct tfe_job_note *jobs = tfe_model_jobs(stim_model(stim), &count);
@@ -51,10 +50,21 @@ static int finish(struct stim *stim, const char *name, const char *description)
     }
     fprintf(stderr, "%s: %d jobs, %d DMRS records (%d frequency valid, %d clipped), %d model errors\n",
             name, count, records, valid, clipped, errors);
-    if (errors)
-        return 1;
+    return errors;
+}
+
+static int write_case(struct stim *stim, const char *name, const char *description)
+{
+    char directory[1024];
     snprintf(directory, sizeof directory, "%s/%s", root, name);
     return stim_write(stim, directory, description);
+}
+
+static int finish(struct stim *stim, const char *name, const char *description)
+{
+    if (build(stim, name))
+        return 1;
+    return write_case(stim, name, description);
 }
 
 /* Last sample of the capture that starts at a symbol */
@@ -679,21 +689,86 @@ static int doppler(void)
     return result;
 }
 
+/* The same beats through the model at another lane count */
+static struct tfe_model *replay(struct stim *stim, int replay_lanes)
+{
+    const struct tfe_beat *beats;
+    int count = stim_beats(stim, &beats);
+    struct tfe_model *model = tfe_model_new(replay_lanes);
+    int errors = 0;
+
+    for (int b = 0; b < count; b++)
+        errors += tfe_model_beat(model, &beats[b]);
+    errors += tfe_model_finish(model);
+    if (errors) {
+        fprintf(stderr, "replay at LANES %d: %d model errors\n", replay_lanes, errors);
+        tfe_model_free(model);
+        return NULL;
+    }
+    return model;
+}
+
+/* Delay error of one user before each second-DMRS job and after the last; returns jobs + 1 */
+static int delay_errors(const struct tfe_model *model, int user, int truth, int *error, int size)
+{
+    int count, n = 0;
+    const struct tfe_job_note *jobs = tfe_model_jobs(model, &count);
+
+    for (int j = 0; j < count; j++) {
+        if (jobs[j].kind != TFE_JOB_DMRS2 || jobs[j].user != user)
+            continue;
+        if (n + 1 < size) {
+            error[n] = truth - jobs[j].before.delay;
+            error[n + 1] = truth - jobs[j].after.delay;
+        }
+        n++;
+    }
+    return n + 1;
+}
+
+#define GRID_SLOTS 4
+
+/* From LANES 8 on, these users start past the pull-in of six lanes (true minus tracked delay,
+   1/64 sample). They are four times louder than the rest, because at equal power the far edge
+   of a correlation peak is weaker than the interference of the other 63 users. */
+static const struct {
+    int user;
+    int error;
+} grid_pull_in[] = {{6, 128}, {37, 128}, {9, -140}, {25, -140}};
+
+#define GRID_PULL_IN_USERS (int)(sizeof grid_pull_in / sizeof grid_pull_in[0])
+#define GRID_PULL_IN_AMPLITUDE 1000.0
+
 /* 64 users over every 1/64 step of one sample */
 static int grid(void)
 {
     struct stim *stim = stim_new(lanes, 909);
     uint64_t state = 909;
     struct air air[64];
-    int setup, result;
+    int start[64];
+    double amplitude[64];
+    int setup, result = 0;
+    char description[4096];
+    int length;
+
+    for (int u = 0; u < 64; u++) {
+        start[u] = (u % 5 - 2) * 9;
+        amplitude[u] = 250.0;
+    }
+    if (lanes >= 8) {
+        for (int p = 0; p < GRID_PULL_IN_USERS; p++) {
+            start[grid_pull_in[p].user] = -grid_pull_in[p].error;
+            amplitude[grid_pull_in[p].user] = GRID_PULL_IN_AMPLITUDE;
+        }
+    }
 
     for (int u = 0; u < 64; u++) {
         air[u].delay = 3.0 + ((u * 37) % 64) / 64.0;
         air[u].doppler = uniform_between(&state, -6000.0, 6000.0);
-        air[u].index = stim_user(stim, u, air[u].delay, air[u].doppler, 250.0);
+        air[u].index = stim_user(stim, u, air[u].delay, air[u].doppler, amplitude[u]);
     }
     setup = stim_symbol(stim, TFE_MARKER_SKIP, 36, 72);
-    for (int k = 0; k < 4; k++) {
+    for (int k = 0; k < GRID_SLOTS; k++) {
         stim_symbol(stim, TFE_MARKER_DMRS1, 36, 72);
         stim_symbol(stim, TFE_MARKER_SKIP, 36, FAST);
         stim_symbol(stim, TFE_MARKER_DMRS2, 36, 72);
@@ -701,15 +776,64 @@ static int grid(void)
     }
     for (int u = 0; u < 64; u++) {
         stim_replica(stim, stim_start(stim, setup), 1, air[u].index);
-        stim_user_write(stim, stim_start(stim, setup), 1, u, 1,
-                        stim_delay_word(air[u].delay) + (u % 5 - 2) * 9,
+        stim_user_write(stim, stim_start(stim, setup), 1, u, 1, stim_delay_word(air[u].delay) + start[u],
                         stim_freq_word(air[u].doppler + (u % 3 - 1) * 150.0), 0);
     }
+    if (build(stim, "grid")) {
+        stim_free(stim);
+        return 1;
+    }
 
-    result = finish(stim, "grid",
-                    "Grid phases: user u sits at 3 + ((37 u) mod 64)/64 samples, so the 64 users\n"
-                    "cover every 1/64 step of one sample, each starting up to 18/64 sample and\n"
-                    "150 Hz off. Four slots.\n");
+    length = snprintf(description, sizeof description, "%s",
+                      "Grid phases: user u sits at 3 + ((37 u) mod 64)/64 samples, so the 64 users\n"
+                      "cover every 1/64 step of one sample, each starting up to 18/64 sample and\n"
+                      "150 Hz off. Four slots.\n");
+
+    /* pulled in to within half a sample here, still more than a sample off with six lanes */
+    if (lanes >= 8) {
+        struct tfe_model *six = replay(stim, 6);
+
+        if (!six) {
+            stim_free(stim);
+            return 1;
+        }
+        length += snprintf(description + length, sizeof description - length,
+                           "Pull-in: users 6 and 37 start 128/64 sample late and users 9 and 25 start\n"
+                           "140/64 sample early, past the pull-in of six lanes, at four times the\n"
+                           "others' amplitude. Their delay error in 1/64 sample (true minus tracked)\n"
+                           "before each second-DMRS job and after the last, here and with the same\n"
+                           "stream through the model at LANES 6:\n"
+                           "  user  LANES %-2d                        LANES 6\n",
+                           lanes);
+        for (int p = 0; p < GRID_PULL_IN_USERS; p++) {
+            int u = grid_pull_in[p].user;
+            int truth = stim_delay_word(air[u].delay);
+            int here[GRID_SLOTS + 1], there[GRID_SLOTS + 1];
+            int n = delay_errors(stim_model(stim), u, truth, here, GRID_SLOTS + 1);
+            int m = delay_errors(six, u, truth, there, GRID_SLOTS + 1);
+
+            if (n != GRID_SLOTS + 1 || m != GRID_SLOTS + 1) {
+                fprintf(stderr, "grid: user %d has %d and %d second-DMRS jobs\n", u, n - 1, m - 1);
+                result = 1;
+                continue;
+            }
+            length += snprintf(description + length, sizeof description - length, "  %4d ", u);
+            for (int k = 0; k <= GRID_SLOTS; k++)
+                length += snprintf(description + length, sizeof description - length, " %5d", here[k]);
+            length += snprintf(description + length, sizeof description - length, "    ");
+            for (int k = 0; k <= GRID_SLOTS; k++)
+                length += snprintf(description + length, sizeof description - length, " %5d", there[k]);
+            length += snprintf(description + length, sizeof description - length, "\n");
+            if (abs(here[GRID_SLOTS]) > 32 || abs(there[GRID_SLOTS]) <= 64) {
+                fprintf(stderr, "grid: user %d ends %d/64 sample off at LANES %d and %d/64 at LANES 6\n", u,
+                        here[GRID_SLOTS], lanes, there[GRID_SLOTS]);
+                result = 1;
+            }
+        }
+        tfe_model_free(six);
+    }
+    if (result == 0)
+        result = write_case(stim, "grid", description);
     stim_free(stim);
     return result;
 }
