@@ -1,6 +1,7 @@
 #!/usr/bin/env bash
 # Every landing: model, testbench and mutants, the flow through global
-# placement with its checks, equivalence, early sign-off and the layout check.
+# placement with its checks, equivalence, early sign-off and the layout check,
+# for release 1.0's six lanes and for the eight-lane derivative.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
@@ -50,6 +51,15 @@ step "layout check fails on broken layouts" make layout-check-fails THREADS="$th
 step "equivalence of the placed netlist with the RTL" make equivalence THREADS="$threads"
 step "early sign-off on the placed layout" \
     signoff_step build/signoff/ci_early --early "$(make -s --no-print-directory placed-def)"
+
+# eight-lane derivative: bench on its own cases, layout through global placement
+step "lanes 8: sign-off lock, design, bench" \
+    signoff_step build/signoff/ci_function_lanes8 -D lanes=8 --only lock,design,bench
+step "lanes 8: flow through global placement with its checks" make ci-flow LANES=8 THREADS="$threads"
+step "lanes 8: equivalence of the placed netlist with the RTL" make equivalence LANES=8 THREADS="$threads"
+step "lanes 8: early sign-off on the placed layout" \
+    signoff_step build/signoff/ci_early_lanes8 -D lanes=8 \
+    --early "$(make -s --no-print-directory placed-def LANES=8)"
 
 echo
 for name in "${failures[@]}"; do
