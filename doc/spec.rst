@@ -516,3 +516,105 @@ The two one-cycle loops are the NCO phase accumulate and the lane
 accumulate with its reload at the user boundary. Both take a new input every
 cycle, so they close in one cycle without a timing exception. The product
 and the reload value are registered ahead of the adder.
+
+Eight-lane derivative
+---------------------
+
+The derivative is the same RTL built with ``TFE_LANES`` defined to 8, for the
+same instance slot as release 1.0. Its ports, configuration packets, records,
+updates, memories, clock and modes are those of release 1.0. Only the grid of
+delay hypotheses is wider, and it reaches a quarter sample further on each
+side of the tracked delay.
+
+Grid and discriminator
+~~~~~~~~~~~~~~~~~~~~~~
+
+The rules of the Grid and Discriminator sections hold as written. With
+``c = 4`` a DMRS job's first hypothesis is ``h0 = Dq - 4``, so the eight lanes
+test the rounded tracked delay from one sample early to three quarters of a
+sample late. The figures that depend on ``LANES`` are:
+
+================================  =====================  =====================
+Figure                            LANES 6                LANES 8
+================================  =====================  =====================
+hypotheses around ``Dq``          -3/4 to +1/2 sample    -1 to +3/4 sample
+centre and prompt lane ``c``      3                      4
+clamped peak lane ``kc``          2 to 3                 2 to 5
+early and late lanes              0 and 4, or 1 and 5    0 and 4 up to 3 and 7
+replica delay ``sk``              0 to 2                 0 to 2
+window                            518 samples            518 samples
+one DMRS job                      at most 560 cycles     at most 560 cycles
+================================  =====================  =====================
+
+The window does not depend on ``LANES``. An on-time user reads samples
+``CP - 2`` to ``CP + 515`` at both lane counts, and at both the lanes take
+interpolator outputs up to 513 of the 515. A DMRS job therefore streams 518
+samples and switches users in at most 40 cycles, as in the Schedule section.
+The discriminator takes the peak among eight powers, and the early-late pair
+follows the peak over four positions instead of two. The record's peak lane
+reads 0 to 7.
+
+A PRACH pass tests eight hypotheses in the same 518 cycles, so a job of
+``NP`` passes covers ``2 NP`` samples. The request check in the TFE interface
+document uses ``LANES``, so a request whose last pass would start past
+sample 507 with eight lanes is rejected, even where six lanes would accept
+it.
+
+Pull-in
+~~~~~~~
+
+A user is late when its true delay is later than the tracked one, and the
+pull-in range is the largest starting error, on each side, from which a lone
+user is still tracked:
+
+=========  ==============  ==============  ============
+LANES      late            early           in all
+=========  ==============  ==============  ============
+6          117/64 sample   130/64 sample   3.86 samples
+8          133/64 sample   146/64 sample   4.36 samples
+=========  ==============  ==============  ============
+
+The figures come from the test pullin of ``make -C model test``. It runs one
+user at a time for 40 slots with the NCO on its Doppler, at eight delays
+across one sample, steps the starting error out by 4/64 sample and then by
+1/64, and calls a user tracked by the tolerances of test r3 (mean delay over
+the last 8 slots within 4/64 sample, frequency within 5 Hz). Each side grows
+by one lane, 16/64 sample, from six lanes to eight. The early side reaches
+further at both lane counts because ``c = floor(LANES / 2)`` puts one more
+lane before the centre than after it. At both lane counts the outermost
+lane still sees the edge of the correlation peak from about 1.3 samples away,
+so each side reaches that far beyond the grid. For example, a user at
+3 + 21/64 samples that starts 128/64 sample late or 140/64 sample early is
+pulled in at LANES 8 and lost at LANES 6, as the same test checks.
+
+These ranges are those of a lone user well above the noise. Among many users
+at equal power the far edge of the peak is weaker than their interference,
+and the reach is shorter. The grid case of the eight-lane bench therefore
+starts its four pull-in users (6 and 37 at 128/64 sample late, 9 and 25 at
+140/64 early) at four times the others' amplitude. Its case file lists
+their delay error slot by slot. At LANES 8 all four end within 6/64 sample
+after four slots, and the same stream through the model at LANES 6 leaves
+them 157/64 to 182/64 sample off.
+
+Throughput
+~~~~~~~~~~
+
+The eight-lane bench is release 1.0's testbench with its twelve runs, reading
+the cases that the C model writes at LANES 8. The workload run gives:
+
+=================  ==========  ==========  ==========
+Figure             Limit       LANES 6     LANES 8
+=================  ==========  ==========  ==========
+``user_cycles``    560         519         519
+``symbol_cycles``  39,456      33,540      33,582
+=================  ==========  ==========  ==========
+
+The figures come from ``signoff run signoff/tfe.toml --only
+lock,design,bench`` on the RTL, testbench and cases of commit af58992, with
+``-D lanes=8`` for the derivative (run tfe-lanes8). All twelve runs pass at
+both lane counts. ``symbol_cycles`` grows by 42 cycles because the
+discriminator works through two more lane powers after the last job of a
+capture, where no following stream hides them. On the same RTL and cases,
+``--only coverage,mutants`` with ``-D lanes=8`` reaches 99.3% of the lines
+(1,404 of 1,414) and 96.1% of the branches (719 of 748), and the benches
+catch 28 of 30 mutants and 15 of 20 in control logic.
