@@ -8,6 +8,19 @@ the L1 controller. Configuration travels in-band on the ingress stream and is
 answered on the result port. There are no memory-mapped registers. Everything
 the controller can set or read is reached through the packets below.
 
+The block is built with ``LANES`` correlator lanes, which nothing at the
+ports can read back. Release 1.0 has six lanes and the eight-lane derivative
+has eight. Ports, packets, replies and port timing are the same for both.
+The grid of delay hypotheses is wider with more lanes, so the same stream can
+give different records and updates, most plainly in three places: the PRACH
+request check below, the hypotheses that a PRACH pass covers (``LANES``
+each), and the peak lane of a record (0 to ``LANES - 1``, with the prompt on
+lane ``floor(LANES / 2)``). For
+example a PRACH request with ``W0`` = 1,650 and ``NP`` = 64 is accepted with
+six lanes (``(1,650 + 6 x 63) / 4 = 507``) and rejected with eight
+(``(1,650 + 8 x 63) / 4 = 538``). The controller must therefore know which
+build it talks to.
+
 Ports
 -----
 

@@ -139,7 +139,7 @@ For a DMRS capture (564 or 572 samples) this needs ``1 - CP <= n0 <= 11``.
 If ``n0`` lies outside, it is clamped to the nearer bound, ``h0`` becomes
 ``4 n0 + p0`` with the clamped ``n0``, and the record's window-clipped bit is
 set. An on-time user (``D`` = 0) at LANES = 8 has ``h0 = -4``, ``n0 = -1`` and
-reads samples ``CP - 2`` to ``CP + 515``, inside the capture with 11 samples
+reads samples ``CP - 2`` to ``CP + 515``, inside the capture with 12 samples
 to spare at the late end.
 
 For pass ``i`` of a PRACH job ``h0 = W0 + LANES * i``, and ``1 <= n0 <= 507``
@@ -214,12 +214,16 @@ early-late pair sits half a sample either side of the peak, with the peak
 clamped so that both exist: ``kc = min(max(k*, 2), LANES - 3)``. With
 ``E = P_(kc-2)``, ``L = P_(kc+2)`` and ``S = E + L``::
 
-    delta = floor((32 (L - E) + S) / (2 S))        (0 when S = 0)
+    delta = floor((128 (L - E) + S) / (2 S))       (0 when S = 0)
     e_t   = sat16(16 (h0 + kc) + delta - D)
 
-``delta`` is the offset from lane ``kc`` in 1/64 sample. For a triangular
-correlation peak ``(L - E) / S`` is about four times the offset in samples,
-so 16 times the ratio is the offset in 1/64 sample. The error is taken from
+``delta`` is 64 times ``(L - E) / S``, rounded half up, and is read as the
+offset from lane ``kc`` in 1/64 sample. For example ``E = 0`` and ``L = 100``
+give 64, and ``E = 3`` and ``L = 1`` give -32. The ratio is zero where the early
+and late powers are equal, but for the band-limited pulse it is not exactly
+the offset in samples, so a user between two grid points settles a little
+off its true delay. Model test r3 measures at most 2.9/64 sample at LANES 6,
+8 and 12. The error is taken from
 the lane's real delay and the unrounded tracked delay, so the rounding of the
 grid costs nothing. The quality is the bit length of ``P_(k*)``.
 
@@ -442,6 +446,16 @@ built with a skew bound of about half the 80 ps limit, because 5% OCV on 300
 ps of insertion already costs 30 ps between two sinks. That leaves almost no
 useful skew for the one-cycle loops, which must close as written.
 
+Each SRAM clock pin gets a buffer of its own on the parent net of the
+nearest free-running leaf, so that the SRAM is clocked at that leaf's time
+without loading it. Release 1.0 hung the pins on the leaves themselves, and
+the two capture SRAMs on one leaf with 50 ingress flops took those flops to
+57.9 ps of clock slew at TT against the sign-off's limit of 60 ps. The tree
+builder now aims its leaves at 50 ps, estimated from placement, instead of
+60. Routed and extracted, the worst clock pin then reads 35.6 ps at TT at
+LANES 6 and 35.9 ps at LANES 8 (trial builds exp6 and l8_timing), which
+leaves about 24 ps for what a later change to the placement can add.
+
 The reset is synchronous. ``rst_core_n`` is registered at the port and once
 more for distribution, and the units see an active-high reset after those
 two registers.
@@ -595,6 +609,36 @@ starts its four pull-in users (6 and 37 at 128/64 sample late, 9 and 25 at
 their delay error slot by slot. At LANES 8 all four end within 6/64 sample
 after four slots, and the same stream through the model at LANES 6 leaves
 them 157/64 to 182/64 sample off.
+
+Layout
+~~~~~~
+
+The derivative keeps release 1.0's outline, macro band, pins, supply pins
+and clock trunk, because the SoC's sixteen instances are already placed in
+slots of that size. The pins come from the same pin file, and
+``make abstract-check`` compares the two abstracts shape for shape. The two
+extra lanes add 391 um2 of cells at the floorplan (7,800.8 to 8,191.8 um2),
+so the frozen core starts at 54.1% instead of 53%. That misses the
+specification's starting utilization by 1.1 points and stands as an open item
+of the layout check. Routed, the cells fill 57.9% of the core with the
+SRAMs, against 56.7% at LANES 6.
+
+Nothing is fenced, and the lanes follow their data as at LANES 6. The
+register centroids of the placed trial builds (exp6 and lanes8, ``place``
+stage) put the interpolators west of the lanes (x 42 to 78 um), next to the
+sample reader and derotator that feed them from the capture pair, and the
+discriminator east of them (x 144 to 149 um), where the sum bus is short. The
+lanes stand in one column below the replica pairs whose mux feeds them all.
+At LANES 6 their centroids lie at x 101 to 106 um and y 9 to 50 um; at
+LANES 8 at x 85 to 115 um and y 7 to 52 um, with the two extra lanes at the
+south and north ends of the column (lanes 6 and 7 at y 7 and 52 um). The
+broadcast from the interpolators and the replica mux therefore reach eight
+lanes over about the same height as six, and the column grows sideways.
+
+At the global route both lane counts start with about 1,400 gcell edges
+over and end with none (7,720 tracks at first at LANES 6, 8,371 at LANES 8).
+The worst placed paths are the same kinds at both lane counts: the replica
+code into the lane products and the derotator products.
 
 Throughput
 ~~~~~~~~~~
