@@ -12,8 +12,10 @@ interface document.
 Views
 -----
 
-``make handoff`` writes every view into ``build/handoff/`` from the routed
-database of ``make final``, and ``make handoff-check`` reads them back.
+``make handoff`` writes every view into ``build/handoff/lanes6/`` from the
+routed database of ``make final``, and ``make handoff-check`` reads them back.
+The LANES 8 derivative has the same views in ``build/handoff/lanes8/``
+(``make handoff LANES=8``).
 
 ======================  ==============================================================
 File                    Contents
@@ -22,9 +24,12 @@ File                    Contents
 ``tfe.lef``             abstract: size, pins on their layers, M1 to M8 blocked, M9 blocked outside the supply pins
 ``tfe.v``               final netlist
 ``tfe.pg.v``            final netlist with the ``VDD`` and ``VSS`` connections
-``tfe_ss.lib``          timing model at SS (0.63 V, 100 C)
-``tfe_tt.lib``          timing model at TT
-``tfe_ff.lib``          timing model at FF
+``tfe_func_ss.lib``     timing model of the func mode at SS (0.63 V, 100 C)
+``tfe_func_tt.lib``     timing model of the func mode at TT
+``tfe_func_ff.lib``     timing model of the func mode at FF
+``tfe_shift_ss.lib``    timing model of the shift mode at SS
+``tfe_shift_tt.lib``    timing model of the shift mode at TT
+``tfe_shift_ff.lib``    timing model of the shift mode at FF
 ``tfe_ss.spef``         parasitics to go with the SS model
 ``tfe_tt.spef``         parasitics to go with the TT model
 ``tfe_ff.spef``         parasitics to go with the FF model
@@ -32,14 +37,17 @@ File                    Contents
 ``tfe_shift.sdc``       shift mode constraints as the block was signed off
 ======================  ==============================================================
 
-Each timing model is written in a session of its own with only its corner's
+There is a timing model for each mode at each corner. The func models hold
+``scan_en`` at 0 and the shift models hold it at 1, and each carries its
+mode's output loads. The libraries are named after the file
+(``tfe_func_ss``, ``tfe_shift_ss`` and so on) and the cell is ``tfe`` in all
+of them, so the cluster reads the three models of the mode that it times.
+Each model is written in a session of its own with only its corner's
 libraries loaded. With several corners in one session, every model gets the
 slowest clock to output, which would hide hold misses at the top. The models
-are written from the func constraints with the ``set_driving_cell`` lines
+are written from the mode's constraints with the ``set_driving_cell`` lines
 taken out, since the model would otherwise count that driver into every arc
-from an input. They hold the func mode only. The shift mode runs at 10 ns
-with 5,627 ps of setup slack at SS (run signoff-l6-6), and its constraints
-are in ``tfe_shift.sdc``.
+from an input.
 
 The platform's extraction rules hold a single RC model, so the three SPEF
 files carry the same extraction. The name only says which model they go
@@ -130,18 +138,24 @@ every output in and after reset.
 Timing models against the routed block
 --------------------------------------
 
-``make handoff-check`` times every port of the block twice at each corner and
-compares the two: once flat, from the routed DEF with the extraction of that
-corner (``tfe_ss.spef`` and so on), and once through the Liberty model, as
-the only cell of an otherwise empty top. Both are timed with OpenSTA, the
-timer of the sign-off, and each corner runs in a session of its own, because
-a session that holds a second corner lends its delays to the first.
+``make handoff-check`` times every port of the block twice in each mode at
+each corner and compares the two: once flat, from the routed DEF with the
+extraction of that corner (``tfe_ss.spef`` and so on), and once through the
+Liberty model, as the only cell of an otherwise empty top. Both are timed
+with OpenSTA, the timer of the sign-off, and each mode and corner runs in a
+session of its own, because a session that holds a second corner lends its
+delays to the first.
 
 Both views read the constraints that the model was written from, which are
-the func constraints without ``set_driving_cell``. The inputs therefore switch
-with a zero transition in both views, the outputs carry the func loads (5 fF
-on ``s_axis_tready`` and ``scan_out``, 10 fF on the others), and both see the
-same derates and clock uncertainty. The constraints are read before the clock
+the mode's constraints without ``set_driving_cell``. The inputs therefore
+switch with a zero transition in both views, the outputs carry the mode's
+loads (in the func mode 5 fF on ``s_axis_tready`` and ``scan_out`` and 10 fF
+on the others, in the shift mode 5 fF on every output), and both see the
+same derates and clock uncertainty. The flat view reads the sequential cells
+with the clock gates' clock to output made unconditional, as the sign-off
+does. With the kit's own views OpenSTA passes no clock through a gate whose
+test enable is held at 1, and in the shift mode 12 of the 16 chains then had
+no timed path at either end. The constraints are read before the clock
 is propagated, so every port delay counts from the edge at the ``clk_core``
 pin rather than from the register that the sign-off takes as reference. We
 compare the figures that the model itself holds:
@@ -151,7 +165,7 @@ compare the figures that the model itself holds:
 * hold of an input: the capture clock delay plus the hold time, less the
   shortest data delay,
 * clock to output, late and early: the arrival at the output pin after the
-  edge at ``clk_core``, at the func load.
+  edge at ``clk_core``, at the mode's load.
 
 Clock uncertainty is left out of all of them. Each group of ports is given
 by its worst port, and the check also compares every port on its own.
@@ -160,9 +174,9 @@ The tolerance is 3 ps in either direction. At the conditions that the model
 was written for, only three things can part the two views: the rounding of
 the Liberty values to 0.01 ps, the linear interpolation of the clock to
 output between the points of the model's load axis (1.44 or 2.88 fF and
-11.52 fF around the func loads), and any difference between the router's
-timer, which writes the model, and OpenSTA. All three together stay within
-0.5 ps on every port at every corner.
+11.52 fF around the loads of either mode), and any difference between the
+router's timer, which writes the model, and OpenSTA. All three together stay
+within 0.5 ps on every port in both modes at every corner.
 3 ps is six times that, and still small against the margins that the cluster
 adds at the ports (27 ps of setup and 8 ps of hold uncertainty), so a model
 within it cannot use up the cluster's margin.
@@ -176,13 +190,13 @@ at FF, the model's setup at ``s_axis_tvalid`` stayed at 3.5 ps while the flat
 one fell to -7.6 ps, and the late clock to output of ``upd_valid`` fell from
 248.1 to 236.3 ps in the model and to 235.9 ps flat.
 
-The figures below are from ``make handoff-check`` on the routed block of run
-signoff-l6-6 (routed DEF with sha256 c0947d99), in ps.
+The figures below are from ``make handoff-check`` at LANES 6 on the routed
+block of run signoff-l6-6 (routed DEF with sha256 c0947d99), in ps.
 For an input group the first three columns give the setup time and the last
 three the hold time. For an output group they give the late and the early
 clock to output. Diff is the model less the flat figure.
 
-SS (0.63 V, 100 C):
+Func mode, SS (0.63 V, 100 C):
 
 =================  ========  ========  ======  ========  ========  ======
 Port group         Model     Flat      Diff    Model     Flat      Diff
@@ -206,7 +220,7 @@ Port group         Model     Flat      Diff    Model     Flat      Diff
 ``scan_out``          457.9     457.6    +0.3     320.5     320.8    -0.3
 =================  ========  ========  ======  ========  ========  ======
 
-TT:
+Func mode, TT:
 
 =================  ========  ========  ======  ========  ========  ======
 Port group         Model     Flat      Diff    Model     Flat      Diff
@@ -230,7 +244,7 @@ Port group         Model     Flat      Diff    Model     Flat      Diff
 ``scan_out``          330.9     330.6    +0.3     236.9     237.0    -0.1
 =================  ========  ========  ======  ========  ========  ======
 
-FF:
+Func mode, FF:
 
 =================  ========  ========  ======  ========  ========  ======
 Port group         Model     Flat      Diff    Model     Flat      Diff
@@ -254,22 +268,95 @@ Port group         Model     Flat      Diff    Model     Flat      Diff
 ``scan_out``          260.5     260.3    +0.2     190.9     191.0    -0.1
 =================  ========  ========  ======  ========  ========  ======
 
-``scan_en`` has no arc in either view, since the func mode holds it at 0.
+Shift mode, SS:
+
+=================  ========  ========  ======  ========  ========  ======
+Port group         Model     Flat      Diff    Model     Flat      Diff
+=================  ========  ========  ======  ========  ========  ======
+``s_axis_tdata``       75.5      75.3    +0.2     118.5     118.5    +0.0
+``s_axis_tuser``       62.8      62.6    +0.1     126.6     126.7    -0.1
+``s_axis_tlast``      -50.1     -50.3    +0.2     139.3     139.6    -0.2
+``s_axis_tvalid``      71.2      71.1    +0.1      69.9      70.0    -0.1
+``rst_core_n``          1.2       1.0    +0.2      79.1      79.2    -0.1
+``upd_ready``         103.0     102.8    +0.1     105.3     105.4    -0.1
+``m_axis_tready``     121.4     121.3    +0.1     121.9     121.9    -0.1
+``scan_en``              --        --                --        --
+``scan_in``            14.0      13.8    +0.2     142.7     142.8    -0.1
+``s_axis_tready``     516.1     516.1    +0.1     428.6     428.9    -0.2
+``upd_data``          405.1     404.8    +0.3     326.9     327.3    -0.4
+``upd_valid``         406.4     406.1    +0.2     337.9     338.3    -0.4
+``m_axis_tdata``      463.4     463.1    +0.3     325.5     325.8    -0.3
+``m_axis_tuser``      406.6     406.3    +0.3     338.9     339.3    -0.4
+``m_axis_tlast``      401.9     401.6    +0.3     334.7     335.1    -0.4
+``m_axis_tvalid``     409.7     409.4    +0.2     340.9     341.2    -0.4
+``scan_out``          457.9     457.6    +0.3     320.5     320.8    -0.3
+=================  ========  ========  ======  ========  ========  ======
+
+Shift mode, TT:
+
+=================  ========  ========  ======  ========  ========  ======
+Port group         Model     Flat      Diff    Model     Flat      Diff
+=================  ========  ========  ======  ========  ========  ======
+``s_axis_tdata``       27.9      27.9    -0.0      99.6      99.6    +0.0
+``s_axis_tuser``       26.0      26.0    -0.0     101.1     101.2    -0.1
+``s_axis_tlast``      -48.7     -48.6    -0.1     109.1     109.2    -0.1
+``s_axis_tvalid``      26.6      26.6    +0.0      60.9      60.9    +0.0
+``rst_core_n``        -14.3     -14.3    -0.0      72.6      72.7    -0.0
+``upd_ready``          57.3      57.3    -0.0      92.4      92.4    +0.0
+``m_axis_tready``      68.0      68.0    +0.0     102.3     102.3    -0.0
+``scan_en``              --        --                --        --
+``scan_in``            -8.3      -8.3    -0.1     117.4     117.4    -0.0
+``s_axis_tready``     365.8     365.5    +0.2     309.0     309.0    -0.1
+``upd_data``          293.8     293.4    +0.4     240.7     240.8    -0.2
+``upd_valid``         294.4     294.2    +0.2     247.2     247.4    -0.2
+``m_axis_tdata``      330.7     330.3    +0.4     239.3     239.5    -0.2
+``m_axis_tuser``      293.1     292.7    +0.4     247.6     247.7    -0.1
+``m_axis_tlast``      290.1     289.8    +0.3     244.9     245.0    -0.1
+``m_axis_tvalid``     296.0     295.5    +0.4     248.8     249.0    -0.1
+``scan_out``          330.9     330.6    +0.3     236.9     237.0    -0.1
+=================  ========  ========  ======  ========  ========  ======
+
+Shift mode, FF:
+
+=================  ========  ========  ======  ========  ========  ======
+Port group         Model     Flat      Diff    Model     Flat      Diff
+=================  ========  ========  ======  ========  ========  ======
+``s_axis_tdata``       -1.1      -1.1    -0.0      92.4      92.4    +0.0
+``s_axis_tuser``        1.9       1.9    -0.0      89.9      90.0    -0.0
+``s_axis_tlast``      -48.0     -48.0    -0.0      94.8      94.8    +0.0
+``s_axis_tvalid``       3.5       3.4    +0.0      60.0      60.0    -0.0
+``rst_core_n``        -23.4     -23.4    +0.1      70.9      70.9    +0.0
+``upd_ready``          34.0      34.1    -0.0      87.0      87.0    +0.0
+``m_axis_tready``      40.5      40.5    -0.0      93.3      93.3    +0.0
+``scan_en``              --        --                --        --
+``scan_in``           -23.7     -23.7    +0.0     107.7     107.7    +0.0
+``s_axis_tready``     281.4     281.2    +0.2     241.5     241.6    -0.1
+``upd_data``          231.5     231.1    +0.3     192.4     192.5    -0.1
+``upd_valid``         231.5     231.1    +0.4     196.3     196.4    -0.1
+``m_axis_tdata``      256.3     255.9    +0.3     190.9     191.0    -0.1
+``m_axis_tuser``      230.0     229.6    +0.4     196.8     196.9    -0.1
+``m_axis_tlast``      228.0     227.6    +0.4     194.9     195.0    -0.1
+``m_axis_tvalid``     231.8     231.5    +0.3     197.3     197.4    -0.1
+``scan_out``          260.5     260.3    +0.2     190.9     191.0    -0.1
+=================  ========  ========  ======  ========  ========  ======
+
+``scan_en`` has no arc in either view, since the func mode holds it at 0 and
+the shift mode at 1.
 No path of any port group enters or leaves an SRAM, so no figure here rests
 on the typical SRAM views. The SRAM clock pins do load a few leaves of the
 clock tree with their typical capacitance at every corner, and we have not
 separated that from the clock delays in the table.
 
-Every group agrees within 0.5 ps. Both ready inputs fan out to the load
-enables of a whole port register, and their first models came out up to
-11.7 ps pessimistic (``upd_ready`` hold at SS), because the router's timer,
-which writes the model, timed the inputs of a gate that carry one signal as
-switching together, where OpenSTA times them one by one. The models are now
-written with the inputs timed one by one, and these two groups agree within
-0.1 ps.
-
-The models hold the func mode only. The shift mode and the scan ports in it
-are not modelled, and so not compared.
+Every group agrees within 0.4 ps and every port within 0.5 ps, in both
+modes at every corner. In the shift mode the outputs that have 10 fF in the
+func mode come out 13.5 to 34.1 ps earlier at their 5 fF, and the inputs
+keep their func figures within 0.1 ps for a group and 2.6 ps for a single
+port. Both ready inputs fan out to the load enables of a whole port
+register, and their first models came out up to 11.7 ps pessimistic
+(``upd_ready`` hold at SS), because the router's timer, which writes the
+model, timed the inputs of a gate that carry one signal as switching
+together, where OpenSTA times them one by one. The models are now written
+with the inputs timed one by one, and these two groups agree within 0.1 ps.
 
 Supply
 ------

@@ -1,7 +1,8 @@
-# Liberty timing model of the routed block at one corner
+# Liberty timing model of the routed block in one mode at one corner
 set platform $env(PLATFORM_DIR)
 set work $env(FLOW_WORK)
 set out $env(HANDOFF_DIR)
+set mode $env(HANDOFF_MODE)
 set corner $env(HANDOFF_CORNER)
 source tools/layout_hooks.tcl
 
@@ -23,12 +24,12 @@ foreach master {fakeram_256x128 fakeram7_64x256} { read_liberty $platform/lib/NL
 
 read_db $work/final.odb
 
-# The func constraints without their port drivers, which the model would
+# The mode's constraints without their port drivers, which the model would
 # otherwise count into every arc from an input.
 set clock_tree_built 1
-read_sdc $out/model/tfe_func.sdc
+read_sdc $out/model/tfe_$mode.sdc
 set_propagated_clock [all_clocks]
 read_spef $out/tfe_$corner.spef
 
 timing_model_settings
-write_timing_model -library_name tfe_$corner -cell_name tfe $out/tfe_$corner.lib
+write_timing_model -library_name tfe_${mode}_$corner -cell_name tfe $out/tfe_${mode}_$corner.lib

@@ -1,13 +1,20 @@
 # Hand-off views and their read-back; included by the Makefile
 
 # Hand-off views for chip integration: GDS, netlists, abstract, parasitics,
-# mode constraints and a timing model per corner
-HANDOFF ?= build/handoff
+# mode constraints and a timing model per mode and corner, one folder per
+# lane count
+HANDOFF ?= build/handoff/lanes$(LANES)
 HANDOFF_DEF ?= $(WORK)/final.def
 HANDOFF_CORNERS := ss tt ff
+HANDOFF_MODES := func shift
+HANDOFF_MODELS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
 HANDOFF_VIEWS := $(HANDOFF)/tfe.gds $(HANDOFF)/tfe.v $(HANDOFF)/tfe.pg.v $(HANDOFF)/tfe.lef \
-	$(HANDOFF)/tfe_func.sdc $(HANDOFF)/tfe_shift.sdc \
-	$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tfe_$(corner).spef $(HANDOFF)/tfe_$(corner).lib)
+	$(HANDOFF)/tfe_func.sdc $(HANDOFF)/tfe_shift.sdc $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/tfe_$(corner).spef) \
+	$(foreach model,$(HANDOFF_MODELS),$(HANDOFF)/tfe_$(model).lib)
+
+# Mode and corner of a model or port file whose stem is MODE_CORNER
+handoff_mode = $(word 1,$(subst _, ,$*))
+handoff_corner = $(word 2,$(subst _, ,$*))
 
 .PHONY: handoff handoff-check handoff-check-fails
 handoff: $(HANDOFF_VIEWS)
@@ -27,46 +34,63 @@ $(HANDOFF)/tfe.lef $(HANDOFF)/tfe_func.sdc $(HANDOFF)/tfe_shift.sdc $(foreach co
 	HANDOFF_DIR=$(HANDOFF) $(call layout,flow/handoff.tcl,$(HANDOFF)/logs/views.log) > /dev/null \
 		|| { grep -E 'ERROR|Error' $(HANDOFF)/logs/views.log | tail -5; exit 1; }
 
-# The timing models are written from the func constraints without their
+# The timing models are written from each mode's constraints without their
 # set_driving_cell lines, because the model would count that driver into
 # every arc from an input.
-$(HANDOFF)/model/tfe_func.sdc: constraints/tfe_func.sdc
+$(HANDOFF)/model/tfe_%.sdc: constraints/tfe_%.sdc
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell' $< > $@
 	@! grep -q 'set_driving_cell' $@ || { echo "driver left in $@"; rm $@; exit 1; }
 
-# One session a corner, since a session with several corners gives every
+# One session a model, since a session with several corners gives every
 # model the slowest clock to output.
-$(HANDOFF)/tfe_%.lib: $(HANDOFF)/tfe_%.spef $(HANDOFF)/model/tfe_func.sdc $(WORK)/final.odb flow/timing_model.tcl tools/layout_hooks.tcl
+$(HANDOFF)/tfe_%.lib: $$(HANDOFF)/tfe_$$(handoff_corner).spef $$(HANDOFF)/model/tfe_$$(handoff_mode).sdc \
+		$(WORK)/final.odb flow/timing_model.tcl tools/layout_hooks.tcl
 	@mkdir -p $(HANDOFF)/logs
-	HANDOFF_DIR=$(HANDOFF) HANDOFF_CORNER=$* $(call layout,flow/timing_model.tcl,$(HANDOFF)/logs/model_$*.log) > /dev/null \
+	HANDOFF_DIR=$(HANDOFF) HANDOFF_MODE=$(handoff_mode) HANDOFF_CORNER=$(handoff_corner) \
+		$(call layout,flow/timing_model.tcl,$(HANDOFF)/logs/model_$*.log) > /dev/null \
 		|| { grep -E 'ERROR|Error' $(HANDOFF)/logs/model_$*.log | tail -5; exit 1; }
 
 # Port timing of the models against the routed block
 # Both views read the constraints that the models were written from, so the
-# inputs have no driver and the outputs the func loads in both. Each corner
-# is timed in a session of its own, the block flat from the DEF with its
-# extraction and the model as the one cell of a top.
+# inputs have no driver and the outputs the mode's loads in both. Each mode
+# and corner is timed in a session of its own, the block flat from the DEF
+# with its extraction and the model as the one cell of a top.
 MODEL_TOLERANCE ?= 3
 MODEL_INPUTS := s_axis_tdata s_axis_tuser s_axis_tlast s_axis_tvalid rst_core_n upd_ready m_axis_tready scan_en scan_in
 MODEL_OUTPUTS := s_axis_tready upd_data upd_valid m_axis_tdata m_axis_tuser m_axis_tlast m_axis_tvalid scan_out
-# scan_en is held at 0 in the func mode, so neither view has an arc from it.
-MODEL_UNTIMED := scan_en
-HANDOFF_PORTS := $(foreach view,flat model,$(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/ports/$(view)_$(corner).tsv))
+# scan_en is held at 0 in the func mode and at 1 in the shift mode, so
+# neither view has an arc from it.
+MODEL_UNTIMED_func := scan_en
+MODEL_UNTIMED_shift := scan_en
+HANDOFF_PORTS := $(foreach view,flat model,$(foreach model,$(HANDOFF_MODELS),$(HANDOFF)/ports/$(view)_$(model).tsv))
 
-# $(call port_timing,VIEW,FOLDER,CORNER), VIEW flat or model
-port_timing = PORT_VIEW=$(1) PORT_CORNER=$(3) PORT_SDC=$(HANDOFF)/model/tfe_func.sdc PORT_DEF=$(HANDOFF_DEF) \
-	PORT_SPEF=$(2)/tfe_$(3).spef PORT_LIB=$(2)/tfe_$(3).lib PORT_OUT=$(2)/ports/$(1)_$(3).tsv \
+# The flat view reads the sequential cells with the clock gates' clock to
+# output made unconditional, as in the libraries that sign-off reads.
+# Otherwise the timer passes no clock through a gate whose test enable is
+# held at 1, and the shift mode leaves most chains untimed.
+unconditional_clock_gates = sed '/^ *timing_type : combinational/{n;s/^\( *\)when : "(ENA) + (!ENA \* SE)";$$/\1/}' $< > $@
+HANDOFF_SEQ_LIBS := $(foreach corner,SS TT FF,$(foreach vt,LVT RVT SLVT,$(HANDOFF)/lib/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
+
+$(HANDOFF)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
+	@mkdir -p $(@D)
+	$(unconditional_clock_gates)
+
+# $(call port_timing,VIEW,FOLDER,MODE,CORNER), VIEW flat or model
+port_timing = PORT_VIEW=$(1) PORT_CORNER=$(4) PORT_SDC=$(HANDOFF)/model/tfe_$(3).sdc PORT_DEF=$(HANDOFF_DEF) \
+	PORT_SPEF=$(2)/tfe_$(4).spef PORT_LIB=$(2)/tfe_$(3)_$(4).lib PORT_SEQ_DIR=$(HANDOFF)/lib \
+	PORT_OUT=$(2)/ports/$(1)_$(3)_$(4).tsv \
 	$(if $(filter flat,$(1)),openroad,sta) -no_init -no_splash -exit -threads 4 scripts/model_port_timing.tcl \
-	> $(2)/ports/$(1)_$(3).log 2>&1 || { tail -5 $(2)/ports/$(1)_$(3).log; exit 1; }
+	> $(2)/ports/$(1)_$(3)_$(4).log 2>&1 || { tail -5 $(2)/ports/$(1)_$(3)_$(4).log; exit 1; }
 
-$(HANDOFF)/ports/flat_%.tsv: $(HANDOFF_DEF) $(HANDOFF)/tfe_%.spef $(HANDOFF)/model/tfe_func.sdc scripts/model_port_timing.tcl
+$(HANDOFF)/ports/flat_%.tsv: $(HANDOFF_DEF) $$(HANDOFF)/tfe_$$(handoff_corner).spef $$(HANDOFF)/model/tfe_$$(handoff_mode).sdc \
+		scripts/model_port_timing.tcl $(HANDOFF_SEQ_LIBS)
 	@mkdir -p $(@D)
-	$(call port_timing,flat,$(HANDOFF),$*)
+	$(call port_timing,flat,$(HANDOFF),$(handoff_mode),$(handoff_corner))
 
-$(HANDOFF)/ports/model_%.tsv: $(HANDOFF)/tfe_%.lib $(HANDOFF)/model/tfe_func.sdc scripts/model_port_timing.tcl
+$(HANDOFF)/ports/model_%.tsv: $(HANDOFF)/tfe_%.lib $$(HANDOFF)/model/tfe_$$(handoff_mode).sdc scripts/model_port_timing.tcl
 	@mkdir -p $(@D)
-	$(call port_timing,model,$(HANDOFF),$*)
+	$(call port_timing,model,$(HANDOFF),$(handoff_mode),$(handoff_corner))
 
 # Reading the views back: $(call handoff_check,FOLDER), logs in FOLDER/logs.
 # A step that exits with an error adds a FAIL line of its own, so that a
@@ -76,36 +100,38 @@ handoff_check = mkdir -p $(1)/logs; status=0; \
 		> $(1)/logs/check.log 2>&1 || { code=$$?; status=1; echo "FAIL read-back: exit status $$code" >> $(1)/logs/check.log; }; \
 	HANDOFF_LEF=$(1)/tfe.lef HANDOFF_DEF=$(HANDOFF_DEF) openroad -no_init -no_splash -exit -threads 4 scripts/handoff_supply.tcl \
 		> $(1)/logs/supply.log 2>&1 || { code=$$?; status=1; echo "FAIL supply check: exit status $$code" >> $(1)/logs/supply.log; }; \
-	python3 scripts/model_compare.py $(1)/ports $(HANDOFF_CORNERS) --tolerance $(MODEL_TOLERANCE) \
-		--inputs $(MODEL_INPUTS) --outputs $(MODEL_OUTPUTS) --untimed $(MODEL_UNTIMED) \
-		> $(1)/logs/ports.log 2>&1 || { code=$$?; status=1; echo "FAIL model check: exit status $$code" >> $(1)/logs/ports.log; }
+	$(foreach mode,$(HANDOFF_MODES),python3 scripts/model_compare.py $(1)/ports $(HANDOFF_CORNERS) --mode $(mode) \
+		--tolerance $(MODEL_TOLERANCE) --inputs $(MODEL_INPUTS) --outputs $(MODEL_OUTPUTS) --untimed $(MODEL_UNTIMED_$(mode)) \
+		> $(1)/logs/ports_$(mode).log 2>&1 \
+		|| { code=$$?; status=1; echo "FAIL model check $(mode): exit status $$code" >> $(1)/logs/ports_$(mode).log; };)
 
 handoff-check: handoff $(HANDOFF_PORTS)
 	@cmp -s $(WORK)/final.gds $(HANDOFF)/tfe.gds || { echo "FAIL gds: $(HANDOFF)/tfe.gds differs from the routed block"; exit 1; }
 	@echo "pass gds: equal to $(WORK)/final.gds"
-	@$(call handoff_check,$(HANDOFF)); \
+	@$(call handoff_check,$(HANDOFF)) \
 		grep -E '^(pass|FAIL|lef signal|delay|clk_core|m_axis|upd_valid|s_axis|scan_out|handoff check)' $(HANDOFF)/logs/check.log; \
 		grep -E '^(pass|FAIL|net|VDD|VSS|obstruction|supply check)' $(HANDOFF)/logs/supply.log; \
-		cat $(HANDOFF)/logs/ports.log; \
+		cat $(foreach mode,$(HANDOFF_MODES),$(HANDOFF)/logs/ports_$(mode).log); \
 		grep -h -E '^Error' $(HANDOFF)/logs/check.log $(HANDOFF)/logs/supply.log; exit $$status
 
 # The check has to fail on each broken copy, for the reason in its .expect
-# file and not for one that the good views share: a model without a pin, a
-# model with one arc 10% slow, an abstract taller than the die, one without
-# its supply pins and one with M9 blocked over them. Each copy's models are
-# timed again, and the flat timing is the good views' own.
-HANDOFF_BROKEN := lib_pin lib_arc lef_size lef_pg lef_obs
+# file and not for one that the good views share: a func model without a pin,
+# a func model and a shift model each with one arc 10% slow, an abstract
+# taller than the die, one without its supply pins and one with M9 blocked
+# over them. Each copy's models are timed again, and the flat timing is the
+# good views' own.
+HANDOFF_BROKEN := lib_pin lib_arc shift_arc lef_size lef_pg lef_obs
 handoff-check-fails: handoff $(HANDOFF_PORTS)
 	python3 scripts/broken_views.py $(HANDOFF) $(HANDOFF)/broken
-	@$(call handoff_check,$(HANDOFF)) || true
+	@$(call handoff_check,$(HANDOFF)) true
 	@for case in $(HANDOFF_BROKEN); do \
 		folder=$(HANDOFF)/broken/$$case; expect="$$(sed -n 1p $$folder.expect)"; \
 		mkdir -p $$folder/ports; \
-		for corner in $(HANDOFF_CORNERS); do \
-			ln -sf $(abspath $(HANDOFF))/ports/flat_$$corner.tsv $$folder/ports/flat_$$corner.tsv; \
-			$(call port_timing,model,$$folder,$$corner); \
-		done; \
-		if ($(call handoff_check,$$folder); exit $$status); then \
+		for mode in $(HANDOFF_MODES); do for corner in $(HANDOFF_CORNERS); do \
+			ln -sf $(abspath $(HANDOFF))/ports/flat_$${mode}_$$corner.tsv $$folder/ports/flat_$${mode}_$$corner.tsv; \
+			$(call port_timing,model,$$folder,$${mode},$${corner}); \
+		done; done; \
+		if ($(call handoff_check,$$folder) exit $$status); then \
 			echo "handoff check passed the broken copy $$case"; exit 1; fi; \
 		if cat $(HANDOFF)/logs/*.log | grep -q "^FAIL $$expect"; then \
 			echo "the good views already fail with '$$expect', so $$case shows nothing"; exit 1; fi; \

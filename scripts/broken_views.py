@@ -38,28 +38,37 @@ def group(text, head, start=0):
     sys.exit(f'{head} is not closed')
 
 
-# The FF model without its upd_ready pin
-model = (views / 'tfe_ff.lib').read_text()
-start, end = group(model, 'pin("upd_ready") {')
-copy_with('lib_pin', 'tfe_ff.lib', model[:start] + model[end:], 'lib ff: 1 ports missing')
+def slower_arc(model, port, name):
+    """The model with the late rising clock to output of one port 10% slower.
+    The late arcs are the groups without an sdf_cond."""
+    pin_start, pin_end = group(model, f'pin("{port}") {{')
+    at = pin_start
+    while True:
+        timing_start, timing_end = group(model, 'timing() {', at)
+        if timing_start > pin_end:
+            sys.exit(f'no late timing group at {port} in {name}')
+        if 'sdf_cond' not in model[timing_start:timing_end]:
+            break
+        at = timing_end
+    table_start, table_end = group(model, 'cell_rise(', timing_start)
+    table = model[table_start:table_end]
+    values = re.search(r'values\((.*?)\);', table, re.S)
+    scaled = re.sub(r'-?\d+(\.\d+)?', lambda number: f'{float(number[0]) * 1.1:.2f}', values[1])
+    table = table[:values.start(1)] + scaled + table[values.end(1):]
+    return model[:table_start] + table + model[table_end:]
 
-# The FF model with the late rising clock to output of upd_valid 10% slower.
-# The late arcs are the groups without an sdf_cond.
-pin_start, pin_end = group(model, 'pin("upd_valid") {')
-at = pin_start
-while True:
-    timing_start, timing_end = group(model, 'timing() {', at)
-    if timing_start > pin_end:
-        sys.exit('no late timing group at upd_valid in tfe_ff.lib')
-    if 'sdf_cond' not in model[timing_start:timing_end]:
-        break
-    at = timing_end
-table_start, table_end = group(model, 'cell_rise(', timing_start)
-table = model[table_start:table_end]
-values = re.search(r'values\((.*?)\);', table, re.S)
-scaled = re.sub(r'-?\d+(\.\d+)?', lambda number: f'{float(number[0]) * 1.1:.2f}', values[1])
-table = table[:values.start(1)] + scaled + table[values.end(1):]
-copy_with('lib_arc', 'tfe_ff.lib', model[:table_start] + table + model[table_end:], 'model ff upd_valid late')
+
+# The func FF model without its upd_ready pin
+model = (views / 'tfe_func_ff.lib').read_text()
+start, end = group(model, 'pin("upd_ready") {')
+copy_with('lib_pin', 'tfe_func_ff.lib', model[:start] + model[end:], 'lib func ff: 1 ports missing')
+
+# The func FF model with upd_valid late, and the shift FF model with
+# scan_out[3] late
+copy_with('lib_arc', 'tfe_func_ff.lib', slower_arc(model, 'upd_valid', 'tfe_func_ff.lib'), 'model func ff upd_valid late')
+shift_model = (views / 'tfe_shift_ff.lib').read_text()
+copy_with('shift_arc', 'tfe_shift_ff.lib', slower_arc(shift_model, 'scan_out[3]', 'tfe_shift_ff.lib'),
+          'model shift ff scan_out late')
 
 # An abstract one row (0.27 um) taller than the die
 abstract = (views / 'tfe.lef').read_text()

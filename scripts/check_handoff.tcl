@@ -133,56 +133,67 @@ if {$master eq "NULL"} {
 }
 
 # Timing models
-foreach corner $corners {
-    set file $views/tfe_$corner.lib
-    if {![file exists $file] || [catch {read_liberty $file} message]} {
-        fail "lib $corner: $file not read"
-        continue
-    }
-    set cell [get_lib_cells -quiet tfe_$corner/tfe]
-    if {$cell eq ""} {
-        fail "lib $corner: no cell tfe in library tfe_$corner"
-        continue
-    }
-    set missing [lmap port $ports { if {[$cell find_liberty_port $port] ne "NULL"} continue; set port }]
-    if {[llength $missing]} {
-        fail "lib $corner: [llength $missing] ports missing: [lrange $missing 0 9]"
-    } else {
-        puts "pass lib $corner pins: all [llength $ports] ports"
-    }
-    set clock [get_lib_pins -quiet tfe_$corner/tfe/clk_core]
-    if {$clock eq "" || ![get_property $clock is_clock]} {
-        fail "lib $corner: clk_core is no clock pin"
-    }
-    set arcs {}
-    foreach arc_set [$cell timing_arc_sets] {
-        set from [$arc_set from]
-        if {$from ne "NULL" && [$from name] eq "clk_core"} { dict lappend arcs [[$arc_set to] name] [$arc_set role] }
-    }
-    set before $failures
-    foreach {port role} {s_axis_tvalid setup s_axis_tvalid hold upd_ready setup m_axis_tready setup
-                         m_axis_tvalid {Reg Clk to Q} upd_valid {Reg Clk to Q} s_axis_tready {Reg Clk to Q}} {
-        if {![dict exists $arcs $port] || $role ni [dict get $arcs $port]} {
-            fail "lib $corner: no $role arc from clk_core to $port"
+# The arcs that each mode must hold, as port role pairs
+set modes {func shift}
+dict set required_arcs func {s_axis_tvalid setup s_axis_tvalid hold upd_ready setup m_axis_tready setup
+                             m_axis_tvalid {Reg Clk to Q} upd_valid {Reg Clk to Q} s_axis_tready {Reg Clk to Q}}
+dict set required_arcs shift {scan_in[0] setup scan_in[0] hold scan_in[15] setup scan_in[15] hold
+                              scan_out[0] {Reg Clk to Q} scan_out[15] {Reg Clk to Q}}
+foreach mode $modes {
+    foreach corner $corners {
+        set library tfe_${mode}_$corner
+        set file $views/$library.lib
+        if {![file exists $file] || [catch {read_liberty $file} message]} {
+            fail "lib $mode $corner: $file not read"
+            continue
         }
+        set cell [get_lib_cells -quiet $library/tfe]
+        if {$cell eq ""} {
+            fail "lib $mode $corner: no cell tfe in library $library"
+            continue
+        }
+        set missing [lmap port $ports { if {[$cell find_liberty_port $port] ne "NULL"} continue; set port }]
+        if {[llength $missing]} {
+            fail "lib $mode $corner: [llength $missing] ports missing: [lrange $missing 0 9]"
+        } else {
+            puts "pass lib $mode $corner pins: all [llength $ports] ports"
+        }
+        set clock [get_lib_pins -quiet $library/tfe/clk_core]
+        if {$clock eq "" || ![get_property $clock is_clock]} {
+            fail "lib $mode $corner: clk_core is no clock pin"
+        }
+        set arcs {}
+        foreach arc_set [$cell timing_arc_sets] {
+            set from [$arc_set from]
+            if {$from ne "NULL" && [$from name] eq "clk_core"} { dict lappend arcs [[$arc_set to] name] [$arc_set role] }
+        }
+        set before $failures
+        foreach {port role} [dict get $required_arcs $mode] {
+            if {![dict exists $arcs $port] || $role ni [dict get $arcs $port]} {
+                fail "lib $mode $corner: no $role arc from clk_core to $port"
+            }
+        }
+        if {$failures == $before} { puts "pass lib $mode $corner arcs: clk_core is a clock pin with checks and clock to output" }
     }
-    if {$failures == $before} { puts "pass lib $corner arcs: clk_core is a clock pin with checks and clock to output" }
 }
 
 # Corners against each other
 # Clock to output and clock insertion at zero load must fall from SS to TT to FF.
-set compared {clk_core m_axis_tvalid upd_valid s_axis_tready scan_out[0]}
-puts [format "%-16s %10s %10s %10s" "delay (ps)" SS TT FF]
-foreach port $compared {
-    set delays {}
-    foreach corner $corners {
-        set pin [get_lib_pins -quiet tfe_$corner/tfe/$port]
-        lappend delays [expr {$pin eq "" ? "" : [get_property $pin intrinsic_delay]}]
-    }
-    puts [format "%-16s %10s %10s %10s" $port {*}[lmap delay $delays { format %.1f $delay }]]
-    lassign $delays ss tt ff
-    if {"" in $delays || !($ss > $tt && $tt > $ff)} {
-        fail "lib $port: delays $delays are not falling from SS to FF"
+dict set compared func {clk_core m_axis_tvalid upd_valid s_axis_tready scan_out[0]}
+dict set compared shift {clk_core scan_out[0] scan_out[15]}
+foreach mode $modes {
+    puts [format "%-16s %10s %10s %10s" "delay $mode (ps)" SS TT FF]
+    foreach port [dict get $compared $mode] {
+        set delays {}
+        foreach corner $corners {
+            set pin [get_lib_pins -quiet tfe_${mode}_$corner/tfe/$port]
+            lappend delays [expr {$pin eq "" ? "" : [get_property $pin intrinsic_delay]}]
+        }
+        puts [format "%-16s %10s %10s %10s" $port {*}[lmap delay $delays { if {$delay eq ""} { string cat - } else { format %.1f $delay } }]]
+        lassign $delays ss tt ff
+        if {"" in $delays || !($ss > $tt && $tt > $ff)} {
+            fail "lib $mode $port: delays $delays are not falling from SS to FF"
+        }
     }
 }
 

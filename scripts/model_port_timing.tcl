@@ -7,10 +7,16 @@ set out $env(PORT_OUT)
 
 set sram_masters {fakeram_256x128 fakeram7_64x256}
 set kit_corner [string toupper $corner]
+
+# The sequential cells come from copies whose clock gates pass the clock
+# unconditionally, as in the libraries that sign-off reads. With the kit's
+# own views the timer stops the clock at every gate whose test enable is held
+# at 1, which leaves most chains untimed in the shift mode.
 set libs {}
 foreach vt {LVT RVT SLVT} {
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
-        lappend libs {*}[glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_${date}.lib*]
+        set folder [expr {$group eq "SEQ" ? $env(PORT_SEQ_DIR) : "$platform/lib/NLDM"}]
+        lappend libs {*}[glob $folder/asap7sc7p5t_${group}_${vt}_${kit_corner}_nldm_${date}.lib*]
     }
 }
 foreach master $sram_masters { lappend libs $platform/lib/NLDM/$master.lib }
