@@ -6,7 +6,7 @@
 include tools/sim.mk
 
 CHECK_DEF ?= $(firstword $(wildcard $(WORK)/final.def) $(WORK)/place.def)
-CHECKS := $(WORK)/checks
+CHECKS ?= $(WORK)/checks
 CELL_MODELS := $(CHECKS)/models/asap7_cells.v
 SRAM_MODELS := build/tb/models/fakeram_256x128.v tb/models/fakeram7_64x256.sv
 GATE_MODELS := $(CELL_MODELS) $(SRAM_MODELS)

@@ -5,11 +5,11 @@
 # their delays. CLOSURE_DEF names the routed layout, CLOSURE_SPEF_DIR its
 # parasitics (SS.spef, TT.spef, FF.spef), and CLOSURE_SIGNOFF the sign-off
 # report whose worst slacks the figures have to match within 2 ps, on the
-# layout that it read.
-CLOSURE := build/closure
+# layout that it read. Both default to the sign-off run of this lane count.
+CLOSURE ?= build/closure/lanes$(LANES)
 CLOSURE_DEF ?= $(WORK)/final.def
-CLOSURE_SPEF_DIR ?= build/signoff/tfe/parasitics
-CLOSURE_SIGNOFF ?= build/signoff/tfe/report.json
+CLOSURE_SPEF_DIR ?= $(SIGNOFF_OUT)/parasitics
+CLOSURE_SIGNOFF ?= $(SIGNOFF_OUT)/report.json
 CLOSURE_OUT ?= $(CLOSURE)
 CLOSURE_NCO_STEM ?= u_derotator.phase
 CLOSURE_LANE_STEM ?= u_lane.sum
@@ -35,10 +35,10 @@ closure_summary = python3 scripts/closure_summary.py --lanes $(LANES) --layout $
 .PHONY: closure-paths closure-paths-fails
 
 # The clock gates' clock-to-output arc is made unconditional, as in the
-# libraries that sign-off reads.
+# libraries that sign-off reads (unconditional_clock_gates in handoff.mk).
 $(CLOSURE)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 	@mkdir -p $(@D)
-	sed '/^ *timing_type : combinational/{n;s/^\( *\)when : "(ENA) + (!ENA \* SE)";$$/\1/}' $< > $@
+	$(unconditional_clock_gates)
 
 # A session runs again when the content of its inputs changes. A missing
 # layout or SPEF is left to the script, which stops on it.
@@ -101,7 +101,7 @@ closure-paths-fails: $(CLOSURE_OUT)/func-SS/paths.rpt
 # Tables of the synthesized netlist and of the layout after global placement,
 # placement, clock tree and routing. Each count but the netlist's and global
 # placement's is checked against the stage report of the flow.
-AREA := build/area
+AREA ?= build/area/lanes$(LANES)
 AREA_NETLIST ?= $(WORK)/synth/tfe.v
 AREA_GLOBAL ?= $(WORK)/gpl.def
 AREA_PLACED ?= $(WORK)/place.def
@@ -112,7 +112,7 @@ AREA_CLOCKED_REPORT ?= $(WORK)/cts.rpt
 AREA_ROUTED_REPORT ?= $(WORK)/eco.rpt
 AREA_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_R_1x_220121a.lef \
 	asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x128.lef fakeram7_64x256.lef)
-unit_area = python3 scripts/unit_area.py $(addprefix --lef ,$(AREA_LEFS))
+unit_area = python3 scripts/unit_area.py --lanes $(LANES) $(addprefix --lef ,$(AREA_LEFS))
 reported_cells = $$(sed -n 's/^cells \([0-9]*\) (taps and fill aside).*/\1/p' $(1))
 
 # $(call unit_area_table,NAME,LABEL,INPUT,STAGE_REPORT)
@@ -135,7 +135,8 @@ unit-area:
 	@cat $(foreach table,$(AREA_TABLES),$(AREA)/$(table).rst)
 
 # The script has to fail on a netlist with an unknown master, on a layout cut
-# short, on a cell whose name no rule knows and on a count off by one.
+# short, on a cell whose name no rule knows, on a count off by one and on a
+# lane count that the layout does not have.
 # $(call unit_area_fails,CASE,ARGUMENTS,MESSAGE)
 define unit_area_fails
 	@if $(unit_area) $(2) > $(AREA)/broken/$(1).log 2>&1; then echo "unit_area passed the broken input $(1)"; exit 1; fi
@@ -157,3 +158,4 @@ unit-area-fails:
 	$(call unit_area_fails,cut_short,$(AREA)/broken/cut_short.def,cut short)
 	$(call unit_area_fails,unnamed,$(AREA)/broken/unnamed.def,unassigned cell split1)
 	$(call unit_area_fails,miscount,--expect-cells $$(( $(call reported_cells,$(AREA_PLACED_REPORT)) + 1 )) $(AREA_PLACED),expected)
+	$(call unit_area_fails,lanes,--lanes $$(( $(LANES) + 2 )) $(AREA_PLACED),lane instances)

@@ -4,7 +4,7 @@
 # IR-drop run in IR_DIR, with widths and cuts from the routed DEF it read.
 # The default DEF is the sign-off's own export beside IR_DIR, because the
 # flow's final.def can be rebuilt while a sign-off runs.
-SUPPLY ?= build/supply
+SUPPLY ?= build/supply/lanes$(LANES)
 IR_DIR ?= $(SIGNOFF_OUT)/ir
 SUPPLY_DEF ?= $(dir $(IR_DIR))layout/final.def
 SUPPLY_REPORT ?= $(SUPPLY)/$(notdir $(IR_DIR)).rpt

@@ -463,7 +463,7 @@ def table(headings, rows, alignments, total=True):
     return "\n".join([rule, line(headings), rule] + body + [rule])
 
 
-def report(design, masters, classes, units, parts, macros, cone_units, counts, label, expected):
+def report(design, masters, classes, units, parts, macros, cone_units, counts, label, expected, lanes):
     rows = defaultdict(lambda: [0, 0.0, 0])
     flop_area = 0.0
     part_rows = defaultdict(lambda: [0, 0.0, 0])
@@ -501,6 +501,8 @@ def report(design, masters, classes, units, parts, macros, cone_units, counts, l
         raise Failure(f"the table holds {cells} cells, the design {counted}")
     if expected is not None and cells != expected:
         raise Failure(f"{cells} cells counted, {expected} expected")
+    if len(instances["lanes"]) != lanes:
+        raise Failure(f"registers in {len(instances['lanes'])} lane instances, LANES is {lanes}")
 
     order = [unit for unit, _ in UNITS] + CLASS_ORDER
     lines = []
@@ -510,7 +512,7 @@ def report(design, masters, classes, units, parts, macros, cone_units, counts, l
             count, group_area, flops = rows[group]
             body.append([group, f"{count:,}", f"{group_area:,.1f}", f"{flops:,}", f"{100 * count / cells:.1f}%"])
     body.append(["total", f"{cells:,}", f"{area:,.1f}", f"{sum(row[2] for row in rows.values()):,}", "100.0%"])
-    lines.append(f"Cells by unit, {label}")
+    lines.append(f"Cells by unit, {label}, LANES {lanes}")
     lines.append("")
     lines.append(table(["Unit", "Cells", "Area um2", "Flops", "Share of cells"], body, "lrrrr"))
     lines.append("")
@@ -557,6 +559,7 @@ def main():
     parser.add_argument("--lef", action="append", required=True, help="cell or macro LEF, repeated")
     parser.add_argument("--label", help="name of the design in the heading")
     parser.add_argument("--expect-cells", type=int, help="cell count that the flow reported, macros, taps and fill aside")
+    parser.add_argument("--lanes", type=int, required=True, help="lane count of the build")
     arguments = parser.parse_args()
     try:
         masters = read_lefs(arguments.lef)
@@ -565,7 +568,7 @@ def main():
         else:
             design = read_verilog(arguments.design)
         text = report(design, masters, *classify(design, masters),
-                      arguments.label or arguments.design, arguments.expect_cells)
+                      arguments.label or arguments.design, arguments.expect_cells, arguments.lanes)
     except Failure as failure:
         sys.exit(f"unit_area FAIL: {arguments.design}: {failure}")
     sys.stdout.write(text)
