@@ -481,6 +481,42 @@ no metal thickness, so no current per cross-section is given. The run record
 ``runs/supply-current.rst`` has the worst places by layer and how the shapes
 were matched.
 
+Power
+-----
+
+The sign-off's power check runs the workload test (``test=workload``) on the
+routed block in the func mode at SS, with the activity of that run, and
+``make power-groups`` divides its total by group. The SRAMs have no power
+model beyond their Liberty views, so the sign-off counts each SRAM at its
+Liberty power (3.10 to 3.11 mW) plus the 3 mW that its configuration adds,
+6.11 mW on average. For the cluster's budget each SRAM counts at the
+specification's 3 mW instead, and the other groups at the sign-off's
+figures.
+
+Leakage is not a group of its own. Each group's figure holds the leakage of
+its cells, and the SRAM group that of the SRAMs' Liberty views, so leakage is
+already in the total and must not be added to it. The sign-off's internal,
+switching and leakage power (31.80, 3.66 and 1.24 mW) add up to 36.70 mW,
+which is the total less the 21 mW that the configuration adds to the SRAMs.
+The budget keeps the 0.34 mW that the cells leak and replaces the SRAMs'
+0.90 mW with their 3 mW each.
+
+The LANES 6 figures are from run signoff-l6-6 (routed DEF with sha256
+c0947d99), in mW. The LANES 8 column will be filled from the sign-off run of
+the LANES 8 layout (``make power-groups LANES=8``), which has not been built
+yet.
+
+================  ==============  ================  ==============  ================
+Group             LANES 6 budget  LANES 6 sign-off  LANES 8 budget  LANES 8 sign-off
+================  ==============  ================  ==============  ================
+clock tree                  3.74              3.74  not run         not run
+registers                   9.48              9.48  not run         not run
+logic                       1.74              1.74  not run         not run
+SRAMs (7)                  21.00             42.74  not run         not run
+total                      35.96             57.70  not run         not run
+of which leakage            0.34              1.24  not run         not run
+================  ==============  ================  ==============  ================
+
 GDS and SRAMs
 -------------
 

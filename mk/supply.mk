@@ -1,4 +1,4 @@
-# Current in the supply grid from the sign-off's static IR-drop run; included by the Makefile
+# Current in the supply grid and power by group, from the sign-off run of the lane count; included by the Makefile
 
 # Current density per layer, via and pin from the branch currents of the
 # IR-drop run in IR_DIR, with widths and cuts from the routed DEF it read.
@@ -9,8 +9,8 @@ IR_DIR ?= $(SIGNOFF_OUT)/ir
 SUPPLY_DEF ?= $(dir $(IR_DIR))layout/final.def
 SUPPLY_REPORT ?= $(SUPPLY)/$(notdir $(IR_DIR)).rpt
 SUPPLY_TECH_LEF := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-SUPPLY_MACRO_LEFS := $(foreach macro,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))'),\
-	$(PLATFORM_DIR)/lef/$(macro).lef)
+SRAM_MASTERS := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["macros"]))')
+SUPPLY_MACRO_LEFS := $(foreach macro,$(SRAM_MASTERS),$(PLATFORM_DIR)/lef/$(macro).lef)
 supply_current = python3 scripts/supply_current.py --ir $(1) --def $(SUPPLY_DEF) --tech-lef $(SUPPLY_TECH_LEF) \
 	$(addprefix --macro-lef ,$(SUPPLY_MACRO_LEFS))
 
@@ -58,4 +58,44 @@ supply-current-fails:
 		grep -q "$${case#*:}" $(SUPPLY_BROKEN)/$$name.log \
 			|| { echo "supply_current failed $$name for another reason"; tail -3 $(SUPPLY_BROKEN)/$$name.log; exit 1; }; \
 		echo "supply_current fails $$name as it should: $$(grep -m1 "$${case#*:}" $(SUPPLY_BROKEN)/$$name.log)"; \
+	done
+
+# Power by group
+# The clock tree, registers, logic and SRAMs from the sign-off's power check,
+# with the SRAMs also at the specification's power, which is the figure for
+# the cluster's budget. Sign-off counts each SRAM at its Liberty power plus
+# the configuration's own figure, about twice the specification's.
+POWER ?= build/power/lanes$(LANES)
+POWER_REPORT ?= $(SIGNOFF_OUT)/report.json
+POWER_INSTANCES ?= $(dir $(POWER_REPORT))power/instances.tsv
+# The specification's power of one SRAM (mW)
+SRAM_POWER_MW := 3
+power_groups = python3 scripts/power_groups.py --lanes $(LANES) --masters $(SRAM_MASTERS) --sram-mw $(SRAM_POWER_MW)
+
+.PHONY: power-groups power-groups-fails
+power-groups:
+	$(power_groups) --report $(POWER_REPORT) --instances $(POWER_INSTANCES) --out $(POWER)/groups.rst
+
+# The table has to fail on a missing report, on a report without the clock
+# tree's figure, on groups that no longer add up to the total and on a
+# missing instance list.
+POWER_BROKEN := $(POWER)/broken
+power-groups-fails:
+	@mkdir -p $(POWER_BROKEN)
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+		del report["checks"]["power"]["figures"]["clock_power_mw"]; json.dump(report, open(sys.argv[2], "w"))' \
+		$(POWER_REPORT) $(POWER_BROKEN)/no_clock.json
+	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
+		report["checks"]["power"]["figures"]["sequential_power_mw"]["value"] *= 2; json.dump(report, open(sys.argv[2], "w"))' \
+		$(POWER_REPORT) $(POWER_BROKEN)/registers_doubled.json
+	@for case in missing_report:'cannot read $(POWER_BROKEN)/none.json' no_clock:'power figure clock_power_mw missing' \
+		registers_doubled:'the groups add up to' missing_instances:'cannot read $(POWER_BROKEN)/none.tsv'; do \
+		name=$${case%%:*}; report=$(POWER_BROKEN)/$$name.json; instances=$(POWER_INSTANCES); \
+		if [ $$name = missing_report ]; then report=$(POWER_BROKEN)/none.json; fi; \
+		if [ $$name = missing_instances ]; then report=$(POWER_REPORT); instances=$(POWER_BROKEN)/none.tsv; fi; \
+		if $(power_groups) --report $$report --instances $$instances --out $(POWER_BROKEN)/$$name.rst \
+			> $(POWER_BROKEN)/$$name.log 2>&1; then echo "power_groups passed the broken input $$name"; exit 1; fi; \
+		grep -q "$${case#*:}" $(POWER_BROKEN)/$$name.log \
+			|| { echo "power_groups failed $$name for another reason"; cat $(POWER_BROKEN)/$$name.log; exit 1; }; \
+		echo "power_groups fails $$name as it should: $$(cat $(POWER_BROKEN)/$$name.log)"; \
 	done
