@@ -126,11 +126,13 @@ layout-picture: $(WORK)/final.odb
 # sign-off leaves to the project. Every check runs, and the target fails if
 # any of them failed.
 SIGNOFF_OUT ?= build/signoff/tfe-lanes$(LANES)
-OWN_CHECKS := clock-check scan-sim reset-sim reset-sim-random slvt-check
+OWN_CHECKS := clock-check scan-sim reset-sim reset-sim-random slvt-check layout-checks closure-paths unit-area \
+	supply-current power-groups handoff-check $(if $(filter 8,$(LANES)),abstract-check)
+SIGNOFF_ARGS ?=
 signoff: $(WORK)/final.gds
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@failed=; \
-	signoff run signoff/tfe.toml -D lanes=$(LANES) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || failed=" sign-off"; \
+	signoff run signoff/tfe.toml -D lanes=$(LANES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || failed=" sign-off"; \
 	grep -E '^(PASS|FAIL|OPEN|N/A)|^SIGNOFF' $(SIGNOFF_OUT).log; \
 	for check in $(OWN_CHECKS); do \
 		$(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
@@ -152,6 +154,12 @@ LAYOUT_DEF ?= $(WORK)/$(LAYOUT_STAGE).def
 layout-check: $(WORK)/$(LAYOUT_STAGE).odb
 	LAYOUT_DEF=$(LAYOUT_DEF) LAYOUT_STAGE=$(LAYOUT_STAGE) LAYOUT_LANES=$(LANES) \
 		openroad -no_init -no_splash -exit -threads 4 scripts/check_layout.tcl | grep -E '^(pass|FAIL|OPEN|layout)' 
+
+# Floorplan and placement of one lane count, as make signoff runs them
+.PHONY: layout-checks
+layout-checks:
+	$(MAKE) --no-print-directory layout-check LAYOUT_STAGE=floorplan
+	$(MAKE) --no-print-directory layout-check LAYOUT_STAGE=gpl
 
 # The check has to fail on a copy with a macro turned back to R0 and on one
 # with an egress pin moved to the west edge.

@@ -33,7 +33,7 @@ SCAN_ENABLE = "scan-enable tree"
 PORT_BUFFERS = "port buffers"
 TIES = "tie cells"
 NAMED_CLASSES = [
-    (CLOCK_TREE, re.compile(r"^(clkbuf_|clk_trunk_buffer_\d+$)")),
+    (CLOCK_TREE, re.compile(r"^(clkbuf_|clk_trunk_buffer_\d+$|clk_sram_buffer_\d+$)")),
     (PORT_BUFFERS, re.compile(r"^(input|output)\d+$")),
     ("scan flop data inverters", re.compile(r"_d_inv$")),
     ("repair buffers", re.compile(r"^rebuffer\d+$")),

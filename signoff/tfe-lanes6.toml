@@ -1,2 +1,5 @@
 # six lanes, the default build
 design = "design.json"
+
+[power]
+workload = "test=workload"

@@ -33,9 +33,6 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops replace the flops after the floorplan and are stitched by location after global placement"
 
-[power]
-workload = "test=workload"
-
 # outline fixed at RTL freeze: 53% of the frozen netlist's cells and macros, 1.5:1
 [[goal]]
 figure = "core_width_um"
