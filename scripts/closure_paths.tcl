@@ -164,6 +164,30 @@ if {[catch {
                 report_checks -path_delay $side -from $reload -to $pins -format full -digits 4 >> $report
             }
         }
+
+        # Long wires of the known risks: the sample broadcast from the capture
+        # SRAMs through the reader and derotator to every interpolator and
+        # lane, and the replica bank mux with its fan-out to every lane. Each
+        # hop is timed into its capturing registers.
+        set risks {
+            capture_read     {^u_capture\.rd_data\[}
+            capture_reader   {^u_sample_reader\.word\[}
+            interpolators    {^g_interpolator\[[0-9]+\]\.u_interpolator\.window_[iq]\[3\]}
+            lane_samples     {^g_lane\[[0-9]+\]\.u_lane\.sample_[iq]\[}
+            bank_mux         {^u_replica\.rep_data\[}
+            lane_codes       {^g_lane\[[0-9]+\]\.u_lane\.code\[}
+        }
+        foreach {name pattern} $risks {
+            set cells [registers $pattern]
+            set pins [data_pins $cells]
+            section risk $name registers [llength $cells] data_pins [llength $pins]
+            note pattern $pattern
+            if {![llength $pins]} continue
+            foreach side {max min} {
+                section path $name $side worst
+                report_checks -path_delay $side -to $pins -format full -digits 4 >> $report
+            }
+        }
     }
 
     section end

@@ -18,6 +18,16 @@ KINDS = ("SRAM read", "SRAM write", "sample broadcast", "replica mux", "derotato
          "lane multiply", "NCO phase", "lane accumulate", "port", "scan", "scan from port", "scan to port", "other")
 MODULES = {"state_port": "tfe_state", "stream_clock_gate": "tfe_clock_gate", "post_clock_gate": "tfe_clock_gate"}
 
+# Hops of the sample broadcast and the replica mux, as closure_paths.tcl names them
+RISKS = {
+    "capture_read": "capture SRAMs to their read register",
+    "capture_reader": "capture read register to the sample reader",
+    "interpolators": "derotator to every interpolator",
+    "lane_samples": "interpolators to every lane",
+    "bank_mux": "replica banks through the bank mux",
+    "lane_codes": "replica mux to every lane",
+}
+
 PIN_LINE = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+([v^])\s+(\S+)\s+\((\S+)\)\s*$")
 EDGE_LINE = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+clock (\S+) \((rise|fall) edge\)\s*$")
 ARRIVAL_LINE = re.compile(r"^\s*(-?\d+\.\d+)\s+data arrival time\s*$")
@@ -197,6 +207,25 @@ def read_run(folder, loops_expected, lanes):
                         raise ReportError(f"{report}: {name} holds {len(paths)} paths, one expected")
                     entry[side, which] = check_cycle(paths[0], side, run, f"{report}, {name}")
             run["loops"][group] = entry
+    run["risks"] = {}
+    if loops_expected:
+        for group in RISKS:
+            header = [name for name in found if name.startswith(f"risk {group} ")]
+            if not header:
+                raise ReportError(f"{report}: risk {group} missing")
+            counts = dict(zip(header[0].split()[2::2], map(int, header[0].split()[3::2])))
+            if not counts.get("registers") or not counts.get("data_pins"):
+                raise ReportError(f"{report}: risk {group} matched no register ({header[0]})")
+            entry = {"counts": counts}
+            for side in ("max", "min"):
+                name = f"path {group} {side} worst"
+                if name not in found:
+                    raise ReportError(f"{report}: section {name} missing")
+                paths = parse_paths(found[name], f"{report}, {name}")
+                if len(paths) != 1:
+                    raise ReportError(f"{report}: {name} holds {len(paths)} paths, one expected")
+                entry[side] = check_cycle(paths[0], side, run, f"{report}, {name}")
+            run["risks"][group] = entry
     return run
 
 
@@ -336,6 +365,22 @@ def main():
             out.append(f"- {group} setup: {excerpt(entry['max', 'worst'])}")
             out.append(f"- {group} setup reload: {excerpt(entry['max', 'reload'])}")
             out.append(f"- {group} hold: {excerpt(hold_run['loops'][group]['min', 'worst'])}")
+        out.append("")
+
+    # Known risks
+    risk_runs = [run for run in runs if run["risks"]]
+    if risk_runs:
+        setup_run = by_corner.get((risk_runs[0]["mode"], "SS"), risk_runs[0])
+        hold_run = by_corner.get((risk_runs[0]["mode"], "FF"), risk_runs[-1])
+        title = f"Sample broadcast and replica mux ({setup_run['mode']} setup {setup_run['corner']}, hold {hold_run['corner']}; ps)"
+        out += [title, "-" * len(title), ""]
+        rows = []
+        for group, entry in setup_run["risks"].items():
+            hold = hold_run["risks"][group]
+            rows.append([group, RISKS[group], entry["counts"]["registers"], f"{entry['max']['slack']:.1f}",
+                         f"{hold['min']['slack']:.1f}", entry["max"]["start"]])
+        out += table(["Group", "Hop", "Registers", "Setup", "Hold", "Worst setup from"], rows)
+        out.append("Every path above is timed in the clock's own group over one full period.")
         out.append("")
 
     # Worst path of each kind
