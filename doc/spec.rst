@@ -415,6 +415,13 @@ bring the routed block to 59,523. In all, 52,275 routed cells (88%) are the
 units' own and 7,248 (12%) were added by the layout flow, of which hold and
 repair buffers make up 4,580.
 
+These are release 1.0's figures. With the SRAM clock buffers and the lower
+slew target of the clock tree (section Clocking and reset) the head's LANES 6
+layout holds 59,762 routed cells of 8,922.9 um2, 440 of them in the clock
+tree, and the LANES 8 layout 62,542 of 9,329.5 um2, 466 in the clock tree,
+with 8,234 synthesized cells in the eight lanes (``make unit-area`` on the
+layouts of runs tfe-lanes6 and tfe-lanes8).
+
 Clocking and reset
 ------------------
 
@@ -453,7 +460,7 @@ the two capture SRAMs on one leaf with 50 ingress flops took those flops to
 57.9 ps of clock slew at TT against the sign-off's limit of 60 ps. The tree
 builder now aims its leaves at 50 ps, estimated from placement, instead of
 60. Routed and extracted, the worst clock pin then reads 35.6 ps at TT at
-LANES 6 and 35.9 ps at LANES 8 (trial builds exp6 and l8_timing), which
+LANES 6 and 35.9 ps at LANES 8 (runs tfe-lanes6 and tfe-lanes8), which
 leaves about 24 ps for what a later change to the placement can add.
 
 The reset is synchronous. ``rst_core_n`` is registered at the port and once
@@ -621,11 +628,11 @@ extra lanes add 391 um2 of cells at the floorplan (7,800.8 to 8,191.8 um2),
 so the frozen core starts at 54.1% instead of 53%. That misses the
 specification's starting utilization by 1.1 points and stands as an open item
 of the layout check. Routed, the cells fill 57.9% of the core with the
-SRAMs, against 56.7% at LANES 6.
+SRAMs, against 56.7% at LANES 6 (runs tfe-lanes8 and tfe-lanes6).
 
 Nothing is fenced, and the lanes follow their data as at LANES 6. The
-register centroids of the placed trial builds (exp6 and lanes8, ``place``
-stage) put the interpolators west of the lanes (x 42 to 78 um), next to the
+register centroids at the ``place`` stage of the layouts of runs
+tfe-lanes6 and tfe-lanes8 put the interpolators west of the lanes (x 42 to 78 um), next to the
 sample reader and derotator that feed them from the capture pair, and the
 discriminator east of them (x 144 to 149 um), where the sum bus is short. The
 lanes stand in one column below the replica pairs whose mux feeds them all.

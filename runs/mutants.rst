@@ -44,3 +44,23 @@ copies of the first two pass all twelve runs.
 - ``~wb_seed_hold`` stuck at 1 in the state port's write-back enable: it only
   changes what a read of a user in mid-job returns in a short window, and the
   interface leaves that order free.
+
+Eight-lane derivative
+---------------------
+
+The whole sign-off of the derivative (run tfe-lanes8) draws its own mutants
+from the LANES 8 RTL and runs the same twelve runs on the LANES 8 cases. It
+catches 28 of 30 and 15 of 20 in control logic, against bars of 26 and 14.
+The testbench is locked for the derivative, so no run was added. Four of the
+seven survivors are the LANES 6 survivors above (``grid_step``,
+``prefetch_reading``, ``job_accept``, ``~wb_seed_hold``). The other three are
+of the same kinds:
+
+- A lane's ``product_valid`` reset value inverted (lane 3) and a lane's
+  ``sample_valid`` reset stuck off (lane 6): both flags reload from the
+  replica's valid bits, which reset clears, within two cycles of the 4-cycle
+  minimum reset, and no job starts before the reset ends.
+- The sample reader's ``active`` stuck at 1 as the enable of its counters:
+  ``issued``, ``sample_index`` and the capture read address then count on
+  while no job streams, but the read enable stays low, and the next start
+  loads all three again. Only the idle SRAM's address pins change.

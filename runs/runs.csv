@@ -19,3 +19,8 @@ elec-1,6,final,43.2,0.0,5627.3,4.0,0,0,59523,8919.8,1c15bb5,"electrical and slac
 signoff-l6-6,6,final,43.2,0.0,5627.3,4.0,0,0,59523,8919.8,1c15bb5,"SIGNOFF PASS, recorded",egress-reset-rebuild.rst
 release-1.0,6,final,43.2,0.0,5627.3,4.0,0,0,59523,8919.8,0d8fd8f,"make signoff from a fresh clone: SIGNOFF PASS, own checks pass",release-1.0.rst
 release-1.0-bars,6,final,43.2,0.0,5627.3,4.0,0,0,59523,8919.8,0d8fd8f,"signoff --release on the release build: SIGNOFF PASS",release-1.0.rst
+exp6,6,final,28.6,0.0,5623.4,7.9,0,,59762,8922.9,7fa93aa,"trial build, slack, clocks and electrical only: pass, clock slew 35.6 ps",lanes8-derivative.rst
+l8_timing,8,final,31.3,0.0,5586.5,8.0,0,,62542,9329.5,7fa93aa,"trial build, slack, clocks and electrical only: pass, clock slew 35.9 ps",lanes8-derivative.rst
+tfe-lanes8-1,8,final,31.3,0.0,5586.5,8.0,0,,62542,9329.5,52a82c1,"whole sign-off: power and ir ERROR (workload named the LANES 6 run), stopped after placement",lanes8-derivative.rst
+tfe-lanes8,8,final,31.3,0.0,5586.5,8.0,0,0,62542,9329.5,2ee7c55,"make signoff LANES=8: SIGNOFF PASS, recorded, own checks pass",lanes8-derivative.rst
+tfe-lanes6,6,final,28.6,0.0,5623.4,7.9,0,0,59762,8922.9,2ee7c55,"make signoff: SIGNOFF PASS, recorded, own checks pass",lanes8-derivative.rst

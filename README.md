@@ -7,57 +7,72 @@ each user's DMRS against its replica at a grid of quarter-sample delays, and
 closes a second-order timing loop and a second-order frequency loop per user.
 Updates go to the uplink demodulator and records to the L1 controller. It is a
 flat ASAP7 block clocked by `clk_core` at 1105.92 MHz (904.2 ps), with seven
-SRAM macros and six correlator lanes (`LANES` = 6).
+SRAM macros. It is built with six correlator lanes (`LANES` = 6, release 1.0
+and the default) or eight (the derivative, `make ... LANES=8`), in the same
+outline and with the same pins, so that either drops into the same instance
+slot.
 
-![Routed block, LANES 6: SRAM band along the north edge, logic below](doc/layout.png)
+![Routed block, LANES 6 (run tfe-lanes6): SRAM band along the north edge, logic below](doc/layout.png)
 
-Release 1.0 is commit 0d8fd8f. A fresh clone of it builds the
-block from RTL to GDS with `make signoff` and passes the whole sign-off
-(SIGNOFF PASS, 29 checks) and the project's own checks, with every figure
-equal to those below, and the sign-off's release bars pass on the same build
-(run record `runs/release-1.0.rst`).
+## Releases
 
-The routed block passes the sign-off command (SIGNOFF PASS, run signoff-l6-6
-on commit 1c15bb5, recorded in `runs/signoff.csv`), and the project's own
-checks pass. The RTL is frozen (run record `runs/rtl-freeze.rst`). One change
-came after the freeze, so that `m_axis_tlast` and `m_axis_tuser` are known
-after reset (`runs/egress-reset-rebuild.rst`). The
-table gives each target of the specification against the measured figure and
-the run that gave it.
+| Release | Commit | Lane counts | Verdict | Record |
+|---|---|---|---|---|
+| 1.0 | 0d8fd8f | 6 | SIGNOFF PASS, own checks pass, release bars pass | `runs/release-1.0.rst` |
 
-| Target | Limit | Measured | Run |
-|---|---|---|---|
-| Setup, func, SS (904.2 ps, 27 ps uncertainty, 5% OCV) | WNS >= 0 | +43.2 ps (TT +196.9, FF +247.2) | signoff-l6-6 |
-| Setup, shift, SS (10 ns) | WNS >= 0 | +5,627.3 ps | signoff-l6-6 |
-| Hold, FF (8 ps uncertainty) | WNS >= 0 | +4.0 ps, `scan_in[7]` into its chain's first flop (SS +25.3, TT +16.0) | signoff-l6-6, `runs/closure-paths.rst` |
-| NCO phase accumulate in one cycle, no exception | met | +75.9 ps setup at SS, +44.3 ps hold at FF | `make closure-paths` on signoff-l6-6's layout |
-| Each lane's accumulate with reload in one cycle, no exception | met | worst lane +81.9 ps setup at SS, +26.9 ps hold at FF | `make closure-paths` on signoff-l6-6's layout |
-| One user's DMRS job (`bench_user_cycles`) | 560 cycles | 519 | signoff-l6-6, test=workload |
-| 64 users in one symbol (`bench_symbol_cycles`) | 39,456 cycles | 33,540 | signoff-l6-6, test=workload |
-| Insertion delay, clock pin to every flop and SRAM | 350 ps | 233.7 ps at SS, 184.4 ps at TT, 158.5 ps at FF | `make clock-check` on signoff-l6-6's layout |
-| Clock skew | 80 ps | 15.7 ps at SS, 15.7 ps at TT, 16.6 ps at FF | `make clock-check` on signoff-l6-6's layout |
-| SLVT share | at most 25% of cells | 4.8% | `make slvt-check` on signoff-l6-6's layout |
-| Static IR drop, SRAMs at 3 mW | 2% per rail | 1.36% (the sign-off adds the 3 mW to each SRAM's Liberty power) | signoff-l6-6 |
-| Placed cells | about 50,000 | 56,630 placed, 59,523 routed (LANES 6, the nearest of 6, 7 and 8); breakdown by unit in the specification | signoff-l6-6, `make unit-area` |
-| Utilization at the start | 53% | 53.0% at floorplan, 56.8% routed | lanes-trial, signoff-l6-6 |
-| Outline | about 1.5:1, long side east-west | core 225.342 x 149.040 um (1.51:1), die 34,398 um2 (goal at most 34,400), fixed at RTL freeze | rtl-freeze, signoff-l6-6 |
-| Pins | ingress west, egress east, scan south, clock at the southwest corner | as stated | `make layout-check` |
-| Signal layers | M1 to M7, supply on M8 and M9 | as stated | signoff-l6-6 (routing) |
-| Coverage | 90% of lines and branches | 99.3% and 96.1% | signoff-l6-6 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | signoff-l6-6 |
-| Scan shift through all 16 chains | every chain intact, balanced within 10% | pass | `make scan-sim` |
-| Four-state reset, no control output unknown | pass | pass, `m_axis_tlast` and `m_axis_tuser` judged too, also from three random starts | `make reset-sim`, `make reset-sim-random` |
-| Timing models against the routed block | agree with flat timing | every port group within 0.5 ps at SS, TT and FF (tolerance 3 ps) | `make handoff-check` |
+Each release is named by its commit, and a fresh clone of that commit
+rebuilds its figures with `make signoff`. Release 1.0 stays as it was. Since then the pins are read from a
+pin file at release 1.0's positions, each SRAM has its own clock buffer and
+the clock tree aims at a lower slew, so the head's LANES 6 figures differ a
+little from release 1.0's (both stand in `runs/signoff.csv`, under
+`tfe-lanes6` and `tfe`).
 
-The placed cell count lies 13% above the plan's 50,000 (19% once routed) even
-at six lanes, the smallest count accepted, and the synthesized netlist alone
-holds 53,588 cells. Nothing was added or cut to reach a size. Figures that touch the SRAMs
-rest on their typical-only views and are estimates, and the DRC deck reads a
-sample of the die. The hold margin at FF is thin (+4.0 ps) and the clock slew
-at TT reads 57.9 ps against its limit of 60 ps.
+## Targets
 
-What stays open, none of it a failing check:
+Both lane counts pass the sign-off command at the head (SIGNOFF PASS, runs
+tfe-lanes6 and tfe-lanes8, recorded in `runs/signoff.csv`) and the project's
+own checks. The table gives each target of the specification against the
+measured figure of each build and the run or check that gave it. The
+derivative's run record is `runs/lanes8-derivative.rst`.
 
+| Target | Limit | LANES 6 | LANES 8 | Run |
+|---|---|---|---|---|
+| Setup, func, SS (904.2 ps, 27 ps uncertainty, 5% OCV) | WNS >= 0 | +28.6 ps (TT +192.8, FF +243.1) | +31.3 ps (TT +159.6, FF +221.4) | tfe-lanes6, tfe-lanes8 |
+| Setup, shift, SS (10 ns) | WNS >= 0 | +5,623.4 ps | +5,586.5 ps | tfe-lanes6, tfe-lanes8 |
+| Hold, FF (8 ps uncertainty) | WNS >= 0 | +7.9 ps (SS +25.6, TT +15.6) | +8.0 ps (SS +24.5, TT +15.9) | tfe-lanes6, tfe-lanes8 |
+| NCO phase accumulate in one cycle, no exception | met | +71.7 ps setup at SS, +41.6 ps hold at FF | +94.6 ps setup at SS, +44.6 ps hold at FF | `make closure-paths` |
+| Each lane's accumulate with reload in one cycle, no exception | met | worst lane +90.9 ps setup at SS, +27.4 ps hold at FF | worst lane +86.2 ps setup at SS, +28.4 ps hold at FF | `make closure-paths` |
+| Sample broadcast and replica bank mux (known risks) | met | +275.5 ps setup at SS, +20.1 ps hold at FF, worst hops | +339.0 ps setup at SS, +16.2 ps hold at FF, worst hops | `make closure-paths` |
+| One user's DMRS job (`bench_user_cycles`) | 560 cycles | 519 | 519 | tfe-lanes6, tfe-lanes8, test=workload |
+| 64 users in one symbol (`bench_symbol_cycles`) | 39,456 cycles | 33,540 | 33,582 | tfe-lanes6, tfe-lanes8, test=workload |
+| Insertion delay, clock pin to every flop and SRAM | 350 ps | 248.5 ps at SS, 195.1 at TT, 168.6 at FF | 233.9 ps at SS, 184.3 at TT, 159.1 at FF | `make clock-check` |
+| Clock skew | 80 ps | 15.6 ps at SS, 14.7 at TT, 16.6 at FF | 16.0 ps at SS, 16.3 at TT, 18.2 at FF | `make clock-check` |
+| Clock slew at the registers (sign-off limit at TT) | 60 ps | 35.6 ps (release 1.0: 57.9) | 35.9 ps | tfe-lanes6, tfe-lanes8 |
+| SLVT share | at most 25% of cells | 5.1% | 5.9% | `make slvt-check` |
+| Static IR drop, SRAMs at 3 mW | 2% per rail | 1.41% | 1.37% | tfe-lanes6, tfe-lanes8 |
+| Power (workload, SS) | no limit | 57.9 mW, 36.1 mW with each SRAM at 3 mW | 58.7 mW, 36.9 mW with each SRAM at 3 mW | `make power-groups` |
+| Placed cells | about 50,000 | 56,630 placed, 59,762 routed | 59,786 placed, 62,542 routed | tfe-lanes6, tfe-lanes8, `make unit-area` |
+| Utilization at the start | 53% | 53.0% at floorplan, 56.7% routed | 54.1% at floorplan (open), 57.9% routed | `make layout-check`, tfe-lanes8 |
+| Outline | about 1.5:1, long side east-west | core 225.342 x 149.040 um (1.51:1), die 34,398 um2 (goal at most 34,400) | the same | tfe-lanes6, tfe-lanes8 |
+| Pins | ingress west, egress east, scan south, clock at the southwest corner | as stated | the same pins, abstracts equal | `make layout-check`, `make abstract-check` |
+| Signal layers | M1 to M7, supply on M8 and M9 | as stated | as stated | tfe-lanes6, tfe-lanes8 (routing) |
+| Coverage | 90% of lines and branches | 99.3% and 96.1% | 99.3% and 96.1% | tfe-lanes6, tfe-lanes8 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 28 of 30, 15 of 20 | tfe-lanes6, tfe-lanes8 |
+| Scan shift through all 16 chains | every chain intact, balanced within 10% | pass, chains of 754 to 755 | pass, chains of 780 to 781 | `make scan-sim` |
+| Four-state reset, no control output unknown | pass | pass, also from three random starts | pass, also from three random starts | `make reset-sim`, `make reset-sim-random` |
+| Timing models against the routed block, func and shift | agree with flat timing | every port group within 0.5 ps | every port group within 0.5 ps | `make handoff-check` |
+
+The placed cell count lies 13% above the plan's 50,000 at six lanes, the
+smallest count accepted, and 20% above at eight. Nothing was added or cut to
+reach a size. Figures that touch the SRAMs rest on their typical-only views
+and are estimates, and the DRC deck reads a sample of the die.
+
+What stays open:
+
+- The derivative starts at 54.1% utilization in the frozen outline, against
+  the specification's 53% (open in `signoff/pending` as an item of the
+  layout check). The outline cannot grow, because the SoC's instance slots
+  are fixed.
 - The DRC deck reads a sample of the die, so markers outside its windows are
   not seen.
 - The SRAMs have typical-only views, so every timing and power figure that
@@ -65,28 +80,30 @@ What stays open, none of it a failing check:
 - The kit has one set of RC rules, so the three SPEF corners are one
   extraction, and it gives no metal thickness or electromigration rule, so
   the supply current is reported per um of width and not judged.
-- The timing models cover the func mode only.
-- Five mutants survive the testbench, listed with their reasons in
-  `runs/mutants.rst`.
+- Some mutants survive the testbench at each lane count (five at LANES 6,
+  seven at LANES 8), listed with their reasons in `runs/mutants.rst`. The
+  testbench is locked for the derivative, so none got a new run.
 - Data symbols next to a DMRS move the frequency reading by up to 7 Hz in the
   model (specification, section Known properties).
+- Nothing at the ports tells the two builds apart, and a few results depend
+  on the lane count (TFE interface, opening section).
 
-No item is open in `signoff/pending` or `tb/pending`. `make handoff` writes
-the views for cluster integration into `build/handoff/` (GDS, abstract LEF
-with its supply pins, netlist, SPEF and a Liberty timing model per corner,
-SDC per mode), and `make handoff-check` reads them back and compares each
-model with flat timing of the routed block. The GDS holds the SRAMs as black
-boxes of their LEF, and the three SPEF files are one extraction, since the
-kit has one set of RC rules. `doc/integration.rst` gives what the cluster
-needs, including the current in the supply grid (`make supply-current`).
+`make handoff` writes the views for cluster integration into
+`build/handoff/lanes6/` (`LANES=8`: `build/handoff/lanes8/`): GDS, abstract
+LEF with its supply pins, netlist, SPEF, a Liberty timing model per mode
+and corner, and SDC per mode. `make handoff-check` reads them back and
+compares each model with flat timing of the routed block. The GDS holds the
+SRAMs as black boxes of their LEF. `doc/integration.rst` gives what the
+cluster needs for both builds, including power by group and the current in
+the supply grid.
 
 ## Documents
 
-- `doc/spec.rst`: the specification, with the schedule, arithmetic, floorplan and clocking.
+- `doc/spec.rst`: the specification, with the schedule, arithmetic, floorplan, clocking and the eight-lane derivative.
 - `doc/interface.rst`: ports, packets, replies, records, updates, reset and the outcome of requests that meet.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
-- `doc/integration.rst`: the hand-off views, pins, clock, reset, supply and scan at the block boundary.
-- `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`), a record of each run that decided something, and the release record (`runs/release-1.0.rst`).
+- `doc/integration.rst`: the hand-off views, pins, clock, reset, supply, power and scan at the block boundary, for both lane counts.
+- `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`), a record of each run that decided something, and the release records (`runs/release-1.0.rst`).
 
 ## Building and testing
 
@@ -98,18 +115,25 @@ It runs the model tests, the sign-off command on the RTL and testbench
 (lock, design, bench, coverage and mutants), the flow through global
 placement with its checks, the layout check and its failing copies, the
 equivalence check of the placed netlist against the RTL, and the early
-sign-off on the placed layout. `make signoff` builds the block from a clean
-checkout to GDS and runs the whole sign-off and the project's own checks
-(clock insertion and skew, scan shift, four-state reset from unknown and
-from random states, SLVT share). `make place` builds the layout through
-detailed placement, and `make -f tb/Makefile verilator` runs the testbench
-alone. `make -C model cases` regenerates the test cases in `tests/cases/`
-from the C model. On the routed block, `make closure-paths` reports the
-worst paths and the one-cycle loops by mode and corner, `make unit-area`
-counts cells and area by unit, `make supply-current` gives the current in
-the supply grid from the last sign-off run, and `make handoff-check` reads
-the hand-off views back. Each of these checks has a `-fails` target that
-shows it failing on broken inputs.
+sign-off on the placed layout, and then for the derivative the lock, design
+and bench checks, the flow through global placement with its checks, the
+equivalence check and the early sign-off. `make signoff` builds the block
+from a clean checkout to GDS and runs the whole sign-off and the project's
+own checks: clock insertion and skew, scan shift, four-state reset from
+unknown and from random states, SLVT share, the layout checks, closure
+paths, area by unit, supply current, power by group and the hand-off views
+with their read-back. `make signoff LANES=8` does the same for the
+derivative and also compares its abstract with LANES 6's
+(`make abstract-check`). `make place` builds the layout through detailed
+placement, and `make -f tb/Makefile verilator` runs the testbench alone.
+`make -C model cases` regenerates the test cases in `tests/cases/` (and
+`tests/cases/lanes8/` with `LANES=8`) from the C model. On the routed block,
+`make closure-paths` reports the worst paths, the one-cycle loops and the
+hops of the sample broadcast and replica mux by mode and corner,
+`make unit-area` counts cells and area by unit, `make supply-current` and
+`make power-groups` read the last sign-off run, `make clock-slews` lists the
+clock pins by slew, and `make handoff-check` reads the hand-off views back.
+Each check has a `-fails` target that shows it failing on broken inputs.
 
 The project needs the `signoff` command (the project's sign-off), a
 synthesis tool, a placer and router, a simulator and an equivalence checker,
