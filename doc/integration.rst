@@ -9,13 +9,66 @@ clock spine. These notes give what the cluster needs to place, route, time
 and power the block. The ports and their protocols are specified in the TFE
 interface document.
 
+Six lanes and eight
+-------------------
+
+Release 1.0 of the block has six correlator lanes (``LANES`` 6) and the
+derivative has eight (``LANES`` 8), and either build fits the same instance
+slot. The two share the outline, every signal pin, the supply pins, the clock
+pin, the SRAM band, the ports and their protocols, the list of views and the
+constraints. ``make abstract-check`` compares the two abstracts shape for
+shape, and on the views of the two runs below it printed::
+
+    pass abstracts: outline, 210 pins (22 supply shapes) and obstructions equal
+
+Nothing at the ports reads the lane count back, so the controller must know
+which build it talks to. The TFE interface document lists the results that
+depend on it. Inside the block the two builds differ in their cells and in
+the clock tree that reaches them, and so in the port timing, the power, the
+scan chains and the IR drop. These notes give each such figure for both
+builds.
+
+The figures in these notes come from two sign-off runs of the current layout
+flow, except where a figure is named as the specification's or as release
+1.0's. The flow reads the signal pins from a pin file at release 1.0's
+positions, gives each SRAM clock pin a buffer of its own beside its clock-tree
+leaf and aims the tree at 50 ps of slew (TFE specification, section Clocking
+and reset). Each run is ``make signoff``, which runs the sign-off and then the
+project's own checks on the same routed block. Both gave SIGNOFF PASS with 28
+checks passed, and every own check passed. The layout check keeps one open
+item at LANES 8, given below the cell table.
+
+=======  ==========  ==============================================  =================
+Build    Run         Command                                         Routed DEF sha256
+=======  ==========  ==============================================  =================
+LANES 6  tfe-lanes6  ``make signoff SIGNOFF_ARGS=--record``          d953f6b9
+LANES 8  tfe-lanes8  ``make signoff LANES=8 SIGNOFF_ARGS=--record``  87846704
+=======  ==========  ==============================================  =================
+
+Release 1.0 itself was signed off in run signoff-l6-6 (routed DEF sha256
+c0947d99), before these changes to the flow. Its figures do not hold for
+either build here, and these notes quote one only where they say so.
+
+===============================================  =============  =============
+Figure (sign-off report)                         LANES 6        LANES 8
+===============================================  =============  =============
+cells after synthesis                            53,588         56,651
+cells in the routed block, taps and fill aside   59,762         62,542
+cell area                                        8,922.9 um2    9,329.5 um2
+core filled by cells and SRAMs                   56.7%          57.9%
+===============================================  =============  =============
+
+At LANES 8 the floorplan starts at 54.1% of the core against the
+specification's 53%, which stands as an open item of the layout check (TFE
+specification, section Eight-lane derivative).
+
 Views
 -----
 
 ``make handoff`` writes every view into ``build/handoff/lanes6/`` from the
 routed database of ``make final``, and ``make handoff-check`` reads them back.
-The LANES 8 derivative has the same views in ``build/handoff/lanes8/``
-(``make handoff LANES=8``).
+``make handoff LANES=8`` writes the same views of the derivative into
+``build/handoff/lanes8/``.
 
 ======================  ==============================================================
 File                    Contents
@@ -56,7 +109,10 @@ is an estimate.
 
 The SDC files are written by the timer and need nothing else to be read.
 Port delays in them refer to one register clock pin near the mean clock
-arrival (``-reference_pin``), as described in `Clock and reset`_.
+arrival (``-reference_pin``), as described in `Clock and reset`_. The pin is
+``u_replica.bank_word[0][68]$_DFFE_PP_/CLK`` at LANES 6 and
+``g_interpolator[0].u_interpolator.product_q[0][11]$_DFF_P_/CLK`` at LANES 8,
+and this is the only difference between the SDC files of the two builds.
 
 Pins
 ----
@@ -87,43 +143,58 @@ Clock and reset
 cluster spine ends. The block's own tree then adds the insertion delay below,
 which the spine must allow for when it balances the 16 copies.
 
-The figures below are from ``make clock-check`` and ``make handoff-check``
-on the routed block of run signoff-l6-6. The earliest and the latest sink
-bound what the spine sees, and the clock tree in the model is the arrival
-that the timing model gives at its registers.
+The earliest and the latest sink bound what the spine sees. They and the skew
+come from ``make clock-check`` on the routed block, which counts 12,076 clock
+sinks at LANES 6 and 12,495 at LANES 8 (flops and SRAM clock pins). The clock
+tree in the model is the arrival that the func timing model gives at its
+registers (``make handoff-check``). The shift models give the same arrival
+within 0.2 ps.
 
-=========================  ==========  ==========  ==========
-Figure                     SS          TT          FF
-=========================  ==========  ==========  ==========
-insertion delay, earliest  218.0 ps    168.8 ps    141.9 ps
-insertion delay, latest    233.7 ps    184.4 ps    158.5 ps
-skew inside the block      15.7 ps     15.7 ps     16.6 ps
-clock tree in the model    221.6 ps    175.6 ps    151.1 ps
-=========================  ==========  ==========  ==========
+=========================  ======  ======  ======  ======  ======  ======
+Lane count                 LANES 6                 LANES 8
+-------------------------  ----------------------  ----------------------
+Figure (ps)                SS      TT      FF      SS      TT      FF
+=========================  ======  ======  ======  ======  ======  ======
+insertion delay, earliest  232.8   180.4   151.9   217.9   168.0   140.8
+insertion delay, latest    248.5   195.1   168.6   233.9   184.3   159.1
+skew inside the block      15.6    14.7    16.6    16.0    16.3    18.2
+clock tree in the model    241.0   189.7   164.7   224.6   178.0   154.2
+=========================  ======  ======  ======  ======  ======  ======
+
+The figures are from runs tfe-lanes6 and tfe-lanes8. Both stay well inside
+the specification's 350 ps of insertion and 80 ps of skew. The worst clock
+slew that the sign-off reads at TT is 35.6 ps at LANES 6 and 35.9 ps at
+LANES 8, against its limit of 60 ps. Release 1.0, whose SRAM clock pins hung
+on the leaves themselves, read 57.9 ps.
 
 The port budgets are given in the TFE specification, section Timing budgets.
 They count from the mean clock arrival at the block's registers, so the cluster
 sees them shifted by the insertion delay. Every output comes straight from a
 register next to its pin. ``upd_ready`` and ``m_axis_tready`` are the
 exceptions on the input side, since they drive a load enable in the same
-cycle and have 427 ps and 472 ps inside the block.
+cycle. The specification gives them 427 ps and 472 ps inside the block.
 
 In the shift mode (10 ns) every input and output has 4,000 ps outside the
 block and a minimum delay of 0, with the same uncertainty and derates as the
-func mode. The worst shift path has 5,627 ps of setup slack at SS, and hold
-in the shift mode equals the func mode's (run signoff-l6-6).
+func mode. The worst shift path has 5,623 ps of setup slack at SS at LANES 6
+and 5,587 ps at LANES 8, and in both runs hold in the shift mode equals the
+func mode's.
 
-The clock to output of a few ports, as the models give it at zero load, is
-listed below (``make handoff-check`` on the layout of run signoff-l6-6).
+The clock to output of a few ports, as the func models give it at zero load,
+is listed below (``make handoff-check`` on the layouts of runs tfe-lanes6 and
+tfe-lanes8). The last row is from the shift models.
 
-=================  ========  ========  ========
-Port               SS        TT        FF
-=================  ========  ========  ========
-``m_axis_tvalid``  355.7 ps  258.5 ps  203.9 ps
-``upd_valid``      353.1 ps  257.4 ps  203.8 ps
-``s_axis_tready``  439.8 ps  313.1 ps  242.4 ps
-``scan_out[0]``    406.2 ps  294.7 ps  232.5 ps
-=================  ========  ========  ========
+=================  ======  ======  ======  ======  ======  ======
+Lane count         LANES 6                 LANES 8
+-----------------  ----------------------  ----------------------
+Port (ps)          SS      TT      FF      SS      TT      FF
+=================  ======  ======  ======  ======  ======  ======
+``m_axis_tvalid``  370.3   269.7   213.6   353.5   254.9   200.3
+``upd_valid``      358.5   261.7   208.2   352.7   254.6   199.9
+``s_axis_tready``  447.0   317.3   245.4   387.3   279.0   219.7
+``scan_out[0]``    415.0   302.0   238.8   426.8   308.5   242.8
+``scan_out[15]``   355.5   259.5   206.8   343.3   249.0   197.2
+=================  ======  ======  ======  ======  ======  ======
 
 ``rst_core_n`` is synchronous and active low. It must be held low for at
 least 4 cycles of ``clk_core`` (TFE interface, section Reset), and it is
@@ -146,19 +217,19 @@ with OpenSTA, the timer of the sign-off, and each mode and corner runs in a
 session of its own, because a session that holds a second corner lends its
 delays to the first.
 
-Both views read the constraints that the model was written from, which are
-the mode's constraints without ``set_driving_cell``. The inputs therefore
-switch with a zero transition in both views, the outputs carry the mode's
-loads (in the func mode 5 fF on ``s_axis_tready`` and ``scan_out`` and 10 fF
-on the others, in the shift mode 5 fF on every output), and both see the
-same derates and clock uncertainty. The flat view reads the sequential cells
-with the clock gates' clock to output made unconditional, as the sign-off
-does. With the kit's own views OpenSTA passes no clock through a gate whose
-test enable is held at 1, and in the shift mode 12 of the 16 chains then had
-no timed path at either end. The constraints are read before the clock
-is propagated, so every port delay counts from the edge at the ``clk_core``
-pin rather than from the register that the sign-off takes as reference. We
-compare the figures that the model itself holds:
+Both views read the constraints that the model was written from, which are the
+mode's constraints without ``set_driving_cell``. The inputs therefore switch
+with a zero transition in both views, the outputs carry the mode's loads (in
+the func mode 5 fF on ``s_axis_tready`` and ``scan_out`` and 10 fF on the
+others, in the shift mode 5 fF on every output), and both see the same derates
+and clock uncertainty. The flat view reads the sequential cells with the clock
+gates' clock to output made unconditional, as the sign-off does. With the
+kit's own views OpenSTA passes no clock through a gate whose test enable is
+held at 1, and in the shift mode 12 of the 16 chains of release 1.0 then had
+no timed path at either end. The constraints are read before the clock is
+propagated, so every port delay counts from the edge at the ``clk_core`` pin
+rather than from the register that the sign-off takes as reference. We compare
+the figures that the model itself holds:
 
 * setup of an input: the data delay from the pin to the register, less the
   capture clock delay, plus the register's setup time,
@@ -176,7 +247,7 @@ the Liberty values to 0.01 ps, the linear interpolation of the clock to
 output between the points of the model's load axis (1.44 or 2.88 fF and
 11.52 fF around the loads of either mode), and any difference between the
 router's timer, which writes the model, and OpenSTA. All three together stay
-within 0.5 ps on every port in both modes at every corner.
+within 0.5 ps on every port in both modes at every corner, in both runs.
 3 ps is six times that, and still small against the margins that the cluster
 adds at the ports (27 ps of setup and 8 ps of hold uncertainty), so a model
 within it cannot use up the cluster's margin.
@@ -185,13 +256,13 @@ The model's setup and hold already include the block's derates (0.95 early,
 1.05 late). Its clock to output arcs do not, and the timer derates them as it
 would a cell. The cluster must therefore time the TFE instance with the same
 cell derates as the func constraints give, or the late clock to output comes
-out 5% short (about 12 ps at FF). With the derates taken out of both views
-at FF, the model's setup at ``s_axis_tvalid`` stayed at 3.5 ps while the flat
-one fell to -7.6 ps, and the late clock to output of ``upd_valid`` fell from
-248.1 to 236.3 ps in the model and to 235.9 ps flat.
+out 5% short (about 12 ps at FF). On release 1.0's layout, with the derates
+taken out of both views at FF, the model's setup at ``s_axis_tvalid`` stayed
+at 3.5 ps while the flat one fell to -7.6 ps, and the late clock to output of
+``upd_valid`` fell from 248.1 to 236.3 ps in the model and to 235.9 ps flat.
 
 The figures below are from ``make handoff-check`` at LANES 6 on the routed
-block of run signoff-l6-6 (routed DEF with sha256 c0947d99), in ps.
+block of run tfe-lanes6 (routed DEF with sha256 d953f6b9), in ps.
 For an input group the first three columns give the setup time and the last
 three the hold time. For an output group they give the late and the early
 clock to output. Diff is the model less the flat figure.
@@ -201,23 +272,23 @@ Func mode, SS (0.63 V, 100 C):
 =================  ========  ========  ======  ========  ========  ======
 Port group         Model     Flat      Diff    Model     Flat      Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``       75.5      75.3    +0.2     118.5     118.5    +0.0
-``s_axis_tuser``       62.8      62.6    +0.1     126.6     126.7    -0.1
-``s_axis_tlast``      -50.1     -50.3    +0.2     139.3     139.6    -0.2
-``s_axis_tvalid``      71.2      71.1    +0.1      69.9      70.0    -0.1
-``rst_core_n``          1.2       1.0    +0.2      79.1      79.2    -0.1
-``upd_ready``         103.0     102.8    +0.1     105.3     105.4    -0.1
-``m_axis_tready``     121.4     121.3    +0.1     121.9     121.9    -0.1
+``s_axis_tdata``       -2.9      -2.9    -0.0     156.6     156.6    +0.0
+``s_axis_tuser``       74.0      74.0    -0.1     156.6     156.6    +0.0
+``s_axis_tlast``      -54.0     -54.1    +0.1     145.4     145.4    -0.1
+``s_axis_tvalid``      68.7      68.6    +0.0      68.3      68.3    +0.0
+``rst_core_n``        -65.2     -65.2    +0.1     143.7     143.8    -0.1
+``upd_ready``          94.6      94.6    -0.0     133.9     133.9    +0.0
+``m_axis_tready``     110.8     110.8    +0.0     132.1     132.1    -0.0
 ``scan_en``              --        --                --        --
-``scan_in``            14.0      13.8    +0.2     142.7     142.8    -0.1
-``s_axis_tready``     516.1     516.1    +0.1     428.6     428.9    -0.2
-``upd_data``          439.1     438.8    +0.3     350.9     351.2    -0.2
-``upd_valid``         440.4     440.1    +0.2     362.0     362.2    -0.2
-``m_axis_tdata``      497.4     497.1    +0.3     349.5     349.7    -0.2
-``m_axis_tuser``      440.5     440.2    +0.3     362.9     363.1    -0.2
-``m_axis_tlast``      435.9     435.6    +0.3     358.7     358.9    -0.2
-``m_axis_tvalid``     443.7     443.4    +0.3     364.9     365.1    -0.2
-``scan_out``          457.9     457.6    +0.3     320.5     320.8    -0.3
+``scan_in``           -19.2     -19.2    -0.0     153.4     153.4    +0.0
+``s_axis_tready``     519.3     519.4    -0.0     430.5     430.7    -0.2
+``upd_data``          450.5     450.1    +0.3     359.8     359.9    -0.1
+``upd_valid``         446.0     445.6    +0.4     368.6     368.7    -0.1
+``m_axis_tdata``      515.1     514.8    +0.3     363.7     363.8    -0.1
+``m_axis_tuser``      451.7     451.3    +0.4     374.7     374.8    -0.1
+``m_axis_tlast``      450.8     450.5    +0.3     374.2     374.2    -0.1
+``m_axis_tvalid``     459.0     458.6    +0.3     380.5     380.6    -0.1
+``scan_out``          467.1     466.8    +0.3     334.8     334.9    -0.1
 =================  ========  ========  ======  ========  ========  ======
 
 Func mode, TT:
@@ -225,23 +296,23 @@ Func mode, TT:
 =================  ========  ========  ======  ========  ========  ======
 Port group         Model     Flat      Diff    Model     Flat      Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``       27.9      27.9    -0.0      99.6      99.6    +0.0
-``s_axis_tuser``       26.0      26.0    -0.0     101.1     101.2    -0.1
-``s_axis_tlast``      -48.7     -48.7    -0.0     109.1     109.2    -0.1
-``s_axis_tvalid``      26.6      26.6    +0.0      60.9      60.9    +0.0
-``rst_core_n``        -14.3     -14.3    -0.0      72.6      72.7    -0.0
-``upd_ready``          57.3      57.3    -0.0      92.4      92.4    +0.0
-``m_axis_tready``      68.0      68.0    +0.0     102.3     102.3    -0.0
+``s_axis_tdata``      -28.0     -28.1    +0.0     127.0     127.1    -0.0
+``s_axis_tuser``       29.5      29.5    -0.0     126.5     126.5    -0.0
+``s_axis_tlast``      -56.7     -56.7    +0.0     116.5     116.5    +0.0
+``s_axis_tvalid``      22.6      22.7    -0.1      63.9      64.0    -0.1
+``rst_core_n``        -64.3     -64.4    +0.1     118.3     118.4    -0.1
+``upd_ready``          50.4      50.4    -0.0     111.5     111.5    -0.0
+``m_axis_tready``      59.0      59.0    +0.0     110.9     110.9    -0.0
 ``scan_en``              --        --                --        --
-``scan_in``            -8.3      -8.3    -0.1     117.4     117.4    -0.0
-``s_axis_tready``     365.8     365.5    +0.2     309.0     309.0    -0.1
-``upd_data``          316.8     316.4    +0.4     258.4     258.5    -0.0
-``upd_valid``         317.4     317.1    +0.3     265.0     265.0    +0.0
-``m_axis_tdata``      353.7     353.3    +0.4     257.0     257.1    -0.0
-``m_axis_tuser``      316.1     315.6    +0.4     265.3     265.3    +0.0
-``m_axis_tlast``      313.1     312.8    +0.3     262.6     262.6    +0.0
-``m_axis_tvalid``     318.9     318.5    +0.4     266.6     266.6    +0.0
-``scan_out``          330.9     330.6    +0.3     236.9     237.0    -0.1
+``scan_in``           -38.7     -38.7    +0.0     123.4     123.3    +0.0
+``s_axis_tready``     367.2     367.0    +0.2     312.9     313.1    -0.1
+``upd_data``          325.1     324.7    +0.4     266.4     266.5    -0.1
+``upd_valid``         321.9     321.6    +0.3     271.4     271.5    -0.1
+``m_axis_tdata``      366.0     365.5    +0.4     268.4     268.4    -0.0
+``m_axis_tuser``      325.0     324.6    +0.4     275.7     275.7    -0.0
+``m_axis_tlast``      324.4     324.2    +0.3     275.2     275.2    -0.0
+``m_axis_tvalid``     330.7     330.3    +0.4     279.3     279.3    -0.0
+``scan_out``          338.6     338.3    +0.4     249.0     249.2    -0.2
 =================  ========  ========  ======  ========  ========  ======
 
 Func mode, FF:
@@ -249,23 +320,23 @@ Func mode, FF:
 =================  ========  ========  ======  ========  ========  ======
 Port group         Model     Flat      Diff    Model     Flat      Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``       -1.1      -1.1    -0.0      92.4      92.4    +0.0
-``s_axis_tuser``        1.9       1.9    -0.0      89.9      90.0    -0.0
-``s_axis_tlast``      -48.0     -48.0    -0.0      94.8      94.8    +0.0
-``s_axis_tvalid``       3.5       3.4    +0.0      60.0      60.0    -0.0
-``rst_core_n``        -23.4     -23.4    +0.1      70.9      70.9    +0.0
-``upd_ready``          34.0      34.1    -0.0      87.0      87.0    +0.0
-``m_axis_tready``      40.5      40.5    -0.0      93.3      93.3    +0.0
+``s_axis_tdata``      -39.0     -39.0    +0.0     113.2     113.2    +0.0
+``s_axis_tuser``        0.3       0.3    +0.0     113.4     113.4    -0.1
+``s_axis_tlast``      -56.7     -56.8    +0.1     105.0     104.9    +0.0
+``s_axis_tvalid``      -2.6      -2.7    +0.0      65.9      66.1    -0.1
+``rst_core_n``        -61.3     -61.4    +0.1     107.0     107.1    -0.1
+``upd_ready``          28.1      28.1    +0.0     101.3     101.4    -0.1
+``m_axis_tready``      32.1      32.1    +0.1     100.9     100.9    -0.1
 ``scan_en``              --        --                --        --
-``scan_in``           -23.7     -23.7    +0.0     107.7     107.7    +0.0
-``s_axis_tready``     281.4     281.2    +0.2     241.5     241.6    -0.1
-``upd_data``          248.1     247.7    +0.3     206.0     206.0    +0.0
-``upd_valid``         248.1     247.7    +0.4     209.9     209.9    -0.0
-``m_axis_tdata``      272.8     272.5    +0.3     204.5     204.5    -0.0
-``m_axis_tuser``      246.5     246.1    +0.4     210.4     210.4    -0.0
-``m_axis_tlast``      244.5     244.2    +0.4     208.5     208.5    -0.0
-``m_axis_tvalid``     248.4     248.0    +0.3     211.0     211.0    -0.1
-``scan_out``          260.5     260.3    +0.2     190.9     191.0    -0.1
+``scan_in``           -48.2     -48.2    +0.0     111.2     111.2    +0.0
+``s_axis_tready``     282.4     282.3    +0.1     244.9     245.0    -0.2
+``upd_data``          255.0     254.7    +0.3     213.1     213.2    -0.1
+``upd_valid``         252.7     252.3    +0.3     216.2     216.2    -0.0
+``m_axis_tdata``      282.5     282.2    +0.3     214.1     214.2    -0.1
+``m_axis_tuser``      254.8     254.4    +0.3     219.7     219.7    -0.1
+``m_axis_tlast``      254.4     254.1    +0.3     219.3     219.4    -0.1
+``m_axis_tvalid``     258.6     258.3    +0.3     222.0     222.1    -0.1
+``scan_out``          267.1     267.0    +0.2     201.3     201.4    -0.1
 =================  ========  ========  ======  ========  ========  ======
 
 Shift mode, SS:
@@ -273,23 +344,23 @@ Shift mode, SS:
 =================  ========  ========  ======  ========  ========  ======
 Port group         Model     Flat      Diff    Model     Flat      Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``       75.5      75.3    +0.2     118.5     118.5    +0.0
-``s_axis_tuser``       62.8      62.6    +0.1     126.6     126.7    -0.1
-``s_axis_tlast``      -50.1     -50.3    +0.2     139.3     139.6    -0.2
-``s_axis_tvalid``      71.2      71.1    +0.1      69.9      70.0    -0.1
-``rst_core_n``          1.2       1.0    +0.2      79.1      79.2    -0.1
-``upd_ready``         103.0     102.8    +0.1     105.3     105.4    -0.1
-``m_axis_tready``     121.4     121.3    +0.1     121.9     121.9    -0.1
+``s_axis_tdata``       -2.9      -2.9    -0.0     156.6     156.6    +0.0
+``s_axis_tuser``       74.0      74.0    -0.1     156.6     156.6    +0.0
+``s_axis_tlast``      -54.0     -54.1    +0.1     145.4     145.4    -0.1
+``s_axis_tvalid``      68.7      68.6    +0.0      68.3      68.3    +0.0
+``rst_core_n``        -65.2     -65.2    +0.1     143.7     143.8    -0.1
+``upd_ready``          94.6      94.6    -0.0     133.9     133.9    +0.0
+``m_axis_tready``     110.8     110.8    +0.0     132.1     132.1    -0.0
 ``scan_en``              --        --                --        --
-``scan_in``            14.0      13.8    +0.2     142.7     142.8    -0.1
-``s_axis_tready``     516.1     516.1    +0.1     428.6     428.9    -0.2
-``upd_data``          405.1     404.8    +0.3     326.9     327.3    -0.4
-``upd_valid``         406.4     406.1    +0.2     337.9     338.3    -0.4
-``m_axis_tdata``      463.4     463.1    +0.3     325.5     325.8    -0.3
-``m_axis_tuser``      406.6     406.3    +0.3     338.9     339.3    -0.4
-``m_axis_tlast``      401.9     401.6    +0.3     334.7     335.1    -0.4
-``m_axis_tvalid``     409.7     409.4    +0.2     340.9     341.2    -0.4
-``scan_out``          457.9     457.6    +0.3     320.5     320.8    -0.3
+``scan_in``           -19.2     -19.2    -0.0     153.4     153.4    +0.0
+``s_axis_tready``     519.3     519.4    -0.0     430.5     430.7    -0.2
+``upd_data``          416.5     416.1    +0.3     335.8     336.0    -0.2
+``upd_valid``         412.0     411.6    +0.4     344.6     344.8    -0.3
+``m_axis_tdata``      481.1     480.8    +0.3     339.7     339.9    -0.3
+``m_axis_tuser``      417.7     417.4    +0.3     350.7     350.9    -0.2
+``m_axis_tlast``      416.8     416.5    +0.3     350.1     350.4    -0.2
+``m_axis_tvalid``     424.9     424.6    +0.3     356.4     356.7    -0.2
+``scan_out``          467.1     466.8    +0.3     334.8     334.9    -0.1
 =================  ========  ========  ======  ========  ========  ======
 
 Shift mode, TT:
@@ -297,23 +368,23 @@ Shift mode, TT:
 =================  ========  ========  ======  ========  ========  ======
 Port group         Model     Flat      Diff    Model     Flat      Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``       27.9      27.9    -0.0      99.6      99.6    +0.0
-``s_axis_tuser``       26.0      26.0    -0.0     101.1     101.2    -0.1
-``s_axis_tlast``      -48.7     -48.6    -0.1     109.1     109.2    -0.1
-``s_axis_tvalid``      26.6      26.6    +0.0      60.9      60.9    +0.0
-``rst_core_n``        -14.3     -14.3    -0.0      72.6      72.7    -0.0
-``upd_ready``          57.3      57.3    -0.0      92.4      92.4    +0.0
-``m_axis_tready``      68.0      68.0    +0.0     102.3     102.3    -0.0
+``s_axis_tdata``      -28.0     -28.1    +0.0     127.0     127.1    -0.0
+``s_axis_tuser``       29.5      29.5    -0.0     126.5     126.5    -0.0
+``s_axis_tlast``      -56.7     -56.7    +0.0     116.5     116.5    +0.0
+``s_axis_tvalid``      22.6      22.7    -0.1      63.9      64.0    -0.1
+``rst_core_n``        -64.3     -64.4    +0.1     118.3     118.4    -0.1
+``upd_ready``          50.4      50.4    -0.0     111.5     111.5    -0.0
+``m_axis_tready``      59.0      59.0    +0.0     110.9     110.9    -0.0
 ``scan_en``              --        --                --        --
-``scan_in``            -8.3      -8.3    -0.1     117.4     117.4    -0.0
-``s_axis_tready``     365.8     365.5    +0.2     309.0     309.0    -0.1
-``upd_data``          293.8     293.4    +0.4     240.7     240.8    -0.2
-``upd_valid``         294.4     294.2    +0.2     247.2     247.4    -0.2
-``m_axis_tdata``      330.7     330.3    +0.4     239.3     239.5    -0.2
-``m_axis_tuser``      293.1     292.7    +0.4     247.6     247.7    -0.1
-``m_axis_tlast``      290.1     289.8    +0.3     244.9     245.0    -0.1
-``m_axis_tvalid``     296.0     295.5    +0.4     248.8     249.0    -0.1
-``scan_out``          330.9     330.6    +0.3     236.9     237.0    -0.1
+``scan_in``           -38.7     -38.7    +0.0     123.4     123.3    +0.0
+``s_axis_tready``     367.2     367.0    +0.2     312.9     313.1    -0.1
+``upd_data``          302.1     301.7    +0.4     248.7     248.9    -0.2
+``upd_valid``         298.9     298.7    +0.2     253.7     253.9    -0.2
+``m_axis_tdata``      343.0     342.6    +0.4     250.6     250.8    -0.2
+``m_axis_tuser``      302.1     301.6    +0.4     258.0     258.1    -0.2
+``m_axis_tlast``      301.4     301.2    +0.3     257.4     257.6    -0.1
+``m_axis_tvalid``     307.7     307.3    +0.4     261.5     261.7    -0.2
+``scan_out``          338.6     338.3    +0.4     249.0     249.2    -0.2
 =================  ========  ========  ======  ========  ========  ======
 
 Shift mode, FF:
@@ -321,55 +392,100 @@ Shift mode, FF:
 =================  ========  ========  ======  ========  ========  ======
 Port group         Model     Flat      Diff    Model     Flat      Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``       -1.1      -1.1    -0.0      92.4      92.4    +0.0
-``s_axis_tuser``        1.9       1.9    -0.0      89.9      90.0    -0.0
-``s_axis_tlast``      -48.0     -48.0    -0.0      94.8      94.8    +0.0
-``s_axis_tvalid``       3.5       3.4    +0.0      60.0      60.0    -0.0
-``rst_core_n``        -23.4     -23.4    +0.1      70.9      70.9    +0.0
-``upd_ready``          34.0      34.1    -0.0      87.0      87.0    +0.0
-``m_axis_tready``      40.5      40.5    -0.0      93.3      93.3    +0.0
+``s_axis_tdata``      -39.0     -39.0    +0.0     113.2     113.2    +0.0
+``s_axis_tuser``        0.3       0.3    +0.0     113.4     113.4    -0.1
+``s_axis_tlast``      -56.7     -56.8    +0.1     105.0     104.9    +0.0
+``s_axis_tvalid``      -2.6      -2.7    +0.0      65.9      66.1    -0.1
+``rst_core_n``        -61.3     -61.4    +0.1     107.0     107.1    -0.1
+``upd_ready``          28.1      28.1    +0.0     101.3     101.4    -0.1
+``m_axis_tready``      32.1      32.1    +0.1     100.9     100.9    -0.1
 ``scan_en``              --        --                --        --
-``scan_in``           -23.7     -23.7    +0.0     107.7     107.7    +0.0
-``s_axis_tready``     281.4     281.2    +0.2     241.5     241.6    -0.1
-``upd_data``          231.5     231.1    +0.3     192.4     192.5    -0.1
-``upd_valid``         231.5     231.1    +0.4     196.3     196.4    -0.1
-``m_axis_tdata``      256.3     255.9    +0.3     190.9     191.0    -0.1
-``m_axis_tuser``      230.0     229.6    +0.4     196.8     196.9    -0.1
-``m_axis_tlast``      228.0     227.6    +0.4     194.9     195.0    -0.1
-``m_axis_tvalid``     231.8     231.5    +0.3     197.3     197.4    -0.1
-``scan_out``          260.5     260.3    +0.2     190.9     191.0    -0.1
+``scan_in``           -48.2     -48.2    +0.0     111.2     111.2    +0.0
+``s_axis_tready``     282.4     282.3    +0.1     244.9     245.0    -0.2
+``upd_data``          238.5     238.2    +0.3     199.5     199.6    -0.1
+``upd_valid``         236.1     235.8    +0.3     202.5     202.7    -0.2
+``m_axis_tdata``      266.0     265.7    +0.3     200.5     200.6    -0.1
+``m_axis_tuser``      238.3     237.9    +0.3     206.0     206.2    -0.2
+``m_axis_tlast``      237.9     237.6    +0.3     205.7     205.8    -0.2
+``m_axis_tvalid``     242.0     241.7    +0.3     208.3     208.5    -0.1
+``scan_out``          267.1     267.0    +0.2     201.3     201.4    -0.1
 =================  ========  ========  ======  ========  ========  ======
 
 ``scan_en`` has no arc in either view, since the func mode holds it at 0 and
 the shift mode at 1.
 No path of any port group enters or leaves an SRAM, so no figure here rests
-on the typical SRAM views. The SRAM clock pins do load a few leaves of the
-clock tree with their typical capacitance at every corner, and we have not
-separated that from the clock delays in the table.
+on the typical SRAM views. Each SRAM clock pin loads a clock buffer of its
+own with its typical capacitance at every corner, and we have not separated
+that from the clock delays in the tables.
 
-Every group agrees within 0.4 ps and every port within 0.5 ps, in both
-modes at every corner. In the shift mode the outputs that have 10 fF in the
-func mode come out 13.5 to 34.1 ps earlier at their 5 fF, and the inputs
-keep their func figures within 0.1 ps for a group and 2.6 ps for a single
-port. Both ready inputs fan out to the load enables of a whole port
-register, and their first models came out up to 11.7 ps pessimistic
+At LANES 6 every group agrees within 0.4 ps and every port within 0.5 ps, in
+both modes at every corner. In the shift mode the outputs that have 10 fF in
+the func mode come out 13.5 to 34.1 ps earlier at their 5 fF, and the inputs
+keep their func figures to the 0.1 ps of the tables for every group and
+within 2.6 ps for a single port.
+
+For LANES 8 the check prints the same six tables (``make handoff-check
+LANES=8`` on the routed block of run tfe-lanes8, routed DEF with sha256
+87846704). We give only the largest difference, model less flat, of each mode
+and corner, in ps:
+
+=====  ======  ===========  ============  ========
+Mode   Corner  Input group  Output group  Any port
+=====  ======  ===========  ============  ========
+func   SS      -0.2         +0.4          +0.4
+func   TT      +0.1         +0.5          +0.5
+func   FF      -0.1         +0.4          +0.4
+shift  SS      -0.2         -0.4          -0.5
+shift  TT      +0.1         +0.5          +0.5
+shift  FF      -0.1         +0.5          +0.5
+=====  ======  ===========  ============  ========
+
+At LANES 8 every group and every port therefore agrees within 0.5 ps. The
+outputs that have 10 fF in the func mode again come out 13.5 to 34.1 ps
+earlier in the shift mode, and every input keeps its func figures within
+0.01 ps.
+
+Both ready inputs fan out to the load enables of a whole port register.
+Release 1.0's first models of them came out up to 11.7 ps pessimistic
 (``upd_ready`` hold at SS), because the router's timer, which writes the
 model, timed the inputs of a gate that carry one signal as switching
 together, where OpenSTA times them one by one. The models are now written
-with the inputs timed one by one, and these two groups agree within 0.1 ps.
+with the inputs timed one by one, and these two groups agree within 0.1 ps
+at LANES 6 and 0.2 ps at LANES 8.
 
 Supply
 ------
 
 ``VDD`` and ``VSS`` each have 11 straps on M9, 1.6 um wide and running the
 height of the block at a pitch of 21.6 um. The top connects its grid to them
-by M9 or by vias from a layer above. The static IR drop inside the block is
-1.36% of the supply (8.5 mV on ``VSS``, 8.2 mV on ``VDD``, both at the
-``u_state`` SRAM, run signoff-l6-6), against the block's share of 2% per rail.
-The drop of the top's own grid adds to this. The sign-off adds the 3 mW that
+by M9 or by vias from a layer above.
+
+The static IR drop inside the block comes from the sign-off's IR-drop check
+at the SS corner with the workload's activity, which holds every M9 pin at
+the supply. The worst drop on each rail is:
+
+====  ===============  ===================  ===============  ===================
+Rail  LANES 6          Where                LANES 8          Where
+====  ===============  ===================  ===============  ===================
+VDD   8.88 mV, 1.41%   clock buffer at      8.16 mV, 1.30%   ``u_state`` SRAM
+                       (70.2, 126.6)
+VSS   8.57 mV, 1.36%   ``u_state`` SRAM     8.64 mV, 1.37%   clock buffer at
+                                                             (31.2, 126.4)
+====  ===============  ===================  ===============  ===================
+
+The LANES 6 figures are from run tfe-lanes6 and the LANES 8 figures from run
+tfe-lanes8, and the places are given in um. The sign-off adds the 3 mW that
 the specification takes for each SRAM to the SRAM's own Liberty power of about
 3.1 mW, so the drop was found with about 6.1 mW per SRAM and is pessimistic
 against the specification's 3 mW.
+
+The specification's 2% per rail is the block's own limit, and both builds
+keep within it. In a hierarchy the drops of the levels add, so the SoC's
+IR-drop limit is shared out between them. The block takes at most 1.41% of
+the supply at LANES 6 and 1.37% at LANES 8, counted from its own M9 pins.
+The drop of the cluster's grid, from the SoC's supply down to those pins,
+adds on top of it, and the two together must fit the SoC's budget. We have no
+figure for the cluster's grid.
 
 Connecting the cluster grid
 ---------------------------
@@ -387,7 +503,8 @@ These 22 M9 straps are the supply pins, in the DEF and in the abstract alike,
 one shape per strap. ``make handoff-check`` compares the abstract's pins with
 the routed block's M9 straps shape by shape, and fails on a missing or moved
 pin or on an obstruction over one. The figures in this section are from that
-check on the same routed block (routed DEF with sha256 c0947d99).
+check on the routed blocks of runs tfe-lanes6 and tfe-lanes8, which give the
+same shapes.
 
 =========  ========================================================
 Layer      In the abstract
@@ -420,52 +537,59 @@ abstract's shapes alone.
 Current in the supply grid
 --------------------------
 
-The current in the block's own grid comes from the sign-off's static IR-drop
-run at the SS corner with the workload's activity (run signoff-l6-6, routed
-DEF sha256 c0947d99, ``make supply-current``), with the top taken to hold
-every M9 strap at the supply over its whole length. No limit is applied, because the kit publishes
-no electromigration rules. The cluster should compare these figures with its own
-rules, and note that the current along each M9 strap depends on how it is
-connected. Fed from one end, the busiest strap would carry 11.51 mA, or
-7.2 mA/um.
+The current in the block's own grid comes from the same static IR-drop runs
+(``make supply-current`` in runs tfe-lanes6 and tfe-lanes8), with the top
+taken to hold every M9 strap at the supply over its whole length. The pins
+carry 91.87 mA per net at LANES 6 and 93.10 mA at LANES 8. No limit is
+applied, because the kit publishes no electromigration rules. The cluster
+should compare these figures with its own rules, and note that the current
+along each M9 strap depends on how it is connected. Fed from one end, the
+busiest strap would carry 11.53 mA (7.2 mA/um) at LANES 6 and 11.81 mA
+(7.4 mA/um) at LANES 8.
 
-=====  =================  ===================
-Layer  Peak current       Where
-=====  =================  ===================
-M1     1.69 mA/um         rail
-M2     2.35 mA/um         rail
-M4     3.61 mA/um         ``u_state`` VSS pin
-M5     3.57 mA/um         strap at a stack
-M6     0.70 mA/um         strap
-M7     2.73 mA/um         stack pad
-M8     1.52 mA/um         strap
-M9     not resolved       pin over the strap
-V1     0.0053 mA/cut      rail
-V2     0.021 mA/cut       rail stack
-V3     0.032 mA/cut       rail stack
-V4     0.112 mA/cut       ``u_state`` VSS pin
-V5     0.131 mA/cut       M5 to M8 stack
-V6     0.131 mA/cut       M5 to M8 stack
-V7     0.131 mA/cut       M5 to M8 stack
-V8     0.021 mA/cut       M8 to M9 array
-=====  =================  ===================
+=====  ============  ============  ===================
+Layer  LANES 6       LANES 8       Where (both)
+=====  ============  ============  ===================
+M1     0.72 mA/um    0.86 mA/um    rail
+M2     1.03 mA/um    1.21 mA/um    rail
+M4     3.62 mA/um    3.62 mA/um    ``u_state`` VSS pin
+M5     3.58 mA/um    3.59 mA/um    strap at a stack
+M6     0.70 mA/um    0.70 mA/um    strap
+M7     2.74 mA/um    2.75 mA/um    stack pad
+M8     1.52 mA/um    1.52 mA/um    strap
+M9     not resolved  not resolved  pin over the strap
+V1     0.0037 mA     0.0032 mA     rail
+V2     0.0107 mA     0.0121 mA     rail stack
+V3     0.0160 mA     0.0181 mA     rail stack
+V4     0.1124 mA     0.1122 mA     ``u_state`` VSS pin
+V5     0.1311 mA     0.1315 mA     M5 to M8 stack
+V6     0.1311 mA     0.1315 mA     M5 to M8 stack
+V7     0.1311 mA     0.1315 mA     M5 to M8 stack
+V8     0.0205 mA     0.0207 mA     M8 to M9 array
+=====  ============  ============  ===================
 
-=====  ========  ========
-Strap  VDD (mA)  VSS (mA)
-=====  ========  ========
-1      8.598     7.516
-2      8.652     7.996
-3      11.275    11.068
-4      9.347     9.939
-5      11.514    11.330
-6      9.525     10.058
-7      8.605     8.206
-8      5.963     6.547
-9      5.343     5.307
-10     7.694     7.516
-11     5.076     6.107
-Sum    91.592    91.590
-=====  ========  ========
+The via figures are per cut. From M4 to M8 and from V4 to V8 the peaks lie
+at the same places in both builds. The rails and their stacks peak at
+different places.
+
+==========  ======  ======  ======  ======
+Lane count  LANES 6         LANES 8
+----------  --------------  --------------
+Strap (mA)  VDD     VSS     VDD     VSS
+==========  ======  ======  ======  ======
+1           8.622   7.538   8.769   7.659
+2           8.674   8.015   9.050   8.349
+3           11.295  11.091  11.810  11.629
+4           9.360   9.951   9.570   10.161
+5           11.530  11.348  11.628  11.477
+6           9.520   10.056  9.513   10.063
+7           8.610   8.214   8.682   8.279
+8           6.000   6.577   5.883   6.504
+9           5.391   5.358   5.317   5.264
+10          7.756   7.577   7.744   7.553
+11          5.116   6.149   5.132   6.160
+Sum         91.874  91.874  93.098  93.098
+==========  ======  ======  ======  ======
 
 Straps are numbered from the west edge. VDD strap n spans x = 7.48 + 21.6 (n - 1)
 to 9.08 + 21.6 (n - 1) um and VSS strap n lies 3.2 um west of it.
@@ -475,46 +599,45 @@ exponent of 1 to 2, in *Electromigration: What It Is and Why It Kills
 Chips*, section "How Does Black's Equation Relate to Electromigration?"), and
 vias are where damage starts, because current crowds at the edges of a cut
 (same document, question "Why do vias and narrow metal lines experience more
-electromigration?"). The M5 to M8 via stacks, at 0.131 mA a cut, and the
-``u_state`` pin vias are therefore the places to check first. The kit gives
-no metal thickness, so no current per cross-section is given. The run record
-``runs/supply-current.rst`` has the worst places by layer and how the shapes
-were matched.
+electromigration?"). The M5 to M8 via stacks, at about 0.131 mA a cut in
+both builds, and the ``u_state`` pin vias are therefore the places to check
+first. The kit gives no metal thickness, so no current per cross-section is
+given. The run record *Current density in the supply grid* describes how the
+currents are matched to the shapes, on release 1.0's layout.
 
 Power
 -----
 
-The sign-off's power check runs the workload test (``test=workload``) on the
-routed block in the func mode at SS, with the activity of that run, and
-``make power-groups`` divides its total by group. The SRAMs have no power
-model beyond their Liberty views, so the sign-off counts each SRAM at its
-Liberty power (3.10 to 3.11 mW) plus the 3 mW that its configuration adds,
-6.11 mW on average. For the cluster's budget each SRAM counts at the
-specification's 3 mW instead, and the other groups at the sign-off's
-figures.
+The sign-off's power check runs the workload test on the routed block in the
+func mode at SS, with the activity of that run (``test=workload``, and at
+LANES 8 the eight-lane case ``lanes8/workload``), and ``make power-groups``
+divides its total by group. The SRAMs have no power model beyond their
+Liberty views, so the sign-off counts each SRAM at its Liberty power (3.10 to
+3.11 mW) plus the 3 mW that its configuration adds, 6.11 mW on average. For
+the cluster's budget each SRAM counts at the specification's 3 mW instead,
+and the other groups at the sign-off's figures.
 
 Leakage is not a group of its own. Each group's figure holds the leakage of
 its cells, and the SRAM group that of the SRAMs' Liberty views, so leakage is
 already in the total and must not be added to it. The sign-off's internal,
-switching and leakage power (31.80, 3.66 and 1.24 mW) add up to 36.70 mW,
-which is the total less the 21 mW that the configuration adds to the SRAMs.
-The budget keeps the 0.34 mW that the cells leak and replaces the SRAMs'
-0.90 mW with their 3 mW each.
+switching and leakage power add up to the total less the 21 mW that the
+configuration adds to the SRAMs (31.94, 3.70 and 1.24 mW, or 36.88 mW, at
+LANES 6, and 32.40, 3.95 and 1.30 mW, or 37.65 mW, at LANES 8). The budget
+keeps what the cells leak and replaces the SRAMs' 0.90 mW with their 3 mW
+each.
 
-The LANES 6 figures are from run signoff-l6-6 (routed DEF with sha256
-c0947d99), in mW. The LANES 8 column will be filled from the sign-off run of
-the LANES 8 layout (``make power-groups LANES=8``), which has not been built
-yet.
+The figures are from runs tfe-lanes6 (routed DEF with sha256 d953f6b9) and
+tfe-lanes8 (routed DEF with sha256 87846704), in mW.
 
 ================  ==============  ================  ==============  ================
 Group             LANES 6 budget  LANES 6 sign-off  LANES 8 budget  LANES 8 sign-off
 ================  ==============  ================  ==============  ================
-clock tree                  3.74              3.74  not run         not run
-registers                   9.48              9.48  not run         not run
-logic                       1.74              1.74  not run         not run
-SRAMs (7)                  21.00             42.74  not run         not run
-total                      35.96             57.70  not run         not run
-of which leakage            0.34              1.24  not run         not run
+clock tree                  3.91              3.91            4.08              4.08
+registers                   9.51              9.51            9.81              9.81
+logic                       1.72              1.72            2.02              2.02
+SRAMs (7)                  21.00             42.74           21.00             42.74
+total                      36.14             57.88           36.91             58.65
+of which leakage            0.34              1.24            0.40              1.30
 ================  ==============  ================  ==============  ================
 
 GDS and SRAMs
@@ -529,14 +652,26 @@ Scan
 ----
 
 Every flop is a scan flop on one of 16 chains, stitched by location and
-balanced to within 10% of each other. The 12,069 flops give chains of 754
-flops, and chains 3, 6, 9, 12 and 15 hold 755, so one load or unload takes
-755 shift cycles (7.55 us at 10 ns). The scan flops have an inverted output
-only, so every flop inverts the data it passes on, and the five chains of 755
-flops give their data inverted at ``scan_out`` while the others do not
-(``make scan-sim`` traces each chain and says which). Each chain has its own ``scan_in`` and
-``scan_out`` pin on the south edge, under the column of flops that it
-stitches. ``scan_en`` at 1 selects the shift mode (10 ns clock) and opens
-every clock gate, and it must be held at 0 in functional operation.
-``make scan-sim`` shifts a pattern through every chain of the routed
-netlist.
+balanced to within 10% of each other. The scan flops have an inverted output
+only, so every flop inverts the data it passes on. In both builds the chains
+with an odd number of flops, and only those, give their data inverted at
+``scan_out``. One load or unload takes as many shift cycles as the longest
+chain holds flops. ``make scan-sim`` traces each chain of the routed netlist,
+says which chains invert and shifts a pattern through all of them.
+
+=============================  ===============  ==============================
+Figure                         LANES 6          LANES 8
+=============================  ===============  ==============================
+flops                          12,069           12,488
+flops in a chain               754 or 755       780 or 781
+chains of the longer           3, 6, 9, 12, 15  1, 3, 5, 7, 9, 11, 13, 15
+chains that invert             the same five    the same eight
+shift cycles of one load       755 (7.55 us)    781 (7.81 us)
+cycles of ``make scan-sim``    1,646            1,698
+=============================  ===============  ==============================
+
+The figures are from ``make scan-sim`` in runs tfe-lanes6 and tfe-lanes8.
+Each chain has its own ``scan_in`` and ``scan_out`` pin on the south edge,
+under the column of flops that it stitches. ``scan_en`` at 1 selects the
+shift mode (10 ns clock) and opens every clock gate, and it must be held at
+0 in functional operation.
