@@ -17,7 +17,7 @@ if count != 1:
 (folder / 'macro_r0.expect').write_text('orientation\n')
 
 # An egress pin on the west edge
-pin = re.compile(r'(^\s*- upd_data\[0\] \+ NET .*?\+ PLACED \( )\d+( \d+ \) )\w+ ;', re.M | re.S)
+pin = re.compile(r'(^\s*- upd_data\[0\] \+ NET .*?\+ (?:PLACED|FIXED) \( )\d+( \d+ \) )\w+ ;', re.M | re.S)
 broken, count = pin.subn(r'\g<1>42\g<2>N ;', source, count=1)
 if count != 1:
     sys.exit('upd_data[0] not found')
