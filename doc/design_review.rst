@@ -5,7 +5,9 @@ The plan was reviewed twice before the RTL, each time by reviewers who had
 only the requirements and the plan, and asked to show each fault with a
 concrete case. The table keeps every finding that held, the change it caused
 and the test or run that covers it. The first round's findings are R1 to R10.
-The second round's are S1 to S5.
+The second round's are S1 to S5. The eight-lane derivative was read once
+more before its layout, against the requirements and the specification, and
+its findings are T1 to T5.
 
 .. list-table::
    :header-rows: 1
@@ -143,3 +145,50 @@ The second round's are S1 to S5.
        adds the frequency times the offset of its first streamed sample and
        stores nothing of it.
      - bench runs ``workload`` and ``doppler`` (long and normal prefixes)
+   * - T1
+     - At LANES 8 the two extra lanes add 391 um2 of cells (419 flops and about
+       2,640 gates), so the frozen core starts at 54.1%, against the 53%
+       starting utilization of the specification.
+     - high
+     - None within the instance slot, whose outline the SoC has fixed. The
+       miss stands as an open item of the layout check, with its figure. The
+       derivative still places, routes and closes timing in that outline.
+     - ``make layout-check LANES=8 LAYOUT_STAGE=floorplan`` (utilization
+       54.12%, open)
+   * - T2
+     - The interface document never gives the lane count, yet a PRACH
+       request with ``W0`` = 1,650 and ``NP`` = 64 is accepted with six lanes
+       and rejected with eight, and an on-time user's peak lane is 3 with six
+       and 4 with eight.
+     - high
+     - The interface document states the lane count of each build and the
+       results that depend on it. Nothing at the ports reads it back, since
+       the RTL stays that of release 1.0.
+     - bench run ``config_traffic`` at LANES 8, whose requests sit on the
+       eight-lane bound (``W0`` = 2,007 accepted, 2,008 rejected, ``NP`` = 4)
+   * - T3
+     - With ``E`` = 0 and ``L`` = 100 the specification's early-late formula
+       gives an offset of 16, while the model and the RTL give 64, so every
+       record with unequal early and late powers differs.
+     - high
+     - The model and the RTL had moved from the first factor of 16 to 64
+       after the model's delay sweep (run record on the early-late scale),
+       and the specification's formula had kept the old factor. It now reads
+       ``floor((128 (L - E) + S) / (2 S))``.
+     - model test ``arithmetic`` (one-sided and 3:1 powers), every bench run
+       (records bit-exact against the model)
+   * - T4
+     - The on-time user at LANES 8 reads up to sample ``CP + 515`` of a
+       capture that ends at ``CP + 527``, so 12 samples are spare, not the 11
+       that the specification gave.
+     - low
+     - The figure is corrected. The bound on ``n0`` was right.
+     - window assertion of the sample reader in every bench run at both lane
+       counts
+   * - T5
+     - The integration notes give the scan figures of six lanes only (755
+       shift cycles, five inverted chains), while 12,488 flops at LANES 8
+       make chains of 780 and 781.
+     - low
+     - The integration notes give the scan figures of each lane count.
+     - ``make scan-sim`` at LANES 6 and LANES 8
