@@ -24,3 +24,7 @@ l8_timing,8,final,31.3,0.0,5586.5,8.0,0,,62542,9329.5,7fa93aa,"trial build, slac
 tfe-lanes8-1,8,final,31.3,0.0,5586.5,8.0,0,,62542,9329.5,52a82c1,"whole sign-off: power and ir ERROR (workload named the LANES 6 run), stopped after placement",lanes8-derivative.rst
 tfe-lanes8,8,final,31.3,0.0,5586.5,8.0,0,0,62542,9329.5,2ee7c55,"make signoff LANES=8: SIGNOFF PASS, recorded, own checks pass",lanes8-derivative.rst
 tfe-lanes6,6,final,28.6,0.0,5623.4,7.9,0,0,59762,8922.9,2ee7c55,"make signoff: SIGNOFF PASS, recorded, own checks pass",lanes8-derivative.rst
+release-1.1-lanes6,6,final,28.6,0.0,5623.4,7.9,0,0,59762,8922.9,38e459b,"make signoff from a fresh clone: SIGNOFF PASS, own checks pass",release-1.1.rst
+release-1.1-lanes8,8,final,31.3,0.0,5586.5,8.0,0,0,62542,9329.5,38e459b,"make signoff LANES=8 from the same clone: SIGNOFF PASS, own checks pass",release-1.1.rst
+release-1.1-lanes6-bars,6,final,28.6,0.0,5623.4,7.9,0,0,59762,8922.9,38e459b,"signoff --release on the release build: SIGNOFF PASS",release-1.1.rst
+release-1.1-lanes8-bars,8,final,31.3,0.0,5586.5,8.0,0,0,62542,9329.5,38e459b,"signoff -D lanes=8 --release on the release build: SIGNOFF PASS",release-1.1.rst

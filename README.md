@@ -19,9 +19,11 @@ slot.
 | Release | Commit | Lane counts | Verdict | Record |
 |---|---|---|---|---|
 | 1.0 | 0d8fd8f | 6 | SIGNOFF PASS, own checks pass, release bars pass | `runs/release-1.0.rst` |
+| 1.1 | 38e459b | 6 and 8 | SIGNOFF PASS at both lane counts, own checks pass, release bars pass | `runs/release-1.1.rst` |
 
 Each release is named by its commit, and a fresh clone of that commit
-rebuilds its figures with `make signoff`. Release 1.0 stays as it was. Since then the pins are read from a
+rebuilds its figures with `make signoff` (and, from 1.1 on, `make signoff LANES=8`).
+Release 1.1's fresh-clone runs gave every figure of the table below. Release 1.0 stays as it was. Since then the pins are read from a
 pin file at release 1.0's positions, each SRAM has its own clock buffer and
 the clock tree aims at a lower slew, so the head's LANES 6 figures differ a
 little from release 1.0's (both stand in `runs/signoff.csv`, under
@@ -85,6 +87,10 @@ What stays open:
   testbench is locked for the derivative, so none got a new run.
 - Data symbols next to a DMRS move the frequency reading by up to 7 Hz in the
   model (specification, section Known properties).
+- Release 1.0's commit now fails the sign-off's lock check on
+  `tb/README.rst`, because the locked testbench is that of a later commit
+  whose README lists the reset runs' known weaknesses. Its code is
+  unchanged, and it was not rebuilt for release 1.1.
 - Nothing at the ports tells the two builds apart, and a few results depend
   on the lane count (TFE interface, opening section).
 
@@ -103,7 +109,7 @@ the supply grid.
 - `doc/interface.rst`: ports, packets, replies, records, updates, reset and the outcome of requests that meet.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
 - `doc/integration.rst`: the hand-off views, pins, clock, reset, supply, power and scan at the block boundary, for both lane counts.
-- `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`), a record of each run that decided something, and the release records (`runs/release-1.0.rst`).
+- `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`), a record of each run that decided something, and the release records (`runs/release-1.0.rst`, `runs/release-1.1.rst`).
 
 ## Building and testing
 
