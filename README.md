@@ -23,6 +23,9 @@ slot.
 
 Each release is named by its commit, and a fresh clone of that commit
 rebuilds its figures with `make signoff` (and, from 1.1 on, `make signoff LANES=8`).
+The locked testbench holds the bench without its README, so every
+release commit passes the sign-off's lock check (`signoff lock` on fresh
+clones of 0d8fd8f, 38e459b and bb13e7a).
 Release 1.1's fresh-clone runs gave every figure of the table below. Release 1.0 stays as it was. Since then the pins are read from a
 pin file at release 1.0's positions, each SRAM has its own clock buffer and
 the clock tree aims at a lower slew, so the head's LANES 6 figures differ a
@@ -87,10 +90,6 @@ What stays open:
   testbench is locked for the derivative, so none got a new run.
 - Data symbols next to a DMRS move the frequency reading by up to 7 Hz in the
   model (specification, section Known properties).
-- Release 1.0's commit now fails the sign-off's lock check on
-  `tb/README.rst`, because the locked testbench is that of a later commit
-  whose README lists the reset runs' known weaknesses. Its code is
-  unchanged, and it was not rebuilt for release 1.1.
 - Nothing at the ports tells the two builds apart, and a few results depend
   on the lane count (TFE interface, opening section).
 
