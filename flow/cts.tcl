@@ -177,8 +177,14 @@ global_connect
 read_modes_after_tree
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+# Setup keeps 10 ps. This stage's estimate was up to 78 ps optimistic on
+# sign-off's worst 2,000 endpoints, most of it from the route stage's
+# resizing, which repairs setup again. Hold is repaired to 0 ps here and to
+# 5 ps on global routes. Near the margin this stage's hold estimate was 9 to
+# 10 ps pessimistic on average against sign-off at FF, so a margin here buys
+# buffers, most of them at scan inputs, that the route stage would not add.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 10
+repair_timing -hold -hold_margin 0
 detailed_placement
 check_placement -verbose
 
