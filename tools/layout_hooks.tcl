@@ -33,6 +33,14 @@ proc mend_router_markers {} {
     finish_route
 }
 
+# Hold repair to a margin, and no further
+# laypnr also pads the ends that meet the margin narrowly. At 5 ps on global
+# routes, 87 scan inputs missed the margin and some 1,300 got a buffer.
+# -hold_missed_only leaves the ends that meet it as they are.
+proc repair_hold {margin} {
+    repair_timing -hold -hold_margin $margin -hold_missed_only
+}
+
 # Timing repair on extracted wires, with rerouting and new extraction
 proc repair_routed {setup_margin hold_margin rules} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
