@@ -42,9 +42,11 @@ proc repair_hold {margin} {
 }
 
 # Timing repair on extracted wires, with rerouting and new extraction
+# Its hold repair pads as repair_timing does (1,393 buffers where 67 mended
+# a miss of 5 ps), so it gets -hold_missed_only too.
 proc repair_routed {setup_margin hold_margin rules} {
     repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-        -extract_args [list -ext_model_file $rules]
+        -extract_args [list -ext_model_file $rules] -hold_args -hold_missed_only
 }
 
 # Timing model: gate inputs that carry one signal are timed one by one, as
