@@ -179,12 +179,11 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 # Setup keeps 10 ps. This stage's estimate was up to 78 ps optimistic on
 # sign-off's worst 2,000 endpoints, most of it from the route stage's
-# resizing, which repairs setup again. Hold is repaired to 0 ps here and to
-# 5 ps on global routes. Near the margin this stage's hold estimate was 9 to
-# 10 ps pessimistic on average against sign-off at FF, so a margin here buys
-# buffers, most of them at scan inputs, that the route stage would not add.
+# resizing, and the route stage repairs setup again. Hold is repaired here
+# only where it misses. Placement estimates were up to 30 ps optimistic at
+# the SRAM pins, and the route stage repairs hold again on global routes.
 repair_timing -setup -setup_margin 10
-repair_timing -hold -hold_margin 0
+repair_hold 0
 detailed_placement
 check_placement -verbose
 

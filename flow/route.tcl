@@ -19,12 +19,12 @@ global_route -verbose -congestion_report_file $work/route.congestion.rpt
 estimate_parasitics -global_routing
 global_route -start_incremental
 repair_design
-# Global routes were at most 5.4 ps optimistic for setup and 4.7 ps for hold
-# against sign-off at SS and FF, on the endpoints within a few ps of the
-# margin, at both lane counts. Each margin covers that and no more, since
-# every ps of hold margin costs about 100 buffers at the scan inputs.
+# Global routes were up to 5.4 ps optimistic for setup against sign-off, and
+# for hold 3.0 ps at the scan inputs and 4.4 ps at register data pins (95th
+# percentile), at both lane counts. The SRAM pins, up to 13.7 ps, are left to
+# the routed repair, which times the flow's own extraction.
 repair_timing -setup -setup_margin 5
-repair_timing -hold -hold_margin 5
+repair_hold 5
 
 # Scan enable slews
 # Both modes hold scan_en constant, which hides its tree's slews from the
