@@ -175,3 +175,114 @@ from ``repair_tie_fanout -separation 5``; the scan enable tree, because
 12,071 enable pins on one net break the Liberty's slew and capacitance
 limits; the ``load_slew`` buffers, from slew misses that ``repair_design``
 reported.
+
+Margins
+-------
+
+The margins follow the estimate error of each stage on the same netlist,
+not on sign-off's worst endpoints alone, since a stage's repair decides on
+all the endpoints near its margin. They are set in ``flow/cts.tcl``,
+``flow/route.tcl`` and ``flow/eco.tcl``, each with its reason beside it.
+
+============  ======  ======  ==============================================
+Stage         Setup   Hold    Reason
+============  ======  ======  ==============================================
+tree          10 ps   0 ps    Setup as before, since the route stage repairs
+                              setup again and the margin costs few cells.
+                              Placement estimates were up to 30 ps optimistic
+                              for hold at the SRAM pins, so hold is repaired
+                              here only where it misses.
+global route  5 ps    5 ps    Up to 5.4 ps optimistic for setup. For hold
+                              3.0 ps at the scan inputs and 4.4 ps at
+                              register data (95th percentile).
+routed        5 ps    5 ps    The flow's extraction was at most 4.1 ps
+                              optimistic for setup and 5.7 ps for hold. The
+                              repair now starts within 5 ps of a miss, not
+                              below 0.
+============  ======  ======  ==============================================
+
+The margins alone saved little. The layout tool's hold repair also pads
+endpoints that meet the margin narrowly, and on global routes at 5 ps it
+found 91 endpoints under the margin (87 of them scan inputs) and added 1,967
+buffers. The hooks (``tools/``) now give every hold repair of the flow,
+the routed one too, the option that leaves endpoints meeting the margin as
+they are. The tree and route stages call it as ``repair_hold``.
+
+Trials
+------
+
+Both trials start from the release's LANES 6 placement
+(``build/flow/lanes6/place.odb``), copied to ``build/margins/lanes6`` with
+stamps made for that folder, and run ``make WORK=build/margins/lanes6
+THREADS=4 cts route eco final`` (under two minutes). Trial A has the new
+margins only. Trial B has the margins and the unpadded hold repair, and is
+the flow as committed. Each was timed by ``signoff run --only timing`` with
+a copy of ``signoff/tfe.toml`` whose ``[files]`` name the trial's folder
+(runs ``margins-l6``, trial A's report kept beside it as
+``build/margins/signoff-trial-a.json``).
+
+===========================  ===========  =======  =======
+LANES 6                      release 1.1  trial A  trial B
+===========================  ===========  =======  =======
+cells (taps and fill aside)  59,762       59,715   57,730
+hold buffers                 2,626        2,579    593
+net cells added by the flow  6,174        6,127    4,142
+setup, func SS (ps)          28.6         36.6     36.7
+setup, func TT (ps)          192.8        193.5    209.1
+setup, func FF (ps)          243.1        244.6    256.2
+setup, shift SS (ps)         5,623.4      5,622.9  5,624.5
+hold, SS (ps)                25.6         19.1     14.0
+hold, TT (ps)                15.6         12.2     10.3
+hold, FF (ps)                7.9          4.6      3.3
+===========================  ===========  =======  =======
+
+Hold is the same in both modes at every corner. Trial B passed all eight
+timing checks of sign-off (electrical, parasitics, slack, corners,
+exceptions, clocks, constrained, sdc). In trial B the flow's extraction
+after detailed routing showed hold at -5.0 ps at FF, and the routed repair
+added 67 buffers in two rounds and ended at +5.1 ps, which sign-off read as
++3.3 ps at ``u_capture.u_cap1.u_macro/wd_in[71]``.
+
+The cells added, by class, before and after:
+
+====================================  ===========  ========  ========
+Class                                 release 1.1   trial A   trial B
+====================================  ===========  ========  ========
+clock tree                                    440       440       440
+fan-out trees (gpl)                          2035      2035      2035
+hold, input port to register (cts)             48        42        38
+hold, input port to register (eco)              0         0         3
+hold, input port to register (route)           31        37        10
+hold, into SRAM pins (cts)                    396       303        92
+hold, into SRAM pins (eco)                      0         0        21
+hold, into SRAM pins (route)                  208       304        90
+hold, register to register (cts)               65         2         1
+hold, register to register (route)            133       186         1
+hold, scan stitching (cts)                    724       265       105
+hold, scan stitching (eco)                      0         0        43
+hold, scan stitching (route)                 1021      1440       189
+logic rebuilt by timing repair               1341      1341      1341
+port buffers                                  207       207       207
+repair_design, max slew                         9         9        10
+scan enable tree                              733       733       733
+tie cells                                     213       213       213
+total added                                  7604      7557      5572
+design cells removed                         1430      1430      1430
+net added                                    6174      6127      4142
+====================================  ===========  ========  ========
+
+The committed flow was also run from the LANES 8 placement in
+``build/margins/lanes8``: 60,826 cells against 62,542, 574 hold buffers
+against 2,290, and on the flow's extraction +23.8 ps setup at SS and
++5.1 ps hold at FF. Sign-off was not run on it.
+
+Open points
+-----------
+
+The worst hold is still at SRAM write data, now at +3.3 ps at FF against
++7.9 ps in the release. The SRAMs have typical views only, and the SDC's
+10% derates on them are all that covers that. A larger routed hold margin
+would buy that back for a few dozen buffers; it was not tried. Neither
+trial went through the rest of sign-off (DRC, LVS, equivalence, power), and
+the release folders were not rebuilt. The flow does not time hold at TT,
+which sign-off found at +10.3 ps in trial B.
