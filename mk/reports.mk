@@ -61,7 +61,7 @@ closure-paths: $(foreach run,$(CLOSURE_RUNS),$(CLOSURE_OUT)/$(run)/paths.rpt) sc
 		$(foreach run,$(CLOSURE_RUNS),$(CLOSURE_OUT)/$(run))
 
 # The reports have to fail on a lane pattern that matches no register, on a
-# missing SPEF, on a path cut short, on a missing section or risk group, on a worst slack
+# missing SPEF, on a path cut short, on a missing section, risk group or gate section, on a worst slack
 # 5 ps off sign-off's and on a sign-off report of another layout.
 CLOSURE_BROKEN := $(CLOSURE_OUT)/broken
 
@@ -89,6 +89,10 @@ closure-paths-fails: $(CLOSURE_OUT)/func-SS/paths.rpt
 	sed '/^## risk bank_mux /d' $< > $(CLOSURE_BROKEN)/no_risk/func-SS/paths.rpt
 	$(call closure_fails,no_risk,$(closure_summary) --out $(CLOSURE_BROKEN)/no_risk.rst \
 		$(CLOSURE_BROKEN)/no_risk/func-SS,risk bank_mux missing)
+	@mkdir -p $(CLOSURE_BROKEN)/no_gates/func-SS
+	sed '/^## gates count /d' $< > $(CLOSURE_BROKEN)/no_gates/func-SS/paths.rpt
+	$(call closure_fails,no_gates,$(closure_summary) --out $(CLOSURE_BROKEN)/no_gates.rst \
+		$(CLOSURE_BROKEN)/no_gates/func-SS,gates section missing)
 	python3 -c 'import hashlib, json, sys; report = json.load(open(sys.argv[1])); \
 		report["figures"]["setup_slack_func_SS_ns"] += 0.005; layout = hashlib.sha256(open(sys.argv[3], "rb").read()).hexdigest(); \
 		report["inputs"] = {name: layout if name.endswith("final.def") else value for name, value in report["inputs"].items()}; \

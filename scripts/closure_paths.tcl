@@ -190,6 +190,30 @@ if {[catch {
         }
     }
 
+    # Clock gate enables
+    # Each gate samples its enable at its own clock pin, which sees the edge
+    # before the registers behind it. One line per gate, then the worst path
+    # of each side.
+    if {[input LOOPS]} {
+        set gates [lsort -dictionary [lmap cell [get_cells *] {
+            if {![string match ICG* [get_property $cell ref_name]]} continue
+            get_full_name $cell
+        }]]
+        set enables {}
+        foreach gate $gates { lappend enables [get_pins $gate/ENA] }
+        section gates count [llength $gates]
+        foreach gate $gates {
+            set pin [get_pins $gate/ENA]
+            note gate $gate setup [format %.4f [get_property $pin slack_max]] hold [format %.4f [get_property $pin slack_min]]
+        }
+        if {[llength $enables]} {
+            foreach side {max min} {
+                section path gates $side worst
+                report_checks -path_delay $side -to $enables -format full -digits 4 >> $report
+            }
+        }
+    }
+
     section end
 } message]} {
     puts "Error: $message"

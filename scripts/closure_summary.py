@@ -226,6 +226,32 @@ def read_run(folder, loops_expected, lanes):
                     raise ReportError(f"{report}: {name} holds {len(paths)} paths, one expected")
                 entry[side] = check_cycle(paths[0], side, run, f"{report}, {name}")
             run["risks"][group] = entry
+    run["gates"] = {}
+    if loops_expected:
+        header = [name for name in found if name.startswith("gates count ")]
+        if not header:
+            raise ReportError(f"{report}: gates section missing")
+        count = int(header[0].split()[2])
+        if count == 0:
+            raise ReportError(f"{report}: no clock gate found")
+        gates = {}
+        for line in found[header[0]]:
+            match = re.match(r"gate (\S+) setup (-?\d+\.\d+) hold (-?\d+\.\d+)$", line.strip())
+            if not match:
+                raise ReportError(f"{report}: cannot read gate line '{line}'")
+            gates[match[1]] = (float(match[2]), float(match[3]))
+        if len(gates) != count:
+            raise ReportError(f"{report}: {len(gates)} gate lines for {count} gates")
+        entry = {"gates": gates}
+        for side in ("max", "min"):
+            name = f"path gates {side} worst"
+            if name not in found:
+                raise ReportError(f"{report}: section {name} missing")
+            paths = parse_paths(found[name], f"{report}, {name}")
+            if len(paths) != 1:
+                raise ReportError(f"{report}: {name} holds {len(paths)} paths, one expected")
+            entry[side] = check_cycle(paths[0], side, run, f"{report}, {name}")
+        run["gates"] = entry
     return run
 
 
@@ -381,6 +407,26 @@ def main():
                          f"{hold['min']['slack']:.1f}", entry["max"]["start"]])
         out += table(["Group", "Hop", "Registers", "Setup", "Hold", "Worst setup from"], rows)
         out.append("Every path above is timed in the clock's own group over one full period.")
+        out.append("")
+
+    # Clock gate enables
+    gate_runs = [run for run in runs if run["gates"]]
+    if gate_runs:
+        setup_run = by_corner.get((gate_runs[0]["mode"], "SS"), gate_runs[0])
+        hold_run = by_corner.get((gate_runs[0]["mode"], "FF"), gate_runs[-1])
+        gates = setup_run["gates"]["gates"]
+        title = f"Clock gate enables ({setup_run['mode']} setup {setup_run['corner']}, hold {hold_run['corner']}; ps)"
+        out += [title, "-" * len(title), ""]
+        out.append(f"{len(gates)} gates. Worst enable setup {setup_run['gates']['max']['slack']:.1f} ps "
+                   f"({setup_run['gates']['max']['end_pin']} from {setup_run['gates']['max']['start']}), "
+                   f"worst enable hold {hold_run['gates']['min']['slack']:.1f} ps "
+                   f"({hold_run['gates']['min']['end_pin']}).")
+        out.append("")
+        hold_gates = hold_run["gates"]["gates"]
+        rows = [[name, f"{gates[name][0]:.1f}", f"{hold_gates[name][1]:.1f}" if name in hold_gates else "not timed"]
+                for name in sorted(gates, key=lambda name: gates[name][0])[:WORST_COUNT * 2]]
+        out += table(["Gate", "Enable setup", "Enable hold"], rows)
+        out.append("Every enable path above is timed in the clock's own group over one full period.")
         out.append("")
 
     # Worst path of each kind
