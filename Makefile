@@ -214,3 +214,5 @@ include mk/checks.mk
 include mk/handoff.mk
 include mk/supply.mk
 include mk/reports.mk
+include mk/power_analysis.mk
+include mk/spares.mk

@@ -43,6 +43,12 @@ NAMED_CLASSES = [
 ]
 CLASS_ORDER = [CLOCK_TREE, SCAN_ENABLE, PORT_BUFFERS, TIES] + [name for name, _ in NAMED_CLASSES[2:]]
 
+# Spare cells for metal-only changes, flops and ties included, whatever
+# their nets; used spares keep their names and stay in this class.
+SPARES = "spare cells"
+SPARE = re.compile(r"^spare_\d+_\d+$")
+CLASS_ORDER.append(SPARES)
+
 # Names that synthesis gives to its own cells; only these are placed by their cones
 SYNTHESIS_NAME = re.compile(r"^_\d+_$")
 PHYSICAL = re.compile(r"^(TAPCELL|FILLER|DECAP)")
@@ -292,6 +298,8 @@ def classify(design, masters):
         master = masters[master_name]
         if PHYSICAL.match(master_name):
             classes[name] = "physical"
+        elif SPARE.match(name):
+            classes[name] = SPARES
         elif TIE.match(master_name):
             classes[name] = TIES
         elif master.sequential:
@@ -491,7 +499,7 @@ def report(design, masters, classes, units, parts, macros, cone_units, counts, l
             if FLOP.match(master_name):
                 part_rows[parts[name]][2] += 1
                 instances[parts[name]].add(name.split(".")[0])
-        if name in classes and name in cone_units and classes[name] != CLOCK_TREE:
+        if name in classes and name in cone_units and classes[name] not in (CLOCK_TREE, SPARES):
             repair_units[classes[name]][cone_units[name] or "none"] += 1
 
     cells = sum(row[0] for row in rows.values())
