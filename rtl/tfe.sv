@@ -170,6 +170,7 @@ module tfe #(
   ) u_ingress (
     .clk           (clk_core),
     .rst           (rst),
+    .test_enable   (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
     .s_axis_tlast  (s_axis_tlast),
@@ -209,6 +210,7 @@ module tfe #(
   tfe_capture u_capture (
     .clk           (clk_core),
     .rst           (rst),
+    .test_enable   (scan_en),
     .sample_valid  (sample_valid),
     .sample_data   (sample_data),
     .sample_marker (sample_marker),
@@ -232,6 +234,7 @@ module tfe #(
   ) u_scheduler (
     .clk                   (clk_core),
     .rst                   (rst),
+    .test_enable           (scan_en),
     .cap_full              (cap_full),
     .cap_kind              (cap_kind),
     .cap_cp_long           (cap_cp_long),
@@ -283,6 +286,7 @@ module tfe #(
   tfe_state u_state_port (
     .clk                   (clk_core),
     .rst                   (rst),
+    .test_enable           (scan_en),
     .cfg_valid             (cfg_valid),
     .cfg_cmd               (cfg_cmd),
     .cfg_user              (cfg_user),
@@ -318,6 +322,7 @@ module tfe #(
   tfe_egress u_egress (
     .clk           (clk_core),
     .rst           (rst),
+    .test_enable   (scan_en),
     .upd_push      (upd_push),
     .upd_word      (upd_word),
     .rec_push      (rec_push),
@@ -392,6 +397,7 @@ module tfe #(
   ) u_sample_reader (
     .clk            (clk_stream),
     .rst            (rst),
+    .test_enable    (scan_en),
     .job_valid      (job_valid),
     .job_ready      (job_ready),
     .job_kind       (job_kind),
@@ -423,6 +429,7 @@ module tfe #(
   tfe_derotator u_derotator (
     .clk             (clk_stream),
     .rst             (rst),
+    .test_enable     (scan_en),
     .job_accept      (job_accept),
     .job_stamp       (job_stamp),
     .job_phase       (job_state[31:0]),
@@ -460,6 +467,7 @@ module tfe #(
   tfe_replica u_replica (
     .clk          (clk_core),
     .rst          (rst),
+    .test_enable  (scan_en),
     .rep_wr_valid (rep_wr_valid),
     .rep_wr_user  (rep_wr_user),
     .rep_wr_word  (rep_wr_word),
@@ -523,6 +531,7 @@ module tfe #(
   tfe_loop_filter u_loop_filter (
     .clk               (clk_post),
     .rst               (rst),
+    .test_enable       (scan_en),
     .job_accept        (job_accept),
     .job_kind          (job_kind),
     .job_user          (job_user),

@@ -6,6 +6,7 @@
 module tfe_capture (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   input  logic         sample_valid,
   input  logic [31:0]  sample_data,
@@ -56,7 +57,20 @@ module tfe_capture (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The input register loads only with a sample, as nothing reads it without in_valid.
+  logic in_enable;
+  logic in_clk;
+
+  assign in_enable = sample_valid;
+
+  tfe_clock_gate u_in_clock_gate (
+    .clk         (clk),
+    .enable      (in_enable),
+    .test_enable (test_enable),
+    .gated_clk   (in_clk)
+  );
+
+  always_ff @(posedge in_clk) begin
     in_data   <= sample_data;
     in_marker <= sample_marker;
     in_index  <= sample_count;
@@ -134,10 +148,21 @@ module tfe_capture (
   logic [127:0] write_data [2];
 
   for (genvar b = 0; b < 2; b++) begin : g_buffer
-    logic       first;
-    logic       store;
-    logic [1:0] slot;
-    logic [8:0] length_words;
+    logic         first;
+    logic         store;
+    logic [1:0]   slot;
+    logic [8:0]   length_words;
+    logic         header_enable;
+    logic         header_clk;
+    logic [2:0]   packed_enable;
+    logic [2:0]   packed_clk;
+    logic         write_enable;
+    logic         write_clk;
+    logic [1:0]   header_kind;
+    logic         header_cp_long;
+    logic [31:0]  header_stamp;
+    logic [7:0]   word_addr;
+    logic [127:0] word_data;
 
     assign first        = take & (take_buf == 1'(b));
     assign store        = in_valid & (filling[b] | first);
@@ -175,30 +200,71 @@ module tfe_capture (
       end
     end
 
+    // Capture header, packed samples and SRAM word, each behind its own gate
+    assign header_enable = first;
+    assign write_enable  = store & (slot == 2'd3);
+
+    tfe_clock_gate u_header_clock_gate (
+      .clk         (clk),
+      .enable      (header_enable),
+      .test_enable (test_enable),
+      .gated_clk   (header_clk)
+    );
+
+    tfe_clock_gate u_write_clock_gate (
+      .clk         (clk),
+      .enable      (write_enable),
+      .test_enable (test_enable),
+      .gated_clk   (write_clk)
+    );
+
+    always_ff @(posedge header_clk) begin
+      header_kind    <= start_kind;
+      header_cp_long <= start_cp_long;
+      header_stamp   <= in_index;
+    end
+
+    assign kind[b]    = header_kind;
+    assign cp_long[b] = header_cp_long;
+    assign stamp[b]   = header_stamp;
+
     always_ff @(posedge clk) begin
       if (first) begin
-        kind[b]    <= start_kind;
-        cp_long[b] <= start_cp_long;
-        stamp[b]   <= in_index;
-        words[b]   <= '0;
+        words[b] <= '0;
       end else if (store & (slot == 2'd3)) begin
-        words[b]   <= words[b] + 9'd1;
+        words[b] <= words[b] + 9'd1;
       end
       if (store) begin
         position[b] <= slot + 2'd1;
-        case (slot)
-          2'd0: packed_samples[b][31:0]  <= in_data;
-          2'd1: packed_samples[b][63:32] <= in_data;
-          2'd2: packed_samples[b][95:64] <= in_data;
-          default: begin
-          end
-        endcase
-      end
-      if (store & (slot == 2'd3)) begin
-        write_addr[b] <= words[b][7:0];
-        write_data[b] <= {in_data, packed_samples[b]};
       end
     end
+
+    for (genvar part = 0; part < 3; part++) begin : g_packed
+      logic [31:0] sample;
+
+      assign packed_enable[part] = store & (slot == 2'(part));
+
+      tfe_clock_gate u_clock_gate (
+        .clk         (clk),
+        .enable      (packed_enable[part]),
+        .test_enable (test_enable),
+        .gated_clk   (packed_clk[part])
+      );
+
+      always_ff @(posedge packed_clk[part]) begin
+        sample <= in_data;
+      end
+
+      assign packed_samples[b][32*part +: 32] = sample;
+    end
+
+    always_ff @(posedge write_clk) begin
+      word_addr <= words[b][7:0];
+      word_data <= {in_data, packed_samples[b]};
+    end
+
+    assign write_addr[b] = word_addr;
+    assign write_data[b] = word_data;
   end
 
   // Capture SRAMs

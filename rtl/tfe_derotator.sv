@@ -6,6 +6,7 @@
 module tfe_derotator (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   input  logic        job_accept,
   input  logic [31:0] job_stamp,
@@ -82,17 +83,48 @@ module tfe_derotator (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Multiplier and setup registers, gated off between setups
+  logic multiply_enable;
+  logic multiply_clk;
+  logic setup_freq_enable;
+  logic setup_freq_clk;
+  logic wb_phase_enable;
+  logic wb_phase_clk;
+
+  assign multiply_enable   = job_accept | (setup_state != SETUP_IDLE);
+  assign setup_freq_enable = job_accept;
+  assign wb_phase_enable   = ~job_accept & (setup_state == SETUP_WAIT_GRID);
+
+  tfe_clock_gate u_multiply_clock_gate (
+    .clk         (clk),
+    .enable      (multiply_enable),
+    .test_enable (test_enable),
+    .gated_clk   (multiply_clk)
+  );
+
+  tfe_clock_gate u_setup_freq_clock_gate (
+    .clk         (clk),
+    .enable      (setup_freq_enable),
+    .test_enable (test_enable),
+    .gated_clk   (setup_freq_clk)
+  );
+
+  tfe_clock_gate u_wb_phase_clock_gate (
+    .clk         (clk),
+    .enable      (wb_phase_enable),
+    .test_enable (test_enable),
+    .gated_clk   (wb_phase_clk)
+  );
+
+  always_ff @(posedge multiply_clk) begin
     if (job_accept) begin
       multiplicand <= job_freq;
       multiplier   <= job_stamp - job_phase_stamp;
       product      <= job_phase;
-      setup_freq   <= job_freq;
     end else if (setup_state == SETUP_WAIT_GRID) begin
-      multiplicand   <= setup_freq;
-      multiplier     <= {22'd0, grid_a0};
-      setup_wb_phase <= product;
-    end else if (setup_state != SETUP_IDLE) begin
+      multiplicand <= setup_freq;
+      multiplier   <= {22'd0, grid_a0};
+    end else begin
       if (multiplier[0]) begin
         product <= product + multiplicand;
       end
@@ -101,16 +133,34 @@ module tfe_derotator (
     end
   end
 
+  always_ff @(posedge setup_freq_clk) begin
+    setup_freq <= job_freq;
+  end
+
+  always_ff @(posedge wb_phase_clk) begin
+    setup_wb_phase <= product;
+  end
+
   // Start values for the job that streams next
   logic [31:0] start_phase;
   logic [31:0] start_freq;
 
-  always_ff @(posedge clk) begin
-    if (stream_start) begin
-      start_phase  <= product;
-      start_freq   <= setup_freq;
-      stream_phase <= setup_wb_phase;
-    end
+  logic start_enable;
+  logic start_clk;
+
+  assign start_enable = stream_start;
+
+  tfe_clock_gate u_start_clock_gate (
+    .clk         (clk),
+    .enable      (start_enable),
+    .test_enable (test_enable),
+    .gated_clk   (start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    start_phase  <= product;
+    start_freq   <= setup_freq;
+    stream_phase <= setup_wb_phase;
   end
 
   // Phase accumulator

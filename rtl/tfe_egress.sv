@@ -6,6 +6,7 @@
 module tfe_egress (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   input  logic        upd_push,
   input  logic [63:0] upd_word,
@@ -54,10 +55,27 @@ module tfe_egress (
   assign upd_count_next    = upd_count + {3'd0, upd_push} - {3'd0, upd_popped};
   assign upd_reserved_next = upd_reserved + {3'd0, upd_reserve} - {3'd0, upd_push};
 
-  always_ff @(posedge clk) begin
-    if (upd_push) begin
-      upd_fifo[upd_write_ptr[2:0]] <= upd_word;
+  // One clock gate per entry, open only for the push that writes it
+  logic [7:0] upd_entry_enable;
+  logic [7:0] upd_entry_clk;
+
+  for (genvar entry = 0; entry < 8; entry++) begin : g_upd_entry
+    logic [63:0] word;
+
+    assign upd_entry_enable[entry] = upd_push & (upd_write_ptr[2:0] == 3'(entry));
+
+    tfe_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (upd_entry_enable[entry]),
+      .test_enable (test_enable),
+      .gated_clk   (upd_entry_clk[entry])
+    );
+
+    always_ff @(posedge upd_entry_clk[entry]) begin
+      word <= upd_word;
     end
+
+    assign upd_fifo[entry] = word;
   end
 
   always_ff @(posedge clk) begin
@@ -129,14 +147,28 @@ module tfe_egress (
   assign res_load          = m_axis_tready | ~m_axis_tvalid;
   assign res_pop           = res_load & res_nonempty;
 
-  always_ff @(posedge clk) begin
-    for (int entry = 0; entry < 16; entry++) begin
-      logic [3:0] offset;
-      offset = 4'(entry) - res_write_ptr[3:0];
-      if (offset < {2'd0, res_writes}) begin
-        res_fifo[entry] <= res_in[offset[1:0]];
-      end
+  logic [15:0] res_entry_enable;
+  logic [15:0] res_entry_clk;
+
+  for (genvar entry = 0; entry < 16; entry++) begin : g_res_entry
+    logic [3:0]  offset;
+    logic [65:0] word;
+
+    assign offset                  = 4'(entry) - res_write_ptr[3:0];
+    assign res_entry_enable[entry] = offset < {2'd0, res_writes};
+
+    tfe_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (res_entry_enable[entry]),
+      .test_enable (test_enable),
+      .gated_clk   (res_entry_clk[entry])
+    );
+
+    always_ff @(posedge res_entry_clk[entry]) begin
+      word <= res_in[offset[1:0]];
     end
+
+    assign res_fifo[entry] = word;
   end
 
   always_ff @(posedge clk) begin

@@ -8,6 +8,7 @@ module tfe_ingress #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   input  logic [31:0]  s_axis_tdata,
   input  logic [3:0]   s_axis_tuser,
@@ -144,16 +145,38 @@ module tfe_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (header_beat) begin
-      header_cmd    <= beat_data[31:28];
-      header_user   <= beat_data[27:22];
-      header_active <= beat_data[21];
-      header_fields <= beat_data[6:0];
-    end
-    if (packet_beat & (beats == 7'd2)) begin
-      word_one <= beat_data;
-    end
+  // Header and word 1, a gate each
+  logic header_enable;
+  logic header_clk;
+  logic word_one_enable;
+  logic word_one_clk;
+
+  assign header_enable   = header_beat;
+  assign word_one_enable = packet_beat & (beats == 7'd2);
+
+  tfe_clock_gate u_header_clock_gate (
+    .clk         (clk),
+    .enable      (header_enable),
+    .test_enable (test_enable),
+    .gated_clk   (header_clk)
+  );
+
+  tfe_clock_gate u_word_one_clock_gate (
+    .clk         (clk),
+    .enable      (word_one_enable),
+    .test_enable (test_enable),
+    .gated_clk   (word_one_clk)
+  );
+
+  always_ff @(posedge header_clk) begin
+    header_cmd    <= beat_data[31:28];
+    header_user   <= beat_data[27:22];
+    header_active <= beat_data[21];
+    header_fields <= beat_data[6:0];
+  end
+
+  always_ff @(posedge word_one_clk) begin
+    word_one <= beat_data;
   end
 
   // PRACH window check
@@ -166,10 +189,8 @@ module tfe_ingress #(
   assign last_hypothesis = {1'b0, beat_data[15:0]} + 17'(LANES) * 17'(passes - 7'd1);
   assign last_word       = last_hypothesis[16:2];
 
-  always_ff @(posedge clk) begin
-    if (packet_beat & (beats == 7'd2)) begin
-      prach_range_bad <= (beat_data[15:2] == 14'd0) | (last_word > 15'd507);
-    end
+  always_ff @(posedge word_one_clk) begin
+    prach_range_bad <= (beat_data[15:2] == 14'd0) | (last_word > 15'd507);
   end
 
   // Length and field checks
@@ -218,6 +239,10 @@ module tfe_ingress #(
   logic [6:0]  cfg_passes;
   logic [15:0] cfg_offset;
   logic        gains_write;
+  logic        gains_enable;
+  logic        gains_clk;
+  logic        cfg_enable;
+  logic        cfg_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -225,31 +250,50 @@ module tfe_ingress #(
       cfg_write   <= 1'b0;
       prach_valid <= 1'b0;
       gains_write <= 1'b0;
-      gains       <= GAINS_RESET;
     end else begin
       cfg_valid   <= packet_end;
       cfg_write   <= execute & (cmd == CMD_USER);
       prach_valid <= execute & (cmd == CMD_PRACH);
       gains_write <= execute & (cmd == CMD_GAINS);
-      if (gains_write) begin
-        gains <= cfg_freq;
-      end
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (packet_end) begin
-      cfg_cmd    <= cmd;
-      cfg_user   <= user;
-      cfg_status <= status;
-      cfg_target <= (cmd == CMD_READ) ? fields[3:0] : 4'd0;
-      cfg_active <= active;
-      cfg_passes <= passes;
-      cfg_delay  <= word_one[15:0];
-      cfg_offset <= word_one[31:16];
-      cfg_freq   <= beat_data;
-      cfg_stamp  <= sample_count;
+  assign gains_enable = rst | gains_write;
+  assign cfg_enable   = packet_end;
+
+  tfe_clock_gate u_gains_clock_gate (
+    .clk         (clk),
+    .enable      (gains_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gains_clk)
+  );
+
+  tfe_clock_gate u_cfg_clock_gate (
+    .clk         (clk),
+    .enable      (cfg_enable),
+    .test_enable (test_enable),
+    .gated_clk   (cfg_clk)
+  );
+
+  always_ff @(posedge gains_clk) begin
+    if (rst) begin
+      gains <= GAINS_RESET;
+    end else begin
+      gains <= cfg_freq;
     end
+  end
+
+  always_ff @(posedge cfg_clk) begin
+    cfg_cmd    <= cmd;
+    cfg_user   <= user;
+    cfg_status <= status;
+    cfg_target <= (cmd == CMD_READ) ? fields[3:0] : 4'd0;
+    cfg_active <= active;
+    cfg_passes <= passes;
+    cfg_delay  <= word_one[15:0];
+    cfg_offset <= word_one[31:16];
+    cfg_freq   <= beat_data;
+    cfg_stamp  <= sample_count;
   end
 
   assign prach_user   = cfg_user;
@@ -268,10 +312,30 @@ module tfe_ingress #(
                           & (beat_count <= 7'd64);
   assign replica_word_end = replica_beat & (beat_count[1:0] == 2'd0);
 
-  always_ff @(posedge clk) begin
-    if (replica_beat) begin
-      replica_words <= {beat_data, replica_words[95:32]};
-    end
+  logic replica_words_enable;
+  logic replica_words_clk;
+  logic rep_wr_enable;
+  logic rep_wr_clk;
+
+  assign replica_words_enable = replica_beat;
+  assign rep_wr_enable        = replica_word_end;
+
+  tfe_clock_gate u_replica_words_clock_gate (
+    .clk         (clk),
+    .enable      (replica_words_enable),
+    .test_enable (test_enable),
+    .gated_clk   (replica_words_clk)
+  );
+
+  tfe_clock_gate u_rep_wr_clock_gate (
+    .clk         (clk),
+    .enable      (rep_wr_enable),
+    .test_enable (test_enable),
+    .gated_clk   (rep_wr_clk)
+  );
+
+  always_ff @(posedge replica_words_clk) begin
+    replica_words <= {beat_data, replica_words[95:32]};
   end
 
   always_ff @(posedge clk) begin
@@ -282,12 +346,10 @@ module tfe_ingress #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (replica_word_end) begin
-      rep_wr_user <= header_user;
-      rep_wr_word <= 4'(beat_count[5:2] - 4'd1);
-      rep_wr_data <= {beat_data, replica_words};
-    end
+  always_ff @(posedge rep_wr_clk) begin
+    rep_wr_user <= header_user;
+    rep_wr_word <= 4'(beat_count[5:2] - 4'd1);
+    rep_wr_data <= {beat_data, replica_words};
   end
 
 endmodule

@@ -6,6 +6,7 @@
 module tfe_loop_filter (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   input  logic         job_accept,
   input  logic [1:0]   job_kind,
@@ -80,36 +81,65 @@ module tfe_loop_filter (
   logic     work_busy;
   logic     issue;
 
-  // Context slots
-  always_ff @(posedge clk) begin
-    if (job_accept) begin
-      setup_slot.kind         <= job_kind;
-      setup_slot.user         <= job_user;
-      setup_slot.stamp        <= job_stamp;
-      setup_slot.cp_long      <= job_cp_long;
-      setup_slot.state        <= job_state[228:32];
-      setup_slot.prompt_valid <= job_prompt_valid;
-      setup_slot.gains        <= job_gains;
-      setup_slot.pass_first   <= job_pass_first;
-      setup_slot.pass_last    <= job_pass_last;
-      setup_slot.offset       <= job_offset;
-    end
-    if (stream_start) begin
-      stream_slot <= setup_slot;
-    end
+  // Context slots, each behind its own gate
+  logic setup_slot_enable;
+  logic setup_slot_clk;
+  logic stream_slot_enable;
+  logic stream_slot_clk;
+  logic work_slot_enable;
+  logic work_slot_clk;
+
+  assign setup_slot_enable  = job_accept;
+  assign stream_slot_enable = stream_start;
+  assign work_slot_enable   = stream_end;
+
+  tfe_clock_gate u_setup_slot_clock_gate (
+    .clk         (clk),
+    .enable      (setup_slot_enable),
+    .test_enable (test_enable),
+    .gated_clk   (setup_slot_clk)
+  );
+
+  tfe_clock_gate u_stream_slot_clock_gate (
+    .clk         (clk),
+    .enable      (stream_slot_enable),
+    .test_enable (test_enable),
+    .gated_clk   (stream_slot_clk)
+  );
+
+  tfe_clock_gate u_work_slot_clock_gate (
+    .clk         (clk),
+    .enable      (work_slot_enable),
+    .test_enable (test_enable),
+    .gated_clk   (work_slot_clk)
+  );
+
+  always_ff @(posedge setup_slot_clk) begin
+    setup_slot.kind         <= job_kind;
+    setup_slot.user         <= job_user;
+    setup_slot.stamp        <= job_stamp;
+    setup_slot.cp_long      <= job_cp_long;
+    setup_slot.state        <= job_state[228:32];
+    setup_slot.prompt_valid <= job_prompt_valid;
+    setup_slot.gains        <= job_gains;
+    setup_slot.pass_first   <= job_pass_first;
+    setup_slot.pass_last    <= job_pass_last;
+    setup_slot.offset       <= job_offset;
+  end
+
+  always_ff @(posedge stream_slot_clk) begin
+    stream_slot <= setup_slot;
   end
 
   logic [15:0] work_h0;
   logic        work_clipped;
   logic [31:0] work_phase;
 
-  always_ff @(posedge clk) begin
-    if (stream_end) begin
-      work_slot    <= stream_slot;
-      work_h0      <= stream_h0;
-      work_clipped <= stream_clipped;
-      work_phase   <= stream_phase;
-    end
+  always_ff @(posedge work_slot_clk) begin
+    work_slot    <= stream_slot;
+    work_h0      <= stream_h0;
+    work_clipped <= stream_clipped;
+    work_phase   <= stream_phase;
   end
 
   always_ff @(posedge clk) begin
@@ -173,14 +203,25 @@ module tfe_loop_filter (
   logic signed [33:0] gain_addend;
   logic signed [33:0] gain_product;
   logic [3:0]         gain_count;
+  logic               gain_enable;
+  logic               gain_clk;
 
-  always_ff @(posedge clk) begin
+  assign gain_enable = gain_start | (gain_count != 4'd0);
+
+  tfe_clock_gate u_gain_clock_gate (
+    .clk         (clk),
+    .enable      (gain_enable),
+    .test_enable (test_enable),
+    .gated_clk   (gain_clk)
+  );
+
+  always_ff @(posedge gain_clk) begin
     if (gain_start) begin
       gain_bits    <= gain_value;
       gain_addend  <= gain_operand;
       gain_product <= '0;
       gain_count   <= 4'd8;
-    end else if (gain_count != 4'd0) begin
+    end else begin
       if (gain_bits[0]) begin
         gain_product <= gain_product + gain_addend;
       end
@@ -312,48 +353,65 @@ module tfe_loop_filter (
   assign seed_sum   = (20'(signed'(best_h)) <<< 4) + 20'(signed'(work_slot.offset));
   assign seed_delay = (seed_sum > 20'sd32767) ? 16'sh7fff : (seed_sum < -20'sd32768) ? 16'sh8000 : seed_sum[15:0];
 
-  always_ff @(posedge clk) begin
+  // Discriminator results and next state fields
+  // The next fields load at the result and again as each loop step completes.
+  logic result_enable;
+  logic result_clk;
+  logic next_enable;
+  logic next_clk;
+
+  assign result_enable = (state == IDLE) & disc_valid;
+  assign next_enable   = result_enable
+                       | (gain_ready & ((state == TIMING_INTEGRAL_WAIT) | (state == TIMING_PROPORTIONAL_WAIT)
+                                        | (state == FREQ_INTEGRAL_WAIT) | (state == FREQ_PROPORTIONAL_WAIT)));
+
+  tfe_clock_gate u_result_clock_gate (
+    .clk         (clk),
+    .enable      (result_enable),
+    .test_enable (test_enable),
+    .gated_clk   (result_clk)
+  );
+
+  tfe_clock_gate u_next_clock_gate (
+    .clk         (clk),
+    .enable      (next_enable),
+    .test_enable (test_enable),
+    .gated_clk   (next_clk)
+  );
+
+  always_ff @(posedge result_clk) begin
+    timing_error <= disc_timing_error;
+    freq_error   <= disc_freq_error;
+    freq_valid   <= disc_freq_valid;
+    quality      <= disc_quality;
+    peak_lane    <= disc_peak_lane;
+    best_h       <= disc_best_h;
+    prompt       <= disc_prompt;
+    freq_steps   <= 25'(signed'(disc_freq_error)) * 25'sd280;
+  end
+
+  always_ff @(posedge next_clk) begin
     case (state)
-      IDLE: begin
-        if (disc_valid) begin
-          timing_error         <= disc_timing_error;
-          freq_error           <= disc_freq_error;
-          freq_valid           <= disc_freq_valid;
-          quality              <= disc_quality;
-          peak_lane            <= disc_peak_lane;
-          best_h               <= disc_best_h;
-          prompt               <= disc_prompt;
-          freq_steps           <= 25'(signed'(disc_freq_error)) * 25'sd280;
-          next_timing_integral <= timing_integral;
-          next_delay           <= delay;
-          next_freq_integral   <= freq_integral;
-          next_freq            <= freq;
-        end
-      end
       TIMING_INTEGRAL_WAIT: begin
-        if (gain_ready) begin
-          next_timing_integral <= (timing_integral_sum > 25'sd8388607) ? 24'sh7fffff
-                                : (timing_integral_sum < -25'sd8388608) ? 24'sh800000 : timing_integral_sum[23:0];
-        end
+        next_timing_integral <= (timing_integral_sum > 25'sd8388607) ? 24'sh7fffff
+                              : (timing_integral_sum < -25'sd8388608) ? 24'sh800000 : timing_integral_sum[23:0];
       end
       TIMING_PROPORTIONAL_WAIT: begin
-        if (gain_ready) begin
-          next_delay <= (delay_sum > 28'sd32767) ? 16'sh7fff : (delay_sum < -28'sd32768) ? 16'sh8000 : delay_sum[15:0];
-        end
+        next_delay <= (delay_sum > 28'sd32767) ? 16'sh7fff : (delay_sum < -28'sd32768) ? 16'sh8000 : delay_sum[15:0];
       end
       FREQ_INTEGRAL_WAIT: begin
-        if (gain_ready) begin
-          next_freq_integral <= (freq_integral_sum > 35'sh7fffffff) ? 32'sh7fffffff
-                              : (freq_integral_sum < -35'sh80000000) ? 32'sh80000000 : freq_integral_sum[31:0];
-        end
+        next_freq_integral <= (freq_integral_sum > 35'sh7fffffff) ? 32'sh7fffffff
+                            : (freq_integral_sum < -35'sh80000000) ? 32'sh80000000 : freq_integral_sum[31:0];
       end
       FREQ_PROPORTIONAL_WAIT: begin
-        if (gain_ready) begin
-          next_freq <= (freq_sum > 36'sh7fffffff) ? 32'sh7fffffff
-                     : (freq_sum < -36'sh80000000) ? 32'sh80000000 : freq_sum[31:0];
-        end
+        next_freq <= (freq_sum > 36'sh7fffffff) ? 32'sh7fffffff
+                   : (freq_sum < -36'sh80000000) ? 32'sh80000000 : freq_sum[31:0];
       end
       default: begin
+        next_timing_integral <= timing_integral;
+        next_delay           <= delay;
+        next_freq_integral   <= freq_integral;
+        next_freq            <= freq;
       end
     endcase
   end
@@ -382,27 +440,54 @@ module tfe_loop_filter (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (issue) begin
-      wb_user       <= work_slot.user;
-      wb_kind       <= work_slot.kind;
-      job_done_user <= work_slot.user;
-      case (work_slot.kind)
-        KIND_FIRST: begin
-          wb_word <= first_word;
-        end
-        KIND_SECOND: begin
-          wb_word  <= second_word;
-          upd_word <= {8'd0, 1'b0, freq_valid, work_slot.user, next_delay, next_freq};
-          rec_word <= {8'd1, 4'd0, peak_lane, work_clipped, freq_valid, work_slot.user, quality,
-                       freq_error, timing_error};
-        end
-        default: begin
-          wb_word  <= seed_word;
-          upd_word <= {8'd0, 1'b1, 1'b0, work_slot.user, seed_delay, freq};
-          rec_word <= {8'd2, 4'd0, peak_lane, 1'b0, 1'b0, work_slot.user, quality, best_h, seed_delay};
-        end
-      endcase
+  // Write-back words load at every issue, the update and record only for a second or PRACH job.
+  logic wb_enable;
+  logic wb_clk;
+  logic output_enable;
+  logic output_clk;
+
+  assign wb_enable     = issue;
+  assign output_enable = issue && work_slot.kind != KIND_FIRST;
+
+  tfe_clock_gate u_wb_clock_gate (
+    .clk         (clk),
+    .enable      (wb_enable),
+    .test_enable (test_enable),
+    .gated_clk   (wb_clk)
+  );
+
+  tfe_clock_gate u_output_clock_gate (
+    .clk         (clk),
+    .enable      (output_enable),
+    .test_enable (test_enable),
+    .gated_clk   (output_clk)
+  );
+
+  always_ff @(posedge wb_clk) begin
+    wb_user       <= work_slot.user;
+    wb_kind       <= work_slot.kind;
+    job_done_user <= work_slot.user;
+    case (work_slot.kind)
+      KIND_FIRST: begin
+        wb_word <= first_word;
+      end
+      KIND_SECOND: begin
+        wb_word <= second_word;
+      end
+      default: begin
+        wb_word <= seed_word;
+      end
+    endcase
+  end
+
+  always_ff @(posedge output_clk) begin
+    if (work_slot.kind == KIND_SECOND) begin
+      upd_word <= {8'd0, 1'b0, freq_valid, work_slot.user, next_delay, next_freq};
+      rec_word <= {8'd1, 4'd0, peak_lane, work_clipped, freq_valid, work_slot.user, quality,
+                   freq_error, timing_error};
+    end else begin
+      upd_word <= {8'd0, 1'b1, 1'b0, work_slot.user, seed_delay, freq};
+      rec_word <= {8'd2, 4'd0, peak_lane, 1'b0, 1'b0, work_slot.user, quality, best_h, seed_delay};
     end
   end
 

@@ -7,6 +7,7 @@
 module tfe_replica (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   input  logic         rep_wr_valid,
   input  logic [5:0]   rep_wr_user,
@@ -112,12 +113,22 @@ module tfe_replica (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (rep_wr_valid) begin
-      write_bank <= rep_wr_user[5:4];
-      write_addr <= {rep_wr_user[3:0], rep_wr_word};
-      write_data <= rep_wr_data;
-    end
+  logic write_enable;
+  logic write_clk;
+
+  assign write_enable = rep_wr_valid;
+
+  tfe_clock_gate u_write_clock_gate (
+    .clk         (clk),
+    .enable      (write_enable),
+    .test_enable (test_enable),
+    .gated_clk   (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
+    write_bank <= rep_wr_user[5:4];
+    write_addr <= {rep_wr_user[3:0], rep_wr_word};
+    write_data <= rep_wr_data;
   end
 
   // SRAM port registers
@@ -197,14 +208,31 @@ module tfe_replica (
   assign head_first = running && count == 10'(HEAD_FIRST);
   assign head_last  = running && count == 10'(HEAD_LAST);
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 4; b++) begin
+  // Only the bank of the streaming job shifts, so each bank has its own gate.
+  logic [3:0] bank_word_enable;
+  logic [3:0] bank_word_clk;
+
+  for (genvar b = 0; b < 4; b++) begin : g_bank_word
+    logic [127:0] word;
+
+    assign bank_word_enable[b] = read_done[b] | (head_valid && bank == 2'(b));
+
+    tfe_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (bank_word_enable[b]),
+      .test_enable (test_enable),
+      .gated_clk   (bank_word_clk[b])
+    );
+
+    always_ff @(posedge bank_word_clk[b]) begin
       if (read_done[b]) begin
-        bank_word[b] <= sram_rdata[b];
-      end else if (head_valid && bank == 2'(b)) begin
-        bank_word[b] <= {4'd0, bank_word[b][127:4]};
+        word <= sram_rdata[b];
+      end else begin
+        word <= {4'd0, word[127:4]};
       end
     end
+
+    assign bank_word[b] = word;
   end
 
   // Bank mux and delay line, the near end of the hop to the lanes

@@ -8,6 +8,7 @@ module tfe_sample_reader #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   input  logic         job_valid,
   output logic         job_ready,
@@ -82,15 +83,25 @@ module tfe_sample_reader #(
 
   assign grid_valid = (grid_step == 2'd3);
 
-  always_ff @(posedge clk) begin
-    if (job_accept) begin
-      setup_kind    <= job_kind;
-      setup_buf     <= job_buf;
-      setup_user    <= job_user;
-      setup_cp_long <= job_cp_long;
-      setup_delay   <= job_delay;
-      setup_h0      <= job_h0;
-    end
+  logic setup_enable;
+  logic setup_clk;
+
+  assign setup_enable = job_accept;
+
+  tfe_clock_gate u_setup_clock_gate (
+    .clk         (clk),
+    .enable      (setup_enable),
+    .test_enable (test_enable),
+    .gated_clk   (setup_clk)
+  );
+
+  always_ff @(posedge setup_clk) begin
+    setup_kind    <= job_kind;
+    setup_buf     <= job_buf;
+    setup_user    <= job_user;
+    setup_cp_long <= job_cp_long;
+    setup_delay   <= job_delay;
+    setup_h0      <= job_h0;
   end
 
   // Grid, first step: rounded delay less the centre lane
@@ -98,17 +109,26 @@ module tfe_sample_reader #(
   logic signed [15:0] raw_h0;
   logic signed [9:0]  prefix;
 
-  assign delay_rounded = 13'((17'(setup_delay) + 17'sd8) >>> 4);
+  logic grid_first_enable;
+  logic grid_first_clk;
 
-  always_ff @(posedge clk) begin
-    if (grid_step == 2'd1) begin
-      if (setup_kind == KIND_PRACH) begin
-        raw_h0 <= setup_h0;
-        prefix <= 10'sd0;
-      end else begin
-        raw_h0 <= 16'(delay_rounded) - 16'(CENTRE);
-        prefix <= setup_cp_long ? 10'sd44 : 10'sd36;
-      end
+  assign delay_rounded     = 13'((17'(setup_delay) + 17'sd8) >>> 4);
+  assign grid_first_enable = grid_step == 2'd1;
+
+  tfe_clock_gate u_grid_first_clock_gate (
+    .clk         (clk),
+    .enable      (grid_first_enable),
+    .test_enable (test_enable),
+    .gated_clk   (grid_first_clk)
+  );
+
+  always_ff @(posedge grid_first_clk) begin
+    if (setup_kind == KIND_PRACH) begin
+      raw_h0 <= setup_h0;
+      prefix <= 10'sd0;
+    end else begin
+      raw_h0 <= 16'(delay_rounded) - 16'(CENTRE);
+      prefix <= setup_cp_long ? 10'sd44 : 10'sd36;
     end
   end
 
@@ -137,12 +157,22 @@ module tfe_sample_reader #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (grid_step == 2'd2) begin
-      setup_grid_h0 <= {n0[13:0], raw_h0[1:0]};
-      setup_clipped <= clipped;
-      grid_a0       <= 10'(14'(prefix) + n0 - 14'sd1);
-    end
+  logic grid_second_enable;
+  logic grid_second_clk;
+
+  assign grid_second_enable = grid_step == 2'd2;
+
+  tfe_clock_gate u_grid_second_clock_gate (
+    .clk         (clk),
+    .enable      (grid_second_enable),
+    .test_enable (test_enable),
+    .gated_clk   (grid_second_clk)
+  );
+
+  always_ff @(posedge grid_second_clk) begin
+    setup_grid_h0 <= {n0[13:0], raw_h0[1:0]};
+    setup_clipped <= clipped;
+    grid_a0       <= 10'(14'(prefix) + n0 - 14'sd1);
   end
 
   // Issue, one sample a cycle
@@ -198,14 +228,24 @@ module tfe_sample_reader #(
   end
 
   // Stream slot, held while the job streams
-  always_ff @(posedge clk) begin
-    if (start) begin
-      cap_rd_buf     <= setup_buf;
-      stream_user    <= setup_user;
-      grid_p0        <= setup_grid_h0[1:0];
-      stream_h0      <= setup_grid_h0;
-      stream_clipped <= setup_clipped;
-    end
+  logic stream_slot_enable;
+  logic stream_slot_clk;
+
+  assign stream_slot_enable = start;
+
+  tfe_clock_gate u_stream_slot_clock_gate (
+    .clk         (clk),
+    .enable      (stream_slot_enable),
+    .test_enable (test_enable),
+    .gated_clk   (stream_slot_clk)
+  );
+
+  always_ff @(posedge stream_slot_clk) begin
+    cap_rd_buf     <= setup_buf;
+    stream_user    <= setup_user;
+    grid_p0        <= setup_grid_h0[1:0];
+    stream_h0      <= setup_grid_h0;
+    stream_clipped <= setup_clipped;
   end
 
   assign stream_start = issue_valid & issue_first;
@@ -218,6 +258,8 @@ module tfe_sample_reader #(
   logic [1:0]   last_delay;
   logic [1:0]   lane_delay [3];
   logic [127:0] word;
+  logic         word_enable;
+  logic         word_clk;
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -235,13 +277,23 @@ module tfe_sample_reader #(
 
   assign stream_done = last_delay[1];
 
+  assign word_enable = read_delay[1];
+
+  tfe_clock_gate u_word_clock_gate (
+    .clk         (clk),
+    .enable      (word_enable),
+    .test_enable (test_enable),
+    .gated_clk   (word_clk)
+  );
+
   always_ff @(posedge clk) begin
     lane_delay[0] <= issue_lane;
     lane_delay[1] <= lane_delay[0];
     lane_delay[2] <= lane_delay[1];
-    if (read_delay[1]) begin
-      word <= cap_rd_data;
-    end
+  end
+
+  always_ff @(posedge word_clk) begin
+    word <= cap_rd_data;
   end
 
   always_ff @(posedge clk) begin

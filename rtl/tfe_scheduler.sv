@@ -9,6 +9,7 @@ module tfe_scheduler #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   input  logic [1:0]   cap_full,
   input  logic [1:0]   cap_kind [2],
@@ -102,21 +103,58 @@ module tfe_scheduler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (prach_valid) begin
-      pending_user   <= prach_user;
-      pending_passes <= prach_passes;
-      pending_start  <= prach_start;
-      pending_offset <= prach_offset;
-      pending_freq   <= prach_freq;
+  logic pending_enable;
+  logic pending_clk;
+
+  assign pending_enable = prach_valid;
+
+  tfe_clock_gate u_pending_clock_gate (
+    .clk         (clk),
+    .enable      (pending_enable),
+    .test_enable (test_enable),
+    .gated_clk   (pending_clk)
+  );
+
+  always_ff @(posedge pending_clk) begin
+    pending_user   <= prach_user;
+    pending_passes <= prach_passes;
+    pending_start  <= prach_start;
+    pending_offset <= prach_offset;
+    pending_freq   <= prach_freq;
+  end
+
+  logic [1:0] request_enable;
+  logic [1:0] request_clk;
+
+  for (genvar b = 0; b < 2; b++) begin : g_request
+    logic [5:0]  user;
+    logic [6:0]  passes;
+    logic [15:0] start;
+    logic [15:0] offset;
+    logic [31:0] freq;
+
+    assign request_enable[b] = attach & (attach_buf == 1'(b));
+
+    tfe_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (request_enable[b]),
+      .test_enable (test_enable),
+      .gated_clk   (request_clk[b])
+    );
+
+    always_ff @(posedge request_clk[b]) begin
+      user   <= pending_user;
+      passes <= pending_passes;
+      start  <= pending_start;
+      offset <= pending_offset;
+      freq   <= pending_freq;
     end
-    if (attach) begin
-      request_user[attach_buf]   <= pending_user;
-      request_passes[attach_buf] <= pending_passes;
-      request_start[attach_buf]  <= pending_start;
-      request_offset[attach_buf] <= pending_offset;
-      request_freq[attach_buf]   <= pending_freq;
-    end
+
+    assign request_user[b]   = user;
+    assign request_passes[b] = passes;
+    assign request_start[b]  = start;
+    assign request_offset[b] = offset;
+    assign request_freq[b]   = freq;
   end
 
   // Capture queue
@@ -149,12 +187,26 @@ module tfe_scheduler #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    for (int b = 0; b < 2; b++) begin
-      if (cap_full[b]) begin
-        capture_gains[b] <= gains;
-      end
+  logic [1:0] capture_gains_enable;
+  logic [1:0] capture_gains_clk;
+
+  for (genvar b = 0; b < 2; b++) begin : g_capture_gains
+    logic [31:0] word;
+
+    assign capture_gains_enable[b] = cap_full[b];
+
+    tfe_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (capture_gains_enable[b]),
+      .test_enable (test_enable),
+      .gated_clk   (capture_gains_clk[b])
+    );
+
+    always_ff @(posedge capture_gains_clk[b]) begin
+      word <= gains;
     end
+
+    assign capture_gains[b] = word;
   end
 
   // Job sequence
@@ -275,7 +327,30 @@ module tfe_scheduler #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Capture and job registers, gated on a capture taken or a job accepted
+  logic job_enable;
+  logic job_clk;
+  logic candidates_enable;
+  logic candidates_clk;
+
+  assign job_enable        = take | accept;
+  assign candidates_enable = phase == SCAN;
+
+  tfe_clock_gate u_job_clock_gate (
+    .clk         (clk),
+    .enable      (job_enable),
+    .test_enable (test_enable),
+    .gated_clk   (job_clk)
+  );
+
+  tfe_clock_gate u_candidates_clock_gate (
+    .clk         (clk),
+    .enable      (candidates_enable),
+    .test_enable (test_enable),
+    .gated_clk   (candidates_clk)
+  );
+
+  always_ff @(posedge job_clk) begin
     if (take) begin
       current       <= head;
       current_prach <= cap_kind[head] == KIND_PRACH;
@@ -283,16 +358,20 @@ module tfe_scheduler #(
       pass          <= '0;
       job_h0        <= request_start[head];
     end
-    if (phase == SCAN) begin
-      candidates <= user_active & remaining;
-    end
-    if ((phase == PICK) & next_found) begin
-      prefetch_user <= next_user;
-    end
     if (accept) begin
       remaining <= remaining & ~((64'd2 << job_user) - 64'd1);
       pass      <= pass + 7'd1;
       job_h0 <= job_h0 + 16'(LANES);
+    end
+  end
+
+  always_ff @(posedge candidates_clk) begin
+    candidates <= user_active & remaining;
+  end
+
+  always_ff @(posedge clk) begin
+    if ((phase == PICK) & next_found) begin
+      prefetch_user <= next_user;
     end
   end
 
@@ -412,11 +491,14 @@ module tfe_scheduler #(
 
   assign start_dmrs = stream_start & stream_dmrs[stream_start_ptr];
 
+  logic longest_job_load;
+  logic longest_job_enable;
+  logic longest_job_clk;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      job_timing  <= 1'b0;
-      job_cycles  <= '0;
-      longest_job <= '0;
+      job_timing <= 1'b0;
+      job_cycles <= '0;
     end else begin
       job_cycles <= job_cycles + 32'd1;
       if (start_dmrs) begin
@@ -425,9 +507,24 @@ module tfe_scheduler #(
       end else if (done_last) begin
         job_timing <= 1'b0;
       end
-      if ((start_dmrs | done_last) & job_timing & (job_cycles > longest_job)) begin
-        longest_job <= job_cycles;
-      end
+    end
+  end
+
+  assign longest_job_load   = (start_dmrs | done_last) & job_timing & (job_cycles > longest_job);
+  assign longest_job_enable = rst | longest_job_load;
+
+  tfe_clock_gate u_longest_job_clock_gate (
+    .clk         (clk),
+    .enable      (longest_job_enable),
+    .test_enable (test_enable),
+    .gated_clk   (longest_job_clk)
+  );
+
+  always_ff @(posedge longest_job_clk) begin
+    if (rst) begin
+      longest_job <= '0;
+    end else begin
+      longest_job <= job_cycles;
     end
   end
 
@@ -457,10 +554,22 @@ module tfe_scheduler #(
   assign finished_cycles[1] = capture_finish[1] ? capture_cycles[1] : 32'd0;
   assign finished_longer    = (finished_cycles[1] > finished_cycles[0]) ? finished_cycles[1] : finished_cycles[0];
 
-  always_ff @(posedge clk) begin
+  logic longest_capture_enable;
+  logic longest_capture_clk;
+
+  assign longest_capture_enable = rst | (finished_longer > longest_capture);
+
+  tfe_clock_gate u_longest_capture_clock_gate (
+    .clk         (clk),
+    .enable      (longest_capture_enable),
+    .test_enable (test_enable),
+    .gated_clk   (longest_capture_clk)
+  );
+
+  always_ff @(posedge longest_capture_clk) begin
     if (rst) begin
       longest_capture <= '0;
-    end else if (finished_longer > longest_capture) begin
+    end else begin
       longest_capture <= finished_longer;
     end
   end

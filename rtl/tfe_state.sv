@@ -8,6 +8,7 @@ module tfe_state #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         test_enable,
 
   input  logic         cfg_valid,
   input  logic [3:0]   cfg_cmd,
@@ -156,12 +157,25 @@ module tfe_state #(
     end
   end
 
+  logic pending_wb_enable;
+  logic pending_wb_clk;
+
+  assign pending_wb_enable = wb_valid;
+
+  tfe_clock_gate u_pending_wb_clock_gate (
+    .clk         (clk),
+    .enable      (pending_wb_enable),
+    .test_enable (test_enable),
+    .gated_clk   (pending_wb_clk)
+  );
+
+  always_ff @(posedge pending_wb_clk) begin
+    pending_wb_user <= wb_user;
+    pending_wb_word <= wb_word;
+    pending_wb_kind <= wb_kind;
+  end
+
   always_ff @(posedge clk) begin
-    if (wb_valid) begin
-      pending_wb_user <= wb_user;
-      pending_wb_word <= wb_word;
-      pending_wb_kind <= wb_kind;
-    end
     if (prefetch_request) begin
       pending_prefetch_user <= prefetch_user;
     end
@@ -196,20 +210,52 @@ module tfe_state #(
     if (prefetch_read) begin
       slot_user[slot_tail] <= pending_prefetch_user;
     end
-    for (int slot = 0; slot < SLOTS; slot++) begin
+  end
+
+  // Held words, one gate per slot
+  logic [SLOTS-1:0] slot_word_enable;
+  logic [SLOTS-1:0] slot_word_clk;
+
+  for (genvar slot = 0; slot < SLOTS; slot++) begin : g_slot_word
+    logic [79:0] word;
+
+    assign slot_word_enable[slot] = (cfg_hold & cfg_hit[slot]) | (wb_seed_hold & wb_hit[slot]);
+
+    tfe_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (slot_word_enable[slot]),
+      .test_enable (test_enable),
+      .gated_clk   (slot_word_clk[slot])
+    );
+
+    always_ff @(posedge slot_word_clk[slot]) begin
       if (cfg_hold & cfg_hit[slot]) begin
-        slot_word[slot] <= {cfg_delay, cfg_freq, cfg_stamp};
-      end else if (wb_seed_hold & wb_hit[slot]) begin
-        slot_word[slot] <= pending_wb_word[111:32];
+        word <= {cfg_delay, cfg_freq, cfg_stamp};
+      end else begin
+        word <= pending_wb_word[111:32];
       end
     end
+
+    assign slot_word[slot] = word;
   end
 
   // User flags
   // A held write or seed sets its flags at once, so the replaced write-back leaves them alone.
+  // The flags share one gate, which opens for any write, write-back or drop and in reset.
   logic [63:0] prompt_valid;
+  logic        flags_enable;
+  logic        flags_clk;
 
-  always_ff @(posedge clk) begin
+  assign flags_enable = rst | cfg_write | wb_turn | drop_first;
+
+  tfe_clock_gate u_flags_clock_gate (
+    .clk         (clk),
+    .enable      (flags_enable),
+    .test_enable (test_enable),
+    .gated_clk   (flags_clk)
+  );
+
+  always_ff @(posedge flags_clk) begin
     if (rst) begin
       user_active  <= '0;
       prompt_valid <= '0;
@@ -247,13 +293,26 @@ module tfe_state #(
     end
   end
 
+  logic prefetch_word_enable;
+  logic prefetch_word_clk;
+
+  assign prefetch_word_enable = prefetch_reading;
+
+  tfe_clock_gate u_prefetch_word_clock_gate (
+    .clk         (clk),
+    .enable      (prefetch_word_enable),
+    .test_enable (test_enable),
+    .gated_clk   (prefetch_word_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (prefetch_read) begin
       prefetch_prompt_valid <= prompt_valid[pending_prefetch_user];
     end
-    if (prefetch_reading) begin
-      prefetch_word <= sram_rdata;
-    end
+  end
+
+  always_ff @(posedge prefetch_word_clk) begin
+    prefetch_word <= sram_rdata;
   end
 
   // Reply pipeline
@@ -289,25 +348,47 @@ module tfe_state #(
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (cfg_valid) begin
-      reply_words      <= (cfg_cmd == CMD_READ) ? 2'd2 : 2'd1;
-      reply_fields     <= {cfg_target, cfg_status, cfg_user, cfg_cmd};
-      reply_from_sram  <= cfg_read;
-      reply_from_flags <= (cfg_target == 4'd4) & (cfg_status == 2'd0);
-      reply_user       <= cfg_user;
-      reply_part       <= cfg_target[1:0];
-      reply_value      <= cfg_value;
-    end
-    if (reply_valid) begin
-      reply_header <= {48'd0, reply_fields};
-      if (reply_from_sram) begin
-        reply_data <= sram_rdata[64*reply_part +: 64];
-      end else if (reply_from_flags) begin
-        reply_data <= {62'd0, prompt_valid[reply_user], user_active[reply_user]};
-      end else begin
-        reply_data <= reply_value;
-      end
+  // Reply stages, a gate each
+  logic request_enable;
+  logic request_clk;
+  logic reply_enable;
+  logic reply_clk;
+
+  assign request_enable = cfg_valid;
+  assign reply_enable   = reply_valid;
+
+  tfe_clock_gate u_request_clock_gate (
+    .clk         (clk),
+    .enable      (request_enable),
+    .test_enable (test_enable),
+    .gated_clk   (request_clk)
+  );
+
+  tfe_clock_gate u_reply_clock_gate (
+    .clk         (clk),
+    .enable      (reply_enable),
+    .test_enable (test_enable),
+    .gated_clk   (reply_clk)
+  );
+
+  always_ff @(posedge request_clk) begin
+    reply_words      <= (cfg_cmd == CMD_READ) ? 2'd2 : 2'd1;
+    reply_fields     <= {cfg_target, cfg_status, cfg_user, cfg_cmd};
+    reply_from_sram  <= cfg_read;
+    reply_from_flags <= (cfg_target == 4'd4) & (cfg_status == 2'd0);
+    reply_user       <= cfg_user;
+    reply_part       <= cfg_target[1:0];
+    reply_value      <= cfg_value;
+  end
+
+  always_ff @(posedge reply_clk) begin
+    reply_header <= {48'd0, reply_fields};
+    if (reply_from_sram) begin
+      reply_data <= sram_rdata[64*reply_part +: 64];
+    end else if (reply_from_flags) begin
+      reply_data <= {62'd0, prompt_valid[reply_user], user_active[reply_user]};
+    end else begin
+      reply_data <= reply_value;
     end
   end
 
