@@ -52,6 +52,7 @@ module tfe #(
 
   tfe_clock_gate u_stream_clock_gate (
     .clk         (clk_core),
+    .reset       (rst),
     .enable      (stream_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_stream)
@@ -59,6 +60,7 @@ module tfe #(
 
   tfe_clock_gate u_post_clock_gate (
     .clk         (clk_core),
+    .reset       (rst),
     .enable      (post_clock_enable),
     .test_enable (scan_en),
     .gated_clk   (clk_post)

@@ -65,6 +65,7 @@ module tfe_capture (
 
   tfe_clock_gate u_in_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (in_enable),
     .test_enable (test_enable),
     .gated_clk   (in_clk)
@@ -206,6 +207,7 @@ module tfe_capture (
 
     tfe_clock_gate u_header_clock_gate (
       .clk         (clk),
+      .reset       (rst),
       .enable      (header_enable),
       .test_enable (test_enable),
       .gated_clk   (header_clk)
@@ -213,6 +215,7 @@ module tfe_capture (
 
     tfe_clock_gate u_write_clock_gate (
       .clk         (clk),
+      .reset       (rst),
       .enable      (write_enable),
       .test_enable (test_enable),
       .gated_clk   (write_clk)
@@ -246,6 +249,7 @@ module tfe_capture (
 
       tfe_clock_gate u_clock_gate (
         .clk         (clk),
+        .reset       (rst),
         .enable      (packed_enable[part]),
         .test_enable (test_enable),
         .gated_clk   (packed_clk[part])

@@ -97,6 +97,7 @@ module tfe_derotator (
 
   tfe_clock_gate u_multiply_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (multiply_enable),
     .test_enable (test_enable),
     .gated_clk   (multiply_clk)
@@ -104,6 +105,7 @@ module tfe_derotator (
 
   tfe_clock_gate u_setup_freq_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (setup_freq_enable),
     .test_enable (test_enable),
     .gated_clk   (setup_freq_clk)
@@ -111,6 +113,7 @@ module tfe_derotator (
 
   tfe_clock_gate u_wb_phase_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (wb_phase_enable),
     .test_enable (test_enable),
     .gated_clk   (wb_phase_clk)
@@ -152,6 +155,7 @@ module tfe_derotator (
 
   tfe_clock_gate u_start_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (start_enable),
     .test_enable (test_enable),
     .gated_clk   (start_clk)

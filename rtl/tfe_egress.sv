@@ -66,6 +66,7 @@ module tfe_egress (
 
     tfe_clock_gate u_clock_gate (
       .clk         (clk),
+      .reset       (rst),
       .enable      (upd_entry_enable[entry]),
       .test_enable (test_enable),
       .gated_clk   (upd_entry_clk[entry])
@@ -159,6 +160,7 @@ module tfe_egress (
 
     tfe_clock_gate u_clock_gate (
       .clk         (clk),
+      .reset       (rst),
       .enable      (res_entry_enable[entry]),
       .test_enable (test_enable),
       .gated_clk   (res_entry_clk[entry])

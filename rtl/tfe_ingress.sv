@@ -156,6 +156,7 @@ module tfe_ingress #(
 
   tfe_clock_gate u_header_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (header_enable),
     .test_enable (test_enable),
     .gated_clk   (header_clk)
@@ -163,6 +164,7 @@ module tfe_ingress #(
 
   tfe_clock_gate u_word_one_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (word_one_enable),
     .test_enable (test_enable),
     .gated_clk   (word_one_clk)
@@ -263,6 +265,7 @@ module tfe_ingress #(
 
   tfe_clock_gate u_gains_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (gains_enable),
     .test_enable (test_enable),
     .gated_clk   (gains_clk)
@@ -270,6 +273,7 @@ module tfe_ingress #(
 
   tfe_clock_gate u_cfg_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (cfg_enable),
     .test_enable (test_enable),
     .gated_clk   (cfg_clk)
@@ -322,6 +326,7 @@ module tfe_ingress #(
 
   tfe_clock_gate u_replica_words_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (replica_words_enable),
     .test_enable (test_enable),
     .gated_clk   (replica_words_clk)
@@ -329,6 +334,7 @@ module tfe_ingress #(
 
   tfe_clock_gate u_rep_wr_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (rep_wr_enable),
     .test_enable (test_enable),
     .gated_clk   (rep_wr_clk)

@@ -95,6 +95,7 @@ module tfe_loop_filter (
 
   tfe_clock_gate u_setup_slot_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (setup_slot_enable),
     .test_enable (test_enable),
     .gated_clk   (setup_slot_clk)
@@ -102,6 +103,7 @@ module tfe_loop_filter (
 
   tfe_clock_gate u_stream_slot_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (stream_slot_enable),
     .test_enable (test_enable),
     .gated_clk   (stream_slot_clk)
@@ -109,6 +111,7 @@ module tfe_loop_filter (
 
   tfe_clock_gate u_work_slot_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (work_slot_enable),
     .test_enable (test_enable),
     .gated_clk   (work_slot_clk)
@@ -210,6 +213,7 @@ module tfe_loop_filter (
 
   tfe_clock_gate u_gain_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (gain_enable),
     .test_enable (test_enable),
     .gated_clk   (gain_clk)
@@ -367,6 +371,7 @@ module tfe_loop_filter (
 
   tfe_clock_gate u_result_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (result_enable),
     .test_enable (test_enable),
     .gated_clk   (result_clk)
@@ -374,6 +379,7 @@ module tfe_loop_filter (
 
   tfe_clock_gate u_next_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (next_enable),
     .test_enable (test_enable),
     .gated_clk   (next_clk)
@@ -451,6 +457,7 @@ module tfe_loop_filter (
 
   tfe_clock_gate u_wb_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (wb_enable),
     .test_enable (test_enable),
     .gated_clk   (wb_clk)
@@ -458,6 +465,7 @@ module tfe_loop_filter (
 
   tfe_clock_gate u_output_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (output_enable),
     .test_enable (test_enable),
     .gated_clk   (output_clk)

@@ -120,6 +120,7 @@ module tfe_replica (
 
   tfe_clock_gate u_write_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (write_enable),
     .test_enable (test_enable),
     .gated_clk   (write_clk)
@@ -219,6 +220,7 @@ module tfe_replica (
 
     tfe_clock_gate u_clock_gate (
       .clk         (clk),
+      .reset       (rst),
       .enable      (bank_word_enable[b]),
       .test_enable (test_enable),
       .gated_clk   (bank_word_clk[b])

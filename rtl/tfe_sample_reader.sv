@@ -90,6 +90,7 @@ module tfe_sample_reader #(
 
   tfe_clock_gate u_setup_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (setup_enable),
     .test_enable (test_enable),
     .gated_clk   (setup_clk)
@@ -117,6 +118,7 @@ module tfe_sample_reader #(
 
   tfe_clock_gate u_grid_first_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (grid_first_enable),
     .test_enable (test_enable),
     .gated_clk   (grid_first_clk)
@@ -164,6 +166,7 @@ module tfe_sample_reader #(
 
   tfe_clock_gate u_grid_second_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (grid_second_enable),
     .test_enable (test_enable),
     .gated_clk   (grid_second_clk)
@@ -235,6 +238,7 @@ module tfe_sample_reader #(
 
   tfe_clock_gate u_stream_slot_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (stream_slot_enable),
     .test_enable (test_enable),
     .gated_clk   (stream_slot_clk)
@@ -281,6 +285,7 @@ module tfe_sample_reader #(
 
   tfe_clock_gate u_word_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (word_enable),
     .test_enable (test_enable),
     .gated_clk   (word_clk)

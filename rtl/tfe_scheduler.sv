@@ -110,6 +110,7 @@ module tfe_scheduler #(
 
   tfe_clock_gate u_pending_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (pending_enable),
     .test_enable (test_enable),
     .gated_clk   (pending_clk)
@@ -137,6 +138,7 @@ module tfe_scheduler #(
 
     tfe_clock_gate u_clock_gate (
       .clk         (clk),
+      .reset       (rst),
       .enable      (request_enable[b]),
       .test_enable (test_enable),
       .gated_clk   (request_clk[b])
@@ -197,6 +199,7 @@ module tfe_scheduler #(
 
     tfe_clock_gate u_clock_gate (
       .clk         (clk),
+      .reset       (rst),
       .enable      (capture_gains_enable[b]),
       .test_enable (test_enable),
       .gated_clk   (capture_gains_clk[b])
@@ -338,6 +341,7 @@ module tfe_scheduler #(
 
   tfe_clock_gate u_job_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (job_enable),
     .test_enable (test_enable),
     .gated_clk   (job_clk)
@@ -345,6 +349,7 @@ module tfe_scheduler #(
 
   tfe_clock_gate u_candidates_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (candidates_enable),
     .test_enable (test_enable),
     .gated_clk   (candidates_clk)
@@ -515,6 +520,7 @@ module tfe_scheduler #(
 
   tfe_clock_gate u_longest_job_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (longest_job_enable),
     .test_enable (test_enable),
     .gated_clk   (longest_job_clk)
@@ -561,6 +567,7 @@ module tfe_scheduler #(
 
   tfe_clock_gate u_longest_capture_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (longest_capture_enable),
     .test_enable (test_enable),
     .gated_clk   (longest_capture_clk)

@@ -164,6 +164,7 @@ module tfe_state #(
 
   tfe_clock_gate u_pending_wb_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (pending_wb_enable),
     .test_enable (test_enable),
     .gated_clk   (pending_wb_clk)
@@ -223,6 +224,7 @@ module tfe_state #(
 
     tfe_clock_gate u_clock_gate (
       .clk         (clk),
+      .reset       (rst),
       .enable      (slot_word_enable[slot]),
       .test_enable (test_enable),
       .gated_clk   (slot_word_clk[slot])
@@ -250,6 +252,7 @@ module tfe_state #(
 
   tfe_clock_gate u_flags_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (flags_enable),
     .test_enable (test_enable),
     .gated_clk   (flags_clk)
@@ -300,6 +303,7 @@ module tfe_state #(
 
   tfe_clock_gate u_prefetch_word_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (prefetch_word_enable),
     .test_enable (test_enable),
     .gated_clk   (prefetch_word_clk)
@@ -359,6 +363,7 @@ module tfe_state #(
 
   tfe_clock_gate u_request_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (request_enable),
     .test_enable (test_enable),
     .gated_clk   (request_clk)
@@ -366,6 +371,7 @@ module tfe_state #(
 
   tfe_clock_gate u_reply_clock_gate (
     .clk         (clk),
+    .reset       (rst),
     .enable      (reply_enable),
     .test_enable (test_enable),
     .gated_clk   (reply_clk)
