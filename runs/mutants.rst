@@ -64,3 +64,61 @@ of the same kinds:
   ``issued``, ``sample_index`` and the capture read address then count on
   while no job streams, but the read enable stays low, and the next start
   loads all three again. Only the idle SRAM's address pins change.
+
+Release 1.2 with register-bank clock gates
+------------------------------------------
+
+The sign-off's mutants check was run again on the gated RTL (commits ae496ad
+and d69a3fc) at both lane counts. Both draws pass their bars.
+
+===========================================  ===========  ============
+Run                                          All modules  Control
+===========================================  ===========  ============
+mutants check on the gated RTL, LANES 6      27 of 30     17 of 20
+mutants check on the gated RTL, LANES 8      27 of 30     16 of 20
+===========================================  ===========  ============
+
+Most survivors are known from the lists above. At LANES 6 they are lane 3's
+``product_valid`` reset value, ``grid_step``, ``prefetch_reading`` and
+``~wb_seed_hold``. LANES 8 has the same four and lane 6's ``sample_valid``
+reset. Two survivors are new and appear at both lane counts. Neither can be
+seen at the ports:
+
+- The loop filter's ``state[0]`` stuck at 0 in the compare with
+  ``TIMING_INTEGRAL_WAIT`` that selects the next value of
+  ``next_freq_integral``. The compare then also matches
+  ``TIMING_PROPORTIONAL``, where the register would hold instead of
+  reloading ``freq_integral``. The next fields' gate opens only for a
+  discriminator result in ``IDLE`` and as each loop step's multiply
+  completes, so the bank takes no clock edge in ``TIMING_PROPORTIONAL``. The
+  gate is open in reset, but the register is loaded again at the next result
+  before the write-back or the frequency sum reads it. The reload would not
+  change it anyway, because the work slot holds still during a job.
+- The scheduler's ``next_found`` stuck at 1 in the load enable of
+  ``prefetch_user``. The register then also loads at a ``PICK`` that finds no
+  candidate, where ``next_user`` is 0 and the scheduler returns to ``IDLE``.
+  The state port reads ``prefetch_user`` only with ``prefetch_request``, and
+  the scheduler, loop filter and sample reader read it only as the user of
+  an accepted DMRS job.
+  Both come after the next ``PICK`` that finds a candidate and loads the
+  register again, and a PRACH job takes its user from the request. This
+  register is on the free clock and its enable is unchanged from release
+  1.1, so the mutant would have survived there too, and no earlier draw
+  included it.
+
+Hand-made copies of the gated RTL with each mutation pass all twelve runs of
+the design and bench checks at both lane counts. The loop filter mutation
+was made twice, once in a compare of ``next_freq_integral`` alone and once in
+the compare that all four next fields share. A control copy with
+``next_found`` stuck at 0 in the same enable, so that ``prefetch_user`` never
+loads, fails all twelve runs at LANES 6, which shows that the bench does
+watch this register.
+
+=======================================================  ========  ========
+Copy                                                     LANES 6   LANES 8
+=======================================================  ========  ========
+``next_freq_integral`` compare, ``state[0]`` stuck at 0  12 of 12  12 of 12
+shared next-field compare, ``state[0]`` stuck at 0       12 of 12  12 of 12
+``prefetch_user`` enable, ``next_found`` stuck at 1      12 of 12  12 of 12
+``prefetch_user`` enable, ``next_found`` stuck at 0      0 of 12   not run
+=======================================================  ========  ========
