@@ -116,11 +116,12 @@ clock-slews: $(WORK)/final.odb
 	SLEW_CORNER=TT SLEW_DEF=$(WORK)/final.def SLEW_SPEF=$(SLEW_SPEF) \
 		openroad -no_init -no_splash -exit -threads 4 scripts/clock_slews.tcl | grep -E '^(TT|FAIL|  )'
 
-# Picture of the routed block for the README
+# Picture of the routed block for the README, one for each lane count
+LAYOUT_PNG ?= doc/layout$(if $(filter-out 6,$(LANES)),-lanes$(LANES)).png
 layout-picture: $(WORK)/final.odb
 	QT_QPA_PLATFORM=offscreen DEF=$(WORK)/final.def PNG=$(WORK)/layout.png openroad -no_init -no_splash -exit -threads 2 \
 		scripts/layout_picture.tcl > $(WORK)/logs/picture.log 2>&1 || { tail -3 $(WORK)/logs/picture.log; exit 1; }
-	convert $(WORK)/layout.png -colors 64 doc/layout.png
+	convert $(WORK)/layout.png -colors 64 $(LAYOUT_PNG)
 
 # Sign-off: the layout to GDS, the whole sign-off run, then the checks that
 # sign-off leaves to the project. Every check runs, and the target fails if
@@ -216,3 +217,4 @@ include mk/supply.mk
 include mk/reports.mk
 include mk/power_analysis.mk
 include mk/spares.mk
+include mk/pictures.mk

@@ -12,7 +12,15 @@ and the default) or eight (the derivative, `make ... LANES=8`), in the same
 outline and with the same pins, so that either drops into the same instance
 slot.
 
-![Routed block, LANES 6 (run tfe-lanes6): SRAM band along the north edge, logic below](doc/layout.png)
+![Placed block, LANES 6 (run tfe-lanes6, stage place): standard cells coloured by unit, SRAM macros along the north edge, clock gates and spare cells marked](doc/floorplan-lanes6.png)
+
+The picture shows the placed LANES 6 block of run tfe-lanes6 at the place
+stage, before the clock tree, with every standard cell coloured by its unit
+and no wires (`make floorplan-picture`). The derivative's placement is in
+[doc/floorplan-lanes8.png](doc/floorplan-lanes8.png) (`make floorplan-picture LANES=8`).
+The routed blocks are in [doc/layout.png](doc/layout.png) (LANES 6) and
+[doc/layout-lanes8.png](doc/layout-lanes8.png) (LANES 8), made by
+`make layout-picture` at each lane count.
 
 ## Releases
 
