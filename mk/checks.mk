@@ -51,7 +51,8 @@ slvt-check:
 	python3 scripts/slvt_share.py $(CHECK_DEF) $(SLVT_LIMIT)
 
 # Each check has to fail on broken copies: the scan shift on two chain tails
-# swapped, on a scan input cut and on chains out of balance, the reset run on
+# swapped, on a scan input cut, on chains out of balance and on a chain
+# through a spare flop, the reset run on
 # a user flag and on m_axis_tlast without their reset (from an unknown start
 # and from a two-state start of zeros), the SLVT share on inverters and
 # buffers moved to SLVT and on a limit below the measured share.
@@ -62,7 +63,7 @@ $(BROKEN)/tlast_reset.v: $(CHECKS)/tfe.v scripts/broken_netlists.py
 
 scan-sim-fails: $(BROKEN)/tlast_reset.v $(GATE_MODELS)
 	@for case in scan_swap:'SHIFT FAIL: 2 of 16 chains broken' scan_cut:'SHIFT FAIL: 1 of 16 chains broken' \
-		scan_unbalanced:'chains differ by more than 10%'; do \
+		scan_unbalanced:'chains differ by more than 10%' spare_on_chain:'spare flops on a chain'; do \
 		name=$${case%%:*}; \
 		if scripts/scan_sim.sh $(BROKEN)/$$name.v $(BROKEN)/$$name $(GATE_MODELS) \
 			> $(BROKEN)/$$name.log 2>&1; then echo "scan_sim passed the broken copy $$name"; exit 1; fi; \

@@ -49,6 +49,15 @@ write("scan_unbalanced",
        (long_buffer, "A", netlist.net(short_buffer, "A"))],
       "last 100 flops of chain 3 moved to the end of chain 4")
 
+# A chain flop under a spare cell's name
+# Spare flops must stay off the chains, so the trace has to reject a chain
+# that runs through one.
+spare_flop = trace_chain(netlist, 7)[0][100]
+start, end = netlist.spans[spare_flop]
+block = netlist.text[start:end].replace(spare_flop, "spare_900_0 ", 1)
+(folder / "spare_on_chain.v").write_text(netlist.text[:start] + block + netlist.text[end:])
+print(f"spare_on_chain: {spare_flop.strip()} of chain 7 renamed spare_900_0")
+
 # Flops without their reset
 # The reset term of the flop's next-state logic is tied to its value outside
 # reset, as if the reset had been left out of the RTL for this one flop.

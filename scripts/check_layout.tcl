@@ -202,9 +202,12 @@ proc next_hop {net} {
 }
 if {$stage ne "floorplan"} {
     set flops 0
+    set spare_flops 0
     set scan_flops {}
     foreach inst [$block getInsts] {
         set master [[$inst getMaster] getName]
+        # Spare flops for metal-only changes stay off the chains and the scan enable
+        if {[string match SDF* $master] && [regexp {^spare_[0-9]+_[0-9]+$} [$inst getName]]} { incr spare_flops; continue }
         if {[string match SDF* $master]} { incr flops; dict set scan_flops [$inst getName] 0 }
         if {[regexp {^(DFF|DHL|DLL)} $master]} { check scan_flop 0 "[$inst getName] is a $master" }
     }
@@ -217,9 +220,14 @@ if {$stage ne "floorplan"} {
         while {$net ne "NULL" && $length <= $flops} {
             set hops [next_hop $net]
             set flop [lsearch -inline -index 0 $hops flop]
+            # The last flop of a chain may also drive a functional output
             set port [lsearch -inline -index 0 $hops port]
+            foreach hop $hops {
+                if {[lindex $hop 0] eq "port" && [[lindex $hop 1] getName] eq "scan_out\[$chain\]"} { set port $hop }
+            }
             if {$flop ne ""} {
                 set inst [lindex $flop 1]
+                if {![dict exists $scan_flops [$inst getName]]} { set end "spare flop [$inst getName]"; break }
                 if {[dict get $scan_flops [$inst getName]]} { set end "a loop"; break }
                 dict set scan_flops [$inst getName] 1
                 incr length
@@ -238,7 +246,7 @@ if {$stage ne "floorplan"} {
     set missing [llength [lsearch -all [dict values $scan_flops] 0]]
     set shortest [tcl::mathfunc::min {*}$lengths]
     set longest [tcl::mathfunc::max {*}$lengths]
-    check chains [expr {$intact && $missing == 0}] "16 chains hold $flops flops, $missing left out"
+    check chains [expr {$intact && $missing == 0}] "16 chains hold $flops flops, $missing left out, $spare_flops spare flops off them"
     check chain_balance [expr {$shortest > 0 && $longest <= 1.1 * $shortest}] "chains of $shortest to $longest flops"
 
     # Scan enable reaches every scan flop through buffers and inverter pairs
