@@ -432,7 +432,7 @@ chains, stitched by location after global placement and balanced to within
 interpolators, lanes) and the post-processing units (discriminator and loop
 filter) each sit behind a clock gate whose enable comes from a register in
 the scheduler and whose test enable is ``scan_en``. Reset holds both gates
-open.
+open, as it holds every bank gate (section Register-bank clock gates).
 
 The insertion delay from the clock pin to every flop and SRAM clock pin may
 be at most 350 ps, and the skew at most 80 ps, because the cluster spine
@@ -474,6 +474,101 @@ clocks, have nothing to act on here: no other reset can be asserted with
 alone, in mid-traffic on every port, with a transfer in the first cycle after
 it ends, at its minimum length of 4 cycles and from a random start state.
 
+Register-bank clock gates
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.2 adds clock gates to register banks after the RTL freeze. The
+reason is power. At the workload on the sign-off's corner, release 1.1 spends
+15.14 mW of the block's own power at LANES 6 (15.91 mW at LANES 8), and the
+clock tree and registers take 89% of it. The ingress, capture, scheduler,
+replica, state port and egress, about 5,700 flops, take every clock edge,
+although a sample arrives once in 72 cycles and most of those registers load
+once per packet, job or record. The run record *Power by unit, register bank
+and clock-tree level* gives the figures per unit and per bank, with each
+bank's enable duty from the workload's activity and the saving that a gate
+would give.
+
+A bank is a group of flops with one load enable. A bank gets a gate when it
+holds about 16 flops or more and its enable is rare, which is the case for
+configuration, packet and replica staging registers, the state port's
+write-back, prefetch and reply words, the scheduler's per-capture and per-job
+registers, each entry of the two egress FIFOs, and the large per-job slots
+of the sample reader, derotator and loop filter behind the stream and post
+gates. At LANES 6 synthesis gives 81 bank gates with 7,069 of the 12,069
+flops behind them. Streaming pipelines and counters that load in most cycles
+stay on the free clock, as do the capture SRAMs' read data and the
+discriminator. The egress port registers (``upd_data``, ``m_axis_tdata``)
+also stay ungated, because their load enables come from ``upd_ready`` and
+``m_axis_tready`` and a gate needs its enable before its registers' clock
+edge, which the port budgets of 427 and 472 ps do not leave.
+
+Every gate is an instance of the clock gate wrapper (the kit's ICG cell), in
+the unit that owns the bank. Its enable is exactly the bank's load condition,
+and the bank's registers then load on every edge of the gated clock without
+a feedback multiplexer. The wrapper ORs ``rst`` into the latch enable, so
+every gate, the two unit gates included, is open in every reset cycle. Its
+test enable is ``scan_en``, so every gate is open in the shift mode. A gate
+inside the stream or post domain takes that domain's gated clock, so it
+closes with its unit as well.
+
+Enable timing
+^^^^^^^^^^^^^
+
+The gate samples its enable on the rising edge at its own clock pin, which
+sees the clock earlier than the registers behind it by the delay of the
+gate and its small tree. That is one or two buffer levels for most banks and
+up to about 110 ps at SS for the largest (the loop filter's slots). With the
+ICG's enable setup of about 60 to 70 ps at SS, an enable path has about
+750 ps at SS, against 877 ps for a register-to-register path. Enables are
+taken from registers of the same unit or from shallow logic on them. The
+deepest are the scheduler's job take and accept terms, the 32-bit compares
+of the longest job and capture, and the derotator's and loop filter's job
+accept, which settles about 520 ps after the clock at SS. Where an enable
+depends on a request from another unit (``wb_valid`` from the loop filter,
+the FIFO pushes of the egress), that request already arrives from a
+register. The sign-off times each gate's enable as a clock-gating setup and
+hold check at every corner, and ``make closure-paths`` reports each gate's
+enable slack at SS and FF as a group of its own beside the one-cycle loops.
+
+Placement and the clock tree
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The placer puts each gate beside its bank, because a gate's only loads are
+the bank's clock pins. The tree is built from the clock's source below the
+fixed trunk, as in release 1.1, and the tree builder treats each gate as a
+node of the tree. It balances the branch behind each gate and the
+free-running flops against each other, so the insertion and skew limits
+(350 ps and 80 ps to every flop and SRAM clock pin) hold through the gates.
+The earlier trial of a separate tree on each gate's output net (run
+cts-l6-gated) did not do this. Its gated branches were left unbalanced,
+with 268 ps of setup skew and 4,982 hold buffers, whereas a tree built from
+the source balances the gated branches, as it has balanced the two unit
+gates since release 1.0.
+
+The SRAMs run on every edge, so their clock buffers still hang beside the
+nearest leaf of the free-running tree. Some registers that drive SRAM pins
+now sit behind gates (the replica's write data, the state port's write-back
+word and the capture's write registers). Their clock comes through the
+gate's branch, which the tree balances to the same arrival as the free
+leaves, so hold into the SRAM pins stays set by the tree's skew and the
+hold repair, as before. ``make closure-paths`` lists the SRAM pins among
+its groups, and the sign-off's hold at FF covers them.
+
+Reset, scan and the mode change
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+Every gate is open while ``rst`` is high, so a bank with a reset branch
+takes its reset value on the next edge, exactly as before, and a bank
+without one takes the clock as well. A bank without a reset holds an
+unknown value until its first load, as it did, and nothing reads such a
+bank before that load. Under the four-state rule the gates' latches hold an
+unknown only until ``rst`` is known, which is two edges after the clock
+starts (the reset synchroniser). From then on every gate is open for the
+rest of the reset, so the reset runs of 4 cycles cover the gated banks as
+well. In the shift mode ``scan_en`` opens every gate, so every chain shifts
+through the gated banks. Moving between the modes changes only ``scan_en``,
+which the gates sample in their latches while the clock is low.
+
 Timing budgets
 --------------
 
@@ -494,6 +589,7 @@ ingress pin to port register           517 ps      360 ps outside, register next
 ``m_axis_tready`` to load enables      472 ps      ready drives the port register and the FIFO pop
 SRAM read to channel register          877 ps      240 ps clock to output (218 ps typical, +10%)
 sample broadcast, replica mux hops     877 ps      registered at both ends of the hop
+bank enable to clock gate              750 ps      one cycle less the gate's earlier clock and its setup
 =====================================  ==========  ==========================
 
 The two one-cycle loops are the NCO phase accumulate and each lane's
@@ -526,7 +622,7 @@ tfe_state              u_state port, flags, hold entries for users in flight
 tfe_egress             update and result FIFOs and port registers
 tfe_sram_256x128       wrapper of fakeram_256x128
 tfe_sram_64x256        wrapper of fakeram7_64x256
-tfe_clock_gate         wrapper of the kit's ICG cell, test enable from scan_en
+tfe_clock_gate         wrapper of the kit's ICG cell, open in reset, test enable from scan_en
 =====================  ==========================================================
 
 ``LANES`` sets the number of lanes (6 to 12). Each lane adds a quarter sample
