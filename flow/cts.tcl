@@ -113,63 +113,95 @@ clock_tree_synthesis \
     {*}[clock_tree_bounds 30 $clock_slew_target]
 set_propagated_clock [all_clocks]
 
-# SRAM clock pins beside the nearest leaf of the free-running tree
-# Leaves behind a clock gate are passed over, since the SRAMs run on every
-# edge. Each SRAM gets a buffer of its own, a sibling of that leaf's buffer
-# on the same parent net, so that it is clocked at the leaf's time. Hung on
-# the leaf itself, the two capture SRAMs shared one leaf with 50 ingress
-# flops and took their clock pins to 57.9 ps of slew at TT.
-set leaves {}
+# SRAM clock pins at their writers' clock
+# The SRAMs run on every edge, so each takes a buffer of its own on a net of
+# the free-running tree. Most registers that write an SRAM sit behind bank
+# gates, and as a sibling of the nearest leaf an SRAM was clocked 35 ps after
+# them at FF, which with the SRAM's hold time of 50 ps took 761 hold buffers
+# into the SRAM pins at LANES 6. Each SRAM's buffer is tried on every net of
+# the free-running tree within reach of its clock pin and kept on the one
+# that clocks it nearest to 25 ps before the earliest of its writers, by the
+# estimate at SS. A write data path (clock to QN, one inverter) takes about
+# 53 ps at FF against the SRAM's 50 ps hold time and 8 ps of uncertainty, so
+# at equal clocks nearly every write pin needed a buffer. Reads lose nothing
+# by an earlier SRAM clock, and the write paths have over 80 ps of setup to
+# give.
+set sram_lead 25.0
+set tree_nets {}
 set queue [list [$block findNet $root_net]]
 while {[llength $queue]} {
     set queue [lassign $queue net]
-    set has_flops 0
+    set driver [$net getFirstOutput]
+    if {$driver ne "NULL"} { lappend tree_nets $net $driver }
     foreach iterm [$net getITerms] {
         if {[$iterm getIoType] ne "INPUT"} continue
         set inst [$iterm getInst]
-        set name [[$inst getMaster] getName]
-        if {[string match SDF* $name]} { set has_flops 1; continue }
-        if {[regexp {^(BUF|INV|CKINV|HB)} $name]} {
+        if {[regexp {^(BUF|INV|CKINV|HB)} [[$inst getMaster] getName]]} {
             set out [[$inst findITerm Y] getNet]
             if {$out ne "NULL"} { lappend queue $out }
         }
     }
-    if {$has_flops} {
-        set driver [$net getFirstOutput]
-        if {$driver ne "NULL"} { lappend leaves $net $driver }
-    }
 }
-puts "free-running leaves: [expr {[llength $leaves] / 2}]"
+puts "free-running tree nets: [expr {[llength $tree_nets] / 2}]"
+
+set_propagated_clock [all_clocks]
+set sram_reach 60.0
 set sram_buffer_cell [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
 set sram_buffers {}
 foreach inst $srams {
+    set name [$inst getName]
     set pin [$inst findITerm clk]
     lassign [pin_xy $pin] x y
-    set best ""
-    set best_driver ""
-    set best_distance 1e9
-    foreach {net driver} $leaves {
-        lassign [pin_xy $driver] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_driver $driver
-            set best_distance $distance
+
+    # Earliest writer
+    set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input"]
+    set target 1e9
+    set writer ""
+    foreach start [get_fanin -to $inputs -startpoints_only -flat] {
+        if {[get_property $start is_port]} continue
+        set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $start]]/CLK]
+        if {$clock_pin eq ""} continue
+        set arrival [get_property $clock_pin arrival_max_rise]
+        if {$arrival ne "" && $arrival - $sram_lead < $target} {
+            set target [expr {$arrival - $sram_lead}]
+            set writer [get_full_name $clock_pin]
         }
     }
-    set parent [[[$best_driver getInst] findITerm A] getNet]
+    if {$writer eq ""} { error "no register writes $name" }
+
     set index [llength $sram_buffers]
     set buffer [odb::dbInst_create $block $sram_buffer_cell clk_sram_buffer_$index]
     $buffer setLocation [dbu [expr {$x - 1.0}]] [dbu [expr {$y - 3.0}]]
     $buffer setPlacementStatus PLACED
-    [$buffer findITerm A] connect $parent
-    set net [odb::dbNet_create $block clk_sram_$index]
-    $net setSigType CLOCK
-    [$buffer findITerm Y] connect $net
-    $pin connect $net
+    set clock_net [odb::dbNet_create $block clk_sram_$index]
+    $clock_net setSigType CLOCK
+    [$buffer findITerm Y] connect $clock_net
+    $pin connect $clock_net
+
+    # Every tree net within reach, kept if nearer the target
+    set best ""
+    set best_error 1e9
+    set best_arrival 0
+    set tried 0
+    foreach {net driver} $tree_nets {
+        lassign [pin_xy $driver] dx dy
+        if {abs($dx - $x) + abs($dy - $y) > $sram_reach} continue
+        [$buffer findITerm A] connect $net
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins $name/clk] arrival_max_rise]
+        [$buffer findITerm A] disconnect
+        incr tried
+        if {abs($arrival - $target) < $best_error} {
+            set best $net
+            set best_error [expr {abs($arrival - $target)}]
+            set best_arrival $arrival
+        }
+    }
+    if {$best eq ""} { error "no tree net within $sram_reach um of $name" }
+    [$buffer findITerm A] connect $best
     lappend sram_buffers clk_sram_buffer_$index
-    puts [format "%s clock from %s beside %s, %.1f um from its buffer" [$inst getName] \
-        [$buffer getName] [$best getName] $best_distance]
+    puts [format "%s clock from %s on %s: %.1f ps at SS, aimed at %.1f ps before writer %s (%d nets tried)" \
+        $name [$buffer getName] [$best getName] $best_arrival $target $writer $tried]
 }
 global_connect
 

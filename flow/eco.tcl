@@ -10,6 +10,20 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_for_timing $platform/rcx_patterns.rules
 
+# SRAM pins
+# Their views are typical only, and hold into them read 2.5 to 2.8 ps worse
+# at sign-off than this extraction (u_rep3 chip enable, 2.6 against 5.4 ps at
+# FF). The SRAM clock pins take 5 ps of hold uncertainty beyond the
+# constraints' 8 ps in this repair only, which keeps their hold near release
+# 1.1's 8 ps at sign-off. At 10 ps more it took 347 buffers at LANES 6. The
+# constraints stay as they are.
+set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
+foreach mode {func shift} {
+    set_mode $mode
+    set_clock_uncertainty -hold 13 $sram_clock_pins
+}
+set_mode func
+
 # Timing
 # A routed repair reroutes and extracts again, so it runs only when a scene
 # comes within the margin. This extraction was at most 4.1 ps optimistic for
