@@ -7,7 +7,9 @@ concrete case. The table keeps every finding that held, the change it caused
 and the test or run that covers it. The first round's findings are R1 to R10.
 The second round's are S1 to S5. The eight-lane derivative was read once
 more before its layout, against the requirements and the specification, and
-its findings are T1 to T5.
+its findings are T1 to T5. The plan for the register-bank clock gates of
+release 1.2 was read once more before its RTL, against the requirements, the
+specification and the interface, and its findings are G1 to G5.
 
 .. list-table::
    :header-rows: 1
@@ -192,3 +194,57 @@ its findings are T1 to T5.
      - low
      - The integration notes give the scan figures of each lane count.
      - ``make scan-sim`` at LANES 6 and LANES 8
+   * - G1
+     - The SRAM clock buffers hang on free-running leaves, while the
+       registers that drive SRAM write pins (the replica's write data, the
+       state port's write-back word, the capture's write registers) move
+       behind bank gates. If the tree clocks a gated branch earlier than the
+       SRAM's leaf, hold at FF into the SRAM pins, +7.9 ps in release 1.1,
+       goes negative.
+     - high
+     - It held: with the SRAM beside its nearest free leaf, the SRAM was
+       clocked 35 ps after its writers at FF, and hold repair put 761
+       buffers into the SRAM pins at LANES 6. The layout flow now hangs each
+       SRAM's clock buffer on the free-running tree net that clocks it
+       about 25 ps before its earliest writer, and the routed repair keeps
+       5 ps more hold at the SRAM clock pins.
+     - sign-off hold at FF (runs tfe-lanes6 and tfe-lanes8), ``make
+       closure-paths`` (SRAM group), ``make clock-check`` at SS, TT and FF
+   * - G2
+     - A gate whose bank has no reset branch keeps the plain load enable, so
+       it stays closed while ``rst`` is high, although the interface and the
+       specification hold every gate open in reset.
+     - high
+     - The clock gate wrapper ORs ``rst`` into its latch enable, and every
+       instance connects the unit's ``rst``. Every gate is then open in every
+       reset cycle.
+     - ``make reset-sim`` and ``make reset-sim-random`` on the routed netlist
+       at both lane counts, all twelve bench runs
+   * - G3
+     - A gate samples its enable at its own clock pin, ahead of its bank's
+       clock, so an enable has about 750 ps at SS, not 877 ps. Deep enables
+       (the scheduler's job take and accept, the 32-bit longest-job compare,
+       the derotator's and loop filter's job accept at about 520 ps) were
+       not budgeted.
+     - medium
+     - The enable budget is a row of the timing budgets, and the closure
+       report lists every gate's enable slack at SS and FF.
+     - sign-off clock-gating checks at every corner, ``make closure-paths``
+       (gates group)
+   * - G4
+     - The tree behind a gate of a large bank (the loop filter's slots) adds
+       up to about 110 ps, and the insertion through the gates may reach
+       290 to 310 ps once routed, close to the 350 ps limit at SS.
+     - medium
+     - None beyond the tree builder's balancing from the source. The
+       insertion and skew to every flop and SRAM clock pin are measured at
+       SS, TT and FF.
+     - ``make clock-check`` at both lane counts
+   * - G5
+     - The wrapper's ICGx1 drives a bank of up to 338 flops, far beyond one
+       cell's reach, and the slew at those flops breaks the 60 ps limit
+       unless the layout buffers behind it.
+     - medium
+     - The tree builder builds a subtree on every gated net and sizes the
+       gates, as it did for the two unit gates.
+     - sign-off clock slew check, ``make clock-slews``

@@ -545,14 +545,21 @@ with 268 ps of setup skew and 4,982 hold buffers, whereas a tree built from
 the source balances the gated branches, as it has balanced the two unit
 gates since release 1.0.
 
-The SRAMs run on every edge, so their clock buffers still hang beside the
-nearest leaf of the free-running tree. Some registers that drive SRAM pins
-now sit behind gates (the replica's write data, the state port's write-back
-word and the capture's write registers). Their clock comes through the
-gate's branch, which the tree balances to the same arrival as the free
-leaves, so hold into the SRAM pins stays set by the tree's skew and the
-hold repair, as before. ``make closure-paths`` lists the SRAM pins among
-its groups, and the sign-off's hold at FF covers them.
+The SRAMs run on every edge, so each SRAM clock pin takes a buffer of its
+own on a net of the free-running tree. Most registers that write an SRAM now
+sit behind gates (the replica's write data, the state port's write-back word
+and the capture's write registers). A write data path is short (clock to
+output and one inverter, about 53 ps at FF) against the SRAM's hold time of
+50 ps, so the SRAM must not be clocked after its writers. The layout flow
+therefore tries each SRAM's buffer on every free-running tree net within
+60 um of its clock pin and keeps the net that clocks it nearest to 25 ps
+before the earliest of its writers, by the estimate at SS after the tree is
+built. Reads lose nothing by an earlier SRAM clock, and the write paths keep
+over 50 ps of setup. Hold into the SRAM pins is then repaired on the routed
+block with 5 ps more uncertainty at the SRAM clock pins than the
+constraints give, because the SRAM views are typical only. ``make
+closure-paths`` lists the SRAM pins among its kinds, and the sign-off's hold
+at FF covers them.
 
 Reset, scan and the mode change
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
