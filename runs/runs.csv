@@ -28,3 +28,10 @@ release-1.1-lanes6,6,final,28.6,0.0,5623.4,7.9,0,0,59762,8922.9,38e459b,"make si
 release-1.1-lanes8,8,final,31.3,0.0,5586.5,8.0,0,0,62542,9329.5,38e459b,"make signoff LANES=8 from the same clone: SIGNOFF PASS, own checks pass",release-1.1.rst
 release-1.1-lanes6-bars,6,final,28.6,0.0,5623.4,7.9,0,0,59762,8922.9,38e459b,"signoff --release on the release build: SIGNOFF PASS",release-1.1.rst
 release-1.1-lanes8-bars,8,final,31.3,0.0,5586.5,8.0,0,0,62542,9329.5,38e459b,"signoff -D lanes=8 --release on the release build: SIGNOFF PASS",release-1.1.rst
+gated-l6-1,6,final,32.9,0.0,5630.5,2.6,0,0,51000,8166.1,d69a3fc,"make signoff on the gated RTL: every sign-off check passes but record (figures moved); scan-sim and the layout check failed on the spare flops; SRAMs clocked 35 ps after their writers at FF, 761 hold buffers into SRAM pins",power-recovery.rst
+gated-l6-2,6,final,22.6,0.0,,5.1,0,,50753,,374a478,"flow only, settings not committed: SRAM clock buffer on the tree net nearest its earliest writer's clock, 10 ps more hold at the SRAM pins in the routed repair",power-recovery.rst
+gated-l6-3,6,final,28.7,0.0,,5.1,0,,50721,,374a478,"flow only, settings not committed: SRAM clock aimed 25 ps before its earliest writer, 10 ps more hold at the SRAM pins; 366 routed hold buffers into SRAM pins",power-recovery.rst
+gated-l6-4,6,final,34.5,0.0,5630.8,3.7,0,0,50489,8131.8,be78c8c,"make signoff: SIGNOFF PASS; SRAM clock 25 ps before its writers, 5 ps more hold at the SRAM pins",power-recovery.rst
+stitch-l6-1,6,final,25.4,0.0,,5.2,0,,49960,,b5d89a1,"flow only, trial folder: chains keep the flops of one clock net together in windows of 64; scan-input hold buffers 602 to 75",power-recovery.rst
+tfe-lanes6,6,final,31.4,0.0,5623.5,3.7,0,0,49960,8085.5,b5d89a1,"make signoff: SIGNOFF PASS, recorded, own checks pass; bank clock gates, SRAM clocks against their writers, chains by clock net, spares",power-recovery.rst
+tfe-lanes8,8,final,23.0,0.0,5605.7,2.6,0,0,52516,8477.7,b5d89a1,"make signoff LANES=8: SIGNOFF PASS, recorded, own checks pass (abstracts equal to LANES 6's)",power-recovery.rst

@@ -36,7 +36,7 @@ FLOW_COLOUR = "#a0a0a0"
 
 # Clock gates and spares are small and scattered, so they are drawn as
 # markers over the cells rather than in the raster.
-CLOCK_GATES = "clock gates (ICG)"
+CLOCK_GATES = "clock gates and their enable logic"
 SPARES = "spare cells"
 MARKERS = {CLOCK_GATES: ("#ff00ff", 3), SPARES: ("#000000", 2)}
 
