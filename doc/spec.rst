@@ -422,6 +422,15 @@ tree, and the LANES 8 layout 62,542 of 9,329.5 um2, 466 in the clock tree,
 with 8,234 synthesized cells in the eight lanes (``make unit-area`` on the
 layouts of runs tfe-lanes6 and tfe-lanes8).
 
+Release 1.2's bank clock gates (section Register-bank clock gates) take the
+banks' feedback multiplexers out of synthesis, which then gives 45,912 cells
+at LANES 6 and 48,406 at LANES 8, with the same 12,069 and 12,488 flops.
+The routed LANES 6 block holds 49,960 cells of 8,085.5 um2, of which 476 are
+spare cells and 2,959 repair, rebuilt and hold cells of the layout flow,
+and the LANES 8 block 52,516 of 8,477.7 um2, with 578 spares and 2,381 such
+cells (``make unit-area`` on the layouts of the release 1.2 runs tfe-lanes6
+and tfe-lanes8).
+
 Clocking and reset
 ------------------
 

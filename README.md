@@ -44,48 +44,61 @@ little from release 1.0's (both stand in `runs/signoff.csv`, under
 
 Both lane counts pass the sign-off command at the head (SIGNOFF PASS, runs
 tfe-lanes6 and tfe-lanes8, recorded in `runs/signoff.csv`) and the project's
-own checks. The table gives each target of the specification against the
-measured figure of each build and the run or check that gave it. The
-derivative's run record is `runs/lanes8-derivative.rst`.
+own checks. Since release 1.1 the register banks have clock gates of their
+own, the layout flow repairs to margins with a stated reason, hangs each
+SRAM clock on the tree against its writers, keeps the flops of one clock
+net together in the scan chains and places spare cells for metal-only
+changes (`runs/power-recovery.rst`). The table gives each target of the
+specification against the measured figure of each build and the run or
+check that gave it.
 
 | Target | Limit | LANES 6 | LANES 8 | Run |
 |---|---|---|---|---|
-| Setup, func, SS (904.2 ps, 27 ps uncertainty, 5% OCV) | WNS >= 0 | +28.6 ps (TT +192.8, FF +243.1) | +31.3 ps (TT +159.6, FF +221.4) | tfe-lanes6, tfe-lanes8 |
-| Setup, shift, SS (10 ns) | WNS >= 0 | +5,623.4 ps | +5,586.5 ps | tfe-lanes6, tfe-lanes8 |
-| Hold, FF (8 ps uncertainty) | WNS >= 0 | +7.9 ps (SS +25.6, TT +15.6) | +8.0 ps (SS +24.5, TT +15.9) | tfe-lanes6, tfe-lanes8 |
-| NCO phase accumulate in one cycle, no exception | met | +71.7 ps setup at SS, +41.6 ps hold at FF | +94.6 ps setup at SS, +44.6 ps hold at FF | `make closure-paths` |
-| Each lane's accumulate with reload in one cycle, no exception | met | worst lane +90.9 ps setup at SS, +27.4 ps hold at FF | worst lane +86.2 ps setup at SS, +28.4 ps hold at FF | `make closure-paths` |
-| Sample broadcast and replica bank mux (known risks) | met | +275.5 ps setup at SS, +20.1 ps hold at FF, worst hops | +339.0 ps setup at SS, +16.2 ps hold at FF, worst hops | `make closure-paths` |
+| Setup, func, SS (904.2 ps, 27 ps uncertainty, 5% OCV) | WNS >= 0 | +31.4 ps (TT +221.1, FF +266.3) | +23.0 ps (TT +187.9, FF +239.2) | tfe-lanes6, tfe-lanes8 |
+| Setup, shift, SS (10 ns) | WNS >= 0 | +5,623.5 ps | +5,605.7 ps | tfe-lanes6, tfe-lanes8 |
+| Hold, FF (8 ps uncertainty) | WNS >= 0 | +3.7 ps (SS +17.1, TT +10.6) | +2.6 ps (SS +20.2, TT +12.4) | tfe-lanes6, tfe-lanes8 |
+| NCO phase accumulate in one cycle, no exception | met | +63.6 ps setup at SS, +39.6 ps hold at FF | +60.0 ps setup at SS, +28.9 ps hold at FF | `make closure-paths` |
+| Each lane's accumulate with reload in one cycle, no exception | met | worst lane +67.4 ps setup at SS, +28.7 ps hold at FF | worst lane +59.0 ps setup at SS, +33.6 ps hold at FF | `make closure-paths` |
+| Sample broadcast and replica bank mux (known risks) | met | +305.8 ps setup at SS, +16.9 ps hold at FF, worst hops | +303.8 ps setup at SS, +13.8 ps hold at FF, worst hops | `make closure-paths` |
+| Clock gate enables (83 gates) | met | +42.4 ps setup at SS, +80.6 ps hold at FF, worst gate | +48.8 ps setup at SS, +87.4 ps hold at FF, worst gate | `make closure-paths` |
 | One user's DMRS job (`bench_user_cycles`) | 560 cycles | 519 | 519 | tfe-lanes6, tfe-lanes8, test=workload |
 | 64 users in one symbol (`bench_symbol_cycles`) | 39,456 cycles | 33,540 | 33,582 | tfe-lanes6, tfe-lanes8, test=workload |
-| Insertion delay, clock pin to every flop and SRAM | 350 ps | 248.5 ps at SS, 195.1 at TT, 168.6 at FF | 233.9 ps at SS, 184.3 at TT, 159.1 at FF | `make clock-check` |
-| Clock skew | 80 ps | 15.6 ps at SS, 14.7 at TT, 16.6 at FF | 16.0 ps at SS, 16.3 at TT, 18.2 at FF | `make clock-check` |
-| Clock slew at the registers (sign-off limit at TT) | 60 ps | 35.6 ps (release 1.0: 57.9) | 35.9 ps | tfe-lanes6, tfe-lanes8 |
-| SLVT share | at most 25% of cells | 5.1% | 5.9% | `make slvt-check` |
-| Static IR drop, SRAMs at 3 mW | 2% per rail | 1.41% | 1.37% | tfe-lanes6, tfe-lanes8 |
-| Power (workload, SS) | no limit | 57.9 mW, 36.1 mW with each SRAM at 3 mW | 58.7 mW, 36.9 mW with each SRAM at 3 mW | `make power-groups` |
-| Placed cells | about 50,000 | 56,630 placed, 59,762 routed | 59,786 placed, 62,542 routed | tfe-lanes6, tfe-lanes8, `make unit-area` |
-| Utilization at the start | 53% | 53.0% at floorplan, 56.7% routed | 54.1% at floorplan (open), 57.9% routed | `make layout-check`, tfe-lanes8 |
+| Insertion delay, clock pin to every flop and SRAM | 350 ps | 275.9 ps at SS, 211.6 at TT, 176.3 at FF | 269.7 ps at SS, 210.2 at TT, 178.6 at FF | `make clock-check` |
+| Clock skew | 80 ps | 47.4 ps at SS, 35.3 at TT, 27.7 at FF | 56.0 ps at SS, 41.9 at TT, 34.7 at FF | `make clock-check` |
+| Clock slew at the registers (sign-off limit at TT) | 60 ps | 35.1 ps | 34.7 ps | tfe-lanes6, tfe-lanes8 |
+| SLVT share | at most 25% of cells | 6.9% | 7.0% | `make slvt-check` |
+| Static IR drop, SRAMs at 3 mW | 2% per rail | 1.29% | 1.39% | tfe-lanes6, tfe-lanes8 |
+| Own power (clock tree, registers, logic; workload, SS) | release 1.1 less 20%: 12.1 mW, 12.7 mW | 7.86 mW (release 1.1: 15.14) | 8.40 mW (release 1.1: 15.91) | `make power-groups` |
+| Power, all (workload, SS) | no limit | 50.6 mW, 28.9 mW with each SRAM at 3 mW | 51.1 mW, 29.4 mW with each SRAM at 3 mW | `make power-groups` |
+| Repair, rebuilt and hold cells added by the layout flow | aim: a third fewer than release 1.1 (5,819 at LANES 6) | 2,959 | 2,381 | `make unit-area` |
+| Placed cells | about 50,000 | 48,878 placed (476 spares), 49,960 routed | 51,519 placed (578 spares), 52,516 routed | tfe-lanes6, tfe-lanes8, `make unit-area` |
+| Utilization at the start | 53% | 50.5% at floorplan (open), 54.2% routed | 51.5% at floorplan (open), 55.3% routed | `make layout-check`, tfe-lanes6, tfe-lanes8 |
 | Outline | about 1.5:1, long side east-west | core 225.342 x 149.040 um (1.51:1), die 34,398 um2 (goal at most 34,400) | the same | tfe-lanes6, tfe-lanes8 |
 | Pins | ingress west, egress east, scan south, clock at the southwest corner | as stated | the same pins, abstracts equal | `make layout-check`, `make abstract-check` |
 | Signal layers | M1 to M7, supply on M8 and M9 | as stated | as stated | tfe-lanes6, tfe-lanes8 (routing) |
-| Coverage | 90% of lines and branches | 99.3% and 96.1% | 99.3% and 96.1% | tfe-lanes6, tfe-lanes8 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 29 of 30, 16 of 20 | 28 of 30, 15 of 20 | tfe-lanes6, tfe-lanes8 |
+| Coverage | 90% of lines and branches | 99.3% and 95.8% | 99.3% and 95.8% | tfe-lanes6, tfe-lanes8 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 27 of 30, 16 of 20 | tfe-lanes6, tfe-lanes8 |
 | Scan shift through all 16 chains | every chain intact, balanced within 10% | pass, chains of 754 to 755 | pass, chains of 780 to 781 | `make scan-sim` |
 | Four-state reset, no control output unknown | pass | pass, also from three random starts | pass, also from three random starts | `make reset-sim`, `make reset-sim-random` |
 | Timing models against the routed block, func and shift | agree with flat timing | every port group within 0.5 ps | every port group within 0.5 ps | `make handoff-check` |
 
-The placed cell count lies 13% above the plan's 50,000 at six lanes, the
-smallest count accepted, and 20% above at eight. Nothing was added or cut to
-reach a size. Figures that touch the SRAMs rest on their typical-only views
-and are estimates, and the DRC deck reads a sample of the die.
+The placed cell count now lies under the plan's 50,000 at six lanes and 3%
+above it at eight. Nothing was added or cut to reach a size. Figures that
+touch the SRAMs rest on their typical-only views and are estimates, and the
+DRC deck reads a sample of the die.
 
 What stays open:
 
-- The derivative starts at 54.1% utilization in the frozen outline, against
-  the specification's 53% (open in `signoff/pending` as an item of the
-  layout check). The outline cannot grow, because the SoC's instance slots
-  are fixed.
+- Both lane counts start below the specification's 53% utilization in the
+  frozen outline (50.45% at LANES 6, 51.54% at LANES 8, open in
+  `signoff/pending` as items of the layout check). The bank clock gates took
+  out the banks' feedback multiplexers, and the outline cannot change,
+  because the SoC's instance slots are fixed.
+- Hold at FF is thinner than in release 1.1 (+3.7 and +2.6 ps against +7.9
+  and +8.0), now set by scan inputs from `scan_in` and by flop-to-flop scan
+  hops, which the flow repairs to 5 ps on its own extraction. The SRAM pins,
+  which set release 1.1's figure, now have +8.2 ps at LANES 6 and over
+  12 ps at LANES 8.
 - The DRC deck reads a sample of the die, so markers outside its windows are
   not seen.
 - The SRAMs have typical-only views, so every timing and power figure that
@@ -93,9 +106,9 @@ What stays open:
 - The kit has one set of RC rules, so the three SPEF corners are one
   extraction, and it gives no metal thickness or electromigration rule, so
   the supply current is reported per um of width and not judged.
-- Some mutants survive the testbench at each lane count (five at LANES 6,
+- Some mutants survive the testbench at each lane count (six at LANES 6,
   seven at LANES 8), listed with their reasons in `runs/mutants.rst`. The
-  testbench is locked for the derivative, so none got a new run.
+  testbench is locked, so none got a new run.
 - Data symbols next to a DMRS move the frequency reading by up to 7 Hz in the
   model (specification, section Known properties).
 - Nothing at the ports tells the two builds apart, and a few results depend
