@@ -1,0 +1,351 @@
+Power recovery: register-bank clock gates
+=========================================
+
+Release 1.1 spent 15.14 mW of the block's own power at LANES 6 (15.91 mW at
+LANES 8), and the clock tree and the registers' clock pins took most of it.
+The run record *Power by unit, register bank and clock-tree level* found the
+ingress, capture, scheduler, replica, state port and egress clocked on every
+edge while most of their registers load once per packet, job or record, and
+it estimated 4.07 mW of saving at LANES 6 from gating the banks with a rare
+enable. Release 1.2 adds those gates. The plan is in the specification
+(section Register-bank clock gates), and the design review's findings G1 to
+G5 name its risks. This record gives what the gates did to power, cells,
+timing and the clock at both lane counts.
+
+The release 1.1 figures come from its runs tfe-lanes6 and tfe-lanes8 (routed
+DEF sha256 d953f6b9 and 87846704). The release 1.2 figures come from two new
+runs of the same names at commit b5d89a1, ``make signoff
+SIGNOFF_ARGS=--record`` and ``make signoff LANES=8 SIGNOFF_ARGS=--record``
+(routed DEF sha256 d9deb6e6 and 3c4f2323). Both pass, and every own check
+passed in both make runs::
+
+    SIGNOFF PASS tfe-lanes6: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tfe-lanes8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+With ``--record`` the sign-off writes its figures to ``runs/signoff.csv``
+instead of comparing them, which is why the record check is not applicable.
+
+The gates
+---------
+
+A bank gets a gate when it holds about 16 flops or more and its enable is
+rare. At LANES 6 synthesis gives 81 bank gates, with 7,069 of the 12,069
+flops behind them, and the two unit gates of the stream and post domains
+stay, so ``make closure-paths`` counts 83 gates at either lane count. Each
+gate's enable is the bank's load condition, so the registers behind it lose
+their feedback multiplexers. That takes the synthesized netlist from 53,588
+to 45,912 cells at LANES 6 and from 56,651 to 48,406 at LANES 8 (runs
+tfe-lanes6 and tfe-lanes8 of each release).
+
+Release 1.2 also places spare cells for metal-only changes, in groups of 17
+(inverters, buffers, NAND2, NOR2, AOI, OAI, an AO22 as a mux, two scan flops
+and one tie) on a grid over the rows. That gives 28 groups of 476 cells at
+LANES 6 and 34 groups of 578 at LANES 8, about 1% of the cells. Their inputs
+are tied, their outputs open, and their flops are on the clock but off the
+chains, so they count as clock sinks and not as flops of a chain.
+
+Margins
+-------
+
+The repair margins are those of the run record *Repair margins and the
+cells that the flow adds*. There, each stage's timing was compared with the
+sign-off's on the same endpoints. Placement estimates were up to about 30 ps
+optimistic for hold at the SRAM pins, global routes within 5.4 ps for setup
+and 4.4 ps for hold at the 95th percentile, and the flow's own extraction
+within 4.1 ps for setup and 5.7 ps for hold. So the tree stage repairs setup
+with 10 ps and hold only where it misses, global routes and the routed
+repair use 5 ps for both, and no hold repair pads an endpoint that already
+meets its margin. For finding G1 (next section) release 1.2 adds 5 ps more
+hold uncertainty at the SRAM clock pins in the routed repair
+(``flow/eco.tcl``), because the SRAM views are typical only.
+
+SRAM clocks and their writers
+-----------------------------
+
+Finding G1 held. With each SRAM clock buffer beside its nearest free-running
+leaf, as in release 1.1, the SRAMs were clocked 35 ps after their now gated
+writers at FF, and the first gated run (gated-l6-1) put 761 hold buffers
+into the SRAM pins at LANES 6 (438 at the tree stage and 323 routed). The
+tree stage (``flow/cts.tcl``) now tries each SRAM's buffer on every
+free-running tree net within 60 um and keeps the one that clocks the SRAM
+nearest to 25 ps before its earliest writer, by the estimate at SS.
+
+=====================================  ==========  ==========  ==========  ==========
+Hold buffers into SRAM pins            gated-l6-1  gated-l6-3  tfe-lanes6  tfe-lanes8
+=====================================  ==========  ==========  ==========  ==========
+SRAM clock buffer                      next to     25 ps       25 ps       25 ps
+                                       leaf        ahead       ahead       ahead
+extra hold at SRAM pins, routed        none        10 ps       5 ps        5 ps
+at the tree stage                      438         0           0           0
+in the routed repair                   323         366         259         11
+=====================================  ==========  ==========  ==========  ==========
+
+At LANES 6, 241 of the 259 buffers sit on the capture SRAMs' write data
+(``wd_in``) behind the capture's packing registers (``u_capture.g_buffer``).
+The worst hold into an SRAM at FF is then 8.2 ps at
+``u_replica.u_rep0.u_macro/addr_in[5]`` at LANES 6 (release 1.1: 7.9 ps, at
+SRAM write data). At LANES 8 no SRAM pin is among the 300 worst hold
+endpoints, so every one is above 12.0 ps (``make closure-paths``).
+
+Cells that the flow adds
+------------------------
+
+``scripts/added_list.py`` lists every cell of the stage DEFs that the
+synthesized netlist does not hold, with the stage that added it (the routed
+repair's cells go with the route stage). It counts the spare cells apart
+and fails on a missing DEF or a DEF cut short, as on two broken copies of
+the LANES 6 folder::
+
+    added_list FAIL: /tmp/added/broken/cut_short/eco.def: no COMPONENTS section, or the file is cut short
+    added_list FAIL: /tmp/added/broken/no_route/route.def: No such file or directory
+
+On the release 1.2 folders (LANES 6, then LANES 8) it printed::
+
+    added_list: 5224 cells added by the flow (gpl 2042, place 1203, cts 1642, route 337), 476 spare cells counted apart
+    added_list: 4941 cells added by the flow (gpl 2141, place 1099, cts 1548, route 153), 578 spare cells counted apart
+
+``scripts/added_cells.tcl``, run in the layout tool on each ``eco`` database,
+keeps the cells still in the routed block (4,786 and 4,406) and traces
+them, and ``scripts/added_classes.py`` sorts them. At LANES 6 the three
+steps were::
+
+    python3 scripts/added_list.py build/flow/lanes6 build/added/lanes6.tsv
+    ADDED_STAGE=eco ADDED_LIST=build/added/lanes6.tsv ADDED_OUT=build/added/lanes6.cells.tsv \
+        FLOW_WORK=build/flow/lanes6 THREADS=4 <layout tool> -no_init -no_splash -exit -threads 4 scripts/added_cells.tcl
+    python3 scripts/added_classes.py L6=build/added/lanes6.cells.tsv
+
+The release 1.1 columns are those of the repair-margins record.
+
+====================================  =======  =======  =======  =======
+Class                                 L6 1.1   L6 1.2   L8 1.1   L8 1.2
+====================================  =======  =======  =======  =======
+fan-out trees (gpl)                      2035     1085     1734      998
+fan-out trees (place)                       0        0      465      199
+fan-out trees (cts)                         0      299        0      136
+fan-out trees (route)                       0        0        0       21
+repair_design, max slew                     9        9        3        3
+logic rebuilt by timing repair           1341     1175        0      829
+hold, input port to register (cts)         48       43       49       54
+hold, input port to register (route)       31       13       43        5
+hold, into SRAM pins (cts)                396        0      343        0
+hold, into SRAM pins (route)              208      259      201       11
+hold, register to register (cts)           65        0        7        0
+hold, register to register (route)        133        1      115        0
+hold, scan stitching (cts)                724       11      618        9
+hold, scan stitching (route)             1021       64      914      116
+port buffers                              207      207      207      207
+tie cells                                 213      316      213      316
+counted                                  6431     3482     4912     2904
+clock tree                                440      581      466      771
+scan enable tree                          733      723      732      731
+total added                              7604     4786     6110     4406
+spare cells, apart                          0      476        0      578
+====================================  =======  =======  =======  =======
+
+The counted row holds the repair buffers, rebuilt logic, hold buffers, ties
+and port buffers, and leaves out the clock tree, the scan-enable tree and
+the spares. The aim was a third fewer than release 1.1's 5,819 at LANES 6,
+so at most 3,879. Release 1.2 adds 3,482 there, so the aim is met. We could
+not trace the 5,819 to a listing. Counted the same way, the release 1.1
+listing gives 6,431, and release 1.2 has 46% fewer than that at LANES 6 and
+41% fewer at LANES 8.
+
+Three LANES 6 listings show where the cells went. gated-l6-1 is the first
+gated run, gated-l6-3 the flow with the SRAM lead and 10 ps at the SRAM
+pins, and tfe-lanes6 the committed flow, which also keeps the flops of one
+clock net together within each window of 64 flops of a scan chain
+(``flow/stitch.tcl``). Between the last two, run gated-l6-4 (25 ps lead,
+5 ps, chains stitched by location alone) signed off with 50,489 routed
+cells, and it was not listed by class.
+
+=====================================  ==========  ==========  ==========
+LANES 6                                gated-l6-1  gated-l6-3  tfe-lanes6
+=====================================  ==========  ==========  ==========
+routed cells                           51,000      50,721      49,960
+repair buffers and max slew            1,305       1,384       1,393
+logic rebuilt by timing repair         1,325       1,417       1,175
+hold buffers                           1,453       1,031       391
+of which scan stitching                634         602         75
+of which into SRAM pins                761         366         259
+ties and port buffers                  523         523         523
+counted                                4,606       4,355       3,482
+=====================================  ==========  ==========  ==========
+
+Power
+-----
+
+``make power-groups`` divides the sign-off's power (workload, func mode,
+SS) by group. Own power is the clock tree, registers and logic, with the
+SRAMs aside. The targets were at most 12.1 mW at LANES 6 and 12.7 mW at
+LANES 8, 20% below release 1.1.
+
+====================  =======  =======  =======  =======
+Group (mW)            L6 1.1   L6 1.2   L8 1.1   L8 1.2
+====================  =======  =======  =======  =======
+clock tree            3.91     2.42     4.08     2.46
+registers             9.51     3.77     9.81     4.04
+logic                 1.72     1.66     2.02     1.90
+own power             15.14    7.86     15.91    8.40
+SRAMs (7)             42.74    42.74    42.74    42.74
+total                 57.88    50.60    58.65    51.15
+SRAMs at 3 mW each    36.14    28.86    36.91    29.40
+of which leakage      1.24     1.33     1.30     1.35
+====================  =======  =======  =======  =======
+
+Own power fell by 48% at LANES 6 and 47% at LANES 8, well inside both
+targets. The saving, 7.28 mW at LANES 6, is nearly twice the 4.07 mW that
+the bank table estimated.
+
+Power by unit could not be made for release 1.2. ``make power-analysis``
+and ``make power-analysis LANES=8`` both ran the workload bench to its end
+(483,581 cycles, no mismatch) and then failed on the spare flops, which
+carry no register name::
+
+    power_analysis FAIL: flop spare_0_15: the name carries no register
+
+So the table by unit stands for release 1.1 only, in the power-analysis
+record, and we cannot say which units gave the difference from the
+estimate.
+
+Cells and utilization
+---------------------
+
+=================================  ========  ========  ========  ========
+Figure                             L6 1.1    L6 1.2    L8 1.1    L8 1.2
+=================================  ========  ========  ========  ========
+synthesized cells                  53,588    45,912    56,651    48,406
+synthesized cell area (um2)        7,800.8   6,960.7   8,191.8   7,325.2
+utilization at the floorplan       53.0%     50.45%    54.12%    51.54%
+routed cells, taps and fill aside  59,762    49,960    62,542    52,516
+cell area (um2)                    8,922.9   8,085.5   9,329.5   8,477.7
+core filled by cells and SRAMs     56.7%     54.2%     57.9%     55.3%
+SLVT share                         5.1%      6.9%      5.9%      7.0%
+=================================  ========  ========  ========  ========
+
+The floorplan figures come from ``make layout-checks`` and the SLVT share
+from ``make slvt-check`` in each run. The other figures are the sign-off's.
+
+Timing
+------
+
+Worst slack in ps from the sign-off, equal to ``make closure-paths`` within
+0.1 ps. Hold is the same in both modes at every corner in all four runs.
+Release 1.1 recorded the shift setup at SS only.
+
+===================  ========  ========  ========  ========
+Check                L6 1.1    L6 1.2    L8 1.1    L8 1.2
+===================  ========  ========  ========  ========
+setup, func SS       28.6      31.4      31.3      23.0
+setup, func TT       192.8     221.1     159.6     187.9
+setup, func FF       243.1     266.3     221.4     239.2
+setup, shift SS      5,623.4   5,623.5   5,586.5   5,605.7
+setup, shift TT                5,727.1             5,722.4
+setup, shift FF                5,782.5             5,779.8
+hold, SS             25.6      17.1      24.5      20.2
+hold, TT             15.6      10.6      15.9      12.4
+hold, FF             7.9       3.7       8.0       2.6
+===================  ========  ========  ========  ========
+
+The worst hold at FF is now on a scan input fed from a port, from
+``scan_in[0]`` to ``u_ingress.beat_data[27]`` at LANES 6 and from
+``scan_in[14]`` to ``u_egress.g_res_entry[11].word[35]`` at LANES 8. The
+routed repair ended at +5.2 and +5.1 ps by the flow's own extraction, and
+the sign-off reads 1.5 and 2.5 ps less, within the 5.7 ps that the
+repair-margins record found.
+
+The one-cycle loops, the long hops and the new group of clock-gate enables,
+setup at SS and hold at FF in ps (``make closure-paths``):
+
+=====================================  ============  ============  ============  ============
+Group                                  L6 1.1        L6 1.2        L8 1.1        L8 1.2
+=====================================  ============  ============  ============  ============
+NCO phase accumulate                   71.7 / 41.6   63.6 / 39.6   94.6 / 44.6   60.0 / 28.9
+worst lane accumulate                  90.9 / 27.4   67.4 / 28.7   86.2 / 28.4   59.0 / 33.6
+sample broadcast and replica mux       275.5 / 20.1  305.8 / 16.9  339.0 / 16.2  303.8 / 13.8
+clock-gate enables, 83 gates                         42.4 / 80.6                 48.8 / 87.4
+=====================================  ============  ============  ============  ============
+
+The worst enables are the scheduler's longest-job gate at LANES 6 and its
+longest-capture gate at LANES 8, the 32-bit compares that finding G3
+named. Every loop and enable path is timed in the clock's own group over
+one full period, and no exception was added.
+
+Clock
+-----
+
+``make clock-check`` gives the latest sink and the skew at each corner. The
+sinks are the flops, the 7 SRAM clock pins and the spare flops (56 at
+LANES 6, 68 at LANES 8). The slew is the sign-off's worst clock pin at TT.
+
+=============================  ================  ================  ================  ================
+Figure (ps)                    L6 1.1            L6 1.2            L8 1.1            L8 1.2
+=============================  ================  ================  ================  ================
+clock sinks                    12,076            12,132            12,495            12,563
+insertion, SS / TT / FF        248.5 / 195.1 /   275.9 / 211.6 /   233.9 / 184.3 /   269.7 / 210.2 /
+                               168.6             176.3             159.1             178.6
+skew, SS / TT / FF             15.6 / 14.7 /     47.4 / 35.3 /     16.0 / 16.3 /     56.0 / 41.9 /
+                               16.6              27.7              18.2              34.7
+clock slew at TT               35.6              35.1              35.9              34.7
+=============================  ================  ================  ================  ================
+
+The earliest sink at SS is an SRAM in both release 1.2 runs
+(``u_state_port.u_state`` at 228.4 ps at LANES 6, ``u_capture.u_cap0`` at
+213.8 ps at LANES 8), since the SRAMs are now clocked ahead of their writers
+on purpose, and that lead is most of the larger skew. Both stay inside the
+350 ps and 80 ps limits, and the insertion stays below the 290 to 310 ps that
+finding G4 feared.
+
+Other checks
+------------
+
+Static IR drop from the sign-off at SS, each SRAM counted at 6.1 mW:
+
+====  ==============  ==============  ==============  ==============
+Rail  L6 1.1          L6 1.2          L8 1.1          L8 1.2
+====  ==============  ==============  ==============  ==============
+VDD   8.88 mV, 1.41%  7.74 mV, 1.23%  8.16 mV, 1.30%  8.78 mV, 1.39%
+VSS   8.57 mV, 1.36%  8.10 mV, 1.29%  8.64 mV, 1.37%  8.29 mV, 1.32%
+====  ==============  ==============  ==============  ==============
+
+At LANES 8 the worst VDD drop moved to a clock leaf buffer
+(``clkbuf_leaf_0_clk_trunk_3`` at 69.9, 82.9 um). ``make scan-sim`` traced
+16 chains of 754 to 755 flops (LANES 6) and 780 to 781 (LANES 8) with the
+spare flops off them, ``make reset-sim`` passed from an unknown and three
+random starts, the timing models agreed with flat timing (``model check
+func: 0 failures``, and the same for shift) and the two abstracts are equal.
+The mutants check caught 27 of 30 and 17 of 20 at LANES 6, and 27 of 30 and
+16 of 20 at LANES 8.
+
+What stays open
+---------------
+
+- The floorplan starts at 50.45% of the core at LANES 6 and 51.54% at
+  LANES 8, both below the layout check's band, because the gates took out
+  the feedback multiplexers in the frozen outline. Both are listed in
+  ``signoff/pending``::
+
+      OPEN utilization: 50.45% of the core, 53% +/- 1 wanted (listed in signoff/pending)
+      OPEN utilization: 51.54% of the core, 53% +/- 1 wanted (listed in signoff/pending)
+
+- Of the 3,482 counted cells at LANES 6, 2,559 are fan-out trees and logic
+  rebuilt by setup repair. The repair-margins record showed that the trees
+  answer the Liberty's slew limit and cannot be taken out. The 316 ties hold
+  the D pins of flops that load a constant (214 interpolator product bits,
+  47 bits of the state port's reply header, 48 in the loop filter's words
+  and 7 in the sample reader), which would go only with those flops in the
+  RTL. Scan stitching across gated branches cost 602 hold buffers in
+  gated-l6-3, before the chains kept each clock net together, and costs 75
+  now. The largest hold class left is the capture SRAMs' write data at
+  LANES 6 (241 buffers).
+- Hold at FF is 3.7 ps at LANES 6 and 2.6 ps at LANES 8, against 7.9 and
+  8.0 ps in release 1.1.
+
+Not run
+-------
+
+- Power by unit (``make power-analysis`` fails at both lane counts, above).
+- The release bars and a build from a fresh clone. Both runs used the
+  working tree's build folder.
+- The listings of gated-l6-2 and gated-l6-4 by class.
+- The SRAMs still have typical views only, so their hold, power and IR
+  figures are estimates.
