@@ -6,8 +6,39 @@ The TFE is one flat hard block, 227.502 by 151.2 um, with one clock
 seven SRAMs stand in a band along the north edge and all signal pins are on
 the west, east and south edges. The cluster places 16 copies of it on the
 clock spine. These notes give what the cluster needs to place, route, time
-and power the block. The ports and their protocols are specified in the TFE
-interface document.
+and power the block in release 1.2. The ports and their protocols are
+specified in the TFE interface document.
+
+Changes from release 1.1
+------------------------
+
+Release 1.2 gates the clocks of 81 register banks inside the block (7,069 of
+the 12,069 flops at LANES 6) to save power. Its ports, pins, outline, supply
+pins, SRAMs, constraints and port budgets are those of release 1.1, and so is
+the abstract, so nothing changes where the cluster connects to the block. The
+cluster must still read the new views, because the cells, the clock tree
+inside the block and the timing models are new. The clock tree in the model is
+31.4 ps longer at SS at LANES 6 and 39.8 ps at LANES 8, and the spine has to
+allow for that when it balances the copies (see `Clock and reset`_).
+
+==========================================  ================  ================
+Figure, LANES 6 / LANES 8                   Release 1.1       Release 1.2
+==========================================  ================  ================
+own power (clock tree, registers, logic)    15.14 / 15.91 mW  7.85 / 8.40 mW
+cells in the routed block                   59,762 / 62,542   49,960 / 52,516
+clock tree in the model, SS                 241.0 / 224.6 ps  272.4 / 264.4 ps
+skew inside the block, SS                   15.6 / 16.0 ps    47.4 / 56.0 ps
+utilization at the floorplan                53.0% / 54.1%     50.45% / 51.54%
+spare cells                                 none              28 / 34 groups
+==========================================  ================  ================
+
+The release 1.1 figures are those of its sign-off runs release-1.1-lanes6 and
+release-1.1-lanes8 (routed DEF sha256 d953f6b9 and 87846704), the release 1.2
+figures those of runs tfe-lanes6 and tfe-lanes8 below. The layout flow now
+hangs each SRAM's clock buffer on the tree net that clocks it about 25 ps
+before its earliest writer, repairs setup and hold with margins set from
+each stage's estimate error (run record *Repair margins and the cells that
+the flow adds*), and places groups of spare cells for metal-only changes.
 
 Six lanes and eight
 -------------------
@@ -25,42 +56,50 @@ Nothing at the ports reads the lane count back, so the controller must know
 which build it talks to. The TFE interface document lists the results that
 depend on it. Inside the block the two builds differ in their cells and in
 the clock tree that reaches them, and so in the port timing, the power, the
-scan chains and the IR drop. These notes give each such figure for both
-builds.
+scan chains, the spare cells and the IR drop. These notes give each such
+figure for both builds.
 
-The figures in these notes come from two sign-off runs of the current layout
-flow, except where a figure is named as the specification's or as release
-1.0's. The flow reads the signal pins from a pin file at release 1.0's
-positions, gives each SRAM clock pin a buffer of its own beside its clock-tree
-leaf and aims the tree at 50 ps of slew (TFE specification, section Clocking
-and reset). Each run is ``make signoff``, which runs the sign-off and then the
-project's own checks on the same routed block. Both gave SIGNOFF PASS with 28
-checks passed, and every own check passed. The layout check keeps one open
-item at LANES 8, given below the cell table.
+The figures in these notes come from two sign-off runs of release 1.2,
+except where a figure is named as the specification's or as an earlier
+release's. The flow reads the signal pins from a pin file at release 1.0's
+positions, builds the tree through the 83 clock gates, gives each SRAM clock
+pin a buffer of its own on a free-running tree net and aims the tree at 50 ps
+of slew (TFE specification, sections Clocking and reset and Register-bank
+clock gates). Each run is ``make signoff``, which runs the sign-off and then
+the project's own checks on the same routed block. The sign-off gave::
+
+    SIGNOFF PASS tfe-lanes6: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tfe-lanes8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The record check wrote the runs' figures rather than comparing them, so it
+counts as not applicable. Every own check passed at both lane counts. The
+layout check keeps one open item at each, given below the cell table.
 
 =======  ==========  ==============================================  =================
 Build    Run         Command                                         Routed DEF sha256
 =======  ==========  ==============================================  =================
-LANES 6  tfe-lanes6  ``make signoff SIGNOFF_ARGS=--record``          d953f6b9
-LANES 8  tfe-lanes8  ``make signoff LANES=8 SIGNOFF_ARGS=--record``  87846704
+LANES 6  tfe-lanes6  ``make signoff SIGNOFF_ARGS=--record``          d9deb6e6
+LANES 8  tfe-lanes8  ``make signoff LANES=8 SIGNOFF_ARGS=--record``  3c4f2323
 =======  ==========  ==============================================  =================
-
-Release 1.0 itself was signed off in run signoff-l6-6 (routed DEF sha256
-c0947d99), before these changes to the flow. Its figures do not hold for
-either build here, and these notes quote one only where they say so.
 
 ===============================================  =============  =============
 Figure (sign-off report)                         LANES 6        LANES 8
 ===============================================  =============  =============
-cells after synthesis                            53,588         56,651
-cells in the routed block, taps and fill aside   59,762         62,542
-cell area                                        8,922.9 um2    9,329.5 um2
-core filled by cells and SRAMs                   56.7%          57.9%
+cells after synthesis                            45,912         48,406
+cells in the routed block, taps and fill aside   49,960         52,516
+cell area                                        8,085.5 um2    8,477.7 um2
+core filled by cells and SRAMs                   54.2%          55.3%
 ===============================================  =============  =============
 
-At LANES 8 the floorplan starts at 54.1% of the core against the
-specification's 53%, which stands as an open item of the layout check (TFE
-specification, section Eight-lane derivative).
+The routed cells include the spare cells (476 at LANES 6, 578 at LANES 8).
+
+The floorplan now starts at 50.45% of the core at LANES 6 and 51.54% at
+LANES 8, both below the layout check's band of 53% +/- 1. The bank gates
+replace the banks' feedback multiplexers, which takes the synthesized cell
+area from 7,800.8 to 6,960.7 um2 at LANES 6 and from 8,191.8 to 7,325.2 um2
+at LANES 8, while the outline stays fixed by the SoC's instance slot. No
+cells are added to reach the figure. Both are listed as known items of the
+layout check, which therefore reports them as open rather than failed.
 
 Views
 -----
@@ -110,8 +149,8 @@ is an estimate.
 The SDC files are written by the timer and need nothing else to be read.
 Port delays in them refer to one register clock pin near the mean clock
 arrival (``-reference_pin``), as described in `Clock and reset`_. The pin is
-``u_replica.bank_word[0][68]$_DFFE_PP_/CLK`` at LANES 6 and
-``g_interpolator[0].u_interpolator.product_q[0][11]$_DFF_P_/CLK`` at LANES 8,
+``g_interpolator[0].u_interpolator.product_i[0][6]$_DFF_P_/CLK`` at LANES 6
+and ``g_lane[0].u_lane.sum_i[14]$_DFFE_PP_/CLK`` at LANES 8,
 and this is the only difference between the SDC files of the two builds.
 
 Pins
@@ -144,28 +183,34 @@ cluster spine ends. The block's own tree then adds the insertion delay below,
 which the spine must allow for when it balances the 16 copies.
 
 The earliest and the latest sink bound what the spine sees. They and the skew
-come from ``make clock-check`` on the routed block, which counts 12,076 clock
-sinks at LANES 6 and 12,495 at LANES 8 (flops and SRAM clock pins). The clock
-tree in the model is the arrival that the func timing model gives at its
-registers (``make handoff-check``). The shift models give the same arrival
-within 0.2 ps.
+come from ``make clock-check`` on the routed block, which counts 12,132 clock
+sinks at LANES 6 and 12,563 at LANES 8. These are the 12,069 and 12,488 scan
+flops, the 7 SRAM clock pins and the 56 and 68 spare flops (see `Spare
+cells`_). The clock tree in the model is the arrival that the func timing
+model gives at its registers (``make handoff-check``). The shift models give
+the same arrival within 0.2 ps.
 
 =========================  ======  ======  ======  ======  ======  ======
 Lane count                 LANES 6                 LANES 8
 -------------------------  ----------------------  ----------------------
 Figure (ps)                SS      TT      FF      SS      TT      FF
 =========================  ======  ======  ======  ======  ======  ======
-insertion delay, earliest  232.8   180.4   151.9   217.9   168.0   140.8
-insertion delay, latest    248.5   195.1   168.6   233.9   184.3   159.1
-skew inside the block      15.6    14.7    16.6    16.0    16.3    18.2
-clock tree in the model    241.0   189.7   164.7   224.6   178.0   154.2
+insertion delay, earliest  228.4   176.2   148.6   213.8   168.3   143.9
+insertion delay, latest    275.9   211.6   176.3   269.7   210.2   178.6
+skew inside the block      47.4    35.3    27.7    56.0    41.9    34.7
+clock tree in the model    272.4   205.2   173.7   264.4   205.4   174.1
 =========================  ======  ======  ======  ======  ======  ======
 
-The figures are from runs tfe-lanes6 and tfe-lanes8. Both stay well inside
-the specification's 350 ps of insertion and 80 ps of skew. The worst clock
-slew that the sign-off reads at TT is 35.6 ps at LANES 6 and 35.9 ps at
-LANES 8, against its limit of 60 ps. Release 1.0, whose SRAM clock pins hung
-on the leaves themselves, read 57.9 ps.
+The figures are from runs tfe-lanes6 and tfe-lanes8. Both stay inside the
+specification's 350 ps of insertion and 80 ps of skew. At every corner the
+earliest sink is an SRAM clock pin (``u_state`` at LANES 6, ``u_cap0`` or
+``u_rep0`` at LANES 8). The flow hangs each SRAM's clock buffer on the
+free-running tree net that clocks the SRAM about 25 ps before the earliest
+register that writes it (TFE specification, section Register-bank clock
+gates), and the skew above includes that advance. The worst clock slew that
+the sign-off reads at TT is 35.1 ps at LANES 6 and 34.7 ps at LANES 8, and
+``make clock-slews`` gives the same, against the sign-off's limit of 60 ps.
+Release 1.1 read 35.6 and 35.9 ps.
 
 The port budgets are given in the TFE specification, section Timing budgets.
 They count from the mean clock arrival at the block's registers, so the cluster
@@ -176,9 +221,9 @@ cycle. The specification gives them 427 ps and 472 ps inside the block.
 
 In the shift mode (10 ns) every input and output has 4,000 ps outside the
 block and a minimum delay of 0, with the same uncertainty and derates as the
-func mode. The worst shift path has 5,623 ps of setup slack at SS at LANES 6
-and 5,587 ps at LANES 8, and in both runs hold in the shift mode equals the
-func mode's.
+func mode. The worst shift path has 5,623.5 ps of setup slack at SS at
+LANES 6 and 5,605.7 ps at LANES 8, and in both runs hold in the shift mode
+equals the func mode's.
 
 The clock to output of a few ports, as the func models give it at zero load,
 is listed below (``make handoff-check`` on the layouts of runs tfe-lanes6 and
@@ -189,11 +234,11 @@ Lane count         LANES 6                 LANES 8
 -----------------  ----------------------  ----------------------
 Port (ps)          SS      TT      FF      SS      TT      FF
 =================  ======  ======  ======  ======  ======  ======
-``m_axis_tvalid``  370.3   269.7   213.6   353.5   254.9   200.3
-``upd_valid``      358.5   261.7   208.2   352.7   254.6   199.9
-``s_axis_tready``  447.0   317.3   245.4   387.3   279.0   219.7
-``scan_out[0]``    415.0   302.0   238.8   426.8   308.5   242.8
-``scan_out[15]``   355.5   259.5   206.8   343.3   249.0   197.2
+``m_axis_tvalid``  376.8   276.6   222.3   375.9   276.4   222.2
+``upd_valid``      388.7   283.4   226.8   369.8   272.5   219.7
+``s_axis_tready``  433.9   314.8   249.4   414.3   302.3   241.5
+``scan_out[0]``    386.2   284.2   228.9   438.2   321.0   256.5
+``scan_out[15]``   391.7   285.0   227.2   370.4   270.7   216.1
 =================  ======  ======  ======  ======  ======  ======
 
 ``rst_core_n`` is synchronous and active low. It must be held low for at
@@ -205,6 +250,17 @@ that was waiting on an egress port is withdrawn. ``s_axis_tready`` rises at
 most three cycles after the reset ends, and a beat offered in that cycle is
 taken. The data outputs are not reset. The TFE interface lists the value of
 every output in and after reset.
+
+The block holds 83 clock gates, each an instance of the clock gate wrapper
+around the kit's ICG cell: 81 on register banks and the two unit gates of the
+stream and post domains. Every gate sits inside the block, on the tree below
+``clk_core``, and its enable comes from the block's own logic. The wrapper ORs
+the reset into the latch enable, which opens every gate in every reset cycle,
+and the test enable is ``scan_en``, which opens every gate in the shift mode.
+The reset and scan protocols above therefore hold as in release 1.1, and the
+cluster sees ``clk_core`` alone. The gates change the block's internal clock
+tree, and with it the insertion delay and skew above, but not its pins or its
+constraints.
 
 Timing models against the routed block
 --------------------------------------
@@ -256,13 +312,13 @@ The model's setup and hold already include the block's derates (0.95 early,
 1.05 late). Its clock to output arcs do not, and the timer derates them as it
 would a cell. The cluster must therefore time the TFE instance with the same
 cell derates as the func constraints give, or the late clock to output comes
-out 5% short (about 12 ps at FF). On release 1.0's layout, with the derates
+out 5% short (about 14 ps at FF). On release 1.0's layout, with the derates
 taken out of both views at FF, the model's setup at ``s_axis_tvalid`` stayed
 at 3.5 ps while the flat one fell to -7.6 ps, and the late clock to output of
 ``upd_valid`` fell from 248.1 to 236.3 ps in the model and to 235.9 ps flat.
 
 The figures below are from ``make handoff-check`` at LANES 6 on the routed
-block of run tfe-lanes6 (routed DEF with sha256 d953f6b9), in ps.
+block of run tfe-lanes6 (routed DEF with sha256 d9deb6e6), in ps.
 For an input group the first three columns give the setup time and the last
 three the hold time. For an output group they give the late and the early
 clock to output. Diff is the model less the flat figure.
@@ -272,23 +328,23 @@ Func mode, SS (0.63 V, 100 C):
 =================  ========  ========  ======  ========  ========  ======
 Port group         Model     Flat      Diff    Model     Flat      Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``       -2.9      -2.9    -0.0     156.6     156.6    +0.0
-``s_axis_tuser``       74.0      74.0    -0.1     156.6     156.6    +0.0
-``s_axis_tlast``      -54.0     -54.1    +0.1     145.4     145.4    -0.1
-``s_axis_tvalid``      68.7      68.6    +0.0      68.3      68.3    +0.0
-``rst_core_n``        -65.2     -65.2    +0.1     143.7     143.8    -0.1
-``upd_ready``          94.6      94.6    -0.0     133.9     133.9    +0.0
-``m_axis_tready``     110.8     110.8    +0.0     132.1     132.1    -0.0
+``s_axis_tdata``      -44.4     -44.4    +0.0     165.3     165.3    -0.1
+``s_axis_tuser``      -38.5     -38.4    -0.0     138.9     139.0    -0.1
+``s_axis_tlast``      -67.4     -67.5    +0.1     154.9     154.9    -0.0
+``s_axis_tvalid``     -60.1     -60.1    +0.0     168.5     168.5    -0.0
+``rst_core_n``        -74.0     -74.0    -0.0     151.2     151.3    -0.1
+``upd_ready``          30.7      30.7    +0.0     152.7     152.9    -0.1
+``m_axis_tready``      91.5      91.5    +0.0     149.4     149.5    -0.1
 ``scan_en``              --        --                --        --
-``scan_in``           -19.2     -19.2    -0.0     153.4     153.4    +0.0
-``s_axis_tready``     519.3     519.4    -0.0     430.5     430.7    -0.2
-``upd_data``          450.5     450.1    +0.3     359.8     359.9    -0.1
-``upd_valid``         446.0     445.6    +0.4     368.6     368.7    -0.1
-``m_axis_tdata``      515.1     514.8    +0.3     363.7     363.8    -0.1
-``m_axis_tuser``      451.7     451.3    +0.4     374.7     374.8    -0.1
-``m_axis_tlast``      450.8     450.5    +0.3     374.2     374.2    -0.1
-``m_axis_tvalid``     459.0     458.6    +0.3     380.5     380.6    -0.1
-``scan_out``          467.1     466.8    +0.3     334.8     334.9    -0.1
+``scan_in``           -43.3     -43.3    -0.0     175.3     175.4    -0.1
+``s_axis_tready``     501.2     501.2    +0.0     427.3     427.3    -0.0
+``upd_data``          475.3     475.0    +0.3     375.4     375.5    -0.1
+``upd_valid``         477.9     477.6    +0.3     392.2     392.3    -0.1
+``m_axis_tdata``      482.6     482.3    +0.4     376.1     376.2    -0.1
+``m_axis_tuser``      490.0     489.7    +0.3     407.6     407.8    -0.1
+``m_axis_tlast``      489.0     488.7    +0.3     408.0     408.1    -0.1
+``m_axis_tvalid``     465.6     465.3    +0.3     382.9     383.0    -0.1
+``scan_out``          542.5     542.5    +0.0     351.2     351.5    -0.3
 =================  ========  ========  ======  ========  ========  ======
 
 Func mode, TT:
@@ -296,23 +352,23 @@ Func mode, TT:
 =================  ========  ========  ======  ========  ========  ======
 Port group         Model     Flat      Diff    Model     Flat      Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``      -28.0     -28.1    +0.0     127.0     127.1    -0.0
-``s_axis_tuser``       29.5      29.5    -0.0     126.5     126.5    -0.0
-``s_axis_tlast``      -56.7     -56.7    +0.0     116.5     116.5    +0.0
-``s_axis_tvalid``      22.6      22.7    -0.1      63.9      64.0    -0.1
-``rst_core_n``        -64.3     -64.4    +0.1     118.3     118.4    -0.1
-``upd_ready``          50.4      50.4    -0.0     111.5     111.5    -0.0
-``m_axis_tready``      59.0      59.0    +0.0     110.9     110.9    -0.0
+``s_axis_tdata``      -55.5     -55.5    +0.0     138.9     138.9    -0.1
+``s_axis_tuser``      -49.0     -49.0    +0.0     119.2     119.2    -0.0
+``s_axis_tlast``      -65.5     -65.6    +0.1     123.1     123.1    +0.0
+``s_axis_tvalid``     -64.3     -64.3    +0.0     136.4     136.4    -0.0
+``rst_core_n``        -69.0     -69.0    +0.0     122.5     122.6    -0.1
+``upd_ready``           5.6       5.6    +0.0     125.8     125.8    -0.0
+``m_axis_tready``      46.5      46.5    +0.0     125.8     125.8    +0.0
 ``scan_en``              --        --                --        --
-``scan_in``           -38.7     -38.7    +0.0     123.4     123.3    +0.0
-``s_axis_tready``     367.2     367.0    +0.2     312.9     313.1    -0.1
-``upd_data``          325.1     324.7    +0.4     266.4     266.5    -0.1
-``upd_valid``         321.9     321.6    +0.3     271.4     271.5    -0.1
-``m_axis_tdata``      366.0     365.5    +0.4     268.4     268.4    -0.0
-``m_axis_tuser``      325.0     324.6    +0.4     275.7     275.7    -0.0
-``m_axis_tlast``      324.4     324.2    +0.3     275.2     275.2    -0.0
-``m_axis_tvalid``     330.7     330.3    +0.4     279.3     279.3    -0.0
-``scan_out``          338.6     338.3    +0.4     249.0     249.2    -0.2
+``scan_in``           -48.3     -48.3    +0.0     141.7     141.7    -0.0
+``s_axis_tready``     360.8     360.7    +0.1     310.8     311.1    -0.3
+``upd_data``          343.8     343.3    +0.4     278.6     278.6    -0.0
+``upd_valid``         344.7     344.3    +0.4     290.0     290.0    -0.0
+``m_axis_tdata``      348.4     347.9    +0.5     279.1     279.1    +0.0
+``m_axis_tuser``      353.8     353.3    +0.5     299.1     299.1    +0.0
+``m_axis_tlast``      353.2     352.8    +0.4     299.3     299.3    +0.0
+``m_axis_tvalid``     337.7     337.3    +0.4     283.2     283.2    -0.0
+``scan_out``          387.8     387.6    +0.1     259.3     259.5    -0.2
 =================  ========  ========  ======  ========  ========  ======
 
 Func mode, FF:
@@ -320,23 +376,23 @@ Func mode, FF:
 =================  ========  ========  ======  ========  ========  ======
 Port group         Model     Flat      Diff    Model     Flat      Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``      -39.0     -39.0    +0.0     113.2     113.2    +0.0
-``s_axis_tuser``        0.3       0.3    +0.0     113.4     113.4    -0.1
-``s_axis_tlast``      -56.7     -56.8    +0.1     105.0     104.9    +0.0
-``s_axis_tvalid``      -2.6      -2.7    +0.0      65.9      66.1    -0.1
-``rst_core_n``        -61.3     -61.4    +0.1     107.0     107.1    -0.1
-``upd_ready``          28.1      28.1    +0.0     101.3     101.4    -0.1
-``m_axis_tready``      32.1      32.1    +0.1     100.9     100.9    -0.1
+``s_axis_tdata``      -59.6     -59.6    +0.0     127.7     127.7    -0.0
+``s_axis_tuser``      -55.5     -55.5    +0.0     111.0     110.9    +0.0
+``s_axis_tlast``      -62.1     -62.2    +0.1     108.3     108.4    -0.1
+``s_axis_tvalid``     -68.6     -68.6    +0.0     122.6     122.7    -0.0
+``rst_core_n``        -63.3     -63.4    +0.1     109.1     109.1    -0.0
+``upd_ready``          -7.1      -7.1    +0.0     111.7     111.7    +0.0
+``m_axis_tready``      23.2      23.2    -0.0     115.7     115.7    -0.0
 ``scan_en``              --        --                --        --
-``scan_in``           -48.2     -48.2    +0.0     111.2     111.2    +0.0
-``s_axis_tready``     282.4     282.3    +0.1     244.9     245.0    -0.2
-``upd_data``          255.0     254.7    +0.3     213.1     213.2    -0.1
-``upd_valid``         252.7     252.3    +0.3     216.2     216.2    -0.0
-``m_axis_tdata``      282.5     282.2    +0.3     214.1     214.2    -0.1
-``m_axis_tuser``      254.8     254.4    +0.3     219.7     219.7    -0.1
-``m_axis_tlast``      254.4     254.1    +0.3     219.3     219.4    -0.1
-``m_axis_tvalid``     258.6     258.3    +0.3     222.0     222.1    -0.1
-``scan_out``          267.1     267.0    +0.2     201.3     201.4    -0.1
+``scan_in``           -55.7     -55.6    -0.1     129.8     129.9    -0.0
+``s_axis_tready``     283.8     283.5    +0.2     246.2     246.4    -0.2
+``upd_data``          270.8     270.4    +0.4     224.0     224.1    -0.0
+``upd_valid``         271.9     271.5    +0.4     232.7     232.7    -0.0
+``m_axis_tdata``      274.3     274.0    +0.4     224.4     224.4    +0.0
+``m_axis_tuser``      278.1     277.7    +0.4     237.9     237.9    +0.0
+``m_axis_tlast``      277.9     277.6    +0.3     238.0     238.0    +0.0
+``m_axis_tvalid``     267.6     267.2    +0.4     227.3     227.3    +0.0
+``scan_out``          303.4     303.2    +0.2     208.8     208.8    -0.0
 =================  ========  ========  ======  ========  ========  ======
 
 Shift mode, SS:
@@ -344,23 +400,23 @@ Shift mode, SS:
 =================  ========  ========  ======  ========  ========  ======
 Port group         Model     Flat      Diff    Model     Flat      Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``       -2.9      -2.9    -0.0     156.6     156.6    +0.0
-``s_axis_tuser``       74.0      74.0    -0.1     156.6     156.6    +0.0
-``s_axis_tlast``      -54.0     -54.1    +0.1     145.4     145.4    -0.1
-``s_axis_tvalid``      68.7      68.6    +0.0      68.3      68.3    +0.0
-``rst_core_n``        -65.2     -65.2    +0.1     143.7     143.8    -0.1
-``upd_ready``          94.6      94.6    -0.0     133.9     133.9    +0.0
-``m_axis_tready``     110.8     110.8    +0.0     132.1     132.1    -0.0
+``s_axis_tdata``      -44.4     -44.4    +0.0     165.3     165.3    -0.1
+``s_axis_tuser``      -38.5     -38.4    -0.0     138.9     139.0    -0.1
+``s_axis_tlast``      -67.4     -67.5    +0.1     154.9     154.9    -0.0
+``s_axis_tvalid``     -60.1     -60.1    +0.0     168.5     168.5    -0.0
+``rst_core_n``        -74.0     -74.0    -0.0     151.2     151.3    -0.1
+``upd_ready``          30.7      30.7    +0.0     152.7     152.9    -0.1
+``m_axis_tready``      91.5      91.5    +0.0     149.4     149.5    -0.1
 ``scan_en``              --        --                --        --
-``scan_in``           -19.2     -19.2    -0.0     153.4     153.4    +0.0
-``s_axis_tready``     519.3     519.4    -0.0     430.5     430.7    -0.2
-``upd_data``          416.5     416.1    +0.3     335.8     336.0    -0.2
-``upd_valid``         412.0     411.6    +0.4     344.6     344.8    -0.3
-``m_axis_tdata``      481.1     480.8    +0.3     339.7     339.9    -0.3
-``m_axis_tuser``      417.7     417.4    +0.3     350.7     350.9    -0.2
-``m_axis_tlast``      416.8     416.5    +0.3     350.1     350.4    -0.2
-``m_axis_tvalid``     424.9     424.6    +0.3     356.4     356.7    -0.2
-``scan_out``          467.1     466.8    +0.3     334.8     334.9    -0.1
+``scan_in``           -43.3     -43.3    -0.0     175.3     175.4    -0.1
+``s_axis_tready``     501.2     501.2    +0.0     427.3     427.3    -0.0
+``upd_data``          441.2     441.0    +0.3     351.3     351.6    -0.3
+``upd_valid``         443.9     443.6    +0.3     368.1     368.5    -0.4
+``m_axis_tdata``      448.6     448.3    +0.3     352.0     352.3    -0.3
+``m_axis_tuser``      456.0     455.7    +0.3     383.6     383.9    -0.3
+``m_axis_tlast``      454.9     454.7    +0.3     383.9     384.2    -0.3
+``m_axis_tvalid``     431.6     431.3    +0.3     358.8     359.1    -0.3
+``scan_out``          542.5     542.5    +0.0     351.2     351.5    -0.3
 =================  ========  ========  ======  ========  ========  ======
 
 Shift mode, TT:
@@ -368,23 +424,23 @@ Shift mode, TT:
 =================  ========  ========  ======  ========  ========  ======
 Port group         Model     Flat      Diff    Model     Flat      Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``      -28.0     -28.1    +0.0     127.0     127.1    -0.0
-``s_axis_tuser``       29.5      29.5    -0.0     126.5     126.5    -0.0
-``s_axis_tlast``      -56.7     -56.7    +0.0     116.5     116.5    +0.0
-``s_axis_tvalid``      22.6      22.7    -0.1      63.9      64.0    -0.1
-``rst_core_n``        -64.3     -64.4    +0.1     118.3     118.4    -0.1
-``upd_ready``          50.4      50.4    -0.0     111.5     111.5    -0.0
-``m_axis_tready``      59.0      59.0    +0.0     110.9     110.9    -0.0
+``s_axis_tdata``      -55.5     -55.5    +0.0     138.9     138.9    -0.1
+``s_axis_tuser``      -49.0     -49.0    +0.0     119.2     119.2    -0.0
+``s_axis_tlast``      -65.5     -65.6    +0.1     123.1     123.1    +0.0
+``s_axis_tvalid``     -64.3     -64.3    +0.0     136.4     136.4    -0.0
+``rst_core_n``        -69.0     -69.0    +0.0     122.5     122.6    -0.1
+``upd_ready``           5.6       5.6    +0.0     125.8     125.8    -0.0
+``m_axis_tready``      46.5      46.5    +0.0     125.8     125.8    +0.0
 ``scan_en``              --        --                --        --
-``scan_in``           -38.7     -38.7    +0.0     123.4     123.3    +0.0
-``s_axis_tready``     367.2     367.0    +0.2     312.9     313.1    -0.1
-``upd_data``          302.1     301.7    +0.4     248.7     248.9    -0.2
-``upd_valid``         298.9     298.7    +0.2     253.7     253.9    -0.2
-``m_axis_tdata``      343.0     342.6    +0.4     250.6     250.8    -0.2
-``m_axis_tuser``      302.1     301.6    +0.4     258.0     258.1    -0.2
-``m_axis_tlast``      301.4     301.2    +0.3     257.4     257.6    -0.1
-``m_axis_tvalid``     307.7     307.3    +0.4     261.5     261.7    -0.2
-``scan_out``          338.6     338.3    +0.4     249.0     249.2    -0.2
+``scan_in``           -48.3     -48.3    +0.0     141.7     141.7    -0.0
+``s_axis_tready``     360.8     360.7    +0.1     310.8     311.1    -0.3
+``upd_data``          320.8     320.3    +0.5     260.9     261.0    -0.1
+``upd_valid``         321.8     321.4    +0.4     272.3     272.4    -0.1
+``m_axis_tdata``      325.4     324.9    +0.5     261.3     261.5    -0.1
+``m_axis_tuser``      330.8     330.4    +0.5     281.4     281.5    -0.1
+``m_axis_tlast``      330.2     329.7    +0.5     281.5     281.6    -0.1
+``m_axis_tvalid``     314.8     314.3    +0.4     265.5     265.6    -0.2
+``scan_out``          387.8     387.6    +0.1     259.3     259.5    -0.2
 =================  ========  ========  ======  ========  ========  ======
 
 Shift mode, FF:
@@ -392,23 +448,23 @@ Shift mode, FF:
 =================  ========  ========  ======  ========  ========  ======
 Port group         Model     Flat      Diff    Model     Flat      Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``      -39.0     -39.0    +0.0     113.2     113.2    +0.0
-``s_axis_tuser``        0.3       0.3    +0.0     113.4     113.4    -0.1
-``s_axis_tlast``      -56.7     -56.8    +0.1     105.0     104.9    +0.0
-``s_axis_tvalid``      -2.6      -2.7    +0.0      65.9      66.1    -0.1
-``rst_core_n``        -61.3     -61.4    +0.1     107.0     107.1    -0.1
-``upd_ready``          28.1      28.1    +0.0     101.3     101.4    -0.1
-``m_axis_tready``      32.1      32.1    +0.1     100.9     100.9    -0.1
+``s_axis_tdata``      -59.6     -59.6    +0.0     127.7     127.7    -0.0
+``s_axis_tuser``      -55.5     -55.5    +0.0     111.0     110.9    +0.0
+``s_axis_tlast``      -62.1     -62.2    +0.1     108.3     108.4    -0.1
+``s_axis_tvalid``     -68.6     -68.6    +0.0     122.6     122.7    -0.0
+``rst_core_n``        -63.3     -63.4    +0.1     109.1     109.1    -0.0
+``upd_ready``          -7.1      -7.1    +0.0     111.7     111.7    +0.0
+``m_axis_tready``      23.2      23.2    -0.0     115.7     115.7    -0.0
 ``scan_en``              --        --                --        --
-``scan_in``           -48.2     -48.2    +0.0     111.2     111.2    +0.0
-``s_axis_tready``     282.4     282.3    +0.1     244.9     245.0    -0.2
-``upd_data``          238.5     238.2    +0.3     199.5     199.6    -0.1
-``upd_valid``         236.1     235.8    +0.3     202.5     202.7    -0.2
-``m_axis_tdata``      266.0     265.7    +0.3     200.5     200.6    -0.1
-``m_axis_tuser``      238.3     237.9    +0.3     206.0     206.2    -0.2
-``m_axis_tlast``      237.9     237.6    +0.3     205.7     205.8    -0.2
-``m_axis_tvalid``     242.0     241.7    +0.3     208.3     208.5    -0.1
-``scan_out``          267.1     267.0    +0.2     201.3     201.4    -0.1
+``scan_in``           -55.7     -55.6    -0.1     129.8     129.9    -0.0
+``s_axis_tready``     283.8     283.5    +0.2     246.2     246.4    -0.2
+``upd_data``          254.3     253.9    +0.4     210.4     210.5    -0.1
+``upd_valid``         255.4     255.0    +0.4     219.0     219.2    -0.1
+``m_axis_tdata``      257.8     257.5    +0.4     210.7     210.8    -0.1
+``m_axis_tuser``      261.6     261.2    +0.4     224.2     224.3    -0.1
+``m_axis_tlast``      261.4     261.0    +0.3     224.3     224.4    -0.1
+``m_axis_tvalid``     251.0     250.7    +0.4     213.7     213.8    -0.1
+``scan_out``          303.4     303.2    +0.2     208.8     208.8    -0.0
 =================  ========  ========  ======  ========  ========  ======
 
 ``scan_en`` has no arc in either view, since the func mode holds it at 0 and
@@ -418,26 +474,26 @@ on the typical SRAM views. Each SRAM clock pin loads a clock buffer of its
 own with its typical capacitance at every corner, and we have not separated
 that from the clock delays in the tables.
 
-At LANES 6 every group agrees within 0.4 ps and every port within 0.5 ps, in
-both modes at every corner. In the shift mode the outputs that have 10 fF in
-the func mode come out 13.5 to 34.1 ps earlier at their 5 fF, and the inputs
-keep their func figures to the 0.1 ps of the tables for every group and
-within 2.6 ps for a single port.
+At LANES 6 every group and every port agrees within 0.5 ps, in both modes
+at every corner. In the shift mode the outputs that have 10 fF in the func
+mode come out 13.5 to 34.1 ps earlier at their 5 fF, and the inputs keep
+their func figures to the 0.1 ps of the tables for every group and within
+4.0 ps for a single port (``scan_in[2]`` setup at SS).
 
 For LANES 8 the check prints the same six tables (``make handoff-check
 LANES=8`` on the routed block of run tfe-lanes8, routed DEF with sha256
-87846704). We give only the largest difference, model less flat, of each mode
+3c4f2323). We give only the largest difference, model less flat, of each mode
 and corner, in ps:
 
 =====  ======  ===========  ============  ========
 Mode   Corner  Input group  Output group  Any port
 =====  ======  ===========  ============  ========
-func   SS      -0.2         +0.4          +0.4
-func   TT      +0.1         +0.5          +0.5
-func   FF      -0.1         +0.4          +0.4
+func   SS      -0.2         -0.4          -0.5
+func   TT      -0.1         +0.4          +0.5
+func   FF      -0.1         +0.4          +0.5
 shift  SS      -0.2         -0.4          -0.5
-shift  TT      +0.1         +0.5          +0.5
-shift  FF      -0.1         +0.5          +0.5
+shift  TT      -0.1         +0.5          +0.5
+shift  FF      -0.1         +0.4          +0.5
 =====  ======  ===========  ============  ========
 
 At LANES 8 every group and every port therefore agrees within 0.5 ps. The
@@ -467,10 +523,10 @@ the supply. The worst drop on each rail is:
 ====  ===============  ===================  ===============  ===================
 Rail  LANES 6          Where                LANES 8          Where
 ====  ===============  ===================  ===============  ===================
-VDD   8.88 mV, 1.41%   clock buffer at      8.16 mV, 1.30%   ``u_state`` SRAM
-                       (70.2, 126.6)
-VSS   8.57 mV, 1.36%   ``u_state`` SRAM     8.64 mV, 1.37%   clock buffer at
-                                                             (31.2, 126.4)
+VDD   7.74 mV, 1.23%   ``u_state`` SRAM     8.78 mV, 1.39%   clock buffer at
+                                                             (69.9, 82.9)
+VSS   8.10 mV, 1.29%   ``u_state`` SRAM     8.29 mV, 1.32%   clock buffer at
+                                                             (31.2, 121.5)
 ====  ===============  ===================  ===============  ===================
 
 The LANES 6 figures are from run tfe-lanes6 and the LANES 8 figures from run
@@ -481,8 +537,8 @@ against the specification's 3 mW.
 
 The specification's 2% per rail is the block's own limit, and both builds
 keep within it. In a hierarchy the drops of the levels add, so the SoC's
-IR-drop limit is shared out between them. The block takes at most 1.41% of
-the supply at LANES 6 and 1.37% at LANES 8, counted from its own M9 pins.
+IR-drop limit is shared out between them. The block takes at most 1.29% of
+the supply at LANES 6 and 1.39% at LANES 8, counted from its own M9 pins.
 The drop of the cluster's grid, from the SoC's supply down to those pins,
 adds on top of it, and the two together must fit the SoC's budget. We have no
 figure for the cluster's grid.
@@ -540,32 +596,32 @@ Current in the supply grid
 The current in the block's own grid comes from the same static IR-drop runs
 (``make supply-current`` in runs tfe-lanes6 and tfe-lanes8), with the top
 taken to hold every M9 strap at the supply over its whole length. The pins
-carry 91.87 mA per net at LANES 6 and 93.10 mA at LANES 8. No limit is
+carry 80.32 mA per net at LANES 6 and 81.18 mA at LANES 8. No limit is
 applied, because the kit publishes no electromigration rules. The cluster
 should compare these figures with its own rules, and note that the current
 along each M9 strap depends on how it is connected. Fed from one end, the
-busiest strap would carry 11.53 mA (7.2 mA/um) at LANES 6 and 11.81 mA
-(7.4 mA/um) at LANES 8.
+busiest strap would carry 11.11 mA (6.9 mA/um) at LANES 6 and 11.18 mA
+(7.0 mA/um) at LANES 8.
 
 =====  ============  ============  ===================
 Layer  LANES 6       LANES 8       Where (both)
 =====  ============  ============  ===================
-M1     0.72 mA/um    0.86 mA/um    rail
-M2     1.03 mA/um    1.21 mA/um    rail
-M4     3.62 mA/um    3.62 mA/um    ``u_state`` VSS pin
-M5     3.58 mA/um    3.59 mA/um    strap at a stack
-M6     0.70 mA/um    0.70 mA/um    strap
-M7     2.74 mA/um    2.75 mA/um    stack pad
-M8     1.52 mA/um    1.52 mA/um    strap
+M1     0.893 mA/um   0.806 mA/um   rail
+M2     1.230 mA/um   1.144 mA/um   rail
+M4     3.476 mA/um   3.475 mA/um   ``u_state`` VSS pin
+M5     3.466 mA/um   3.464 mA/um   strap at a stack
+M6     0.690 mA/um   0.689 mA/um   strap
+M7     2.648 mA/um   2.647 mA/um   stack pad
+M8     1.422 mA/um   1.422 mA/um   strap
 M9     not resolved  not resolved  pin over the strap
-V1     0.0037 mA     0.0032 mA     rail
-V2     0.0107 mA     0.0121 mA     rail stack
-V3     0.0160 mA     0.0181 mA     rail stack
-V4     0.1124 mA     0.1122 mA     ``u_state`` VSS pin
-V5     0.1311 mA     0.1315 mA     M5 to M8 stack
-V6     0.1311 mA     0.1315 mA     M5 to M8 stack
-V7     0.1311 mA     0.1315 mA     M5 to M8 stack
-V8     0.0205 mA     0.0207 mA     M8 to M9 array
+V1     0.00376 mA    0.00361 mA    rail
+V2     0.01381 mA    0.01209 mA    rail stack
+V3     0.02071 mA    0.01814 mA    rail stack
+V4     0.10735 mA    0.10735 mA    ``u_state`` VSS pin
+V5     0.12683 mA    0.12678 mA    M5 to M8 stack
+V6     0.12683 mA    0.12678 mA    M5 to M8 stack
+V7     0.12682 mA    0.12679 mA    M5 to M8 stack
+V8     0.01985 mA    0.01966 mA    M8 to M9 array
 =====  ============  ============  ===================
 
 The via figures are per cut. From M4 to M8 and from V4 to V8 the peaks lie
@@ -577,18 +633,18 @@ Lane count  LANES 6         LANES 8
 ----------  --------------  --------------
 Strap (mA)  VDD     VSS     VDD     VSS
 ==========  ======  ======  ======  ======
-1           8.622   7.538   8.769   7.659
-2           8.674   8.015   9.050   8.349
-3           11.295  11.091  11.810  11.629
-4           9.360   9.951   9.570   10.161
-5           11.530  11.348  11.628  11.477
-6           9.520   10.056  9.513   10.063
-7           8.610   8.214   8.682   8.279
-8           6.000   6.577   5.883   6.504
-9           5.391   5.358   5.317   5.264
-10          7.756   7.577   7.744   7.553
-11          5.116   6.149   5.132   6.160
-Sum         91.874  91.874  93.098  93.098
+1           8.237   7.228   8.371   7.341
+2           8.050   7.394   8.430   7.724
+3           10.561  10.383  11.038  10.873
+4           8.731   9.291   8.729   9.371
+5           11.110  10.901  11.177  10.935
+6           9.155   9.677   9.153   9.688
+7           7.818   7.489   7.782   7.440
+8           4.237   4.954   4.287   5.011
+9           3.254   3.240   3.173   3.185
+10          5.500   5.307   5.413   5.204
+11          3.661   4.452   3.629   4.410
+Sum         80.314  80.316  81.182  81.182
 ==========  ======  ======  ======  ======
 
 Straps are numbered from the west edge. VDD strap n spans x = 7.48 + 21.6 (n - 1)
@@ -599,7 +655,7 @@ exponent of 1 to 2, in *Electromigration: What It Is and Why It Kills
 Chips*, section "How Does Black's Equation Relate to Electromigration?"), and
 vias are where damage starts, because current crowds at the edges of a cut
 (same document, question "Why do vias and narrow metal lines experience more
-electromigration?"). The M5 to M8 via stacks, at about 0.131 mA a cut in
+electromigration?"). The M5 to M8 via stacks, at about 0.127 mA a cut in
 both builds, and the ``u_state`` pin vias are therefore the places to check
 first. The kit gives no metal thickness, so no current per cross-section is
 given. The run record *Current density in the supply grid* describes how the
@@ -621,24 +677,30 @@ Leakage is not a group of its own. Each group's figure holds the leakage of
 its cells, and the SRAM group that of the SRAMs' Liberty views, so leakage is
 already in the total and must not be added to it. The sign-off's internal,
 switching and leakage power add up to the total less the 21 mW that the
-configuration adds to the SRAMs (31.94, 3.70 and 1.24 mW, or 36.88 mW, at
-LANES 6, and 32.40, 3.95 and 1.30 mW, or 37.65 mW, at LANES 8). The budget
+configuration adds to the SRAMs (25.88, 2.39 and 1.33 mW, or 29.60 mW, at
+LANES 6, and 26.20, 2.59 and 1.35 mW, or 30.15 mW, at LANES 8). The budget
 keeps what the cells leak and replaces the SRAMs' 0.90 mW with their 3 mW
 each.
 
-The figures are from runs tfe-lanes6 (routed DEF with sha256 d953f6b9) and
-tfe-lanes8 (routed DEF with sha256 87846704), in mW.
+The figures are from runs tfe-lanes6 (routed DEF with sha256 d9deb6e6) and
+tfe-lanes8 (routed DEF with sha256 3c4f2323), in mW.
 
 ================  ==============  ================  ==============  ================
 Group             LANES 6 budget  LANES 6 sign-off  LANES 8 budget  LANES 8 sign-off
 ================  ==============  ================  ==============  ================
-clock tree                  3.91              3.91            4.08              4.08
-registers                   9.51              9.51            9.81              9.81
-logic                       1.72              1.72            2.02              2.02
+clock tree                  2.42              2.42            2.46              2.46
+registers                   3.77              3.77            4.04              4.04
+logic                       1.66              1.66            1.90              1.90
 SRAMs (7)                  21.00             42.74           21.00             42.74
-total                      36.14             57.88           36.91             58.65
-of which leakage            0.34              1.24            0.40              1.30
+total                      28.86             50.60           29.40             51.15
+of which leakage            0.43              1.33            0.45              1.35
 ================  ==============  ================  ==============  ================
+
+Release 1.2 roughly halves the block's own power. Clock tree, registers and
+logic together take 7.85 mW at LANES 6 and 8.40 mW at LANES 8, against 15.14
+and 15.91 mW in release 1.1, which is 48% and 47% less. The SRAMs are
+unchanged, so the budget falls from 36.14 to 28.86 mW at LANES 6 and from
+36.91 to 29.40 mW at LANES 8.
 
 GDS and SRAMs
 -------------
@@ -648,21 +710,71 @@ seven SRAMs (``fakeram_256x128`` and ``fakeram7_64x256``) as black boxes
 drawn from their LEF. The cluster's merge must replace them with the real
 memory layouts.
 
+Spare cells
+-----------
+
+The layout flow places groups of spare cells on the standard-cell rows, so
+that a later fix can be made in the metal layers alone. Each group holds 17
+cells of the RVT flavour on three adjacent rows: one ``TIELOx1``, two
+``INVx1``, one ``INVx2``, one ``BUFx2``, one ``BUFx4``, two ``NAND2xp5``, two
+``NOR2xp33``, one each of ``AOI21xp5``, ``AOI22xp33``, ``OAI21xp5`` and
+``OAI22xp5``, one ``AO22x1`` and two ``SDFHx1``. The kit has no mux cell, so
+the ``AO22x1`` with one of the group's inverters on its select serves as the
+2-input mux. The cells are named ``spare_<group>_<n>`` in that order, so
+``n`` = 0 is the tie, 14 the ``AO22x1`` and 15 and 16 the flops.
+
+Every input of a group but the flops' clock is tied low to the group's own
+tie, and every output is left open. The two flops take their clock from the
+net of the ``clk_core`` port, so the clock tree reaches them like any register
+and ``make clock-check`` counts them among its sinks. Their ``D``, ``SI`` and
+``SE`` are tied low, which keeps them off the scan chains, and the scan trace
+and the layout check count them apart from the scan flops.
+
+The groups stand on a square grid over the rows, about 1% of the placed cells
+in all. The SRAM band fills the north-west and north of the die, and no group
+lies there. ``make spare-cells`` lists every group by region, the die being
+cut in thirds each way, with the cells that it holds:
+
+==========  =======  =======
+Region      LANES 6  LANES 8
+==========  =======  =======
+south-west  6        6
+south       6        6
+south-east  6        6
+west        0        3
+centre      0        3
+east        6        6
+north-east  4        4
+groups      28       34
+cells       476      578
+==========  =======  =======
+
+The grid pitch is 25.0 um at LANES 6 and 24.2 um at LANES 8, and the spare
+cells are 0.96% and 1.11% of the other cells of the routed blocks of runs
+tfe-lanes6 and tfe-lanes8. No spare is in use in either.
+
+A metal-only change uses a spare by lifting the inputs that it needs off the
+tie and wiring them and the output to their nets by new metal, so no cell
+moves. A spare flop keeps its clock, and one that is wired in as a register
+stays off the scan chains unless the change also connects its ``SI`` and
+``SE``.
+
 Scan
 ----
 
-Every flop is a scan flop on one of 16 chains, stitched by location and
-balanced to within 10% of each other. The scan flops have an inverted output
-only, so every flop inverts the data it passes on. In both builds the chains
-with an odd number of flops, and only those, give their data inverted at
-``scan_out``. One load or unload takes as many shift cycles as the longest
-chain holds flops. ``make scan-sim`` traces each chain of the routed netlist,
-says which chains invert and shifts a pattern through all of them.
+Every flop of the design is a scan flop on one of 16 chains, stitched by
+location and balanced to within 10% of each other. The scan flops have an
+inverted output only, so every flop inverts the data it passes on. In both
+builds the chains with an odd number of flops, and only those, give their data
+inverted at ``scan_out``. One load or unload takes as many shift cycles as the
+longest chain holds flops. ``make scan-sim`` traces each chain of the routed
+netlist, says which chains invert and shifts a pattern through all of them.
 
 =============================  ===============  ==============================
 Figure                         LANES 6          LANES 8
 =============================  ===============  ==============================
 flops                          12,069           12,488
+spare flops, on no chain       56               68
 flops in a chain               754 or 755       780 or 781
 chains of the longer           3, 6, 9, 12, 15  1, 3, 5, 7, 9, 11, 13, 15
 chains that invert             the same five    the same eight
@@ -670,8 +782,13 @@ shift cycles of one load       755 (7.55 us)    781 (7.81 us)
 cycles of ``make scan-sim``    1,646            1,698
 =============================  ===============  ==============================
 
-The figures are from ``make scan-sim`` in runs tfe-lanes6 and tfe-lanes8.
+The figures are from ``make scan-sim`` in runs tfe-lanes6 and tfe-lanes8,
+whose trace printed::
+
+    trace: 12069 of 12069 scan flops on 16 chains, 56 spare flops off them
+    trace: 12488 of 12488 scan flops on 16 chains, 68 spare flops off them
+
 Each chain has its own ``scan_in`` and ``scan_out`` pin on the south edge,
 under the column of flops that it stitches. ``scan_en`` at 1 selects the
-shift mode (10 ns clock) and opens every clock gate, and it must be held at
-0 in functional operation.
+shift mode (10 ns clock) and opens every clock gate, the bank gates
+included, and it must be held at 0 in functional operation.
