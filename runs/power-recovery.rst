@@ -135,20 +135,24 @@ hold, scan stitching (cts)                724       11      618        9
 hold, scan stitching (route)             1021       64      914      116
 port buffers                              207      207      207      207
 tie cells                                 213      316      213      316
-counted                                  6431     3482     4912     2904
+repair, rebuilt and hold                 6011     2959     4492     2381
+with ties and port buffers               6431     3482     4912     2904
 clock tree                                440      581      466      771
 scan enable tree                          733      723      732      731
 total added                              7604     4786     6110     4406
 spare cells, apart                          0      476        0      578
 ====================================  =======  =======  =======  =======
 
-The counted row holds the repair buffers, rebuilt logic, hold buffers, ties
-and port buffers, and leaves out the clock tree, the scan-enable tree and
-the spares. The aim was a third fewer than release 1.1's 5,819 at LANES 6,
-so at most 3,879. Release 1.2 adds 3,482 there, so the aim is met. We could
-not trace the 5,819 to a listing. Counted the same way, the release 1.1
-listing gives 6,431, and release 1.2 has 46% fewer than that at LANES 6 and
-41% fewer at LANES 8.
+The aim was a third fewer repair buffers, rebuilt gates and hold buffers
+than 5,819 at LANES 6, so at most 3,879. The 5,819 is the sum of those three
+classes in the specification's table of cells by unit (2,052, 1,239 and
+2,528), which holds release 1.0's figures. Release 1.2 adds 2,959 of them at
+LANES 6, so the aim is met. The same classes give 6,011 in the listing of
+release 1.1's run tfe-lanes6, and
+release 1.2 has 51% fewer at LANES 6 and 47% fewer at LANES 8 (2,381
+against 4,492). With the ties and port buffers counted too, release 1.2
+adds 3,482 and 2,904 against 6,431 and 4,912. The clock tree, the
+scan-enable tree and the spares are left out of both counts.
 
 Three LANES 6 listings show where the cells went. gated-l6-1 is the first
 gated run, gated-l6-3 the flow with the SRAM lead and 10 ps at the SRAM
@@ -168,7 +172,8 @@ hold buffers                           1,453       1,031       391
 of which scan stitching                634         602         75
 of which into SRAM pins                761         366         259
 ties and port buffers                  523         523         523
-counted                                4,606       4,355       3,482
+repair, rebuilt and hold               4,083       3,832       2,959
+with ties and port buffers             4,606       4,355       3,482
 =====================================  ==========  ==========  ==========
 
 Power
@@ -327,8 +332,8 @@ What stays open
       OPEN utilization: 50.45% of the core, 53% +/- 1 wanted (listed in signoff/pending)
       OPEN utilization: 51.54% of the core, 53% +/- 1 wanted (listed in signoff/pending)
 
-- Of the 3,482 counted cells at LANES 6, 2,559 are fan-out trees and logic
-  rebuilt by setup repair. The repair-margins record showed that the trees
+- Of the 3,482 cells counted with the ties and port buffers at LANES 6,
+  2,559 are fan-out trees and logic rebuilt by setup repair. The repair-margins record showed that the trees
   answer the Liberty's slew limit and cannot be taken out. The 316 ties hold
   the D pins of flops that load a constant (214 interpolator product bits,
   47 bits of the state port's reply header, 48 in the loop filter's words
