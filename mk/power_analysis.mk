@@ -1,8 +1,9 @@
 # Power by unit, register bank and clock-tree level of the sign-off run, with clock-gate savings; included by the Makefile
 
 # The duty of each bank's enable comes from the testbench's workload run on
-# the word-level RTL after enable extraction, where every enable is a net of
-# its own and a bound counter counts the cycles that load each bank. The
+# the word-level RTL after enable extraction, in the project's simulator,
+# where every enable is a net of its own and a bound counter counts the
+# cycles that load each bank. The
 # kit's SRAM model ORs every write into the old word, so it is patched as the
 # testbench's build does.
 POWER_ANALYSIS ?= build/power-analysis/lanes$(LANES)
@@ -12,7 +13,10 @@ POWER_ANALYSIS_KIT := $(FLOW_HOME)/platforms/asap7/verilog
 POWER_ANALYSIS_WORKLOAD = $(shell python3 -c 'import json, sys; \
 	print(next(p for p in json.load(open(sys.argv[1]))["bench"]["plusargs"] if p.split()[0] == "+test=workload"))' \
 	$(POWER_ANALYSIS_DESIGN))
-power_analysis = python3 scripts/power_analysis.py report --lanes $(LANES) $(addprefix --lef ,$(AREA_LEFS))
+# POWER_ANALYSIS_MODE=--units-only gives power by unit alone, without the
+# banks and the tree levels, on a layout whose banks already have gates.
+POWER_ANALYSIS_MODE ?=
+power_analysis = python3 scripts/power_analysis.py report --lanes $(LANES) $(addprefix --lef ,$(AREA_LEFS)) $(POWER_ANALYSIS_MODE)
 
 .PHONY: power-analysis power-analysis-fails
 
@@ -27,15 +31,13 @@ power-analysis:
 		write_verilog -noattr $(POWER_ANALYSIS)/tfe_banks.v"
 	sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $(POWER_ANALYSIS_KIT)/fakeram_256x128.v > $(POWER_ANALYSIS)/fakeram_256x128.v
 	grep -q 'mem\[addr_in\] <= wd_in;' $(POWER_ANALYSIS)/fakeram_256x128.v
-	verilator --binary --timing -Wno-fatal -Wno-lint -Wno-style -j 4 -DTFE_LANES=$(LANES) --top-module tfe_tb \
-		-Mdir $(POWER_ANALYSIS)/obj -o ../bench $(POWER_ANALYSIS)/fakeram_256x128.v tb/models/fakeram7_64x256.sv \
+	printf '%s\n' +define+TFE_LANES=$(LANES) $(POWER_ANALYSIS)/fakeram_256x128.v tb/models/fakeram7_64x256.sv \
 		$(POWER_ANALYSIS_KIT)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(POWER_ANALYSIS)/tfe_banks.v \
-		$(POWER_ANALYSIS)/probe_counter.sv tb/tfe_tb.sv > $(POWER_ANALYSIS)/build.log 2>&1 \
-		|| { grep -A4 '%Error' $(POWER_ANALYSIS)/build.log; exit 1; }
+		$(POWER_ANALYSIS)/probe_counter.sv tb/tfe_tb.sv > $(POWER_ANALYSIS)/files.f
 	rm -f $(POWER_ANALYSIS)/counts.txt
-	timeout 600 $(POWER_ANALYSIS)/bench +verilator+seed+1 $(POWER_ANALYSIS_WORKLOAD) \
+	timeout 1200 $(call sim_command,$(POWER_ANALYSIS)/files.f,1,$(POWER_ANALYSIS_WORKLOAD) \
 		+period_ns=$(shell python3 -c 'import json; print(json.load(open("design.json"))["clocks"][0]["period_ns"])') \
-		+power_probe_counts=$(POWER_ANALYSIS)/counts.txt > $(POWER_ANALYSIS)/run.log 2>&1 \
+		+power_probe_counts=$(POWER_ANALYSIS)/counts.txt) > $(POWER_ANALYSIS)/run.log 2>&1 \
 		|| { tail -5 $(POWER_ANALYSIS)/run.log; exit 1; }
 	grep -v '^- ' $(POWER_ANALYSIS)/run.log | tail -1 | grep -qx 'BENCH PASS' \
 		|| { echo "workload run did not pass"; tail -5 $(POWER_ANALYSIS)/run.log; exit 1; }

@@ -503,9 +503,13 @@ def analyse(arguments):
     accounted = sum(value for row in rows.values() for key, value in row.items() if key != "clock pins")
     if abs(accounted - figures["power_mw"]) > TOLERANCE * figures["power_mw"]:
         raise Failure(f"the units add up to {accounted:.3f} mW, the power check gives {figures['power_mw']:.3f} mW")
+    if arguments.units_only:
+        return {"report": report, "figures": figures, "total": total_text, "rows": rows}
 
     # Flops of each bank
-    found, constant = match_flops(flops, module, banks, names)
+    # Spare flops for metal-only changes belong to no register of the RTL
+    spares = [flop for flop in flops if unit_area.SPARE.match(flop)]
+    found, constant = match_flops([flop for flop in flops if flop not in spares], module, banks, names)
     members = defaultdict(list)
     for flop, bank in found.items():
         members[id(bank)].append(flop)
@@ -569,7 +573,7 @@ def analyse(arguments):
                         "clock pins": sum(clock_pin[flop] for flop in flops_of_bank),
                         "leaves": sum(leaf_share[flop] for flop in flops_of_bank),
                         "duty": duty, "cost": cost, "saving": saving, "clock rate": domain_rate / (2 * CLOCK_HZ)})
-    if sum(len(result["flops"]) for result in results) + len(constant) != len(flops):
+    if sum(len(result["flops"]) for result in results) + len(constant) + len(spares) != len(flops):
         raise Failure("flops of the banks do not add up to the flops of the layout")
     unmatched_bits = sum(len(bank.bits) for bank in banks if id(bank) not in members)
     levels = Counter()
@@ -590,7 +594,7 @@ def analyse(arguments):
         for position in range(4):
             entry[1 + position] += power[name][1 + position]
     return {"report": report, "figures": figures, "total": total_text, "rows": rows, "results": results,
-            "constant": constant, "energy": energy, "estimated": estimated, "quiet": quiet,
+            "constant": constant, "spares": spares, "energy": energy, "estimated": estimated, "quiet": quiet,
             "levels": level_power, "flops": flops, "banks": banks, "unmatched bits": unmatched_bits,
             "cone counts": cone_counts, "gate": reference, "gate clock": gate_clock,
             "upper per leaf": upper_per_leaf, "lowest margin": lowest_margin, "leaves": len(leaves), "domain cycles": domain_cycles,
@@ -623,6 +627,8 @@ def render(result, arguments):
     lines.append(unit_area.table(["Unit (mW)", "Registers", "of which clock pins", "Logic", "Clock tree",
                                   "SRAMs", "Total", "Share %"], body, "lrrrrrrr"))
     lines.append("")
+    if arguments.units_only:
+        return "\n".join(lines) + "\n"
 
     # Clock tree
     body = []
@@ -669,6 +675,7 @@ def render(result, arguments):
     registers = sorted({FLOP_NAME.match(flop).group(1) for flop in result["constant"]})
     lines.append(f"Flops that hold a constant in the RTL but stay in the layout: {len(result['constant'])}"
                  + (f" ({', '.join(registers)})" if registers else ""))
+    lines.append(f"Spare flops for metal-only changes, in no bank: {len(result['spares'])}")
     lines.append(f"RTL register bits with no flop in the layout (removed by synthesis): {result['unmatched bits']}")
     lines.append(f"Clock cycles of each domain in the simulation: "
                  + ", ".join(f"{domain} {cycles}" for domain, cycles in sorted(result["domain cycles"].items())))
@@ -715,6 +722,7 @@ def main():
     report.add_argument("--gate", default="u_stream_clock_gate.u_icg", help="clock gate whose power a new one costs")
     report.add_argument("--top", type=int, default=40, help="banks in the table")
     report.add_argument("--out", required=True, help="folder of the report and the bank list")
+    report.add_argument("--units-only", action="store_true", help="power by unit alone, without banks or tree levels")
     arguments = parser.parse_args()
     try:
         if arguments.command == "probes":
@@ -723,7 +731,8 @@ def main():
             result = analyse(arguments)
             text = render(result, arguments)
             Path(arguments.out).mkdir(parents=True, exist_ok=True)
-            write_banks(result, Path(arguments.out) / "banks.tsv")
+            if not arguments.units_only:
+                write_banks(result, Path(arguments.out) / "banks.tsv")
             (Path(arguments.out) / "power.rst").write_text(text)
             print(text, end="")
     except (Failure, unit_area.Failure, power_groups.Failure) as failure:
