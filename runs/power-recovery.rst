@@ -87,6 +87,21 @@ The worst hold into an SRAM at FF is then 8.2 ps at
 SRAM write data). At LANES 8 no SRAM pin is among the 300 worst hold
 endpoints, so every one is above 12.0 ps (``make closure-paths``).
 
+The latency that the tree gives the SRAMs, by the tree stage's estimate at
+SS, is 234.5 to 247.8 ps at LANES 6 and 224.3 to 241.9 ps at LANES 8, aimed
+at 234.6 to 239.3 ps and 229.1 to 241.5 ps, 25 ps before the earliest writer
+of each (``flow/cts.tcl`` log of each run). On the routed blocks the SRAM
+clock pins are the earliest sinks: ``make clock-check`` reads the earliest
+sink at 228.4 ps at SS (LANES 6, ``u_state_port.u_state.u_macro``) and
+213.8 ps (LANES 8, ``u_capture.u_cap0.u_macro``), against the latest flop at
+275.9 and 269.7 ps. This is most of the skew of 47.4 and 56.0 ps, against
+15.6 and 16.0 ps in release 1.1. The early SRAM clock serves hold on the
+write pins (address, data, enables), which take a clock-to-output and one
+gate against the SRAM's hold time of 50 ps. It costs the write paths setup,
+but no SRAM write or read path is among the 300 worst setup endpoints at SS,
+so all have more than 79.1 ps (LANES 6) and 67.7 ps (LANES 8). Reads gain
+what writes lose, since the read data leaves the SRAM earlier.
+
 Cells that the flow adds
 ------------------------
 
@@ -201,16 +216,50 @@ Own power fell by 48% at LANES 6 and 47% at LANES 8, well inside both
 targets. The saving, 7.28 mW at LANES 6, is nearly twice the 4.07 mW that
 the bank table estimated.
 
-Power by unit could not be made for release 1.2. ``make power-analysis``
-and ``make power-analysis LANES=8`` both ran the workload bench to its end
-(483,581 cycles, no mismatch) and then failed on the spare flops, which
-carry no register name::
+Power by unit comes from ``make power-analysis POWER_ANALYSIS_MODE=--units-only``
+(and ``LANES=8``) on the runs tfe-lanes6 and tfe-lanes8 of release 1.2. The
+full analysis with the banks stops on the gated design at a consistency check
+that it makes, in the loop filter behind the post gate::
 
-    power_analysis FAIL: flop spare_0_15: the name carries no register
+    power_analysis FAIL: bank u_loop_filter.gain_product: a flop toggles in 0.1201 of the cycles, the enable is high in 0.0375
 
-So the table by unit stands for release 1.1 only, in the power-analysis
-record, and we cannot say which units gave the difference from the
-estimate.
+The check compares a flop's toggles in the sign-off's activity with its
+bank's load duty counted in the simulation, per edge of the bank's own clock.
+We suspect that behind two gates in series the two sides no longer count
+the same edges, but the cause was not run down, so the bank table after the
+gates is not given.
+The workload run itself passes in the project's simulator at both lane counts
+(483,581 cycles, no mismatch). Spare flops are counted in "other". Each
+figure is the unit's registers, logic and its share of the clock leaves, in
+mW, SRAMs aside (release 1.1 from the power-analysis record)::
+
+    =============  =======  =======  =======  =======
+    Unit (mW)       1.1 L6   1.2 L6   1.1 L8   1.2 L8
+    =============  =======  =======  =======  =======
+    ingress          0.726    0.140    0.735    0.133
+    capture          1.141    0.379    1.145    0.372
+    scheduler        1.031    0.305    1.018    0.310
+    sample reader    0.278    0.144    0.284    0.149
+    interpolators    1.686    1.673    1.716    1.686
+    lanes            1.494    1.478    2.047    1.988
+    derotator        0.884    0.753    0.914    0.713
+    replica          1.134    0.307    1.138    0.303
+    discriminator    0.970    0.991    1.088    1.084
+    loop filter      0.991    0.056    1.007    0.054
+    state port       1.719    0.102    1.724    0.114
+    egress           2.408    0.303    2.410    0.317
+    clock tree       0.669    1.092    0.680    1.039
+    other            0.005    0.134    0.003    0.141
+    =============  =======  =======  =======  =======
+    total           15.136    7.857   15.909    8.403
+    =============  =======  =======  =======  =======
+
+The control units, whose registers load once per packet, job or record,
+fell most: the state port from 1.72 to 0.10 mW, the egress from 2.41 to
+0.30 mW and the loop filter from 0.99 to 0.06 mW at LANES 6. The datapath
+units that load on most cycles (interpolators, lanes, discriminator) did
+not change, as the plan expected. The upper clock tree grew from 0.67 to
+1.09 mW at LANES 6, since it now drives 83 gates and their subtrees.
 
 Cells and utilization
 ---------------------
@@ -348,7 +397,7 @@ What stays open
 Not run
 -------
 
-- Power by unit (``make power-analysis`` fails at both lane counts, above).
+- The bank table after the gates (``make power-analysis`` stops at its duty check on the gated design, above); power by unit is given.
 - The release bars and a build from a fresh clone. Both runs used the
   working tree's build folder.
 - The listings of gated-l6-2 and gated-l6-4 by class.

@@ -70,7 +70,7 @@ check that gave it.
 | Static IR drop, SRAMs at 3 mW | 2% per rail | 1.29% | 1.39% | tfe-lanes6, tfe-lanes8 |
 | Own power (clock tree, registers, logic; workload, SS) | release 1.1 less 20%: 12.1 mW, 12.7 mW | 7.86 mW (release 1.1: 15.14) | 8.40 mW (release 1.1: 15.91) | `make power-groups` |
 | Power, all (workload, SS) | no limit | 50.6 mW, 28.9 mW with each SRAM at 3 mW | 51.1 mW, 29.4 mW with each SRAM at 3 mW | `make power-groups` |
-| Repair, rebuilt and hold cells added by the layout flow | aim: a third fewer than release 1.1 (5,819 at LANES 6) | 2,959 | 2,381 | `make unit-area` |
+| Repair, rebuilt and hold cells added by the layout flow | aim: a third fewer than release 1.1 (6,011 at LANES 6, 4,492 at LANES 8; the specification's release 1.0 table gives 5,819) | 2,959 | 2,381 | `make unit-area`, `runs/power-recovery.rst` |
 | Placed cells | about 50,000 | 48,878 placed (476 spares), 49,960 routed | 51,519 placed (578 spares), 52,516 routed | tfe-lanes6, tfe-lanes8, `make unit-area` |
 | Utilization at the start | 53% | 50.5% at floorplan (open), 54.2% routed | 51.5% at floorplan (open), 55.3% routed | `make layout-check`, tfe-lanes6, tfe-lanes8 |
 | Outline | about 1.5:1, long side east-west | core 225.342 x 149.040 um (1.51:1), die 34,398 um2 (goal at most 34,400) | the same | tfe-lanes6, tfe-lanes8 |
@@ -129,7 +129,7 @@ the supply grid.
 - `doc/interface.rst`: ports, packets, replies, records, updates, reset and the outcome of requests that meet.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
 - `doc/integration.rst`: the hand-off views, pins, clock, reset, supply, power and scan at the block boundary, for both lane counts.
-- `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`), a record of each run that decided something, and the release records (`runs/release-1.0.rst`, `runs/release-1.1.rst`).
+- `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`), a record of each run that decided something, among them the power analysis before the clock gates (`runs/power-analysis.rst`), the repair margins (`runs/repair-margins.rst`) and the power and area recovery of release 1.2 (`runs/power-recovery.rst`), and the release records (`runs/release-1.0.rst`, `runs/release-1.1.rst`).
 
 ## Building and testing
 
