@@ -24,7 +24,7 @@ allow for that when it balances the copies (see `Clock and reset`_).
 ==========================================  ================  ================
 Figure, LANES 6 / LANES 8                   Release 1.1       Release 1.2
 ==========================================  ================  ================
-own power (clock tree, registers, logic)    15.14 / 15.91 mW  7.85 / 8.40 mW
+own power (clock tree, registers, logic)    15.14 / 15.91 mW  7.86 / 8.40 mW
 cells in the routed block                   59,762 / 62,542   49,960 / 52,516
 clock tree in the model, SS                 241.0 / 224.6 ps  272.4 / 264.4 ps
 skew inside the block, SS                   15.6 / 16.0 ps    47.4 / 56.0 ps
@@ -697,7 +697,7 @@ of which leakage            0.43              1.33            0.45              
 ================  ==============  ================  ==============  ================
 
 Release 1.2 roughly halves the block's own power. Clock tree, registers and
-logic together take 7.85 mW at LANES 6 and 8.40 mW at LANES 8, against 15.14
+logic together take 7.86 mW at LANES 6 and 8.40 mW at LANES 8, against 15.14
 and 15.91 mW in release 1.1, which is 48% and 47% less. The SRAMs are
 unchanged, so the budget falls from 36.14 to 28.86 mW at LANES 6 and from
 36.91 to 29.40 mW at LANES 8.
