@@ -28,17 +28,19 @@ The routed blocks are in [doc/layout.png](doc/layout.png) (LANES 6) and
 |---|---|---|---|---|
 | 1.0 | 0d8fd8f | 6 | SIGNOFF PASS, own checks pass, release bars pass | `runs/release-1.0.rst` |
 | 1.1 | 38e459b | 6 and 8 | SIGNOFF PASS at both lane counts, own checks pass, release bars pass | `runs/release-1.1.rst` |
+| 1.2 | 787684d | 6 and 8 | SIGNOFF PASS at both lane counts, own checks pass, release bars pass | `runs/release-1.2.rst` |
 
 Each release is named by its commit, and a fresh clone of that commit
 rebuilds its figures with `make signoff` (and, from 1.1 on, `make signoff LANES=8`).
 The locked testbench holds the bench without its README, so every
 release commit passes the sign-off's lock check (`signoff lock` on fresh
 clones of 0d8fd8f, 38e459b and bb13e7a).
-Release 1.1's fresh-clone runs gave every figure of the table below. Release 1.0 stays as it was. Since then the pins are read from a
-pin file at release 1.0's positions, each SRAM has its own clock buffer and
-the clock tree aims at a lower slew, so the head's LANES 6 figures differ a
-little from release 1.0's (both stand in `runs/signoff.csv`, under
-`tfe-lanes6` and `tfe`).
+Release 1.2's fresh-clone runs gave every figure of the table below.
+Release 1.1's figures stand in `runs/signoff.csv` under
+`tfe-lanes6-release-1.1` and `tfe-lanes8-release-1.1`, and release 1.0's
+under `tfe`. Release 1.2 differs from 1.1 in its register-bank clock gates,
+the SRAM clock placement, the scan chain order, the repair margins and the
+spare cells, so its figures differ from both earlier releases.
 
 ## Targets
 
@@ -129,7 +131,7 @@ the supply grid.
 - `doc/interface.rst`: ports, packets, replies, records, updates, reset and the outcome of requests that meet.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
 - `doc/integration.rst`: the hand-off views, pins, clock, reset, supply, power and scan at the block boundary, for both lane counts.
-- `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`), a record of each run that decided something, among them the power analysis before the clock gates (`runs/power-analysis.rst`), the repair margins (`runs/repair-margins.rst`) and the power and area recovery of release 1.2 (`runs/power-recovery.rst`), and the release records (`runs/release-1.0.rst`, `runs/release-1.1.rst`).
+- `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`), a record of each run that decided something, among them the power analysis before the clock gates (`runs/power-analysis.rst`), the repair margins (`runs/repair-margins.rst`) and the power and area recovery of release 1.2 (`runs/power-recovery.rst`), and the release records (`runs/release-1.0.rst`, `runs/release-1.1.rst`, `runs/release-1.2.rst`).
 
 ## Building and testing
 
