@@ -10,39 +10,31 @@ set_propagated_clock [all_clocks]
 define_process_corner -ext_model_index 0 X
 extract_for_timing $platform/rcx_patterns.rules
 
-# SRAM pins
-# Their views are typical only, and hold into them read 2.5 to 2.8 ps worse
-# at sign-off than this extraction (u_rep3 chip enable, 2.6 against 5.4 ps at
-# FF). The SRAM clock pins take 5 ps of hold uncertainty beyond the
-# constraints' 8 ps in this repair only, which keeps their hold near release
-# 1.1's 8 ps at sign-off. At 10 ps more it took 347 buffers at LANES 6. The
-# constraints stay as they are.
-set sram_clock_pins [get_pins -of_objects [get_cells -filter "ref_name =~ fakeram*" *] -filter "name == clk"]
-foreach mode {func shift} {
-    set_mode $mode
-    set_clock_uncertainty -hold 13 $sram_clock_pins
-}
-set_mode func
-
 # Timing
 # A routed repair reroutes and extracts again, so it runs only when a scene
-# comes within the margin. This extraction was at most 4.1 ps optimistic for
+# comes within its margin. This extraction was at most 4.1 ps optimistic for
 # setup and 5.7 ps for hold against sign-off, on its worst 2,000 endpoints at
-# both lane counts. The route stage now keeps only 5 ps of hold, so the repair
-# starts below 5 ps rather than below 0.
-set routed_margin 5
+# both lane counts, so setup keeps 5 ps. Hold keeps 12 ps: those 5.7 ps and
+# the 6 ps by which a top that times the block flat reads hold inside it worse
+# than the block's own sign-off does.
+# The SRAMs' views are typical only, and hold into their pins read 2.5 to
+# 2.8 ps worse at sign-off than this extraction; the hold margin covers that
+# too, so their clock pins take no uncertainty of their own here (5 ps more
+# had kept them near 8 ps at sign-off while the hold margin was 5 ps).
+set setup_margin 5
+set hold_margin 12
 set missed 0
 foreach scene {ss_func ss_shift ff_func ff_shift} {
-    foreach delay {max min} {
+    foreach {delay margin} [list max $setup_margin min $hold_margin] {
         lassign [scene_slack $scene $delay] worst total
-        if {$worst ne "" && $worst < $routed_margin} {
+        if {$worst ne "" && $worst < $margin} {
             puts "$scene $delay within the margin at $worst ps"
             set missed 1
         }
     }
 }
 if {$missed} {
-    repair_routed $routed_margin $routed_margin $platform/rcx_patterns.rules
+    repair_routed $setup_margin $hold_margin $platform/rcx_patterns.rules
 }
 
 # Router markers

@@ -23,8 +23,15 @@ repair_design
 # for hold 3.0 ps at the scan inputs and 4.4 ps at register data pins (95th
 # percentile), at both lane counts. The SRAM pins, up to 13.7 ps, are left to
 # the routed repair, which times the flow's own extraction.
-repair_timing -setup -setup_margin 5
-repair_hold 5
+# Hold takes 6 ps more: a top that times the block flat, with its netlist and
+# extraction, reads hold inside the block 4 to 6 ps worse than the block's own
+# sign-off does, so the block keeps that much beyond the constraints. With a
+# 5 ps margin, sign-off left 42 endpoints at LANES 6 and 48 at LANES 8 under
+# 7 ps at FF, nearly all of them scan inputs of flops, the worst at 2.6 ps.
+set setup_margin 5
+set hold_margin 11
+repair_timing -setup -setup_margin $setup_margin
+repair_hold $hold_margin
 
 # Scan enable slews
 # Both modes hold scan_en constant, which hides its tree's slews from the
