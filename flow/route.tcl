@@ -26,7 +26,7 @@ repair_design
 # Hold takes 6 ps more: a top that times the block flat, with its netlist and
 # extraction, reads hold inside the block 4 to 6 ps worse than the block's own
 # sign-off does, so the block keeps that much beyond the constraints. With a
-# 5 ps margin, sign-off left 42 endpoints at LANES 6 and 48 at LANES 8 under
+# 5 ps margin, sign-off left 41 endpoints at LANES 6 and 47 at LANES 8 under
 # 7 ps at FF, nearly all of them scan inputs of flops, the worst at 2.6 ps.
 set setup_margin 5
 set hold_margin 11
