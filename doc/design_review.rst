@@ -207,7 +207,8 @@ specification and the interface, and its findings are G1 to G5.
        buffers into the SRAM pins at LANES 6. The layout flow now hangs each
        SRAM's clock buffer on the free-running tree net that clocks it
        about 25 ps before its earliest writer, and the routed repair keeps
-       5 ps more hold at the SRAM clock pins.
+       12 ps of hold beyond the constraints at every endpoint, the SRAM
+       pins included.
      - sign-off hold at FF (runs tfe-lanes6 and tfe-lanes8), ``make
        closure-paths`` (SRAM group), ``make clock-check`` at SS, TT and FF
    * - G2

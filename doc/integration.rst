@@ -18,16 +18,17 @@ pins, SRAMs, constraints and port budgets are those of release 1.1, and so is
 the abstract, so nothing changes where the cluster connects to the block. The
 cluster must still read the new views, because the cells, the clock tree
 inside the block and the timing models are new. The clock tree in the model is
-31.4 ps longer at SS at LANES 6 and 39.8 ps at LANES 8, and the spine has to
+31.5 ps longer at SS at LANES 6 and 40.0 ps at LANES 8, and the spine has to
 allow for that when it balances the copies (see `Clock and reset`_).
 
 ==========================================  ================  ================
 Figure, LANES 6 / LANES 8                   Release 1.1       Release 1.2
 ==========================================  ================  ================
-own power (clock tree, registers, logic)    15.14 / 15.91 mW  7.86 / 8.40 mW
-cells in the routed block                   59,762 / 62,542   49,960 / 52,516
-clock tree in the model, SS                 241.0 / 224.6 ps  272.4 / 264.4 ps
-skew inside the block, SS                   15.6 / 16.0 ps    47.4 / 56.0 ps
+own power (clock tree, registers, logic)    15.14 / 15.91 mW  7.86 / 8.41 mW
+cells in the routed block                   59,762 / 62,542   50,312 / 52,832
+clock tree in the model, SS                 241.0 / 224.6 ps  272.5 / 264.6 ps
+skew inside the block, SS                   15.6 / 16.0 ps    46.9 / 57.2 ps
+hold at FF, worst endpoint                  7.9 / 8.0 ps      9.0 / 8.7 ps
 utilization at the floorplan                53.0% / 54.1%     50.45% / 51.54%
 spare cells                                 none              28 / 34 groups
 ==========================================  ================  ================
@@ -39,6 +40,16 @@ hangs each SRAM's clock buffer on the tree net that clocks it about 25 ps
 before its earliest writer, repairs setup and hold with margins set from
 each stage's estimate error (run record *Repair margins and the cells that
 the flow adds*), and places groups of spare cells for metal-only changes.
+
+Hold keeps 6 ps more than that error needs. A top that times the block flat,
+with its netlist and extraction, reads hold inside the block 4 to 6 ps worse
+than the block's own sign-off does, so every endpoint of the block keeps at
+least 6 ps of hold at FF beyond the constraints' 8 ps of uncertainty. The
+worst is 9.0 ps at LANES 6 (``s_axis_tdata[17]`` into the ingress beat
+register) and 8.7 ps at LANES 8 (a scan hop into ``u_derotator.x0[29]``).
+An earlier build of release 1.2, which repaired hold to 5 ps, left 3.7 and
+2.6 ps, at scan hops and scan inputs, and that margin would not have covered
+flat timing at the top.
 
 Six lanes and eight
 -------------------
@@ -78,17 +89,17 @@ layout check keeps one open item at each, given below the cell table.
 =======  ==========  ==============================================  =================
 Build    Run         Command                                         Routed DEF sha256
 =======  ==========  ==============================================  =================
-LANES 6  tfe-lanes6  ``make signoff SIGNOFF_ARGS=--record``          d9deb6e6
-LANES 8  tfe-lanes8  ``make signoff LANES=8 SIGNOFF_ARGS=--record``  3c4f2323
+LANES 6  tfe-lanes6  ``make signoff SIGNOFF_ARGS=--record``          107ce065
+LANES 8  tfe-lanes8  ``make signoff LANES=8 SIGNOFF_ARGS=--record``  70abf7eb
 =======  ==========  ==============================================  =================
 
 ===============================================  =============  =============
 Figure (sign-off report)                         LANES 6        LANES 8
 ===============================================  =============  =============
 cells after synthesis                            45,912         48,406
-cells in the routed block, taps and fill aside   49,960         52,516
-cell area                                        8,085.5 um2    8,477.7 um2
-core filled by cells and SRAMs                   54.2%          55.3%
+cells in the routed block, taps and fill aside   50,312         52,832
+cell area                                        8,106.0 um2    8,496.2 um2
+core filled by cells and SRAMs                   54.2%          55.4%
 ===============================================  =============  =============
 
 The routed cells include the spare cells (476 at LANES 6, 578 at LANES 8).
@@ -188,17 +199,17 @@ sinks at LANES 6 and 12,563 at LANES 8. These are the 12,069 and 12,488 scan
 flops, the 7 SRAM clock pins and the 56 and 68 spare flops (see `Spare
 cells`_). The clock tree in the model is the arrival that the func timing
 model gives at its registers (``make handoff-check``). The shift models give
-the same arrival within 0.2 ps.
+the same arrival within 0.3 ps.
 
 =========================  ======  ======  ======  ======  ======  ======
 Lane count                 LANES 6                 LANES 8
 -------------------------  ----------------------  ----------------------
 Figure (ps)                SS      TT      FF      SS      TT      FF
 =========================  ======  ======  ======  ======  ======  ======
-insertion delay, earliest  228.4   176.2   148.6   213.8   168.3   143.9
-insertion delay, latest    275.9   211.6   176.3   269.7   210.2   178.6
-skew inside the block      47.4    35.3    27.7    56.0    41.9    34.7
-clock tree in the model    272.4   205.2   173.7   264.4   205.4   174.1
+insertion delay, earliest  228.4   176.2   148.6   212.8   167.5   143.4
+insertion delay, latest    275.4   211.3   176.2   270.0   209.9   179.9
+skew inside the block      46.9    35.1    27.6    57.2    42.3    36.5
+clock tree in the model    272.5   205.3   174.4   264.6   205.2   175.0
 =========================  ======  ======  ======  ======  ======  ======
 
 The figures are from runs tfe-lanes6 and tfe-lanes8. Both stay inside the
@@ -208,7 +219,7 @@ earliest sink is an SRAM clock pin (``u_state`` at LANES 6, ``u_cap0`` or
 free-running tree net that clocks the SRAM about 25 ps before the earliest
 register that writes it (TFE specification, section Register-bank clock
 gates), and the skew above includes that advance. The worst clock slew that
-the sign-off reads at TT is 35.1 ps at LANES 6 and 34.7 ps at LANES 8, and
+the sign-off reads at TT is 35.2 ps at LANES 6 and 34.7 ps at LANES 8, and
 ``make clock-slews`` gives the same, against the sign-off's limit of 60 ps.
 Release 1.1 read 35.6 and 35.9 ps.
 
@@ -221,8 +232,8 @@ cycle. The specification gives them 427 ps and 472 ps inside the block.
 
 In the shift mode (10 ns) every input and output has 4,000 ps outside the
 block and a minimum delay of 0, with the same uncertainty and derates as the
-func mode. The worst shift path has 5,623.5 ps of setup slack at SS at
-LANES 6 and 5,605.7 ps at LANES 8, and in both runs hold in the shift mode
+func mode. The worst shift path has 5,625.4 ps of setup slack at SS at
+LANES 6 and 5,606.3 ps at LANES 8, and in both runs hold in the shift mode
 equals the func mode's.
 
 The clock to output of a few ports, as the func models give it at zero load,
@@ -234,11 +245,11 @@ Lane count         LANES 6                 LANES 8
 -----------------  ----------------------  ----------------------
 Port (ps)          SS      TT      FF      SS      TT      FF
 =================  ======  ======  ======  ======  ======  ======
-``m_axis_tvalid``  376.8   276.6   222.3   375.9   276.4   222.2
-``upd_valid``      388.7   283.4   226.8   369.8   272.5   219.7
-``s_axis_tready``  433.9   314.8   249.4   414.3   302.3   241.5
-``scan_out[0]``    386.2   284.2   228.9   438.2   321.0   256.5
-``scan_out[15]``   391.7   285.0   227.2   370.4   270.7   216.1
+``m_axis_tvalid``  376.7   276.6   222.2   376.0   276.5   222.3
+``upd_valid``      388.6   283.4   226.8   370.5   272.9   220.1
+``s_axis_tready``  434.4   315.2   249.8   414.2   302.1   241.3
+``scan_out[0]``    386.7   284.6   229.2   439.3   321.8   257.1
+``scan_out[15]``   391.6   285.0   227.2   370.3   270.7   216.1
 =================  ======  ======  ======  ======  ======  ======
 
 ``rst_core_n`` is synchronous and active low. It must be held low for at
@@ -318,7 +329,7 @@ at 3.5 ps while the flat one fell to -7.6 ps, and the late clock to output of
 ``upd_valid`` fell from 248.1 to 236.3 ps in the model and to 235.9 ps flat.
 
 The figures below are from ``make handoff-check`` at LANES 6 on the routed
-block of run tfe-lanes6 (routed DEF with sha256 d9deb6e6), in ps.
+block of run tfe-lanes6 (routed DEF with sha256 107ce065), in ps.
 For an input group the first three columns give the setup time and the last
 three the hold time. For an output group they give the late and the early
 clock to output. Diff is the model less the flat figure.
@@ -328,23 +339,23 @@ Func mode, SS (0.63 V, 100 C):
 =================  ========  ========  ======  ========  ========  ======
 Port group         Model     Flat      Diff    Model     Flat      Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``      -44.4     -44.4    +0.0     165.3     165.3    -0.1
-``s_axis_tuser``      -38.5     -38.4    -0.0     138.9     139.0    -0.1
-``s_axis_tlast``      -67.4     -67.5    +0.1     154.9     154.9    -0.0
-``s_axis_tvalid``     -60.1     -60.1    +0.0     168.5     168.5    -0.0
-``rst_core_n``        -74.0     -74.0    -0.0     151.2     151.3    -0.1
-``upd_ready``          30.7      30.7    +0.0     152.7     152.9    -0.1
-``m_axis_tready``      91.5      91.5    +0.0     149.4     149.5    -0.1
+``s_axis_tdata``      -44.3     -44.3    +0.0     153.8     153.9    -0.0
+``s_axis_tuser``      -39.8     -39.8    +0.0     138.8     138.9    -0.1
+``s_axis_tlast``      -47.9     -48.1    +0.2     141.0     141.1    -0.0
+``s_axis_tvalid``     -56.4     -56.5    +0.0     166.3     166.4    -0.1
+``rst_core_n``        -74.3     -74.3    -0.0     151.4     151.5    -0.1
+``upd_ready``          30.7      30.7    +0.0     155.4     155.6    -0.1
+``m_axis_tready``      90.8      90.8    +0.0     149.4     149.5    -0.1
 ``scan_en``              --        --                --        --
-``scan_in``           -43.3     -43.3    -0.0     175.3     175.4    -0.1
-``s_axis_tready``     501.2     501.2    +0.0     427.3     427.3    -0.0
-``upd_data``          475.3     475.0    +0.3     375.4     375.5    -0.1
-``upd_valid``         477.9     477.6    +0.3     392.2     392.3    -0.1
-``m_axis_tdata``      482.6     482.3    +0.4     376.1     376.2    -0.1
-``m_axis_tuser``      490.0     489.7    +0.3     407.6     407.8    -0.1
-``m_axis_tlast``      489.0     488.7    +0.3     408.0     408.1    -0.1
-``m_axis_tvalid``     465.6     465.3    +0.3     382.9     383.0    -0.1
-``scan_out``          542.5     542.5    +0.0     351.2     351.5    -0.3
+``scan_in``           -43.5     -43.4    -0.0     172.2     172.2    -0.0
+``s_axis_tready``     502.0     502.0    +0.0     428.0     428.0    -0.0
+``upd_data``          472.8     472.5    +0.3     375.3     375.4    -0.1
+``upd_valid``         477.8     477.5    +0.3     392.1     392.3    -0.1
+``m_axis_tdata``      483.2     482.9    +0.4     376.1     376.2    -0.1
+``m_axis_tuser``      489.9     489.5    +0.3     407.5     407.6    -0.1
+``m_axis_tlast``      490.7     490.4    +0.3     409.7     409.8    -0.1
+``m_axis_tvalid``     465.5     465.2    +0.3     382.8     382.9    -0.1
+``scan_out``          543.9     543.9    +0.0     351.0     351.3    -0.3
 =================  ========  ========  ======  ========  ========  ======
 
 Func mode, TT:
@@ -352,23 +363,23 @@ Func mode, TT:
 =================  ========  ========  ======  ========  ========  ======
 Port group         Model     Flat      Diff    Model     Flat      Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``      -55.5     -55.5    +0.0     138.9     138.9    -0.1
-``s_axis_tuser``      -49.0     -49.0    +0.0     119.2     119.2    -0.0
-``s_axis_tlast``      -65.5     -65.6    +0.1     123.1     123.1    +0.0
-``s_axis_tvalid``     -64.3     -64.3    +0.0     136.4     136.4    -0.0
-``rst_core_n``        -69.0     -69.0    +0.0     122.5     122.6    -0.1
-``upd_ready``           5.6       5.6    +0.0     125.8     125.8    -0.0
-``m_axis_tready``      46.5      46.5    +0.0     125.8     125.8    +0.0
+``s_axis_tdata``      -55.6     -55.6    +0.0     130.8     130.8    -0.1
+``s_axis_tuser``      -52.3     -52.3    +0.0     119.1     119.2    -0.1
+``s_axis_tlast``      -51.7     -51.8    +0.1     112.1     112.2    -0.1
+``s_axis_tvalid``     -61.7     -61.7    +0.0     134.6     134.7    -0.1
+``rst_core_n``        -69.2     -69.2    +0.0     122.7     122.8    -0.1
+``upd_ready``           5.6       5.6    -0.0     127.8     127.8    -0.0
+``m_axis_tready``      45.9      45.9    +0.0     125.9     125.9    +0.0
 ``scan_en``              --        --                --        --
-``scan_in``           -48.3     -48.3    +0.0     141.7     141.7    -0.0
-``s_axis_tready``     360.8     360.7    +0.1     310.8     311.1    -0.3
-``upd_data``          343.8     343.3    +0.4     278.6     278.6    -0.0
-``upd_valid``         344.7     344.3    +0.4     290.0     290.0    -0.0
-``m_axis_tdata``      348.4     347.9    +0.5     279.1     279.1    +0.0
-``m_axis_tuser``      353.8     353.3    +0.5     299.1     299.1    +0.0
-``m_axis_tlast``      353.2     352.8    +0.4     299.3     299.3    +0.0
-``m_axis_tvalid``     337.7     337.3    +0.4     283.2     283.2    -0.0
-``scan_out``          387.8     387.6    +0.1     259.3     259.5    -0.2
+``scan_in``           -48.4     -48.4    +0.0     137.5     137.6    -0.1
+``s_axis_tready``     361.4     361.3    +0.1     311.4     311.6    -0.3
+``upd_data``          342.1     341.7    +0.4     278.6     278.6    -0.0
+``upd_valid``         344.7     344.3    +0.4     289.9     289.9    -0.0
+``m_axis_tdata``      348.8     348.4    +0.4     279.1     279.1    -0.0
+``m_axis_tuser``      353.7     353.2    +0.4     299.0     299.0    +0.0
+``m_axis_tlast``      354.2     353.8    +0.4     300.3     300.3    -0.0
+``m_axis_tvalid``     337.7     337.2    +0.4     283.2     283.2    -0.0
+``scan_out``          388.5     388.4    +0.1     259.1     259.3    -0.2
 =================  ========  ========  ======  ========  ========  ======
 
 Func mode, FF:
@@ -376,23 +387,23 @@ Func mode, FF:
 =================  ========  ========  ======  ========  ========  ======
 Port group         Model     Flat      Diff    Model     Flat      Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``      -59.6     -59.6    +0.0     127.7     127.7    -0.0
-``s_axis_tuser``      -55.5     -55.5    +0.0     111.0     110.9    +0.0
-``s_axis_tlast``      -62.1     -62.2    +0.1     108.3     108.4    -0.1
-``s_axis_tvalid``     -68.6     -68.6    +0.0     122.6     122.7    -0.0
-``rst_core_n``        -63.3     -63.4    +0.1     109.1     109.1    -0.0
-``upd_ready``          -7.1      -7.1    +0.0     111.7     111.7    +0.0
-``m_axis_tready``      23.2      23.2    -0.0     115.7     115.7    -0.0
+``s_axis_tdata``      -59.7     -59.7    +0.0     123.2     123.2    -0.0
+``s_axis_tuser``      -57.6     -57.6    +0.0     111.0     111.0    +0.0
+``s_axis_tlast``      -51.2     -51.3    +0.0      99.9     100.0    -0.1
+``s_axis_tvalid``     -66.9     -66.9    +0.0     121.3     121.4    -0.0
+``rst_core_n``        -63.5     -63.5    +0.1     109.2     109.2    -0.0
+``upd_ready``          -7.1      -7.1    +0.0     113.3     113.2    +0.0
+``m_axis_tready``      22.6      22.6    -0.0     115.7     115.7    -0.0
 ``scan_en``              --        --                --        --
-``scan_in``           -55.7     -55.6    -0.1     129.8     129.9    -0.0
-``s_axis_tready``     283.8     283.5    +0.2     246.2     246.4    -0.2
-``upd_data``          270.8     270.4    +0.4     224.0     224.1    -0.0
+``scan_in``           -55.8     -55.7    -0.0     122.7     122.7    -0.0
+``s_axis_tready``     284.2     284.0    +0.2     246.7     246.9    -0.2
+``upd_data``          269.7     269.4    +0.4     223.5     223.5    -0.0
 ``upd_valid``         271.9     271.5    +0.4     232.7     232.7    -0.0
-``m_axis_tdata``      274.3     274.0    +0.4     224.4     224.4    +0.0
-``m_axis_tuser``      278.1     277.7    +0.4     237.9     237.9    +0.0
-``m_axis_tlast``      277.9     277.6    +0.3     238.0     238.0    +0.0
+``m_axis_tdata``      274.6     274.2    +0.4     224.4     224.4    +0.0
+``m_axis_tuser``      278.0     277.7    +0.4     237.8     237.8    +0.0
+``m_axis_tlast``      278.7     278.4    +0.3     238.7     238.7    -0.0
 ``m_axis_tvalid``     267.6     267.2    +0.4     227.3     227.3    +0.0
-``scan_out``          303.4     303.2    +0.2     208.8     208.8    -0.0
+``scan_out``          303.9     303.7    +0.2     208.7     208.7    -0.0
 =================  ========  ========  ======  ========  ========  ======
 
 Shift mode, SS:
@@ -400,23 +411,23 @@ Shift mode, SS:
 =================  ========  ========  ======  ========  ========  ======
 Port group         Model     Flat      Diff    Model     Flat      Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``      -44.4     -44.4    +0.0     165.3     165.3    -0.1
-``s_axis_tuser``      -38.5     -38.4    -0.0     138.9     139.0    -0.1
-``s_axis_tlast``      -67.4     -67.5    +0.1     154.9     154.9    -0.0
-``s_axis_tvalid``     -60.1     -60.1    +0.0     168.5     168.5    -0.0
-``rst_core_n``        -74.0     -74.0    -0.0     151.2     151.3    -0.1
-``upd_ready``          30.7      30.7    +0.0     152.7     152.9    -0.1
-``m_axis_tready``      91.5      91.5    +0.0     149.4     149.5    -0.1
+``s_axis_tdata``      -44.3     -44.3    +0.0     153.8     153.9    -0.0
+``s_axis_tuser``      -39.8     -39.8    +0.0     138.8     138.9    -0.1
+``s_axis_tlast``      -47.9     -48.1    +0.2     141.0     141.1    -0.0
+``s_axis_tvalid``     -56.4     -56.5    +0.0     166.3     166.4    -0.1
+``rst_core_n``        -74.3     -74.3    -0.0     151.4     151.5    -0.1
+``upd_ready``          30.7      30.7    +0.0     155.4     155.6    -0.1
+``m_axis_tready``      90.8      90.8    +0.0     149.4     149.5    -0.1
 ``scan_en``              --        --                --        --
-``scan_in``           -43.3     -43.3    -0.0     175.3     175.4    -0.1
-``s_axis_tready``     501.2     501.2    +0.0     427.3     427.3    -0.0
-``upd_data``          441.2     441.0    +0.3     351.3     351.6    -0.3
-``upd_valid``         443.9     443.6    +0.3     368.1     368.5    -0.4
-``m_axis_tdata``      448.6     448.3    +0.3     352.0     352.3    -0.3
-``m_axis_tuser``      456.0     455.7    +0.3     383.6     383.9    -0.3
-``m_axis_tlast``      454.9     454.7    +0.3     383.9     384.2    -0.3
-``m_axis_tvalid``     431.6     431.3    +0.3     358.8     359.1    -0.3
-``scan_out``          542.5     542.5    +0.0     351.2     351.5    -0.3
+``scan_in``           -43.5     -43.4    -0.0     172.2     172.2    -0.0
+``s_axis_tready``     502.0     502.0    +0.0     428.0     428.0    -0.0
+``upd_data``          438.8     438.5    +0.3     351.2     351.5    -0.3
+``upd_valid``         443.8     443.6    +0.3     368.1     368.4    -0.4
+``m_axis_tdata``      449.3     448.9    +0.3     352.0     352.3    -0.3
+``m_axis_tuser``      455.9     455.6    +0.3     383.4     383.7    -0.3
+``m_axis_tlast``      456.6     456.4    +0.3     385.6     385.9    -0.3
+``m_axis_tvalid``     431.4     431.2    +0.3     358.7     359.0    -0.3
+``scan_out``          543.9     543.9    +0.0     351.0     351.3    -0.3
 =================  ========  ========  ======  ========  ========  ======
 
 Shift mode, TT:
@@ -424,23 +435,23 @@ Shift mode, TT:
 =================  ========  ========  ======  ========  ========  ======
 Port group         Model     Flat      Diff    Model     Flat      Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``      -55.5     -55.5    +0.0     138.9     138.9    -0.1
-``s_axis_tuser``      -49.0     -49.0    +0.0     119.2     119.2    -0.0
-``s_axis_tlast``      -65.5     -65.6    +0.1     123.1     123.1    +0.0
-``s_axis_tvalid``     -64.3     -64.3    +0.0     136.4     136.4    -0.0
-``rst_core_n``        -69.0     -69.0    +0.0     122.5     122.6    -0.1
-``upd_ready``           5.6       5.6    +0.0     125.8     125.8    -0.0
-``m_axis_tready``      46.5      46.5    +0.0     125.8     125.8    +0.0
+``s_axis_tdata``      -55.6     -55.6    +0.0     130.8     130.8    -0.1
+``s_axis_tuser``      -52.3     -52.3    +0.0     119.1     119.2    -0.1
+``s_axis_tlast``      -51.7     -51.8    +0.1     112.1     112.2    -0.1
+``s_axis_tvalid``     -61.7     -61.7    +0.0     134.6     134.7    -0.1
+``rst_core_n``        -69.2     -69.2    +0.0     122.7     122.8    -0.1
+``upd_ready``           5.6       5.6    -0.0     127.8     127.8    -0.0
+``m_axis_tready``      45.9      45.9    +0.0     125.9     125.9    +0.0
 ``scan_en``              --        --                --        --
-``scan_in``           -48.3     -48.3    +0.0     141.7     141.7    -0.0
-``s_axis_tready``     360.8     360.7    +0.1     310.8     311.1    -0.3
-``upd_data``          320.8     320.3    +0.5     260.9     261.0    -0.1
+``scan_in``           -48.4     -48.4    +0.0     137.5     137.6    -0.1
+``s_axis_tready``     361.4     361.3    +0.1     311.4     311.6    -0.3
+``upd_data``          319.1     318.7    +0.4     260.8     261.0    -0.2
 ``upd_valid``         321.8     321.4    +0.4     272.3     272.4    -0.1
-``m_axis_tdata``      325.4     324.9    +0.5     261.3     261.5    -0.1
-``m_axis_tuser``      330.8     330.4    +0.5     281.4     281.5    -0.1
-``m_axis_tlast``      330.2     329.7    +0.5     281.5     281.6    -0.1
-``m_axis_tvalid``     314.8     314.3    +0.4     265.5     265.6    -0.2
-``scan_out``          387.8     387.6    +0.1     259.3     259.5    -0.2
+``m_axis_tdata``      325.9     325.4    +0.5     261.3     261.5    -0.1
+``m_axis_tuser``      330.7     330.3    +0.5     281.3     281.4    -0.1
+``m_axis_tlast``      331.2     330.8    +0.4     282.5     282.6    -0.1
+``m_axis_tvalid``     314.7     314.3    +0.4     265.4     265.6    -0.1
+``scan_out``          388.5     388.4    +0.1     259.1     259.3    -0.2
 =================  ========  ========  ======  ========  ========  ======
 
 Shift mode, FF:
@@ -448,23 +459,23 @@ Shift mode, FF:
 =================  ========  ========  ======  ========  ========  ======
 Port group         Model     Flat      Diff    Model     Flat      Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``      -59.6     -59.6    +0.0     127.7     127.7    -0.0
-``s_axis_tuser``      -55.5     -55.5    +0.0     111.0     110.9    +0.0
-``s_axis_tlast``      -62.1     -62.2    +0.1     108.3     108.4    -0.1
-``s_axis_tvalid``     -68.6     -68.6    +0.0     122.6     122.7    -0.0
-``rst_core_n``        -63.3     -63.4    +0.1     109.1     109.1    -0.0
-``upd_ready``          -7.1      -7.1    +0.0     111.7     111.7    +0.0
-``m_axis_tready``      23.2      23.2    -0.0     115.7     115.7    -0.0
+``s_axis_tdata``      -59.7     -59.7    +0.0     123.2     123.2    -0.0
+``s_axis_tuser``      -57.6     -57.6    +0.0     111.0     111.0    +0.0
+``s_axis_tlast``      -51.2     -51.3    +0.0      99.9     100.0    -0.1
+``s_axis_tvalid``     -66.9     -66.9    +0.0     121.3     121.4    -0.0
+``rst_core_n``        -63.5     -63.5    +0.1     109.2     109.2    -0.0
+``upd_ready``          -7.1      -7.1    +0.0     113.3     113.2    +0.0
+``m_axis_tready``      22.6      22.6    -0.0     115.7     115.7    -0.0
 ``scan_en``              --        --                --        --
-``scan_in``           -55.7     -55.6    -0.1     129.8     129.9    -0.0
-``s_axis_tready``     283.8     283.5    +0.2     246.2     246.4    -0.2
-``upd_data``          254.3     253.9    +0.4     210.4     210.5    -0.1
-``upd_valid``         255.4     255.0    +0.4     219.0     219.2    -0.1
-``m_axis_tdata``      257.8     257.5    +0.4     210.7     210.8    -0.1
-``m_axis_tuser``      261.6     261.2    +0.4     224.2     224.3    -0.1
-``m_axis_tlast``      261.4     261.0    +0.3     224.3     224.4    -0.1
-``m_axis_tvalid``     251.0     250.7    +0.4     213.7     213.8    -0.1
-``scan_out``          303.4     303.2    +0.2     208.8     208.8    -0.0
+``scan_in``           -55.8     -55.7    -0.0     122.7     122.7    -0.0
+``s_axis_tready``     284.2     284.0    +0.2     246.7     246.9    -0.2
+``upd_data``          253.2     252.8    +0.4     209.8     209.9    -0.1
+``upd_valid``         255.4     255.0    +0.4     219.0     219.1    -0.1
+``m_axis_tdata``      258.1     257.8    +0.4     210.8     210.8    -0.1
+``m_axis_tuser``      261.5     261.2    +0.3     224.2     224.3    -0.1
+``m_axis_tlast``      262.1     261.8    +0.3     225.0     225.1    -0.1
+``m_axis_tvalid``     251.0     250.6    +0.4     213.7     213.7    -0.1
+``scan_out``          303.9     303.7    +0.2     208.7     208.7    -0.0
 =================  ========  ========  ======  ========  ========  ======
 
 ``scan_en`` has no arc in either view, since the func mode holds it at 0 and
@@ -478,18 +489,18 @@ At LANES 6 every group and every port agrees within 0.5 ps, in both modes
 at every corner. In the shift mode the outputs that have 10 fF in the func
 mode come out 13.5 to 34.1 ps earlier at their 5 fF, and the inputs keep
 their func figures to the 0.1 ps of the tables for every group and within
-4.0 ps for a single port (``scan_in[2]`` setup at SS).
+3.8 ps for a single port (``scan_in[2]`` setup at SS).
 
 For LANES 8 the check prints the same six tables (``make handoff-check
 LANES=8`` on the routed block of run tfe-lanes8, routed DEF with sha256
-3c4f2323). We give only the largest difference, model less flat, of each mode
+70abf7eb). We give only the largest difference, model less flat, of each mode
 and corner, in ps:
 
 =====  ======  ===========  ============  ========
 Mode   Corner  Input group  Output group  Any port
 =====  ======  ===========  ============  ========
 func   SS      -0.2         -0.4          -0.5
-func   TT      -0.1         +0.4          +0.5
+func   TT      -0.1         +0.5          +0.5
 func   FF      -0.1         +0.4          +0.5
 shift  SS      -0.2         -0.4          -0.5
 shift  TT      -0.1         +0.5          +0.5
@@ -523,7 +534,7 @@ the supply. The worst drop on each rail is:
 ====  ===============  ===================  ===============  ===================
 Rail  LANES 6          Where                LANES 8          Where
 ====  ===============  ===================  ===============  ===================
-VDD   7.74 mV, 1.23%   ``u_state`` SRAM     8.78 mV, 1.39%   clock buffer at
+VDD   7.74 mV, 1.23%   ``u_state`` SRAM     8.77 mV, 1.39%   clock buffer at
                                                              (69.9, 82.9)
 VSS   8.10 mV, 1.29%   ``u_state`` SRAM     8.29 mV, 1.32%   clock buffer at
                                                              (31.2, 121.5)
@@ -596,7 +607,7 @@ Current in the supply grid
 The current in the block's own grid comes from the same static IR-drop runs
 (``make supply-current`` in runs tfe-lanes6 and tfe-lanes8), with the top
 taken to hold every M9 strap at the supply over its whole length. The pins
-carry 80.32 mA per net at LANES 6 and 81.18 mA at LANES 8. No limit is
+carry 80.33 mA per net at LANES 6 and 81.19 mA at LANES 8. No limit is
 applied, because the kit publishes no electromigration rules. The cluster
 should compare these figures with its own rules, and note that the current
 along each M9 strap depends on how it is connected. Fed from one end, the
@@ -606,21 +617,21 @@ busiest strap would carry 11.11 mA (6.9 mA/um) at LANES 6 and 11.18 mA
 =====  ============  ============  ===================
 Layer  LANES 6       LANES 8       Where (both)
 =====  ============  ============  ===================
-M1     0.893 mA/um   0.806 mA/um   rail
-M2     1.230 mA/um   1.144 mA/um   rail
+M1     0.895 mA/um   0.804 mA/um   rail
+M2     1.232 mA/um   1.147 mA/um   rail
 M4     3.476 mA/um   3.475 mA/um   ``u_state`` VSS pin
 M5     3.466 mA/um   3.464 mA/um   strap at a stack
 M6     0.690 mA/um   0.689 mA/um   strap
 M7     2.648 mA/um   2.647 mA/um   stack pad
 M8     1.422 mA/um   1.422 mA/um   strap
 M9     not resolved  not resolved  pin over the strap
-V1     0.00376 mA    0.00361 mA    rail
+V1     0.00380 mA    0.00361 mA    rail
 V2     0.01381 mA    0.01209 mA    rail stack
-V3     0.02071 mA    0.01814 mA    rail stack
+V3     0.02071 mA    0.01813 mA    rail stack
 V4     0.10735 mA    0.10735 mA    ``u_state`` VSS pin
 V5     0.12683 mA    0.12678 mA    M5 to M8 stack
 V6     0.12683 mA    0.12678 mA    M5 to M8 stack
-V7     0.12682 mA    0.12679 mA    M5 to M8 stack
+V7     0.12684 mA    0.12679 mA    M5 to M8 stack
 V8     0.01985 mA    0.01966 mA    M8 to M9 array
 =====  ============  ============  ===================
 
@@ -633,18 +644,18 @@ Lane count  LANES 6         LANES 8
 ----------  --------------  --------------
 Strap (mA)  VDD     VSS     VDD     VSS
 ==========  ======  ======  ======  ======
-1           8.237   7.228   8.371   7.341
-2           8.050   7.394   8.430   7.724
-3           10.561  10.383  11.038  10.873
-4           8.731   9.291   8.729   9.371
-5           11.110  10.901  11.177  10.935
-6           9.155   9.677   9.153   9.688
-7           7.818   7.489   7.782   7.440
-8           4.237   4.954   4.287   5.011
-9           3.254   3.240   3.173   3.185
-10          5.500   5.307   5.413   5.204
-11          3.661   4.452   3.629   4.410
-Sum         80.314  80.316  81.182  81.182
+1           8.237   7.228   8.372   7.341
+2           8.051   7.394   8.431   7.725
+3           10.562  10.384  11.040  10.875
+4           8.734   9.293   8.731   9.372
+5           11.111  10.903  11.178  10.936
+6           9.156   9.678   9.153   9.689
+7           7.818   7.489   7.782   7.441
+8           4.238   4.954   4.287   5.011
+9           3.255   3.241   3.173   3.185
+10          5.501   5.308   5.414   5.204
+11          3.661   4.453   3.630   4.410
+Sum         80.324  80.325  81.191  81.189
 ==========  ======  ======  ======  ======
 
 Straps are numbered from the west edge. VDD strap n spans x = 7.48 + 21.6 (n - 1)
@@ -682,25 +693,25 @@ LANES 6, and 26.20, 2.59 and 1.35 mW, or 30.15 mW, at LANES 8). The budget
 keeps what the cells leak and replaces the SRAMs' 0.90 mW with their 3 mW
 each.
 
-The figures are from runs tfe-lanes6 (routed DEF with sha256 d9deb6e6) and
-tfe-lanes8 (routed DEF with sha256 3c4f2323), in mW.
+The figures are from runs tfe-lanes6 (routed DEF with sha256 107ce065) and
+tfe-lanes8 (routed DEF with sha256 70abf7eb), in mW.
 
 ================  ==============  ================  ==============  ================
 Group             LANES 6 budget  LANES 6 sign-off  LANES 8 budget  LANES 8 sign-off
 ================  ==============  ================  ==============  ================
-clock tree                  2.42              2.42            2.46              2.46
+clock tree                  2.43              2.43            2.46              2.46
 registers                   3.77              3.77            4.04              4.04
-logic                       1.66              1.66            1.90              1.90
+logic                       1.67              1.67            1.90              1.90
 SRAMs (7)                  21.00             42.74           21.00             42.74
-total                      28.86             50.60           29.40             51.15
+total                      28.86             50.60           29.41             51.15
 of which leakage            0.43              1.33            0.45              1.35
 ================  ==============  ================  ==============  ================
 
 Release 1.2 roughly halves the block's own power. Clock tree, registers and
-logic together take 7.86 mW at LANES 6 and 8.40 mW at LANES 8, against 15.14
+logic together take 7.86 mW at LANES 6 and 8.41 mW at LANES 8, against 15.14
 and 15.91 mW in release 1.1, which is 48% and 47% less. The SRAMs are
 unchanged, so the budget falls from 36.14 to 28.86 mW at LANES 6 and from
-36.91 to 29.40 mW at LANES 8.
+36.91 to 29.41 mW at LANES 8.
 
 GDS and SRAMs
 -------------

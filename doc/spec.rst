@@ -425,9 +425,9 @@ layouts of runs tfe-lanes6 and tfe-lanes8).
 Release 1.2's bank clock gates (section Register-bank clock gates) take the
 banks' feedback multiplexers out of synthesis, which then gives 45,912 cells
 at LANES 6 and 48,406 at LANES 8, with the same 12,069 and 12,488 flops.
-The routed LANES 6 block holds 49,960 cells of 8,085.5 um2, of which 476 are
-spare cells and 2,959 repair, rebuilt and hold cells of the layout flow,
-and the LANES 8 block 52,516 of 8,477.7 um2, with 578 spares and 2,381 such
+The routed LANES 6 block holds 50,312 cells of 8,106.0 um2, of which 476 are
+spare cells and 3,311 repair, rebuilt and hold cells of the layout flow,
+and the LANES 8 block 52,832 of 8,496.2 um2, with 578 spares and 2,697 such
 cells (``make unit-area`` on the layouts of the release 1.2 runs tfe-lanes6
 and tfe-lanes8).
 
@@ -565,8 +565,8 @@ therefore tries each SRAM's buffer on every free-running tree net within
 before the earliest of its writers, by the estimate at SS after the tree is
 built. Reads lose nothing by an earlier SRAM clock, and the write paths keep
 over 50 ps of setup. Hold into the SRAM pins is then repaired on the routed
-block with 5 ps more uncertainty at the SRAM clock pins than the
-constraints give, because the SRAM views are typical only. ``make
+block with the block's hold margin (section Timing budgets), which also
+covers the SRAM views being typical only. ``make
 closure-paths`` lists the SRAM pins among its kinds, and the sign-off's hold
 at FF covers them.
 
@@ -607,6 +607,14 @@ SRAM read to channel register          877 ps      240 ps clock to output (218 p
 sample broadcast, replica mux hops     877 ps      registered at both ends of the hop
 bank enable to clock gate              750 ps      one cycle less the gate's earlier clock and its setup
 =====================================  ==========  ==========================
+
+Every endpoint keeps at least 6 ps of hold at FF beyond the 8 ps of
+uncertainty, because a top that times the block flat, with its netlist and
+extraction, reads hold inside it 4 to 6 ps worse than the block's own
+sign-off does. The layout flow therefore repairs hold to 11 ps on global
+routes and to 12 ps on the routed block, which adds the 5 to 6 ps by which
+each stage's timing differed from the sign-off's (run record *Repair
+margins and the cells that the flow adds*).
 
 The two one-cycle loops are the NCO phase accumulate and each lane's
 accumulate with its reload at the user boundary. They take no timing

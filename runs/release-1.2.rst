@@ -1,7 +1,12 @@
 Release 1.2
 ===========
 
-Release 1.2 of the TFE is commit 787684d. It recovers power and area at
+This record is of the first build of release 1.2, commit 787684d. It
+repaired hold to 5 ps and was superseded before hand-off by a build that
+keeps 6 ps more hold for flat timing at the top (run record *Power recovery:
+register-bank clock gates*, section Hold margin for flat timing at the top).
+
+The first build of release 1.2 was commit 787684d. It recovers power and area at
 release 1.1's timing, at both lane counts: 81 register banks have clock
 gates of their own, the layout flow repairs to margins with a stated reason,
 clocks each SRAM against its writers, keeps the flops of one clock net
@@ -11,8 +16,8 @@ supply pins and SRAMs are those of release 1.1.
 
 Both lane counts were built and signed off from one fresh clone of that
 commit with the installed tools alone, ``make signoff`` and then
-``make signoff LANES=8``, on 8 threads each (runs release-1.2-lanes6,
-55 minutes 30 seconds, and release-1.2-lanes8, 43 minutes 15 seconds). The LANES 8
+``make signoff LANES=8``, on 8 threads each (runs release-1.2-hold5-lanes6,
+55 minutes 30 seconds, and release-1.2-hold5-lanes8, 43 minutes 15 seconds). The LANES 8
 layout was built while the LANES 6 sign-off ran, and its sign-off started
 after the LANES 6 run had ended. Nothing came from an earlier build folder.
 CI on another fresh clone of the same commit passed all 12 steps in 22
@@ -37,8 +42,8 @@ The layout check shows its two listed items open, one at each lane count::
 
 The release bars (``signoff run signoff/tfe.toml --release``, with
 ``-D lanes=8`` for the derivative) ran on the same builds (runs
-release-1.2-lanes6-bars, 18 minutes 39 seconds, and
-release-1.2-lanes8-bars, 18 minutes 45 seconds). The LANES 6 bars ran beside the LANES 6 own
+release-1.2-hold5-lanes6-bars, 18 minutes 39 seconds, and
+release-1.2-hold5-lanes8-bars, 18 minutes 45 seconds). The LANES 6 bars ran beside the LANES 6 own
 checks, and the LANES 8 bars beside the LANES 8 own checks::
 
     SIGNOFF PASS tfe-lanes6: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults

@@ -286,3 +286,8 @@ would buy that back for a few dozen buffers; it was not tried. Neither
 trial went through the rest of sign-off (DRC, LVS, equivalence, power), and
 the release folders were not rebuilt. The flow does not time hold at TT,
 which sign-off found at +10.3 ps in trial B.
+
+Release 1.2 later raised the hold margins to 11 ps on global routes and
+12 ps in the routed repair, 6 ps above the errors found here, for flat
+timing at the top (run record *Power recovery: register-bank clock gates*,
+section Hold margin for flat timing at the top).

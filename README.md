@@ -28,14 +28,14 @@ The routed blocks are in [doc/layout.png](doc/layout.png) (LANES 6) and
 |---|---|---|---|---|
 | 1.0 | 0d8fd8f | 6 | SIGNOFF PASS, own checks pass, release bars pass | `runs/release-1.0.rst` |
 | 1.1 | 38e459b | 6 and 8 | SIGNOFF PASS at both lane counts, own checks pass, release bars pass | `runs/release-1.1.rst` |
-| 1.2 | 787684d | 6 and 8 | SIGNOFF PASS at both lane counts, own checks pass, release bars pass | `runs/release-1.2.rst` |
+| 1.2, first build | 787684d | 6 and 8 | SIGNOFF PASS at both lane counts, own checks pass, release bars pass; hold repaired to 5 ps, superseded before hand-off | `runs/release-1.2.rst` |
 
 Each release is named by its commit, and a fresh clone of that commit
 rebuilds its figures with `make signoff` (and, from 1.1 on, `make signoff LANES=8`).
 The locked testbench holds the bench without its README, so every
 release commit passes the sign-off's lock check (`signoff lock` on fresh
 clones of 0d8fd8f, 38e459b and bb13e7a).
-Release 1.2's fresh-clone runs gave every figure of the table below.
+The table below gives the runs tfe-lanes6 and tfe-lanes8 at commit 17548bb, which keep 6 ps more hold than release 1.2's first build.
 Release 1.1's figures stand in `runs/signoff.csv` under
 `tfe-lanes6-release-1.1` and `tfe-lanes8-release-1.1`, and release 1.0's
 under `tfe`. Release 1.2 differs from 1.1 in its register-bank clock gates,
@@ -56,25 +56,25 @@ check that gave it.
 
 | Target | Limit | LANES 6 | LANES 8 | Run |
 |---|---|---|---|---|
-| Setup, func, SS (904.2 ps, 27 ps uncertainty, 5% OCV) | WNS >= 0 | +31.4 ps (TT +221.1, FF +266.3) | +23.0 ps (TT +187.9, FF +239.2) | tfe-lanes6, tfe-lanes8 |
-| Setup, shift, SS (10 ns) | WNS >= 0 | +5,623.5 ps | +5,605.7 ps | tfe-lanes6, tfe-lanes8 |
-| Hold, FF (8 ps uncertainty) | WNS >= 0 | +3.7 ps (SS +17.1, TT +10.6) | +2.6 ps (SS +20.2, TT +12.4) | tfe-lanes6, tfe-lanes8 |
-| NCO phase accumulate in one cycle, no exception | met | +63.6 ps setup at SS, +39.6 ps hold at FF | +60.0 ps setup at SS, +28.9 ps hold at FF | `make closure-paths` |
-| Each lane's accumulate with reload in one cycle, no exception | met | worst lane +67.4 ps setup at SS, +28.7 ps hold at FF | worst lane +59.0 ps setup at SS, +33.6 ps hold at FF | `make closure-paths` |
-| Sample broadcast and replica bank mux (known risks) | met | +305.8 ps setup at SS, +16.9 ps hold at FF, worst hops | +303.8 ps setup at SS, +13.8 ps hold at FF, worst hops | `make closure-paths` |
-| Clock gate enables (83 gates) | met | +42.4 ps setup at SS, +80.6 ps hold at FF, worst gate | +48.8 ps setup at SS, +87.4 ps hold at FF, worst gate | `make closure-paths` |
+| Setup, func, SS (904.2 ps, 27 ps uncertainty, 5% OCV) | WNS >= 0 | +30.7 ps (TT +221.7, FF +265.4) | +23.8 ps (TT +186.3, FF +239.1) | tfe-lanes6, tfe-lanes8 |
+| Setup, shift, SS (10 ns) | WNS >= 0 | +5,625.4 ps | +5,606.3 ps | tfe-lanes6, tfe-lanes8 |
+| Hold, FF (8 ps uncertainty) | WNS >= 0, and 6 ps kept for flat timing at the top | +9.0 ps (SS +28.8, TT +18.7) | +8.7 ps (SS +25.4, TT +18.0) | tfe-lanes6, tfe-lanes8 |
+| NCO phase accumulate in one cycle, no exception | met | +63.6 ps setup at SS, +39.6 ps hold at FF | +60.3 ps setup at SS, +28.9 ps hold at FF | `make closure-paths` |
+| Each lane's accumulate with reload in one cycle, no exception | met | worst lane +67.5 ps setup at SS, +28.7 ps hold at FF | worst lane +58.2 ps setup at SS, +33.6 ps hold at FF | `make closure-paths` |
+| Sample broadcast and replica bank mux (known risks) | met | +304.2 ps setup at SS, +15.3 ps hold at FF, worst hops | +310.7 ps setup at SS, +11.4 ps hold at FF, worst hops | `make closure-paths` |
+| Clock gate enables (83 gates) | met | +42.2 ps setup at SS, +80.5 ps hold at FF, worst gate | +50.4 ps setup at SS, +87.4 ps hold at FF, worst gate | `make closure-paths` |
 | One user's DMRS job (`bench_user_cycles`) | 560 cycles | 519 | 519 | tfe-lanes6, tfe-lanes8, test=workload |
 | 64 users in one symbol (`bench_symbol_cycles`) | 39,456 cycles | 33,540 | 33,582 | tfe-lanes6, tfe-lanes8, test=workload |
-| Insertion delay, clock pin to every flop and SRAM | 350 ps | 275.9 ps at SS, 211.6 at TT, 176.3 at FF | 269.7 ps at SS, 210.2 at TT, 178.6 at FF | `make clock-check` |
-| Clock skew | 80 ps | 47.4 ps at SS, 35.3 at TT, 27.7 at FF | 56.0 ps at SS, 41.9 at TT, 34.7 at FF | `make clock-check` |
-| Clock slew at the registers (sign-off limit at TT) | 60 ps | 35.1 ps | 34.7 ps | tfe-lanes6, tfe-lanes8 |
-| SLVT share | at most 25% of cells | 6.9% | 7.0% | `make slvt-check` |
+| Insertion delay, clock pin to every flop and SRAM | 350 ps | 275.4 ps at SS, 211.3 at TT, 176.2 at FF | 270.0 ps at SS, 209.9 at TT, 179.9 at FF | `make clock-check` |
+| Clock skew | 80 ps | 46.9 ps at SS, 35.1 at TT, 27.6 at FF | 57.2 ps at SS, 42.3 at TT, 36.5 at FF | `make clock-check` |
+| Clock slew at the registers (sign-off limit at TT) | 60 ps | 35.2 ps | 34.7 ps | tfe-lanes6, tfe-lanes8 |
+| SLVT share | at most 25% of cells | 6.9% | 6.9% | `make slvt-check` |
 | Static IR drop, SRAMs at 3 mW | 2% per rail | 1.29% | 1.39% | tfe-lanes6, tfe-lanes8 |
-| Own power (clock tree, registers, logic; workload, SS) | release 1.1 less 20%: 12.1 mW, 12.7 mW | 7.86 mW (release 1.1: 15.14) | 8.40 mW (release 1.1: 15.91) | `make power-groups` |
+| Own power (clock tree, registers, logic; workload, SS) | release 1.1 less 20%: 12.1 mW, 12.7 mW | 7.86 mW (release 1.1: 15.14) | 8.41 mW (release 1.1: 15.91) | `make power-groups` |
 | Power, all (workload, SS) | no limit | 50.6 mW, 28.9 mW with each SRAM at 3 mW | 51.1 mW, 29.4 mW with each SRAM at 3 mW | `make power-groups` |
-| Repair, rebuilt and hold cells added by the layout flow | aim: a third fewer than release 1.1 (6,011 at LANES 6, 4,492 at LANES 8; the specification's release 1.0 table gives 5,819) | 2,959 | 2,381 | `make unit-area`, `runs/power-recovery.rst` |
-| Placed cells | about 50,000 | 48,878 placed (476 spares), 49,960 routed | 51,519 placed (578 spares), 52,516 routed | tfe-lanes6, tfe-lanes8, `make unit-area` |
-| Utilization at the start | 53% | 50.5% at floorplan (open), 54.2% routed | 51.5% at floorplan (open), 55.3% routed | `make layout-check`, tfe-lanes6, tfe-lanes8 |
+| Repair, rebuilt and hold cells added by the layout flow | aim: a third fewer than release 1.1 (6,011 at LANES 6, 4,492 at LANES 8; the specification's release 1.0 table gives 5,819) | 3,311 | 2,697 | `make unit-area`, `runs/power-recovery.rst` |
+| Placed cells | about 50,000 | 48,878 placed (476 spares), 50,312 routed | 51,519 placed (578 spares), 52,832 routed | tfe-lanes6, tfe-lanes8, `make unit-area` |
+| Utilization at the start | 53% | 50.5% at floorplan (open), 54.2% routed | 51.5% at floorplan (open), 55.4% routed | `make layout-check`, tfe-lanes6, tfe-lanes8 |
 | Outline | about 1.5:1, long side east-west | core 225.342 x 149.040 um (1.51:1), die 34,398 um2 (goal at most 34,400) | the same | tfe-lanes6, tfe-lanes8 |
 | Pins | ingress west, egress east, scan south, clock at the southwest corner | as stated | the same pins, abstracts equal | `make layout-check`, `make abstract-check` |
 | Signal layers | M1 to M7, supply on M8 and M9 | as stated | as stated | tfe-lanes6, tfe-lanes8 (routing) |
@@ -96,11 +96,10 @@ What stays open:
   `signoff/pending` as items of the layout check). The bank clock gates took
   out the banks' feedback multiplexers, and the outline cannot change,
   because the SoC's instance slots are fixed.
-- Hold at FF is thinner than in release 1.1 (+3.7 and +2.6 ps against +7.9
-  and +8.0), now set by scan inputs from `scan_in` and by flop-to-flop scan
-  hops, which the flow repairs to 5 ps on its own extraction. The SRAM pins,
-  which set release 1.1's figure, now have +8.2 ps at LANES 6 and over
-  12 ps at LANES 8.
+- Hold at FF keeps 6 ps beyond the constraints for flat timing at the top
+  (+9.0 and +8.7 ps), which costs 352 and 316 hold buffers more than the
+  earlier build of release 1.2 that repaired to 5 ps (+3.7 and +2.6 ps).
+  The flow-added cells stay within the aim.
 - The DRC deck reads a sample of the die, so markers outside its windows are
   not seen.
 - The SRAMs have typical-only views, so every timing and power figure that
