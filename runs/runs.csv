@@ -41,3 +41,7 @@ release-1.2-hold5-lanes6-bars,6,final,31.4,0.0,5623.5,3.7,0,0,49960,8085.5,78768
 release-1.2-hold5-lanes8-bars,8,final,23.0,0.0,5605.7,2.6,0,0,52516,8477.7,787684d,"signoff -D lanes=8 --release on the release build: SIGNOFF PASS; earlier build of release 1.2, hold repaired to 5 ps, superseded",release-1.2.rst
 tfe-lanes6,6,final,30.7,0.0,5625.4,9.0,0,0,50312,8106.0,17548bb,"make signoff: SIGNOFF PASS, recorded, own checks pass; hold repaired to 11 ps on global routes and 12 ps routed",power-recovery.rst
 tfe-lanes8,8,final,23.8,0.0,5606.3,8.7,0,0,52832,8496.2,17548bb,"make signoff LANES=8: SIGNOFF PASS, recorded, own checks pass (abstracts equal to LANES 6's); hold repaired to 11 ps on global routes and 12 ps routed",power-recovery.rst
+release-1.2-lanes6,6,final,30.7,0.0,5625.4,9.0,0,0,50312,8106.0,dadd0c6,"make signoff from a fresh clone: SIGNOFF PASS, own checks pass",release-1.2.rst
+release-1.2-lanes8,8,final,23.8,0.0,5606.3,8.7,0,0,52832,8496.2,dadd0c6,"make signoff LANES=8 from the same clone: SIGNOFF PASS, own checks pass",release-1.2.rst
+release-1.2-lanes6-bars,6,final,30.7,0.0,5625.4,9.0,0,0,50312,8106.0,dadd0c6,"signoff --release on the release build: SIGNOFF PASS",release-1.2.rst
+release-1.2-lanes8-bars,8,final,23.8,0.0,5606.3,8.7,0,0,52832,8496.2,dadd0c6,"signoff -D lanes=8 --release on the release build: SIGNOFF PASS",release-1.2.rst

@@ -28,6 +28,7 @@ The routed blocks are in [doc/layout.png](doc/layout.png) (LANES 6) and
 |---|---|---|---|---|
 | 1.0 | 0d8fd8f | 6 | SIGNOFF PASS, own checks pass, release bars pass | `runs/release-1.0.rst` |
 | 1.1 | 38e459b | 6 and 8 | SIGNOFF PASS at both lane counts, own checks pass, release bars pass | `runs/release-1.1.rst` |
+| 1.2 | dadd0c6 | 6 and 8 | SIGNOFF PASS at both lane counts, own checks pass, release bars pass | `runs/release-1.2.rst` |
 | 1.2, first build | 787684d | 6 and 8 | SIGNOFF PASS at both lane counts, own checks pass, release bars pass; hold repaired to 5 ps, superseded before hand-off | `runs/release-1.2.rst` |
 
 Each release is named by its commit, and a fresh clone of that commit
@@ -35,7 +36,7 @@ rebuilds its figures with `make signoff` (and, from 1.1 on, `make signoff LANES=
 The locked testbench holds the bench without its README, so every
 release commit passes the sign-off's lock check (`signoff lock` on fresh
 clones of 0d8fd8f, 38e459b and bb13e7a).
-The table below gives the runs tfe-lanes6 and tfe-lanes8 at commit 17548bb, which keep 6 ps more hold than release 1.2's first build.
+Release 1.2's fresh-clone runs gave every figure of the table below. Its first build, 787684d, kept 6 ps less hold and was superseded before hand-off.
 Release 1.1's figures stand in `runs/signoff.csv` under
 `tfe-lanes6-release-1.1` and `tfe-lanes8-release-1.1`, and release 1.0's
 under `tfe`. Release 1.2 differs from 1.1 in its register-bank clock gates,
