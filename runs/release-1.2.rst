@@ -17,6 +17,8 @@ commit with the installed tools alone, ``make signoff`` and then
 39 minutes 36 seconds, and release-1.2-lanes8, 41 minutes 13 seconds). The LANES 8 layout was
 built while the LANES 6 run went on, and its sign-off started after the
 LANES 6 run had ended. Nothing came from an earlier build folder.
+CI on another fresh clone of the same commit passed all 12 steps in 11
+minutes 12 seconds, after the release build.
 
 Verdicts::
 
