@@ -27,7 +27,9 @@ rm -rf "$work/in" "$work/report.json" "$work/eqcheck.log"
 mkdir -p "$work/in"
 
 # Reference: the RTL without its scan outputs
-gatesyn ref --top tfe -G LANES=$lanes $(printf -- '--lib %s ' "${libs[@]}") \
+defines=()
+for name in ${RTL_DEFINES:-}; do defines+=(-D "$name"); done
+gatesyn ref --top tfe -G LANES=$lanes "${defines[@]}" $(printf -- '--lib %s ' "${libs[@]}") \
     --remove-port scan_out --findings "$work/in/findings.txt" -o "$work/in/ref.v" $(cat "$file_list")
 
 # Candidate: the netlist with scan_out turned into a plain wire

@@ -35,7 +35,11 @@ foreach line [split [read [set handle [open $file_list]]] \n] {
     if {$line ne "" && ![string match #* $line]} { lappend files $line }
 }
 close $handle
-read_rtl -top tfe -parameter LANES=$lanes {*}$files
+set defines {}
+if {[info exists env(RTL_DEFINES)]} {
+    foreach name $env(RTL_DEFINES) { lappend defines -define $name }
+}
+read_rtl -top tfe -parameter LANES=$lanes {*}$defines {*}$files
 
 # Registers as written, stored with their own polarity
 set_register_policy keep
@@ -49,9 +53,16 @@ read_sdc -read_dir /opt/signoff constraints/tfe_func.sdc
 # Instantiated clock gates stay, also those whose enable is constant
 set_dont_touch [get_cells -hierarchical -filter {ref_name =~ ICG*}]
 
-synthesize -stages $out/stages
+# A build of changed RTL that is to be proved against an earlier netlist or
+# its layout builds the operators as that run did
+if {[info exists env(SYNTH_LIKE)] && $env(SYNTH_LIKE) ne ""} {
+    synthesize -stages $out/stages -like $env(SYNTH_LIKE)
+} else {
+    synthesize -stages $out/stages
+}
 
 write_netlist $out/tfe.v
+report_choices > $out/choices.txt
 report_results > $out/results.rpt
 report_estimate -path_count 4 > $out/estimate.rpt
 report_cell_usage -flat > $out/cells.rpt
