@@ -285,7 +285,9 @@ module tfe #(
     .post_clock_enable     (post_clock_enable)
   );
 
-  tfe_state u_state_port (
+  tfe_state #(
+    .LANES (LANES)
+  ) u_state_port (
     .clk                   (clk_core),
     .rst                   (rst),
     .test_enable           (scan_en),

@@ -213,7 +213,11 @@ module tfe_ingress #(
   end
 
   assign prach_reject    = prach_pending | (passes == 7'd0) | (passes > 7'd64) | prach_range_bad;
+`ifdef TFE_BASE_1_2
   assign read_bad_target = fields[3];
+`else
+  assign read_bad_target = fields[3] & (fields[2:0] != 3'd0);
+`endif
 
   always_comb begin
     if (~length_ok) begin

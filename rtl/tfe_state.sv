@@ -4,7 +4,8 @@
 // write-back; a user write or seed to such a user goes into the user's hold entry and replaces the
 // write-back. Every reply passes the same two-stage pipeline, so replies leave in packet order.
 module tfe_state #(
-  parameter int SLOTS = 4
+  parameter int SLOTS = 4,
+  parameter int LANES = 6
 ) (
   input  logic         clk,
   input  logic         rst,
@@ -48,6 +49,16 @@ module tfe_state #(
 );
 
   localparam logic [3:0] CMD_READ = 4'd5;
+
+`ifndef TFE_BASE_1_2
+  // Build identification
+  // The metal revision comes from tie connections in the layout, so a metal-only change can
+  // alter it. The base revision names the release whose base layers the build uses.
+  localparam logic [3:0]  ID_FORMAT      = 4'd1;
+  localparam logic [3:0]  METAL_REVISION = 4'd1;
+  localparam logic [7:0]  BASE_REVISION  = 8'h12;
+  localparam logic [63:0] BUILD_ID       = {32'd0, ID_FORMAT, 8'd0, METAL_REVISION, BASE_REVISION, 8'(LANES)};
+`endif
 
   localparam logic [1:0] KIND_FIRST  = 2'd1;
   localparam logic [1:0] KIND_SEED   = 2'd3;
@@ -93,7 +104,11 @@ module tfe_state #(
   logic wb_write;
   logic prefetch_read;
 
+`ifdef TFE_BASE_1_2
   assign cfg_read      = cfg_valid & (cfg_cmd == CMD_READ) & (cfg_status == 2'd0) & ~cfg_target[2];
+`else
+  assign cfg_read      = cfg_valid & (cfg_cmd == CMD_READ) & (cfg_status == 2'd0) & (cfg_target[3:2] == 2'd0);
+`endif
   assign cfg_write_now = cfg_write & (cfg_hit == '0);
   assign cfg_hold      = cfg_write & (cfg_hit != '0);
 
@@ -337,6 +352,12 @@ module tfe_state #(
       3'd7:    cfg_value = {32'd0, gains};
       default: cfg_value = '0;
     endcase
+`ifndef TFE_BASE_1_2
+    // Targets 9 to 15 end with status 2, so only target 8 reaches this with status 0
+    if (cfg_target[3]) begin
+      cfg_value = cfg_value | BUILD_ID;
+    end
+`endif
     if (cfg_status != 2'd0) begin
       cfg_value = '0;
     end
