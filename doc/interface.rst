@@ -8,9 +8,9 @@ the L1 controller. Configuration travels in-band on the ingress stream and is
 answered on the result port. There are no memory-mapped registers. Everything
 the controller can set or read is reached through the packets below.
 
-The block is built with ``LANES`` correlator lanes, which nothing at the
-ports can read back. Release 1.0 has six lanes and the eight-lane derivative
-has eight. Ports, packets, replies and port timing are the same for both.
+The block is built with ``LANES`` correlator lanes. Release 1.0 has six
+lanes and the eight-lane derivative has eight. Ports, packets, replies and
+port timing are the same for both.
 The grid of delay hypotheses is wider with more lanes, so the same stream can
 give different records and updates, most plainly in three places: the PRACH
 request check below, the hypotheses that a PRACH pass covers (``LANES``
@@ -19,7 +19,9 @@ lane ``floor(LANES / 2)``). For
 example a PRACH request with ``W0`` = 1,650 and ``NP`` = 64 is accepted with
 six lanes (``(1,650 + 6 x 63) / 4 = 507``) and rejected with eight
 (``(1,650 + 8 x 63) / 4 = 538``). The controller must therefore know which
-build it talks to.
+build it talks to. Up to release 1.2 nothing at the ports reads the lane
+count back. From release 1.3 a read of target 8 returns it with the build's
+revision (see `Build identification`_).
 
 Ports
 -----
@@ -179,9 +181,10 @@ Target  Data word
         [63:32] sample counter
 6       [31:0] longest DMRS job, [63:32] longest capture (cycles)
 7       [31:0] gains in force for the next capture
+8       build identification (see `Build identification`_)
 ======  ==========================================================
 
-Targets 8 to 15 return zero with status 2.
+Targets 9 to 15 return zero with status 2.
 
 Replies
 -------
@@ -208,6 +211,48 @@ arrives. If there is none (the L1 controller has held ``m_axis_tready`` low
 for long enough to fill it), the packet is discarded unexecuted and the
 lost-reply count in status word 5 is incremented. The ingress is never
 stalled for this.
+
+Build identification
+--------------------
+
+From release 1.3 a read of target 8 returns status 0 and a data word that
+names the build. The word does not depend on the user field or on the
+block's state, and reset does not change it.
+
+=========  ================================================  ==========  ==========
+Bits       Field                                             LANES 6     LANES 8
+=========  ================================================  ==========  ==========
+[7:0]      lane count (``LANES``)                            8'h06       8'h08
+[15:8]     base-layer revision, major in [15:12] and minor   8'h12       8'h12
+           in [11:8]
+[19:16]    metal revision                                    4'h1        4'h1
+[27:20]    zero                                              8'h00       8'h00
+[31:28]    word format                                       4'h1        4'h1
+[63:32]    zero                                              0           0
+=========  ================================================  ==========  ==========
+
+Release 1.3 therefore reads ``64'h0000_0000_1001_1206`` at LANES 6 and
+``64'h0000_0000_1001_1208`` at LANES 8. The base-layer revision names the
+release whose base layers (the cells, their places and the fill) the build
+uses, here release 1.2's. The metal revision counts the metal-only changes
+made on that base, and release 1.3 is the first. A controller should check
+the word format before it reads the other fields, because a later change of
+the field layout gets a new format number.
+
+Releases 1.0, 1.1 and 1.2 answer target 8 as they answer targets 9 to 15,
+with status 2 and a zero data word. Their interface is otherwise the same as
+release 1.3's, so status 2 from target 8 tells the controller that the block
+is one of those releases, but not its lane count. The controller must then
+take the lane count from the SoC's own build description.
+
+=============  ======  ===================  ======================================
+Release        Status  Data word            What the controller learns
+=============  ======  ===================  ======================================
+1.0, 1.1, 1.2  2       zero                 one of these releases, lane count not
+                                            known from the ports
+1.3            0       identification word  lane count, base-layer and metal
+                                            revision
+=============  ======  ===================  ======================================
 
 Records
 -------

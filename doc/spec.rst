@@ -642,7 +642,8 @@ tfe_replica            replica SRAMs, bank mux, replica delay line
 tfe_lane               interpolator and replica-delay select, multiply, accumulate
 tfe_discriminator      powers, peak, early-late, CORDIC, frequency error
 tfe_loop_filter        both loops, write-back word, update and record
-tfe_state              u_state port, flags, hold entries for users in flight
+tfe_state              u_state port, flags, hold entries for users in flight,
+                       build identification
 tfe_egress             update and result FIFOs and port registers
 tfe_sram_256x128       wrapper of fakeram_256x128
 tfe_sram_64x256        wrapper of fakeram7_64x256
@@ -789,3 +790,65 @@ capture, where no following stream hides them. On the same RTL and cases,
 ``--only coverage,mutants`` with ``-D lanes=8`` reaches 99.3% of the lines
 (1,404 of 1,414) and 96.1% of the branches (719 of 748), and the benches
 catch 28 of 30 mutants and 15 of 20 in control logic.
+
+Build identification
+--------------------
+
+Release 1.3 adds a build identification to the read command after the RTL
+freeze, as a metal-only change on release 1.2's layout. The two builds answer
+the same packets on the same ports, yet the PRACH request check, the
+hypotheses of a PRACH pass and the peak lane of a record depend on
+``LANES``, so the controller must know which build it talks to (TFE
+interface, opening section). Up to release 1.2 nothing at the ports told the
+builds apart, and release 1.2 left that open. A read of target 8 now returns
+status 0 and a word with the lane count and the build's revision, while
+targets 9 to 15 keep status 2 and a zero word. The TFE interface document
+(section Build identification) gives the fields with their values at both
+lane counts, and what a controller learns from the status 2 that earlier
+releases return.
+
+==========  ====================  ==============================================
+Bits        Field                 Made by
+==========  ====================  ==============================================
+[7:0]       lane count            ``LANES``
+[15:8]      base-layer revision   constant, 8'h12 for release 1.2's base layers
+[19:16]     metal revision        four spare gates, each on a tie net
+[31:28]     word format           constant, 1
+others      zero
+==========  ====================  ==============================================
+
+In the RTL the ingress gives status 2 to a read of targets 9 to 15 only, and
+tfe_state reads the state SRAM for targets 0 to 3 alone. The word
+(``BUILD_ID`` in tfe_state) is ORed into the zero word that the reply's data
+select gives for targets 8 to 15. A reply with a nonzero status has its data
+word cleared, so only target 8 keeps the word. With the define
+``TFE_BASE_1_2`` the RTL is release 1.2's, in which targets 8 to 15 all end
+with status 2. The layout's base build sets that define, because its base
+layers are release 1.2's.
+
+Metal revision
+~~~~~~~~~~~~~~
+
+Release 1.3 keeps release 1.2's base layers, so every gate that it needs is
+a spare cell wired in by new metal (TFE integration notes, section Spare
+cells). Each bit of the metal revision is driven by a spare gate of its own
+whose constant input is tied to one of two nets of its group. The group's
+``TIELOx1`` gives the tie-low net for a 0, and one of the group's spare
+inverters on that net gives a tie-high net for a 1.
+
+=====  =========================  ==========================
+Bit    Revision 1 (release 1.3)   Revision 2, for example
+=====  =========================  ==========================
+16     tie-high                   tie-low
+17     tie-low                    tie-high
+18     tie-low                    tie-low
+19     tie-low                    tie-low
+=====  =========================  ==========================
+
+A later metal-only change on the same base sets its revision by moving these
+tie connections alone, so no cell moves and no other wire of the word
+changes. The same change raises ``METAL_REVISION`` in tfe_state and
+``TFE_ID_METAL_REVISION`` in the C model to the new value, so that the cases
+and the equivalence proof follow the layout. A change on new base layers
+gives the base-layer revision of its own release, and a change of the field
+layout gets a new word format.

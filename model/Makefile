@@ -64,6 +64,7 @@ test-faults: $(BUILD)/tfe_test
 	$(BUILD)/tfe_test --expect-failure --fault=sat arithmetic
 	$(BUILD)/tfe_test --expect-failure --fault=cordic arithmetic
 	$(BUILD)/tfe_test --expect-failure --fault=clamp pullin
+	$(BUILD)/tfe_test --expect-failure --fault=id identification
 
 clean:
 	rm -rf $(BUILD)

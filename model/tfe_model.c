@@ -1109,6 +1109,14 @@ static void write_user(struct tfe_model *model, int u, const struct tfe_state *s
     set_user(user, state, active);
 }
 
+static uint64_t build_id(int lanes)
+{
+    unsigned metal = tfe_fault == TFE_FAULT_ID ? 0 : TFE_ID_METAL_REVISION;
+
+    return (uint64_t)(lanes & 255) | ((uint64_t)TFE_ID_BASE_REVISION << 8) | ((uint64_t)metal << 16) |
+           ((uint64_t)TFE_ID_FORMAT << 28);
+}
+
 static void run_read(struct tfe_model *model, unsigned u, unsigned target, int dont_care)
 {
     struct user *user = &model->user[u];
@@ -1144,6 +1152,8 @@ static void run_read(struct tfe_model *model, unsigned u, unsigned target, int d
         dont_care = 1;
     } else if (target == 7) {
         a = b = model->gains;
+    } else if (target == 8) {
+        a = b = build_id(model->lanes);
     } else {
         status = TFE_STATUS_FORMAT;
     }

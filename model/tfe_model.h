@@ -41,6 +41,11 @@
 
 #define TFE_DEFAULT_GAINS 0x10801080u
 
+/* Build identification, read at target 8 */
+#define TFE_ID_FORMAT 1
+#define TFE_ID_BASE_REVISION 0x12
+#define TFE_ID_METAL_REVISION 1
+
 /* Job kinds */
 #define TFE_JOB_DMRS1 1
 #define TFE_JOB_DMRS2 2
@@ -54,7 +59,8 @@ enum tfe_fault {
     TFE_FAULT_RHU,       /* rounds half away from zero */
     TFE_FAULT_SAT,       /* interpolator outputs wrap instead of saturating */
     TFE_FAULT_CORDIC,    /* third quadrant taken as the second */
-    TFE_FAULT_CLAMP      /* early-late pair held on the centre lane */
+    TFE_FAULT_CLAMP,     /* early-late pair held on the centre lane */
+    TFE_FAULT_ID         /* build identification without its metal revision */
 };
 extern int tfe_fault;
 

@@ -453,6 +453,46 @@ static void test_pullin(void)
     }
 }
 
+/* Build identification at target 8, and status 2 from the targets above it */
+
+static void test_identification(void)
+{
+    static const struct {
+        int lanes;
+        uint64_t word;
+    } builds[] = {{6, 0x0000000010011206ull}, {8, 0x0000000010011208ull}};
+
+    for (size_t k = 0; k < sizeof builds / sizeof builds[0]; k++) {
+        struct stim *stim = stim_new(builds[k].lanes, 7);
+        const struct tfe_output_list *results;
+        int setup, replies = 0;
+
+        setup = stim_symbol(stim, TFE_MARKER_SKIP, 36, 8);
+        for (unsigned target = 8; target < 16; target++)
+            stim_read(stim, stim_start(stim, setup) + 20, (int)target, 33, target, 0);
+        check(stim_build(stim) == 0, "identification run at LANES %d has model errors", builds[k].lanes);
+
+        results = tfe_model_results(stim_model(stim));
+        for (int r = 0; r + 1 < results->count; r += 2) {
+            uint64_t header = results->line[r].data, data = results->line[r + 1].data;
+            unsigned target = (unsigned)(header >> 12 & 15), status = (unsigned)(header >> 10 & 3);
+            uint64_t expected = target == 8 ? builds[k].word : 0;
+
+            replies++;
+            check((header & 15) == TFE_CMD_READ && (header >> 4 & 63) == 33, "reply header %016llx",
+                  (unsigned long long)header);
+            check(status == (target == 8 ? TFE_STATUS_DONE : TFE_STATUS_FORMAT),
+                  "LANES %d target %u: status %u", builds[k].lanes, target, status);
+            check(data == expected, "LANES %d target %u: data %016llx, expected %016llx", builds[k].lanes,
+                  target, (unsigned long long)data, (unsigned long long)expected);
+        }
+        check(replies == 8, "identification run at LANES %d gave %d replies", builds[k].lanes, replies);
+        printf("  LANES %d: target 8 reads %016llx\n", builds[k].lanes,
+               results->count ? (unsigned long long)results->line[1].data : 0ull);
+        stim_free(stim);
+    }
+}
+
 struct test {
     const char *name;
     void (*run)(void);
@@ -465,11 +505,12 @@ static const struct test tests[] = {
     {"r3", test_r3},
     {"leak", test_leak},
     {"pullin", test_pullin},
+    {"identification", test_identification},
 };
 
 int main(int argc, char **argv)
 {
-    static const char *faults[] = {"none", "grid", "nco", "rhu", "sat", "cordic", "clamp"};
+    static const char *faults[] = {"none", "grid", "nco", "rhu", "sat", "cordic", "clamp", "id"};
     int expect_failure = 0;
     int passed = 0, failed = 0;
     int selected = 0;
