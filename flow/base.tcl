@@ -1,8 +1,7 @@
-# Final database, DEF and netlist for sign-off and hand-off
+# Release 1.2's routed block, the base of the metal-only change
 source flow/setup.tcl
 load_stage eco
 
 check_placement
-save_stage final
-write_verilog $work/final.v
-write_verilog -include_pwr_gnd $work/final.pg.v
+save_stage base
+write_verilog $work/base.v

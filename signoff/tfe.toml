@@ -5,8 +5,10 @@ name = "tfe-lanes$lanes"
 [vars]
 lanes = "6"
 
+# Release 1.3 is a metal-only change of release 1.2's layout: the patched
+# layout is proved against the RTL as it stands, synthesized like the base
 [files]
-synth = "build/flow/lanes$lanes/synth/tfe.v"
+synth = "build/flow/lanes$lanes/resynth/tfe.v"
 def = "build/flow/lanes$lanes/final.def"
 gds = "build/flow/lanes$lanes/final.gds"
 
@@ -43,3 +45,11 @@ max = 225.4
 figure = "core_height_um"
 min = 149.0
 max = 149.1
+
+# spare cells take the identification read; every cell, its place and the fill
+# stay, and only the wires of the patched nets change. Those nets are routed
+# again whole, on M2 and M3, so their old wires leave V1 to M7.
+[frozen]
+start = "build/flow/lanes$lanes/base.def"
+keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M1", "M8", "M9", "V7", "V8"]
