@@ -136,6 +136,8 @@ proc spare_groups {} {
 set gates {}
 set cuts {}
 proc gate {name kind args} { lappend ::gates [list $name $kind $args] }
+proc near {name other} { dict set ::near_of $name $other }
+set near_of [dict create]
 proc cut {iterm net} { lappend ::cuts [list $iterm $net] }
 proc base {net} { return "base:[$net getName]" }
 
@@ -207,9 +209,10 @@ foreach bit [lsort -integer [concat $word_ones $metal_bits]] {
 gate high INVx1 A low Y new:high
 
 # The select reaches nine gates over some 80 um of the state port, which a
-# small NOR gate can't drive in time: a spare buffer amid them drives it, and
-# a spare inverter beside that gives the inverted select.
-gate identify   BUFx4 A new:identify_near Y new:identify
+# small NOR gate can't drive in time: a spare buffer beside it drives the way
+# there, and a spare inverter amid the gates gives the inverted select.
+near identify identify_near
+gate identify   BUFx2 A new:identify_near Y new:identify
 gate identify_n INVx2 A new:identify Y new:identify_n
 
 # Spares
@@ -304,6 +307,9 @@ foreach entry $order {
                 lappend anchors [inst_of [lindex [dict get $placed $other] 0]]
             }
         }
+    }
+    if {[dict exists $near_of $name]} {
+        set anchors [list [inst_of [lindex [dict get $placed [dict get $near_of $name]] 0]]]
     }
     if {[llength $anchors] == 0} { error "gate $name joins nothing that is placed" }
     lassign [center $anchors] x y
