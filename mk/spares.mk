@@ -4,8 +4,9 @@
 gpl_inputs += flow/spares.tcl
 
 # Groups by region and the cells that each holds, from a stage's DEF
-# The target fails when a group lacks a free cell of some kind, or when the
-# spares stray from 1% of the other cells by more than half of that.
+# The target fails when a group lacks a cell of some kind, or when the spares
+# stray from 1% of the other cells by more than half of that. Kinds that a
+# metal-only change has taken are listed group by group.
 SPARE_STAGE ?= final
 SPARE_DEF ?= $(WORK)/$(SPARE_STAGE).def
 SPARE_OUT ?= build/spares/lanes$(LANES)
@@ -33,7 +34,7 @@ spare-cells-fails: $(WORK)/$(SPARE_STAGE).odb
 	@mkdir -p $(SPARE_OUT)/broken
 	sed -E 's/^( *- spare_0_[0-9]+ )AO22x1_/\1AND2x2_/' $(SPARE_DEF) > $(SPARE_OUT)/broken/no_mux.def
 	sed -E 's/ spare_([1-9][0-9]+_[0-9]+) / kept_\1 /g' $(SPARE_DEF) > $(SPARE_OUT)/broken/few_spares.def
-	$(call spare_cells_fails,no_mux,$(SPARE_OUT)/broken/no_mux.def,group 0 lacks a free mux)
+	$(call spare_cells_fails,no_mux,$(SPARE_OUT)/broken/no_mux.def,group 0 lacks a mux)
 	$(call spare_cells_fails,few_spares,$(SPARE_OUT)/broken/few_spares.def,outside 0.50% to 1.50%)
 	$(call spare_cells_fails,share,--share 0.004 $(SPARE_DEF),outside 0.20% to 0.60%)
 

@@ -190,6 +190,27 @@ if {[catch {
         }
     }
 
+    # Patched paths: the worst path through any spare cell that the metal-only
+    # patch took, one whose output now drives a net
+    if {[input LOOPS]} {
+        set patched {}
+        foreach inst [[ord::get_db_block] getInsts] {
+            if {![string match spare_* [$inst getName]]} continue
+            foreach iterm [$inst getITerms] {
+                if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && ![string match spare_*_low [[$iterm getNet] getName]]} {
+                    lappend patched [get_pins -of_objects [get_cells [$inst getName]] -filter "direction == output"]
+                }
+            }
+        }
+        section patch cells [llength $patched]
+        if {[llength $patched]} {
+            foreach side {max min} {
+                section path patch $side worst
+                report_checks -path_delay $side -through [join $patched] -format full -digits 4 >> $report
+            }
+        }
+    }
+
     # Clock gate enables
     # Each gate samples its enable at its own clock pin, which sees the edge
     # before the registers behind it. One line per gate, then the worst path

@@ -226,6 +226,23 @@ def read_run(folder, loops_expected, lanes):
                     raise ReportError(f"{report}: {name} holds {len(paths)} paths, one expected")
                 entry[side] = check_cycle(paths[0], side, run, f"{report}, {name}")
             run["risks"][group] = entry
+    run["patch"] = {}
+    if loops_expected:
+        header = [name for name in found if name.startswith("patch cells ")]
+        if not header:
+            raise ReportError(f"{report}: patch section missing")
+        count = int(header[0].split()[2])
+        entry = {"cells": count}
+        if count:
+            for side in ("max", "min"):
+                name = f"path patch {side} worst"
+                if name not in found:
+                    raise ReportError(f"{report}: section {name} missing")
+                paths = parse_paths(found[name], f"{report}, {name}")
+                if len(paths) != 1:
+                    raise ReportError(f"{report}: {name} holds {len(paths)} paths, one expected")
+                entry[side] = check_cycle(paths[0], side, run, f"{report}, {name}")
+        run["patch"] = entry
     run["gates"] = {}
     if loops_expected:
         header = [name for name in found if name.startswith("gates count ")]
@@ -407,6 +424,22 @@ def main():
                          f"{hold['min']['slack']:.1f}", entry["max"]["start"]])
         out += table(["Group", "Hop", "Registers", "Setup", "Hold", "Worst setup from"], rows)
         out.append("Every path above is timed in the clock's own group over one full period.")
+        out.append("")
+
+    # Paths through the patch's spare cells
+    patch_runs = [run for run in runs if run["patch"]]
+    if patch_runs:
+        setup_run = by_corner.get((patch_runs[0]["mode"], "SS"), patch_runs[0])
+        hold_run = by_corner.get((patch_runs[0]["mode"], "FF"), patch_runs[-1])
+        title = f"Metal-only patch ({setup_run['mode']} setup {setup_run['corner']}, hold {hold_run['corner']}; ps)"
+        out += [title, "-" * len(title), ""]
+        if not setup_run["patch"]["cells"]:
+            out.append("No spare cell drives a net: the layout holds no patch.")
+        else:
+            out.append(f"{setup_run['patch']['cells']} spare cells drive nets of the patch.")
+            out.append("")
+            out.append(f"- setup {setup_run['patch']['max']['slack']:.1f}: {excerpt(setup_run['patch']['max'])}")
+            out.append(f"- hold {hold_run['patch']['min']['slack']:.1f}: {excerpt(hold_run['patch']['min'])}")
         out.append("")
 
     # Clock gate enables

@@ -146,6 +146,8 @@ def report(path, outputs, blocks, share, tolerance):
     masters_of = defaultdict(Counter)
     free_total = 0
     spares = 0
+    exhausted = []
+    by_region = defaultdict(lambda: [0, 0])
     for group, cells in groups.items():
         kinds = Counter()
         free = Counter()
@@ -160,14 +162,19 @@ def report(path, outputs, blocks, share, tolerance):
             if tie or name not in driving:
                 free[kind] += 1
         missing = [kind for kind, _ in KINDS if not free[kind]]
-        if missing:
-            faults.append(f"group {group} lacks a free {', '.join(missing)}")
+        taken = [kind for kind in missing if kinds[kind]]
+        if set(missing) - set(taken):
+            faults.append(f"group {group} lacks a {', '.join(sorted(set(missing) - set(taken)))}")
+        if taken:
+            exhausted.append(f"spare_{group} has no free {', '.join(taken)} left")
         x = sum(place[0] for _, _, place in cells) / len(cells)
         y = sum(place[1] for _, _, place in cells) / len(cells)
         row, column, name = region(x, y, box)
         used = sum(kinds.values()) - sum(free.values())
+        by_region[name][0] += used
+        by_region[name][1] += sum(free.values())
         rows.append(((-row, column, group), [f"spare_{group}", name, f"{x / microns:.1f}", f"{y / microns:.1f}",
-                                             len(cells), used] + [kinds[kind] for kind, _ in KINDS]))
+                                             len(cells), used] + [f"{free[kind]}/{kinds[kind]}" for kind, _ in KINDS]))
         spares += len(cells)
         free_total += sum(free.values())
     rows = [row for _, row in sorted(rows)]
@@ -175,6 +182,14 @@ def report(path, outputs, blocks, share, tolerance):
     lines = [f"Spare cells of {path}", ""]
     lines.append(table(["Group", "Region", "x um", "y um", "Cells", "Used"] + [kind for kind, _ in KINDS], rows))
     lines.append("")
+    lines.append("Each kind column gives the free cells of the group and the cells it holds.")
+    lines.append("")
+    lines.append(table(["Region", "Used", "Free"], [[name, used, free] for name, (used, free) in sorted(by_region.items())]))
+    lines.append("")
+    for line in exhausted:
+        lines.append(line)
+    if exhausted:
+        lines.append("")
     lines.append("Masters: " + "; ".join(
         f"{kind} " + ", ".join(f"{master} x{count // len(groups)}" if count % len(groups) == 0 else f"{master} {count}"
                                for master, count in sorted(masters_of[kind].items()))
