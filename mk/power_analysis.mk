@@ -3,9 +3,9 @@
 # The duty of each bank's enable comes from the testbench's workload run on
 # the word-level RTL after enable extraction, in the project's simulator,
 # where every enable is a net of its own and a bound counter counts the
-# cycles that load each bank. The
-# kit's SRAM model ORs every write into the old word, so it is patched as the
-# testbench's build does.
+# cycles that load each bank and the edges after which each bank holds
+# another word. The kit's SRAM model ORs every write into the old word, so it
+# is patched as the testbench's build does.
 POWER_ANALYSIS ?= build/power-analysis/lanes$(LANES)
 POWER_ANALYSIS_RUN ?= build/signoff/tfe-lanes$(LANES)
 POWER_ANALYSIS_DESIGN := $(if $(filter 6,$(LANES)),design.json,design-lanes$(LANES).json)
@@ -16,13 +16,16 @@ POWER_ANALYSIS_WORKLOAD = $(shell python3 -c 'import json, sys; \
 # POWER_ANALYSIS_MODE=--units-only gives power by unit alone, without the
 # banks and the tree levels, on a layout whose banks already have gates.
 POWER_ANALYSIS_MODE ?=
+# RTL defines of the release whose layout is analysed, e.g. TFE_BASE_1_2 for
+# a layout of release 1.2
+POWER_ANALYSIS_DEFINES ?=
 power_analysis = python3 scripts/power_analysis.py report --lanes $(LANES) $(addprefix --lef ,$(AREA_LEFS)) $(POWER_ANALYSIS_MODE)
 
 .PHONY: power-analysis power-analysis-fails
 
 power-analysis:
 	@mkdir -p $(POWER_ANALYSIS)
-	BANKS_LANES=$(LANES) BANKS_OUT=$(POWER_ANALYSIS) BANKS_FILES="$(RTL)" \
+	BANKS_LANES=$(LANES) BANKS_DEFINES="$(POWER_ANALYSIS_DEFINES)" BANKS_OUT=$(POWER_ANALYSIS) BANKS_FILES="$(RTL)" \
 		BANKS_MODELS="$(POWER_ANALYSIS_KIT)/fakeram_256x128.v tb/models/fakeram7_64x256.sv" \
 		yosys -q -l $(POWER_ANALYSIS)/banks.log -c scripts/register_banks.tcl
 	python3 scripts/power_analysis.py probes --banks $(POWER_ANALYSIS)/banks.json \
@@ -31,7 +34,7 @@ power-analysis:
 		write_verilog -noattr $(POWER_ANALYSIS)/tfe_banks.v"
 	sed 's/(wd_in) | (mem\[addr_in\])/wd_in/' $(POWER_ANALYSIS_KIT)/fakeram_256x128.v > $(POWER_ANALYSIS)/fakeram_256x128.v
 	grep -q 'mem\[addr_in\] <= wd_in;' $(POWER_ANALYSIS)/fakeram_256x128.v
-	printf '%s\n' +define+TFE_LANES=$(LANES) $(POWER_ANALYSIS)/fakeram_256x128.v tb/models/fakeram7_64x256.sv \
+	printf '%s\n' +define+TFE_LANES=$(LANES) $(addprefix +define+,$(POWER_ANALYSIS_DEFINES)) $(POWER_ANALYSIS)/fakeram_256x128.v tb/models/fakeram7_64x256.sv \
 		$(POWER_ANALYSIS_KIT)/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v $(POWER_ANALYSIS)/tfe_banks.v \
 		$(POWER_ANALYSIS)/probe_counter.sv tb/tfe_tb.sv > $(POWER_ANALYSIS)/files.f
 	rm -f $(POWER_ANALYSIS)/counts.txt
@@ -47,13 +50,15 @@ power-analysis:
 
 # The tables have to fail on a power list without its leakage column, on a
 # run without its activity, on a report without the clock tree's figure, on
-# a register whose flops cannot be found in the RTL and on a count file with
-# a bank left out. Each broken run links the real files but the broken one.
+# a register whose flops cannot be found in the RTL, on a count file with
+# a bank left out, on counts that take a gated clock's unknown edges for
+# cycles and on counts without a bank's word changes. Each broken run links
+# the real files but the broken one.
 POWER_ANALYSIS_BROKEN := $(POWER_ANALYSIS)/broken
 power-analysis-fails:
 	@test -f $(POWER_ANALYSIS)/counts.txt || { echo "run make power-analysis LANES=$(LANES) first"; exit 1; }
 	@rm -rf $(POWER_ANALYSIS_BROKEN)
-	@for case in no_leakage no_activity no_clock lost_register lost_count; do \
+	@for case in no_leakage no_activity no_clock lost_register lost_count unknown_edges lost_change; do \
 		mkdir -p $(POWER_ANALYSIS_BROKEN)/$$case/power $(POWER_ANALYSIS_BROKEN)/$$case/activity; \
 		for item in report.json layout; do ln -s $(abspath $(POWER_ANALYSIS_RUN))/$$item $(POWER_ANALYSIS_BROKEN)/$$case/; done; \
 		ln -s $(abspath $(POWER_ANALYSIS_RUN))/power/instances.tsv $(POWER_ANALYSIS_BROKEN)/$$case/power/; \
@@ -73,9 +78,17 @@ power-analysis-fails:
 		$(POWER_ANALYSIS)/banks.json $(POWER_ANALYSIS_BROKEN)/lost_register/banks.json
 	rm $(POWER_ANALYSIS_BROKEN)/lost_count/counts.txt
 	sed 100d $(POWER_ANALYSIS)/counts.txt > $(POWER_ANALYSIS_BROKEN)/lost_count/counts.txt
+	rm $(POWER_ANALYSIS_BROKEN)/unknown_edges/counts.txt
+	python3 -c 'import sys; rows = [line.split() for line in open(sys.argv[1])]; \
+		unknown = {row[0]: int(row[2]) for row in rows if len(row) == 3 and row[1] == "unknown"}; \
+		[print(*(row[:3] + [int(row[3]) + unknown[row[0]], row[4]] if len(row) == 5 else row)) for row in rows]' \
+		$(POWER_ANALYSIS)/counts.txt > $(POWER_ANALYSIS_BROKEN)/unknown_edges/counts.txt
+	rm $(POWER_ANALYSIS_BROKEN)/lost_change/counts.txt
+	awk '!/^change / || skipped++' $(POWER_ANALYSIS)/counts.txt > $(POWER_ANALYSIS_BROKEN)/lost_change/counts.txt
 	@for case in no_leakage:'instances.tsv: header is' no_activity:'activity.tcl: No such file' \
 		no_clock:'power figure clock_power_mw missing' lost_register:'no register .*prefetch_word in the RTL' \
-		lost_count:'no count for 1 banks'; do \
+		lost_count:'no count for 1 banks' unknown_edges:'a flop toggles in .* the enable is high in' \
+		lost_change:'no count of word changes for 1 parts'; do \
 		name=$${case%%:*}; broken=$(POWER_ANALYSIS_BROKEN)/$$name; \
 		if $(power_analysis) --signoff $$broken --banks $$broken/banks.json --counts $$broken/counts.txt \
 			--out $$broken/out > $$broken.log 2>&1; then echo "power_analysis passed the broken run $$name"; exit 1; fi; \

@@ -60,6 +60,31 @@ class Bank:
         self.name = ""
         self.domain = ""
         self.enable_name = ""
+        self.bit_units = []
+
+
+class Part:
+    """Bits of a bank whose word changes are counted together"""
+    def __init__(self, bank, unit, bits):
+        self.bank = bank
+        self.unit = unit
+        self.bits = bits
+        self.edges = 0
+        self.changes = 0
+
+
+def parts_of(banks):
+    """A bank with an enable as a whole; one without, split by unit, since each unit would need its own enable"""
+    parts = []
+    for bank in banks:
+        if bank.enable is not None:
+            parts.append(Part(bank, None, bank.bits))
+            continue
+        by_unit = {}
+        for bit, unit in zip(bank.bits, bank.bit_units):
+            by_unit.setdefault(unit, []).append(bit)
+        parts += [Part(bank, unit, bits) for unit, bits in by_unit.items()]
+    return parts
 
 
 def public_names(module):
@@ -126,6 +151,9 @@ def read_banks(path):
             if isinstance(bit, int):
                 bank.bits.append(bit)
                 bank.registers[readable(bit) or cell_name] += 1
+                # The cell carries the name of the register that drives it, the net may carry a port's
+                register = cell_name[len("$driver$"):] if cell_name.startswith("$driver$") else readable(bit) or cell_name
+                bank.bit_units.append(unit_of(register))
 
     if not banks:
         raise Failure(f"{path}: no registers")
@@ -154,6 +182,10 @@ def read_banks(path):
 def write_probes(banks_path, probed_path, counter_path):
     design, module, banks, _ = read_banks(banks_path)
     domains = sorted({bank.clock for bank in banks if bank.enable is not None})
+    clocks = sorted({bank.clock for bank in banks})
+    # A gated clock whose enable is unknown in the four-state run pulses to
+    # X, which is a posedge. Such edges are counted apart and load nothing,
+    # because the sign-off's two-state activity run has none of them.
     lines = ["module power_probe_counter ("]
     ports = []
     for index, clock in enumerate(domains):
@@ -166,6 +198,12 @@ def write_probes(banks_path, probed_path, counter_path):
             "attributes": {}}
         ports += [f"  input logic clock_{index}", f"  input logic [{len(members) - 1}:0] enable_{index}",
                   f"  input logic [{len(members) - 1}:0] reset_{index}"]
+    parts = parts_of(banks)
+    for index, clock in enumerate(clocks):
+        bits = [bit for part in parts if part.bank.clock == clock for bit in part.bits]
+        module["netnames"][f"power_probe_word_clock_{index}"] = {"hide_name": 0, "bits": [clock], "attributes": {}}
+        module["netnames"][f"power_probe_word_{index}"] = {"hide_name": 0, "bits": bits, "attributes": {}}
+        ports += [f"  input logic word_clock_{index}", f"  input logic [{len(bits) - 1}:0] word_{index}"]
     lines.append(",\n".join(ports))
     lines.append(");")
     lines.append("")
@@ -184,30 +222,64 @@ def write_probes(banks_path, probed_path, counter_path):
                  f"  localparam logic [{count - 1}:0] RESET_USED_{index} = {count}'b{uses_reset};",
                  f"  localparam int ENABLE_NET_{index} [{count}] = '{{{', '.join(str(bank.enable) for bank in members)}}};",
                  f"  longint unsigned cycles_{index} = 0;",
+                 f"  longint unsigned unknown_{index} = 0;",
                  f"  longint unsigned loads_{index} [{count}];",
                  f"  initial for (int i = 0; i < {count}; i++) loads_{index}[i] = 0;",
                  f"  always @(posedge clock_{index}) begin",
-                 f"    cycles_{index} <= cycles_{index} + 1;",
-                 f"    for (int i = 0; i < {count}; i++)",
-                 f"      if (enable_{index}[i] == ENABLE_HIGH_{index}[i] || "
+                 f"    if (clock_{index} !== 1'b1) begin",
+                 f"      unknown_{index} <= unknown_{index} + 1;",
+                 f"    end else begin",
+                 f"      cycles_{index} <= cycles_{index} + 1;",
+                 f"      for (int i = 0; i < {count}; i++)",
+                 f"        if (enable_{index}[i] == ENABLE_HIGH_{index}[i] || "
                  f"(RESET_USED_{index}[i] && reset_{index}[i] == RESET_HIGH_{index}[i]))",
-                 f"        loads_{index}[i] <= loads_{index}[i] + 1;",
+                 f"          loads_{index}[i] <= loads_{index}[i] + 1;",
+                 "    end",
                  "  end", ""]
         final += [f"    for (int i = 0; i < {count}; i++)",
                   f'      $fdisplay(file, "{index} %0d %0d %0d %0d", i, ENABLE_NET_{index}[i], cycles_{index}, loads_{index}[i]);']
+    final += [f'    $fdisplay(file, "{index} unknown %0d", unknown_{index});' for index in range(len(domains))]
+
+    # Edges after which a bank holds another word. At an edge the word still
+    # shows what the previous edge loaded, so it is compared with the word
+    # sampled at that edge.
+    position = {id(part): number for number, part in enumerate(parts)}
+    for index, clock in enumerate(clocks):
+        members = [part for part in parts if part.bank.clock == clock]
+        width = sum(len(part.bits) for part in members)
+        body += [f"  logic [{width - 1}:0] last_word_{index};",
+                 f"  longint unsigned word_edges_{index} = 0;",
+                 f"  longint unsigned changes_{index} [{len(members)}];",
+                 f"  initial for (int i = 0; i < {len(members)}; i++) changes_{index}[i] = 0;",
+                 f"  always @(posedge word_clock_{index}) begin",
+                 f"    if (word_clock_{index} === 1'b1) begin",
+                 f"      word_edges_{index} <= word_edges_{index} + 1;",
+                 f"      last_word_{index} <= word_{index};"]
+        offset = 0
+        for member, part in enumerate(members):
+            top = offset + len(part.bits) - 1
+            body.append(f"      if (word_edges_{index} != 0 && word_{index}[{top}:{offset}] !== last_word_{index}[{top}:{offset}]) "
+                        f"changes_{index}[{member}] <= changes_{index}[{member}] + 1;")
+            final.append(f'    $fdisplay(file, "change {position[id(part)]} %0d %0d", word_edges_{index}, changes_{index}[{member}]);')
+            offset = top + 1
+        body += ["    end", "  end", ""]
     final += ["    $fclose(file);", "  end"]
     lines += body + final + ["", "endmodule", "", "bind tfe power_probe_counter u_power_probe ("]
-    lines.append(",\n".join(f"  .{kind}_{index}(power_probe_{kind}_{index})"
-                            for index in range(len(domains)) for kind in ("clock", "enable", "reset")))
+    lines.append(",\n".join([f"  .{kind}_{index}(power_probe_{kind}_{index})"
+                              for index in range(len(domains)) for kind in ("clock", "enable", "reset")]
+                             + [f"  .{kind}_{index}(power_probe_{kind}_{index})"
+                                for index in range(len(clocks)) for kind in ("word_clock", "word")]))
     lines.append(");")
     Path(probed_path).write_text(json.dumps(design))
     Path(counter_path).write_text("\n".join(lines) + "\n")
     print(f"power_analysis probes: {len(banks)} banks, "
-          f"{sum(bank.enable is not None for bank in banks)} with an enable, in {len(domains)} clock domains")
+          f"{sum(bank.enable is not None for bank in banks)} with an enable, in {len(domains)} clock domains; "
+          f"word changes of {len(parts)} parts in {len(clocks)} clock domains")
 
 
 def read_counts(path, banks):
-    """Cycles of each domain's clock and cycles with the load condition true, per bank with an enable"""
+    """Cycles of each domain's clock and cycles with the load condition true, per bank with an enable, and
+    the edges after which each bank holds another word"""
     domains = sorted({bank.clock for bank in banks if bank.enable is not None})
     expected = {}
     for index, clock in enumerate(domains):
@@ -218,9 +290,25 @@ def read_counts(path, banks):
         lines = Path(path).read_text().splitlines()
     except OSError as error:
         raise Failure(f"cannot read {path}: {error.strerror}")
+    parts = parts_of(banks)
     seen = set()
+    unknown = {}
+    changed = set()
     for number, line in enumerate(lines, 1):
         fields = line.split()
+        if len(fields) == 3 and fields[1] == "unknown" and fields[0].isdigit() and fields[2].isdigit():
+            if int(fields[0]) >= len(domains):
+                raise Failure(f"{path}:{number}: no clock domain {fields[0]}")
+            unknown[domains[int(fields[0])]] = int(fields[2])
+            continue
+        if len(fields) == 4 and fields[0] == "change" and all(field.isdigit() for field in fields[1:]):
+            position, edges, changes = map(int, fields[1:])
+            if position >= len(parts) or changes > edges:
+                raise Failure(f"{path}:{number}: no part {position} or {changes} changes in {edges} edges")
+            parts[position].edges = edges
+            parts[position].changes = changes
+            changed.add(position)
+            continue
         if len(fields) != 5 or not all(field.isdigit() for field in fields):
             raise Failure(f"{path}:{number}: unparsed line {line!r}")
         domain, position, enable, cycles, loads = map(int, fields)
@@ -236,6 +324,11 @@ def read_counts(path, banks):
     missing = set(expected) - seen
     if missing:
         raise Failure(f"{path}: no count for {len(missing)} banks, e.g. {expected[min(missing)].name}")
+    if len(unknown) != len(domains):
+        raise Failure(f"{path}: no count of unknown clock edges for {len(domains) - len(unknown)} clock domains")
+    if len(changed) != len(parts):
+        raise Failure(f"{path}: no count of word changes for {len(parts) - len(changed)} parts of banks")
+    return unknown, parts
 
 
 # Netlist flops to RTL register bits
@@ -264,6 +357,7 @@ def match_flops(flops, module, banks, names):
         return net["bits"][index] if 0 <= index < len(net["bits"]) else None
 
     found = {}
+    bits = {}
     constant = []
     for flop in flops:
         match = FLOP_NAME.match(flop)
@@ -295,7 +389,8 @@ def match_flops(flops, module, banks, names):
         if bank is None:
             raise Failure(f"flop {flop}: bit {bit} of {register} is no register output in the RTL")
         found[flop] = bank
-    return found, constant
+        bits[flop] = bit
+    return found, constant, bits
 
 
 # Sign-off run
@@ -433,7 +528,7 @@ def analyse(arguments):
     masters = unit_area.read_lefs(arguments.lef)
     design = unit_area.read_def(str(layout))
     _, module, banks, names = read_banks(arguments.banks)
-    read_counts(arguments.counts, banks)
+    unknown_edges, parts = read_counts(arguments.counts, banks)
 
     # Units of this report split lanes from interpolators, so the cone
     # attribution of the area table runs on this report's own unit list.
@@ -509,7 +604,7 @@ def analyse(arguments):
     # Flops of each bank
     # Spare flops for metal-only changes belong to no register of the RTL
     spares = [flop for flop in flops if unit_area.SPARE.match(flop)]
-    found, constant = match_flops([flop for flop in flops if flop not in spares], module, banks, names)
+    found, constant, bit_of_flop = match_flops([flop for flop in flops if flop not in spares], module, banks, names)
     members = defaultdict(list)
     for flop, bank in found.items():
         members[id(bank)].append(flop)
@@ -534,9 +629,11 @@ def analyse(arguments):
             head = bank.enable_name.split(" | ")[0]
             bank.enable_name = f"{head} | {local(bank.reset, bank.reset_high) or bank.enable_name.split(' | ')[1]}"
     domain_cycles = {}
+    domain_unknown = {}
     for bank in banks:
         if bank.enable is not None:
             domain_cycles[bank.domain] = bank.cycles
+            domain_unknown[bank.domain] = unknown_edges[bank.clock]
     core_cycles = domain_cycles.get("clk_core")
     if core_cycles is None:
         raise Failure("no bank on clk_core counted")
@@ -575,6 +672,33 @@ def analyse(arguments):
                         "duty": duty, "cost": cost, "saving": saving, "clock rate": domain_rate / (2 * CLOCK_HZ)})
     if sum(len(result["flops"]) for result in results) + len(constant) + len(spares) != len(flops):
         raise Failure("flops of the banks do not add up to the flops of the layout")
+
+    # Clock power of each part and the most that an enable could save, one
+    # that clocks the part only on the edges after which its word changes
+    part_of_bit = {bit: part for part in parts for bit in part.bits}
+    flops_of_part = defaultdict(list)
+    for flop, bit in bit_of_flop.items():
+        flops_of_part[id(part_of_bit[bit])].append(flop)
+    part_results = []
+    for part in parts:
+        flops_of = flops_of_part.get(id(part), [])
+        if not flops_of:
+            continue
+        registers = Counter(FLOP_NAME.match(flop).group(1) for flop in flops_of)
+        top, _ = registers.most_common(1)[0]
+        name = top if len(registers) == 1 else f"{top} +{len(registers) - 1}"
+        domain_rate = rate(rates, f"{flops_of[0]}.CLK")
+        scale = domain_rate / gate_clock
+        clocked = sum(clock_pin[flop] + leaf_share[flop] for flop in flops_of)
+        changes = max(rate(rates, f"{flop}.QN") for flop in flops_of) / (domain_rate / 2) if domain_rate else 0.0
+        # A word whose loads stay unknown in the four-state run changes in none
+        # of its edges there, so the flops' toggles in the sign-off's activity
+        # bound it from below as well.
+        word = max(part.changes / part.edges if part.edges else 0.0, changes)
+        cost = reference[1] * scale + reference[2] + reference[3] + upper_per_leaf * scale
+        part_results.append({"name": name, "part": part, "flops": flops_of, "unit": part.unit or unit_of(flops_of[0]),
+                             "clocked": clocked, "word": word, "cost": cost,
+                             "bound": clocked * (1 - word) - cost, "clock rate": domain_rate / (2 * CLOCK_HZ)})
     unmatched_bits = sum(len(bank.bits) for bank in banks if id(bank) not in members)
     levels = Counter()
     level_power = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
@@ -598,6 +722,7 @@ def analyse(arguments):
             "levels": level_power, "flops": flops, "banks": banks, "unmatched bits": unmatched_bits,
             "cone counts": cone_counts, "gate": reference, "gate clock": gate_clock,
             "upper per leaf": upper_per_leaf, "lowest margin": lowest_margin, "leaves": len(leaves), "domain cycles": domain_cycles,
+            "domain unknown": domain_unknown, "parts": part_results,
             "clock pin total": sum(clock_pin.values()), "leaf total": sum(power[name][4] for name in leaves),
             "sinks per leaf": sum(len(sinks[name]) for name in leaves) / len(leaves)}
 
@@ -667,6 +792,29 @@ def render(result, arguments):
     lines.append(unit_area.table(["Bank", "Clock", "Flops", "Enable", "Duty", "Flops mW", "Clocked mW",
                                   "Gate mW", "Saving mW"], body, "llrlrrrrr"))
     lines.append("")
+
+    # Clock power by bank
+    own = figures["power_mw"] - figures["macro_power_mw"]
+    ordered = sorted(result["parts"], key=lambda entry: -entry["clocked"])
+    body = []
+    for entry in ordered[:arguments.top_clocked]:
+        bank = entry["part"].bank
+        body.append([entry["name"], entry["unit"], bank.domain, f"{len(entry['flops'])}",
+                     f"{entry['clock rate']:.4f}", f"{bank.duty:.4f}" if bank.enable is not None else "none",
+                     f"{entry['word']:.4f}", f"{entry['clocked']:.4f}", f"{100 * entry['clocked'] / own:.1f}",
+                     f"{max(entry['bound'], 0.0):.4f}"])
+    clocked_total = sum(entry["clocked"] for entry in ordered)
+    body.append([f"total of {len(ordered)}", "", "", f"{sum(len(entry['flops']) for entry in ordered)}", "", "", "",
+                 f"{clocked_total:.4f}", f"{100 * clocked_total / own:.1f}",
+                 f"{sum(max(entry['bound'], 0.0) for entry in ordered):.4f}"])
+    lines.append(f"Register banks by clock power, first {arguments.top_clocked} of {len(ordered)}, a bank without an "
+                 f"enable split by unit. Edges are the bank's clock edges per clk_core cycle, changes the share of "
+                 f"them after which its word differs, own % is of the {own:.3f} mW outside the SRAMs, and the bound "
+                 f"is clocked mW x (1 - changes) less one gate, the most that a gate or a tighter enable could save")
+    lines.append("")
+    lines.append(unit_area.table(["Bank", "Unit", "Clock", "Flops", "Edges", "Duty", "Changes", "Clocked mW",
+                                  "Own %", "Bound mW"], body, "lllrrrrrrr"))
+    lines.append("")
     plain = [entry for entry in result["results"] if entry["bank"].enable is None]
     lines.append(f"Banks with an enable: {len(candidates)} with {sum(len(e['flops']) for e in candidates)} flops, "
                  f"{sum(e['power'] for e in candidates):.3f} mW in their flops. Registers without one: "
@@ -679,6 +827,9 @@ def render(result, arguments):
     lines.append(f"RTL register bits with no flop in the layout (removed by synthesis): {result['unmatched bits']}")
     lines.append(f"Clock cycles of each domain in the simulation: "
                  + ", ".join(f"{domain} {cycles}" for domain, cycles in sorted(result["domain cycles"].items())))
+    unknown = sorted((domain, count) for domain, count in result["domain unknown"].items() if count)
+    lines.append("Edges to an unknown level, left out of the cycles and loads: "
+                 + (", ".join(f"{domain} {count}" for domain, count in unknown) if unknown else "none"))
     gate = result["gate"]
     lines.append(f"Gate cost: {arguments.gate} ({gate[0]}) {gate[4] * 1e3:.3f} uW at {result['gate clock']:.4g} "
                  f"toggles/s on CLK, internal part scaled to the bank's clock, plus "
@@ -706,6 +857,17 @@ def write_banks(result, path):
                          f"{entry['leaves']:.6f}\t{entry['cost']:.6f}\t{entry['saving']:.6f}\n")
 
 
+def write_parts(result, path):
+    with open(path, "w") as handle:
+        handle.write("bank\tunit\tclock\tflops\tedges\tduty\tchanges\tclocked_mw\tgate_mw\tbound_mw\n")
+        for entry in sorted(result["parts"], key=lambda entry: -entry["clocked"]):
+            bank = entry["part"].bank
+            duty = f"{bank.duty:.6f}" if bank.enable is not None else "none"
+            handle.write(f"{entry['name']}\t{entry['unit']}\t{bank.domain}\t{len(entry['flops'])}\t"
+                         f"{entry['clock rate']:.6f}\t{duty}\t{entry['word']:.6f}\t{entry['clocked']:.6f}\t"
+                         f"{entry['cost']:.6f}\t{entry['bound']:.6f}\n")
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     commands = parser.add_subparsers(dest="command", required=True)
@@ -721,6 +883,7 @@ def main():
     report.add_argument("--lanes", type=int, required=True)
     report.add_argument("--gate", default="u_stream_clock_gate.u_icg", help="clock gate whose power a new one costs")
     report.add_argument("--top", type=int, default=40, help="banks in the table")
+    report.add_argument("--top-clocked", type=int, default=25, help="banks in the table by clock power")
     report.add_argument("--out", required=True, help="folder of the report and the bank list")
     report.add_argument("--units-only", action="store_true", help="power by unit alone, without banks or tree levels")
     arguments = parser.parse_args()
@@ -733,6 +896,7 @@ def main():
             Path(arguments.out).mkdir(parents=True, exist_ok=True)
             if not arguments.units_only:
                 write_banks(result, Path(arguments.out) / "banks.tsv")
+                write_parts(result, Path(arguments.out) / "clocked.tsv")
             (Path(arguments.out) / "power.rst").write_text(text)
             print(text, end="")
     except (Failure, unit_area.Failure, power_groups.Failure) as failure:

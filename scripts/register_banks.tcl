@@ -3,6 +3,10 @@ set lanes $::env(BANKS_LANES)
 set out $::env(BANKS_OUT)
 set files $::env(BANKS_FILES)
 set models $::env(BANKS_MODELS)
+set defines {}
+if {[info exists ::env(BANKS_DEFINES)]} {
+    foreach name $::env(BANKS_DEFINES) { lappend defines -D $name }
+}
 
 # Ports of the clock-gate cell
 set stub [open $out/icg_ports.v w]
@@ -11,7 +15,7 @@ close $stub
 
 # The SRAMs and the clock-gate cell stay as instances, so that their storage
 # is not counted as registers and the simulation uses the kit's models.
-yosys read_slang --ignore-assertions -D TFE_LANES=$lanes --top tfe \
+yosys read_slang --ignore-assertions -D TFE_LANES=$lanes {*}$defines --top tfe \
     --blackboxed-module fakeram_256x128 --blackboxed-module fakeram7_64x256 \
     --blackboxed-module ICGx1_ASAP7_75t_R {*}$models $out/icg_ports.v {*}$files
 yosys hierarchy -top tfe
