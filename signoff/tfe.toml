@@ -48,8 +48,9 @@ max = 149.1
 
 # spare cells take the identification read; every cell, its place and the fill
 # stay, and only the wires of the patched nets change. Those nets are routed
-# again whole, on M2 and M3, so their old wires leave V1 to M7.
+# again whole, on M2 and M3, so their old wires leave V1 to M7; the check
+# counts a via with its lower layer, so M1 holds the new vias on their pins.
 [frozen]
 start = "build/flow/lanes$lanes/base.def"
 keep = ["base_layers", "pins", "pin_order", "outline", "clock_tree"]
-layers = ["M1", "M8", "M9", "V7", "V8"]
+layers = ["M8", "M9", "V7", "V8"]
