@@ -6,11 +6,58 @@ The TFE is one flat hard block, 227.502 by 151.2 um, with one clock
 seven SRAMs stand in a band along the north edge and all signal pins are on
 the west, east and south edges. The cluster places 16 copies of it on the
 clock spine. These notes give what the cluster needs to place, route, time
-and power the block in release 1.2. The ports and their protocols are
+and power the block in release 1.3. The ports and their protocols are
 specified in the TFE interface document.
 
-Changes from release 1.1
+Changes from release 1.2
 ------------------------
+
+Release 1.3 is a metal-only change of release 1.2. A read of target 8 now
+returns a build identification word with status 0 (TFE interface, section
+Build identification): ``64'h0000_0000_1001_1206`` at LANES 6 and
+``64'h0000_0000_1001_1208`` at LANES 8, that is the lane count, base-layer
+revision 1.2, metal revision 1 and word format 1. The controller should
+read target 8 once after reset and take the lane count from bits [7:0]
+before it sends PRACH requests, because the request check, the hypotheses
+of a pass and the peak lane depend on it. A block that answers target 8
+with status 2 is release 1.0, 1.1 or 1.2, whose lane count the controller
+must take from the SoC's own build description.
+
+Every cell of release 1.2, its place and orientation, and the fill stay, and
+so do the ports, pins, outline, supply pins, SRAMs, constraints, port
+budgets, the clock tree and the abstract. Spare cells carry the new logic
+(20 at LANES 6, 22 at LANES 8, see `Spare cells`_), and the wires of the
+nets whose pins changed were routed again on Metal2 and Metal3. The change
+touches 12 masks at LANES 6 (V1 to M7) and 10 at LANES 8 (V1 to M6). The
+cluster must read the new netlist, GDS, SPEF and timing models; the
+abstract is unchanged.
+
+==========================================  ================  ================
+Figure, LANES 6 / LANES 8                   Release 1.2       Release 1.3
+==========================================  ================  ================
+setup at SS, worst endpoint                 30.7 / 23.8 ps    30.7 / 23.8 ps
+hold at FF, worst endpoint                  9.0 / 8.7 ps      9.2 / 8.7 ps
+clock insertion inside the block, SS        275.4 / 270.0 ps  275.3 / 270.1 ps
+skew inside the block, SS                   46.9 / 57.2 ps    46.9 / 57.3 ps
+power, workload at SS                       50.61 / 51.15 mW  50.61 / 51.15 mW
+own power (clock tree, registers, logic)    7.86 / 8.41 mW    7.86 / 8.41 mW
+cells in the routed block                   50,312 / 52,832   50,312 / 52,832
+spare cells in use                          0 / 0             20 / 22
+read target 8                               status 2, zero    status 0, the word
+==========================================  ================  ================
+
+Release 1.3's figures come from its sign-off runs tfe-lanes6 and tfe-lanes8
+at commit 6a76eee (routed DEF sha256 ec2defc2 and a968c6da), both SIGNOFF
+PASS with every own check passing; the metal-only change record compares
+every main figure with release 1.2's. The sections further down give
+release 1.2's figures from its runs (tfe-lanes6 and tfe-lanes8 at 17548bb)
+unless they name release 1.3; release 1.3 differs from that layout only in
+the patch's spares and nets, and its runs gave the figures of the table
+above. The timing models of release 1.3 agree with flat timing of
+its routed block within 0.5 ps at both lane counts.
+
+Changes from release 1.1 to 1.2
+-------------------------------
 
 Release 1.2 gates the clocks of 81 register banks inside the block (7,069 of
 the 12,069 flops at LANES 6) to save power. Its ports, pins, outline, supply
@@ -63,9 +110,9 @@ shape, and on the views of the two runs below it printed::
 
     pass abstracts: outline, 210 pins (22 supply shapes) and obstructions equal
 
-Nothing at the ports reads the lane count back, so the controller must know
-which build it talks to. The TFE interface document lists the results that
-depend on it. Inside the block the two builds differ in their cells and in
+The controller must know which build it talks to, and from release 1.3 it
+reads the lane count from read target 8. The TFE interface document lists
+the results that depend on it. Inside the block the two builds differ in their cells and in
 the clock tree that reaches them, and so in the port timing, the power, the
 scan chains, the spare cells and the IR drop. These notes give each such
 figure for both builds.
@@ -762,7 +809,28 @@ cells       476      578
 
 The grid pitch is 25.0 um at LANES 6 and 24.2 um at LANES 8, and the spare
 cells are 0.96% and 1.11% of the other cells of the routed blocks of runs
-tfe-lanes6 and tfe-lanes8. No spare is in use in either.
+tfe-lanes6 and tfe-lanes8.
+
+Release 1.3's build identification uses 20 spares at LANES 6 and 22 at
+LANES 8, all in the east and north-east regions, next to the ingress's
+configuration registers and the state port's reply registers. No spare flop
+is in use. ``make spare-cells`` gives for each group the free and the held
+cells of each kind; by region:
+
+==========  ===========  ===========  ===========  ===========
+Region      Used, L6     Free, L6     Used, L8     Free, L8
+==========  ===========  ===========  ===========  ===========
+east        9            93           9            93
+north-east  11           57           13           55
+others      0            306          0            408
+==========  ===========  ===========  ===========  ===========
+
+At LANES 6 groups 18, 24 and 26 (north-east and east) have run out of
+NAND2 (18 also of NOR2, 26 of AO22), at LANES 8 groups 25, 32 and 33 (32 of
+inverters, NAND2 and AO22, 25 of NAND2, 33 of AO22). Every other group is
+whole. The metal-only change record lists each spare that the change took
+and the metal revision's tie pins, which a later change moves to set a new
+revision.
 
 A metal-only change uses a spare by lifting the inputs that it needs off the
 tie and wiring them and the output to their nets by new metal, so no cell

@@ -832,18 +832,13 @@ Metal revision
 Release 1.3 keeps release 1.2's base layers, so every gate that it needs is
 a spare cell wired in by new metal (TFE integration notes, section Spare
 cells). Each bit of the metal revision is driven by a spare gate of its own
-whose constant input is tied to one of two nets of its group. The group's
-``TIELOx1`` gives the tie-low net for a 0, and one of the group's spare
-inverters on that net gives a tie-high net for a 1.
-
-=====  =========================  ==========================
-Bit    Revision 1 (release 1.3)   Revision 2, for example
-=====  =========================  ==========================
-16     tie-high                   tie-low
-17     tie-low                    tie-high
-18     tie-low                    tie-low
-19     tie-low                    tie-low
-=====  =========================  ==========================
+with one tied input, on the tie-low net of the gate's spare group or on the
+patch's tie-high net, a spare inverter on a tie-low net. Which tie gives a 1
+depends on the gate: an AO22 or an AOI21 with its inverter takes the select
+with the tie, so tie-high gives a 1, while an OAI21 that stands in for the
+inverter driving the old value takes the inverted select with the inverted
+tie, so tie-low gives a 1. The metal-only change record lists each bit's
+gate and tie at both lane counts.
 
 A later metal-only change on the same base sets its revision by moving these
 tie connections alone, so no cell moves and no other wire of the word

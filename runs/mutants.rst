@@ -122,3 +122,13 @@ shared next-field compare, ``state[0]`` stuck at 0       12 of 12  12 of 12
 ``prefetch_user`` enable, ``next_found`` stuck at 1      12 of 12  12 of 12
 ``prefetch_user`` enable, ``next_found`` stuck at 0      0 of 12   not run
 =======================================================  ========  ========
+
+Release 1.3 with the build identification
+-----------------------------------------
+
+The mutants check of the sign-off runs tfe-lanes6 and tfe-lanes8 of release
+1.3 drew from the RTL with the identification read and caught 27 of 30 (17
+of 20 in control) at LANES 6 and 27 of 30 (16 of 20) at LANES 8, as release
+1.2 did. The survivors are the six and seven of release 1.2 above, and none
+lies in the lines that the identification changed in the ingress and the
+state port.

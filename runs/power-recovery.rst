@@ -266,9 +266,12 @@ that it makes, in the loop filter behind the post gate::
 
 The check compares a flop's toggles in the sign-off's activity with its
 bank's load duty counted in the simulation, per edge of the bank's own clock.
-We suspect that behind two gates in series the two sides no longer count
-the same edges, but the cause was not run down, so the bank table after the
-gates is not given.
+We suspected that behind two gates in series the two sides no longer count
+the same edges, but the cause was not run down here, so the bank table after
+the gates is not given. The metal-only change record (section Findings of
+the review of release 1.2) found the cause, a counter without reset that
+feeds its own gate's enable, mended the analysis and gives the bank table
+and power by unit on the release layouts.
 The workload run itself passes in the project's simulator at both lane counts
 (483,581 cycles, no mismatch). Spare flops are counted in "other". Each
 figure is the unit's registers, logic and its share of the clock leaves, in
@@ -427,7 +430,9 @@ What stays open
   limit and cannot be taken out. The 316 ties hold the D pins of flops that
   load a constant (214 interpolator product bits, 47 bits of the state
   port's reply header, 48 in the loop filter's words and 7 in the sample
-  reader), which would go only with those flops in the RTL. Scan stitching
+  reader), which would go only with those flops in the RTL. (The metal-only
+  change record counts 317 such flops: a 48th reply header bit stays on
+  synthesis's own tie.) Scan stitching
   across gated branches cost 602 hold buffers in gated-l6-3, before the
   chains kept each clock net together, 75 at a 5 ps margin and 388 at the
   release's 11 and 12 ps. It is the largest hold class, ahead of the capture

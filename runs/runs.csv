@@ -45,3 +45,7 @@ release-1.2-lanes6,6,final,30.7,0.0,5625.4,9.0,0,0,50312,8106.0,dadd0c6,"make si
 release-1.2-lanes8,8,final,23.8,0.0,5606.3,8.7,0,0,52832,8496.2,dadd0c6,"make signoff LANES=8 from the same clone: SIGNOFF PASS, own checks pass",release-1.2.rst
 release-1.2-lanes6-bars,6,final,30.7,0.0,5625.4,9.0,0,0,50312,8106.0,dadd0c6,"signoff --release on the release build: SIGNOFF PASS",release-1.2.rst
 release-1.2-lanes8-bars,8,final,23.8,0.0,5606.3,8.7,0,0,52832,8496.2,dadd0c6,"signoff -D lanes=8 --release on the release build: SIGNOFF PASS",release-1.2.rst
+dry-lanes6,6,final,30.7,0.0,5625.4,9.2,0,0,50312,8106.0,566d8d4,"make signoff from a clone, patched nets routed whole: SIGNOFF FAIL, frozen (M4 to M7 listed as kept) and electrical (367 ps slew at SS on the select buffer's input, a NOR2xp33 driving 50 um)",metal-eco.rst
+record1-lanes6,6,final,30.7,0.0,5625.9,9.2,0,0,50312,8106.0,a71cb88,"make signoff SIGNOFF_ARGS=--record, stopped after frozen failed: 48 new Metal1-Metal2 vias counted under M1",metal-eco.rst
+tfe-lanes6,6,final,30.7,0.0,5625.9,9.2,0,0,50312,8106.0,6a76eee,"release 1.3, make signoff SIGNOFF_ARGS=--record: SIGNOFF PASS, frozen pass (0 cells added or moved, 50 nets rerouted, 12 masks), own checks pass",metal-eco.rst
+tfe-lanes8,8,final,23.8,0.0,5605.7,8.7,0,0,52832,8496.2,6a76eee,"release 1.3, make signoff LANES=8 SIGNOFF_ARGS=--record: SIGNOFF PASS, frozen pass (0 cells added or moved, 45 nets rerouted, 10 masks), own checks pass",metal-eco.rst

@@ -10,7 +10,9 @@ flat ASAP7 block clocked by `clk_core` at 1105.92 MHz (904.2 ps), with seven
 SRAM macros. It is built with six correlator lanes (`LANES` = 6, release 1.0
 and the default) or eight (the derivative, `make ... LANES=8`), in the same
 outline and with the same pins, so that either drops into the same instance
-slot.
+slot. From release 1.3 a read of target 8 returns a build identification
+word (lane count, base-layer and metal revision), added as a metal-only
+change of release 1.2's layout (`runs/metal-eco.rst`).
 
 ![Placed block, LANES 6 (run tfe-lanes6, stage place): standard cells coloured by unit, SRAM macros along the north edge, clock gates and spare cells marked](doc/floorplan-lanes6.png)
 
@@ -45,29 +47,33 @@ spare cells, so its figures differ from both earlier releases.
 
 ## Targets
 
-Both lane counts pass the sign-off command at the head (SIGNOFF PASS, runs
-tfe-lanes6 and tfe-lanes8, recorded in `runs/signoff.csv`) and the project's
-own checks. Since release 1.1 the register banks have clock gates of their
-own, the layout flow repairs to margins with a stated reason, hangs each
-SRAM clock on the tree against its writers, keeps the flops of one clock
-net together in the scan chains and places spare cells for metal-only
-changes (`runs/power-recovery.rst`). The table gives each target of the
-specification against the measured figure of each build and the run or
-check that gave it.
+Both lane counts of release 1.3 pass the sign-off command at the head
+(SIGNOFF PASS, runs tfe-lanes6 and tfe-lanes8 at 6a76eee, recorded in
+`runs/signoff.csv`) and the project's own checks. Release 1.3 is a
+metal-only change of release 1.2's layout (`runs/metal-eco.rst`); release
+1.2 gave the register banks clock gates of their own, repair margins with a
+stated reason, SRAM clocks hung on the tree against their writers, scan
+chains that keep the flops of one clock net together and spare cells for
+metal-only changes (`runs/power-recovery.rst`). The table gives each target
+of the specification against the measured figure of each build and the run
+or check that gave it.
 
 | Target | Limit | LANES 6 | LANES 8 | Run |
 |---|---|---|---|---|
-| Setup, func, SS (904.2 ps, 27 ps uncertainty, 5% OCV) | WNS >= 0 | +30.7 ps (TT +221.7, FF +265.4) | +23.8 ps (TT +186.3, FF +239.1) | tfe-lanes6, tfe-lanes8 |
-| Setup, shift, SS (10 ns) | WNS >= 0 | +5,625.4 ps | +5,606.3 ps | tfe-lanes6, tfe-lanes8 |
-| Hold, FF (8 ps uncertainty) | WNS >= 0, and 6 ps kept for flat timing at the top | +9.0 ps (SS +28.8, TT +18.7) | +8.7 ps (SS +25.4, TT +18.0) | tfe-lanes6, tfe-lanes8 |
+| Setup, func, SS (904.2 ps, 27 ps uncertainty, 5% OCV) | WNS >= 0 | +30.7 ps (TT +221.7, FF +265.5) | +23.8 ps (TT +186.0, FF +239.7) | tfe-lanes6, tfe-lanes8 |
+| Setup, shift, SS (10 ns) | WNS >= 0 | +5,625.9 ps | +5,605.7 ps | tfe-lanes6, tfe-lanes8 |
+| Hold, FF (8 ps uncertainty) | WNS >= 0, and 6 ps kept for flat timing at the top | +9.2 ps (SS +28.8, TT +18.7) | +8.7 ps (SS +25.1, TT +17.9) | tfe-lanes6, tfe-lanes8 |
+| Metal-only change of release 1.2 | every cell, place and the fill kept; base layers, pins, pin order, outline and clock tree frozen | pass: 0 cells added, removed, resized or moved, 50 nets routed again, 20 spares used, 12 masks (V1 to M7) | pass: the same with 45 nets, 22 spares, 10 masks (V1 to M6) | tfe-lanes6, tfe-lanes8 (frozen), `make mask-diff` |
+| Build identification, read target 8 | status 0 and the word | 64'h0000_0000_1001_1206 | 64'h0000_0000_1001_1208 | tfe-lanes6, tfe-lanes8, test=config_traffic |
+| Paths through the patch's spare cells | met | +83.1 ps setup at SS, +61.3 ps hold at FF | +102.8 ps setup at SS, +60.1 ps hold at FF | `make closure-paths` |
 | NCO phase accumulate in one cycle, no exception | met | +63.6 ps setup at SS, +39.6 ps hold at FF | +60.3 ps setup at SS, +28.9 ps hold at FF | `make closure-paths` |
 | Each lane's accumulate with reload in one cycle, no exception | met | worst lane +67.5 ps setup at SS, +28.7 ps hold at FF | worst lane +58.2 ps setup at SS, +33.6 ps hold at FF | `make closure-paths` |
 | Sample broadcast and replica bank mux (known risks) | met | +304.2 ps setup at SS, +15.3 ps hold at FF, worst hops | +310.7 ps setup at SS, +11.4 ps hold at FF, worst hops | `make closure-paths` |
-| Clock gate enables (83 gates) | met | +42.2 ps setup at SS, +80.5 ps hold at FF, worst gate | +50.4 ps setup at SS, +87.4 ps hold at FF, worst gate | `make closure-paths` |
+| Clock gate enables (83 gates) | met | +42.1 ps setup at SS, +80.5 ps hold at FF, worst gate | +50.4 ps setup at SS, +87.4 ps hold at FF, worst gate | `make closure-paths` |
 | One user's DMRS job (`bench_user_cycles`) | 560 cycles | 519 | 519 | tfe-lanes6, tfe-lanes8, test=workload |
 | 64 users in one symbol (`bench_symbol_cycles`) | 39,456 cycles | 33,540 | 33,582 | tfe-lanes6, tfe-lanes8, test=workload |
-| Insertion delay, clock pin to every flop and SRAM | 350 ps | 275.4 ps at SS, 211.3 at TT, 176.2 at FF | 270.0 ps at SS, 209.9 at TT, 179.9 at FF | `make clock-check` |
-| Clock skew | 80 ps | 46.9 ps at SS, 35.1 at TT, 27.6 at FF | 57.2 ps at SS, 42.3 at TT, 36.5 at FF | `make clock-check` |
+| Insertion delay, clock pin to every flop and SRAM | 350 ps | 275.3 ps at SS, 211.3 at TT, 176.2 at FF | 270.1 ps at SS, 209.9 at TT, 179.9 at FF | `make clock-check` |
+| Clock skew | 80 ps | 46.9 ps at SS, 35.1 at TT, 27.6 at FF | 57.3 ps at SS, 42.3 at TT, 36.5 at FF | `make clock-check` |
 | Clock slew at the registers (sign-off limit at TT) | 60 ps | 35.2 ps | 34.7 ps | tfe-lanes6, tfe-lanes8 |
 | SLVT share | at most 25% of cells | 6.9% | 6.9% | `make slvt-check` |
 | Static IR drop, SRAMs at 3 mW | 2% per rail | 1.29% | 1.39% | tfe-lanes6, tfe-lanes8 |
@@ -79,7 +85,7 @@ check that gave it.
 | Outline | about 1.5:1, long side east-west | core 225.342 x 149.040 um (1.51:1), die 34,398 um2 (goal at most 34,400) | the same | tfe-lanes6, tfe-lanes8 |
 | Pins | ingress west, egress east, scan south, clock at the southwest corner | as stated | the same pins, abstracts equal | `make layout-check`, `make abstract-check` |
 | Signal layers | M1 to M7, supply on M8 and M9 | as stated | as stated | tfe-lanes6, tfe-lanes8 (routing) |
-| Coverage | 90% of lines and branches | 99.3% and 95.8% | 99.3% and 95.8% | tfe-lanes6, tfe-lanes8 |
+| Coverage | 90% of lines and branches | 99.3% and 95.9% | 99.3% and 95.9% | tfe-lanes6, tfe-lanes8 |
 | Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 17 of 20 | 27 of 30, 16 of 20 | tfe-lanes6, tfe-lanes8 |
 | Scan shift through all 16 chains | every chain intact, balanced within 10% | pass, chains of 754 to 755 | pass, chains of 780 to 781 | `make scan-sim` |
 | Four-state reset, no control output unknown | pass | pass, also from three random starts | pass, also from three random starts | `make reset-sim`, `make reset-sim-random` |
@@ -98,7 +104,7 @@ What stays open:
   out the banks' feedback multiplexers, and the outline cannot change,
   because the SoC's instance slots are fixed.
 - Hold at FF keeps 6 ps beyond the constraints for flat timing at the top
-  (+9.0 and +8.7 ps), which costs 352 and 316 hold buffers more than the
+  (+9.2 and +8.7 ps), which costs 352 and 316 hold buffers more than the
   earlier build of release 1.2 that repaired to 5 ps (+3.7 and +2.6 ps).
   The flow-added cells stay within the aim.
 - The DRC deck reads a sample of the die, so markers outside its windows are
@@ -113,8 +119,15 @@ What stays open:
   testbench is locked, so none got a new run.
 - Data symbols next to a DMRS move the frequency reading by up to 7 Hz in the
   model (specification, section Known properties).
-- Nothing at the ports tells the two builds apart, and a few results depend
-  on the lane count (TFE interface, opening section).
+- The metal-only change routes every net whose pins changed again whole, on
+  Metal2 and Metal3, so the old wires of those nets leave the masks from V1
+  to M7 (12 masks at LANES 6, 10 at LANES 8). Cutting the old
+  wires in place and routing only branches would keep the change to V1, M2,
+  V2 and M3; a trial of that reached a clean route at one lane count at a
+  time but not at both (`runs/metal-eco.rst`).
+- 317 flops load a constant through ties (129 um2 with the ties, 96 uW of
+  clock-pin power at LANES 6). A metal-only change cannot remove them; they
+  are the next full build's area and power item (`runs/metal-eco.rst`).
 
 `make handoff` writes the views for cluster integration into
 `build/handoff/lanes6/` (`LANES=8`: `build/handoff/lanes8/`): GDS, abstract
@@ -131,7 +144,7 @@ the supply grid.
 - `doc/interface.rst`: ports, packets, replies, records, updates, reset and the outcome of requests that meet.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
 - `doc/integration.rst`: the hand-off views, pins, clock, reset, supply, power and scan at the block boundary, for both lane counts.
-- `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`), a record of each run that decided something, among them the power analysis before the clock gates (`runs/power-analysis.rst`), the repair margins (`runs/repair-margins.rst`) and the power and area recovery of release 1.2 (`runs/power-recovery.rst`), and the release records (`runs/release-1.0.rst`, `runs/release-1.1.rst`, `runs/release-1.2.rst`).
+- `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`), a record of each run that decided something, among them the power analysis before the clock gates (`runs/power-analysis.rst`), the repair margins (`runs/repair-margins.rst`), the power and area recovery of release 1.2 (`runs/power-recovery.rst`) and the metal-only change of release 1.3 (`runs/metal-eco.rst`), and the release records (`runs/release-1.0.rst`, `runs/release-1.1.rst`, `runs/release-1.2.rst`, `runs/release-1.3.rst`).
 
 ## Building and testing
 
@@ -142,12 +155,17 @@ The test command, which CI runs on every landing, is
 It runs the model tests, the sign-off command on the RTL and testbench
 (lock, design, bench, coverage and mutants), the flow through global
 placement with its checks, the layout check and its failing copies, the
-equivalence check of the placed netlist against the RTL, and the early
-sign-off on the placed layout, and then for the derivative the lock, design
-and bench checks, the flow through global placement with its checks, the
-equivalence check and the early sign-off. `make signoff` builds the block
-from a clean checkout to GDS and runs the whole sign-off and the project's
-own checks: clock insertion and skew, scan shift, four-state reset from
+equivalence check of the placed netlist against release 1.2's RTL, the
+metal-only patch on the placed layout and on copies with a spare missing
+or already used (`make patch-fails`), and the early sign-off on the placed
+layout, and then for the derivative the lock, design and bench checks, the
+flow through global placement with its checks, the equivalence check, the
+patch's failing copies and the early sign-off. CI does not build the routed
+base of release 1.2 or the patch on it: `make final` does (`make base` for
+the base alone, which stops unless its routed DEF equals release 1.2's).
+`make signoff` builds the block from a clean checkout to GDS, base and
+patch, and runs the whole sign-off and the project's own checks: the
+changed masks, clock insertion and skew, scan shift, four-state reset from
 unknown and from random states, SLVT share, the layout checks, closure
 paths, area by unit, supply current, power by group and the hand-off views
 with their read-back. `make signoff LANES=8` does the same for the
