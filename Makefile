@@ -180,14 +180,14 @@ layout-picture: $(WORK)/final.odb
 		scripts/layout_picture.tcl > $(WORK)/logs/picture.log 2>&1 || { tail -3 $(WORK)/logs/picture.log; exit 1; }
 	convert $(WORK)/layout.png -colors 64 $(LAYOUT_PNG)
 
-# Sign-off: the layout to GDS, the whole sign-off run, then the checks that
-# sign-off leaves to the project. Every check runs, and the target fails if
-# any of them failed.
+# Sign-off: the layout to GDS and the RTL's own netlist (files.synth), the
+# whole sign-off run, then the checks that sign-off leaves to the project.
+# Every check runs, and the target fails if any of them failed.
 SIGNOFF_OUT ?= build/signoff/tfe-lanes$(LANES)
 OWN_CHECKS := mask-diff clock-check scan-sim reset-sim reset-sim-random slvt-check layout-checks closure-paths unit-area \
 	supply-current power-groups handoff-check $(if $(filter 8,$(LANES)),abstract-check)
 SIGNOFF_ARGS ?=
-signoff: $(WORK)/final.gds
+signoff: $(WORK)/final.gds $(WORK)/resynth/tfe.v
 	@mkdir -p $(dir $(SIGNOFF_OUT))
 	@failed=; \
 	signoff run signoff/tfe.toml -D lanes=$(LANES) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(SIGNOFF_OUT).log 2>&1 || failed=" sign-off"; \
