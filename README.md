@@ -32,15 +32,17 @@ The routed blocks are in [doc/layout.png](doc/layout.png) (LANES 6) and
 | 1.1 | 38e459b | 6 and 8 | SIGNOFF PASS at both lane counts, own checks pass, release bars pass | `runs/release-1.1.rst` |
 | 1.2 | dadd0c6 | 6 and 8 | SIGNOFF PASS at both lane counts, own checks pass, release bars pass | `runs/release-1.2.rst` |
 | 1.2, first build | 787684d | 6 and 8 | SIGNOFF PASS at both lane counts, own checks pass, release bars pass; hold repaired to 5 ps, superseded before hand-off | `runs/release-1.2.rst` |
+| 1.3 | 546900d | 6 and 8 | SIGNOFF PASS at both lane counts, record 16 of 16, own checks pass at LANES 6 (LANES 8 as far as they ran), release bars pass at LANES 6 (LANES 8 still running at the record); metal-only change of release 1.2 | `runs/release-1.3.rst` |
 
 Each release is named by its commit, and a fresh clone of that commit
 rebuilds its figures with `make signoff` (and, from 1.1 on, `make signoff LANES=8`).
 The locked testbench holds the bench without its README, so every
 release commit passes the sign-off's lock check (`signoff lock` on fresh
-clones of 0d8fd8f, 38e459b and bb13e7a).
-Release 1.2's fresh-clone runs gave every figure of the table below. Its first build, 787684d, kept 6 ps less hold and was superseded before hand-off.
+clones of 0d8fd8f, 38e459b, bb13e7a and dadd0c6, and the release runs of 546900d).
+Release 1.3's fresh-clone runs gave every figure of the table below; release 1.2's first build, 787684d, kept 6 ps less hold and was superseded before hand-off.
 Release 1.1's figures stand in `runs/signoff.csv` under
-`tfe-lanes6-release-1.1` and `tfe-lanes8-release-1.1`, and release 1.0's
+`tfe-lanes6-release-1.1` and `tfe-lanes8-release-1.1`, release 1.2's under
+`tfe-lanes6-release-1.2` and `tfe-lanes8-release-1.2`, and release 1.0's
 under `tfe`. Release 1.2 differs from 1.1 in its register-bank clock gates,
 the SRAM clock placement, the scan chain order, the repair margins and the
 spare cells, so its figures differ from both earlier releases.
