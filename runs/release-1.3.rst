@@ -13,8 +13,8 @@ of release 1.2.
 Both lane counts were built and signed off from one fresh clone of that
 commit with the installed tools alone, ``make signoff`` and then
 ``make signoff LANES=8``, on 8 threads each (runs release-1.3-lanes6,
-49 minutes 33 seconds, and release-1.3-lanes8, whose sign-off took 23
-minutes). Each build made release 1.2's base
+49 minutes 33 seconds, and release-1.3-lanes8, 57 minutes with its own
+checks, which ran beside the release bars). Each build made release 1.2's base
 from the committed RTL with ``TFE_BASE_1_2``, checked its routed DEF against
 release 1.2's and patched it::
 
@@ -32,13 +32,8 @@ Verdicts::
 
 The record check compared the main figures with ``runs/signoff.csv`` (rows
 tfe-lanes6 and tfe-lanes8, written by the record runs at 6a76eee) and
-passed on all 16 of each. Frozen passed at both (9 of 9 items, 0 cells added, removed, resized or moved). Every own check passed at LANES 6. At LANES 8
-the own checks were still running when this record was written: the
-changed masks, clock check, scan and reset simulations, SLVT share and
-layout checks had printed the record run's lines word for word, and the
-closure paths, area by unit, supply current, power by group, hand-off views
-and the abstract comparison had not yet ended. The record runs passed all
-of them at 6a76eee on the same layouts::
+passed on all 16 of each. Frozen passed at both (9 of 9 items, 0 cells added, removed, resized or moved). Every own check passed at both lane counts, among them the changed masks
+and the abstract comparison::
 
     masks changed: 12 (M2 drawing, V1 drawing, V2 drawing, M3 drawing, V3 drawing, M4 drawing, V4 drawing, M5 drawing, V5 drawing, M6 drawing, V6 drawing, M7 drawing)
     masks changed: 10 (M2 drawing, V1 drawing, V2 drawing, M3 drawing, V3 drawing, M4 drawing, V4 drawing, M5 drawing, V5 drawing, M6 drawing)
@@ -52,10 +47,10 @@ The layout check shows its two listed items open, one at each lane count::
 The release bars (``signoff run signoff/tfe.toml --release``, with
 ``-D lanes=8`` for the derivative) ran on the same builds beside each lane
 count's own checks (runs release-1.3-lanes6-bars and
-release-1.3-lanes8-bars). LANES 6 passed; the LANES 8 bars were still
-running when this record was written::
+release-1.3-lanes8-bars)::
 
     SIGNOFF PASS tfe-lanes6: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS tfe-lanes8: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 A first release run, from a fresh clone of ade508c, stopped at LANES 6 with
 size, equiv, gatesim and record failed: ``make signoff`` built the layout
@@ -72,9 +67,8 @@ Both routed DEFs equal those of the record runs (sha256 ec2defc2 at LANES 6
 and a968c6da at LANES 8), and their bases equal release 1.2's. Of the 91
 figures in each sign-off report, every one equals the record run's except
 the RTL simulation time (28.6 against 29.6 seconds at LANES 6, 36.6 against
-33.1 at LANES 8). The own checks printed the same lines as far as they
-ran, and the LANES 6 closure report is equal apart from the commit named in
-its first line. The
+33.1 at LANES 8). The own checks printed the same lines, and the closure
+reports are equal apart from the commit named in their first line. The
 README's table, ``runs/signoff.csv`` and the run record *Metal-only change:
 build identification* therefore hold for this release as they stand.
 

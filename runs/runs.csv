@@ -51,6 +51,6 @@ tfe-lanes6,6,final,30.7,0.0,5625.9,9.2,0,0,50312,8106.0,6a76eee,"release 1.3, ma
 tfe-lanes8,8,final,23.8,0.0,5605.7,8.7,0,0,52832,8496.2,6a76eee,"release 1.3, make signoff LANES=8 SIGNOFF_ARGS=--record: SIGNOFF PASS, frozen pass (0 cells added or moved, 45 nets rerouted, 10 masks), own checks pass",metal-eco.rst
 release-1.3-first-lanes6,6,final,30.7,0.0,5625.9,9.2,0,0,50312,8106.0,ade508c,"make signoff from a fresh clone: SIGNOFF FAIL, size, equiv, gatesim and record failed because files.synth was not built; layout equal to the record run",release-1.3.rst
 release-1.3-lanes6,6,final,30.7,0.0,5625.9,9.2,0,0,50312,8106.0,546900d,"make signoff from a fresh clone: SIGNOFF PASS, record 16 of 16, frozen pass, own checks pass",release-1.3.rst
-release-1.3-lanes8,8,final,23.8,0.0,5605.7,8.7,0,0,52832,8496.2,546900d,"make signoff LANES=8 from the same clone: SIGNOFF PASS, record 16 of 16, frozen pass, own checks running at the record (those ended passed)",release-1.3.rst
+release-1.3-lanes8,8,final,23.8,0.0,5605.7,8.7,0,0,52832,8496.2,546900d,"make signoff LANES=8 from the same clone: SIGNOFF PASS, record 16 of 16, frozen pass, own checks pass",release-1.3.rst
 release-1.3-lanes6-bars,6,final,30.7,0.0,5625.9,9.2,0,0,50312,8106.0,546900d,"signoff --release on the release build: SIGNOFF PASS",release-1.3.rst
-release-1.3-lanes8-bars,8,final,23.8,0.0,5605.7,8.7,0,0,52832,8496.2,546900d,"signoff -D lanes=8 --release on the release build: running at the record",release-1.3.rst
+release-1.3-lanes8-bars,8,final,23.8,0.0,5605.7,8.7,0,0,52832,8496.2,546900d,"signoff -D lanes=8 --release on the release build: SIGNOFF PASS",release-1.3.rst
