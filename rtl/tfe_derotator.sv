@@ -170,7 +170,18 @@ module tfe_derotator (
   // Phase accumulator
   logic [31:0] phase;
   logic [31:0] freq;
+  logic [31:0] phase_next;
   logic [31:0] x0;
+
+  tfe_adder #(
+    .WIDTH (32)
+  ) u_phase_adder (
+    .a         (phase),
+    .b         (freq),
+    .carry_in  (1'b0),
+    .sum       (phase_next),
+    .carry_out ()
+  );
 
   always_ff @(posedge clk) begin
     if (x_valid) begin
@@ -178,7 +189,7 @@ module tfe_derotator (
         phase <= start_phase;
         freq  <= start_freq;
       end else begin
-        phase <= phase + freq;
+        phase <= phase_next;
       end
     end
     x0 <= {x_q, x_i};

@@ -46,14 +46,18 @@ module tfe_egress (
   logic [3:0]  upd_count_next;
   logic        upd_popped;
   logic        upd_nonempty;
+  logic        upd_several;
   logic        upd_load;
   logic        upd_pop;
 
-  assign upd_nonempty      = upd_write_ptr != upd_read_ptr;
   assign upd_load          = upd_ready | ~upd_valid;
   assign upd_pop           = upd_load & upd_nonempty;
   assign upd_count_next    = upd_count + {3'd0, upd_push} - {3'd0, upd_popped};
   assign upd_reserved_next = upd_reserved + {3'd0, upd_reserve} - {3'd0, upd_push};
+
+  // Emptiness is kept in a register, so that upd_ready meets only that flag on its way to the
+  // pointer and the port register, and the pointer compare runs a cycle ahead.
+  assign upd_several = (upd_write_ptr - upd_read_ptr) > 4'd1;
 
   // One clock gate per entry, open only for the push that writes it
   logic [7:0] upd_entry_enable;
@@ -87,6 +91,7 @@ module tfe_egress (
       upd_count     <= '0;
       upd_reserved  <= '0;
       upd_popped    <= 1'b0;
+      upd_nonempty  <= 1'b0;
       upd_free      <= 4'd8;
       upd_valid     <= 1'b0;
     end else begin
@@ -97,6 +102,7 @@ module tfe_egress (
         upd_read_ptr <= upd_read_ptr + 4'd1;
       end
       upd_popped   <= upd_pop;
+      upd_nonempty <= upd_push | upd_several | (upd_nonempty & ~upd_pop);
       upd_count    <= upd_count_next;
       upd_reserved <= upd_reserved_next;
       upd_free     <= 4'd8 - upd_count_next - upd_reserved_next;
@@ -137,6 +143,7 @@ module tfe_egress (
   logic [1:0]  res_writes;
   logic        res_popped;
   logic        res_nonempty;
+  logic        res_several;
   logic        res_load;
   logic        res_pop;
   logic [4:0]  res_count_next;
@@ -158,7 +165,7 @@ module tfe_egress (
   assign res_writes        = reply_count + {1'b0, rec_push};
   assign res_count_next    = res_count + {3'd0, res_writes} - {4'd0, res_popped};
   assign res_reserved_next = res_reserved + {3'd0, reply_reserve} + {4'd0, rec_reserve} - {3'd0, res_writes};
-  assign res_nonempty      = res_write_ptr != res_read_ptr;
+  assign res_several       = (res_write_ptr - res_read_ptr) > 5'd1;
   assign res_load          = m_axis_tready | ~m_axis_tvalid;
   assign res_pop           = res_load & res_nonempty;
 
@@ -194,6 +201,7 @@ module tfe_egress (
       res_count     <= '0;
       res_reserved  <= '0;
       res_popped    <= 1'b0;
+      res_nonempty  <= 1'b0;
       res_free      <= 5'd16;
       m_axis_tvalid <= 1'b0;
     end else begin
@@ -202,6 +210,7 @@ module tfe_egress (
         res_read_ptr <= res_read_ptr + 5'd1;
       end
       res_popped   <= res_pop;
+      res_nonempty <= (res_writes != 2'd0) | res_several | (res_nonempty & ~res_pop);
       res_count    <= res_count_next;
       res_reserved <= res_reserved_next;
       res_free     <= 5'd16 - res_count_next - res_reserved_next;
@@ -233,6 +242,16 @@ module tfe_egress (
   upd_push_reserved : assert property (
     @(posedge clk) disable iff (rst)
     upd_push |-> (upd_reserved != 4'd0) && (upd_write_ptr != {~upd_read_ptr[3], upd_read_ptr[2:0]})
+  );
+
+  upd_nonempty_exact : assert property (
+    @(posedge clk) disable iff (rst)
+    upd_nonempty == (upd_write_ptr != upd_read_ptr)
+  );
+
+  res_nonempty_exact : assert property (
+    @(posedge clk) disable iff (rst)
+    res_nonempty == (res_write_ptr != res_read_ptr)
   );
 
   res_push_reserved : assert property (

@@ -1,7 +1,8 @@
 // One correlator lane at one delay hypothesis of the grid.
 // Each job selects one interpolator and one replica delay, multiplies by the 2-bit replica and
 // accumulates 512 complex products into saturating 30-bit sums. The accumulator reloads with the
-// first product of the next job in the same cycle, so lanes never idle between users.
+// first product of the next job in the same cycle, so lanes never idle between users. The add is
+// split at the product's width so that it closes in one cycle at the 1,228.8 MHz clock.
 module tfe_lane #(
   parameter int LANES = 8,
   parameter int LANE  = 0
@@ -119,24 +120,26 @@ module tfe_lane #(
   end
 
   // Saturating accumulate with reload
-  logic signed [30:0] total_i;
-  logic signed [30:0] total_q;
   logic signed [29:0] next_i;
   logic signed [29:0] next_q;
 
-  assign total_i = 31'(signed'(sum_i)) + 31'(product_i);
-  assign total_q = 31'(signed'(sum_q)) + 31'(product_q);
+  tfe_accumulate #(
+    .SUM_WIDTH     (30),
+    .PRODUCT_WIDTH (19)
+  ) u_accumulate_i (
+    .sum     (sum_i),
+    .product (product_i),
+    .next    (next_i)
+  );
 
-  always_comb begin
-    next_i = total_i[29:0];
-    if (total_i[30] != total_i[29]) begin
-      next_i = total_i[30] ? 30'sh2000_0000 : 30'sh1fff_ffff;
-    end
-    next_q = total_q[29:0];
-    if (total_q[30] != total_q[29]) begin
-      next_q = total_q[30] ? 30'sh2000_0000 : 30'sh1fff_ffff;
-    end
-  end
+  tfe_accumulate #(
+    .SUM_WIDTH     (30),
+    .PRODUCT_WIDTH (19)
+  ) u_accumulate_q (
+    .sum     (sum_q),
+    .product (product_q),
+    .next    (next_q)
+  );
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
