@@ -4,6 +4,8 @@
     "rtl/tfe_sram_256x128.sv",
     "rtl/tfe_sram_64x256.sv",
     "rtl/tfe_clock_gate.sv",
+    "rtl/tfe_adder.sv",
+    "rtl/tfe_accumulate.sv",
     "rtl/tfe_ingress.sv",
     "rtl/tfe_capture.sv",
     "rtl/tfe_scheduler.sv",
@@ -23,8 +25,8 @@
   "clocks": [
     {
       "port": "clk_core",
-      "period_ns": 0.9042,
-      "target_ns": 0.9042
+      "period_ns": 0.8138,
+      "target_ns": 0.8138
     }
   ],
   "reset": {

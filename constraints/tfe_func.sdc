@@ -1,7 +1,11 @@
 # tfe functional mode (times in ps, loads in fF)
 
 # clk_core
-create_clock -name clk_core -period 904.2 [get_ports clk_core]
+# The 1,228.8 MHz grade. CLOCK_PERIOD = 904.2 times a layout at the 1105.92 MHz
+# grade's clock.
+set clock_period 813.8
+if {[info exists ::env(CLOCK_PERIOD)]} { set clock_period $::env(CLOCK_PERIOD) }
+create_clock -name clk_core -period $clock_period [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 

@@ -2,8 +2,10 @@ include = ["signoff/tfe.limits.toml", "signoff/tfe-lanes$lanes.toml"]
 name = "tfe-lanes$lanes"
 
 # release 1.0 has six lanes; -D lanes=8 gives the derivative
+# -D clock_period=904.2 times the layout at the 1105.92 MHz grade's clock
 [vars]
 lanes = "6"
+clock_period = "813.8"
 
 [files]
 synth = "build/flow/lanes$lanes/synth/tfe.v"
@@ -13,6 +15,7 @@ gds = "build/flow/lanes$lanes/final.gds"
 [[mode]]
 name = "func"
 sdc = ["constraints/tfe_func.sdc"]
+vars = { CLOCK_PERIOD = "$clock_period" }
 
 [[mode]]
 name = "shift"
@@ -38,6 +41,11 @@ reason = "scan flops replace the flops after the floorplan and are stitched by l
 what = "constant_output"
 names = ["upd_data[56]", "upd_data[57]", "upd_data[58]", "upd_data[59]", "upd_data[60]", "upd_data[61]", "upd_data[62]", "upd_data[63]"]
 reason = "bits 63 to 56 of an update are reserved and read 0, so the update FIFO and port register hold only bits 55 to 0"
+
+# the 1,228.8 MHz grade, under the specification's ceiling
+[[goal]]
+figure = "period_ns"
+max = 0.8138
 
 # outline of flow/floorplan.tcl: 4,008 sites by 544 rows, 53% of the
 # cells and macros at both lane counts, about 1.5:1
