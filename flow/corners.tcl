@@ -40,6 +40,21 @@ proc read_modes_after_tree {} {
     set_mode func
 }
 
+# Hold on input ports is repaired against inputs that arrive 10 ps before the
+# specification's minimum. Sign-off read the ingress beat register's port hold
+# 10 ps below this extraction at 813.8 ps, because its gated clock shares only
+# the trunk with the reference pin, so the extractions' difference on the tree
+# does not cancel as it does between two registers.
+set port_hold_margin 10
+proc early_inputs {} {
+    set inputs [all_inputs -no_clocks]
+    foreach mode {func shift} {
+        set_mode $mode
+        set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$::port_hold_margin}] $inputs
+    }
+    set_mode func
+}
+
 proc report_fast {stage} {
     set report [open $::work/$stage.rpt a]
     foreach scene {ff_func ff_shift} {

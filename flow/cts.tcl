@@ -255,6 +255,7 @@ global_connect
 # Timing with the tree
 read_modes_after_tree
 set_propagated_clock [all_clocks]
+early_inputs
 estimate_parasitics -placement
 # Setup keeps 10 ps. This stage's estimate was up to 78 ps optimistic on
 # sign-off's worst 2,000 endpoints, most of it from the route stage's

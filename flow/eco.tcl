@@ -6,6 +6,7 @@ source tools/layout_hooks.tcl
 load_stage_corners route
 read_modes_after_tree
 set_propagated_clock [all_clocks]
+early_inputs
 
 define_process_corner -ext_model_index 0 X
 extract_for_timing $platform/rcx_patterns.rules

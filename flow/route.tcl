@@ -6,6 +6,7 @@ source tools/layout_hooks.tcl
 load_stage_corners cts
 read_modes_after_tree
 set_propagated_clock [all_clocks]
+early_inputs
 
 # Global route
 # Signals and clocks stay on M2 to M7, M1 only for pin access. M8 and M9
