@@ -902,7 +902,7 @@ its tie-low cell and wiring it onto the net of the tie-high cell that
 drives pin B, a wire of a few um on M1 and M2 beside the gate. The tie-low
 cell is left unconnected and no cell moves. A block with metal revision 1
 therefore has pin A of gate 0 on ``metal_revision_tie_0_b``'s net, and its
-word reads ``64'h0000_0000_1001_2006`` at LANES 6. A change on new base
+word reads ``64'h0000_0000_1001_2106`` at LANES 6. A change on new base
 layers gives the base-layer revision of its own release instead.
 
 Scan
