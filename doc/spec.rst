@@ -877,7 +877,7 @@ what a controller learns from the status 2 that releases 1.0 to 1.2 return.
 Bits        Field                 Made by
 ==========  ====================  ==============================================
 [7:0]       lane count            ``LANES``
-[15:8]      base-layer revision   constant, 8'h20 for release 2.0's base layers
+[15:8]      base-layer revision   constant, 8'h21 for release 2.1's base layers
 [19:16]     metal revision        four kit AND gates (tfe_metal_revision)
 [31:28]     word format           constant, 1
 others      zero
@@ -991,3 +991,138 @@ RTL freeze
 The RTL of release 2.0 is frozen at both lane counts. All twelve bench runs
 pass at both lane counts against the locked testbench. The outline of
 section Floorplan is sized from these netlists.
+
+Release 2.1, the 1,228.8 MHz grade
+----------------------------------
+
+Release 2.1 runs ``clk_core`` at 813.8 ps (1,228.8 MHz, 80 times the sample
+rate), 11% faster than release 2.0, with every other target as before. The
+port budgets, uncertainties and OCV stay in ps, because the channelizer's and
+the cluster's wires do not get faster, so each port path loses the whole
+90.4 ps. The loops stay in one cycle, and a symbol still fits the 39,456
+cycles of the throughput target, now 32.1 us of the 35.7 us symbol (43,840
+cycles). Release 2.0 stays buildable at its commit as the 1105.92 MHz grade
+(README, section Releases).
+
+Trial at 813.8 ps
+~~~~~~~~~~~~~~~~~
+
+We first synthesized and laid out release 2.0's RTL at 813.8 ps at both lane
+counts, with the scan flops, clock gates, OCV and uncertainty of the sign-off
+(run speed-trial, sign-off timing and ``make closure-paths`` on the routed
+blocks). Both lane counts met the clock, but the update port did so with
+2.9 ps at LANES 6. That run is the reason for the RTL changes of release 2.1.
+The table gives the worst setup slack of each class at SS, in ps, for
+release 2.0 at its own clock (record runs) and for its RTL at 813.8 ps.
+
+=================================  ===============  ===============
+Class                              2.0 at 904.2     2.0 at 813.8
+                                   L6 / L8          L6 / L8
+=================================  ===============  ===============
+NCO phase loop                     117.9 / 103.7    108.8 / 107.4
+lane accumulate, worst lane        78.4 / 53.8      85.5 / 79.7
+lane reload, worst lane            333.9 / 294.7    180.4 / 196.3
+lane multiply                      49.7 / 32.6      27.0 / 37.1
+interpolator products              39.9 / 39.4      24.5 / 31.4
+derotator products                 46.9 / 43.8      25.3 / 44.6
+discriminator and loop filter      44.8 / 35.4      22.8 / 29.4
+sample broadcast, worst hop        394.8 / 377.2    309.7 / 298.0
+replica bank mux, worst hop        340.9 / 278.5    267.7 / 261.7
+SRAM read                          297.9 / 343.1    248.2 / 251.0
+``upd_ready`` to ``upd_valid``     over 104 / 82    2.9 / over 40
+``upd_ready`` to the port gate     91.1 / 142.9     31.5 / 40.9
+bank gate enables, worst           49.7 / 42.7      49.7 / 49.6
+=================================  ===============  ===============
+
+The loops gained from the 90 ps cut rather than lost, because synthesis and
+the layout's repair worked them harder at the new clock, with more LVT and
+SLVT cells on them. Every register-to-register class kept at least 22 ps.
+Only the port paths, whose outside part is fixed, came near zero.
+
+Period budget
+~~~~~~~~~~~~~
+
+A register-to-register path at SS has 813.8 ps less the following, read
+from the LANES 6 trial's worst lane path:
+
+====================================  ==========  ===================================
+Part                                  SS (ps)     Note
+====================================  ==========  ===================================
+setup uncertainty                     27          the specification's
+clock cost (skew and OCV less CRPR)   1 to 15     about 1 on a loop's own leaf buffer
+clock to output, SDFHx1 QN            about 135   loaded, 5% derate included
+setup, SDFHx1                         17 to 36    36 for a flop with a scan mux load
+data, 5% derate included              617 to 633  what is left
+====================================  ==========  ===================================
+
+An input port path has the period less its outside delay from the mean clock
+arrival, less the uncertainty, the capture flop's setup and its clock's
+offset from the mean (up to 30 ps). For ``upd_ready`` that is
+813.8 - 450 - 27 - 36 = 301 ps, of which the port buffer takes about 22 ps
+and the hold buffers that the fast corner needs on a short input path about
+105 ps, which leaves about 170 ps, or four gates, of logic. A clock gate's
+enable has in addition the gate's earlier clock (one or two buffer levels,
+up to 110 ps for the largest bank) and the ICG's setup of 60 to 70 ps, so
+about 210 ps for ``upd_ready`` and 300 ps for ``s_axis_tvalid``.
+
+Changes by class
+~~~~~~~~~~~~~~~~
+
+=================================  ==============================================
+Class                              Change in release 2.1
+=================================  ==============================================
+NCO phase loop                     the 32-bit add is a Sklansky prefix adder
+                                   (tfe_adder), five merge levels in place of the
+                                   ripple and carry-select that synthesis chose
+lane accumulate                    the add is split at the product's width
+                                   (tfe_accumulate): the low 19 bits in a prefix
+                                   adder, the high 11 bits taken from the sum, its
+                                   increment or its decrement, with the overflow of
+                                   each decided from the sum register beside the
+                                   low add, so only a 3:1 select waits for the carry
+``upd_ready``, ``m_axis_tready``   each FIFO keeps its emptiness in a register
+                                   (``upd_nonempty``, ``res_nonempty``), so the
+                                   ready meets one flag on its way to the read
+                                   pointer, the valid flop and the port register's
+                                   load or gate; the pointer compare moves a cycle
+                                   ahead, where it only feeds that register
+multipliers, discriminator,        none: 22 ps or more at the trial, and synthesis
+loop filter, hops, SRAM paths      and repair close them with the threshold mix
+bank gate enables                  none: 49 ps or more
+=================================  ==============================================
+
+A registered ready at the ports was weighed and is not needed. With the
+flag in a register, ``upd_ready`` reaches its endpoints through one or two
+gates, well inside the 170 ps above, so the ports keep the valid/ready rule
+of the TFE interface with the port registers loading straight from the
+ready, and no port changes. The pipeline outside the loops keeps its stages,
+so no latency in cycles changes, and neither the C model nor the cases
+change.
+
+Both adders give exactly the sums and saturation of release 2.0. A SAT
+proof of tfe_accumulate against the saturating add as release 2.0 wrote it,
+and of tfe_adder against ``+`` at 19 and 32 bits, passed, and failed as it
+should on a copy with the upper saturation always taken. The sign-off's
+equivalence check then proves each netlist against this RTL.
+
+Threshold mix
+~~~~~~~~~~~~~
+
+Synthesis maps to all three flavours at SS, with SLVT priced by its leakage
+so that it is used only where a path needs it, and the layout's repair
+chooses among the three as well. LVT is not restricted. SLVT stays under the
+specification's 25% with the layout's check (``make slvt-check``), and we
+plan for about 9%, as in the trial (8.4% at both lane counts after routing),
+against 8.3% and 6.9% in release 2.0. The leakage that LVT and SLVT add is
+given apart from the dynamic power in the run record of this release.
+
+Hold and utilization
+~~~~~~~~~~~~~~~~~~~~
+
+Faster cells on the loops shorten their minimum paths as well. The loops'
+hold paths are the sum's low bit into itself, two cells, and keep 31 ps or
+more at FF in the trial, and the block keeps its 12 ps repair margin for
+the 6 ps of hold that a flat top needs. The trial started at 52.76% (LANES 6)
+and 53.75% (LANES 8) of release 2.0's core, inside the 53% +/- 1 of section
+Floorplan, so release 2.1 keeps release 2.0's outline, pins and abstract and
+drops into release 2.0's instance slot.
