@@ -220,3 +220,4 @@ include mk/power_analysis.mk
 include mk/spares.mk
 include mk/pictures.mk
 include mk/metal_eco.mk
+include mk/proofs.mk

@@ -40,6 +40,8 @@ mkdir -p build/signoff
 step "model tests" make -C model test
 step "model tests fail on planted faults" make -C model test-faults
 step "committed cases match the generator" make -C model check-cases
+step "adder proofs" make adder-proof
+step "adder proofs fail on a broken adder" make adder-proof-fails
 
 # RTL, testbench and mutants
 step "sign-off lock, design, bench, coverage, mutants" \
