@@ -77,8 +77,8 @@ power-groups:
 	$(power_groups) --report $(POWER_REPORT) --instances $(POWER_INSTANCES) --out $(POWER)/groups.rst
 
 # The table has to fail on a missing report, on a report without the clock
-# tree's figure, on groups that no longer add up to the total and on a
-# missing instance list.
+# tree's figure, on groups that no longer add up to the total, on a
+# missing instance list and on a leaking cell of no threshold flavour.
 POWER_BROKEN := $(POWER)/broken
 power-groups-fails:
 	@mkdir -p $(POWER_BROKEN)
@@ -88,11 +88,15 @@ power-groups-fails:
 	python3 -c 'import json, sys; report = json.load(open(sys.argv[1])); \
 		report["checks"]["power"]["figures"]["sequential_power_mw"]["value"] *= 2; json.dump(report, open(sys.argv[2], "w"))' \
 		$(POWER_REPORT) $(POWER_BROKEN)/registers_doubled.json
+	awk -F'\t' -v OFS='\t' '!done && $$5 > 0 && $$2 ~ /_R$$/ { $$2 = $$2 "X"; done = 1 } 1' \
+		$(POWER_INSTANCES) > $(POWER_BROKEN)/unknown_flavour.tsv
 	@for case in missing_report:'cannot read $(POWER_BROKEN)/none.json' no_clock:'power figure clock_power_mw missing' \
-		registers_doubled:'the groups add up to' missing_instances:'cannot read $(POWER_BROKEN)/none.tsv'; do \
+		registers_doubled:'the groups add up to' missing_instances:'cannot read $(POWER_BROKEN)/none.tsv' \
+		unknown_flavour:'no threshold flavour for cell'; do \
 		name=$${case%%:*}; report=$(POWER_BROKEN)/$$name.json; instances=$(POWER_INSTANCES); \
 		if [ $$name = missing_report ]; then report=$(POWER_BROKEN)/none.json; fi; \
 		if [ $$name = missing_instances ]; then report=$(POWER_REPORT); instances=$(POWER_BROKEN)/none.tsv; fi; \
+		if [ $$name = unknown_flavour ]; then report=$(POWER_REPORT); instances=$(POWER_BROKEN)/unknown_flavour.tsv; fi; \
 		if $(power_groups) --report $$report --instances $$instances --out $(POWER_BROKEN)/$$name.rst \
 			> $(POWER_BROKEN)/$$name.log 2>&1; then echo "power_groups passed the broken input $$name"; exit 1; fi; \
 		grep -q "$${case#*:}" $(POWER_BROKEN)/$$name.log \

@@ -11,6 +11,7 @@ GROUPS = [("clock tree", "clock_power_mw"), ("registers", "sequential_power_mw")
           ("logic", "combinational_power_mw"), ("SRAMs", "macro_power_mw"), ("pads", "pad_power_mw")]
 PARTS = ["internal_power_mw", "switching_power_mw", "leakage_power_mw"]
 TOLERANCE_MW = 0.01
+FLAVOURS = [("SLVT", "_SL"), ("LVT", "_L"), ("RVT", "_R")]
 
 
 class Failure(Exception):
@@ -42,10 +43,16 @@ def figures_of(report_path):
     return report, figures, total
 
 
+def flavour_of(cell):
+    return next((name for name, suffix in FLAVOURS if cell.endswith(suffix)), None)
+
+
 def srams_of(instances_path, masters):
-    """{instance: (master, total mW, leakage mW)} of the SRAMs, and the leakage of all instances."""
+    """{instance: (master, total mW, leakage mW)} of the SRAMs, the leakage of all instances and the
+    cells' leakage by threshold flavour."""
     srams = {}
     leakage = 0.0
+    by_flavour = {name: [0, 0.0] for name, _ in FLAVOURS}
     try:
         with open(instances_path, newline="") as handle:
             rows = csv.DictReader(handle, delimiter="\t")
@@ -60,11 +67,20 @@ def srams_of(instances_path, masters):
                 leakage += row_leakage
                 if row["cell"] in masters:
                     srams[row["instance"]] = (row["cell"], row_total, row_leakage)
+                    continue
+                flavour = flavour_of(row["cell"])
+                if flavour is None:
+                    if row_leakage > 0.0:
+                        raise Failure(f"{instances_path}:{number}: no threshold flavour for cell {row['cell']}")
+                    continue
+                if row_leakage > 0.0 or row_total > 0.0:
+                    by_flavour[flavour][0] += 1
+                by_flavour[flavour][1] += row_leakage
     except OSError as error:
         raise Failure(f"cannot read {instances_path}: {error.strerror}")
     if not srams:
         raise Failure(f"{instances_path}: no instance of {', '.join(masters)}")
-    return srams, leakage
+    return srams, leakage, by_flavour
 
 
 def main():
@@ -79,7 +95,7 @@ def main():
 
     try:
         report, figures, total_text = figures_of(arguments.report)
-        srams, instance_leakage = srams_of(arguments.instances, arguments.masters)
+        srams, instance_leakage, by_flavour = srams_of(arguments.instances, arguments.masters)
 
         # The groups share out the total, and each group's figure holds its
         # own leakage. The SRAM power that the configuration adds to Liberty
@@ -96,10 +112,14 @@ def main():
         if abs(instance_leakage - figures["leakage_power_mw"]) > TOLERANCE_MW:
             raise Failure(f"the instances leak {instance_leakage:.3f} mW, the report says "
                           f"{figures['leakage_power_mw']:.3f} mW")
+        flavour_leakage = sum(value for _, value in by_flavour.values())
+        sram_leakage = sum(leakage for _, _, leakage in srams.values())
+        if abs(flavour_leakage + sram_leakage - figures["leakage_power_mw"]) > TOLERANCE_MW:
+            raise Failure(f"the flavours leak {flavour_leakage:.3f} mW and the SRAMs {sram_leakage:.3f} mW, "
+                          f"the report says {figures['leakage_power_mw']:.3f} mW")
     except Failure as failure:
         sys.exit(f"power_groups FAIL: {failure}")
 
-    sram_leakage = sum(leakage for _, _, leakage in srams.values())
     cell_leakage = figures["leakage_power_mw"] - sram_leakage
     count = len(srams)
     budget_srams = count * arguments.sram_mw
@@ -132,6 +152,11 @@ def main():
             f"plus {added / count:.2f} mW from the configuration, {figures['macro_power_mw'] / count:.2f} mW on average.",
             f"Leakage is inside the groups above and is not added again: {cell_leakage:.2f} mW in the cells and "
             f"{sram_leakage:.2f} mW in the SRAMs' Liberty power, which the budget column replaces.",
+            "",
+            "Cell leakage by threshold flavour (cells with power, fill and taps aside):",
+            *(f"  {name:<5} {cells:>6,} cells  {value:.3f} mW  {100 * value / cell_leakage:5.1f}%"
+              for name, (cells, value) in by_flavour.items()),
+            "",
             f"power_groups pass: {count} SRAMs, groups add up to the total within {TOLERANCE_MW} mW"]
     Path(arguments.out).parent.mkdir(parents=True, exist_ok=True)
     Path(arguments.out).write_text("\n".join(text) + "\n")
