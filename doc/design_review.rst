@@ -13,7 +13,10 @@ specification and the interface, and its findings are G1 to G5. The RTL
 changes of release 2.0 and its floorplan plan were read by a fresh reviewer
 before the final layout, against the requirements, the plan, the
 specification, the interface and the flow scripts, and its findings are W1
-to W6.
+to W6. The timing plan of release 2.1 (the 1,228.8 MHz grade), its RTL and
+flow changes and the first layouts of its RTL were read by another fresh
+reviewer against the requirements, the plan, release 2.0's findings and the
+sign-off reports of LANES 6, and its findings are X1 to X14.
 
 .. list-table::
    :header-rows: 1
@@ -297,8 +300,9 @@ to W6.
        ``upd_pop``), where the plan has gate enables come from registers.
      - low
      - Recorded as an exception with its budget, about 390 ps and 300 ps at
-       SS for about 60 ps of port buffer and logic (specification, sections
-       Register-bank clock gates and Timing budgets).
+       SS in release 2.0 for about 60 ps of port buffer and logic
+       (specification, sections Register-bank clock gates and Timing
+       budgets). Release 2.1's budgets are in X2.
      - sign-off clock-gating checks at every corner, ``make closure-paths``
        (gates group)
    * - W6
@@ -308,4 +312,119 @@ to W6.
      - low
      - None before routing; the pin keeps its track.
      - the sign-off's routing and DRC checks on the routed blocks
-
+   * - X1
+     - The prefix adders did not survive synthesis. The NCO's worst loop path
+       (``freq[0]`` to ``phase[31]``) runs through six ``FAx1`` cells in a
+       row and has 45.6 ps at SS at LANES 6, where release 2.0's RTL had
+       108.8 ps at the same clock in run speed-trial. The worst lane
+       (``g_lane[1]``, ``product_q[0]`` to ``sum_q[29]``) has 57.8 ps
+       against 85.5 ps, because the high part also waits on the carry
+       through full adders.
+     - medium
+     - None in release 2.1, whose loops close with 45 ps or more. A layout of
+       release 2.0's adders with release 2.1's egress (run adders-operator,
+       LANES 6) read the NCO at 56.2 ps and the worst lane at 67.0 ps, with
+       the block's worst path 0.7 ps lower, so the gain is smaller than the
+       trial suggested. The specification gives the measured figures and
+       keeps the choice open for the next full build.
+     - ``make closure-paths`` (loop groups) at both lane counts
+   * - X2
+     - The ICG's setup at SS is 86 to 90 ps (``ICGx8DC`` on the update port
+       gate 90.3 ps, ``ICGx6p67DC`` on the beat gate 86.5 ps), not 60 to
+       70 ps, so the plan's gate budgets were 45 ps too large.
+     - low
+     - The budgets are recomputed in the specification (about 165 ps for
+       ``upd_ready``, 260 ps for ``s_axis_tvalid``, 587 ps for the largest
+       bank's enable).
+     - sign-off clock-gating checks, ``make closure-paths`` (gates group)
+   * - X3
+     - The input-port arithmetic left out the capture clock's offset of up
+       to 30 ps (271 ps, not 301 ps, for ``upd_ready``), and the data range
+       of the period budget did not follow from its rows.
+     - low
+     - Recomputed in the specification: 271 ps and 601 to 634 ps.
+     - ``make closure-paths`` (worst path by kind)
+   * - X4
+     - Release 2.0's figures stood in the specification's budgets, the
+       integration notes, the README and W5, and the plan said that the
+       model and cases do not change although the identification word
+       changes both.
+     - low
+     - Every document gives release 2.1's figures, with release 2.0's only
+       as a comparison.
+     - ``make handoff-check`` on both record runs
+   * - X5
+     - LANES 8 starts at 53.97% of the core, 0.03 points inside the band.
+     - low
+     - None. The layout check passes at both lane counts, and the figure is
+       in the specification. A later change that adds cells at LANES 8 must
+       be weighed against it.
+     - ``make layout-checks`` at LANES 8
+   * - X6
+     - The 10 ps of extra input hold margin applies to every input, so the
+       ready ports get hold buffers on their setup paths (a 61.8 ps buffer
+       from ``upd_ready`` into ``upd_nonempty`` at LANES 6, slack 36.4 ps
+       at SS).
+     - low
+     - None in release 2.1, which meets every port budget with it. The
+       margin can be limited to the ingress ports in the next build.
+     - sign-off port items (setup SS, hold FF), ``make closure-paths``
+   * - X7
+     - A mutant in the saturation compare of ``tfe_accumulate`` survives,
+       because a lane sum never saturates: 512 products of at most 196,608
+       give at most 100,663,296, below 2^29 - 1.
+     - low
+     - Listed in the mutant record with this range. The saturation branch
+       is covered by the SAT proof against release 2.0's arithmetic.
+     - ``make adder-proof`` and ``make adder-proof-fails`` in CI
+   * - X8
+     - A timing run at 904.2 ps fails the sign-off's period goal, and an
+       exported ``CLOCK_PERIOD`` changes synthesis and layout without
+       changing a stage's stamp.
+     - low
+     - The 904.2 ps runs are timing runs of the 813.8 ps layouts and are
+       read for their slack; the README says that their goal item fails.
+       The stamps are unchanged; the period is set only by the SDC.
+     - the 904.2 ps timing runs of both lane counts
+   * - X9
+     - The testbench and the power workload send a sample every 72 cycles,
+       11% faster than the channelizer at 1,228.8 MHz.
+     - low
+     - None, because the testbench is locked. Throughput is then measured
+       with less time per sample than the grade has, and the streaming
+       units' activity in the power figure is 11% above the grade's.
+     - sign-off bench and power
+   * - X10
+     - The plan gave no power or leakage budget for the threshold mix.
+     - low
+     - The run record of release 2.1 gives power by group and leakage by
+       flavour against release 2.0's aims.
+     - ``make power-groups`` on both record runs
+   * - X11
+     - The plan did not state the cost of the grade in cells.
+     - low
+     - The run record of release 2.1 gives synthesized, routed and
+       flow-added cells against release 2.0's.
+     - ``make unit-area`` on both record runs
+   * - X12
+     - Two of the plan's figures did not hold in the new layouts: the worst
+       bank gate enable is 42.5 ps (not 49 ps or more) and the worst loop
+       hold 26.3 ps (not 31 ps or more).
+     - low
+     - The specification quotes the measured figures.
+     - ``make closure-paths`` (gates and loop groups)
+   * - X13
+     - Section Floorplan says that the pin file is written again when the
+       netlists change, but release 2.1 keeps release 2.0's pins.
+     - low
+     - The specification says that release 2.1 keeps release 2.0's pin file
+       and scan columns by choice, so that the abstract stays equal.
+     - ``make layout-checks`` (pins, scan pins), ``make abstract-check``
+   * - X14
+     - The trial's databases were not kept, so its figures cannot be read
+       again.
+     - low
+     - None. The figures stand in the run record and the specification; a
+       clone of release 2.0 with the SDC's period at 813.8 ps rebuilds the
+       trial.
+     - none

@@ -29,7 +29,7 @@ Ports
 =====================  ====  =====  ==========================================
 Port                   Dir   Width  Function
 =====================  ====  =====  ==========================================
-clk_core               in    1      core clock, 1105.92 MHz (72 x 15.36 MHz)
+clk_core               in    1      core clock, 1,228.8 MHz (80 x 15.36 MHz)
 rst_core_n             in    1      synchronous reset, active low
 s_axis_tdata           in    32     sample or configuration word
 s_axis_tuser           in    4      beat kind and symbol marker

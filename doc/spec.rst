@@ -8,7 +8,8 @@ replica at a grid of delay hypotheses, and closes a second-order timing loop
 and a second-order frequency loop per user. The results go to the uplink
 demodulator as updates and to the L1 controller as records. A PRACH job seeds
 a new user's loops from a detected preamble. The block runs on ``clk_core`` at
-1105.92 MHz, 72 cycles per sample at 15.36 Msps. What is seen at the ports is
+1,228.8 MHz, 80 cycles per sample at 15.36 Msps (release 2.0 ran at
+1105.92 MHz, 72 cycles per sample). What is seen at the ports is
 in the TFE interface document. This document describes how the block works
 and gives every number and rule that verification needs.
 
@@ -31,9 +32,9 @@ the record.
 Schedule
 --------
 
-A sample arrives every 72 cycles and a symbol of 548 samples lasts 39,456
-cycles. A DMRS capture is full when its 16-sample guard is in, 1,152 cycles
-into the next symbol. Its jobs then run back to back:
+A sample arrives every 80 cycles and a symbol of 548 samples lasts 43,840
+cycles (72 and 39,456 cycles at release 2.0's 1105.92 MHz). A DMRS capture
+is full when its 16-sample guard is in, 1,280 cycles into the next symbol. Its jobs then run back to back:
 
 =======================================  =============
 Step                                     Cycles
@@ -45,8 +46,8 @@ one DMRS job                             at most 560
 discriminator and loop filter            at most 500, overlapped
 =======================================  =============
 
-The next capture buffer becomes full at the earliest 39,456 cycles after this
-one, so 64 jobs leave 3,616 cycles of margin, more than one job's
+The next capture buffer becomes full at the earliest 43,840 cycles after this
+one, so 64 jobs leave 8,000 cycles of margin (3,616 at 1105.92 MHz), more than one job's
 discriminator and write-back. The deadline of a buffer is the first write of
 the capture that reuses it.
 
@@ -65,7 +66,8 @@ from its start to the start of the next job of the same capture (for the last
 job, to the end of its switch). ``symbol_cycles`` is the longest time from a
 capture becoming full to the write-back of its last job, over DMRS and PRACH
 captures. Both are kept in counters that the read command returns (target 6),
-and are held to 560 and 39,456.
+and are held to 560 and 39,456. The second is the symbol at 1105.92 MHz, so
+the same target holds at both clock grades.
 
 Captures
 --------
@@ -476,10 +478,17 @@ block 50,240 of 8,219.3 um2, with 544 spares and 3,012 such cells (``make
 unit-area`` on the layouts of the release 2.0 runs tfe-lanes6 and
 tfe-lanes8).
 
+Release 2.1's adders and egress flags give 44,984 synthesized cells at
+LANES 6 and 47,298 at LANES 8. The routed LANES 6 block holds 49,268 cells
+of 7,963.3 um2, with 544 spares and 3,371 repair, rebuilt and hold cells of
+the layout flow, and the LANES 8 block 51,922 of 8,371.0 um2, with 561
+spares and 3,748 such cells (``make unit-area`` on the layouts of the
+release 2.1 runs tfe-lanes6 and tfe-lanes8).
+
 Clocking and reset
 ------------------
 
-``clk_core`` is the only clock, at 904.2 ps in the func mode and at 10 ns in
+``clk_core`` is the only clock, at 813.8 ps in the func mode and at 10 ns in
 the shift mode (``scan_en`` at 1). Every flop is a scan flop on one of 16
 chains, stitched by location after global placement and balanced to within
 10% of each other. The streaming units (sample reader, derotator,
@@ -555,7 +564,7 @@ reason is power. At the workload on the sign-off's corner, release 1.1 spends
 15.14 mW of the block's own power at LANES 6 (15.91 mW at LANES 8), and the
 clock tree and registers take 89% of it. The ingress, capture, scheduler,
 replica, state port and egress, about 5,700 flops, take every clock edge,
-although a sample arrives once in 72 cycles and most of those registers load
+although a sample arrives once in 72 cycles (80 at 1,228.8 MHz) and most of those registers load
 once per packet, job or record. The run record *Power by unit, register bank
 and clock-tree level* gives the figures per unit and per bank, with each
 bank's enable duty from the workload's activity and the saving that a gate
@@ -575,8 +584,9 @@ registers on the free clock. Release 2.0 gates the first three (section
 Release 2.0). The update port's gate takes its enable from ``upd_ready`` and
 the beat register's from ``s_axis_tvalid``. Such an enable has the port's
 budget (section Timing budgets) less the gate's earlier clock and its setup,
-about 300 ps for ``upd_ready`` and 390 ps for ``s_axis_tvalid`` at SS, and
-needs about 60 ps for the port buffer and one or two gates. The result port
+about 165 ps for ``upd_ready`` and 260 ps for ``s_axis_tvalid`` at SS at
+813.8 ps (300 and 390 ps at release 2.0's clock), and needs about 60 ps for
+the port buffer and one or two gates. The result port
 register stays on the free clock.
 
 Every gate is an instance of the clock gate wrapper (the kit's ICG cell), in
@@ -595,8 +605,8 @@ The gate samples its enable on the rising edge at its own clock pin, which
 sees the clock earlier than the registers behind it by the delay of the
 gate and its small tree. That is one or two buffer levels for most banks and
 up to about 110 ps at SS for the largest (the loop filter's slots). With the
-ICG's enable setup of about 60 to 70 ps at SS, an enable path has about
-750 ps at SS, against 877 ps for a register-to-register path. Enables are
+ICG's enable setup of 86 to 90 ps at SS, an enable path has about 587 ps at
+SS at 813.8 ps, against 787 ps for a register-to-register path. Enables are
 taken from registers of the same unit or from shallow logic on them. The
 deepest are the scheduler's job take and accept terms, the 32-bit compares
 of the longest job and capture, and the derotator's and loop filter's job
@@ -656,7 +666,7 @@ which the gates sample in their latches while the clock is low.
 Timing budgets
 --------------
 
-The func period is 904.2 ps at SS (0.63 V, 100 C), with 27 ps of setup
+The func period is 813.8 ps at SS (0.63 V, 100 C), with 27 ps of setup
 uncertainty, 8 ps of hold uncertainty and 5% OCV on cells and nets (10% on
 the SRAMs, whose views are typical only). Port delays count from the mean
 clock arrival at the registers.
@@ -664,18 +674,18 @@ clock arrival at the registers.
 =====================================  ==========  ==========================
 Path class                             Budget      Rule
 =====================================  ==========  ==========================
-register to register                   877 ps      one cycle less uncertainty
-ingress pin to port register           517 ps      360 ps outside, register next to the pin
-``s_axis_tready`` to pin               517 ps      from a register next to the pin
-``upd_data``, ``upd_valid`` to pin     427 ps      450 ps outside, register next to the pin
-``m_axis_*`` to pin                    472 ps      405 ps outside, register next to the pin
-``upd_ready`` to load enables          427 ps      ready drives the port register and the FIFO pop
-``m_axis_tready`` to load enables      472 ps      ready drives the port register and the FIFO pop
-SRAM read to channel register          877 ps      240 ps clock to output (218 ps typical, +10%)
-sample broadcast, replica mux hops     877 ps      registered at both ends of the hop
-bank enable to clock gate              750 ps      one cycle less the gate's earlier clock and its setup
-``upd_ready`` to the update port gate  about 300   427 ps less the gate's earlier clock and its setup
-``s_axis_tvalid`` to the beat gate     about 390   517 ps less the gate's earlier clock and its setup
+register to register                   787 ps      one cycle less uncertainty
+ingress pin to port register           427 ps      360 ps outside, register next to the pin
+``s_axis_tready`` to pin               427 ps      from a register next to the pin
+``upd_data``, ``upd_valid`` to pin     337 ps      450 ps outside, register next to the pin
+``m_axis_*`` to pin                    382 ps      405 ps outside, register next to the pin
+``upd_ready`` to load enables          337 ps      ready drives the port register and the FIFO pop
+``m_axis_tready`` to load enables      382 ps      ready drives the port register and the FIFO pop
+SRAM read to channel register          787 ps      240 ps clock to output (218 ps typical, +10%)
+sample broadcast, replica mux hops     787 ps      registered at both ends of the hop
+bank enable to clock gate              about 587   one cycle less the gate's earlier clock and its setup
+``upd_ready`` to the update port gate  about 165   337 ps less the gate's earlier clock and its setup
+``s_axis_tvalid`` to the beat gate     about 260   427 ps less the gate's earlier clock and its setup
 =====================================  ==========  ==========================
 
 Every endpoint keeps at least 6 ps of hold at FF beyond the 8 ps of
@@ -1051,19 +1061,21 @@ Part                                  SS (ps)     Note
 setup uncertainty                     27          the specification's
 clock cost (skew and OCV less CRPR)   1 to 15     about 1 on a loop's own leaf buffer
 clock to output, SDFHx1 QN            about 135   loaded, 5% derate included
-setup, SDFHx1                         17 to 36    36 for a flop with a scan mux load
-data, 5% derate included              617 to 633  what is left
+setup, SDFHx1                         16 to 39    39 on ``upd_nonempty``
+data, 5% derate included              601 to 634  what is left
 ====================================  ==========  ===================================
 
 An input port path has the period less its outside delay from the mean clock
 arrival, less the uncertainty, the capture flop's setup and its clock's
 offset from the mean (up to 30 ps). For ``upd_ready`` that is
-813.8 - 450 - 27 - 36 = 301 ps, of which the port buffer takes about 22 ps
-and the hold buffers that the fast corner needs on a short input path about
-105 ps, which leaves about 170 ps, or four gates, of logic. A clock gate's
-enable has in addition the gate's earlier clock (one or two buffer levels,
-up to 110 ps for the largest bank) and the ICG's setup of 60 to 70 ps, so
-about 210 ps for ``upd_ready`` and 300 ps for ``s_axis_tvalid``.
+813.8 - 450 - 27 - 36 - 30 = 271 ps at worst, of which the port buffer takes
+about 22 ps and the hold buffers that the fast corner needs on a short input
+path about 105 ps, which leaves about 144 ps, or three to four gates, of
+logic. A clock gate's enable has in addition the gate's earlier clock (one
+or two buffer levels, 80 ps for the port gates and up to 110 ps for the
+largest bank) and the ICG's setup of 86 to 90 ps at SS, so about 165 ps for
+``upd_ready``, 260 ps for ``s_axis_tvalid`` and 587 ps for a bank's
+enable.
 
 Changes by class
 ~~~~~~~~~~~~~~~~
@@ -1096,14 +1108,38 @@ flag in a register, ``upd_ready`` reaches its endpoints through one or two
 gates, well inside the 170 ps above, so the ports keep the valid/ready rule
 of the TFE interface with the port registers loading straight from the
 ready, and no port changes. The pipeline outside the loops keeps its stages,
-so no latency in cycles changes, and neither the C model nor the cases
-change.
+so no latency in cycles changes. The C model and the cases change only in
+the identification word (section Build identification).
 
-Both adders give exactly the sums and saturation of release 2.0. A SAT
-proof of tfe_accumulate against the saturating add as release 2.0 wrote it,
-and of tfe_adder against ``+`` at 19 and 32 bits, passed, and failed as it
-should on a copy with the upper saturation always taken. The sign-off's
-equivalence check then proves each netlist against this RTL.
+Both adders give exactly the sums and saturation of release 2.0. ``make
+adder-proof`` proves ``tfe_accumulate`` equal to the saturating add as
+release 2.0 wrote it, and ``tfe_adder`` equal to ``+`` at 19 and 32 bits,
+with SAT miters, and ``make adder-proof-fails`` shows the proof failing on a
+copy with the upper saturation always taken and on one with a wrong merge.
+The sign-off's equivalence check then proves each netlist against this RTL.
+
+Synthesis did not keep the prefix structure. It rebuilt both adders from
+their gates, mostly as runs of full adder cells, so the NCO's worst loop
+path at LANES 6 holds six ``FAx1`` cells in a row and the lanes' high part
+also waits on the carry through full adders. The loops still close with
+45 ps or more at SS, but the NCO has less slack than release 2.0's RTL had
+in the trial. The lane split helps most lanes (four of six above 97 ps at
+LANES 6) and not the worst one:
+
+==============================  ==============  ==============  ==============
+Loop at SS, LANES 6 (ps)        2.0 RTL, trial  2.0 adders      release 2.1
+==============================  ==============  ==============  ==============
+NCO phase                       108.8           56.2            45.6
+worst lane                      85.5            67.0            57.8
+block, worst path               2.9             22.7            23.4
+==============================  ==============  ==============  ==============
+
+The middle column is a layout of release 2.1's RTL with release 2.0's two
+adders put back (run adders-operator), so it differs from release 2.1 in
+the adders alone. The trial's loop figures came from another placement and
+do not repeat. The operator form gains about 10 ps on both loops but not on
+the block, whose worst paths are the lane multipliers, so release 2.1 keeps
+the RTL as planned and the choice is open for the next full build.
 
 Threshold mix
 ~~~~~~~~~~~~~
@@ -1111,18 +1147,54 @@ Threshold mix
 Synthesis maps to all three flavours at SS, with SLVT priced by its leakage
 so that it is used only where a path needs it, and the layout's repair
 chooses among the three as well. LVT is not restricted. SLVT stays under the
-specification's 25% with the layout's check (``make slvt-check``), and we
-plan for about 9%, as in the trial (8.4% at both lane counts after routing),
-against 8.3% and 6.9% in release 2.0. The leakage that LVT and SLVT add is
-given apart from the dynamic power in the run record of this release.
+specification's 25% (``make slvt-check``). We planned for about 9%, as in
+the trial (8.4% at both lane counts), against 8.3% and 6.9% in release 2.0.
+The routed blocks hold 8.9% at LANES 6 and 8.6% at LANES 8. SLVT
+leaks most of the cells' power, 0.449 of 0.601 mW at LANES 6 (``make
+power-groups``), and the run record of this release gives the leakage by
+flavour apart from the dynamic power.
 
 Hold and utilization
 ~~~~~~~~~~~~~~~~~~~~
 
 Faster cells on the loops shorten their minimum paths as well. The loops'
-hold paths are the sum's low bit into itself, two cells, and keep 31 ps or
-more at FF in the trial, and the block keeps its 12 ps repair margin for
-the 6 ps of hold that a flat top needs. The trial started at 52.76% (LANES 6)
-and 53.75% (LANES 8) of release 2.0's core, inside the 53% +/- 1 of section
+hold paths are the sum's low bit into itself, two cells, and keep 26.3 ps or
+more at FF at LANES 6. The block keeps its 12 ps repair margin for the 6 ps
+of hold that a flat top needs. Input ports are repaired against inputs that
+arrive 10 ps early, because sign-off read the ingress beat register's port
+hold 10 ps below the flow's extraction in the first layout of this RTL
+(3.7 ps at FF, LANES 6). Its gated clock shares only the trunk with the
+reference pin of the port delays.
+
+The new RTL starts at 52.89% (LANES 6) and 53.97% (LANES 8) of release
+2.0's core by ``make layout-check``, inside the 53% +/- 1 of section
 Floorplan, so release 2.1 keeps release 2.0's outline, pins and abstract and
-drops into release 2.0's instance slot.
+drops into release 2.0's instance slot. Release 2.1 keeps release 2.0's pin
+file and scan columns by choice, although section Floorplan writes them
+again for new netlists, so that the abstract stays equal.
+
+Results
+~~~~~~~
+
+Both lane counts pass the sign-off at 813.8 ps (runs tfe-lanes6 and
+tfe-lanes8, make signoff with --record):
+
+==================================  ==============  ==============
+Figure                              LANES 6         LANES 8
+==================================  ==============  ==============
+setup, func SS                      +23.4 ps        +26.1 ps
+hold, func FF                       +10.2 ps        +10.5 ps
+NCO phase loop, setup SS            +45.6 ps        +46.6 ps
+worst lane, setup SS                +57.8 ps        +74.2 ps
+``upd_ready``, worst path           +36.4 ps        +36.2 ps
+bank gate enables, worst            +42.5 ps        +55.7 ps
+insertion and skew, SS              249.2, 47.2 ps  251.9, 52.1 ps
+SLVT share                          8.9%            8.6%
+own power, of which leakage         8.55, 0.60 mW   9.35, 0.64 mW
+==================================  ==============  ==============
+
+The same layouts timed at 904.2 ps have +113.8 and +116.5 ps of setup at SS,
+so the grade also serves at 1105.92 MHz. The run record *Speed grade:
+release 2.1 at 1,228.8 MHz* gives every figure against release 2.0.
+
+The RTL of release 2.1 is frozen at both lane counts.

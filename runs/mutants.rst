@@ -146,3 +146,30 @@ reset value, the scheduler's ``next_found`` in the ``prefetch_user``
 enable, ``grid_step``, ``prefetch_reading`` and ``~wb_seed_hold``, and at
 LANES 8 lane 6's ``sample_valid`` reset). None lies in the lines that
 release 2.0 changed, so no survivor is new.
+
+Release 2.1, the 1,228.8 MHz grade
+----------------------------------
+
+The mutants check of the record run tfe-lanes6 of release 2.1 drew from the
+RTL with the split accumulate, the prefix adder and the registered egress
+flags, and caught 26 of 30 (18 of 20 in control, two more proved
+equivalent). The record run tfe-lanes8 caught 26 of 30 (17 of 20 in
+control, one and two more proved equivalent). One survivor is new, at both
+lane counts:
+
+- ``rtl/tfe_accumulate.sv:43``, bit 7 of the constant inverted in
+  ``high == LEAST[SUM_WIDTH-1:PRODUCT_WIDTH]`` (lane 3, Q rail). The compare
+  only matters when the sum saturates, and no lane sum can. A product is at
+  most 2 x 3 x 32,768 = 196,608 in magnitude, so 512 of them reach at most
+  100,663,296, below 2^29 - 1 = 536,870,911, and the high part stays
+  between -192 and 192. No run of the bench, nor any input at the ports,
+  reaches the saturation, so the survivor has no test that could kill it.
+  ``make adder-proof`` covers the branch instead, and ``make
+  adder-proof-fails`` shows that it catches a wrong upper saturation.
+
+The other survivors are release 2.0's (the loop filter's ``state[0]``,
+lane 3's ``product_valid`` reset value, the scheduler's ``next_found``,
+``grid_step`` and ``prefetch_reading``, and at LANES 8 lane 6's
+``sample_valid`` reset). The coverage check names the two saturating
+branches of ``tfe_accumulate`` (lines 57 and 59) among its uncovered
+branches for the same reason.

@@ -62,3 +62,15 @@ release-2.0-lanes6,6,final,39.9,0.0,5636.9,7.6,0,0,47556,7851.8,6c02cb1,"make si
 release-2.0-lanes8,8,final,32.6,0.0,5604.8,10.0,0,0,50240,8219.3,6c02cb1,"make signoff LANES=8 from the same clone: SIGNOFF PASS, record 16 of 16, own checks pass",release-2.0.rst
 release-2.0-lanes6-bars,6,final,39.9,0.0,5636.9,7.6,0,0,47556,7851.8,6c02cb1,"signoff --release on the release build: SIGNOFF PASS",release-2.0.rst
 release-2.0-lanes8-bars,8,final,32.6,0.0,5604.8,10.0,0,0,50240,8219.3,6c02cb1,"signoff -D lanes=8 --release on the release build: SIGNOFF PASS",release-2.0.rst
+speed-trial-lanes6,6,final,2.9,0.0,,9.8,0,,,,3e591e0,"release 2.0's RTL with the period at 813.8 ps: sign-off timing met, upd_ready to upd_valid +2.9 ps; databases not kept",speed-grade.rst
+speed-trial-lanes8,8,final,29.4,0.0,,8.1,0,,,,3e591e0,"release 2.0's RTL with the period at 813.8 ps: sign-off timing met; databases not kept",speed-grade.rst
+try21-lanes6,6,final,23.2,0.0,,3.7,0,,49589,,db4e3ee,"first layout of the new RTL, sign-off timing: hold 3.7 ps at FF on s_axis_tdata[28] to the beat register misses the 6 ps margin; input hold margin added",speed-grade.rst
+try21-lanes8,8,final,17.0,0.0,,9.7,0,,51791,,db4e3ee,"first layout of the new RTL, sign-off timing: met",speed-grade.rst
+adders-operator-lanes6,6,final,22.7,0.0,5645.4,10.2,0,,48727,,58f656d,"release 2.0's adders with release 2.1's egress, sign-off timing: NCO +56.2 ps, worst lane +67.0 ps; not taken",speed-grade.rst
+adders-operator-lanes8,8,final,26.0,0.0,,12.1,0,,51249,,58f656d,"flow's own timing only (final stage); sign-off timing killed for memory with four runs side by side",speed-grade.rst
+adder-split-operator-lanes6,6,final,13.8,0.0,,12.1,0,,49231,,58f656d,"split accumulate with tfe_adder as +, flow's own timing only; sign-off timing killed for memory",speed-grade.rst
+adder-split-operator-lanes8,8,final,23.2,0.0,,12.0,0,,51218,,58f656d,"split accumulate with tfe_adder as +, flow's own timing only; sign-off timing killed for memory",speed-grade.rst
+tfe-lanes6,6,final,23.4,0.0,5645.9,10.2,0,0,49268,7963.3,58f656d,"make signoff with --record at 813.8 ps: SIGNOFF PASS, own checks pass",speed-grade.rst
+tfe-lanes8,8,final,26.1,0.0,5640.9,10.5,0,0,51922,8371.0,686103f,"make signoff LANES=8 with --record at 813.8 ps: SIGNOFF PASS, own checks pass",speed-grade.rst
+grade904-lanes6,6,final,113.8,0.0,5645.9,10.2,0,,49268,7963.3,686103f,"timing of the tfe-lanes6 layout at 904.2 ps: every slack item passes, the period goal of 0.8138 ns fails by construction",speed-grade.rst
+grade904-lanes8,8,final,116.5,0.0,5640.9,10.5,0,,51922,8371.0,686103f,"timing of the tfe-lanes8 layout at 904.2 ps: every slack item passes, the period goal of 0.8138 ns fails by construction",speed-grade.rst
