@@ -2,92 +2,166 @@ TFE integration notes
 =====================
 
 The TFE is one flat hard block, 218.592 by 149.04 um, with one clock
-(``clk_core``), one synchronous reset, one supply pair and 16 scan chains. Its
-seven SRAMs stand in a band along the north edge and all signal pins are on
-the west, east and south edges. The cluster places 16 copies of it on the
-clock spine. These notes give what the cluster needs to place, route, time
-and power the block in release 2.0, at six lanes and at eight. The ports and
-their protocols are specified in the TFE interface document.
+(``clk_core``, 813.8 ps), one synchronous reset, one supply pair and 16 scan
+chains. Its seven SRAMs stand in a band along the north edge and all signal
+pins are on the west, east and south edges. The cluster places 16 copies of
+it on the clock spine. These notes give what the cluster needs to place,
+route, time and power the block in release 2.1, the 1,228.8 MHz grade, at
+six lanes and at eight. The ports and their protocols are specified in the
+TFE interface document.
 
-Changes from release 1.3
+Changes from release 2.0
 ------------------------
 
-Release 2.0 is a full build on new base layers. Its RTL keeps no flop that
-loads a constant, three more registers sit behind clock gates of their own,
-and the metal revision of the build identification comes from four gates
-that a metal-only change can rewire (TFE specification, section Release
-2.0). The netlists are smaller, so both lane counts now share a new outline,
-sized for the specification's 53% at the start of the layout: a core of
-216.432 by 146.880 um (544 rows of 4,008 sites), a margin of 1.08 um on each
-side, and a die of 218.592 by 149.040 um (32,579 um2). Release 1.3's die was
-227.502 by 151.2 um (34,398 um2), so each copy takes 1,819 um2 less.
+Release 2.1 runs ``clk_core`` at 813.8 ps (1,228.8 MHz, 80 times the
+15.36 MHz sample rate), where release 2.0 ran it at 904.2 ps
+(1,105.92 MHz). Every other target stays as it was. The RTL changes in
+three places: the NCO's phase accumulate uses a prefix adder, each
+lane's accumulate is split at the product's width, and the two egress FIFOs
+keep their empty flags in registers (``upd_nonempty`` and ``res_nonempty``)
+(TFE specification, section Release 2.1, the 1,228.8 MHz grade). Both adders
+give exactly the sums and saturation of release 2.0, and no latency in
+cycles changes.
 
 The changes that matter to the cluster are these:
 
-* The outline is new. The pins keep the edges, layers and order of release
-  1.x, but their positions follow the new outline (see `Pins`_), and each
-  supply net has 10 pins on M9 where release 1.3 had 11 (see `Connecting
-  the cluster grid`_). A release 2.0 block does not fit a release 1.x
-  instance slot, nor the reverse, so the cluster's floorplan needs a slot
-  of the new size, and its grid over the block must follow the new supply
-  pins.
-* Every view is new and none of release 1.3's can be reused: the abstract,
-  the GDS, both netlists, the SPEF, the timing models and the SDC (see
-  `Views`_).
-* A read of target 8 returns ``64'h0000_0000_1000_2006`` at LANES 6 and
-  ``64'h0000_0000_1000_2008`` at LANES 8, that is base-layer revision
-  8'h20, metal revision 0 and word format 1 (TFE interface, section Build
-  identification). The controller reads it as for release 1.3 and takes the
-  lane count from bits [7:0].
-* ``upd_data[63:56]`` are wired to zero. They are constant outputs, and
-  the timing models give them no arcs, so the cluster sees them as untimed.
-  ``upd_data`` now holds its last word while ``upd_valid`` is low, where
-  release 1.3 reloaded a stale FIFO word in every such cycle.
-* Four metal revision gates (kit ``AND2x2``) stand beside the state port's
-  reply value registers, each with a tie-low cell on pin A and a tie-high
-  cell on pin B. A later metal-only change sets a revision bit by moving
-  pin A onto the net of the tie-high cell (see `Spare cells`_).
-* The block holds 86 clock gates, three more than release 1.3: the capture
-  read register, the update port register and the ingress beat register.
-  The last two take their enables from ``upd_ready`` and ``s_axis_tvalid``
-  (see `Clock and reset`_). The registers of each one-cycle loop hang on a
-  ``BUFx12f`` leaf of their own, and every leaf buffer of the tree is a
-  ``BUFx12f``.
-* The spare cells stand in 32 groups of 17 at both lane counts, and none is
-  in use.
+* The func clock is 813.8 ps, and the shift mode keeps its 10 ns. The
+  cluster's clock spine must deliver 813.8 ps to every copy, and a top that
+  times the block through a model must read the release 2.1 models.
+* The outline, the signal pins and the supply pins are those of release
+  2.0: the floorplan, pin file and power grid scripts are release 2.0's
+  unchanged, so a release 2.1 block drops into release 2.0's instance slot, and the cluster's
+  floorplan and its grid over the block stay as they are. The flow reads
+  release 2.0's pin file and scan columns (TFE specification, section Hold
+  and utilization), and ``make abstract-check`` passed on the abstracts of
+  both builds (see `Six lanes and eight`_).
+* Every other view is new: the GDS, both netlists, the SPEF, the timing
+  models and the SDC (see `Views`_).
+* A read of target 8 returns ``64'h0000_0000_1000_2106`` at LANES 6 and
+  ``64'h0000_0000_1000_2108`` at LANES 8, that is base-layer revision
+  8'h21, metal revision 0 and word format 1 (TFE interface, section Build
+  identification). The controller reads it as before and takes the lane
+  count from bits [7:0].
+* No port changes its behaviour. ``upd_ready`` and ``m_axis_tready`` still
+  load the port registers in the same cycle, with no register between the
+  pin and the load enable, and the valid/ready rule of the TFE interface
+  holds as in release 2.0. Inside the block each ready now meets one
+  registered flag on its way to the read pointer, the valid flop and the
+  port register (TFE specification, section Changes by class).
+* The two empty flags add one flop each to the scan chains (11,670 flops at
+  LANES 6, 12,074 at LANES 8), and at LANES 8 the spare cells stand in 33
+  groups where release 2.0 had 32 (see `Scan`_ and `Spare cells`_).
+* The port budgets inside the block are 90.4 ps shorter, because the
+  delays outside it stay in ps (table below).
+* The block's own power rises with the clock (table below).
+
+The outside delays are those of the SDC, and the inside budgets those of the
+TFE specification, section Timing budgets, in ps:
+
+=====================================  =======  ===========  ===========
+Path                                   Outside  Inside, 2.0  Inside, 2.1
+=====================================  =======  ===========  ===========
+ingress pins to the port register      360      517          427
+``s_axis_tready`` to the pin           360      517          427
+``upd_data``, ``upd_valid`` to pins    450      427          337
+``m_axis_*`` to pins                   405      472          382
+``upd_ready`` to load enables          450      427          337
+``m_axis_tready`` to load enables      405      472          382
+``upd_ready`` to the update port gate  450      about 300    about 165
+``s_axis_tvalid`` to the beat gate     360      about 390    about 260
+=====================================  =======  ===========  ===========
+
+The gate enables also lose the gate's earlier clock and the ICG's setup of
+86 to 90 ps at SS, which is why they are shorter than the load enables.
+
+The power by group comes from the workload at SS, with each SRAM counted at
+the specification's 3 mW (see `Power`_), in mW:
+
+================================  =============  =============
+Group, LANES 6 / LANES 8          Release 2.0    Release 2.1
+================================  =============  =============
+clock tree                        2.51 / 2.69    2.73 / 2.97
+registers                         3.49 / 3.73    3.92 / 4.21
+logic                             1.73 / 1.94    1.90 / 2.17
+own power, the three above        7.74 / 8.35    8.55 / 9.35
+SRAMs (7)                         21.00 / 21.00  21.00 / 21.00
+budget total                      28.74 / 29.35  29.55 / 30.35
+of which cell leakage             0.58 / 0.56    0.60 / 0.64
+================================  =============  =============
+
+The own power rises by 10% at LANES 6 and 12% at LANES 8, close to the 11%
+of the clock. Synthesis and the layout's repair use more SLVT cells at the
+new clock (8.9% and 8.6% of the cells, against 8.3% and 6.9%), and these
+cells leak most of the cells' power. ``make power-groups`` divides the cell
+leakage of release 2.1 by threshold flavour:
+
+=======  ==============  ============  ==============  ============
+Flavour  LANES 6 cells   Leakage       LANES 8 cells   Leakage
+=======  ==============  ============  ==============  ============
+SLVT     4,403           0.449 mW      4,443           0.480 mW
+LVT      10,171          0.089 mW      10,369          0.093 mW
+RVT      34,694          0.063 mW      37,110          0.066 mW
+=======  ==============  ============  ==============  ============
+
+SLVT thus takes 74.7% of the cell leakage at LANES 6 and 75.0% at LANES 8.
+Release 2.0's leakage was not divided by flavour.
 
 ========================================  ================  ================
-Figure, LANES 6 / LANES 8                 Release 1.3       Release 2.0
+Figure, LANES 6 / LANES 8                 Release 2.0       Release 2.1
 ========================================  ================  ================
-setup at SS, worst endpoint               30.7 / 23.8 ps    39.9 / 32.6 ps
-hold at FF, worst endpoint                9.2 / 8.7 ps      7.6 / 10.0 ps
-clock insertion inside the block, SS      275.3 / 270.1 ps  261.3 / 256.6 ps
-skew inside the block, SS                 46.9 / 57.3 ps    56.5 / 55.2 ps
-power, workload at SS                     50.61 / 51.15 mW  50.48 / 51.09 mW
-own power (clock tree, registers, logic)  7.86 / 8.41 mW    7.74 / 8.35 mW
-cells in the routed block                 50,312 / 52,832   47,556 / 50,240
-die area, both lane counts                34,398 um2        32,579 um2
-spare cell groups                         28 / 34           32 / 32
-spare cells                               476 / 578         544 / 544
-spare cells in use                        20 / 22           0 / 0
-clock gates                               83 / 83           86 / 86
+clock period                              904.2 ps          813.8 ps
+setup at SS, worst endpoint               39.9 / 32.6 ps    23.4 / 26.1 ps
+hold at FF, worst endpoint                7.6 / 10.0 ps     10.2 / 10.5 ps
+clock insertion inside the block, SS      261.3 / 256.6 ps  249.2 / 251.9 ps
+skew inside the block, SS                 56.5 / 55.2 ps    47.2 / 52.1 ps
+power, workload at SS                     50.48 / 51.09 mW  53.60 / 54.40 mW
+SLVT share of the cells                   8.3 / 6.9%        8.9 / 8.6%
+scan flops                                11,668 / 12,072   11,670 / 12,074
+cells in the routed block                 47,556 / 50,240   49,268 / 51,922
+die area, both lane counts                32,579 um2        32,579 um2
+spare cell groups                         32 / 32           32 / 33
+spare cells                               544 / 544         544 / 561
+spare cells in use                        0 / 0             0 / 0
+clock gates                               86 / 86           86 / 86
 ========================================  ================  ================
 
-Release 2.0's figures come from its sign-off runs tfe-lanes6 and
+Release 2.1's figures come from its sign-off runs tfe-lanes6 and
 tfe-lanes8 (``make signoff SIGNOFF_ARGS=--record`` and ``make signoff
-LANES=8 SIGNOFF_ARGS=--record``, routed DEF sha256 f23e9cdd and fc8792a0),
+LANES=8 SIGNOFF_ARGS=--record``, routed DEF sha256 feba8b1e and 076f3bd9),
 both SIGNOFF PASS, and from the project's own checks that each make run
-ran on the same routed block. Release 1.3's figures are those of its
-sign-off runs (routed DEF sha256 ec2defc2 and a968c6da). Every figure in the
-sections below is from the release 2.0 runs unless it names another
+ran on the same routed block. Release 2.0's figures are those of its
+sign-off runs (routed DEF sha256 f23e9cdd and fc8792a0). Every figure in the
+sections below is from the release 2.1 runs unless it names another
 release.
 
-Hold still keeps 6 ps beyond the constraints' 8 ps of uncertainty at every
-endpoint, for a top that times the block flat (TFE specification, section
-Timing budgets). The worst hold at FF is 7.6 ps at LANES 6, from
-``s_axis_tdata[3]`` into the ingress beat register, and 10.0 ps at LANES 8,
-from ``u_replica.sram_addr[3][2]`` into the address pin of the ``u_rep3``
-SRAM. The second rests on the SRAM's typical-only views and is an estimate.
+The worst setup path at SS is a lane multiplier at both lane counts. The
+one-cycle loops keep more: 45.6 and 46.6 ps on the NCO phase and 57.8 and
+74.2 ps on the worst lane accumulate (``make closure-paths``). Hold still
+keeps 6 ps beyond the constraints' 8 ps of uncertainty at every endpoint,
+for a top that times the block flat (TFE specification, section Timing
+budgets). The worst hold at FF is 10.2 ps at LANES 6, from
+``g_lane[3].u_lane.sample_valid`` into the scan input of
+``u_capture.g_buffer[1].header_cp_long``, and 10.5 ps at LANES 8, from
+``u_replica.write_addr[0]`` into the scan input of
+``u_sample_reader.cap_rd_addr[5]``. The nearest SRAM pins are write data
+pins, at 10.7 ps (``u_rep2``, LANES 6) and 11.5 ps (``u_cap1``, LANES 8),
+and these rest on the SRAMs' typical-only views.
+
+Changes from release 1.3 to 2.0
+-------------------------------
+
+Release 2.0 was a full build on new base layers. Its RTL kept no flop that
+loads a constant, put three more registers behind clock gates of their own
+(86 in all) and took the metal revision from four gates that a metal-only
+change can rewire (TFE specification, section Release 2.0). Both lane counts
+moved to a new outline of 218.592 by 149.04 um (32,579 um2, against release
+1.3's 34,398 um2) with 10 supply pins per net where release 1.3 had 11, so a
+release 2.0 block does not fit a release 1.x instance slot, and every view
+was new. ``upd_data[63:56]`` became constant zero outputs without timing
+arcs, and ``upd_data`` holds its last word while ``upd_valid`` is low. Target
+8 reads ``64'h0000_0000_1000_2006`` and ``64'h0000_0000_1000_2008``. The
+block's own power fell from 7.86 to 7.74 mW at LANES 6 and from 8.41 to
+8.35 mW at LANES 8.
 
 Changes from release 1.2 to 1.3
 -------------------------------
@@ -106,13 +180,13 @@ power, which halved the block's own power (15.14 to 7.86 mW at LANES 6,
 15.91 to 8.41 mW at LANES 8) and lengthened the clock tree by 31.5 and
 40.0 ps at SS. It kept release 1.1's ports, pins, outline and abstract,
 added spare cells for metal-only changes, and set the hold margin that
-release 2.0 keeps.
+later releases keep.
 
 Six lanes and eight
 -------------------
 
 Release 1.0 of the block has six correlator lanes (``LANES`` 6) and the
-derivative has eight (``LANES`` 8). In release 2.0, as before, either build
+derivative has eight (``LANES`` 8). In release 2.1, as before, either build
 fits the same instance slot. The two share the outline, every signal pin,
 the supply pins, the clock pin, the SRAM band, the ports and their
 protocols, the list of views and the constraints. ``make abstract-check``
@@ -128,10 +202,11 @@ the clock tree that reaches them, and so in the port timing, the power, the
 scan chains, the spare cells and the IR drop. These notes give each such
 figure for both builds.
 
-The outline is sized from the frozen netlists of both lane counts (TFE
-specification, section Floorplan). The flow reads the signal pins from a pin
-file that is generated from the placements of both builds, builds the tree
-through the 86 clock gates, gives each SRAM clock pin a buffer of its own on
+The outline was sized from release 2.0's frozen netlists of both lane
+counts (TFE specification, section Floorplan). Release 2.1 keeps it, and the
+flow reads the signal pins from release 2.0's pin file, which was generated
+from the placements of both builds (TFE specification, section Hold and
+utilization). The flow builds the tree through the 86 clock gates, gives each SRAM clock pin a buffer of its own on
 a free-running tree net and aims the tree at 50 ps of slew (TFE
 specification, sections Clocking and reset and Register-bank clock gates).
 Each run is ``make signoff``, which runs the sign-off and then the project's
@@ -143,30 +218,30 @@ own checks on the same routed block. The sign-off gave::
 The record check wrote the runs' figures rather than comparing them, so it
 counts as not applicable. Every own check passed at both lane counts:
 clock check, scan shift, four-state reset from unknown and random starts,
-SLVT share (8.3% and 6.9% of the cells), the layout checks, closure paths,
+SLVT share, the layout checks, closure paths,
 area by unit, supply current, power by group and the hand-off views with
 their read-back, and at LANES 8 the comparison of the abstracts.
 
 =======  ==========  ==============================================  =================
 Build    Run         Command                                         Routed DEF sha256
 =======  ==========  ==============================================  =================
-LANES 6  tfe-lanes6  ``make signoff SIGNOFF_ARGS=--record``          f23e9cdd
-LANES 8  tfe-lanes8  ``make signoff LANES=8 SIGNOFF_ARGS=--record``  fc8792a0
+LANES 6  tfe-lanes6  ``make signoff SIGNOFF_ARGS=--record``          feba8b1e
+LANES 8  tfe-lanes8  ``make signoff LANES=8 SIGNOFF_ARGS=--record``  076f3bd9
 =======  ==========  ==============================================  =================
 
 ===============================================  =============  =============
 Figure (sign-off report)                         LANES 6        LANES 8
 ===============================================  =============  =============
-cells after synthesis                            43,649         45,825
-cells in the routed block, taps and fill aside   47,556         50,240
-cell area                                        7,851.8 um2    8,219.3 um2
-core filled by cells, taps and SRAMs             56.5%          57.6%
+cells after synthesis                            44,984         47,298
+cells in the routed block, taps and fill aside   49,268         51,922
+cell area                                        7,963.3 um2    8,371.0 um2
+core filled by cells, taps and SRAMs             56.8%          58.1%
 ===============================================  =============  =============
 
-The routed cells include the 544 spare cells of each build. The layout
-check reads 52.49% of the core at the floorplan at LANES 6 and 53.51% at
-LANES 8, both within its band of 53% +/- 1, and it has no open item at
-either lane count.
+The routed cells include the spare cells, 544 at LANES 6 and 561 at
+LANES 8. The layout check reads 52.89% of the core at the floorplan at
+LANES 6 and 53.97% at LANES 8, both within its band of 53% +/- 1, and it
+has no open item at either lane count.
 
 Views
 -----
@@ -216,10 +291,10 @@ is an estimate.
 The SDC files are written by the timer and need nothing else to be read.
 Port delays in them refer to one register clock pin near the mean clock
 arrival (``-reference_pin``), as described in `Clock and reset`_. The pin is
-``u_egress.g_res_entry[7].word[1]$_DFF_P_/CLK`` at LANES 6 and
-``u_discriminator.best_power[35]$_DFFE_PP_/CLK`` at LANES 8, in both the
-func and the shift SDC, and this is the only difference between the SDC
-files of the two builds.
+``u_loop_filter.work_slot[103]$_DFF_P_/CLK`` at LANES 6 and
+``g_interpolator[0].u_interpolator.window_q[2][2]$_DFF_P_/CLK`` at LANES 8,
+in both the func and the shift SDC, and this is the only difference between
+the SDC files of the two builds.
 
 Pins
 ----
@@ -272,10 +347,10 @@ cluster spine ends. The block's own tree then adds the insertion delay below,
 which the spine must allow for when it balances the 16 copies.
 
 The earliest and the latest sink bound what the spine sees. They and the skew
-come from ``make clock-check`` on the routed block, which counts 11,739 clock
-sinks at LANES 6 and 12,143 at LANES 8. These are the 11,668 and 12,072 scan
-flops, the 7 SRAM clock pins and the 64 spare flops of each build (see
-`Spare cells`_). The last row is the mean clock arrival at the 207 port
+come from ``make clock-check`` on the routed block, which counts 11,741 clock
+sinks at LANES 6 and 12,147 at LANES 8. These are the 11,670 and 12,074 scan
+flops, the 7 SRAM clock pins and the 64 and 66 spare flops (see
+`Spare cells`_). The last row is the mean clock arrival at the 209 port
 registers that the sign-off's clock check reads, from which the port delays
 of the SDC count.
 
@@ -284,25 +359,27 @@ Lane count                 LANES 6                 LANES 8
 -------------------------  ----------------------  ----------------------
 Figure (ps)                SS      TT      FF      SS      TT      FF
 =========================  ======  ======  ======  ======  ======  ======
-insertion delay, earliest  204.8   160.0   135.9   201.4   156.1   131.5
-insertion delay, latest    261.3   200.5   169.8   256.6   200.0   169.9
-skew inside the block      56.5    40.5    33.9    55.2    43.9    38.4
-port registers, mean       235.6   184.5   157.9   230.3   181.6   156.4
+insertion delay, earliest  202.0   158.6   135.3   199.8   154.9   130.8
+insertion delay, latest    249.2   194.8   166.2   251.9   196.0   166.3
+skew inside the block      47.2    36.2    30.8    52.1    41.1    35.6
+port registers, mean       226.5   177.9   152.9   228.8   179.3   153.8
 =========================  ======  ======  ======  ======  ======  ======
 
 The figures are from runs tfe-lanes6 and tfe-lanes8. Both stay inside the
 specification's 350 ps of insertion and 80 ps of skew. At every corner the
-earliest sink is an SRAM clock pin (``u_cap1`` at LANES 6, ``u_rep2`` at
+earliest sink is an SRAM clock pin (``u_cap1`` at LANES 6, ``u_state`` at
 LANES 8). The flow hangs each SRAM's clock buffer on the free-running tree
 net that clocks the SRAM about 25 ps before the earliest register that
 writes it (TFE specification, section Register-bank clock gates), and the
-skew above includes that advance. The port registers sit within 6.9 ps of
-their mean at LANES 6 and 18.3 ps at LANES 8 (SS), against the sign-off's
-limit of 45.2 ps. The worst clock slew that the sign-off reads at TT is
-34.5 ps at LANES 6 and 38.6 ps at LANES 8, against its limit of 60 ps.
-``make clock-slews`` was not run on these layouts. The handoff check does
-not print the clock tree that the timing models hold, so that figure of
-earlier releases is not given.
+skew above includes that advance. The port registers sit within 6.6 ps of
+their mean at LANES 6 and 8.1 ps at LANES 8 (SS), against the sign-off's
+limit of 40.7 ps (5% of the period). The worst clock slew that the sign-off
+reads at TT is 36.3 ps at LANES 6 and 37.5 ps at LANES 8, against its limit
+of 60 ps. ``make clock-slews`` was not run on these layouts. The timing
+models hold a clock insertion at zero load of 240.8, 187.1 and 159.4 ps at
+SS, TT and FF at LANES 6 and 243.9, 190.1 and 162.9 ps at LANES 8 (func
+models, as ``make handoff-check`` prints them), and the shift models agree
+with these within 0.2 ps.
 
 Every scan flop sits 7 to 9 cells below the clock pin, as ``make
 closure-paths`` counts them in its clock levels. The tree builder's leaves
@@ -313,11 +390,11 @@ on a ``BUFx12f`` of their own:
 =====================================  =======  =======
 Clock path                             LANES 6  LANES 8
 =====================================  =======  =======
-flops 7 cells below the pin            0        3,636
-flops 8 cells below the pin            10,352   8,124
-flops 9 cells below the pin            1,316    312
-``BUFx12f`` leaves                     454      457
-clock gates that drive flops directly  13       16
+flops 7 cells below the pin            1,892    67
+flops 8 cells below the pin            8,942    11,197
+flops 9 cells below the pin            836      810
+``BUFx12f`` leaves                     414      479
+clock gates that drive flops directly  15       16
 =====================================  =======  =======
 
 The port budgets are given in the TFE specification, section Timing budgets.
@@ -325,19 +402,21 @@ They count from the mean clock arrival at the block's registers, so the
 cluster sees them shifted by the insertion delay. Every output comes straight
 from a register next to its pin. On the input side ``upd_ready`` and
 ``m_axis_tready`` drive load enables in the same cycle, and the
-specification gives them 427 ps and 472 ps inside the block. From release
+specification gives them 337 ps and 382 ps inside the block. From release
 2.0 ``upd_ready`` also drives the enable of the update port register's
 clock gate and ``s_axis_tvalid`` that of the ingress beat register's gate,
-about 300 ps and 390 ps at SS after the gate's earlier clock and its setup.
-``make closure-paths`` gives the update port gate's enable 91.1 ps of setup
-at SS at LANES 6 and 142.9 ps at LANES 8, and the beat gate's enable 69.9
-and 55.8 ps of hold at FF, the worst enable hold of all 86 gates in both
-builds.
+about 165 ps and 260 ps at SS after the gate's earlier clock and its setup.
+``make closure-paths`` gives the update port gate's enable 52.7 ps of setup
+at SS at LANES 6 and 36.2 ps at LANES 8, where it is the worst enable setup
+of all 86 gates, and the beat gate's enable 154.6 and 165.8 ps. At FF the
+beat gate's enable keeps 54.5 ps of hold at LANES 6, the worst enable hold
+of all 86 gates there, and 79.9 ps at LANES 8, where the update port gate's
+67.1 ps is the worst.
 
 In the shift mode (10 ns) every input and output has 4,000 ps outside the
 block and a minimum delay of 0, with the same uncertainty and derates as the
-func mode. The worst shift path has 5,636.9 ps of setup slack at SS at
-LANES 6 and 5,604.8 ps at LANES 8, and in both runs hold in the shift mode
+func mode. The worst shift path has 5,645.9 ps of setup slack at SS at
+LANES 6 and 5,640.9 ps at LANES 8, and in both runs hold in the shift mode
 equals the func mode's.
 
 ``rst_core_n`` is synchronous and active low. It must be held low for at
@@ -411,8 +490,8 @@ the Liberty values to 0.01 ps, the linear interpolation of the clock to
 output between the points of the model's load axis (1.44 or 2.88 fF and
 11.52 fF around the loads of either mode), and any difference between the
 router's timer, which writes the model, and OpenSTA. All three together stay
-within 0.6 ps on every port in both modes at every corner, in both runs.
-3 ps is five times that, and still small against the margins that the cluster
+within 0.5 ps on every port in both modes at every corner, in both runs.
+3 ps is six times that, and still small against the margins that the cluster
 adds at the ports (27 ps of setup and 8 ps of hold uncertainty), so a model
 within it cannot use up the cluster's margin.
 
@@ -427,7 +506,7 @@ at 3.5 ps while the flat one fell to -7.6 ps, and the late clock to output of
 
 
 The figures below are from ``make handoff-check`` at LANES 6 on the routed
-block of run tfe-lanes6 (routed DEF with sha256 f23e9cdd), in ps.
+block of run tfe-lanes6 (routed DEF with sha256 feba8b1e), in ps.
 For an input group the first three columns give the setup time and the last
 three the hold time. For an output group they give the late and the early
 clock to output. Diff is the model less the flat figure.
@@ -435,145 +514,145 @@ clock to output. Diff is the model less the flat figure.
 Func mode, SS (0.63 V, 100 C):
 
 =================  ========  ========  ======  ========  ========  ======
-Port group         Model     Flat      Diff    Model     Flat      Diff
+Port group            Model      Flat    Diff     Model      Flat    Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``      -20.2     -20.3    +0.1     170.6     170.7    -0.1
-``s_axis_tuser``      -25.6     -25.6    +0.1     146.2     146.3    -0.1
-``s_axis_tlast``      -40.4     -40.5    +0.1     134.0     134.2    -0.1
-``s_axis_tvalid``      71.2      71.1    +0.1     150.9     151.0    -0.1
-``rst_core_n``        -57.0     -57.1    +0.1     139.2     139.3    -0.1
-``upd_ready``          82.9      82.7    +0.2     144.5     144.8    -0.2
-``m_axis_tready``      77.2      77.0    +0.1     152.6     152.8    -0.2
+``s_axis_tdata``       29.7      29.7    +0.1     108.8     108.9    -0.1
+``s_axis_tuser``       26.8      26.7    +0.1     103.9     104.0    -0.1
+``s_axis_tlast``       17.1      17.0    +0.1      85.3      85.4    -0.2
+``s_axis_tvalid``      34.6      34.5    +0.1     108.9     109.1    -0.2
+``rst_core_n``          3.8       3.6    +0.1      81.7      81.9    -0.2
+``upd_ready``          62.8      62.8    +0.0     119.2     119.3    -0.1
+``m_axis_tready``      87.2      87.1    +0.1      85.1      85.2    -0.1
 ``scan_en``              --        --                --        --
-``scan_in``           -28.9     -29.0    +0.1     148.3     148.6    -0.2
-``s_axis_tready``     437.8     437.6    +0.2     368.5     368.9    -0.4
-``upd_data``          465.4     465.2    +0.2     351.7     351.9    -0.2
-``upd_valid``         457.0     456.8    +0.1     376.0     376.2    -0.2
-``m_axis_tdata``      485.0     484.8    +0.2     355.9     356.1    -0.2
-``m_axis_tuser``      444.9     444.7    +0.2     364.5     364.7    -0.2
-``m_axis_tlast``      450.2     450.1    +0.2     369.1     369.3    -0.2
-``m_axis_tvalid``     478.3     478.1    +0.1     396.7     396.9    -0.2
-``scan_out``          446.6     446.7    -0.0     323.6     323.9    -0.2
+``scan_in``            17.4      17.3    +0.1     108.9     108.9    +0.0
+``s_axis_tready``     469.0     469.1    -0.0     384.7     384.9    -0.2
+``upd_data``          457.6     457.4    +0.2     343.3     343.4    -0.1
+``upd_valid``         448.6     448.3    +0.2     367.9     368.1    -0.2
+``m_axis_tdata``      478.1     477.9    +0.2     363.9     364.0    -0.1
+``m_axis_tuser``      461.0     460.9    +0.1     383.6     383.7    -0.1
+``m_axis_tlast``      477.7     477.5    +0.2     392.8     392.9    -0.1
+``m_axis_tvalid``     477.3     477.0    +0.3     392.2     392.3    -0.2
+``scan_out``          451.1     451.0    +0.2     330.0     330.1    -0.1
 =================  ========  ========  ======  ========  ========  ======
 
 Func mode, TT:
 
 =================  ========  ========  ======  ========  ========  ======
-Port group         Model     Flat      Diff    Model     Flat      Diff
+Port group            Model      Flat    Diff     Model      Flat    Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``      -36.7     -36.7    +0.0     131.9     132.0    -0.1
-``s_axis_tuser``      -38.4     -38.4    +0.0     120.7     120.7    -0.0
-``s_axis_tlast``      -49.1     -49.1    +0.0     111.7     111.7    -0.0
-``s_axis_tvalid``      26.4      26.4    +0.0     122.5     122.5    +0.0
-``rst_core_n``        -64.0     -64.0    +0.0     116.9     116.9    -0.0
-``upd_ready``          41.0      41.0    +0.0     122.8     122.7    +0.0
-``m_axis_tready``      42.8      42.8    +0.0     126.3     126.3    -0.0
+``s_axis_tdata``       -2.1      -2.2    +0.0     100.8     100.9    -0.1
+``s_axis_tuser``       -5.0      -5.0    +0.0      95.1      95.2    -0.1
+``s_axis_tlast``      -17.7     -17.9    +0.2      83.5      83.5    -0.1
+``s_axis_tvalid``       3.2       3.2    +0.0      94.2      94.2    -0.0
+``rst_core_n``        -26.0     -26.1    +0.1      82.0      82.1    -0.1
+``upd_ready``          18.7      18.7    -0.0     101.0     101.0    +0.0
+``m_axis_tready``      37.8      37.8    +0.0      85.2      85.2    -0.0
 ``scan_en``              --        --                --        --
-``scan_in``           -48.0     -48.0    +0.1     124.4     124.4    -0.0
-``s_axis_tready``     317.9     317.5    +0.4     271.6     271.8    -0.2
-``upd_data``          334.1     333.6    +0.4     260.3     260.4    -0.0
-``upd_valid``         332.3     331.8    +0.5     278.9     278.9    -0.1
-``m_axis_tdata``      348.7     348.3    +0.4     265.1     265.2    -0.0
-``m_axis_tuser``      322.8     322.5    +0.3     270.6     270.6    -0.0
-``m_axis_tlast``      326.5     326.0    +0.4     273.7     273.7    -0.0
-``m_axis_tvalid``     344.3     343.9    +0.4     290.6     290.6    -0.0
-``scan_out``          326.8     326.7    +0.1     238.6     238.8    -0.2
+``scan_in``           -15.9     -15.9    +0.0      98.7      98.8    -0.1
+``s_axis_tready``     336.0     335.8    +0.2     282.7     282.8    -0.1
+``upd_data``          327.2     326.9    +0.3     255.4     255.4    -0.0
+``upd_valid``         325.2     324.8    +0.4     273.6     273.6    -0.0
+``m_axis_tdata``      343.2     342.9    +0.3     272.7     272.7    +0.0
+``m_axis_tuser``      334.8     334.5    +0.4     284.7     284.7    -0.0
+``m_axis_tlast``      343.5     343.2    +0.3     290.6     290.6    -0.0
+``m_axis_tvalid``     345.0     344.6    +0.4     289.6     289.7    -0.0
+``scan_out``          324.2     324.0    +0.1     243.8     244.0    -0.2
 =================  ========  ========  ======  ========  ========  ======
 
 Func mode, FF:
 
 =================  ========  ========  ======  ========  ========  ======
-Port group         Model     Flat      Diff    Model     Flat      Diff
+Port group            Model      Flat    Diff     Model      Flat    Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``      -44.9     -44.9    +0.0     115.8     115.8    +0.0
-``s_axis_tuser``      -45.4     -45.4    +0.0     106.9     106.9    +0.0
-``s_axis_tlast``      -53.2     -53.3    +0.0      99.6      99.6    +0.0
-``s_axis_tvalid``      -2.5      -2.5    +0.0     114.1     114.1    +0.0
-``rst_core_n``        -67.7     -67.7    +0.0     108.9     108.9    -0.0
-``upd_ready``          14.0      14.0    -0.0     111.7     111.7    +0.0
-``m_axis_tready``      21.0      21.0    +0.0     113.8     113.8    +0.0
+``s_axis_tdata``      -18.0     -18.0    -0.0      98.1      98.2    -0.1
+``s_axis_tuser``      -20.5     -20.6    +0.1      93.7      93.8    -0.1
+``s_axis_tlast``      -37.0     -37.0    +0.1      87.2      87.3    -0.1
+``s_axis_tvalid``     -17.0     -17.1    +0.0      90.3      90.3    -0.1
+``rst_core_n``        -39.9     -40.0    +0.0      85.4      85.4    -0.0
+``upd_ready``           0.4       0.4    +0.0      93.4      93.4    +0.0
+``m_axis_tready``      14.7      14.6    +0.0      88.5      88.6    -0.1
 ``scan_en``              --        --                --        --
-``scan_in``           -57.6     -57.7    +0.0     115.8     115.8    +0.0
-``s_axis_tready``     251.7     251.4    +0.3     217.2     217.3    -0.2
-``upd_data``          260.9     260.6    +0.4     208.5     208.5    +0.0
-``upd_valid``         263.6     263.2    +0.4     224.3     224.3    -0.0
-``m_axis_tdata``      273.4     273.1    +0.4     213.7     213.7    +0.0
-``m_axis_tuser``      255.9     255.5    +0.4     217.6     217.6    +0.0
-``m_axis_tlast``      258.4     258.1    +0.4     220.0     220.0    +0.0
-``m_axis_tvalid``     270.1     269.8    +0.3     230.7     230.7    -0.0
-``scan_out``          263.0     262.8    +0.2     191.9     192.0    -0.1
+``scan_in``           -32.4     -32.4    +0.0      97.4      97.5    -0.1
+``s_axis_tready``     263.2     263.1    +0.1     224.9     225.0    -0.1
+``upd_data``          255.6     255.3    +0.3     205.2     205.3    -0.0
+``upd_valid``         257.6     257.3    +0.3     220.4     220.5    -0.1
+``m_axis_tdata``      269.6     269.4    +0.2     221.2     221.2    -0.0
+``m_axis_tuser``      265.2     264.9    +0.3     229.2     229.3    -0.1
+``m_axis_tlast``      270.2     270.0    +0.2     232.8     232.8    -0.1
+``m_axis_tvalid``     272.2     271.9    +0.3     232.3     232.4    -0.1
+``scan_out``          255.2     255.1    +0.1     197.0     197.1    -0.1
 =================  ========  ========  ======  ========  ========  ======
 
 Shift mode, SS (0.63 V, 100 C):
 
 =================  ========  ========  ======  ========  ========  ======
-Port group         Model     Flat      Diff    Model     Flat      Diff
+Port group            Model      Flat    Diff     Model      Flat    Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``      -20.2     -20.3    +0.1     170.6     170.7    -0.1
-``s_axis_tuser``      -25.6     -25.6    +0.1     146.2     146.3    -0.1
-``s_axis_tlast``      -40.4     -40.5    +0.1     134.0     134.2    -0.1
-``s_axis_tvalid``      71.2      71.1    +0.1     150.9     151.0    -0.1
-``rst_core_n``        -57.0     -57.1    +0.1     139.2     139.3    -0.1
-``upd_ready``          82.9      82.7    +0.2     144.5     144.8    -0.2
-``m_axis_tready``      77.2      77.0    +0.1     152.6     152.8    -0.2
+``s_axis_tdata``       29.7      29.7    +0.1     108.8     108.9    -0.1
+``s_axis_tuser``       26.8      26.7    +0.1     103.9     104.0    -0.1
+``s_axis_tlast``       17.1      17.0    +0.1      85.3      85.4    -0.2
+``s_axis_tvalid``      34.6      34.5    +0.1     108.9     109.1    -0.2
+``rst_core_n``          3.8       3.6    +0.1      81.7      81.9    -0.2
+``upd_ready``          62.8      62.8    +0.0     119.2     119.3    -0.1
+``m_axis_tready``      87.2      87.1    +0.1      85.1      85.2    -0.1
 ``scan_en``              --        --                --        --
-``scan_in``           -28.9     -29.0    +0.1     148.3     148.6    -0.2
-``s_axis_tready``     437.8     437.6    +0.2     368.5     368.9    -0.4
-``upd_data``          431.3     431.1    +0.2     327.6     328.0    -0.4
-``upd_valid``         423.0     422.8    +0.2     352.0     352.4    -0.4
-``m_axis_tdata``      451.1     450.9    +0.2     331.8     332.2    -0.4
-``m_axis_tuser``      410.9     410.7    +0.2     340.5     340.9    -0.4
-``m_axis_tlast``      416.2     416.1    +0.2     345.0     345.4    -0.4
-``m_axis_tvalid``     444.2     444.1    +0.1     372.6     373.1    -0.5
-``scan_out``          446.6     446.7    -0.0     323.6     323.9    -0.2
+``scan_in``            17.4      17.3    +0.1     108.9     108.9    +0.0
+``s_axis_tready``     469.0     469.1    -0.0     384.7     384.9    -0.2
+``upd_data``          417.4     417.3    +0.1     315.4     315.7    -0.3
+``upd_valid``         414.6     414.3    +0.2     343.8     344.2    -0.4
+``m_axis_tdata``      437.8     437.8    +0.1     339.8     340.1    -0.3
+``m_axis_tuser``      427.0     427.0    -0.0     359.8     359.9    -0.1
+``m_axis_tlast``      437.5     437.4    +0.1     365.1     365.3    -0.1
+``m_axis_tvalid``     443.3     443.0    +0.2     368.1     368.5    -0.4
+``scan_out``          451.1     451.0    +0.2     330.0     330.1    -0.1
 =================  ========  ========  ======  ========  ========  ======
 
 Shift mode, TT:
 
 =================  ========  ========  ======  ========  ========  ======
-Port group         Model     Flat      Diff    Model     Flat      Diff
+Port group            Model      Flat    Diff     Model      Flat    Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``      -36.7     -36.7    +0.0     131.9     132.0    -0.1
-``s_axis_tuser``      -38.4     -38.4    +0.0     120.7     120.7    -0.0
-``s_axis_tlast``      -49.1     -49.1    +0.0     111.7     111.7    -0.0
-``s_axis_tvalid``      26.4      26.4    +0.0     122.5     122.5    +0.0
-``rst_core_n``        -64.0     -64.0    +0.0     116.9     116.9    -0.0
-``upd_ready``          41.0      41.0    +0.0     122.8     122.7    +0.0
-``m_axis_tready``      42.8      42.8    +0.0     126.3     126.3    -0.0
+``s_axis_tdata``       -2.1      -2.2    +0.0     100.8     100.9    -0.1
+``s_axis_tuser``       -5.0      -5.0    +0.0      95.1      95.2    -0.1
+``s_axis_tlast``      -17.7     -17.9    +0.2      83.5      83.5    -0.1
+``s_axis_tvalid``       3.2       3.2    +0.0      94.2      94.2    -0.0
+``rst_core_n``        -26.0     -26.1    +0.1      82.0      82.1    -0.1
+``upd_ready``          18.7      18.7    -0.0     101.0     101.0    +0.0
+``m_axis_tready``      37.8      37.8    +0.0      85.2      85.2    -0.0
 ``scan_en``              --        --                --        --
-``scan_in``           -48.0     -48.0    +0.1     124.4     124.4    -0.0
-``s_axis_tready``     317.9     317.5    +0.4     271.6     271.8    -0.2
-``upd_data``          311.0     310.6    +0.5     242.6     242.7    -0.1
-``upd_valid``         309.4     308.8    +0.5     261.2     261.3    -0.2
-``m_axis_tdata``      325.8     325.4    +0.4     247.4     247.6    -0.2
-``m_axis_tuser``      299.8     299.6    +0.3     252.8     253.0    -0.2
-``m_axis_tlast``      303.5     303.0    +0.4     256.0     256.1    -0.1
-``m_axis_tvalid``     321.3     320.9    +0.4     272.9     273.0    -0.1
-``scan_out``          326.8     326.7    +0.1     238.6     238.8    -0.2
+``scan_in``           -15.9     -15.9    +0.0      98.7      98.8    -0.1
+``s_axis_tready``     336.0     335.8    +0.2     282.7     282.8    -0.1
+``upd_data``          301.0     300.8    +0.2     235.6     235.7    -0.1
+``upd_valid``         302.2     301.9    +0.4     255.9     256.0    -0.1
+``m_axis_tdata``      317.1     316.9    +0.2     255.0     255.1    -0.1
+``m_axis_tuser``      311.9     311.6    +0.3     267.0     267.2    -0.1
+``m_axis_tlast``      317.4     317.2    +0.2     270.8     271.0    -0.2
+``m_axis_tvalid``     322.1     321.8    +0.3     272.0     272.1    -0.1
+``scan_out``          324.2     324.0    +0.1     243.8     244.0    -0.2
 =================  ========  ========  ======  ========  ========  ======
 
 Shift mode, FF:
 
 =================  ========  ========  ======  ========  ========  ======
-Port group         Model     Flat      Diff    Model     Flat      Diff
+Port group            Model      Flat    Diff     Model      Flat    Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``      -44.9     -44.9    +0.0     115.8     115.8    +0.0
-``s_axis_tuser``      -45.4     -45.4    +0.0     106.9     106.9    +0.0
-``s_axis_tlast``      -53.2     -53.3    +0.0      99.6      99.6    +0.0
-``s_axis_tvalid``      -2.5      -2.5    +0.1     114.1     114.1    +0.0
-``rst_core_n``        -67.7     -67.7    +0.0     108.9     108.9    -0.0
-``upd_ready``          14.0      14.0    -0.0     111.7     111.7    +0.0
-``m_axis_tready``      21.0      21.0    +0.0     113.8     113.8    +0.0
+``s_axis_tdata``      -18.0     -18.0    -0.0      98.1      98.2    -0.1
+``s_axis_tuser``      -20.5     -20.6    +0.1      93.7      93.8    -0.1
+``s_axis_tlast``      -37.0     -37.0    +0.1      87.2      87.3    -0.1
+``s_axis_tvalid``     -17.0     -17.1    +0.0      90.3      90.3    -0.1
+``rst_core_n``        -39.9     -40.0    +0.0      85.4      85.4    -0.0
+``upd_ready``           0.4       0.4    +0.0      93.4      93.4    +0.0
+``m_axis_tready``      14.7      14.6    +0.0      88.5      88.6    -0.1
 ``scan_en``              --        --                --        --
-``scan_in``           -57.6     -57.7    +0.0     115.8     115.8    +0.0
-``s_axis_tready``     251.7     251.4    +0.3     217.2     217.3    -0.2
-``upd_data``          244.3     244.0    +0.4     194.9     195.0    -0.1
-``upd_valid``         247.1     246.7    +0.4     210.7     210.8    -0.1
-``m_axis_tdata``      256.9     256.6    +0.4     200.1     200.1    -0.1
-``m_axis_tuser``      239.4     239.0    +0.4     204.0     204.1    -0.1
-``m_axis_tlast``      241.9     241.6    +0.4     206.4     206.5    -0.1
-``m_axis_tvalid``     253.6     253.3    +0.3     217.0     217.1    -0.1
-``scan_out``          263.0     262.8    +0.2     191.9     192.0    -0.1
+``scan_in``           -32.4     -32.4    +0.0      97.4      97.5    -0.1
+``s_axis_tready``     263.2     263.1    +0.1     224.9     225.0    -0.1
+``upd_data``          237.3     237.1    +0.2     190.4     190.6    -0.1
+``upd_valid``         241.1     240.7    +0.4     206.8     206.9    -0.2
+``m_axis_tdata``      251.3     251.2    +0.2     207.0     207.2    -0.1
+``m_axis_tuser``      248.8     248.4    +0.4     215.6     215.8    -0.2
+``m_axis_tlast``      252.0     251.8    +0.2     218.0     218.2    -0.2
+``m_axis_tvalid``     255.7     255.4    +0.3     218.7     218.8    -0.2
+``scan_out``          255.2     255.1    +0.1     197.0     197.1    -0.1
 =================  ========  ========  ======  ========  ========  ======
 
 ``scan_en`` has no arc in either view, since the func mode holds it at 0 and
@@ -584,32 +663,32 @@ on the typical SRAM views. Each SRAM clock pin loads a clock buffer of its
 own with its typical capacitance at every corner, and we have not separated
 that from the clock delays in the tables.
 
-At LANES 6 every group agrees within 0.5 ps and every single port within
-0.6 ps (an output of the shift mode at TT), in both modes at every corner.
-In the shift mode the outputs that have 10 fF in the func mode come out 13.6
-to 34.1 ps earlier at their 5 fF, and every input group keeps its func
-figures to the 0.1 ps of the tables.
+At LANES 6 every group agrees within 0.4 ps and every single port within
+0.5 ps (``upd_data`` in the shift mode at TT), in both modes at every corner.
+In the shift mode the outputs that have 10 fF in the func mode come out 13.5
+to 40.3 ps earlier at their 5 fF, and every input group keeps exactly its
+func figures.
 
 For LANES 8 the check prints the same six tables (``make handoff-check
 LANES=8`` on the routed block of run tfe-lanes8, routed DEF with sha256
-fc8792a0). We give only the largest difference, model less flat, of each mode
-and corner, in ps:
+076f3bd9). We give only the largest difference, model less flat, of each mode
+and corner, in ps, with +/- where both signs reach it:
 
 =====  ======  ===========  ============  ========
 Mode   Corner  Input group  Output group  Any port
 =====  ======  ===========  ============  ========
-func   SS      +0.1         +0.4          +0.4
-func   TT      -0.1         +0.4          +0.4
-func   FF      -0.1         +0.4          +0.4
-shift  SS      +0.1         +0.3          -0.4
-shift  TT      -0.1         +0.4          +0.4
-shift  FF      -0.1         +0.4          +0.4
+func   SS      +/-0.1       +0.3          +0.4
+func   TT      +/-0.1       +0.4          +0.5
+func   FF      +/-0.1       +0.4          +0.4
+shift  SS      +/-0.1       -0.4          +/-0.4
+shift  TT      +/-0.1       +0.5          +0.5
+shift  FF      +/-0.1       +0.4          +0.4
 =====  ======  ===========  ============  ========
 
-At LANES 8 every group and every port therefore agrees within 0.4 ps. The
-outputs that have 10 fF in the func mode again come out 13.6 to 34.0 ps
-earlier in the shift mode, and every input group keeps its func figures to
-the 0.1 ps of the tables.
+At LANES 8 every group and every port therefore agrees within 0.5 ps. The
+outputs that have 10 fF in the func mode again come out 13.5 to 40.3 ps
+earlier in the shift mode, and every input group keeps exactly its func
+figures.
 
 Both ready inputs fan out to the load enables of a whole port register, and
 from release 2.0 ``upd_ready`` and ``s_axis_tvalid`` also reach a clock
@@ -635,22 +714,22 @@ the supply. The worst drop on each rail is:
 ====  ===============  ===================  ===============  ===================
 Rail  LANES 6          Where                LANES 8          Where
 ====  ===============  ===================  ===============  ===================
-VDD   7.66 mV, 1.22%   ``u_state`` SRAM     7.90 mV, 1.25%   clock buffer at
-                       at (200.9, 124.5)                     (69.9, 129.3)
-VSS   7.62 mV, 1.21%   ``u_state`` SRAM     8.01 mV, 1.27%   clock leaf buffer
-                       at (200.9, 124.9)                     at (31.0, 76.7)
+VDD   8.06 mV, 1.28%   ``u_state`` SRAM     8.39 mV, 1.33%   clock leaf buffer
+                       at (200.9, 124.5)                     at (69.9, 120.2)
+VSS   8.02 mV, 1.27%   ``u_state`` SRAM     8.04 mV, 1.28%   ``u_state`` SRAM
+                       at (200.9, 124.9)                     at (200.9, 124.9)
 ====  ===============  ===================  ===============  ===================
 
 The LANES 6 figures are from run tfe-lanes6 and the LANES 8 figures from run
 tfe-lanes8, and the places are given in um. The sign-off adds the 3 mW that
 the specification takes for each SRAM to the SRAM's own Liberty power of about
-3.1 mW, so the drop was found with about 6.1 mW per SRAM and is pessimistic
+3.4 mW, so the drop was found with about 6.4 mW per SRAM and is pessimistic
 against the specification's 3 mW.
 
 The specification's 2% per rail is the block's own limit, and both builds
 keep within it. In a hierarchy the drops of the levels add, so the SoC's
-IR-drop limit is shared out between them. The block takes at most 1.22% of
-the supply at LANES 6 and 1.27% at LANES 8, counted from its own M9 pins.
+IR-drop limit is shared out between them. The block takes at most 1.28% of
+the supply at LANES 6 and 1.33% at LANES 8, counted from its own M9 pins.
 The drop of the cluster's grid, from the SoC's supply down to those pins,
 adds on top of it, and the two together must fit the SoC's budget. We have no
 figure for the cluster's grid.
@@ -709,32 +788,32 @@ Current in the supply grid
 The current in the block's own grid comes from the same static IR-drop runs
 (``make supply-current`` in runs tfe-lanes6 and tfe-lanes8), with the top
 taken to hold every M9 strap at the supply over its whole length. The pins
-carry 80.13 mA per net at LANES 6 and 81.10 mA at LANES 8. No limit is
+carry 85.08 mA per net at LANES 6 and 86.35 mA at LANES 8. No limit is
 applied, because the kit publishes no electromigration rules. The cluster
 should compare these figures with its own rules, and note that the current
 along each M9 strap depends on how it is connected. Fed from one end, the
-busiest strap would carry 11.36 mA (7.1 mA/um) at LANES 6 and 11.45 mA
-(7.2 mA/um) at LANES 8, both the third ``VSS`` strap from the west.
+busiest strap would carry 12.09 mA (7.6 mA/um) at LANES 6 and 12.21 mA
+(7.6 mA/um) at LANES 8, both the third ``VSS`` strap from the west.
 
 =====  ============  ============  =================================
 Layer  LANES 6       LANES 8       Where
 =====  ============  ============  =================================
-M1     0.743 mA/um   1.084 mA/um   rail
-M2     1.046 mA/um   1.499 mA/um   rail
-M4     2.726 mA/um   2.740 mA/um   ``u_rep0`` VSS pin (both)
-M5     2.973 mA/um   2.987 mA/um   strap (both)
-M6     0.671 mA/um   0.671 mA/um   strap (both)
-M7     2.859 mA/um   2.858 mA/um   stack pad over ``u_state`` (both)
-M8     1.178 mA/um   1.178 mA/um   strap (both)
+M1     0.843 mA/um   0.869 mA/um   rail
+M2     1.138 mA/um   1.229 mA/um   rail
+M4     2.875 mA/um   2.899 mA/um   ``u_rep0`` VSS pin (both)
+M5     3.138 mA/um   3.163 mA/um   strap (both)
+M6     0.711 mA/um   0.707 mA/um   strap (both)
+M7     3.008 mA/um   3.016 mA/um   stack pad over ``u_state`` (both)
+M8     1.240 mA/um   1.244 mA/um   strap (both)
 M9     not resolved  not resolved  pin over the strap
-V1     0.00347 mA    0.00468 mA    rail
-V2     0.01026 mA    0.01475 mA    rail stack
-V3     0.01539 mA    0.02213 mA    rail stack
-V4     0.16700 mA    0.16700 mA    ``u_state`` VSS pin (both)
-V5     0.13692 mA    0.13690 mA    M5 to M8 stack (both)
-V6     0.13692 mA    0.13690 mA    M5 to M8 stack (both)
-V7     0.13691 mA    0.13689 mA    M5 to M8 stack (both)
-V8     0.02198 mA    0.02197 mA    M8 to M9 array (both)
+V1     0.00364 mA    0.00375 mA    rail
+V2     0.01187 mA    0.01315 mA    rail stack
+V3     0.01781 mA    0.01973 mA    rail stack
+V4     0.17575 mA    0.17620 mA    ``u_state`` VSS pin (both)
+V5     0.14408 mA    0.14447 mA    M5 to M8 stack (both)
+V6     0.14408 mA    0.14447 mA    M5 to M8 stack (both)
+V7     0.14408 mA    0.14445 mA    M5 to M8 stack (both)
+V8     0.02312 mA    0.02319 mA    M8 to M9 array (both)
 =====  ============  ============  =================================
 
 The via figures are per cut. From M4 to M8 and from V4 to V8 the peaks lie
@@ -746,17 +825,17 @@ Lane count  LANES 6         LANES 8
 ----------  --------------  --------------
 Strap (mA)  VDD     VSS     VDD     VSS
 ==========  ======  ======  ======  ======
-1           11.062  10.289  11.171  10.383
-2           10.092  9.035   10.157  9.105
-3           11.013  11.359  11.105  11.449
-4           8.441   8.697   8.632   8.878
-5           10.466  10.540  10.653  10.727
-6           7.617   7.698   7.683   7.782
-7           7.394   7.589   7.458   7.645
-8           3.723   4.023   3.806   4.110
-9           4.546   4.223   4.602   4.288
-10          5.774   6.677   5.833   6.732
-Sum         80.128  80.130  81.100  81.099
+1           11.802  10.978  11.945  11.088
+2           10.766  9.634   10.853  9.758
+3           11.703  12.085  11.854  12.210
+4           8.987   9.253   9.240   9.491
+5           11.108  11.187  11.310  11.404
+6           8.017   8.106   8.148   8.253
+7           7.775   7.986   7.945   8.153
+8           3.954   4.274   4.056   4.384
+9           4.826   4.483   4.848   4.511
+10          6.141   7.093   6.153   7.098
+Sum         85.079  85.079  86.352  86.350
 ==========  ======  ======  ======  ======
 
 Straps are numbered from the west edge. VDD strap n spans x = 12.88 + 21.6
@@ -767,8 +846,8 @@ exponent of 1 to 2, in *Electromigration: What It Is and Why It Kills
 Chips*, section "How Does Black's Equation Relate to Electromigration?"), and
 vias are where damage starts, because current crowds at the edges of a cut
 (same document, question "Why do vias and narrow metal lines experience more
-electromigration?"). The M5 to M8 via stacks, at about 0.137 mA a cut in
-both builds, and the ``u_state`` pin vias, at 0.167 mA a cut, are
+electromigration?"). The M5 to M8 via stacks, at about 0.144 mA a cut in
+both builds, and the ``u_state`` pin vias, at 0.176 mA a cut, are
 therefore the places to check first. The kit gives no metal thickness, so
 no current per cross-section is given. The run record *Current density in the
 supply grid* describes how the currents are matched to the shapes, on
@@ -781,8 +860,8 @@ The sign-off's power check runs the workload test on the routed block in the
 func mode at SS, with the activity of that run (``test=workload``, and at
 LANES 8 the eight-lane case ``lanes8/workload``), and ``make power-groups``
 divides its total by group. The SRAMs have no power model beyond their
-Liberty views, so the sign-off counts each SRAM at its Liberty power (3.10 to
-3.11 mW) plus the 3 mW that its configuration adds, 6.11 mW on average. For
+Liberty views, so the sign-off counts each SRAM at its Liberty power (3.43 to
+3.44 mW) plus the 3 mW that its configuration adds, 6.44 mW on average. For
 the cluster's budget each SRAM counts at the specification's 3 mW instead,
 and the other groups at the sign-off's figures.
 
@@ -790,29 +869,28 @@ Leakage is not a group of its own. Each group's figure holds the leakage of
 its cells, and the SRAM group that of the SRAMs' Liberty views, so leakage is
 already in the total and must not be added to it. The sign-off's internal,
 switching and leakage power add up to the total less the 21 mW that the
-configuration adds to the SRAMs (25.63, 2.37 and 1.48 mW, or 29.48 mW, at
-LANES 6, and 26.04, 2.60 and 1.46 mW, or 30.09 mW, at LANES 8). The budget
+configuration adds to the SRAMs (28.47, 2.63 and 1.50 mW, or 32.60 mW, at
+LANES 6, and 28.97, 2.89 and 1.54 mW, or 33.40 mW, at LANES 8). The budget
 keeps what the cells leak and replaces the SRAMs' 0.90 mW with their 3 mW
 each.
 
-The figures are from runs tfe-lanes6 (routed DEF with sha256 f23e9cdd) and
-tfe-lanes8 (routed DEF with sha256 fc8792a0), in mW.
+The figures are from runs tfe-lanes6 (routed DEF with sha256 feba8b1e) and
+tfe-lanes8 (routed DEF with sha256 076f3bd9), in mW.
 
 ================  ==============  ================  ==============  ================
 Group             LANES 6 budget  LANES 6 sign-off  LANES 8 budget  LANES 8 sign-off
 ================  ==============  ================  ==============  ================
-clock tree                  2.51              2.51            2.69              2.69
-registers                   3.49              3.49            3.73              3.73
-logic                       1.73              1.73            1.94              1.94
-SRAMs (7)                  21.00             42.74           21.00             42.74
-total                      28.74             50.48           29.35             51.09
-of which leakage            0.58              1.48            0.56              1.46
+clock tree                  2.73              2.73            2.97              2.97
+registers                   3.92              3.92            4.21              4.21
+logic                       1.90              1.90            2.17              2.17
+SRAMs (7)                  21.00             45.05           21.00             45.05
+total                      29.55             53.60           30.35             54.40
+of which leakage            0.60              1.50            0.64              1.54
 ================  ==============  ================  ==============  ================
 
-Release 2.0 takes the block's own power (clock tree, registers and logic)
-from 7.86 to 7.74 mW at LANES 6 and from 8.41 to 8.35 mW at LANES 8 against
-release 1.3. The SRAMs are unchanged, so the budget falls from 28.86 to
-28.74 mW at LANES 6 and from 29.41 to 29.35 mW at LANES 8.
+The comparison with release 2.0 and the cell leakage by threshold flavour
+are given in `Changes from release 2.0`_. The SRAMs' budget is unchanged, so
+the budget rises with the block's own power alone.
 
 GDS and SRAMs
 -------------
@@ -844,10 +922,9 @@ and the layout check count them apart from the scan flops.
 
 The groups stand on a square grid over the rows, about 1% of the placed cells
 in all. The SRAM band fills most of the north third of the die, so the few
-groups there stand in its channels: two in the channel in front of
-``u_state`` at both lane counts, and at LANES 6 two more in the channel of
-the ``u_rep2`` and ``u_rep3`` pair. ``make spare-cells`` lists every group
-by region, the die being cut in thirds each way:
+groups there stand in the channel in front of ``u_state``, two at LANES 6
+and four at LANES 8. ``make spare-cells`` lists every group by region, the
+die being cut in thirds each way:
 
 ==========  =======  =======
 Region      LANES 6  LANES 8
@@ -856,19 +933,19 @@ south-west  6        6
 south       6        6
 south-east  6        6
 west        3        3
-centre      2        3
-east        5        6
-north       2        0
-north-east  2        2
-groups      32       32
-cells       544      544
+centre      3        2
+east        6        6
+north       0        0
+north-east  2        4
+groups      32       33
+cells       544      561
 ==========  =======  =======
 
-The groups lie about 23.2 um apart at LANES 6 and 24.0 um at LANES 8, by
-the positions that ``make spare-cells`` lists, and the spare cells are 1.16% and 1.09% of the other
-cells of the routed blocks of runs tfe-lanes6 and tfe-lanes8 (47,012 and
-49,696 cells). No spare cell is in use in release 2.0, and every group is
-whole.
+The groups lie about 24.0 um apart at LANES 6 and 23.6 um at LANES 8, by
+the positions that ``make spare-cells`` lists, and the spare cells are 1.12%
+and 1.09% of the other cells of the routed blocks of runs tfe-lanes6 and
+tfe-lanes8 (48,724 and 51,361 cells). No spare cell is in use in release
+2.1, and every group is whole.
 
 A metal-only change uses a spare by lifting the inputs that it needs off the
 tie and wiring them and the output to their nets by new metal, so no cell
@@ -882,17 +959,17 @@ instantiated (TFE specification, section Metal revision). Each gate has a
 tie cell of its own on each input, a ``TIELOx1`` on pin A and a ``TIEHIx1``
 on pin B, and the three stand beside the reply value register of the bit
 (``reply_value[16]`` to ``reply_value[19]``) and are kept as placed. In
-release 2.0 every pin A is on its tie-low cell, so the metal revision reads
+release 2.1 every pin A is on its tie-low cell, so the metal revision reads
 0. ``make spare-cells`` lists them as follows (positions and the distance of
 each tie from its gate in um):
 
 ===  ==============  ============  ==============  ============
 Bit  LANES 6 gate    Tie A, tie B  LANES 8 gate    Tie A, tie B
 ===  ==============  ============  ==============  ============
-0    (168.6, 125.5)  0.3, 0.5      (166.3, 122.0)  0.6, 1.0
-1    (168.6, 123.7)  1.0, 1.3      (167.6, 123.4)  0.3, 0.5
-2    (168.3, 120.4)  0.3, 0.5      (167.6, 124.7)  0.3, 0.5
-3    (168.5, 123.1)  0.3, 0.6      (167.8, 124.5)  0.3, 0.5
+0    (172.9, 123.1)  0.3, 0.5      (164.5, 124.5)  0.3, 0.5
+1    (173.4, 121.5)  0.3, 0.5      (164.3, 123.1)  0.3, 0.5
+2    (173.1, 126.6)  0.3, 0.5      (165.2, 123.9)  0.3, 0.5
+3    (174.5, 128.8)  0.3, 0.5      (164.3, 122.3)  0.3, 0.5
 ===  ==============  ============  ==============  ============
 
 All gates are named ``u_state_port.u_metal_revision.g_bit[n].u_gate`` and
@@ -916,23 +993,23 @@ inverted at ``scan_out``. One load or unload takes as many shift cycles as the
 longest chain holds flops. ``make scan-sim`` traces each chain of the routed
 netlist, says which chains invert and shifts a pattern through all of them.
 
-=============================  ======================  ==============================
+=============================  ======================  ================================
 Figure                         LANES 6                 LANES 8
-=============================  ======================  ==============================
-flops                          11,668                  12,072
-spare flops, on no chain       64                      64
+=============================  ======================  ================================
+flops                          11,670                  12,074
+spare flops, on no chain       64                      66
 flops in a chain               729 or 730              754 or 755
-chains of the longer           3, 7, 11, 15            1, 3, 5, 7, 9, 11, 13, 15
-chains that invert             the other twelve        1, 3, 5, 7, 9, 11, 13, 15
+chains of the longer           2, 5, 7, 10, 13, 15     1, 3, 4, 6, 7, 9, 11, 12, 14, 15
+chains that invert             the other ten           1, 3, 4, 6, 7, 9, 11, 12, 14, 15
 shift cycles of one load       730 (7.30 us)           755 (7.55 us)
 cycles of ``make scan-sim``    1,596                   1,646
-=============================  ======================  ==============================
+=============================  ======================  ================================
 
 The figures are from ``make scan-sim`` in runs tfe-lanes6 and tfe-lanes8,
 whose trace printed::
 
-    trace: 11668 of 11668 scan flops on 16 chains, 64 spare flops off them
-    trace: 12072 of 12072 scan flops on 16 chains, 64 spare flops off them
+    trace: 11670 of 11670 scan flops on 16 chains, 64 spare flops off them
+    trace: 12074 of 12074 scan flops on 16 chains, 66 spare flops off them
 
 Each chain has its own ``scan_in`` and ``scan_out`` pin on the south edge,
 under the column of flops that it stitches. ``scan_en`` at 1 selects the

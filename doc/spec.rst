@@ -522,9 +522,9 @@ without loading it. Release 1.0 hung the pins on the leaves themselves, and
 the two capture SRAMs on one leaf with 50 ingress flops took those flops to
 57.9 ps of clock slew at TT against the sign-off's limit of 60 ps. The tree
 builder now aims its leaves at 50 ps, estimated from placement, instead of
-60. Routed and extracted, the worst clock pin then reads 35.6 ps at TT at
-LANES 6 and 35.9 ps at LANES 8 (runs tfe-lanes6 and tfe-lanes8), which
-leaves about 24 ps for what a later change to the placement can add.
+60. Routed and extracted, the worst clock pin then reads 36.3 ps at TT at
+LANES 6 and 37.5 ps at LANES 8 (release 2.1, runs tfe-lanes6 and tfe-lanes8), which
+leaves about 23 ps for what a later change to the placement can add.
 
 The tree builder balances the branches behind the bank gates against the
 free-running flops, so every flop sits about nine cells below the clock pin
