@@ -74,3 +74,7 @@ tfe-lanes6,6,final,23.4,0.0,5645.9,10.2,0,0,49268,7963.3,58f656d,"make signoff w
 tfe-lanes8,8,final,26.1,0.0,5640.9,10.5,0,0,51922,8371.0,686103f,"make signoff LANES=8 with --record at 813.8 ps: SIGNOFF PASS, own checks pass",speed-grade.rst
 grade904-lanes6,6,final,113.8,0.0,5645.9,10.2,0,,49268,7963.3,686103f,"timing of the tfe-lanes6 layout at 904.2 ps: every slack item passes, the period goal of 0.8138 ns fails by construction",speed-grade.rst
 grade904-lanes8,8,final,116.5,0.0,5640.9,10.5,0,,51922,8371.0,686103f,"timing of the tfe-lanes8 layout at 904.2 ps: every slack item passes, the period goal of 0.8138 ns fails by construction",speed-grade.rst
+release-2.1-lanes6,6,final,23.4,0.0,5645.9,10.2,0,0,49268,7963.3,682f548,"make signoff from a fresh clone: SIGNOFF PASS, record 16 of 16, own checks pass",release-2.1.rst
+release-2.1-lanes8,8,final,26.1,0.0,5640.9,10.5,0,0,51922,8371.0,682f548,"make signoff LANES=8 from the same clone: SIGNOFF PASS, record 16 of 16, own checks pass",release-2.1.rst
+release-2.1-lanes6-bars,6,final,23.4,0.0,5645.9,10.2,0,0,49268,7963.3,682f548,"signoff --release on the release build: SIGNOFF PASS",release-2.1.rst
+release-2.1-lanes8-bars,8,final,26.1,0.0,5640.9,10.5,0,0,51922,8371.0,682f548,"signoff -D lanes=8 --release on the release build: SIGNOFF PASS",release-2.1.rst
