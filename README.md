@@ -42,8 +42,8 @@ The routed blocks are in [doc/layout.png](doc/layout.png) (LANES 6) and
 | 1.2 | dadd0c6 | 6 and 8 | SIGNOFF PASS at both lane counts, own checks pass, release bars pass | `runs/release-1.2.rst` |
 | 1.2, first build | 787684d | 6 and 8 | SIGNOFF PASS at both lane counts, own checks pass, release bars pass; hold repaired to 5 ps, superseded before hand-off | `runs/release-1.2.rst` |
 | 1.3 | 546900d | 6 and 8 | SIGNOFF PASS at both lane counts, own checks pass, release bars pass; metal-only change of release 1.2 | `runs/release-1.3.rst` |
-| 2.1 | 682f548 | 6 and 8 | SIGNOFF PASS at both lane counts at 813.8 ps, own checks pass, release bars pass; the 1,228.8 MHz grade of release 2.0, in release 2.0's instance slot | `runs/release-2.1.rst` |
 | 2.0 | 6c02cb1 | 6 and 8 | SIGNOFF PASS at both lane counts, own checks pass, release bars pass; full build in a new, smaller outline that does not fit a 1.x instance slot | `runs/release-2.0.rst` |
+| 2.1 | 682f548 | 6 and 8 | SIGNOFF PASS at both lane counts at 813.8 ps, own checks pass, release bars pass; the 1,228.8 MHz grade of release 2.0, in release 2.0's instance slot | `runs/release-2.1.rst` |
 
 Each release is named by its commit, and a fresh clone of that commit
 rebuilds its figures with `make signoff` (and, from 1.1 on, `make signoff LANES=8`).
