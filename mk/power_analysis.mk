@@ -97,3 +97,37 @@ power-analysis-fails:
 			|| { echo "power_analysis failed $$name for another reason"; tail -3 $$broken.log; exit 1; }; \
 		echo "power_analysis fails $$name as it should: $$(tail -1 $$broken.log)"; \
 	done
+
+# Power of a layout stage on the workload, to judge a change at placement or
+# global route. The registers', the clock gates' and the ports' activity
+# comes from a sign-off run of this lane count, and the logic's is propagated
+# from them, so logic power reads high against sign-off (4.6 against 1.9 mW on
+# release 2.1's routed LANES 6 block) and the figures serve for comparing
+# stages and netlists, not for the budget.
+STAGE_POWER_STAGE ?= place
+STAGE_POWER_RUN ?= $(SIGNOFF_OUT)
+STAGE_POWER_OUT ?= build/stage-power/lanes$(LANES)
+stage_power = STAGE_POWER_STAGE=$(1) STAGE_POWER_ACTIVITY=$(2) STAGE_POWER_OUT=$(3) \
+	$(call layout,scripts/stage_power.tcl,$(3)/$(1).log) > /dev/null; status=$$?; \
+	grep -E '^(FAIL|stage power)' $(3)/$(1).log; test $$status = 0 && ! grep -q '^FAIL' $(3)/$(1).log
+
+.PHONY: stage-power stage-power-fails
+stage-power:
+	@mkdir -p $(STAGE_POWER_OUT)
+	@$(call stage_power,$(STAGE_POWER_STAGE),$(STAGE_POWER_RUN)/activity/activity.tcl,$(STAGE_POWER_OUT))
+	@cat $(STAGE_POWER_OUT)/$(STAGE_POWER_STAGE).power.rpt
+
+# The report has to fail on an activity table with a line cut short and on a
+# missing one.
+stage-power-fails:
+	@mkdir -p $(STAGE_POWER_OUT)/broken
+	sed '100s/ [0-9.e+-]*}$$/}/' $(STAGE_POWER_RUN)/activity/activity.tcl > $(STAGE_POWER_OUT)/broken/line_cut.tcl
+	@for case in line_cut:'activity line not understood' missing:'cannot read'; do \
+		name=$${case%%:*}; \
+		if ( $(call stage_power,$(STAGE_POWER_STAGE),$(STAGE_POWER_OUT)/broken/$$name.tcl,$(STAGE_POWER_OUT)/broken) ) \
+			> $(STAGE_POWER_OUT)/broken/$$name.out 2>&1; then \
+			echo "stage power passed the broken activity $$name"; exit 1; fi; \
+		grep -q "$${case#*:}" $(STAGE_POWER_OUT)/broken/$$name.out \
+			|| { echo "stage power failed $$name for another reason"; cat $(STAGE_POWER_OUT)/broken/$$name.out; exit 1; }; \
+		echo "stage power fails $$name as it should"; \
+	done
