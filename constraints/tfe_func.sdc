@@ -32,6 +32,8 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
 # Ingress from the channelizer
+# The beat register is behind its clock gate, so the layout repairs hold on
+# these ports against inputs 10 ps early (flow/corners.tcl).
 set_input_delay {*}$outside -max 360 [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
 set_input_delay {*}$outside -min 0 [get_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid}]
 set_output_delay {*}$outside -max 360 [get_ports s_axis_tready]
@@ -53,6 +55,9 @@ set_output_delay {*}$outside -max 405 [get_ports {m_axis_tdata[*] m_axis_tuser m
 set_output_delay {*}$outside -min 0 [get_ports {m_axis_tdata[*] m_axis_tuser m_axis_tlast m_axis_tvalid}]
 
 # Reset and scan
+# The chains' first flops are behind bank clock gates, so the layout repairs
+# hold on scan_in as on the ingress ports. The reset reaches a free-running
+# register and takes no such margin.
 set_input_delay {*}$outside -max 360 [get_ports {rst_core_n scan_en scan_in[*]}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_core_n scan_en scan_in[*]}]
 set_output_delay {*}$outside -max 405 [get_ports {scan_out[*]}]

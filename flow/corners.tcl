@@ -40,14 +40,19 @@ proc read_modes_after_tree {} {
     set_mode func
 }
 
-# Hold on input ports is repaired against inputs that arrive 10 ps before the
-# specification's minimum. Sign-off read the ingress beat register's port hold
-# 10 ps below this extraction at 813.8 ps, because its gated clock shares only
-# the trunk with the reference pin, so the extractions' difference on the tree
-# does not cancel as it does between two registers.
+# Hold on the ingress and scan inputs is repaired against inputs that arrive
+# 10 ps before the specification's minimum. Their first registers sit behind
+# clock gates (the ingress beat register, the chains' first flops), whose
+# clocks share only the trunk with the reference pin of the port delays, so
+# the extractions' difference on the tree does not cancel as it does between
+# two registers. Sign-off read the beat register's port hold 10 ps below this
+# extraction at 813.8 ps. The ready ports and the reset reach free-running
+# registers through logic, and release 2.1 held them at 27 ps or more at FF
+# in sign-off, so they take no margin.
 set port_hold_margin 10
+set early_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid scan_in[*]}
 proc early_inputs {} {
-    set inputs [all_inputs -no_clocks]
+    set inputs [get_ports $::early_ports]
     foreach mode {func shift} {
         set_mode $mode
         set_input_delay {*}[at_mean_arrival clk_core] -min [expr {-$::port_hold_margin}] $inputs
