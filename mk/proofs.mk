@@ -10,18 +10,17 @@ adder-proof:
 		|| { grep -E '^(pass|FAIL|ERROR)' $(PROOF_OUT)/adder-proof.log; exit 1; }
 	grep '^pass' $(PROOF_OUT)/adder-proof.log
 
-# The proof has to fail on a copy whose upper saturation is always taken, and
-# on one whose merge at level 1, bit 3 takes bit 0 in place of bit 1.
+# The proof has to fail on a copy whose saturation is always the upper limit,
+# and on one that drops the carry in.
 BROKEN_PROOFS := $(PROOF_OUT)/broken
 adder-proof-fails:
-	@mkdir -p $(BROKEN_PROOFS)/upper_saturation $(BROKEN_PROOFS)/prefix_merge
+	@mkdir -p $(BROKEN_PROOFS)/upper_saturation $(BROKEN_PROOFS)/carry_dropped
 	cp rtl/tfe_adder.sv $(BROKEN_PROOFS)/upper_saturation/
-	sed 's/next = high_at_most ? MOST : {high_up, low};/next = MOST;/' rtl/tfe_accumulate.sv \
+	sed 's/next = total\[SUM_WIDTH\] ? LEAST : MOST;/next = MOST;/' rtl/tfe_accumulate.sv \
 		> $(BROKEN_PROOFS)/upper_saturation/tfe_accumulate.sv
-	cp rtl/tfe_accumulate.sv $(BROKEN_PROOFS)/prefix_merge/
-	sed 's/<< level) - 1;/<< level) - 1 - (level == 1 \&\& position == 3);/' rtl/tfe_adder.sv \
-		> $(BROKEN_PROOFS)/prefix_merge/tfe_adder.sv
-	for case in upper_saturation prefix_merge; do \
+	cp rtl/tfe_accumulate.sv $(BROKEN_PROOFS)/carry_dropped/
+	sed "s/ + (WIDTH + 1)'(carry_in);/;/" rtl/tfe_adder.sv > $(BROKEN_PROOFS)/carry_dropped/tfe_adder.sv
+	for case in upper_saturation carry_dropped; do \
 		if [ $$case = upper_saturation ]; then expect='FAIL tfe_accumulate SUM_WIDTH=30 PRODUCT_WIDTH=19: counterexample'; \
 		else expect='FAIL tfe_adder WIDTH=19: counterexample'; fi; \
 		log=$(BROKEN_PROOFS)/$$case/proof.log; \

@@ -1,8 +1,7 @@
 // One correlator lane at one delay hypothesis of the grid.
 // Each job selects one interpolator and one replica delay, multiplies by the 2-bit replica and
 // accumulates 512 complex products into saturating 30-bit sums. The accumulator reloads with the
-// first product of the next job in the same cycle, so lanes never idle between users. The add is
-// split at the product's width so that it closes in one cycle at the 1,228.8 MHz clock.
+// first product of the next job in the same cycle, so lanes never idle between users.
 module tfe_lane #(
   parameter int LANES = 8,
   parameter int LANE  = 0

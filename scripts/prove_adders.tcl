@@ -1,4 +1,4 @@
-# Prefix adder and split accumulate against release 2.0's arithmetic; yosys -c
+# NCO adder and lane accumulate against release 2.0's arithmetic; yosys -c
 yosys -import
 
 set rtl [expr {[info exists ::env(PROOF_RTL)] ? $::env(PROOF_RTL) : "rtl"}]
