@@ -18,12 +18,12 @@ export THREADS LANES
 
 RTL := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
 
-.PHONY: synth floorplan scan pdn gpl place cts route eco final gds clock-check clock-check-fails layout-picture signoff ci-flow equivalence layout-check layout-check-fails FORCE
+.PHONY: synth floorplan scan pdn gpl place cts route eco recover final gds clock-check clock-check-fails layout-picture signoff ci-flow equivalence layout-check layout-check-fails FORCE
 .SECONDARY:
 .DELETE_ON_ERROR:
 
 synth: $(WORK)/synth/tfe.v
-floorplan scan pdn gpl place cts route eco final: %: $(WORK)/%.odb
+floorplan scan pdn gpl place cts route eco recover final: %: $(WORK)/%.odb
 
 # Stamps
 # A stage runs again when the content of its inputs or settings changes, not
@@ -50,7 +50,8 @@ $(WORK)/synth/tfe.v: $(WORK)/synth.stamp
 
 # Layout stages, each on the database of the one before. A stage is the
 # script flow/STAGE.tcl, which loads the database of the stage before it and
-# saves its own. The clock tree, routing and ECO stages slot in the same way.
+# saves its own. The clock tree, routing, ECO and leakage recovery stages slot
+# in the same way.
 FLOW_COMMON := flow/setup.tcl constraints/tfe_func.sdc constraints/tfe_shift.sdc tools/tools.mk
 floorplan_inputs := $(WORK)/synth/tfe.v flow/pins.tcl
 scan_inputs := $(WORK)/floorplan.odb
@@ -60,11 +61,17 @@ place_inputs := $(WORK)/gpl.odb flow/report.tcl
 cts_inputs := $(WORK)/place.odb flow/report.tcl flow/corners.tcl tools/layout_hooks.tcl
 route_inputs := $(WORK)/cts.odb flow/report.tcl flow/corners.tcl tools/layout_hooks.tcl
 eco_inputs := $(WORK)/route.odb flow/report.tcl flow/corners.tcl tools/layout_hooks.tcl
-final_inputs := $(WORK)/eco.odb flow/report.tcl flow/corners.tcl tools/layout_hooks.tcl
+recover_inputs := $(WORK)/eco.odb flow/report.tcl flow/corners.tcl tools/layout_hooks.tcl scripts/closure_paths.tcl
+final_inputs := $(WORK)/recover.odb flow/report.tcl flow/corners.tcl tools/layout_hooks.tcl
+
+# Leakage recovery keeps the loops and hops of the closure reports at their
+# floor, so it takes the reports' register stems (exported below, once
+# mk/reports.mk has set them), and its stamp holds them.
+recover_settings = $(CLOSURE_NCO_STEM) $(CLOSURE_LANE_STEM)
 
 .SECONDEXPANSION:
 $(WORK)/%.stamp: $$($$*_inputs) flow/%.tcl $(FLOW_COMMON) FORCE
-	$(call stamp,$*)
+	$(call stamp,$*$(if $($*_settings), $($*_settings)))
 
 $(WORK)/%.odb: $(WORK)/%.stamp
 	@mkdir -p $(WORK)/logs
@@ -221,3 +228,5 @@ include mk/spares.mk
 include mk/pictures.mk
 include mk/metal_eco.mk
 include mk/proofs.mk
+
+export CLOSURE_NCO_STEM CLOSURE_LANE_STEM

@@ -1,6 +1,6 @@
 # Final database, DEF and netlist for sign-off and hand-off
 source flow/setup.tcl
-load_stage eco
+load_stage recover
 
 check_placement
 save_stage final
