@@ -60,7 +60,7 @@ foreach inst [$block getInsts] {
         dict lappend loop_groups lane${lane}_$rail $inst
     }
 }
-set loop_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_SL]
+set loop_cell [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set loop_buffers {}
 set loop_nets {}
 dict for {group insts} $loop_groups {
@@ -98,6 +98,10 @@ dict for {group insts} $loop_groups {
 # Buffers and nets take different names, since a SPEF reader takes a
 # buffer's pin for a node of the net of the same name and leaves that net
 # unannotated.
+# The trunk keeps SLVT buffers, while the tree below it is LVT. The tree's
+# SLVT leaves leaked 0.236 mW of the cells' 0.61 mW at SS, and the three
+# trunk stops leak under 2 uW. In LVT they added 8 to 13 ps to the routed
+# insertion at SS.
 set port_net [[$block findBTerm clk_core] getNet]
 set start_x 3.0
 set start_y 3.0
@@ -154,9 +158,9 @@ set clock_slew_target 50
 # delay to match the gated branches (515 of them at LANES 8), and sibling
 # leaves then differed by up to 20 ps.
 clock_tree_synthesis \
-    -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL} \
-    -root_buf BUFx12f_ASAP7_75t_SL \
-    -sink_clustering_buffer BUFx12f_ASAP7_75t_SL \
+    -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
+    -root_buf BUFx12f_ASAP7_75t_L \
+    -sink_clustering_buffer BUFx12f_ASAP7_75t_L \
     {*}[clock_tree_bounds 30 $clock_slew_target]
 set_propagated_clock [all_clocks]
 
@@ -193,7 +197,7 @@ puts "free-running tree nets: [expr {[llength $tree_nets] / 2}]"
 
 set_propagated_clock [all_clocks]
 set sram_reach 60.0
-set sram_buffer_cell [[ord::get_db] findMaster BUFx8_ASAP7_75t_SL]
+set sram_buffer_cell [[ord::get_db] findMaster BUFx8_ASAP7_75t_L]
 set sram_buffers {}
 foreach inst $srams {
     set name [$inst getName]
