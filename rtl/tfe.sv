@@ -485,25 +485,39 @@ module tfe #(
     .rep_last     (rep_last)
   );
 
+  // Lane selects
+  // Their 2-bit banks load once a job in every lane, so one gate serves them all (release 2.1's
+  // bank table, 0.018 mW at LANES 8).
+  logic clk_select;
+
+  tfe_clock_gate u_select_clock_gate (
+    .clk         (clk_stream),
+    .reset       (rst),
+    .enable      (rep_load),
+    .test_enable (scan_en),
+    .gated_clk   (clk_select)
+  );
+
   for (genvar lane = 0; lane < LANES; lane++) begin : g_lane
     tfe_lane #(
       .LANES (LANES),
       .LANE  (lane)
     ) u_lane (
-      .clk       (clk_stream),
-      .rst       (rst),
-      .grid_p0   (grid_p0),
-      .rep_load  (rep_load),
-      .rep_data  (rep_data),
-      .rep_valid (rep_valid),
-      .rep_first (rep_first),
-      .rep_last  (rep_last),
-      .z_i       (z_i),
-      .z_q       (z_q),
-      .z_first   (z_first[0]),
-      .sum_i     (sum_i[lane]),
-      .sum_q     (sum_q[lane]),
-      .sum_done  (sum_done[lane])
+      .clk        (clk_stream),
+      .rst        (rst),
+      .select_clk (clk_select),
+      .grid_p0    (grid_p0),
+      .rep_load   (rep_load),
+      .rep_data   (rep_data),
+      .rep_valid  (rep_valid),
+      .rep_first  (rep_first),
+      .rep_last   (rep_last),
+      .z_i        (z_i),
+      .z_q        (z_q),
+      .z_first    (z_first[0]),
+      .sum_i      (sum_i[lane]),
+      .sum_q      (sum_q[lane]),
+      .sum_done   (sum_done[lane])
     );
   end
 
@@ -512,6 +526,7 @@ module tfe #(
   ) u_discriminator (
     .clk               (clk_post),
     .rst               (rst),
+    .test_enable       (scan_en),
     .sum_i             (sum_i),
     .sum_q             (sum_q),
     .sum_done          (sum_done[LANES-1]),

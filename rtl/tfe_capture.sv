@@ -32,15 +32,6 @@ module tfe_capture (
   localparam logic [1:0] KIND_SECOND = 2'd2;
   localparam logic [1:0] KIND_PRACH  = 2'd3;
 
-  // Sample counter
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      sample_count <= '0;
-    end else if (sample_valid) begin
-      sample_count <= sample_count + 32'd1;
-    end
-  end
-
   // Input register
   // The sample counter runs at the ingress beat so that a user write takes the count of the samples
   // before it. Each sample then waits one cycle here with its own index before it is stored.
@@ -70,6 +61,17 @@ module tfe_capture (
     .test_enable (test_enable),
     .gated_clk   (in_clk)
   );
+
+  // Sample counter
+  // It shares the input register's gate, which has exactly its load condition (release 2.1's bank
+  // table, 0.045 mW at LANES 6).
+  always_ff @(posedge in_clk) begin
+    if (rst) begin
+      sample_count <= '0;
+    end else begin
+      sample_count <= sample_count + 32'd1;
+    end
+  end
 
   always_ff @(posedge in_clk) begin
     in_data   <= sample_data;
@@ -127,15 +129,35 @@ module tfe_capture (
     if (rst) begin
       last_used  <= 1'b1;
       drop_first <= 1'b0;
-      drop_count <= '0;
     end else begin
       drop_first <= start & ~take & (start_kind == KIND_FIRST);
       if (take) begin
         last_used <= take_buf;
       end
-      if (start & ~take & (drop_count != 16'hffff)) begin
-        drop_count <= drop_count + 16'd1;
-      end
+    end
+  end
+
+  // Drop counter, saturating
+  // The saturation test stays on the data to keep the 16-bit compare off the gate's enable, so a
+  // full count reloads its own value.
+  logic drop_enable;
+  logic drop_clk;
+
+  assign drop_enable = start & ~take;
+
+  tfe_clock_gate u_drop_clock_gate (
+    .clk         (clk),
+    .reset       (rst),
+    .enable      (drop_enable),
+    .test_enable (test_enable),
+    .gated_clk   (drop_clk)
+  );
+
+  always_ff @(posedge drop_clk) begin
+    if (rst) begin
+      drop_count <= '0;
+    end else begin
+      drop_count <= drop_count + 16'(drop_count != 16'hffff);
     end
   end
 

@@ -3,11 +3,13 @@
 // with one multiplier (4 bits a cycle), one divider (1 bit a cycle) and a 16-step CORDIC: lane powers
 // and the peak, the early-late timing error, the quality and, for a second DMRS, the phase of the two
 // prompts and the frequency error. A PRACH pass only finds its peak and keeps the best over the passes.
+// Each register bank of the sequencer sits behind a clock gate that the states loading it open.
 module tfe_discriminator #(
   parameter int LANES = 8
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        test_enable,
 
   input  logic [29:0] sum_i [LANES],
   input  logic [29:0] sum_q [LANES],
@@ -71,15 +73,26 @@ module tfe_discriminator #(
   power_step_t power_step;
 
   // Lane sums of the job
+  // Release 2.1's bank table lists this copy bit by bit, 0.23 mW of clock at LANES 6 in all.
   logic signed [29:0] lane_i [LANES];
   logic signed [29:0] lane_q [LANES];
+  logic               lane_enable;
+  logic               lane_clk;
 
-  always_ff @(posedge clk) begin
-    if (state == IDLE && sum_done) begin
-      for (int k = 0; k < LANES; k++) begin
-        lane_i[k] <= sum_i[k];
-        lane_q[k] <= sum_q[k];
-      end
+  assign lane_enable = (state == IDLE) & sum_done;
+
+  tfe_clock_gate u_lane_clock_gate (
+    .clk         (clk),
+    .reset       (rst),
+    .enable      (lane_enable),
+    .test_enable (test_enable),
+    .gated_clk   (lane_clk)
+  );
+
+  always_ff @(posedge lane_clk) begin
+    for (int k = 0; k < LANES; k++) begin
+      lane_i[k] <= sum_i[k];
+      lane_q[k] <= sum_q[k];
     end
   end
 
@@ -112,12 +125,38 @@ module tfe_discriminator #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Multiplier registers, gated while idle
+  logic multiplicand_clk;
+  logic partial_enable;
+  logic partial_clk;
+
+  assign partial_enable = mul_start | (mul_count != 4'd0);
+
+  tfe_clock_gate u_multiplicand_clock_gate (
+    .clk         (clk),
+    .reset       (rst),
+    .enable      (mul_start),
+    .test_enable (test_enable),
+    .gated_clk   (multiplicand_clk)
+  );
+
+  tfe_clock_gate u_partial_clock_gate (
+    .clk         (clk),
+    .reset       (rst),
+    .enable      (partial_enable),
+    .test_enable (test_enable),
+    .gated_clk   (partial_clk)
+  );
+
+  always_ff @(posedge multiplicand_clk) begin
+    mul_multiplicand <= mul_a;
+  end
+
+  always_ff @(posedge partial_clk) begin
     if (mul_start) begin
-      mul_multiplicand <= mul_a;
-      mul_high         <= '0;
-      mul_low          <= mul_b;
-    end else if (mul_count != 4'd0) begin
+      mul_high <= '0;
+      mul_low  <= mul_b;
+    end else begin
       mul_high <= mul_sum[35:4];
       mul_low  <= {mul_sum[3:0], mul_low[31:4]};
     end
@@ -156,13 +195,39 @@ module tfe_discriminator #(
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Divider registers, gated while idle
+  logic divisor_clk;
+  logic divide_enable;
+  logic divide_clk;
+
+  assign divide_enable = div_start | (div_count != 5'd0);
+
+  tfe_clock_gate u_divisor_clock_gate (
+    .clk         (clk),
+    .reset       (rst),
+    .enable      (div_start),
+    .test_enable (test_enable),
+    .gated_clk   (divisor_clk)
+  );
+
+  tfe_clock_gate u_divide_clock_gate (
+    .clk         (clk),
+    .reset       (rst),
+    .enable      (divide_enable),
+    .test_enable (test_enable),
+    .gated_clk   (divide_clk)
+  );
+
+  always_ff @(posedge divisor_clk) begin
+    div_divisor <= div_divisor_start;
+  end
+
+  always_ff @(posedge divide_clk) begin
     if (div_start) begin
       div_remainder <= div_remainder_start;
       div_low       <= div_low_start;
-      div_divisor   <= div_divisor_start;
       div_quotient  <= '0;
-    end else if (div_count != 5'd0) begin
+    end else begin
       div_remainder <= div_trial[68] ? div_shifted : div_trial[67:0];
       div_low       <= {div_low[22:0], 1'b0};
       div_quotient  <= {div_quotient[22:0], !div_trial[68]};
@@ -443,7 +508,9 @@ module tfe_discriminator #(
         mul_b     = 32'd3750;
       end
       DELTA: begin
-        div_start = (early_late_sum != '0);
+        // Both powers are unsigned, so their sum is zero only when both are. Testing them apart
+        // keeps the 61-bit add off the divider's gate enables.
+        div_start = (early != '0) | (late != '0);
       end
       FREQ: begin
         div_start           = 1'b1;
@@ -458,38 +525,26 @@ module tfe_discriminator #(
   end
 
   // Datapath of the sequencer
+  logic best_taken;
+
+  assign best_taken = ctx_pass_first || (peak_power > best_power);
+
   always_ff @(posedge clk) begin
     case (state)
       IDLE: begin
         index      <= '0;
         power_step <= SCAN;
       end
-      POWER_I_WAIT: begin
-        if (mul_done) begin
-          power <= mul_product[59:0];
-        end
-      end
-      POWER_Q_WAIT: begin
-        if (mul_done) begin
-          power <= power + mul_product[59:0];
-        end
-      end
       POWER_USE: begin
         case (power_step)
           SCAN: begin
-            if (index == 4'd0 || power > peak_power) begin
-              peak_power <= power;
-              peak_lane  <= index;
-            end
             index <= index + 4'd1;
           end
           EARLY: begin
-            early      <= power;
             index      <= centre_lane + 4'd2;
             power_step <= LATE;
           end
           default: begin
-            late <= power;
           end
         endcase
       end
@@ -518,25 +573,16 @@ module tfe_discriminator #(
         end
       end
       TIMING: begin
-        disc_timing_error <= (timing_sum > 22'sd32767) ? 16'h7fff
-                           : (timing_sum < -22'sd32768) ? 16'h8000 : timing_sum[15:0];
-        disc_quality      <= bit_length(peak_power);
-        disc_peak_lane    <= peak_lane;
-        disc_freq_error   <= '0;
-        disc_freq_valid   <= 1'b0;
-        prompt_bits       <= prompt_or;
+        disc_quality    <= bit_length(peak_power);
+        disc_peak_lane  <= peak_lane;
+        disc_freq_error <= '0;
+        disc_freq_valid <= 1'b0;
       end
       SHIFT: begin
         reduce_shift <= (prompt_length > 5'd15) ? 4'(prompt_length - 5'd15) : 4'd0;
       end
       REDUCE: begin
-        for (int k = 0; k < 2; k++) begin
-          reduced_a[k] <= round_shift(prompt_a[k], reduce_shift);
-          reduced_b[k] <= round_shift(prompt_b[k], reduce_shift);
-        end
         product_step <= 2'd0;
-        z_i          <= '0;
-        z_q          <= '0;
       end
       PRODUCT: begin
         product_negative <= factor_x[16] ^ factor_y[16] ^ (product_step == 2'd3);
@@ -544,47 +590,6 @@ module tfe_discriminator #(
       PRODUCT_WAIT: begin
         if (mul_done) begin
           product_step <= product_step + 2'd1;
-          if (product_step[1] == 1'b0) begin
-            z_i <= product_negative ? z_i - 36'(mul_product[33:0]) : z_i + 36'(mul_product[33:0]);
-          end else begin
-            z_q <= product_negative ? z_q - 36'(mul_product[33:0]) : z_q + 36'(mul_product[33:0]);
-          end
-        end
-      end
-      CORDIC_START: begin
-        cordic_step <= '0;
-        if (!z_i[35]) begin
-          cordic_x <= z_i;
-          cordic_y <= z_q;
-          cordic_t <= 18'sd0;
-        end else if (!z_q[35]) begin
-          cordic_x <= z_q;
-          cordic_y <= -z_i;
-          cordic_t <= 18'sd16384;
-        end else begin
-          cordic_x <= -z_q;
-          cordic_y <= z_i;
-          cordic_t <= -18'sd16384;
-        end
-        if (z_i == '0 && z_q == '0) begin
-          cordic_t <= 18'sd0;
-        end
-      end
-      CORDIC: begin
-        cordic_step <= cordic_step + 4'd1;
-        if (!cordic_y[35]) begin
-          cordic_x <= cordic_x + shifted_y;
-          cordic_y <= cordic_y - shifted_x;
-          cordic_t <= cordic_t + 18'(ATAN[cordic_step]);
-        end else begin
-          cordic_x <= cordic_x - shifted_y;
-          cordic_y <= cordic_y + shifted_x;
-          cordic_t <= cordic_t - 18'(ATAN[cordic_step]);
-        end
-      end
-      SCALE_WAIT: begin
-        if (mul_done) begin
-          freq_numerator <= scaled_angle;
         end
       end
       FREQ_WAIT: begin
@@ -595,25 +600,266 @@ module tfe_discriminator #(
         end
       end
       BEST: begin
-        if (ctx_pass_first || peak_power > best_power) begin
-          best_power     <= peak_power;
-          best_h         <= ctx_h0 + 16'(peak_lane);
-          best_lane      <= peak_lane;
+        if (best_taken) begin
           disc_quality   <= bit_length(peak_power);
           disc_peak_lane <= peak_lane;
-          disc_best_h    <= ctx_h0 + 16'(peak_lane);
         end else begin
           disc_quality   <= bit_length(best_power);
           disc_peak_lane <= best_lane;
-          disc_best_h    <= best_h;
         end
-      end
-      FINISH: begin
-        disc_prompt <= {lane_q[CENTRE], lane_i[CENTRE]};
       end
       default: begin
       end
     endcase
+  end
+
+  // Gated banks of the sequencer
+  // Reset opens every gate, so the gated banks of this unit load whatever their inputs hold in
+  // reset. Nothing reads one of them after reset before a job has loaded it.
+  logic power_enable;
+  logic peak_enable;
+  logic early_enable;
+  logic late_enable;
+  logic timing_enable;
+  logic reduced_enable;
+  logic z_i_enable;
+  logic z_q_enable;
+  logic cordic_enable;
+  logic numerator_enable;
+  logic best_enable;
+  logic prompt_enable;
+
+  assign power_enable     = mul_done & ((state == POWER_I_WAIT) | (state == POWER_Q_WAIT));
+  assign peak_enable      = (state == POWER_USE) & (power_step == SCAN);
+  assign early_enable     = (state == POWER_USE) & (power_step == EARLY);
+  assign late_enable      = (state == POWER_USE) & (power_step != SCAN) & (power_step != EARLY);
+  assign timing_enable    = (state == TIMING);
+  assign reduced_enable   = (state == REDUCE);
+  assign z_i_enable       = (state == REDUCE) | ((state == PRODUCT_WAIT) & mul_done & ~product_step[1]);
+  assign z_q_enable       = (state == REDUCE) | ((state == PRODUCT_WAIT) & mul_done & product_step[1]);
+  assign cordic_enable    = (state == CORDIC_START) | (state == CORDIC);
+  assign numerator_enable = (state == SCALE_WAIT) & mul_done;
+  assign best_enable      = (state == BEST);
+  assign prompt_enable    = (state == FINISH);
+
+  logic power_clk;
+  logic peak_clk;
+  logic early_clk;
+  logic late_clk;
+  logic timing_clk;
+  logic reduced_clk;
+  logic z_i_clk;
+  logic z_q_clk;
+  logic cordic_clk;
+  logic numerator_clk;
+  logic best_clk;
+  logic prompt_clk;
+
+  tfe_clock_gate u_power_clock_gate (
+    .clk         (clk),
+    .reset       (rst),
+    .enable      (power_enable),
+    .test_enable (test_enable),
+    .gated_clk   (power_clk)
+  );
+
+  tfe_clock_gate u_peak_clock_gate (
+    .clk         (clk),
+    .reset       (rst),
+    .enable      (peak_enable),
+    .test_enable (test_enable),
+    .gated_clk   (peak_clk)
+  );
+
+  tfe_clock_gate u_early_clock_gate (
+    .clk         (clk),
+    .reset       (rst),
+    .enable      (early_enable),
+    .test_enable (test_enable),
+    .gated_clk   (early_clk)
+  );
+
+  tfe_clock_gate u_late_clock_gate (
+    .clk         (clk),
+    .reset       (rst),
+    .enable      (late_enable),
+    .test_enable (test_enable),
+    .gated_clk   (late_clk)
+  );
+
+  tfe_clock_gate u_timing_clock_gate (
+    .clk         (clk),
+    .reset       (rst),
+    .enable      (timing_enable),
+    .test_enable (test_enable),
+    .gated_clk   (timing_clk)
+  );
+
+  tfe_clock_gate u_reduced_clock_gate (
+    .clk         (clk),
+    .reset       (rst),
+    .enable      (reduced_enable),
+    .test_enable (test_enable),
+    .gated_clk   (reduced_clk)
+  );
+
+  tfe_clock_gate u_z_i_clock_gate (
+    .clk         (clk),
+    .reset       (rst),
+    .enable      (z_i_enable),
+    .test_enable (test_enable),
+    .gated_clk   (z_i_clk)
+  );
+
+  tfe_clock_gate u_z_q_clock_gate (
+    .clk         (clk),
+    .reset       (rst),
+    .enable      (z_q_enable),
+    .test_enable (test_enable),
+    .gated_clk   (z_q_clk)
+  );
+
+  tfe_clock_gate u_cordic_clock_gate (
+    .clk         (clk),
+    .reset       (rst),
+    .enable      (cordic_enable),
+    .test_enable (test_enable),
+    .gated_clk   (cordic_clk)
+  );
+
+  tfe_clock_gate u_numerator_clock_gate (
+    .clk         (clk),
+    .reset       (rst),
+    .enable      (numerator_enable),
+    .test_enable (test_enable),
+    .gated_clk   (numerator_clk)
+  );
+
+  tfe_clock_gate u_best_clock_gate (
+    .clk         (clk),
+    .reset       (rst),
+    .enable      (best_enable),
+    .test_enable (test_enable),
+    .gated_clk   (best_clk)
+  );
+
+  tfe_clock_gate u_prompt_clock_gate (
+    .clk         (clk),
+    .reset       (rst),
+    .enable      (prompt_enable),
+    .test_enable (test_enable),
+    .gated_clk   (prompt_clk)
+  );
+
+  // Lane powers
+  always_ff @(posedge power_clk) begin
+    if (state == POWER_Q_WAIT) begin
+      power <= power + mul_product[59:0];
+    end else begin
+      power <= mul_product[59:0];
+    end
+  end
+
+  // A 60-bit compare would make too deep an enable, so the peak and the best keep their compares
+  // on the data and their gates open for the whole state.
+  always_ff @(posedge peak_clk) begin
+    if (index == 4'd0 || power > peak_power) begin
+      peak_power <= power;
+      peak_lane  <= index;
+    end
+  end
+
+  always_ff @(posedge early_clk) begin
+    early <= power;
+  end
+
+  always_ff @(posedge late_clk) begin
+    late <= power;
+  end
+
+  // Timing error and the prompt's bits
+  always_ff @(posedge timing_clk) begin
+    disc_timing_error <= (timing_sum > 22'sd32767) ? 16'h7fff
+                       : (timing_sum < -22'sd32768) ? 16'h8000 : timing_sum[15:0];
+    prompt_bits       <= prompt_or;
+  end
+
+  // Reduced prompts and their products
+  always_ff @(posedge reduced_clk) begin
+    for (int k = 0; k < 2; k++) begin
+      reduced_a[k] <= round_shift(prompt_a[k], reduce_shift);
+      reduced_b[k] <= round_shift(prompt_b[k], reduce_shift);
+    end
+  end
+
+  always_ff @(posedge z_i_clk) begin
+    if (state == REDUCE) begin
+      z_i <= '0;
+    end else begin
+      z_i <= product_negative ? z_i - 36'(mul_product[33:0]) : z_i + 36'(mul_product[33:0]);
+    end
+  end
+
+  always_ff @(posedge z_q_clk) begin
+    if (state == REDUCE) begin
+      z_q <= '0;
+    end else begin
+      z_q <= product_negative ? z_q - 36'(mul_product[33:0]) : z_q + 36'(mul_product[33:0]);
+    end
+  end
+
+  // CORDIC steps
+  always_ff @(posedge cordic_clk) begin
+    if (state == CORDIC_START) begin
+      cordic_step <= '0;
+      if (!z_i[35]) begin
+        cordic_x <= z_i;
+        cordic_y <= z_q;
+        cordic_t <= 18'sd0;
+      end else if (!z_q[35]) begin
+        cordic_x <= z_q;
+        cordic_y <= -z_i;
+        cordic_t <= 18'sd16384;
+      end else begin
+        cordic_x <= -z_q;
+        cordic_y <= z_i;
+        cordic_t <= -18'sd16384;
+      end
+      if (z_i == '0 && z_q == '0) begin
+        cordic_t <= 18'sd0;
+      end
+    end else begin
+      cordic_step <= cordic_step + 4'd1;
+      if (!cordic_y[35]) begin
+        cordic_x <= cordic_x + shifted_y;
+        cordic_y <= cordic_y - shifted_x;
+        cordic_t <= cordic_t + 18'(ATAN[cordic_step]);
+      end else begin
+        cordic_x <= cordic_x - shifted_y;
+        cordic_y <= cordic_y + shifted_x;
+        cordic_t <= cordic_t - 18'(ATAN[cordic_step]);
+      end
+    end
+  end
+
+  always_ff @(posedge numerator_clk) begin
+    freq_numerator <= scaled_angle;
+  end
+
+  // PRACH best over the passes
+  always_ff @(posedge best_clk) begin
+    if (best_taken) begin
+      best_power  <= peak_power;
+      best_h      <= ctx_h0 + 16'(peak_lane);
+      best_lane   <= peak_lane;
+      disc_best_h <= ctx_h0 + 16'(peak_lane);
+    end else begin
+      disc_best_h <= best_h;
+    end
+  end
+
+  always_ff @(posedge prompt_clk) begin
+    disc_prompt <= {lane_q[CENTRE], lane_i[CENTRE]};
   end
 
   // Parameter range and hand-off

@@ -232,8 +232,23 @@ module tfe_egress (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (res_pop) begin
+  // Result data gate
+  // Gated for release 2.1's bank table (0.093 mW at LANES 6). The enable is res_pop, one flag away
+  // from m_axis_tready as at the update port.
+  logic tdata_clk;
+
+  tfe_clock_gate u_tdata_clock_gate (
+    .clk         (clk),
+    .reset       (rst),
+    .enable      (res_pop),
+    .test_enable (test_enable),
+    .gated_clk   (tdata_clk)
+  );
+
+  // Reset opens the gate, so the word is held in reset unless a pop is due, as on the free clock.
+  // Only reset cycles see this select, and testing rst keeps its 64 loads off the ready's path.
+  always_ff @(posedge tdata_clk) begin
+    if (~rst | res_pop) begin
       m_axis_tdata <= res_fifo[res_read_ptr[3:0]][63:0];
     end
   end

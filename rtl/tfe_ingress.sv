@@ -143,7 +143,6 @@ module tfe_ingress #(
       packet_open <= 1'b0;
       packet_lost <= 1'b0;
       beat_count  <= '0;
-      lost_count  <= '0;
     end else if (packet_beat) begin
       packet_open <= ~beat_last;
       if (beat_count != 7'h7f) begin
@@ -152,10 +151,31 @@ module tfe_ingress #(
       if (header_beat) begin
         beat_count  <= 7'd1;
         packet_lost <= ~reply_room;
-        if (~reply_room & (lost_count != 16'hffff)) begin
-          lost_count <= lost_count + 16'd1;
-        end
       end
+    end
+  end
+
+  // Lost packet counter, saturating
+  // The saturation test stays on the data to keep the 16-bit compare off the gate's enable, so a
+  // full count reloads its own value.
+  logic lost_enable;
+  logic lost_clk;
+
+  assign lost_enable = header_beat & ~reply_room;
+
+  tfe_clock_gate u_lost_clock_gate (
+    .clk         (clk),
+    .reset       (rst),
+    .enable      (lost_enable),
+    .test_enable (test_enable),
+    .gated_clk   (lost_clk)
+  );
+
+  always_ff @(posedge lost_clk) begin
+    if (rst) begin
+      lost_count <= '0;
+    end else begin
+      lost_count <= lost_count + 16'(lost_count != 16'hffff);
     end
   end
 

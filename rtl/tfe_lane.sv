@@ -9,6 +9,7 @@ module tfe_lane #(
 ) (
   input  logic        clk,
   input  logic        rst,
+  input  logic        select_clk,
 
   input  logic [1:0]  grid_p0,
   input  logic        rep_load,
@@ -27,17 +28,16 @@ module tfe_lane #(
 );
 
   // Per-job grid position
+  // select_clk is clk_stream gated by rep_load, one gate in the top for the selects of every lane.
   logic [3:0] grid_offset;
   logic [1:0] phase_select;
   logic [1:0] delay_select;
 
   assign grid_offset = {2'b00, grid_p0} + 4'(LANE);
 
-  always_ff @(posedge clk) begin
-    if (rep_load) begin
-      phase_select <= grid_offset[1:0];
-      delay_select <= grid_offset[3:2];
-    end
+  always_ff @(posedge select_clk) begin
+    phase_select <= grid_offset[1:0];
+    delay_select <= grid_offset[3:2];
   end
 
   // Far end of the interpolator and replica hops
