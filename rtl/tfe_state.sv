@@ -54,7 +54,7 @@ module tfe_state #(
   // The base revision names the release whose base layers the build uses. The metal revision comes
   // from four gates whose tie pins a metal-only change moves (tfe_metal_revision).
   localparam logic [3:0] ID_FORMAT      = 4'd1;
-  localparam logic [7:0] BASE_REVISION  = 8'h21;
+  localparam logic [7:0] BASE_REVISION  = 8'h22;
   localparam logic [3:0] METAL_REVISION = 4'd0;
 
   logic [3:0]  metal_revision;
