@@ -578,7 +578,8 @@ registers, each entry of the two egress FIFOs, and the large per-job slots
 of the sample reader, derotator and loop filter behind the stream and post
 gates. At LANES 6 synthesis gives 81 bank gates with 7,069 of the 12,069
 flops behind them. Streaming pipelines and counters that load in most cycles
-stay on the free clock, as does the discriminator. Release 1.2 also left the
+stay on the free clock, as does the discriminator up to release 2.1 (section
+Release 2.2, Bank clock gates). Release 1.2 also left the
 capture SRAMs' read data, the ingress beat register and the egress port
 registers on the free clock. Release 2.0 gates the first three (section
 Release 2.0). The update port's gate takes its enable from ``upd_ready`` and
@@ -587,7 +588,7 @@ budget (section Timing budgets) less the gate's earlier clock and its setup,
 about 165 ps for ``upd_ready`` and 260 ps for ``s_axis_tvalid`` at SS at
 813.8 ps (300 and 390 ps at release 2.0's clock), and needs about 60 ps for
 the port buffer and one or two gates. The result port
-register stays on the free clock.
+register stays on the free clock up to release 2.1.
 
 Every gate is an instance of the clock gate wrapper (the kit's ICG cell), in
 the unit that owns the bank. Its enable is exactly the bank's load condition,
@@ -1198,3 +1199,267 @@ so the grade also serves at 1105.92 MHz. The run record *Speed grade:
 release 2.1 at 1,228.8 MHz* gives every figure against release 2.0.
 
 The RTL of release 2.1 is frozen at both lane counts.
+
+Release 2.2, power and leakage recovery
+---------------------------------------
+
+Release 2.2 keeps release 2.1's clock (813.8 ps), outline, pins, abstract
+and function, so that it drops into release 2.1's instance slot. It spends
+less power on the same workload. Release 2.1 stays buildable at its commit
+(README, section Releases).
+
+Where release 2.1's power goes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The table splits the block's own power at SS on the workload (record runs
+of release 2.1, ``make power-groups`` and the sign-off's power by
+instance) into dynamic power by group and leakage by kind of cell.
+
+==============================  ===============  ===============
+Line (mW)                       LANES 6          LANES 8
+==============================  ===============  ===============
+clock tree, dynamic             2.464            2.673
+registers, dynamic              3.809            4.105
+logic, dynamic                  1.678            1.940
+leakage, clock tree (SLVT)      0.262            0.297
+leakage, flops                  0.116            0.105
+leakage, logic                  0.220            0.234
+leakage, other                  0.003            0.003
+own power                       8.552            9.354
+==============================  ===============  ===============
+
+The clock tree leaks most: its 499 BUFx12f leaves and the trunk are SLVT
+(LANES 6), and an SLVT BUFx12f leaks 6.4 times an LVT one at SS. The logic
+has 3,554 SLVT cells at LANES 6 (3,582 at LANES 8), and at SS only 9 of
+them lie on a path with less than 25 ps of slack. Most lie on paths with 50
+to 200 ps, because the layout's repair chose them while the paths were
+still short of the clock. At TT and FF every one of them has 100 ps or
+more. The flops leak little each but are many (10,394 RVT at LANES 6).
+
+The registers' clock pins take 2.83 mW (3.02 mW at LANES 8). The bank table
+of ``make power-analysis`` finds 32 banks (73 at LANES 8) on enables that
+are rarely true and whose clock a gate of their own would save, 0.59 mW
+(0.98 mW) at most. The largest are the record port register
+``m_axis_tdata``, the capture's sample count and the discriminator's
+sequencer registers, which load in one or two states of a long sequence.
+
+The flow adds 3,371 cells at LANES 6 (repair 1,705, rebuilt 981, hold 680,
+slew 5) and 3,748 at LANES 8. Placement's repair adds most of the repair
+buffers (1,606 at LANES 6), the tree stage's setup repair rebuilds 484
+gates, and about 425 of the 680 hold buffers sit on scan paths between
+neighbouring flops, where the chain's next flop is clocked later than the
+one before it. The ingress and scan ports take 111 hold buffers, the ready
+ports one.
+
+The changes
+~~~~~~~~~~~
+
+====================  ==============================================  ==============================
+Line                  Change in release 2.2                           Expected at LANES 6 / 8 (mW)
+====================  ==============================================  ==============================
+clock tree, leakage   every tree buffer LVT                           -0.22 / -0.25
+logic and flops,      a recovery stage after routing swaps SLVT and   -0.10 / -0.10
+leakage               LVT cells on paths with slack to a higher
+                      threshold of the same footprint
+registers and clock   clock gates on the bank table's banks whose     -0.6 / -0.8 (bound 0.93 / 1.18)
+tree, dynamic         saving exceeds the gate's own power
+logic, dynamic        the NCO adder and the lane accumulate back in   about 0
+                      the operator form, 759 / 587 fewer cells
+flow-added cells      input hold margin only on the ingress and       a few hold buffers
+                      scan ports
+====================  ==============================================  ==============================
+
+The aims at SS on the workload are an own power of at most 8.0 mW (LANES
+6) and 8.7 mW (LANES 8), a dynamic power of at most 7.96 and 8.66 mW (no
+more energy per cycle than release 2.0), and a leakage of at most release
+2.0's 0.58 and 0.56 mW. The loops stay in one cycle with no exception and
+with at least release 2.1's slack (NCO +45.6 / +46.6 ps, worst lane +57.8 /
++74.2 ps), and the block's setup at SS keeps +10 ps or more.
+
+Adders
+~~~~~~
+
+Release 2.1 planned prefix adders for the NCO phase and the low part of the
+lane accumulate, and synthesis rebuilt them from full adder cells. We laid
+out three forms at both lane counts through the clock tree stage: release
+2.1 as it is (A), the prefix adders kept through synthesis by a dont-touch
+on each adder instance (B), and release 2.0's operator form (C). Figures
+at SS in ps, power by ``make stage-power`` at the tree stage (registers,
+logic and clock tree, with the logic's activity propagated from the
+registers, so the logic reads high).
+
+==============================  ======================  ======================
+Figure, LANES 6 / LANES 8       A (release 2.1)         B (prefix kept)
+==============================  ======================  ======================
+synthesized cells               44,984 / 47,298         46,184 / 48,619
+NCO phase, placed               73.0 / 44.7             125.9 / 130.4
+NCO phase, tree stage           58.3 / 36.3             160.1 / 127.7
+worst lane, placed              28.3 / 59.0             51.6 / 44.8
+worst lane, tree stage          36.1 / 68.8             73.6 / 34.5
+block, tree stage               17.9 / 23.9             17.9 / 24.1
+cells, tree stage               48,697 / 51,212         49,842 / 52,471
+stage power, tree stage (mW)    12.66 / 14.03           13.00 / 14.49
+==============================  ======================  ======================
+
+==============================  ======================
+Figure, LANES 6 / LANES 8       C (operator form)
+==============================  ======================
+synthesized cells               44,225 / 46,711
+NCO phase, placed               91.1 / 64.3
+NCO phase, tree stage           49.0 / 79.9
+worst lane, placed              75.3 / 58.0
+worst lane, tree stage          30.4 / 61.5
+block, tree stage               23.9 / 24.0
+cells, tree stage               48,035 / 50,746
+stage power, tree stage (mW)    12.96 / 14.11
+==============================  ======================
+
+Kept prefix adders give the NCO about 100 ps more, but cost 1,200 cells and
+0.3 to 0.5 mW at the tree stage, and they leave the block's worst path and
+the lanes where they were. A lane's slack differs by up to 40 ps between
+placements of the same RTL, so the lane figures do not separate the forms.
+Release 2.2 takes the operator form, which is the smallest and needs the
+least repair (placement rebuilt 299 cones and resized 9 cells at LANES 6
+against 751 buffer changes, 5,124 resizes and 339 rebuilt cones for
+release 2.1). ``tfe_adder`` and ``tfe_accumulate`` keep their ports and
+instance names and now hold the add as an operator, and ``make
+adder-proof`` proves them equal to release 2.0's arithmetic as before.
+
+Leakage recovery
+~~~~~~~~~~~~~~~~
+
+A stage between the routed repair and the final database (``make recover``,
+``flow/recover.tcl``) swaps cells to a higher threshold of the same
+footprint, which changes no placement and no wire. It reads the routed
+database at SS and FF in both modes on the flow's own extraction. Cells go
+one at a time in order of their slack above the floor: SLVT to LVT, then
+LVT to RVT, then the former SLVT cells on to RVT. A swap stays if the
+cell's outputs and those of the gates it drives keep the floor, or lose
+nothing where they were already below it.
+
+==================================  ==========  ===========================
+Endpoints                           Floor (ps)  Reason
+==================================  ==========  ===========================
+NCO phase and lane sum registers,   80          loops and known risks keep
+sample broadcast and bank mux hops              their release 2.1 margin
+every other endpoint                25          the flow's extraction reads
+                                                up to 4.1 ps above sign-off
+hold, every endpoint                12          as the routed repair
+==================================  ==========  ===========================
+
+Every endpoint is then timed again against its floor and its hold margin,
+and no new slew or capacitance violator may appear. Misses take their
+suspects back, and the stage stops with an error if a scene, a loop or a
+hop ends below its margin. The clock tree, the clock gates, the registers,
+ties, taps, fill, spares, the metal revision gates and the SRAMs are left
+alone. Registers stay because an SLVT flop's swap took FF hold from 12.07
+to 11.98 ps in a trial. On release 2.1's routed blocks the stage took the
+standard cells' leakage in the flow's extraction from 483.2 to 384.3 uW at
+LANES 6 and from 507.7 to 397.4 uW at LANES 8.
+
+Clock tree
+~~~~~~~~~~
+
+Release 2.1 built the whole tree of SLVT buffers. Release 2.2 keeps the
+three SLVT trunk buffers, which leak under 2 uW and would add 8 to 13 ps of
+insertion in LVT, and makes the leaves, the loop buffers, the SRAM buffers
+and the tree builder's buffer list LVT. On release 2.1's placement the
+clock group's power at the tree stage fell from 2.87 to 2.60 mW (LANES 6)
+and from 3.12 to 2.70 mW (LANES 8), its leakage from 0.265 to 0.079 and from
+0.301 to 0.063 mW. Insertion at SS rose from 249.2 to 282.5 ps and from
+251.9 to 291.4 ps, inside the 350 ps limit, and the skew stayed under
+60 ps. An all-LVT tree was 8 to 13 ps slower, and BUFx16f leaves took twice
+the hold buffers. The port budgets count from the mean clock arrival, which
+moves later with the tree, so ``upd_ready`` into the update port's gate
+lost about 20 ps at LANES 8 in that trial.
+
+Bank clock gates
+~~~~~~~~~~~~~~~~
+
+Release 2.2 adds 21 gates to the bank table's banks whose saving exceeds
+the gate's own power, so the block holds 107. They cover 1,506 flops at
+LANES 6 and 1,634 at LANES 8. Banks that load under one condition share a
+gate, and the capture's sample counter moves onto the input register's
+existing gate. The table gives each gate with its saving from the bank
+tables (the bank's clocked power times the share of edges that the gate
+removes, less one gate) and the depth of its enable, counted in cells from
+the launching flop or port to the gate's enable pin, with its arrival at SS
+in the synthesized netlist with ideal clocks.
+
+==================================  ========  ===========  =============  ==============
+Gate (unit), banks                  Clock     Flops L6/L8  Saving mW      Enable depth,
+                                                           L6 / L8        arrival ps L6
+==================================  ========  ===========  =============  ==============
+egress, ``m_axis_tdata``            clk_core  64           0.093 / 0.104  4, 521
+capture, ``sample_count`` (on the   clk_core  32           0.058 / 0.055  3, 154
+input register's gate)
+capture, ``drop_count``             clk_core  16           0.015 / 0.026  4, 248
+ingress, ``lost_count``             clk_core  16           0.014 / 0.024  5, 311
+top, every lane's ``phase_select``  stream    22 / 30      0.006 / 0.018  1, 96
+and ``delay_select``
+discriminator, lane copies          post      360 / 480    0.223 / 0.311  4, 304
+``lane_i``, ``lane_q``
+discriminator, multiplicand         post      32           0.013 / 0.020  4, 376
+discriminator, partial products     post      64           0.029 / 0.036  6, 420
+discriminator, divisor              post      67           0.038 / 0.045  8, 448
+discriminator, remainder, low       post      115          0.068 / 0.077  9, 478
+part and quotient
+discriminator, power                post      60           0.030 / 0.038  6, 409
+discriminator, peak                 post      64           0.033 / 0.040  5, 319
+discriminator, early, late (two     post      60 + 60      0.071 / 0.082  5, 342
+gates)
+discriminator, timing error and     post      46           0.021 / 0.030  6, 346
+prompt bits
+discriminator, reduced prompts      post      68           0.034 / 0.042  5, 335
+discriminator, ``z_i``, ``z_q``     post      36 + 36      0.030 / 0.044  7, 389
+(two gates)
+discriminator, CORDIC               post      94           0.056 / 0.064  3, 204
+discriminator, frequency numerator  post      38           0.016 / 0.023  4, 266
+discriminator, PRACH best           post      96           0.055 / 0.063  4, 346
+discriminator, prompt               post      60           0.030 / 0.038  3, 255
+==================================  ========  ===========  =============  ==============
+
+The savings add up to about 0.93 mW at LANES 6 and 1.18 mW at LANES 8,
+which is a bound: the bank tables price the gate by the unit gates' cells,
+and the banks' own logic changes too. The deepest enable arrives at about
+505 ps, inside the 587 ps of a bank gate's enable (section Enable timing).
+The result port's gate takes ``m_axis_tready`` as the update port's gate
+takes ``upd_ready``, through two gates. Its load condition stays on the
+data as well, so that ``m_axis_tdata`` keeps its last word through reset
+as the TFE interface says, while the reset term stays off the ready path.
+The counters keep their saturation on the data, the peak and best banks
+their compares, and the divider's start tests the two powers for zero
+rather than their sum, which is the same because both are unsigned and
+keeps the adder off the enable. Discriminator and lane-select banks without
+a reset now load during reset, and none of them is read before its next
+load.
+
+These banks are left on their clocks:
+
+=======================================  ==============================================
+Bank                                     Reason
+=======================================  ==============================================
+``u_derotator.freq``                     launches the NCO loop, whose registers share one
+                                         leaf buffer (section Clock tree)
+lane ``sum_i``, ``sum_q``                one-cycle loop registers, same leaf rule
+``disc_freq_error``,                     saving under the gate's power at LANES 6
+``stream_buffer``, ``beat_count``
+replica ``slot`` and ``count``,          a saving of 0.006 mW or less, at LANES 8 only
+scheduler and state port prefetch user,
+``res_read_ptr``
+``sram_addr``, ``slot_user``,            one load condition per element, so one gate per
+capture ``words``                        element, each 0.003 mW or less
+``m_axis_tlast``, ``m_axis_tuser``       two flops
+=======================================  ==============================================
+
+Input hold margin
+~~~~~~~~~~~~~~~~~
+
+Release 2.1 repaired hold on every input against inputs 10 ps early,
+because sign-off read the ingress beat register's port hold 10 ps below
+the flow's extraction. The beat register and the scan chains' first flops
+are behind clock gates, whose clocks share only the trunk with the
+reference pin of the port delays. The ready ports and the reset reach
+free-running registers through logic and had 27 ps or more of hold at FF in
+release 2.1's sign-off, with one hold buffer between them. Release 2.2
+keeps the margin on the ingress and scan ports only.
