@@ -211,6 +211,77 @@ proc swap {cell flavour} {
     replace_cell $cell [master_of $name]
 }
 
+# Loops first
+# A loop register under its floor gets faster twins on its worst path, one
+# flavour step a cell (RVT to LVT, LVT to SLVT), before any swap to a slower
+# one. A step stays if the drivers of the cell's inputs keep their floor or
+# their slack, and its outputs keep the hold margin or their hold slack.
+set loop_pins {}
+dict for {name pins} $group_pins {
+    if {[regexp {^(nco|lane[0-9]+)$} $name]} { lappend loop_pins {*}$pins }
+}
+
+proc faster_of {flavour} { dict get {R L L SL SL {}} $flavour }
+
+proc speed_cell {cell} {
+    set master [get_property $cell ref_name]
+    set flavour [flavour_of $master]
+    if {$flavour eq "" || [faster_of $flavour] eq ""} { return 0 }
+    if {[get_property $cell is_sequential] || [get_property $cell is_clock_gate]} { return 0 }
+    if {[regexp {^(TAPCELL|FILLER|DECAP|TIEHI|TIELO)} $master]} { return 0 }
+    set inst [sta::sta_to_db_inst $cell]
+    if {[$inst isDoNotTouch] || [string match spare_* [$inst getName]]} { return 0 }
+    set watched {}
+    foreach input [get_pins -of_objects $cell -filter "direction == input"] {
+        set net [get_nets -quiet -of_objects $input]
+        if {$net eq ""} continue
+        foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+            lappend watched [list $driver max [slack $driver max] [floor_of [get_property $driver instance]]]
+        }
+    }
+    foreach output [output_pins $cell] {
+        lappend watched [list $output min [slack $output min] $::hold_floor]
+    }
+    swap $cell [faster_of $flavour]
+    foreach entry $watched {
+        lassign $entry pin side before floor
+        if {[slack $pin $side] < min($before, $floor)} {
+            swap $cell $flavour
+            return 0
+        }
+    }
+    return 1
+}
+
+set hold_floor 12
+set sped 0
+for {set round 0} {$round < 8} {incr round} {
+    set changed 0
+    foreach pin $loop_pins {
+        if {[slack $pin max] >= $loop_floor} continue
+        set path [lindex [find_timing_paths -to $pin -path_delay max] 0]
+        if {$path eq ""} continue
+        foreach point [get_property $path points] {
+            set point_pin [get_property $point pin]
+            if {[get_property $point_pin is_port] || [get_property $point_pin direction] ne "output"} continue
+            if {[slack $pin max] >= $loop_floor} break
+            incr changed [speed_cell [get_property $point_pin instance]]
+        }
+    }
+    incr sped $changed
+    if {!$changed} break
+}
+set loops_sped [worst $loop_pins max]
+puts "loops: $sped faster twins, worst loop register at $loops_sped ps"
+
+# The swaps judge each pin against its slack after this step.
+foreach cell [get_cells *] {
+    foreach pin [output_pins $cell] { dict set pin_before $pin [slack $pin max] }
+}
+foreach pin $endpoints {
+    dict set endpoints_before $pin [list [slack $pin max] [slack $pin min]]
+}
+
 # Swaps, one cell at a time
 # The cells go in order of their margin over the floor. A swap stays only if
 # every watched pin keeps its floor or, below it, its slack before the stage.
@@ -410,6 +481,7 @@ puts $report [format "leakage recovery, LANES %s: %d swaps, %d taken back by the
     [expr {[clock seconds] - $started}]]
 puts $report [format "swaps     SLVT->LVT %6d  SLVT->RVT %6d  LVT->RVT %6d" \
     [dict get $swaps SL-L] [dict get $swaps SL-R] [dict get $swaps L-R]]
+puts $report [format "loops     %d cells to a faster twin first, worst loop register %.2f ps after that step" $sped $loops_sped]
 puts $report ""
 puts $report "flavour      cells before   after   leakage at SS before     after (uW)"
 set total_before 0.0
