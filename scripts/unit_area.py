@@ -18,7 +18,7 @@ UNITS = [
     ("loop filter", ["u_loop_filter"]),
     ("state", ["u_state_port"]),
     ("egress", ["u_egress"]),
-    ("clock gates", ["u_stream_clock_gate", "u_post_clock_gate"]),
+    ("clock gates", ["u_stream_clock_gate", "u_post_clock_gate", "u_select_clock_gate"]),
     ("reset registers", ["rst", "rst_port_n"]),
 ]
 UNIT_OF_LEVEL = {level: unit for unit, levels in UNITS for level in levels}
