@@ -533,6 +533,7 @@ def analyse(arguments):
     # Units of this report split lanes from interpolators, so the cone
     # attribution of the area table runs on this report's own unit list.
     unit_area.UNIT_OF_LEVEL = dict(UNIT_OF_LEVEL, u_stream_clock_gate=OTHER, u_post_clock_gate=OTHER,
+                                   u_select_clock_gate=OTHER,
                                    rst=OTHER, rst_port_n=OTHER)
     unit_area.PARTS = {}
     unit_area.UNIT_OF_PART = {}
