@@ -13,20 +13,20 @@ tfe,setup_slack_ns,0.043218
 tfe,synth_cells,53588
 tfe,timed_endpoints,50334
 tfe,wire_length_um,330549
-tfe-lanes6-release-2.1,bench_symbol_cycles,33540
-tfe-lanes6-release-2.1,bench_user_cycles,519
-tfe-lanes6-release-2.1,cell_area_um2,7963.35
-tfe-lanes6-release-2.1,core_area_um2,31789.5
-tfe-lanes6-release-2.1,die_area_um2,32579
-tfe-lanes6-release-2.1,excepted_endpoints,0
-tfe-lanes6-release-2.1,exceptions,2
-tfe-lanes6-release-2.1,hold_slack_ns,0.010188
-tfe-lanes6-release-2.1,period_ns,0.8138
-tfe-lanes6-release-2.1,power_mw,53.5993
-tfe-lanes6-release-2.1,setup_slack_ns,0.023437
-tfe-lanes6-release-2.1,synth_cells,44984
-tfe-lanes6-release-2.1,timed_endpoints,49264
-tfe-lanes6-release-2.1,wire_length_um,347939
+tfe-lanes6,bench_symbol_cycles,33540
+tfe-lanes6,bench_user_cycles,519
+tfe-lanes6,cell_area_um2,7757.2
+tfe-lanes6,core_area_um2,31789.5
+tfe-lanes6,die_area_um2,32579
+tfe-lanes6,excepted_endpoints,0
+tfe-lanes6,exceptions,2
+tfe-lanes6,hold_slack_ns,0.008949
+tfe-lanes6,period_ns,0.8138
+tfe-lanes6,power_mw,52.0888
+tfe-lanes6,setup_slack_ns,0.025495
+tfe-lanes6,synth_cells,42597
+tfe-lanes6,timed_endpoints,49276
+tfe-lanes6,wire_length_um,336674
 tfe-lanes6-release-1.1,bench_symbol_cycles,33540
 tfe-lanes6-release-1.1,bench_user_cycles,519
 tfe-lanes6-release-1.1,cell_area_um2,8922.93
@@ -83,20 +83,34 @@ tfe-lanes6-release-2.0,setup_slack_ns,0.039851
 tfe-lanes6-release-2.0,synth_cells,43649
 tfe-lanes6-release-2.0,timed_endpoints,49256
 tfe-lanes6-release-2.0,wire_length_um,344548
-tfe-lanes8-release-2.1,bench_symbol_cycles,33582
-tfe-lanes8-release-2.1,bench_user_cycles,519
-tfe-lanes8-release-2.1,cell_area_um2,8370.96
-tfe-lanes8-release-2.1,core_area_um2,31789.5
-tfe-lanes8-release-2.1,die_area_um2,32579
-tfe-lanes8-release-2.1,excepted_endpoints,0
-tfe-lanes8-release-2.1,exceptions,2
-tfe-lanes8-release-2.1,hold_slack_ns,0.010522
-tfe-lanes8-release-2.1,period_ns,0.8138
-tfe-lanes8-release-2.1,power_mw,54.4012
-tfe-lanes8-release-2.1,setup_slack_ns,0.026066
-tfe-lanes8-release-2.1,synth_cells,47298
-tfe-lanes8-release-2.1,timed_endpoints,50880
-tfe-lanes8-release-2.1,wire_length_um,355853
+tfe-lanes6-release-2.1,bench_symbol_cycles,33540
+tfe-lanes6-release-2.1,bench_user_cycles,519
+tfe-lanes6-release-2.1,cell_area_um2,7963.35
+tfe-lanes6-release-2.1,core_area_um2,31789.5
+tfe-lanes6-release-2.1,die_area_um2,32579
+tfe-lanes6-release-2.1,excepted_endpoints,0
+tfe-lanes6-release-2.1,exceptions,2
+tfe-lanes6-release-2.1,hold_slack_ns,0.010188
+tfe-lanes6-release-2.1,period_ns,0.8138
+tfe-lanes6-release-2.1,power_mw,53.5993
+tfe-lanes6-release-2.1,setup_slack_ns,0.023437
+tfe-lanes6-release-2.1,synth_cells,44984
+tfe-lanes6-release-2.1,timed_endpoints,49264
+tfe-lanes6-release-2.1,wire_length_um,347939
+tfe-lanes8,bench_symbol_cycles,33582
+tfe-lanes8,bench_user_cycles,519
+tfe-lanes8,cell_area_um2,8188.01
+tfe-lanes8,core_area_um2,31789.5
+tfe-lanes8,die_area_um2,32579
+tfe-lanes8,excepted_endpoints,0
+tfe-lanes8,exceptions,2
+tfe-lanes8,hold_slack_ns,0.010047
+tfe-lanes8,period_ns,0.8138
+tfe-lanes8,power_mw,52.7773
+tfe-lanes8,setup_slack_ns,0.024058
+tfe-lanes8,synth_cells,44916
+tfe-lanes8,timed_endpoints,50892
+tfe-lanes8,wire_length_um,347032
 tfe-lanes8-release-1.1,bench_symbol_cycles,33582
 tfe-lanes8-release-1.1,bench_user_cycles,519
 tfe-lanes8-release-1.1,cell_area_um2,9329.49
@@ -153,3 +167,17 @@ tfe-lanes8-release-2.0,setup_slack_ns,0.032644
 tfe-lanes8-release-2.0,synth_cells,45825
 tfe-lanes8-release-2.0,timed_endpoints,50872
 tfe-lanes8-release-2.0,wire_length_um,356396
+tfe-lanes8-release-2.1,bench_symbol_cycles,33582
+tfe-lanes8-release-2.1,bench_user_cycles,519
+tfe-lanes8-release-2.1,cell_area_um2,8370.96
+tfe-lanes8-release-2.1,core_area_um2,31789.5
+tfe-lanes8-release-2.1,die_area_um2,32579
+tfe-lanes8-release-2.1,excepted_endpoints,0
+tfe-lanes8-release-2.1,exceptions,2
+tfe-lanes8-release-2.1,hold_slack_ns,0.010522
+tfe-lanes8-release-2.1,period_ns,0.8138
+tfe-lanes8-release-2.1,power_mw,54.4012
+tfe-lanes8-release-2.1,setup_slack_ns,0.026066
+tfe-lanes8-release-2.1,synth_cells,47298
+tfe-lanes8-release-2.1,timed_endpoints,50880
+tfe-lanes8-release-2.1,wire_length_um,355853
