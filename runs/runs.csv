@@ -78,3 +78,20 @@ release-2.1-lanes6,6,final,23.4,0.0,5645.9,10.2,0,0,49268,7963.3,682f548,"make s
 release-2.1-lanes8,8,final,26.1,0.0,5640.9,10.5,0,0,51922,8371.0,682f548,"make signoff LANES=8 from the same clone: SIGNOFF PASS, record 16 of 16, own checks pass",release-2.1.rst
 release-2.1-lanes6-bars,6,final,23.4,0.0,5645.9,10.2,0,0,49268,7963.3,682f548,"signoff --release on the release build: SIGNOFF PASS",release-2.1.rst
 release-2.1-lanes8-bars,8,final,26.1,0.0,5640.9,10.5,0,0,51922,8371.0,682f548,"signoff -D lanes=8 --release on the release build: SIGNOFF PASS",release-2.1.rst
+rebuild-2.1-lanes6,6,final,23.4,0.0,5645.9,10.2,0,0,49268,7963.3,ae1d1d7,"release 2.1 rebuilt from a clone (RTL and flow of 682f548): routed DEF feba8b1e equal to the record, make signoff PASS, record 16 of 16, own checks pass",power-recovery-2.2.rst
+rebuild-2.1-lanes8,8,final,26.1,0.0,5640.9,10.5,0,0,51922,8371.0,ae1d1d7,"release 2.1 rebuilt: routed DEF 076f3bd9 equal to the record, make signoff LANES=8 PASS, record 16 of 16, own checks pass",power-recovery-2.2.rst
+adders-kept-lanes6,6,cts,17.9,0.0,,,,,49842,8119.8,ae1d1d7,"prefix adders kept by a dont-touch on each adder instance in synthesis (not committed): NCO +160.1 ps, worst lane +73.6 ps at the tree stage, 1,145 cells more than release 2.1",power-recovery-2.2.rst
+adders-kept-lanes8,8,cts,24.1,0.0,,,,,52471,8497.6,ae1d1d7,"prefix adders kept (not committed): NCO +127.7 ps, worst lane +34.5 ps, 1,259 cells more",power-recovery-2.2.rst
+adders-operator-lanes6,6,cts,23.9,0.0,,,,,48035,8005.8,ae1d1d7,"release 2.0's adder expressions in release 2.1's RTL: NCO +49.0 ps, worst lane +30.4 ps, 662 cells fewer; taken",power-recovery-2.2.rst
+adders-operator-lanes8,8,cts,24.0,0.0,,,,,50746,8400.0,ae1d1d7,"release 2.0's adder expressions: NCO +79.9 ps, worst lane +61.5 ps, 466 cells fewer; taken",power-recovery-2.2.rst
+clock-lvt-lanes6,6,route,23.6,0.0,5664.5,5.3,0,,49110,,2504562,"LVT tree below the SLVT trunk on release 2.1's placement: insertion 282.5 ps, skew 57.8 ps, clock group 2.60 mW at the tree stage (2.87), 484 hold buffers (487); hold before the routed repair",power-recovery-2.2.rst
+clock-lvt-lanes8,8,route,18.8,0.0,5614.0,5.6,0,,,,2504562,"LVT tree below the SLVT trunk: insertion 291.4 ps, skew 51.1 ps, clock group 2.70 mW (3.12), 863 hold buffers (715), global route setup 9.9 ps on upd_ready",power-recovery-2.2.rst
+trial-lanes6,6,final,27.1,0.0,5621.3,9.3,0,,,,a3c86fb,"operator adders, LVT tree, leakage recovery, input margin on ingress and scan only; sign-off slack, electrical and power: own power 8.18 mW, leakage 0.30 mW",power-recovery-2.2.rst
+trial-lanes8,8,final,20.8,0.0,5622.1,10.4,0,,,,a3c86fb,"as trial-lanes6: own power 8.84 mW, leakage 0.30 mW",power-recovery-2.2.rst
+gated-lanes6,6,final,25.5,0.0,5620.2,8.9,0,,46717,,83524d6,"with the 21 bank clock gates; sign-off slack, electrical and power: own power 7.04 mW, leakage 0.29 mW; worst lane below release 2.1's (review Y1)",power-recovery-2.2.rst
+gated-lanes8,8,final,24.1,0.0,5618.2,10.0,0,,49900,,83524d6,"with the bank gates: own power 7.73 mW, leakage 0.33 mW",power-recovery-2.2.rst
+record-try-lanes6,6,final,,,,,0,,,,7593c0f,"make signoff with --record: SIGNOFF PASS 28, own check unit-area failed on the new top gate (fixed in bceb55d); superseded",power-recovery-2.2.rst
+tfe-lanes6,6,final,25.5,0.0,5620.2,8.9,0,0,46717,7757.2,bceb55d,"make signoff with --record: SIGNOFF PASS 28, own checks pass; own power 7.04 mW, leakage 0.29 mW, loops NCO +85.9 and worst lane +84.3 ps",power-recovery-2.2.rst
+tfe-lanes8,8,final,24.1,0.0,5618.2,10.0,0,0,49900,8188.0,bceb55d,"make signoff LANES=8 with --record: SIGNOFF PASS 28, own checks pass, abstracts equal; own power 7.73 mW, leakage 0.33 mW, loops +84.6 and +86.2 ps",power-recovery-2.2.rst
+grade904-lanes6,6,final,115.9,0.0,,8.9,0,,46717,7757.2,bceb55d,"timing of the tfe-lanes6 layout at 904.2 ps: every slack item passes, the period goal of 0.8138 ns fails by construction",power-recovery-2.2.rst
+grade904-lanes8,8,final,114.5,0.0,,10.0,0,,49900,8188.0,bceb55d,"timing of the tfe-lanes8 layout at 904.2 ps: every slack item passes, the period goal of 0.8138 ns fails by construction",power-recovery-2.2.rst
