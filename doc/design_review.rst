@@ -16,7 +16,11 @@ specification, the interface and the flow scripts, and its findings are W1
 to W6. The timing plan of release 2.1 (the 1,228.8 MHz grade), its RTL and
 flow changes and the first layouts of its RTL were read by another fresh
 reviewer against the requirements, the plan, release 2.0's findings and the
-sign-off reports of LANES 6, and its findings are X1 to X14.
+sign-off reports of LANES 6, and its findings are X1 to X14. The power
+and leakage plan of release 2.2, its flow and RTL changes and the first
+layouts with them were read by another fresh reviewer against the
+requirements, the plan, release 2.1's record runs and bank tables, with its
+own timing sessions on those layouts, and its findings are Y1 to Y8.
 
 .. list-table::
    :header-rows: 1
@@ -427,4 +431,84 @@ sign-off reports of LANES 6, and its findings are X1 to X14.
      - None. The figures stand in the run record and the specification; a
        clone of release 2.0 with the SDC's period at 813.8 ps rebuilds the
        trial.
+     - none
+   * - Y1
+     - The worst lane misses the plan's aim of release 2.1's slack in the
+       first layouts of release 2.2: +50.6 ps at LANES 6
+       (``g_lane[4].u_lane.sum_q[25]``) and +70.8 ps at LANES 8 against
+       +57.8 and +74.2 ps, in the sign-off's extraction. The recovery stage
+       only keeps a loop at its slack or 80 ps, and a lane moves by up to
+       40 ps between placements.
+     - medium
+     - The recovery stage first gives the loop registers under 80 ps
+       faster twins on their worst paths (RVT to LVT, LVT to SLVT), as long
+       as the drivers keep their floor and the cells' outputs keep their
+       hold, and only then swaps cells to slower twins.
+     - ``make closure-paths`` loop groups on the record runs
+   * - Y2
+     - The flow adds more hold buffers than release 2.1, not fewer: 748
+       against 680 at LANES 6 and 1,199 against 809 at LANES 8, of which
+       418 (222) go into SRAM write pins at LANES 8, with the LVT SRAM
+       clock buffers.
+     - medium
+     - The SRAM clock buffers stay SLVT below the LVT leaves. The run
+       record gives the hold buffers by class against release 2.1.
+     - ``make unit-area`` on the record runs
+   * - Y3
+     - The bank table prices a gate by the stream gate's cell, which the
+       layout sizes differently at each lane count (13.0 uW on
+       ``clk_core`` at LANES 6, 4.6 uW at LANES 8), so the two tables
+       disagree: at one price LANES 8 has 32 banks and 0.60 mW, not 73 and
+       0.98 mW. The lane copies of the discriminator stand as one-flop
+       banks, so the tables' totals leave out 0.22 and 0.31 mW.
+     - low
+     - The specification and the run record state the bound with that
+       caveat and give the measured saving of the gates from the sign-off
+       runs. The table's pricing is left as it is.
+     - ``make power-analysis`` on the record runs, ``make power-groups``
+   * - Y4
+     - The plan expects about 0 mW from the operator adders, but the only
+       measurement, ``make stage-power`` at the tree stage, read 0.30 mW
+       more at LANES 6 (logic 5.26 to 5.55 mW, propagated activity).
+     - low
+     - The routed trial without the new gates, timed and powered by the
+       sign-off, gave the logic 1.75 mW against release 2.1's 1.90 mW at
+       LANES 6, with the adders and the recovery together, so the sign-off
+       shows no cost. The specification gives that figure.
+     - sign-off power of run trial and of the record runs
+   * - Y5
+     - The plan says every tree buffer is LVT, but the three trunk buffers
+       stay SLVT and the layout sizes the clock gates in all flavours (47
+       and 37 SLVT clock cells remain), so the tree's leakage falls by 0.19
+       and 0.24 mW, not 0.22 and 0.25 mW.
+     - low
+     - The specification names the cells that stay SLVT and the measured
+       figures.
+     - ``make power-groups`` on the record runs
+   * - Y6
+     - The divider gates' enable (``div_start``, a zero test of the 60-bit
+       early and late powers) is 8 and 9 cells deep, arriving at 448 and
+       478 ps in synthesis, which is not a short decode of registers, and
+       the deepest new enable is the result port gate's at 521 ps, not
+       505 ps.
+     - low
+     - None in the RTL: the enables meet their budget with +121 to +194 ps
+       at SS in the first layouts, and the port gate's enable, whose budget
+       is the port's, +29.0 and +45.8 ps. The specification states the
+       figures.
+     - ``make closure-paths`` gates group on the record runs
+   * - Y7
+     - The power table gives the LANES 8 tree's dynamic power as
+       2.673 mW (2.669 with its leakage taken once), and the input hold
+       margin text says one hold buffer sat on the ready ports and the
+       reset, where there were three at each lane count.
+     - low
+     - Corrected in the specification.
+     - ``make power-groups``, ``make unit-area``
+   * - Y8
+     - The bank table's column of clock edges per ``clk_core`` cycle is
+       scaled to 1105.92 MHz, so it reads 1.1108 for ``clk_core``.
+     - low
+     - None: the column is shown only, and no saving uses it. Noted in the
+       run record.
      - none

@@ -1218,13 +1218,12 @@ instance) into dynamic power by group and leakage by kind of cell.
 ==============================  ===============  ===============
 Line (mW)                       LANES 6          LANES 8
 ==============================  ===============  ===============
-clock tree, dynamic             2.464            2.673
+clock tree, dynamic             2.464            2.669
 registers, dynamic              3.809            4.105
 logic, dynamic                  1.678            1.940
-leakage, clock tree (SLVT)      0.262            0.297
+leakage, clock tree             0.265            0.301
 leakage, flops                  0.116            0.105
 leakage, logic                  0.220            0.234
-leakage, other                  0.003            0.003
 own power                       8.552            9.354
 ==============================  ===============  ===============
 
@@ -1257,11 +1256,11 @@ The changes
 ====================  ==============================================  ==============================
 Line                  Change in release 2.2                           Expected at LANES 6 / 8 (mW)
 ====================  ==============================================  ==============================
-clock tree, leakage   every tree buffer LVT                           -0.22 / -0.25
+clock tree, leakage   LVT leaves, loop buffers and tree buffers       -0.19 / -0.24
 logic and flops,      a recovery stage after routing swaps SLVT and   -0.10 / -0.10
 leakage               LVT cells on paths with slack to a higher
                       threshold of the same footprint
-registers and clock   clock gates on the bank table's banks whose     -0.6 / -0.8 (bound 0.93 / 1.18)
+registers and clock   clock gates on the bank table's banks whose     -0.6 / -0.8, bound 0.93/1.18
 tree, dynamic         saving exceeds the gate's own power
 logic, dynamic        the NCO adder and the lane accumulate back in   about 0
                       the operator form, 759 / 587 fewer cells
@@ -1347,6 +1346,12 @@ every other endpoint                25          the flow's extraction reads
 hold, every endpoint                12          as the routed repair
 ==================================  ==========  ===========================
 
+Before any swap to a slower twin, a loop register under its 80 ps floor
+gets faster twins on its worst path, one flavour step a cell (RVT to LVT,
+LVT to SLVT), where the drivers keep their floor and the cells' outputs
+their hold. The first layouts with the bank gates kept only +50.6 and
++70.8 ps on the worst lane at sign-off (design review Y1), and 36 and 26
+such cells bring every loop register to 80 ps in the flow's extraction.
 Every endpoint is then timed again against its floor and its hold margin,
 and no new slew or capacitance violator may appear. Misses take their
 suspects back, and the stage stops with an error if a scene, a loop or a
@@ -1461,5 +1466,36 @@ the flow's extraction. The beat register and the scan chains' first flops
 are behind clock gates, whose clocks share only the trunk with the
 reference pin of the port delays. The ready ports and the reset reach
 free-running registers through logic and had 27 ps or more of hold at FF in
-release 2.1's sign-off, with one hold buffer between them. Release 2.2
+release 2.1's sign-off, with three hold buffers among them at each lane count. Release 2.2
 keeps the margin on the ingress and scan ports only.
+
+Results
+~~~~~~~
+
+Both lane counts pass the sign-off at 813.8 ps (runs tfe-lanes6 and
+tfe-lanes8, make signoff with --record), and every own check passes:
+
+==================================  ==============  ==============
+Figure                              LANES 6         LANES 8
+==================================  ==============  ==============
+setup, func SS                      +25.5 ps        +24.1 ps
+hold, func FF                       +8.9 ps         +10.0 ps
+NCO phase loop, setup SS            +85.9 ps        +84.6 ps
+worst lane, setup SS                +84.3 ps        +86.2 ps
+bank gate enables, worst            +25.5 ps        +32.3 ps
+insertion and skew, SS              273.3, 57.0 ps  284.1, 50.7 ps
+SLVT share                          2.7%            2.8%
+own power                           7.04 mW         7.73 mW
+dynamic power                       6.75 mW         7.40 mW
+leakage                             0.29 mW         0.33 mW
+flow-added cells                    2,795           3,574
+start utilization                   52.09%          53.12%
+==================================  ==============  ==============
+
+Every aim is met but the flow-added cells, where the hold buffers rose with
+the LVT leaves (run record *Power and leakage recovery: release 2.2 at
+1,228.8 MHz*). The worst enable is ``upd_ready`` into the update port's
+gate at LANES 6, inside its budget of section Period budget.
+
+The RTL of release 2.2 is frozen at both lane counts. All twelve bench runs
+pass at both lane counts against the locked testbench.

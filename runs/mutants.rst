@@ -173,3 +173,32 @@ lane 3's ``product_valid`` reset value, the scheduler's ``next_found``,
 ``sample_valid`` reset). The coverage check names the two saturating
 branches of ``tfe_accumulate`` (lines 57 and 59) among its uncovered
 branches for the same reason.
+
+Release 2.2, power and leakage recovery
+---------------------------------------
+
+The mutants check of the record run tfe-lanes6 of release 2.2 drew from the
+RTL with the 21 new bank gates and the adders in operator form, and caught
+27 of 30 (15 of 20 in control, one more proved equivalent). The record run tfe-lanes8 caught 27 of 30 (one more proved equivalent)
+and 14 of 20 in control (one more proved equivalent), at the bar of 70%.
+The survivors of release 2.0 stay (the loop filter's ``state[0]``, lane 3's
+``product_valid`` reset value, the scheduler's ``next_found``,
+``grid_step``, ``prefetch_reading`` and ``~wb_seed_hold``, and at LANES 8
+lane 6's ``sample_valid`` reset). The one of
+release 2.1 in the prefix accumulate's compare has gone with that form.
+Two survivors are new, and both lie in the new gates:
+
+- ``rtl/tfe_egress.sv:251``, ``res_pop`` stuck at 0 in ``~rst | res_pop``,
+  the load condition that ``m_axis_tdata`` keeps on its data beside its
+  gate. The gate opens only on ``res_pop`` or in reset, so outside reset the
+  condition is always true when the register is clocked, and the mutant
+  loads exactly the same words. The condition stays so that the register
+  holds its word through reset, as the TFE interface states.
+- ``rtl/tfe_clock_gate.sv:13``, the reset term stuck at 1 in the
+  discriminator's divider gate, which then never closes. The remainder,
+  low part and quotient registers load in every cycle, and every divide
+  starts by loading all three, so no value that the discriminator reads
+  changes. The mutant costs only power, which no bench run measures.
+
+Neither can be seen at the ports, so neither has a test that could kill
+it.
