@@ -6,146 +6,186 @@ The TFE is one flat hard block, 218.592 by 149.04 um, with one clock
 chains. Its seven SRAMs stand in a band along the north edge and all signal
 pins are on the west, east and south edges. The cluster places 16 copies of
 it on the clock spine. These notes give what the cluster needs to place,
-route, time and power the block in release 2.1, the 1,228.8 MHz grade, at
-six lanes and at eight. The ports and their protocols are specified in the
-TFE interface document.
+route, time and power the block in release 2.2, the power and leakage
+recovery of the 1,228.8 MHz grade, at six lanes and at eight. The ports and
+their protocols are specified in the TFE interface document.
 
-Changes from release 2.0
+Changes from release 2.1
 ------------------------
 
-Release 2.1 runs ``clk_core`` at 813.8 ps (1,228.8 MHz, 80 times the
-15.36 MHz sample rate), where release 2.0 ran it at 904.2 ps
-(1,105.92 MHz). Every other target stays as it was. The RTL changes in
-three places: the NCO's phase accumulate uses a prefix adder, each
-lane's accumulate is split at the product's width, and the two egress FIFOs
-keep their empty flags in registers (``upd_nonempty`` and ``res_nonempty``)
-(TFE specification, section Release 2.1, the 1,228.8 MHz grade). Both adders
-give exactly the sums and saturation of release 2.0, and no latency in
-cycles changes.
+Release 2.2 runs ``clk_core`` at release 2.1's 813.8 ps and spends less
+power on the same workload (TFE specification, section Release 2.2, power
+and leakage recovery). The RTL changes in two places. The NCO's phase add
+and each lane's accumulate are back in release 2.0's operator form, which
+synthesis builds with fewer cells than release 2.1's prefix adders, and 21
+more register banks have clock gates of their own, 107 gates in all. The
+layout changes in three. The clock tree's leaves, loop buffers and SRAM
+clock buffers are LVT below a trunk of three SLVT buffers. A leakage
+recovery stage after routing swaps SLVT and LVT cells that have slack to a
+higher threshold of the same footprint, so no cell moves and no wire
+changes. The layout's repair keeps its input hold margin on the ingress and
+scan ports only. No latency in cycles changes.
 
 The changes that matter to the cluster are these:
 
-* The func clock is 813.8 ps, and the shift mode keeps its 10 ns. The
-  cluster's clock spine must deliver 813.8 ps to every copy, and a top that
-  times the block through a model must read the release 2.1 models.
-* The outline, the signal pins and the supply pins are those of release
-  2.0: the floorplan, pin file and power grid scripts are release 2.0's
-  unchanged, so a release 2.1 block drops into release 2.0's instance slot, and the cluster's
-  floorplan and its grid over the block stay as they are. The flow reads
-  release 2.0's pin file and scan columns (TFE specification, section Hold
-  and utilization), and ``make abstract-check`` passed on the abstracts of
-  both builds (see `Six lanes and eight`_).
+* The outline, the signal pins, the supply pins and the abstract are those
+  of release 2.1, so a release 2.2 block drops into release 2.1's instance
+  slot, and the cluster's floorplan and its grid over the block stay as
+  they are. The flow reads the same floorplan, pin file and power grid
+  scripts, and the LANES 6 abstract places every signal pin where release
+  2.1's did (see `Pins`_). The LANES 8 abstract equals the LANES 6 abstract
+  shape for shape (see `Six lanes and eight`_).
+* The func clock stays at 813.8 ps and the shift mode at 10 ns. The port
+  budgets inside the block are those of release 2.1 (TFE specification,
+  section Timing budgets).
 * Every other view is new: the GDS, both netlists, the SPEF, the timing
-  models and the SDC (see `Views`_).
-* A read of target 8 returns ``64'h0000_0000_1000_2106`` at LANES 6 and
-  ``64'h0000_0000_1000_2108`` at LANES 8, that is base-layer revision
-  8'h21, metal revision 0 and word format 1 (TFE interface, section Build
+  models and the SDC (see `Views`_). The LVT tree is slower than release
+  2.1's SLVT tree, so the clock insertion inside the block grows from 249.2
+  to 273.3 ps at SS at LANES 6 and from 251.9 to 284.1 ps at LANES 8
+  (table below), and a top that times the block through a model must read
+  the release 2.2 models.
+* A read of target 8 returns ``64'h0000_0000_1000_2206`` at LANES 6 and
+  ``64'h0000_0000_1000_2208`` at LANES 8, that is base-layer revision
+  8'h22, metal revision 0 and word format 1 (TFE interface, section Build
   identification). The controller reads it as before and takes the lane
   count from bits [7:0].
-* No port changes its behaviour. ``upd_ready`` and ``m_axis_tready`` still
-  load the port registers in the same cycle, with no register between the
-  pin and the load enable, and the valid/ready rule of the TFE interface
-  holds as in release 2.0. Inside the block each ready now meets one
-  registered flag on its way to the read pointer, the valid flop and the
-  port register (TFE specification, section Changes by class).
-* The two empty flags add one flop each to the scan chains (11,670 flops at
-  LANES 6, 12,074 at LANES 8), and at LANES 8 the spare cells stand in 33
-  groups where release 2.0 had 32 (see `Scan`_ and `Spare cells`_).
-* The port budgets inside the block are 90.4 ps shorter, because the
-  delays outside it stay in ps (table below).
-* The block's own power rises with the clock (table below).
-
-The outside delays are those of the SDC, and the inside budgets those of the
-TFE specification, section Timing budgets, in ps:
-
-=====================================  =======  ===========  ===========
-Path                                   Outside  Inside, 2.0  Inside, 2.1
-=====================================  =======  ===========  ===========
-ingress pins to the port register      360      517          427
-``s_axis_tready`` to the pin           360      517          427
-``upd_data``, ``upd_valid`` to pins    450      427          337
-``m_axis_*`` to pins                   405      472          382
-``upd_ready`` to load enables          450      427          337
-``m_axis_tready`` to load enables      405      472          382
-``upd_ready`` to the update port gate  450      about 300    about 165
-``s_axis_tvalid`` to the beat gate     360      about 390    about 260
-=====================================  =======  ===========  ===========
-
-The gate enables also lose the gate's earlier clock and the ICG's setup of
-86 to 90 ps at SS, which is why they are shorter than the load enables.
+* No port changes its behaviour. The result port register
+  ``m_axis_tdata`` now sits behind a clock gate of its own, which opens
+  when the result FIFO pops. The pop comes from ``m_axis_tready`` through
+  two gates, as the update port's gate takes ``upd_ready``. The register's
+  load condition also stays on its data, so ``m_axis_tdata`` keeps its last
+  word while the port is idle and through reset, as before (TFE interface,
+  section Reset). ``m_axis_tuser`` and ``m_axis_tlast`` stay on the
+  free-running clock.
+* The scan chains hold the same 11,670 and 12,074 flops. With fewer cells
+  the spare cells stand in 26 groups at LANES 6 and 32 at LANES 8, where
+  release 2.1 had 32 and 33 (see `Scan`_ and `Spare cells`_).
+* The block's own power falls from 8.55 to 7.04 mW (18%) at LANES 6 and
+  from 9.35 to 7.73 mW (17%) at LANES 8 (tables below).
 
 The power by group comes from the workload at SS, with each SRAM counted at
-the specification's 3 mW (see `Power`_), in mW:
+the specification's 3 mW (see `Power`_), in mW. The aims are those of the
+TFE specification, section Release 2.2, power and leakage recovery: an own
+power of at most 8.0 and 8.7 mW, no more energy per cycle than release 2.0
+(so a dynamic power of at most 7.96 and 8.66 mW) and no more cell leakage
+than release 2.0's 0.58 and 0.56 mW.
 
-================================  =============  =============
-Group, LANES 6 / LANES 8          Release 2.0    Release 2.1
-================================  =============  =============
-clock tree                        2.51 / 2.69    2.73 / 2.97
-registers                         3.49 / 3.73    3.92 / 4.21
-logic                             1.73 / 1.94    1.90 / 2.17
-own power, the three above        7.74 / 8.35    8.55 / 9.35
-SRAMs (7)                         21.00 / 21.00  21.00 / 21.00
-budget total                      28.74 / 29.35  29.55 / 30.35
-of which cell leakage             0.58 / 0.56    0.60 / 0.64
-================================  =============  =============
+===============================  =============  ==============  ===========
+Group, LANES 6 / LANES 8         Release 2.1    Release 2.2     Aim
+===============================  =============  ==============  ===========
+clock tree                       2.73 / 2.97    2.16 / 2.26
+registers                        3.92 / 4.21    3.11 / 3.47
+logic                            1.90 / 2.17    1.77 / 2.01
+own power, the three above       8.55 / 9.35    7.04 / 7.73     8.0 / 8.7
+of which cell leakage            0.60 / 0.64    0.29 / 0.33     0.58 / 0.56
+dynamic, own power less leakage  7.95 / 8.71    6.75 / 7.40     7.96 / 8.66
+SRAMs (7)                        21.00 / 21.00  21.00 / 21.00
+budget total                     29.55 / 30.35  28.04 / 28.73
+===============================  =============  ==============  ===========
 
-The own power rises by 10% at LANES 6 and 12% at LANES 8, close to the 11%
-of the clock. Synthesis and the layout's repair use more SLVT cells at the
-new clock (8.9% and 8.6% of the cells, against 8.3% and 6.9%), and these
-cells leak most of the cells' power. ``make power-groups`` divides the cell
-leakage of release 2.1 by threshold flavour:
+At LANES 6 release 2.2 meets all three aims. The clock tree falls by
+0.57 mW, the registers by 0.81 mW and the logic by 0.13 mW, and the cell
+leakage falls from 0.60 to 0.29 mW, half of release 2.0's. At LANES 8 it
+meets them as well. The clock tree falls by 0.71 mW, the registers by
+0.74 mW and the logic by 0.16 mW, and the cell leakage falls from 0.64 to
+0.33 mW, below the aim of 0.56 mW. The groups are rounded one by one, so at
+LANES 8 they add up to 7.74 mW against the own power of 7.73 mW.
 
-=======  ==============  ============  ==============  ============
-Flavour  LANES 6 cells   Leakage       LANES 8 cells   Leakage
-=======  ==============  ============  ==============  ============
-SLVT     4,403           0.449 mW      4,443           0.480 mW
-LVT      10,171          0.089 mW      10,369          0.093 mW
-RVT      34,694          0.063 mW      37,110          0.066 mW
-=======  ==============  ============  ==============  ============
+``make power-groups`` divides the cell leakage by threshold flavour, fill
+and taps aside:
 
-SLVT thus takes 74.7% of the cell leakage at LANES 6 and 75.0% at LANES 8.
-Release 2.0's leakage was not divided by flavour.
+=======  ======  =====  ======  =====
+Flavour  Release 2.1    Release 2.2
+-------  -------------  -------------
+LANES 6  Cells   mW     Cells   mW
+=======  ======  =====  ======  =====
+SLVT     4,403   0.449  1,284   0.098
+LVT      10,171  0.089  7,330   0.125
+RVT      34,694  0.063  38,103  0.065
+=======  ======  =====  ======  =====
 
-========================================  ================  ================
-Figure, LANES 6 / LANES 8                 Release 2.0       Release 2.1
-========================================  ================  ================
-clock period                              904.2 ps          813.8 ps
-setup at SS, worst endpoint               39.9 / 32.6 ps    23.4 / 26.1 ps
-hold at FF, worst endpoint                7.6 / 10.0 ps     10.2 / 10.5 ps
-clock insertion inside the block, SS      261.3 / 256.6 ps  249.2 / 251.9 ps
-skew inside the block, SS                 56.5 / 55.2 ps    47.2 / 52.1 ps
-power, workload at SS                     50.48 / 51.09 mW  53.60 / 54.40 mW
-SLVT share of the cells                   8.3 / 6.9%        8.9 / 8.6%
-scan flops                                11,668 / 12,072   11,670 / 12,074
-cells in the routed block                 47,556 / 50,240   49,268 / 51,922
-die area, both lane counts                32,579 um2        32,579 um2
-spare cell groups                         32 / 32           32 / 33
-spare cells                               544 / 544         544 / 561
-spare cells in use                        0 / 0             0 / 0
-clock gates                               86 / 86           86 / 86
-========================================  ================  ================
+=======  ======  =====  ======  =======
+Flavour  Release 2.1    Release 2.2
+-------  -------------  ---------------
+LANES 8  Cells   mW     Cells   mW
+=======  ======  =====  ======  =======
+SLVT     4,443   0.480  1,397   0.127
+LVT      10,369  0.093  8,406   0.136
+RVT      37,110  0.066  40,097  0.067
+=======  ======  =====  ======  =======
 
-Release 2.1's figures come from its sign-off runs tfe-lanes6 and
+SLVT now takes 34.1% of the cell leakage at LANES 6, against 74.7% in
+release 2.1, and 2.7% of the cells, against 8.9%. At LANES 8 it takes 38.5%
+of the cell leakage, against 75.1%, and 2.8% of the cells, against 8.6%. The
+LVT cells are fewer than in release 2.1 but leak more, because the clock
+tree's buffers, which leaked most in release 2.1, are now LVT.
+
+====================================  ================  ==================
+Figure, LANES 6 / LANES 8             Release 2.1       Release 2.2
+====================================  ================  ==================
+clock period                          813.8 ps          813.8 ps
+setup at SS, worst endpoint           23.4 / 26.1 ps    25.5 / 24.1 ps
+hold at FF, worst endpoint            10.2 / 10.5 ps    8.9 / 10.0 ps
+clock insertion inside the block, SS  249.2 / 251.9 ps  273.3 / 284.1 ps
+skew inside the block, SS             47.2 / 52.1 ps    57.0 / 50.7 ps
+power, workload at SS                 53.60 / 54.40 mW  52.09 / 52.78 mW
+own power                             8.55 / 9.35 mW    7.04 / 7.73 mW
+SLVT share of the cells               8.9 / 8.6%        2.7 / 2.8%
+scan flops                            11,670 / 12,074   11,670 / 12,074
+cells in the routed block             49,268 / 51,922   46,717 / 49,900
+die area, both lane counts            32,579 um2        32,579 um2
+spare cell groups                     32 / 33           26 / 32
+spare cells                           544 / 561         442 / 544
+spare cells in use                    0 / 0             0 / 0
+clock gates                           86 / 86           107 / 107
+====================================  ================  ==================
+
+Release 2.2's figures come from its record runs tfe-lanes6 and
 tfe-lanes8 (``make signoff SIGNOFF_ARGS=--record`` and ``make signoff
-LANES=8 SIGNOFF_ARGS=--record``, routed DEF sha256 feba8b1e and 076f3bd9),
-both SIGNOFF PASS, and from the project's own checks that each make run
-ran on the same routed block. Release 2.0's figures are those of its
-sign-off runs (routed DEF sha256 f23e9cdd and fc8792a0). Every figure in the
-sections below is from the release 2.1 runs unless it names another
-release.
+LANES=8 SIGNOFF_ARGS=--record``) and from the project's own checks that
+each make run ran on the same routed block. Both gave SIGNOFF PASS, on the
+routed DEFs with sha256 b9e5e778 and b7ec44ae, and every own check passed
+at both lane counts. Release 2.1's figures are those of its record runs
+(routed DEF sha256 feba8b1e and 076f3bd9). Every figure in the sections
+below is from the release 2.2 runs unless it names another release.
 
-The worst setup path at SS is a lane multiplier at both lane counts. The
-one-cycle loops keep more: 45.6 and 46.6 ps on the NCO phase and 57.8 and
-74.2 ps on the worst lane accumulate (``make closure-paths``). Hold still
-keeps 6 ps beyond the constraints' 8 ps of uncertainty at every endpoint,
-for a top that times the block flat (TFE specification, section Timing
-budgets). The worst hold at FF is 10.2 ps at LANES 6, from
-``g_lane[3].u_lane.sample_valid`` into the scan input of
-``u_capture.g_buffer[1].header_cp_long``, and 10.5 ps at LANES 8, from
-``u_replica.write_addr[0]`` into the scan input of
-``u_sample_reader.cap_rd_addr[5]``. The nearest SRAM pins are write data
-pins, at 10.7 ps (``u_rep2``, LANES 6) and 11.5 ps (``u_cap1``, LANES 8),
-and these rest on the SRAMs' typical-only views.
+At LANES 6 the worst setup path at SS is ``upd_ready`` into the enable of
+the update port's clock gate, at 25.5 ps, and the worst register path is an
+interpolator product, at 26.7 ps. The one-cycle loops keep more than in
+release 2.1: 85.9 ps on the NCO phase and 84.3 ps on the worst lane
+accumulate (45.6 and 57.8 ps in release 2.1, ``make closure-paths``),
+which clears the leakage recovery's floor of 80 ps on them. Hold still keeps
+6 ps beyond the constraints' 8 ps of uncertainty at every endpoint, for a
+top that times the block flat (TFE specification, section Timing budgets).
+The worst hold at FF is 8.9 ps at LANES 6, from
+``u_capture.g_buffer[0].g_packed[2].sample[21]`` into the scan input of
+``u_derotator.x1[13]``, and the nearest SRAM pin is a write data pin of
+``u_rep0``, at 9.4 ps, which rests on the SRAMs' typical-only views. At
+LANES 8 the worst setup path at SS is ``upd_ready`` into
+``u_egress.upd_popped``, at 24.1 ps, and the worst hold at FF is 10.0 ps,
+from ``u_loop_filter.wb_fields[222]`` into
+``u_state_port.pending_wb_word[222]``. The LANES 8 loops keep 84.6 ps on
+the NCO phase and 86.2 ps on the worst lane accumulate, and the nearest SRAM
+pin is a write data pin of ``u_cap1``, at 10.7 ps.
+
+Changes from release 2.0 to 2.1
+-------------------------------
+
+Release 2.1 was the 1,228.8 MHz grade of release 2.0. It ran ``clk_core``
+at 813.8 ps where release 2.0 ran at 904.2 ps (1,105.92 MHz), in release
+2.0's outline, pins and abstract, so it dropped into release 2.0's instance
+slot. The NCO's phase add took a prefix adder, each lane's accumulate was
+split at the product's width, and the two egress FIFOs kept their empty
+flags in registers (TFE specification, section Release 2.1, the 1,228.8 MHz
+grade). No latency in cycles and no port behaviour changed. The delays
+outside the block stayed in ps (360 ps at the ingress, 450 ps at the update
+port and 405 ps at the result port), so the port budgets inside it became
+90.4 ps shorter. Target 8 read ``64'h0000_0000_1000_2106`` and
+``64'h0000_0000_1000_2108``. The block's own power rose with the clock, from
+7.74 to 8.55 mW at LANES 6 and from 8.35 to 9.35 mW at LANES 8, and SLVT
+cells, 8.9% and 8.6% of the cells, took three quarters of the cell leakage.
+The empty flags added one flop each to the scan chains, and at LANES 8 the
+spare cells stood in 33 groups where release 2.0 had 32.
 
 Changes from release 1.3 to 2.0
 -------------------------------
@@ -186,14 +226,13 @@ Six lanes and eight
 -------------------
 
 Release 1.0 of the block has six correlator lanes (``LANES`` 6) and the
-derivative has eight (``LANES`` 8). In release 2.1, as before, either build
+derivative has eight (``LANES`` 8). In release 2.2, as before, either build
 fits the same instance slot. The two share the outline, every signal pin,
 the supply pins, the clock pin, the SRAM band, the ports and their
 protocols, the list of views and the constraints. ``make abstract-check``
-compares the two abstracts shape for shape, and on the views of the two
-runs below it printed::
-
-    pass abstracts: outline, 210 pins (20 supply shapes) and obstructions equal
+compares the two abstracts shape for shape. In the LANES 8 record run it
+found the outline, all 210 pins with their 20 supply shapes, and the
+obstructions equal.
 
 The controller must know which build it talks to, and it reads the lane
 count from read target 8. The TFE interface document lists the results that
@@ -203,14 +242,16 @@ scan chains, the spare cells and the IR drop. These notes give each such
 figure for both builds.
 
 The outline was sized from release 2.0's frozen netlists of both lane
-counts (TFE specification, section Floorplan). Release 2.1 keeps it, and the
-flow reads the signal pins from release 2.0's pin file, which was generated
-from the placements of both builds (TFE specification, section Hold and
-utilization). The flow builds the tree through the 86 clock gates, gives each SRAM clock pin a buffer of its own on
-a free-running tree net and aims the tree at 50 ps of slew (TFE
-specification, sections Clocking and reset and Register-bank clock gates).
-Each run is ``make signoff``, which runs the sign-off and then the project's
-own checks on the same routed block. The sign-off gave::
+counts (TFE specification, section Floorplan). Releases 2.1 and 2.2 keep it,
+and the flow reads the signal pins from release 2.0's pin file, which was
+generated from the placements of both builds (TFE specification, section
+Hold and utilization). The flow builds the tree through the 107 clock gates,
+with LVT buffers below a trunk of three SLVT buffers, gives each SRAM clock
+pin a buffer of its own on a free-running tree net and aims the tree at 50 ps
+of slew (TFE specification, sections Clocking and reset, Register-bank clock
+gates and Release 2.2, power and leakage recovery). Each run is ``make
+signoff``, which runs the sign-off and then the project's own checks on the
+same routed block. The sign-off gave::
 
     SIGNOFF PASS tfe-lanes6: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
     SIGNOFF PASS tfe-lanes8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
@@ -218,30 +259,30 @@ own checks on the same routed block. The sign-off gave::
 The record check wrote the runs' figures rather than comparing them, so it
 counts as not applicable. Every own check passed at both lane counts:
 clock check, scan shift, four-state reset from unknown and random starts,
-SLVT share, the layout checks, closure paths,
-area by unit, supply current, power by group and the hand-off views with
-their read-back, and at LANES 8 the comparison of the abstracts.
+SLVT share, the layout checks, closure paths, area by unit, supply current,
+power by group and the hand-off views with their read-back, and at LANES 8
+the comparison of the abstracts.
 
 =======  ==========  ==============================================  =================
 Build    Run         Command                                         Routed DEF sha256
 =======  ==========  ==============================================  =================
-LANES 6  tfe-lanes6  ``make signoff SIGNOFF_ARGS=--record``          feba8b1e
-LANES 8  tfe-lanes8  ``make signoff LANES=8 SIGNOFF_ARGS=--record``  076f3bd9
+LANES 6  tfe-lanes6  ``make signoff SIGNOFF_ARGS=--record``          b9e5e778
+LANES 8  tfe-lanes8  ``make signoff LANES=8 SIGNOFF_ARGS=--record``  b7ec44ae
 =======  ==========  ==============================================  =================
 
-===============================================  =============  =============
-Figure (sign-off report)                         LANES 6        LANES 8
-===============================================  =============  =============
-cells after synthesis                            44,984         47,298
-cells in the routed block, taps and fill aside   49,268         51,922
-cell area                                        7,963.3 um2    8,371.0 um2
-core filled by cells, taps and SRAMs             56.8%          58.1%
-===============================================  =============  =============
+==============================================  ===========  ===========
+Figure (sign-off report)                        LANES 6      LANES 8
+==============================================  ===========  ===========
+cells after synthesis                           42,597       44,916
+cells in the routed block, taps and fill aside  46,717       49,900
+cell area                                       7,757.2 um2  8,188.0 um2
+core filled by cells, taps and SRAMs            56.2%        57.5%
+==============================================  ===========  ===========
 
-The routed cells include the spare cells, 544 at LANES 6 and 561 at
-LANES 8. The layout check reads 52.89% of the core at the floorplan at
-LANES 6 and 53.97% at LANES 8, both within its band of 53% +/- 1, and it
-has no open item at either lane count.
+The routed cells include the spare cells, 442 at LANES 6 and 544 at LANES 8.
+The layout check reads 52.09% of the core at the floorplan at LANES 6 and
+53.12% at LANES 8, both within its band of 53% +/- 1, and it has no open
+item at either lane count.
 
 Views
 -----
@@ -291,10 +332,9 @@ is an estimate.
 The SDC files are written by the timer and need nothing else to be read.
 Port delays in them refer to one register clock pin near the mean clock
 arrival (``-reference_pin``), as described in `Clock and reset`_. The pin is
-``u_loop_filter.work_slot[103]$_DFF_P_/CLK`` at LANES 6 and
-``g_interpolator[0].u_interpolator.window_q[2][2]$_DFF_P_/CLK`` at LANES 8,
-in both the func and the shift SDC, and this is the only difference between
-the SDC files of the two builds.
+``u_replica.count[1]$_SDFFE_PP0P_/CLK`` at LANES 6 and
+``u_discriminator.lane_i[5][18]$_DFF_P_/CLK`` at LANES 8, in both the func
+and the shift SDC.
 
 Pins
 ----
@@ -315,7 +355,8 @@ Pins                                                      Edge    Layer  Count
 
 The abstract places the pins at these positions, in um from the south edge
 for the west and east pins and from the west edge for the south pins (pin
-centres, the same in both builds):
+centres of the LANES 6 abstract, which reads them from the pin file that
+both builds share):
 
 ==========================================  =====  =================
 Pins                                        Edge   Position (um)
@@ -346,55 +387,55 @@ Clock and reset
 cluster spine ends. The block's own tree then adds the insertion delay below,
 which the spine must allow for when it balances the 16 copies.
 
-The earliest and the latest sink bound what the spine sees. They and the skew
-come from ``make clock-check`` on the routed block, which counts 11,741 clock
-sinks at LANES 6 and 12,147 at LANES 8. These are the 11,670 and 12,074 scan
-flops, the 7 SRAM clock pins and the 64 and 66 spare flops (see
+The earliest and the latest sink bound what the spine sees. They and the
+skew come from ``make clock-check`` on the routed block, which counts 11,729
+clock sinks at LANES 6 and 12,145 at LANES 8. These are the 11,670 and
+12,074 scan flops, the 7 SRAM clock pins and the 52 and 64 spare flops (see
 `Spare cells`_). The last row is the mean clock arrival at the 209 port
 registers that the sign-off's clock check reads, from which the port delays
 of the SDC count.
 
-=========================  ======  ======  ======  ======  ======  ======
-Lane count                 LANES 6                 LANES 8
--------------------------  ----------------------  ----------------------
-Figure (ps)                SS      TT      FF      SS      TT      FF
-=========================  ======  ======  ======  ======  ======  ======
-insertion delay, earliest  202.0   158.6   135.3   199.8   154.9   130.8
-insertion delay, latest    249.2   194.8   166.2   251.9   196.0   166.3
-skew inside the block      47.2    36.2    30.8    52.1    41.1    35.6
-port registers, mean       226.5   177.9   152.9   228.8   179.3   153.8
-=========================  ======  ======  ======  ======  ======  ======
+=========================  =====  =====  =====  =====  =====  =====
+Lane count                 LANES 6              LANES 8
+-------------------------  -------------------  -------------------
+Figure (ps)                SS     TT     FF     SS     TT     FF
+=========================  =====  =====  =====  =====  =====  =====
+insertion delay, earliest  216.3  165.4  137.7  233.5  178.6  148.3
+insertion delay, latest    273.3  207.3  170.9  284.1  218.4  182.0
+skew inside the block      57.0   41.9   33.2   50.7   39.8   33.7
+port registers, mean       236.3  181.7  152.5  250.0  193.4  163.0
+=========================  =====  =====  =====  =====  =====  =====
 
 The figures are from runs tfe-lanes6 and tfe-lanes8. Both stay inside the
 specification's 350 ps of insertion and 80 ps of skew. At every corner the
-earliest sink is an SRAM clock pin (``u_cap1`` at LANES 6, ``u_state`` at
+earliest sink is an SRAM clock pin (``u_cap1`` at LANES 6, ``u_rep0`` at
 LANES 8). The flow hangs each SRAM's clock buffer on the free-running tree
 net that clocks the SRAM about 25 ps before the earliest register that
 writes it (TFE specification, section Register-bank clock gates), and the
-skew above includes that advance. The port registers sit within 6.6 ps of
-their mean at LANES 6 and 8.1 ps at LANES 8 (SS), against the sign-off's
+skew above includes that advance. The port registers sit within 7.0 ps of
+their mean at LANES 6 and 7.5 ps at LANES 8 (SS), against the sign-off's
 limit of 40.7 ps (5% of the period). The worst clock slew that the sign-off
-reads at TT is 36.3 ps at LANES 6 and 37.5 ps at LANES 8, against its limit
+reads at TT is 38.4 ps at LANES 6 and 38.8 ps at LANES 8, against its limit
 of 60 ps. ``make clock-slews`` was not run on these layouts. The timing
-models hold a clock insertion at zero load of 240.8, 187.1 and 159.4 ps at
-SS, TT and FF at LANES 6 and 243.9, 190.1 and 162.9 ps at LANES 8 (func
+models hold a clock insertion at zero load of 265.6, 200.5 and 164.8 ps at
+SS, TT and FF at LANES 6 and 277.4, 212.8 and 177.5 ps at LANES 8 (func
 models, as ``make handoff-check`` prints them), and the shift models agree
-with these within 0.2 ps.
+with these within 0.1 ps.
 
-Every scan flop sits 7 to 9 cells below the clock pin, as ``make
-closure-paths`` counts them in its clock levels. The tree builder's leaves
-are all ``BUFx12f``, and the registers of each one-cycle loop (the NCO's ``freq``
-and ``phase``, the product and sum registers of each rail of each lane) hang
-on a ``BUFx12f`` of their own:
+Every scan flop sits 7 to 9 cells below the clock pin at LANES 6 and 7 or 8
+at LANES 8, as ``make closure-paths`` counts them in its clock levels. The
+tree builder's leaves are all LVT ``BUFx12f``, and the registers of each
+one-cycle loop (the NCO's ``freq`` and ``phase``, the product and sum
+registers of each rail of each lane) hang on a ``BUFx12f`` of their own:
 
 =====================================  =======  =======
 Clock path                             LANES 6  LANES 8
 =====================================  =======  =======
-flops 7 cells below the pin            1,892    67
-flops 8 cells below the pin            8,942    11,197
-flops 9 cells below the pin            836      810
-``BUFx12f`` leaves                     414      479
-clock gates that drive flops directly  15       16
+flops 7 cells below the pin            4,561    7,327
+flops 8 cells below the pin            7,017    4,747
+flops 9 cells below the pin            92       0
+``BUFx12f`` leaves                     514      545
+clock gates that drive flops directly  23       24
 =====================================  =======  =======
 
 The port budgets are given in the TFE specification, section Timing budgets.
@@ -406,18 +447,28 @@ specification gives them 337 ps and 382 ps inside the block. From release
 2.0 ``upd_ready`` also drives the enable of the update port register's
 clock gate and ``s_axis_tvalid`` that of the ingress beat register's gate,
 about 165 ps and 260 ps at SS after the gate's earlier clock and its setup.
-``make closure-paths`` gives the update port gate's enable 52.7 ps of setup
-at SS at LANES 6 and 36.2 ps at LANES 8, where it is the worst enable setup
-of all 86 gates, and the beat gate's enable 154.6 and 165.8 ps. At FF the
-beat gate's enable keeps 54.5 ps of hold at LANES 6, the worst enable hold
-of all 86 gates there, and 79.9 ps at LANES 8, where the update port gate's
-67.1 ps is the worst.
+From release 2.2 ``m_axis_tready`` drives the enable of the result port
+register's gate in the same way, through the result FIFO's pop.
+At LANES 6 ``make closure-paths`` gives the update port gate's enable
+25.5 ps of setup at SS, which is the worst enable setup of all 107 gates and
+the block's worst setup path. The result port gate's enable keeps 29.0 ps
+and the beat gate's 148.7 ps. At FF the beat gate's enable keeps 56.4 ps of
+hold, the worst enable hold of all 107 gates, and the enables of the update
+port and result port gates keep 73.1 and 88.1 ps. At LANES 8 the update
+port gate's enable keeps 77.3 ps of setup at SS, the result port gate's
+45.8 ps and the beat gate's 170.7 ps. The worst enable setup of all 107
+gates is 32.3 ps there, on the gate of result FIFO entry 12
+(``u_egress.g_res_entry[12]``), whose enable comes from the FIFO's write
+pointer. At FF the beat gate's enable again keeps the worst enable hold, at
+42.9 ps, and the enables of the update port and result port gates keep 47.5
+and 83.2 ps.
 
 In the shift mode (10 ns) every input and output has 4,000 ps outside the
 block and a minimum delay of 0, with the same uncertainty and derates as the
-func mode. The worst shift path has 5,645.9 ps of setup slack at SS at
-LANES 6 and 5,640.9 ps at LANES 8, and in both runs hold in the shift mode
-equals the func mode's.
+func mode. The worst shift path has 5,620.2 ps of setup slack at SS at
+LANES 6 (``m_axis_tready`` into the result port gate's enable) and
+5,618.2 ps at LANES 8 (``m_axis_tready`` into the result FIFO's read
+pointer), and in both runs hold in the shift mode equals the func mode's.
 
 ``rst_core_n`` is synchronous and active low. It must be held low for at
 least 4 cycles of ``clk_core`` (TFE interface, section Reset), and it is
@@ -431,23 +482,23 @@ while ``upd_valid`` is low, so after power-on it stays unknown until the
 first update, as ``m_axis_tdata`` does until the first beat. ``make
 reset-sim`` ran the routed netlists from an unknown start and from three
 random starts at both lane counts. No control output was unknown or away
-from its reset value in any cycle, and ``s_axis_tready`` rose 3 cycles
-after the reset ended. From the unknown start ``upd_data``, ``m_axis_tdata``
-and ``scan_out`` stayed unknown through the run, which the check counts but
-does not judge. The TFE interface lists the value of every output in and
-after reset.
+from its reset value in any cycle, and ``s_axis_tready`` rose 3 cycles after
+the reset ended. From the unknown start ``upd_data``, ``m_axis_tdata`` and
+``scan_out`` stayed unknown through the run, which the check counts but does
+not judge. The TFE interface lists the value of every output in and after
+reset.
 
-The block holds 86 clock gates, each an instance of the clock gate wrapper
-around the kit's ICG cell: 84 on register banks and the two unit gates of
+The block holds 107 clock gates, each an instance of the clock gate wrapper
+around the kit's ICG cell: 105 on register banks and the two unit gates of
 the stream and post domains. Every gate sits inside the block, on the tree
 below ``clk_core``, and its enable comes from the block's own logic or, for
-the update port and ingress beat gates, from an input port through the
-block's logic. The wrapper ORs the reset into the latch enable, which opens
-every gate in every reset cycle, and the test enable is ``scan_en``, which
-opens every gate in the shift mode. The reset and scan protocols above
-therefore hold, and the cluster sees ``clk_core`` alone. The gates change
-the block's internal clock tree, and with it the insertion delay and skew
-above, but not its pins or its constraints.
+the update port, result port and ingress beat gates, from an input port
+through the block's logic. The wrapper ORs the reset into the latch enable,
+which opens every gate in every reset cycle, and the test enable is
+``scan_en``, which opens every gate in the shift mode. The reset and scan
+protocols above therefore hold, and the cluster sees ``clk_core`` alone. The
+gates change the block's internal clock tree, and with it the insertion
+delay and skew above, but not its pins or its constraints.
 
 Timing models against the routed block
 --------------------------------------
@@ -490,7 +541,8 @@ the Liberty values to 0.01 ps, the linear interpolation of the clock to
 output between the points of the model's load axis (1.44 or 2.88 fF and
 11.52 fF around the loads of either mode), and any difference between the
 router's timer, which writes the model, and OpenSTA. All three together stay
-within 0.5 ps on every port in both modes at every corner, in both runs.
+within 0.5 ps on every port in both modes at every corner in the LANES 6 run
+and within 0.4 ps in the LANES 8 run.
 3 ps is six times that, and still small against the margins that the cluster
 adds at the ports (27 ps of setup and 8 ps of hold uncertainty), so a model
 within it cannot use up the cluster's margin.
@@ -506,7 +558,7 @@ at 3.5 ps while the flat one fell to -7.6 ps, and the late clock to output of
 
 
 The figures below are from ``make handoff-check`` at LANES 6 on the routed
-block of run tfe-lanes6 (routed DEF with sha256 feba8b1e), in ps.
+block of run tfe-lanes6 (routed DEF with sha256 b9e5e778), in ps.
 For an input group the first three columns give the setup time and the last
 three the hold time. For an output group they give the late and the early
 clock to output. Diff is the model less the flat figure.
@@ -516,23 +568,23 @@ Func mode, SS (0.63 V, 100 C):
 =================  ========  ========  ======  ========  ========  ======
 Port group            Model      Flat    Diff     Model      Flat    Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``       29.7      29.7    +0.1     108.8     108.9    -0.1
-``s_axis_tuser``       26.8      26.7    +0.1     103.9     104.0    -0.1
-``s_axis_tlast``       17.1      17.0    +0.1      85.3      85.4    -0.2
-``s_axis_tvalid``      34.6      34.5    +0.1     108.9     109.1    -0.2
-``rst_core_n``          3.8       3.6    +0.1      81.7      81.9    -0.2
-``upd_ready``          62.8      62.8    +0.0     119.2     119.3    -0.1
-``m_axis_tready``      87.2      87.1    +0.1      85.1      85.2    -0.1
+``s_axis_tdata``       40.5      40.4    +0.2     120.6     120.6    -0.0
+``s_axis_tuser``       10.9      10.8    +0.1     111.7     111.7    -0.1
+``s_axis_tlast``      -25.6     -25.6    +0.0     112.7     112.7    -0.0
+``s_axis_tvalid``      60.1      60.1    +0.0      80.2      80.2    -0.0
+``rst_core_n``        -28.9     -28.9    +0.0     111.9     111.9    -0.0
+``upd_ready``          61.2      61.1    +0.1     134.4     134.5    -0.1
+``m_axis_tready``     105.0     104.9    +0.1     112.2     112.3    -0.1
 ``scan_en``              --        --                --        --
-``scan_in``            17.4      17.3    +0.1     108.9     108.9    +0.0
-``s_axis_tready``     469.0     469.1    -0.0     384.7     384.9    -0.2
-``upd_data``          457.6     457.4    +0.2     343.3     343.4    -0.1
-``upd_valid``         448.6     448.3    +0.2     367.9     368.1    -0.2
-``m_axis_tdata``      478.1     477.9    +0.2     363.9     364.0    -0.1
-``m_axis_tuser``      461.0     460.9    +0.1     383.6     383.7    -0.1
-``m_axis_tlast``      477.7     477.5    +0.2     392.8     392.9    -0.1
-``m_axis_tvalid``     477.3     477.0    +0.3     392.2     392.3    -0.2
-``scan_out``          451.1     451.0    +0.2     330.0     330.1    -0.1
+``scan_in``            30.5      30.4    +0.1     123.4     123.4    +0.0
+``s_axis_tready``     470.3     470.1    +0.1     387.6     387.7    -0.1
+``upd_data``          501.4     501.2    +0.2     382.8     382.9    -0.1
+``upd_valid``         523.5     523.2    +0.3     420.8     420.9    -0.1
+``m_axis_tdata``      536.1     535.9    +0.2     393.5     393.6    -0.1
+``m_axis_tuser``      527.2     526.9    +0.3     424.7     424.8    -0.1
+``m_axis_tlast``      528.5     528.3    +0.3     424.8     424.9    -0.1
+``m_axis_tvalid``     505.0     504.8    +0.2     411.1     411.3    -0.1
+``scan_out``          489.0     488.8    +0.2     346.4     346.6    -0.2
 =================  ========  ========  ======  ========  ========  ======
 
 Func mode, TT:
@@ -540,23 +592,23 @@ Func mode, TT:
 =================  ========  ========  ======  ========  ========  ======
 Port group            Model      Flat    Diff     Model      Flat    Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``       -2.1      -2.2    +0.0     100.8     100.9    -0.1
-``s_axis_tuser``       -5.0      -5.0    +0.0      95.1      95.2    -0.1
-``s_axis_tlast``      -17.7     -17.9    +0.2      83.5      83.5    -0.1
-``s_axis_tvalid``       3.2       3.2    +0.0      94.2      94.2    -0.0
-``rst_core_n``        -26.0     -26.1    +0.1      82.0      82.1    -0.1
-``upd_ready``          18.7      18.7    -0.0     101.0     101.0    +0.0
-``m_axis_tready``      37.8      37.8    +0.0      85.2      85.2    -0.0
+``s_axis_tdata``       -2.9      -2.9    -0.0     104.5     104.5    +0.0
+``s_axis_tuser``      -19.1     -19.1    -0.0      99.5      99.5    +0.0
+``s_axis_tlast``      -39.6     -39.7    +0.0      99.3      99.3    +0.0
+``s_axis_tvalid``      15.9      15.9    +0.0      78.2      78.2    +0.0
+``rst_core_n``        -43.0     -43.0    +0.0     100.6     100.6    +0.0
+``upd_ready``          28.5      28.4    +0.1     112.2     112.2    +0.0
+``m_axis_tready``      54.4      54.4    -0.0     100.2     100.2    -0.0
 ``scan_en``              --        --                --        --
-``scan_in``           -15.9     -15.9    +0.0      98.7      98.8    -0.1
-``s_axis_tready``     336.0     335.8    +0.2     282.7     282.8    -0.1
-``upd_data``          327.2     326.9    +0.3     255.4     255.4    -0.0
-``upd_valid``         325.2     324.8    +0.4     273.6     273.6    -0.0
-``m_axis_tdata``      343.2     342.9    +0.3     272.7     272.7    +0.0
-``m_axis_tuser``      334.8     334.5    +0.4     284.7     284.7    -0.0
-``m_axis_tlast``      343.5     343.2    +0.3     290.6     290.6    -0.0
-``m_axis_tvalid``     345.0     344.6    +0.4     289.6     289.7    -0.0
-``scan_out``          324.2     324.0    +0.1     243.8     244.0    -0.2
+``scan_in``            -4.9      -5.0    +0.0     104.6     104.5    +0.1
+``s_axis_tready``     330.8     330.6    +0.2     279.8     279.9    -0.1
+``upd_data``          349.8     349.4    +0.3     275.0     275.0    -0.0
+``upd_valid``         363.7     363.3    +0.4     301.1     301.1    -0.0
+``m_axis_tdata``      373.2     372.9    +0.3     283.4     283.4    -0.0
+``m_axis_tuser``      368.1     367.7    +0.3     304.3     304.3    -0.0
+``m_axis_tlast``      369.3     369.0    +0.3     305.0     305.0    -0.0
+``m_axis_tvalid``     354.8     354.5    +0.3     294.7     294.7    -0.0
+``scan_out``          344.2     343.7    +0.5     249.3     249.3    -0.1
 =================  ========  ========  ======  ========  ========  ======
 
 Func mode, FF:
@@ -564,23 +616,23 @@ Func mode, FF:
 =================  ========  ========  ======  ========  ========  ======
 Port group            Model      Flat    Diff     Model      Flat    Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``      -18.0     -18.0    -0.0      98.1      98.2    -0.1
-``s_axis_tuser``      -20.5     -20.6    +0.1      93.7      93.8    -0.1
-``s_axis_tlast``      -37.0     -37.0    +0.1      87.2      87.3    -0.1
-``s_axis_tvalid``     -17.0     -17.1    +0.0      90.3      90.3    -0.1
-``rst_core_n``        -39.9     -40.0    +0.0      85.4      85.4    -0.0
-``upd_ready``           0.4       0.4    +0.0      93.4      93.4    +0.0
-``m_axis_tready``      14.7      14.6    +0.0      88.5      88.6    -0.1
+``s_axis_tdata``      -21.9     -21.9    -0.0      95.5      95.5    -0.0
+``s_axis_tuser``      -32.7     -32.7    +0.0      91.8      91.8    +0.0
+``s_axis_tlast``      -47.0     -47.0    +0.0      92.8      92.9    -0.0
+``s_axis_tvalid``      -7.7      -7.7    +0.0      80.8      80.8    -0.0
+``rst_core_n``        -50.5     -50.5    -0.0      94.3      94.3    +0.0
+``upd_ready``           7.4       7.4    +0.0     100.0     100.0    +0.0
+``m_axis_tready``      26.3      26.4    -0.0      91.9      92.0    -0.0
 ``scan_en``              --        --                --        --
-``scan_in``           -32.4     -32.4    +0.0      97.4      97.5    -0.1
-``s_axis_tready``     263.2     263.1    +0.1     224.9     225.0    -0.1
-``upd_data``          255.6     255.3    +0.3     205.2     205.3    -0.0
-``upd_valid``         257.6     257.3    +0.3     220.4     220.5    -0.1
-``m_axis_tdata``      269.6     269.4    +0.2     221.2     221.2    -0.0
-``m_axis_tuser``      265.2     264.9    +0.3     229.2     229.3    -0.1
-``m_axis_tlast``      270.2     270.0    +0.2     232.8     232.8    -0.1
-``m_axis_tvalid``     272.2     271.9    +0.3     232.3     232.4    -0.1
-``scan_out``          255.2     255.1    +0.1     197.0     197.1    -0.1
+``scan_in``           -22.0     -22.1    +0.0      98.7      98.6    +0.0
+``s_axis_tready``     253.8     253.6    +0.2     218.4     218.4    -0.0
+``upd_data``          266.0     265.7    +0.3     213.6     213.6    -0.0
+``upd_valid``         275.5     275.1    +0.4     233.5     233.5    +0.0
+``m_axis_tdata``      283.2     282.9    +0.3     220.9     220.9    -0.0
+``m_axis_tuser``      280.5     280.2    +0.3     236.6     236.6    -0.0
+``m_axis_tlast``      281.5     281.2    +0.3     237.3     237.3    +0.0
+``m_axis_tvalid``     271.3     271.1    +0.2     228.7     228.7    -0.0
+``scan_out``          264.2     263.8    +0.4     195.6     195.7    -0.0
 =================  ========  ========  ======  ========  ========  ======
 
 Shift mode, SS (0.63 V, 100 C):
@@ -588,23 +640,23 @@ Shift mode, SS (0.63 V, 100 C):
 =================  ========  ========  ======  ========  ========  ======
 Port group            Model      Flat    Diff     Model      Flat    Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``       29.7      29.7    +0.1     108.8     108.9    -0.1
-``s_axis_tuser``       26.8      26.7    +0.1     103.9     104.0    -0.1
-``s_axis_tlast``       17.1      17.0    +0.1      85.3      85.4    -0.2
-``s_axis_tvalid``      34.6      34.5    +0.1     108.9     109.1    -0.2
-``rst_core_n``          3.8       3.6    +0.1      81.7      81.9    -0.2
-``upd_ready``          62.8      62.8    +0.0     119.2     119.3    -0.1
-``m_axis_tready``      87.2      87.1    +0.1      85.1      85.2    -0.1
+``s_axis_tdata``       40.5      40.4    +0.2     120.6     120.6    -0.0
+``s_axis_tuser``       10.9      10.8    +0.1     111.7     111.7    -0.1
+``s_axis_tlast``      -25.6     -25.6    +0.0     112.7     112.7    -0.0
+``s_axis_tvalid``      60.1      60.1    +0.0      80.2      80.2    -0.0
+``rst_core_n``        -28.9     -28.9    +0.0     111.9     111.9    -0.0
+``upd_ready``          61.2      61.1    +0.1     134.4     134.5    -0.1
+``m_axis_tready``     105.0     104.9    +0.1     112.2     112.3    -0.1
 ``scan_en``              --        --                --        --
-``scan_in``            17.4      17.3    +0.1     108.9     108.9    +0.0
-``s_axis_tready``     469.0     469.1    -0.0     384.7     384.9    -0.2
-``upd_data``          417.4     417.3    +0.1     315.4     315.7    -0.3
-``upd_valid``         414.6     414.3    +0.2     343.8     344.2    -0.4
-``m_axis_tdata``      437.8     437.8    +0.1     339.8     340.1    -0.3
-``m_axis_tuser``      427.0     427.0    -0.0     359.8     359.9    -0.1
-``m_axis_tlast``      437.5     437.4    +0.1     365.1     365.3    -0.1
-``m_axis_tvalid``     443.3     443.0    +0.2     368.1     368.5    -0.4
-``scan_out``          451.1     451.0    +0.2     330.0     330.1    -0.1
+``scan_in``            30.5      30.4    +0.1     123.4     123.4    +0.0
+``s_axis_tready``     470.3     470.1    +0.1     387.6     387.7    -0.1
+``upd_data``          450.7     450.7    +0.0     348.1     348.3    -0.2
+``upd_valid``         472.7     472.7    +0.0     386.1     386.3    -0.2
+``m_axis_tdata``      485.4     485.4    +0.0     358.8     358.9    -0.2
+``m_axis_tuser``      476.5     476.4    +0.1     390.0     390.2    -0.2
+``m_axis_tlast``      477.8     477.7    +0.1     390.1     390.3    -0.2
+``m_axis_tvalid``     454.3     454.3    +0.0     376.4     376.6    -0.2
+``scan_out``          489.0     488.8    +0.2     346.4     346.6    -0.2
 =================  ========  ========  ======  ========  ========  ======
 
 Shift mode, TT:
@@ -612,23 +664,23 @@ Shift mode, TT:
 =================  ========  ========  ======  ========  ========  ======
 Port group            Model      Flat    Diff     Model      Flat    Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``       -2.1      -2.2    +0.0     100.8     100.9    -0.1
-``s_axis_tuser``       -5.0      -5.0    +0.0      95.1      95.2    -0.1
-``s_axis_tlast``      -17.7     -17.9    +0.2      83.5      83.5    -0.1
-``s_axis_tvalid``       3.2       3.2    +0.0      94.2      94.2    -0.0
-``rst_core_n``        -26.0     -26.1    +0.1      82.0      82.1    -0.1
-``upd_ready``          18.7      18.7    -0.0     101.0     101.0    +0.0
-``m_axis_tready``      37.8      37.8    +0.0      85.2      85.2    -0.0
+``s_axis_tdata``       -2.9      -2.9    -0.0     104.5     104.5    +0.0
+``s_axis_tuser``      -19.1     -19.1    -0.0      99.5      99.5    +0.0
+``s_axis_tlast``      -39.6     -39.7    +0.0      99.3      99.3    +0.0
+``s_axis_tvalid``      15.9      15.9    +0.0      78.2      78.2    +0.0
+``rst_core_n``        -43.0     -43.0    +0.0     100.6     100.6    +0.0
+``upd_ready``          28.5      28.4    +0.1     112.2     112.2    +0.0
+``m_axis_tready``      54.4      54.4    -0.0     100.2     100.2    -0.0
 ``scan_en``              --        --                --        --
-``scan_in``           -15.9     -15.9    +0.0      98.7      98.8    -0.1
-``s_axis_tready``     336.0     335.8    +0.2     282.7     282.8    -0.1
-``upd_data``          301.0     300.8    +0.2     235.6     235.7    -0.1
-``upd_valid``         302.2     301.9    +0.4     255.9     256.0    -0.1
-``m_axis_tdata``      317.1     316.9    +0.2     255.0     255.1    -0.1
-``m_axis_tuser``      311.9     311.6    +0.3     267.0     267.2    -0.1
-``m_axis_tlast``      317.4     317.2    +0.2     270.8     271.0    -0.2
-``m_axis_tvalid``     322.1     321.8    +0.3     272.0     272.1    -0.1
-``scan_out``          324.2     324.0    +0.1     243.8     244.0    -0.2
+``scan_in``            -4.9      -5.0    +0.0     104.6     104.5    +0.1
+``s_axis_tready``     330.8     330.6    +0.2     279.8     279.9    -0.1
+``upd_data``          318.4     318.2    +0.2     251.7     251.7    -0.0
+``upd_valid``         332.3     332.1    +0.2     277.9     277.9    -0.1
+``m_axis_tdata``      341.9     341.7    +0.2     260.1     260.2    -0.1
+``m_axis_tuser``      336.7     336.5    +0.2     281.1     281.1    -0.1
+``m_axis_tlast``      337.9     337.8    +0.2     281.8     281.8    -0.1
+``m_axis_tvalid``     323.5     323.3    +0.2     271.4     271.4    -0.0
+``scan_out``          344.2     343.7    +0.5     249.3     249.3    -0.1
 =================  ========  ========  ======  ========  ========  ======
 
 Shift mode, FF:
@@ -636,23 +688,23 @@ Shift mode, FF:
 =================  ========  ========  ======  ========  ========  ======
 Port group            Model      Flat    Diff     Model      Flat    Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``      -18.0     -18.0    -0.0      98.1      98.2    -0.1
-``s_axis_tuser``      -20.5     -20.6    +0.1      93.7      93.8    -0.1
-``s_axis_tlast``      -37.0     -37.0    +0.1      87.2      87.3    -0.1
-``s_axis_tvalid``     -17.0     -17.1    +0.0      90.3      90.3    -0.1
-``rst_core_n``        -39.9     -40.0    +0.0      85.4      85.4    -0.0
-``upd_ready``           0.4       0.4    +0.0      93.4      93.4    +0.0
-``m_axis_tready``      14.7      14.6    +0.0      88.5      88.6    -0.1
+``s_axis_tdata``      -21.9     -21.9    -0.0      95.5      95.5    -0.0
+``s_axis_tuser``      -32.7     -32.7    +0.0      91.8      91.8    +0.0
+``s_axis_tlast``      -47.0     -47.0    +0.0      92.8      92.9    -0.0
+``s_axis_tvalid``      -7.7      -7.7    +0.0      80.8      80.8    -0.0
+``rst_core_n``        -50.5     -50.5    -0.0      94.3      94.3    +0.0
+``upd_ready``           7.4       7.4    +0.0     100.0     100.0    +0.0
+``m_axis_tready``      26.3      26.4    -0.0      91.9      92.0    -0.0
 ``scan_en``              --        --                --        --
-``scan_in``           -32.4     -32.4    +0.0      97.4      97.5    -0.1
-``s_axis_tready``     263.2     263.1    +0.1     224.9     225.0    -0.1
-``upd_data``          237.3     237.1    +0.2     190.4     190.6    -0.1
-``upd_valid``         241.1     240.7    +0.4     206.8     206.9    -0.2
-``m_axis_tdata``      251.3     251.2    +0.2     207.0     207.2    -0.1
-``m_axis_tuser``      248.8     248.4    +0.4     215.6     215.8    -0.2
-``m_axis_tlast``      252.0     251.8    +0.2     218.0     218.2    -0.2
-``m_axis_tvalid``     255.7     255.4    +0.3     218.7     218.8    -0.2
-``scan_out``          255.2     255.1    +0.1     197.0     197.1    -0.1
+``scan_in``           -22.0     -22.1    +0.0      98.7      98.6    +0.0
+``s_axis_tready``     253.8     253.6    +0.2     218.4     218.4    -0.0
+``upd_data``          245.1     244.9    +0.2     196.9     197.0    -0.0
+``upd_valid``         254.6     254.3    +0.3     216.8     216.8    -0.0
+``m_axis_tdata``      262.3     262.1    +0.2     204.2     204.3    -0.2
+``m_axis_tuser``      259.6     259.4    +0.2     219.9     220.0    -0.0
+``m_axis_tlast``      260.6     260.3    +0.2     220.7     220.7    -0.0
+``m_axis_tvalid``     250.4     250.3    +0.2     212.0     212.1    -0.0
+``scan_out``          264.2     263.8    +0.4     195.6     195.7    -0.0
 =================  ========  ========  ======  ========  ========  ======
 
 ``scan_en`` has no arc in either view, since the func mode holds it at 0 and
@@ -663,42 +715,176 @@ on the typical SRAM views. Each SRAM clock pin loads a clock buffer of its
 own with its typical capacitance at every corner, and we have not separated
 that from the clock delays in the tables.
 
-At LANES 6 every group agrees within 0.4 ps and every single port within
-0.5 ps (``upd_data`` in the shift mode at TT), in both modes at every corner.
-In the shift mode the outputs that have 10 fF in the func mode come out 13.5
-to 40.3 ps earlier at their 5 fF, and every input group keeps exactly its
-func figures.
+At LANES 6 every group and every single port agrees within 0.5 ps, in both
+modes at every corner, and the largest difference is that of ``scan_out`` at
+TT. In the shift mode the outputs that have 10 fF in the func mode come out
+16.6 to 50.8 ps earlier at their 5 fF, and every input group keeps exactly
+its func figures.
 
-For LANES 8 the check prints the same six tables (``make handoff-check
-LANES=8`` on the routed block of run tfe-lanes8, routed DEF with sha256
-076f3bd9). We give only the largest difference, model less flat, of each mode
-and corner, in ps, with +/- where both signs reach it:
+The figures below are from ``make handoff-check LANES=8`` on the routed
+block of run tfe-lanes8 (routed DEF with sha256 b7ec44ae), in ps and in the
+same columns.
 
-=====  ======  ===========  ============  ========
-Mode   Corner  Input group  Output group  Any port
-=====  ======  ===========  ============  ========
-func   SS      +/-0.1       +0.3          +0.4
-func   TT      +/-0.1       +0.4          +0.5
-func   FF      +/-0.1       +0.4          +0.4
-shift  SS      +/-0.1       -0.4          +/-0.4
-shift  TT      +/-0.1       +0.5          +0.5
-shift  FF      +/-0.1       +0.4          +0.4
-=====  ======  ===========  ============  ========
+Func mode, SS (0.63 V, 100 C):
 
-At LANES 8 every group and every port therefore agrees within 0.5 ps. The
-outputs that have 10 fF in the func mode again come out 13.5 to 40.3 ps
-earlier in the shift mode, and every input group keeps exactly its func
-figures.
+=================  ========  ========  ======  ========  ========  ======
+Port group            Model      Flat    Diff     Model      Flat    Diff
+=================  ========  ========  ======  ========  ========  ======
+``s_axis_tdata``       -1.3      -1.3    -0.0     132.9     132.8    +0.1
+``s_axis_tuser``      -16.4     -16.4    -0.0     130.9     130.8    +0.1
+``s_axis_tlast``      -45.6     -45.6    +0.0     141.4     141.3    +0.1
+``s_axis_tvalid``      13.8      13.8    -0.1     144.2     144.1    +0.1
+``rst_core_n``        -59.2     -59.1    -0.0     147.4     147.2    +0.1
+``upd_ready``          45.0      44.9    +0.0     162.5     162.6    -0.0
+``m_axis_tready``      91.3      91.2    +0.1     153.3     153.3    -0.0
+``scan_en``              --        --                --        --
+``scan_in``             0.0       0.0    +0.0     133.8     133.9    -0.1
+``s_axis_tready``     523.2     522.9    +0.3     446.9     446.9    +0.0
+``upd_data``          524.5     524.2    +0.3     398.0     398.1    -0.1
+``upd_valid``         473.4     473.4    +0.0     389.7     390.0    -0.3
+``m_axis_tdata``      534.6     534.2    +0.4     403.7     403.8    -0.1
+``m_axis_tuser``      529.2     528.9    +0.3     422.7     422.8    -0.1
+``m_axis_tlast``      535.1     534.7    +0.3     427.7     427.7    -0.1
+``m_axis_tvalid``     527.1     526.8    +0.3     424.6     424.6    -0.1
+``scan_out``          505.8     505.5    +0.2     323.0     323.1    -0.2
+=================  ========  ========  ======  ========  ========  ======
+
+Func mode, TT:
+
+=================  ========  ========  ======  ========  ========  ======
+Port group            Model      Flat    Diff     Model      Flat    Diff
+=================  ========  ========  ======  ========  ========  ======
+``s_axis_tdata``      -28.4     -28.4    +0.0     113.7     113.7    +0.0
+``s_axis_tuser``      -35.7     -35.8    +0.1     112.2     112.2    +0.0
+``s_axis_tlast``      -55.0     -55.0    +0.0     118.6     118.5    +0.0
+``s_axis_tvalid``     -14.7     -14.8    +0.1     118.9     118.9    -0.0
+``rst_core_n``        -62.0     -62.0    -0.0     119.9     119.9    -0.0
+``upd_ready``          12.3      12.3    +0.1     133.2     133.2    -0.0
+``m_axis_tready``      43.1      43.1    +0.0     126.3     126.4    -0.0
+``scan_en``              --        --                --        --
+``scan_in``           -26.6     -26.6    +0.1     112.9     112.9    -0.0
+``s_axis_tready``     365.0     364.7    +0.2     314.1     314.3    -0.2
+``upd_data``          369.6     369.4    +0.2     290.8     290.9    -0.1
+``upd_valid``         338.2     338.1    +0.2     283.4     283.5    -0.1
+``m_axis_tdata``      374.3     374.1    +0.3     291.7     291.8    -0.1
+``m_axis_tuser``      370.6     370.3    +0.3     305.1     305.2    -0.1
+``m_axis_tlast``      374.2     373.9    +0.3     308.3     308.3    -0.0
+``m_axis_tvalid``     369.8     369.4    +0.3     306.2     306.3    -0.0
+``scan_out``          361.2     360.9    +0.3     237.5     237.6    -0.1
+=================  ========  ========  ======  ========  ========  ======
+
+Func mode, FF:
+
+=================  ========  ========  ======  ========  ========  ======
+Port group            Model      Flat    Diff     Model      Flat    Diff
+=================  ========  ========  ======  ========  ========  ======
+``s_axis_tdata``      -38.0     -38.0    +0.0     104.9     105.0    -0.0
+``s_axis_tuser``      -42.8     -42.8    +0.0     103.9     103.9    -0.0
+``s_axis_tlast``      -57.9     -57.9    +0.0     107.7     107.8    -0.0
+``s_axis_tvalid``     -28.8     -28.8    +0.0     103.2     103.2    -0.0
+``rst_core_n``        -64.0     -64.0    +0.0     106.5     106.5    -0.0
+``upd_ready``          -4.7      -4.7    +0.0     114.0     114.1    -0.0
+``m_axis_tready``      18.9      18.8    +0.1     109.6     109.6    -0.0
+``scan_en``              --        --                --        --
+``scan_in``           -39.7     -39.8    +0.1     106.5     106.5    -0.0
+``s_axis_tready``     276.3     276.1    +0.2     239.2     239.4    -0.2
+``upd_data``          284.4     284.1    +0.3     230.2     230.2    -0.0
+``upd_valid``         262.7     262.4    +0.3     222.7     222.8    -0.1
+``m_axis_tdata``      286.7     286.4    +0.3     228.2     228.3    -0.1
+``m_axis_tuser``      283.4     283.1    +0.3     238.1     238.1    -0.0
+``m_axis_tlast``      285.2     284.8    +0.3     240.2     240.2    +0.0
+``m_axis_tvalid``     283.4     283.1    +0.3     239.0     239.0    -0.0
+``scan_out``          281.1     280.8    +0.4     190.4     190.5    -0.1
+=================  ========  ========  ======  ========  ========  ======
+
+Shift mode, SS (0.63 V, 100 C):
+
+=================  ========  ========  ======  ========  ========  ======
+Port group            Model      Flat    Diff     Model      Flat    Diff
+=================  ========  ========  ======  ========  ========  ======
+``s_axis_tdata``       -1.3      -1.3    -0.0     132.9     132.8    +0.1
+``s_axis_tuser``      -16.4     -16.4    -0.0     130.9     130.8    +0.1
+``s_axis_tlast``      -45.6     -45.6    +0.0     141.4     141.3    +0.1
+``s_axis_tvalid``      13.8      13.8    -0.1     144.2     144.1    +0.1
+``rst_core_n``        -59.2     -59.1    -0.0     147.4     147.2    +0.1
+``upd_ready``          45.0      44.9    +0.0     162.5     162.6    -0.0
+``m_axis_tready``      91.3      91.2    +0.1     153.3     153.3    -0.0
+``scan_en``              --        --                --        --
+``scan_in``             0.0       0.0    +0.0     133.8     133.9    -0.1
+``s_axis_tready``     523.2     522.9    +0.3     446.9     446.9    +0.0
+``upd_data``          473.8     473.6    +0.2     363.3     363.4    -0.1
+``upd_valid``         456.2     456.1    +0.1     377.8     377.9    -0.0
+``m_axis_tdata``      483.9     483.7    +0.2     369.0     369.2    -0.1
+``m_axis_tuser``      478.4     478.4    +0.1     388.1     388.1    -0.1
+``m_axis_tlast``      484.3     484.2    +0.1     393.0     393.1    -0.0
+``m_axis_tvalid``     476.4     476.3    +0.1     389.9     390.0    -0.1
+``scan_out``          505.8     505.5    +0.2     323.0     323.1    -0.2
+=================  ========  ========  ======  ========  ========  ======
+
+Shift mode, TT:
+
+=================  ========  ========  ======  ========  ========  ======
+Port group            Model      Flat    Diff     Model      Flat    Diff
+=================  ========  ========  ======  ========  ========  ======
+``s_axis_tdata``      -28.4     -28.4    +0.0     113.7     113.7    +0.0
+``s_axis_tuser``      -35.7     -35.8    +0.1     112.2     112.2    +0.0
+``s_axis_tlast``      -55.0     -55.0    +0.0     118.6     118.5    +0.0
+``s_axis_tvalid``     -14.7     -14.8    +0.1     118.9     118.9    -0.0
+``rst_core_n``        -62.0     -62.0    -0.0     119.9     119.9    -0.0
+``upd_ready``          12.3      12.3    +0.1     133.2     133.2    -0.0
+``m_axis_tready``      43.1      43.1    +0.0     126.3     126.4    -0.0
+``scan_en``              --        --                --        --
+``scan_in``           -26.6     -26.6    +0.1     112.9     112.9    -0.0
+``s_axis_tready``     365.0     364.7    +0.2     314.1     314.3    -0.2
+``upd_data``          338.3     338.1    +0.2     267.4     267.6    -0.2
+``upd_valid``         327.5     327.3    +0.2     275.0     275.2    -0.2
+``m_axis_tdata``      343.0     342.9    +0.1     268.3     268.5    -0.2
+``m_axis_tuser``      339.2     339.0    +0.2     281.7     281.9    -0.2
+``m_axis_tlast``      342.8     342.6    +0.2     285.0     285.1    -0.1
+``m_axis_tvalid``     338.4     338.2    +0.2     282.9     283.0    -0.1
+``scan_out``          361.2     360.9    +0.3     237.5     237.6    -0.1
+=================  ========  ========  ======  ========  ========  ======
+
+Shift mode, FF:
+
+=================  ========  ========  ======  ========  ========  ======
+Port group            Model      Flat    Diff     Model      Flat    Diff
+=================  ========  ========  ======  ========  ========  ======
+``s_axis_tdata``      -38.0     -38.0    +0.0     104.9     105.0    -0.0
+``s_axis_tuser``      -42.8     -42.8    +0.0     103.9     103.9    -0.0
+``s_axis_tlast``      -57.9     -57.9    +0.0     107.7     107.8    -0.0
+``s_axis_tvalid``     -28.8     -28.8    +0.0     103.2     103.2    -0.0
+``rst_core_n``        -64.0     -64.0    +0.0     106.5     106.5    -0.0
+``upd_ready``          -4.7      -4.7    +0.0     114.0     114.1    -0.0
+``m_axis_tready``      18.9      18.8    +0.1     109.6     109.6    -0.0
+``scan_en``              --        --                --        --
+``scan_in``           -39.7     -39.8    +0.1     106.5     106.5    -0.0
+``s_axis_tready``     276.3     276.1    +0.2     239.2     239.4    -0.2
+``upd_data``          263.4     263.3    +0.2     213.4     213.6    -0.2
+``upd_valid``         255.3     255.1    +0.2     216.9     216.9    +0.0
+``m_axis_tdata``      265.8     265.6    +0.2     211.5     211.7    -0.2
+``m_axis_tuser``      262.5     262.3    +0.2     221.3     221.5    -0.2
+``m_axis_tlast``      264.2     264.0    +0.2     223.6     223.6    -0.0
+``m_axis_tvalid``     262.4     262.2    +0.2     222.2     222.4    -0.2
+``scan_out``          281.1     280.8    +0.4     190.4     190.5    -0.1
+=================  ========  ========  ======  ========  ========  ======
+
+At LANES 8 every group and every single port agrees within 0.4 ps, in both
+modes at every corner, and the largest group differences are the late clock
+to output of ``m_axis_tdata`` at SS and of ``scan_out`` at FF. In the shift
+mode the outputs that have 10 fF in the func mode come out 5.8 to 50.8 ps
+earlier, and the input groups again keep their func figures.
 
 Both ready inputs fan out to the load enables of a whole port register, and
 from release 2.0 ``upd_ready`` and ``s_axis_tvalid`` also reach a clock
-gate's enable. Release 1.0's first models of the ready inputs came out up to
-11.7 ps pessimistic (``upd_ready`` hold at SS), because the router's timer,
-which writes the model, timed the inputs of a gate that carry one signal as
-switching together, where OpenSTA times them one by one. The models are now
-written with the inputs timed one by one, and the groups of ``upd_ready``,
-``m_axis_tready`` and ``s_axis_tvalid`` agree within 0.2 ps
-at LANES 6 and 0.1 ps at LANES 8.
+gate's enable, as ``m_axis_tready`` does from release 2.2. Release 1.0's
+first models of the ready inputs came out up to 11.7 ps pessimistic
+(``upd_ready`` hold at SS), because the router's timer, which writes the
+model, timed the inputs of a gate that carry one signal as switching
+together, where OpenSTA times them one by one. The models are now written
+with the inputs timed one by one, and the groups of ``upd_ready``,
+``m_axis_tready`` and ``s_axis_tvalid`` agree within 0.1 ps at both lane
+counts.
 
 Supply
 ------
@@ -711,14 +897,14 @@ The static IR drop inside the block comes from the sign-off's IR-drop check
 at the SS corner with the workload's activity, which holds every M9 pin at
 the supply. The worst drop on each rail is:
 
-====  ===============  ===================  ===============  ===================
-Rail  LANES 6          Where                LANES 8          Where
-====  ===============  ===================  ===============  ===================
-VDD   8.06 mV, 1.28%   ``u_state`` SRAM     8.39 mV, 1.33%   clock leaf buffer
-                       at (200.9, 124.5)                     at (69.9, 120.2)
-VSS   8.02 mV, 1.27%   ``u_state`` SRAM     8.04 mV, 1.28%   ``u_state`` SRAM
-                       at (200.9, 124.9)                     at (200.9, 124.9)
-====  ===============  ===================  ===============  ===================
+====  ==============  =================  ==============  =================
+Rail  LANES 6         Where              LANES 8         Where
+====  ==============  =================  ==============  =================
+VDD   8.06 mV, 1.28%  ``u_state`` SRAM   8.06 mV, 1.28%  ``u_state`` SRAM
+                      at (200.9, 124.5)                  at (200.9, 124.5)
+VSS   8.01 mV, 1.27%  ``u_state`` SRAM   8.86 mV, 1.41%  clock leaf buffer
+                      at (200.9, 124.9)                  at (31.0, 96.1)
+====  ==============  =================  ==============  =================
 
 The LANES 6 figures are from run tfe-lanes6 and the LANES 8 figures from run
 tfe-lanes8, and the places are given in um. The sign-off adds the 3 mW that
@@ -729,7 +915,7 @@ against the specification's 3 mW.
 The specification's 2% per rail is the block's own limit, and both builds
 keep within it. In a hierarchy the drops of the levels add, so the SoC's
 IR-drop limit is shared out between them. The block takes at most 1.28% of
-the supply at LANES 6 and 1.33% at LANES 8, counted from its own M9 pins.
+the supply at LANES 6 and 1.41% at LANES 8, counted from its own M9 pins.
 The drop of the cluster's grid, from the SoC's supply down to those pins,
 adds on top of it, and the two together must fit the SoC's budget. We have no
 figure for the cluster's grid.
@@ -751,8 +937,8 @@ These 20 M9 straps are the supply pins, in the DEF and in the abstract alike,
 one shape per strap. ``make handoff-check`` compares the abstract's pins with
 the routed block's M9 straps shape by shape, and fails on a missing or moved
 pin or on an obstruction over one. The figures in this section are from that
-check on the routed blocks of runs tfe-lanes6 and tfe-lanes8, which give the
-same shapes.
+check on the routed blocks of runs tfe-lanes6 and tfe-lanes8, which gave
+the same shapes.
 
 =========  ========================================================
 Layer      In the abstract
@@ -788,54 +974,53 @@ Current in the supply grid
 The current in the block's own grid comes from the same static IR-drop runs
 (``make supply-current`` in runs tfe-lanes6 and tfe-lanes8), with the top
 taken to hold every M9 strap at the supply over its whole length. The pins
-carry 85.08 mA per net at LANES 6 and 86.35 mA at LANES 8. No limit is
+carry 82.68 mA per net at LANES 6 and 83.77 mA at LANES 8. No limit is
 applied, because the kit publishes no electromigration rules. The cluster
 should compare these figures with its own rules, and note that the current
 along each M9 strap depends on how it is connected. Fed from one end, the
-busiest strap would carry 12.09 mA (7.6 mA/um) at LANES 6 and 12.21 mA
-(7.6 mA/um) at LANES 8, both the third ``VSS`` strap from the west.
+busiest strap would carry 11.90 mA (7.4 mA/um) at LANES 6 and 12.12 mA (7.6
+mA/um) at LANES 8, in both builds the third ``VSS`` strap from the west.
 
-=====  ============  ============  =================================
+=====  ============  ============  ==========================
 Layer  LANES 6       LANES 8       Where
-=====  ============  ============  =================================
-M1     0.843 mA/um   0.869 mA/um   rail
-M2     1.138 mA/um   1.229 mA/um   rail
-M4     2.875 mA/um   2.899 mA/um   ``u_rep0`` VSS pin (both)
-M5     3.138 mA/um   3.163 mA/um   strap (both)
-M6     0.711 mA/um   0.707 mA/um   strap (both)
-M7     3.008 mA/um   3.016 mA/um   stack pad over ``u_state`` (both)
-M8     1.240 mA/um   1.244 mA/um   strap (both)
+=====  ============  ============  ==========================
+M1     0.953 mA/um   1.058 mA/um   rail
+M2     1.344 mA/um   1.409 mA/um   rail
+M4     2.869 mA/um   2.879 mA/um   ``u_rep0`` VSS pin
+M5     3.122 mA/um   3.149 mA/um   strap
+M6     0.713 mA/um   0.713 mA/um   strap
+M7     3.007 mA/um   3.008 mA/um   stack pad over ``u_state``
+M8     1.239 mA/um   1.240 mA/um   strap
 M9     not resolved  not resolved  pin over the strap
-V1     0.00364 mA    0.00375 mA    rail
-V2     0.01187 mA    0.01315 mA    rail stack
-V3     0.01781 mA    0.01973 mA    rail stack
-V4     0.17575 mA    0.17620 mA    ``u_state`` VSS pin (both)
-V5     0.14408 mA    0.14447 mA    M5 to M8 stack (both)
-V6     0.14408 mA    0.14447 mA    M5 to M8 stack (both)
-V7     0.14408 mA    0.14445 mA    M5 to M8 stack (both)
-V8     0.02312 mA    0.02319 mA    M8 to M9 array (both)
-=====  ============  ============  =================================
+V1     0.00324 mA    0.00375 mA    rail
+V2     0.01193 mA    0.01327 mA    rail stack
+V3     0.01790 mA    0.01990 mA    rail stack
+V4     0.17575 mA    0.17580 mA    ``u_state`` VSS pin
+V5     0.14403 mA    0.14407 mA    M5 to M8 stack
+V6     0.14403 mA    0.14407 mA    M5 to M8 stack
+V7     0.14402 mA    0.14408 mA    M5 to M8 stack
+V8     0.02311 mA    0.02312 mA    M8 to M9 array
+=====  ============  ============  ==========================
 
-The via figures are per cut. From M4 to M8 and from V4 to V8 the peaks lie
-at the same places in both builds, over ``u_state`` and ``u_rep0``. The
-rails and their stacks peak at different places.
+The via figures are per cut. At LANES 8 the peaks on M1, M2 and V1 to V3
+lie on other rails than at LANES 6, and the rest at the same places.
 
 ==========  ======  ======  ======  ======
 Lane count  LANES 6         LANES 8
 ----------  --------------  --------------
 Strap (mA)  VDD     VSS     VDD     VSS
 ==========  ======  ======  ======  ======
-1           11.802  10.978  11.945  11.088
-2           10.766  9.634   10.853  9.758
-3           11.703  12.085  11.854  12.210
-4           8.987   9.253   9.240   9.491
-5           11.108  11.187  11.310  11.404
-6           8.017   8.106   8.148   8.253
-7           7.775   7.986   7.945   8.153
-8           3.954   4.274   4.056   4.384
-9           4.826   4.483   4.848   4.511
-10          6.141   7.093   6.153   7.098
-Sum         85.079  85.079  86.352  86.350
+1           11.651  10.831  11.803  10.972
+2           10.598  9.497   10.762  9.642
+3           11.521  11.901  11.746  12.115
+4           8.783   9.043   9.013   9.291
+5           10.836  10.926  10.969  11.074
+6           7.725   7.832   7.744   7.849
+7           7.438   7.644   7.483   7.689
+8           3.600   3.898   3.724   4.024
+9           4.589   4.210   4.633   4.281
+10          5.942   6.898   5.896   6.836
+Sum         82.683  82.680  83.773  83.773
 ==========  ======  ======  ======  ======
 
 Straps are numbered from the west edge. VDD strap n spans x = 12.88 + 21.6
@@ -843,15 +1028,15 @@ Straps are numbered from the west edge. VDD strap n spans x = 12.88 + 21.6
 
 Lifetime falls steeply with current density (Black's equation, with an
 exponent of 1 to 2, in *Electromigration: What It Is and Why It Kills
-Chips*, section "How Does Black's Equation Relate to Electromigration?"), and
-vias are where damage starts, because current crowds at the edges of a cut
-(same document, question "Why do vias and narrow metal lines experience more
-electromigration?"). The M5 to M8 via stacks, at about 0.144 mA a cut in
-both builds, and the ``u_state`` pin vias, at 0.176 mA a cut, are
-therefore the places to check first. The kit gives no metal thickness, so
-no current per cross-section is given. The run record *Current density in the
-supply grid* describes how the currents are matched to the shapes, on
-release 1.0's layout.
+Chips*, section "How Does Black's Equation Relate to Electromigration?"),
+and vias are where damage starts, because current crowds at the edges of a
+cut (same document, question "Why do vias and narrow metal lines experience
+more electromigration?"). The M5 to M8 via stacks, at about 0.144 mA a cut
+in both builds, and the ``u_state`` pin vias, at 0.176 mA a cut, are therefore
+the places to check first. The kit gives no metal thickness, so no current
+per cross-section is given. The run record *Current density in the supply
+grid* describes how the currents are matched to the shapes, on release 1.0's
+layout.
 
 Power
 -----
@@ -866,31 +1051,32 @@ the cluster's budget each SRAM counts at the specification's 3 mW instead,
 and the other groups at the sign-off's figures.
 
 Leakage is not a group of its own. Each group's figure holds the leakage of
-its cells, and the SRAM group that of the SRAMs' Liberty views, so leakage is
-already in the total and must not be added to it. The sign-off's internal,
-switching and leakage power add up to the total less the 21 mW that the
-configuration adds to the SRAMs (28.47, 2.63 and 1.50 mW, or 32.60 mW, at
-LANES 6, and 28.97, 2.89 and 1.54 mW, or 33.40 mW, at LANES 8). The budget
-keeps what the cells leak and replaces the SRAMs' 0.90 mW with their 3 mW
-each.
+its cells, and the SRAM group that of the SRAMs' Liberty views, so leakage
+is already in the total and must not be added to it. The sign-off's
+internal, switching and leakage power add up to the total less the 21 mW
+that the configuration adds to the SRAMs (27.45, 2.45 and 1.19 mW, or 31.09
+mW, at LANES 6, and 27.84, 2.71 and 1.23 mW, or 31.78 mW, at LANES 8). The
+budget keeps what the cells leak and replaces the SRAMs' 0.90 mW with their
+3 mW each.
 
-The figures are from runs tfe-lanes6 (routed DEF with sha256 feba8b1e) and
-tfe-lanes8 (routed DEF with sha256 076f3bd9), in mW.
+The figures are from runs tfe-lanes6 (routed DEF with sha256 b9e5e778) and
+tfe-lanes8 (routed DEF with sha256 b7ec44ae), in mW, as ``make power-groups``
+divides them.
 
 ================  ==============  ================  ==============  ================
 Group             LANES 6 budget  LANES 6 sign-off  LANES 8 budget  LANES 8 sign-off
 ================  ==============  ================  ==============  ================
-clock tree                  2.73              2.73            2.97              2.97
-registers                   3.92              3.92            4.21              4.21
-logic                       1.90              1.90            2.17              2.17
+clock tree                  2.16              2.16            2.26              2.26
+registers                   3.11              3.11            3.47              3.47
+logic                       1.77              1.77            2.01              2.01
 SRAMs (7)                  21.00             45.05           21.00             45.05
-total                      29.55             53.60           30.35             54.40
-of which leakage            0.60              1.50            0.64              1.54
+total                      28.04             52.09           28.73             52.78
+of which leakage            0.29              1.19            0.33              1.23
 ================  ==============  ================  ==============  ================
 
-The comparison with release 2.0 and the cell leakage by threshold flavour
-are given in `Changes from release 2.0`_. The SRAMs' budget is unchanged, so
-the budget rises with the block's own power alone.
+The comparison with release 2.1 and the cell leakage by threshold flavour
+are given in `Changes from release 2.1`_. The SRAMs' budget is unchanged, so
+the budget falls with the block's own power alone.
 
 GDS and SRAMs
 -------------
@@ -920,11 +1106,14 @@ and ``make clock-check`` counts them among its sinks. Their ``D``, ``SI`` and
 ``SE`` are tied low, which keeps them off the scan chains, and the scan trace
 and the layout check count them apart from the scan flops.
 
-The groups stand on a square grid over the rows, about 1% of the placed cells
-in all. The SRAM band fills most of the north third of the die, so the few
-groups there stand in the channel in front of ``u_state``, two at LANES 6
-and four at LANES 8. ``make spare-cells`` lists every group by region, the
-die being cut in thirds each way:
+The groups stand on a square grid over the rows, about 1% of the placed
+cells in all. The SRAMs fill the die north of 63.96 um up to the channel in
+front of ``u_state``, so the groups of the north third stand in that
+channel. At LANES 6 the grid's third row falls at 63.4 um, inside the 2 um
+keep-out below the band, so the middle third holds only the groups east of
+the band. At LANES 8 that row lies at 61.2 um and holds a group in every
+column. ``make spare-cells`` lists every group by region, the die being cut
+in thirds each way:
 
 ==========  =======  =======
 Region      LANES 6  LANES 8
@@ -932,20 +1121,22 @@ Region      LANES 6  LANES 8
 south-west  6        6
 south       6        6
 south-east  6        6
-west        3        3
-centre      3        2
+west        0        3
+centre      0        3
 east        6        6
 north       0        0
-north-east  2        4
-groups      32       33
-cells       544      561
+north-east  2        2
+groups      26       32
+cells       442      544
 ==========  =======  =======
 
-The groups lie about 24.0 um apart at LANES 6 and 23.6 um at LANES 8, by
-the positions that ``make spare-cells`` lists, and the spare cells are 1.12%
-and 1.09% of the other cells of the routed blocks of runs tfe-lanes6 and
-tfe-lanes8 (48,724 and 51,361 cells). No spare cell is in use in release
-2.1, and every group is whole.
+The groups lie about 24.9 um apart at LANES 6 and 24.0 um at LANES 8, by
+the positions that ``make spare-cells`` lists, and the spare cells are 0.96%
+and 1.10% of the other cells of the routed blocks of runs tfe-lanes6 and
+tfe-lanes8 (46,275 and 49,356 cells). Release 2.2 has fewer cells than
+release 2.1, so it has fewer groups on a wider grid (32 and 33 groups in
+release 2.1). No spare cell is in use in release 2.2, and every group is
+whole.
 
 A metal-only change uses a spare by lifting the inputs that it needs off the
 tie and wiring them and the output to their nets by new metal, so no cell
@@ -959,17 +1150,17 @@ instantiated (TFE specification, section Metal revision). Each gate has a
 tie cell of its own on each input, a ``TIELOx1`` on pin A and a ``TIEHIx1``
 on pin B, and the three stand beside the reply value register of the bit
 (``reply_value[16]`` to ``reply_value[19]``) and are kept as placed. In
-release 2.1 every pin A is on its tie-low cell, so the metal revision reads
+release 2.2 every pin A is on its tie-low cell, so the metal revision reads
 0. ``make spare-cells`` lists them as follows (positions and the distance of
 each tie from its gate in um):
 
 ===  ==============  ============  ==============  ============
 Bit  LANES 6 gate    Tie A, tie B  LANES 8 gate    Tie A, tie B
 ===  ==============  ============  ==============  ============
-0    (172.9, 123.1)  0.3, 0.5      (164.5, 124.5)  0.3, 0.5
-1    (173.4, 121.5)  0.3, 0.5      (164.3, 123.1)  0.3, 0.5
-2    (173.1, 126.6)  0.3, 0.5      (165.2, 123.9)  0.3, 0.5
-3    (174.5, 128.8)  0.3, 0.5      (164.3, 122.3)  0.3, 0.5
+0    (167.0, 119.9)  0.3, 1.2      (166.1, 121.0)  0.3, 0.5
+1    (165.1, 122.6)  0.4, 0.6      (166.0, 122.0)  0.6, 0.8
+2    (165.0, 126.4)  0.3, 0.5      (166.2, 122.8)  0.3, 0.5
+3    (167.1, 122.6)  0.3, 0.5      (167.7, 123.4)  0.3, 0.5
 ===  ==============  ============  ==============  ============
 
 All gates are named ``u_state_port.u_metal_revision.g_bit[n].u_gate`` and
@@ -979,7 +1170,7 @@ its tie-low cell and wiring it onto the net of the tie-high cell that
 drives pin B, a wire of a few um on M1 and M2 beside the gate. The tie-low
 cell is left unconnected and no cell moves. A block with metal revision 1
 therefore has pin A of gate 0 on ``metal_revision_tie_0_b``'s net, and its
-word reads ``64'h0000_0000_1001_2106`` at LANES 6. A change on new base
+word reads ``64'h0000_0000_1001_2206`` at LANES 6. A change on new base
 layers gives the base-layer revision of its own release instead.
 
 Scan
@@ -993,23 +1184,23 @@ inverted at ``scan_out``. One load or unload takes as many shift cycles as the
 longest chain holds flops. ``make scan-sim`` traces each chain of the routed
 netlist, says which chains invert and shifts a pattern through all of them.
 
-=============================  ======================  ================================
-Figure                         LANES 6                 LANES 8
-=============================  ======================  ================================
-flops                          11,670                  12,074
-spare flops, on no chain       64                      66
-flops in a chain               729 or 730              754 or 755
-chains of the longer           2, 5, 7, 10, 13, 15     1, 3, 4, 6, 7, 9, 11, 12, 14, 15
-chains that invert             the other ten           1, 3, 4, 6, 7, 9, 11, 12, 14, 15
-shift cycles of one load       730 (7.30 us)           755 (7.55 us)
-cycles of ``make scan-sim``    1,596                   1,646
-=============================  ======================  ================================
+===========================  ===================  ================================
+Figure                       LANES 6              LANES 8
+===========================  ===================  ================================
+flops                        11,670               12,074
+spare flops, on no chain     52                   64
+flops in a chain             729 or 730           754 or 755
+chains of the longer         2, 5, 7, 10, 13, 15  1, 3, 4, 6, 7, 9, 11, 12, 14, 15
+chains that invert           the other ten        1, 3, 4, 6, 7, 9, 11, 12, 14, 15
+shift cycles of one load     730 (7.30 us)        755 (7.55 us)
+cycles of ``make scan-sim``  1,596                1,646
+===========================  ===================  ================================
 
 The figures are from ``make scan-sim`` in runs tfe-lanes6 and tfe-lanes8,
 whose trace printed::
 
-    trace: 11670 of 11670 scan flops on 16 chains, 64 spare flops off them
-    trace: 12074 of 12074 scan flops on 16 chains, 66 spare flops off them
+    trace: 11670 of 11670 scan flops on 16 chains, 52 spare flops off them
+    trace: 12074 of 12074 scan flops on 16 chains, 64 spare flops off them
 
 Each chain has its own ``scan_in`` and ``scan_out`` pin on the south edge,
 under the column of flops that it stitches. ``scan_en`` at 1 selects the
