@@ -13,15 +13,18 @@ and with the same pins, so that either drops into the same instance slot. A
 read of target 8 returns a build identification word (lane count,
 base-layer and metal revision).
 
-Release 2.1 is the 1,228.8 MHz grade of release 2.0: the same outline,
-pins and abstract, so it drops into release 2.0's instance slot, with
-`clk_core` 11% faster and every other target as before (`runs/speed-grade.rst`).
-Its RTL changes the NCO's and the lanes' adders and keeps each egress
-FIFO's emptiness in a register, and it is frozen at both lane counts
-(specification, section Release 2.1). Release 2.0, the 1105.92 MHz grade,
-was a full build with a smaller outline than release 1.x
-(`runs/area-recovery.rst`), and a 2.0 or 2.1 block does not drop into the
-instance slot of releases 1.0 to 1.3, nor the reverse.
+Release 2.2 is the power and leakage recovery of release 2.1 at the same
+clock: the same outline, pins and abstract, so it drops into release 2.1's
+instance slot, and the same function against the locked testbench
+(`runs/power-recovery-2.2.rst`). It adds 21 register-bank clock gates,
+builds the clock tree of LVT buffers below an SLVT trunk, writes the NCO's
+and the lanes' adders as operators again, and swaps cells with slack to a
+higher threshold flavour after routing, in a stage of its own. Its RTL is
+frozen at both lane counts (specification, section Release 2.2). Release
+2.1 was the 1,228.8 MHz grade of release 2.0 (`runs/speed-grade.rst`), and
+release 2.0, the 1105.92 MHz grade, was a full build with a smaller outline
+than release 1.x (`runs/area-recovery.rst`). A 2.x block does not drop into
+the instance slot of releases 1.0 to 1.3, nor the reverse.
 
 ![Placed block, LANES 6 (run tfe-lanes6, stage place): standard cells coloured by unit, SRAM macros along the north edge, clock gates and spare cells marked](doc/floorplan-lanes6.png)
 
@@ -50,13 +53,17 @@ rebuilds its figures with `make signoff` (and, from 1.1 on, `make signoff LANES=
 The locked testbench holds the bench without its README, so every
 release commit passes the sign-off's lock check (`signoff lock` on fresh
 clones of 0d8fd8f, 38e459b, bb13e7a and dadd0c6, and the release runs of 546900d, 6c02cb1 and 682f548).
-Release 2.1's fresh-clone runs of 682f548 gave every figure of the targets
-table below (routed DEFs equal to the record runs').
+Release 2.1 stays buildable at its commit: a fresh clone of 682f548
+rebuilds it with its own `make signoff` and `make signoff LANES=8` (its
+fresh-clone runs gave routed DEFs equal to its record runs'), and its
+figures stand in `runs/signoff.csv` under `tfe-lanes6-release-2.1` and
+`tfe-lanes8-release-2.1`. A release 2.2 block drops into a release 2.0 or
+2.1 instance slot.
 Release 2.0 stays buildable at its commit as the 1105.92 MHz grade: a
 fresh clone of 6c02cb1 rebuilds it, RTL, 904.2 ps constraints and all, with
 its own `make signoff` and `make signoff LANES=8`, and its figures stand in
 `runs/signoff.csv` under `tfe-lanes6-release-2.0` and
-`tfe-lanes8-release-2.0`. The head builds release 2.1. Release 1.3 and the earlier
+`tfe-lanes8-release-2.0`. The head builds release 2.2. Release 1.3 and the earlier
 releases stay buildable at their commits: a fresh clone of 546900d rebuilds
 release 1.3, base build, patch and all, with its own `make signoff`. A
 release 2.0 block needs the new instance slot, so it does not replace a 1.x
@@ -72,78 +79,77 @@ spare cells, so its figures differ from both earlier releases.
 
 ## Targets
 
-Both lane counts of release 2.1 pass the sign-off command at 813.8 ps
-(SIGNOFF PASS, runs tfe-lanes6 and tfe-lanes8 at 58f656d and 686103f,
-which differ only in the adder proofs, recorded in `runs/signoff.csv`)
-and the project's own checks. The table gives each target of the
-specification against the measured figure of each build and the run or
-check that gave it. Release 2.0's figures, where an aim is set against
-them, are those of its record runs (`runs/speed-grade.rst`).
+Both lane counts of release 2.2 pass the sign-off command at 813.8 ps
+(SIGNOFF PASS, runs tfe-lanes6 and tfe-lanes8 at bceb55d, recorded in
+`runs/signoff.csv`) and the project's own checks. The table gives each
+target of the specification against the measured figure of each build and
+the run or check that gave it. Release 2.1's and 2.0's figures, where an aim
+is set against them, are those of their record runs
+(`runs/power-recovery-2.2.rst`).
 
 | Target | Limit | LANES 6 | LANES 8 | Run |
 |---|---|---|---|---|
-| Setup, func, SS (813.8 ps, 27 ps uncertainty, 5% OCV) | WNS >= 0 | +23.4 ps (TT +133.3, FF +180.0) | +26.1 ps (TT +129.5, FF +177.9) | tfe-lanes6, tfe-lanes8 |
-| Setup, shift, SS (10 ns) | WNS >= 0 | +5,645.9 ps (TT +5,748.9, FF +5,801.3) | +5,640.9 ps (TT +5,736.6, FF +5,786.6) | tfe-lanes6, tfe-lanes8 |
-| Hold, FF (8 ps uncertainty), both modes | WNS >= 0, and 6 ps kept for flat timing at the top | +10.2 ps (SS +29.3, TT +16.6) | +10.5 ps (SS +27.8, TT +17.9) | tfe-lanes6, tfe-lanes8 |
-| The same layouts timed at 904.2 ps (1105.92 MHz) | WNS >= 0 | setup +113.8 ps at SS (TT +223.7, FF +270.4), hold +10.2 ps at FF | setup +116.5 ps at SS (TT +219.9, FF +268.3), hold +10.5 ps at FF | grade904-lanes6, grade904-lanes8 (timing only; the period goal fails by construction) |
-| Build identification, read target 8 | status 0 and the word | 64'h0000_0000_1000_2106 | 64'h0000_0000_1000_2108 | tfe-lanes6, tfe-lanes8, test=config_traffic |
-| NCO phase accumulate in one cycle, no exception | met | +45.6 ps setup at SS, +40.7 ps hold at FF | +46.6 ps setup at SS, +26.3 ps hold at FF | `make closure-paths` |
-| Each lane's accumulate with reload in one cycle, no exception | met | worst lane +57.8 ps setup at SS, +26.3 ps hold at FF | worst lane +74.2 ps setup at SS, +27.2 ps hold at FF | `make closure-paths` |
-| Clock cost of the loops' worst paths | (release 2.0: NCO 1.1 / 1.0 ps, lanes 0.1 / 0.6 ps) | NCO 1.5 ps, lanes 0.8 ps on average | NCO -0.4 ps, lanes 1.7 ps on average | `make closure-paths` |
+| Setup, func, SS (813.8 ps, 27 ps uncertainty, 5% OCV) | WNS >= 0, and +10 ps kept in release 2.2 | +25.5 ps (TT +119.6, FF +173.1) | +24.1 ps (TT +119.0, FF +172.4) | tfe-lanes6, tfe-lanes8 |
+| Setup, shift, SS (10 ns) | WNS >= 0 | +5,620.2 ps (TT +5,730.6, FF +5,791.0) | +5,618.2 ps (TT +5,727.5, FF +5,787.5) | tfe-lanes6, tfe-lanes8 |
+| Hold, FF (8 ps uncertainty), both modes | WNS >= 0, and 6 ps kept for flat timing at the top | +8.9 ps (SS +29.1, TT +18.1) | +10.0 ps (SS +27.8, TT +17.8) | tfe-lanes6, tfe-lanes8 |
+| The same layouts timed at 904.2 ps (1105.92 MHz) | WNS >= 0 | setup +115.9 ps at SS (TT +210.0, FF +263.5), hold +8.9 ps at FF | setup +114.5 ps at SS (TT +209.4, FF +262.8), hold +10.0 ps at FF | grade904-lanes6, grade904-lanes8 (timing only; the period goal fails by construction) |
+| Build identification, read target 8 | status 0 and the word | 64'h0000_0000_1000_2206 | 64'h0000_0000_1000_2208 | tfe-lanes6, tfe-lanes8, test=config_traffic |
+| NCO phase accumulate in one cycle, no exception | met, at least release 2.1's +45.6 / +46.6 ps | +85.9 ps setup at SS, +31.7 ps hold at FF | +84.6 ps setup at SS, +34.9 ps hold at FF | `make closure-paths` |
+| Each lane's accumulate with reload in one cycle, no exception | met, at least release 2.1's +57.8 / +74.2 ps | worst lane +84.3 ps setup at SS, +29.7 ps hold at FF | worst lane +86.2 ps setup at SS, +30.1 ps hold at FF | `make closure-paths` |
+| Clock cost of the loops' worst paths | (release 2.1: NCO 1.5 / -0.4 ps, lanes 0.8 / 1.7 ps) | lanes 0.6 ps on average, worst lane 0.3 ps | lanes 1.4 ps on average, worst lane 0.2 ps | `make closure-paths` |
 | Adders equal to release 2.0's arithmetic | proved | pass | pass | `make adder-proof` |
-| Sample broadcast and replica bank mux (known risks) | met | +230.9 ps setup at SS, +21.3 ps hold at FF, worst hops | +278.4 ps setup at SS, +15.7 ps hold at FF, worst hops | `make closure-paths` |
-| Clock gate enables (86 gates) | met | +42.5 ps setup at SS, +54.5 ps hold at FF, worst gate | +36.2 ps setup at SS (`upd_ready` to the update port gate), +67.1 ps hold at FF | `make closure-paths` |
-| Port registers about the mean clock arrival | within 5% of the period (40.7 ps) | 6.6 ps | 8.1 ps | tfe-lanes6, tfe-lanes8 |
+| Sample broadcast and replica bank mux (known risks) | met | +248.3 ps setup at SS, +13.5 ps hold at FF, worst hops | +141.8 ps setup at SS, +14.0 ps hold at FF, worst hops | `make closure-paths` |
+| Clock gate enables (107 gates) | met | +25.5 ps setup at SS (`upd_ready` to the update port gate), +56.4 ps hold at FF | +32.3 ps setup at SS, +42.9 ps hold at FF | `make closure-paths` |
+| Port registers about the mean clock arrival | within 5% of the period (40.7 ps) | 7.0 ps | 7.5 ps | tfe-lanes6, tfe-lanes8 |
 | One user's DMRS job (`bench_user_cycles`) | 560 cycles | 519 | 519 | tfe-lanes6, tfe-lanes8, test=workload |
 | 64 users in one symbol (`bench_symbol_cycles`) | 39,456 cycles | 33,540 | 33,582 | tfe-lanes6, tfe-lanes8, test=workload |
-| Insertion delay, clock pin to every flop and SRAM | 350 ps | 249.2 ps at SS, 194.8 at TT, 166.2 at FF | 251.9 ps at SS, 196.0 at TT, 166.3 at FF | `make clock-check` |
-| Clock skew | 80 ps | 47.2 ps at SS, 36.2 at TT, 30.8 at FF | 52.1 ps at SS, 41.1 at TT, 35.6 at FF | `make clock-check` |
-| Clock slew at the registers (sign-off limit at TT) | 60 ps | 36.3 ps | 37.5 ps | tfe-lanes6, tfe-lanes8 |
-| SLVT share | at most 25% of cells | 8.9% (LVT 20.6%) | 8.6% (LVT 20.0%) | `make slvt-check` |
-| Static IR drop, SRAMs at 3 mW | 2% per rail | 1.28% | 1.33% | tfe-lanes6, tfe-lanes8 |
-| Own dynamic power (clock tree, registers, logic less leakage; workload, SS) | no more energy per cycle than release 2.0 (7.96, 8.66 mW at 1,228.8 MHz) | 7.95 mW | 8.71 mW (aim missed by 0.05 mW) | `make power-groups` |
-| Own leakage by threshold flavour | given apart (release 2.0: 0.58, 0.56 mW in all) | 0.60 mW: SLVT 0.449, LVT 0.089, RVT 0.063 | 0.64 mW: SLVT 0.480, LVT 0.093, RVT 0.066 | `make power-groups` |
-| Power, all (workload, SS) | no limit | 53.6 mW, 29.6 mW with each SRAM at 3 mW | 54.4 mW, 30.4 mW with each SRAM at 3 mW | `make power-groups` |
-| Repair, rebuilt and hold cells added by the layout flow | no more than release 2.0 (2,662, 3,012), or given by class | 3,371 (repair 1,705, rebuilt 981, hold 680, slew 5) | 3,748 (repair 1,774, rebuilt 1,160, hold 809, slew 5) | `make unit-area`, `runs/speed-grade.rst` |
-| Placed cells | about 50,000 | 47,880 placed (544 spares), 49,268 routed | 50,353 placed (561 spares), 51,922 routed | tfe-lanes6, tfe-lanes8, `make unit-area` |
-| Utilization at the start | 53% +/- 1 | 52.89% at floorplan, 56.8% routed | 53.97% at floorplan, 58.1% routed | `make layout-check`, tfe-lanes6, tfe-lanes8 |
-| Outline | about 1.5:1, long side east-west | release 2.0's: core 216.432 x 146.880 um (1.47:1), die 32,579 um2 (locked bar at most 34,400) | the same | tfe-lanes6, tfe-lanes8 |
+| Insertion delay, clock pin to every flop and SRAM | 350 ps | 273.3 ps at SS, 207.3 at TT, 170.9 at FF | 284.1 ps at SS, 218.4 at TT, 182.0 at FF | `make clock-check` |
+| Clock skew | 80 ps | 57.0 ps at SS, 41.9 at TT, 33.2 at FF | 50.7 ps at SS, 39.8 at TT, 33.7 at FF | `make clock-check` |
+| Clock slew at the registers (sign-off limit at TT) | 60 ps | 38.4 ps | 38.8 ps | tfe-lanes6, tfe-lanes8 |
+| SLVT share | at most 25% of cells | 2.7% | 2.8% | `make slvt-check` |
+| Static IR drop, SRAMs at 3 mW | 2% per rail | 1.28% | 1.41% | tfe-lanes6, tfe-lanes8 |
+| Own power (clock tree, registers, logic; workload, SS) | at most 8.0 and 8.7 mW (release 2.1: 8.55, 9.35) | 7.04 mW | 7.73 mW | `make power-groups` |
+| Own dynamic power (own power less leakage) | no more energy per cycle than release 2.0 (7.96, 8.66 mW) | 6.75 mW | 7.40 mW | `make power-groups` |
+| Own leakage by threshold flavour | at most release 2.0's 0.58 and 0.56 mW | 0.29 mW: SLVT 0.098, LVT 0.125, RVT 0.065 | 0.33 mW: SLVT 0.127, LVT 0.136, RVT 0.067 | `make power-groups` |
+| Power, all (workload, SS) | no limit | 52.1 mW, 28.0 mW with each SRAM at 3 mW | 52.8 mW, 28.7 mW with each SRAM at 3 mW | `make power-groups` |
+| Repair, rebuilt and hold cells added by the layout flow | no more than release 2.0 (2,662, 3,012), or given by class | 2,795 (repair 1,533, rebuilt 510, hold 748, slew 4) | 3,574 (repair 1,692, rebuilt 674, hold 1,199, slew 9) | `make unit-area`, `runs/power-recovery-2.2.rst` |
+| Placed cells | about 50,000 | 45,336 placed (442 spares), 46,717 routed | 47,841 placed (544 spares), 49,900 routed | tfe-lanes6, tfe-lanes8, `make unit-area` |
+| Utilization at the start | 53% +/- 1 | 52.09% at floorplan, 56.2% routed | 53.12% at floorplan, 57.5% routed | `make layout-check`, tfe-lanes6, tfe-lanes8 |
+| Outline | about 1.5:1, long side east-west | release 2.0's and 2.1's: core 216.432 x 146.880 um (1.47:1), die 32,579 um2 (locked bar at most 34,400) | the same | tfe-lanes6, tfe-lanes8 |
 | Pins | ingress west, egress east, scan south, clock at the southwest corner; release 2.0's positions | as stated | the same pins, abstracts equal | `make layout-check`, `make abstract-check` |
 | Signal layers | M1 to M7, supply on M8 and M9 | as stated | as stated | tfe-lanes6, tfe-lanes8 (routing) |
-| Coverage | 90% of lines and branches | 99.6% and 96.6% | 99.6% and 96.6% | tfe-lanes6, tfe-lanes8 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 26 of 30, 18 of 20 | 26 of 30, 17 of 20 | tfe-lanes6, tfe-lanes8 |
+| Coverage | 90% of lines and branches | 99.4% and 96.7% | 99.4% and 96.7% | tfe-lanes6, tfe-lanes8 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | 27 of 30, 14 of 20 | tfe-lanes6, tfe-lanes8 |
 | Scan shift through all 16 chains | every chain intact, balanced within 10% | pass, chains of 729 to 730 | pass, chains of 754 to 755 | `make scan-sim` |
 | Four-state reset, no control output unknown | pass | pass, also from three random starts | pass, also from three random starts | `make reset-sim`, `make reset-sim-random` |
-| Timing models against the routed block, func and shift | agree with flat timing | every port within 0.5 ps | every port within 0.5 ps | `make handoff-check` |
+| Timing models against the routed block, func and shift | agree with flat timing | every port within 0.5 ps | every port within 0.4 ps | `make handoff-check` |
 
-The placed cell count is near the plan's 50,000 at both lane counts
-(47,880 and 50,353). Nothing was added or cut to reach a size. Figures that
-touch the SRAMs rest on their typical-only views and are estimates, and the
-DRC deck reads a sample of the die. The testbench is the locked one, which
-sends a sample every 72 cycles, so throughput is measured with less time per
-sample than the 80 cycles that the grade has.
+The placed cell count is near the plan's 50,000 at both lane counts. Nothing
+was added or cut to reach a size. Figures that touch the SRAMs rest on their
+typical-only views and are estimates, and the DRC deck reads a sample of
+the die. The testbench is the locked one, which sends a sample every 72
+cycles, so throughput and power are measured with less time per sample than
+the 80 cycles that the grade has, and release 2.0's and 2.1's power figures
+were measured the same way.
 
 What stays open:
 
-- The planned prefix adders did not survive synthesis: it rebuilt them
-  mostly from full adder cells, and the loops keep +45.6 and +46.6 ps (NCO)
-  and +57.8 and +74.2 ps (worst lane) at SS, where release 2.0's RTL had
-  about 108 and 80 ps at this clock in the trial. A layout with release
-  2.0's adders gained about 10 ps on both loops but nothing on the block
-  (`runs/speed-grade.rst`, design review X1).
-- Own dynamic power at LANES 8 is 8.71 mW against the aim of 8.66 mW (no
-  more energy per cycle than release 2.0); LANES 6 meets its aim by
-  0.01 mW. SLVT leaks three quarters of the cells' power.
-- The layout flow adds 3,371 and 3,748 repair, rebuilt and hold cells
-  against release 2.0's 2,662 and 3,012. Setup repair at the tighter clock
-  rebuilds more gates, and the 10 ps input hold margin adds hold buffers on
-  every input, the ready ports included (design review X6).
+- The layout flow adds 2,795 and 3,574 repair, rebuilt and hold cells
+  against release 2.0's 2,662 and 3,012 (release 2.1: 3,371 and 3,748).
+  Repair and rebuilt cells fell below release 2.1's, but hold buffers rose
+  to 748 and 1,199: the LVT leaves moved the clock at the SRAMs and the
+  scan chains' neighbours, and at LANES 8 the SRAM write pins take 418 of
+  them. SLVT SRAM clock buffers were tried and gave 783 and 1,164 (design
+  review Y2, `runs/power-recovery-2.2.rst`).
+- The bank table of `make power-analysis` does not run on release 2.2: its
+  check that no flop toggles more often than its bank's enable compares the
+  toggles per edge of a new bank gate's clock with the enable's duty per
+  cycle of the unit clock, and stops at ``u_discriminator.best_power``. The
+  gates' saving is read from the sign-off's power by group instead.
 - The 904.2 ps timing runs end SIGNOFF FAIL on the period goal alone, as
   they must; every slack item passes.
-- The trial of release 2.0's RTL at 813.8 ps was not kept, so its figures
-  stand only in the run record.
 - Hold at FF keeps 6 ps beyond the constraints for flat timing at the top
-  (+10.2 and +10.5 ps); the 6 ps rest on the general figure of 4 to 6 ps,
+  (+8.9 and +10.0 ps); the 6 ps rest on the general figure of 4 to 6 ps,
   not on a top built with this block.
 - The DRC deck reads a sample of the die, so markers outside its windows are
   not seen.
@@ -152,17 +158,16 @@ What stays open:
 - The kit has one set of RC rules, so the three SPEF corners are one
   extraction, and it gives no metal thickness or electromigration rule, so
   the supply current is reported per um of width and not judged.
-- Some mutants survive the testbench at each lane count (six at LANES 6,
-  seven at LANES 8), listed with their reasons in `runs/mutants.rst`. The
-  testbench is locked, so none got a new run. The one new in release 2.1
-  lies in the accumulate's saturation, which no lane sum can reach;
-  `make adder-proof` covers that branch.
+- Some mutants survive the testbench at each lane count (eight at LANES 6,
+  nine at LANES 8), listed with their reasons in `runs/mutants.rst`. The
+  testbench is locked, so none got a new run. The two new in release 2.2
+  lie in the new gates and change only power.
 - Data symbols next to a DMRS move the frequency reading by up to 7 Hz in the
   model (specification, section Known properties).
 - Release 1.3's metal-only change routed every patched net again whole, so
   it touched 12 and 10 masks; cutting old wires in place was tried and set
-  aside (`runs/metal-eco.rst`). A change on release 2.0 or 2.1 that only
-  sets the metal revision moves one tie pin per bit.
+  aside (`runs/metal-eco.rst`). A change on release 2.x that only sets the
+  metal revision moves one tie pin per bit.
 
 `make handoff` writes the views for cluster integration into
 `build/handoff/lanes6/` (`LANES=8`: `build/handoff/lanes8/`): GDS, abstract
@@ -179,7 +184,7 @@ the supply grid.
 - `doc/interface.rst`: ports, packets, replies, records, updates, reset and the outcome of requests that meet.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
 - `doc/integration.rst`: the hand-off views, pins, clock, reset, supply, power and scan at the block boundary, for both lane counts.
-- `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`), a record of each run that decided something, among them the power analysis before the clock gates (`runs/power-analysis.rst`), the repair margins (`runs/repair-margins.rst`), the power and area recovery of release 1.2 (`runs/power-recovery.rst`), the metal-only change of release 1.3 (`runs/metal-eco.rst`), the area recovery of release 2.0 (`runs/area-recovery.rst`) and the 1,228.8 MHz grade of release 2.1 (`runs/speed-grade.rst`), and the release records (`runs/release-1.0.rst` to `runs/release-2.1.rst`).
+- `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`), a record of each run that decided something, among them the power analysis before the clock gates (`runs/power-analysis.rst`), the repair margins (`runs/repair-margins.rst`), the power and area recovery of release 1.2 (`runs/power-recovery.rst`), the metal-only change of release 1.3 (`runs/metal-eco.rst`), the area recovery of release 2.0 (`runs/area-recovery.rst`), the 1,228.8 MHz grade of release 2.1 (`runs/speed-grade.rst`) and the power and leakage recovery of release 2.2 (`runs/power-recovery-2.2.rst`), and the release records (`runs/release-1.0.rst` to `runs/release-2.1.rst`).
 
 ## Building and testing
 
@@ -202,7 +207,9 @@ unknown and from random states, SLVT share, the layout checks, closure
 paths, area by unit, supply current, power by group and the hand-off views
 with their read-back. `make signoff LANES=8` does the same for the
 derivative and also compares its abstract with LANES 6's
-(`make abstract-check`). `make place` builds the layout through detailed
+(`make abstract-check`). The layout flow ends with a leakage recovery stage (`make recover`,
+`flow/recover.tcl`) between the routed repair and the final database.
+`make place` builds the layout through detailed
 placement, and `make bench` runs the testbench alone in Verilator (the
 testbench's own makefile names only the kit's sequential cell models, and
 the metal revision gates are kit AND cells, so `make bench` adds the
@@ -213,7 +220,8 @@ combinational ones).
 hops of the sample broadcast and replica mux by mode and corner,
 `make unit-area` counts cells and area by unit, `make spare-cells` lists the
 spare cells and the metal revision gates, `make supply-current` and
-`make power-groups` read the last sign-off run, `make clock-slews` lists the
+`make power-groups` read the last sign-off run, `make stage-power` reads the
+power of a layout stage on a sign-off run's activity, `make clock-slews` lists the
 clock pins by slew, and `make handoff-check` reads the hand-off views back.
 Each check has a `-fails` target that shows it failing on broken inputs.
 
