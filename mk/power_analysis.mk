@@ -88,7 +88,7 @@ power-analysis-fails:
 	awk '!/^change / || skipped++' $(POWER_ANALYSIS)/counts.txt > $(POWER_ANALYSIS_BROKEN)/lost_change/counts.txt
 	@for case in no_leakage:'instances.tsv: header is' no_activity:'activity.tcl: No such file' \
 		no_clock:'power figure clock_power_mw missing' lost_register:'no register .*prefetch_word in the RTL' \
-		lost_count:'no count for 1 banks' unknown_edges:'a flop toggles in .* the enable is high in' \
+		lost_count:'no count for 1 banks' unknown_edges:'a flop toggles in .* the clk_core cycles, the enable is high in' \
 		lost_change:'no count of word changes for 1 parts'; do \
 		name=$${case%%:*}; broken=$(POWER_ANALYSIS_BROKEN)/$$name; \
 		if $(power_analysis) --signoff $$broken --banks $$broken/banks.json --counts $$broken/counts.txt \

@@ -19,7 +19,6 @@ class Failure(Exception):
 
 
 FLOP_TYPES = {"$dff", "$dffe", "$sdff", "$sdffe", "$sdffce"}
-CLOCK_HZ = 1.10592e9
 
 # Units of the tables, by the first level of an instance name
 UNITS = [
@@ -647,6 +646,9 @@ def analyse(arguments):
     gate_clock = rate(rates, f"{arguments.gate}.CLK")
     upper = [name for name in tree_cells if name not in leaves and not GATE_MASTER.match(design.instances[name])]
     upper_per_leaf = sum(power[name][4] for name in upper) / len(leaves)
+    core_rate = rate(rates, "clk_core")
+    if not core_rate:
+        raise Failure("clk_core does not toggle in the sign-off activity")
     results = []
     lowest_margin = 1.0
     for bank in banks:
@@ -658,11 +660,16 @@ def analyse(arguments):
         clocked = sum(clock_pin[flop] + leaf_share[flop] for flop in flops_of_bank)
         duty = bank.duty if bank.enable is not None else 1.0
 
-        # A flop changes only in a cycle that loads it, so no output may toggle more often than the duty
-        changes = max(rate(rates, f"{flop}.QN") for flop in flops_of_bank) / (domain_rate / 2) if domain_rate else 0.0
-        if changes > duty + DUTY_SLACK:
-            raise Failure(f"bank {bank.name}: a flop toggles in {changes:.4f} of the cycles, the enable is high in {duty:.4f}")
-        lowest_margin = min(lowest_margin, duty - changes)
+        # A flop changes only in a cycle that loads it, so no output may toggle more often than the duty.
+        # Both sides count per clk_core cycle: the duty comes from the four-state run and the toggles from
+        # the sign-off's run, and a bank behind a sparse gate has few edges (19 at u_discriminator.best_clk),
+        # where one load more or less in either run moves a rate per gated edge by a twentieth.
+        changes = max(rate(rates, f"{flop}.QN") for flop in flops_of_bank) / (core_rate / 2)
+        share = domain_rate / core_rate
+        if changes > duty * share + DUTY_SLACK:
+            raise Failure(f"bank {bank.name}: a flop toggles in {changes:.6f} of the clk_core cycles, "
+                          f"the enable is high in {duty * share:.6f} ({duty:.4f} of its {share:.6f} edges per cycle)")
+        lowest_margin = min(lowest_margin, duty * share - changes)
         cost = (reference[1] * scale + reference[2] + reference[3] + upper_per_leaf * scale
                 if bank.enable is not None else 0.0)
         saving = clocked * (1 - duty) - cost if bank.enable is not None else 0.0
@@ -670,7 +677,7 @@ def analyse(arguments):
                         "power": sum(power[flop][4] for flop in flops_of_bank),
                         "clock pins": sum(clock_pin[flop] for flop in flops_of_bank),
                         "leaves": sum(leaf_share[flop] for flop in flops_of_bank),
-                        "duty": duty, "cost": cost, "saving": saving, "clock rate": domain_rate / (2 * CLOCK_HZ)})
+                        "duty": duty, "cost": cost, "saving": saving, "clock rate": domain_rate / core_rate})
     if sum(len(result["flops"]) for result in results) + len(constant) + len(spares) != len(flops):
         raise Failure("flops of the banks do not add up to the flops of the layout")
 
@@ -699,7 +706,7 @@ def analyse(arguments):
         cost = reference[1] * scale + reference[2] + reference[3] + upper_per_leaf * scale
         part_results.append({"name": name, "part": part, "flops": flops_of, "unit": part.unit or unit_of(flops_of[0]),
                              "clocked": clocked, "word": word, "cost": cost,
-                             "bound": clocked * (1 - word) - cost, "clock rate": domain_rate / (2 * CLOCK_HZ)})
+                             "bound": clocked * (1 - word) - cost, "clock rate": domain_rate / core_rate})
     unmatched_bits = sum(len(bank.bits) for bank in banks if id(bank) not in members)
     levels = Counter()
     level_power = defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0])
@@ -842,7 +849,7 @@ def render(result, arguments):
                  f"logic by cones: {result['cone counts']['crossing']} cells with the fan-in cone in another unit, "
                  f"{result['cone counts']['fan-in']} by the fan-in cone, {result['cone counts']['tied']} tied")
     lines.append(f"Every bank's duty covers the toggle rate of its flops in the sign-off activity "
-                 f"(least margin {result['lowest margin']:+.5f} of the cycles, slack {DUTY_SLACK})")
+                 f"(least margin {result['lowest margin']:+.6f} of the clk_core cycles, slack {DUTY_SLACK})")
     lines.append(f"power_analysis pass: {len(result['flops'])} flops in {len(result['results'])} banks, "
                  f"units add up to {figures['power_mw']:.3f} mW")
     return "\n".join(lines) + "\n"
