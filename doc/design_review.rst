@@ -509,6 +509,9 @@ own timing sessions on those layouts, and its findings are Y1 to Y8.
      - The bank table's column of clock edges per ``clk_core`` cycle is
        scaled to 1105.92 MHz, so it reads 1.1108 for ``clk_core``.
      - low
-     - None: the column is shown only, and no saving uses it. Noted in the
-       run record.
-     - none
+     - The column now divides by the sign-off's ``clk_core`` rate, so
+       ``clk_core`` reads 1.0000. The same rerun showed the table's duty
+       check stopping on the new gates (19 edges of
+       ``u_discriminator.best_clk``); it now compares per ``clk_core``
+       cycle.
+     - ``make power-analysis`` at both lane counts on the record runs

@@ -1497,5 +1497,10 @@ the LVT leaves (run record *Power and leakage recovery: release 2.2 at
 1,228.8 MHz*). The worst enable is ``upd_ready`` into the update port's
 gate at LANES 6, inside its budget of section Period budget.
 
+The bank table of ``make power-analysis`` on the record runs leaves 4 banks
+at LANES 6 and 6 at LANES 8 whose gate would save more than it costs,
+0.023 and 0.020 mW in all (release 2.1: 32 and 73 banks, 0.59 and
+0.98 mW), each of them listed above as left on its clock.
+
 The RTL of release 2.2 is frozen at both lane counts. All twelve bench runs
 pass at both lane counts against the locked testbench.

@@ -302,16 +302,52 @@ better (design review Y2), so the classes stand with their causes.
 The bank table
 --------------
 
-``make power-analysis`` stops on release 2.2's runs: its check that no
-flop toggles more often than its bank's enable is high compares the flop's
-toggles per edge of a new bank gate's clock with the enable's duty per
-cycle of the unit clock, and ``u_discriminator.best_power`` toggles in 0.2
-of its gated edges against a duty of 0.105. The table was not rerun. The
-gates' effect is read from the sign-off instead: registers 3.94 to 3.11 mW
-and clock tree 2.49 to 2.16 mW at LANES 6 between runs trial and gated.
-The table's gate cost also differs between the lane counts (design review
-Y3), and its column of clock edges per cycle is scaled to 1105.92 MHz
-(Y8).
+The first run of ``make power-analysis`` on release 2.2's record runs
+stopped: its check that no flop toggles more often than its bank's enable
+is high compared rates per edge of the bank's own clock, and behind the
+new PRACH-best gate ``u_discriminator.best_clk`` has 19 edges in the
+four-state workload run, so one load more in the sign-off's activity run
+(a ``best_h`` flop toggles in 0.2 of the edges against a duty of 0.105)
+broke it. The check now counts both sides per ``clk_core`` cycle, the
+toggles from the sign-off's activity and the duty times the bank clock's
+edges per ``clk_core`` cycle, with the same slack of 1e-4 of the cycles
+(least margin -0.000004 at both lane counts). ``make
+power-analysis-fails`` still stops on the run with unknown clock edges
+counted as cycles (``u_loop_filter.gain_product`` 0.001725 against
+0.000538). The column of clock edges per ``clk_core`` cycle now divides by
+the sign-off's ``clk_core`` rate, so ``clk_core`` reads 1.0000 (design
+review Y8).
+
+On the record runs of release 2.2 (``make power-analysis`` and ``make
+power-analysis LANES=8``):
+
+===============================================  ================  ================
+LANES 6 / LANES 8                                release 2.1       release 2.2
+===============================================  ================  ================
+banks with an enable                             724 / 850         256 / 258
+banks whose gate would save more than it costs   32 / 73           4 / 6
+their saving, mW                                 0.59 / 0.98       0.023 / 0.020
+largest                                          ``m_axis_tdata``  ``u_derotator.freq``
+                                                 0.093 / 0.104     0.012 / 0.011
+flops' clock pins, mW                            2.83 / 3.02       2.01 / 2.19
+bound of a gate or tighter enable on every       0.71 / 1.19       0.158 / 0.164
+bank, mW
+===============================================  ================  ================
+
+Release 2.1's column is its rerun of the table on its rebuilt record runs.
+Banks with an enable fell from 724 to 256 at LANES 6 because the
+discriminator's fell from 480 (300 of them one-flop banks of the lane
+copies) to 19: its registers now load on their gates' clocks with no
+further enable.
+
+The four banks left at LANES 6 are ``u_derotator.freq`` (32 flops, duty
+0.0019), ``u_ingress.beat_count``, ``u_discriminator.disc_freq_error`` and
+``u_scheduler.stream_buffer``; LANES 8 adds ``u_replica.count`` and
+``u_scheduler.prefetch_user`` at a saving under 1 uW. Each is below 0.012
+mW, less than the spread of the gate's price between the lane counts
+(design review Y3), so no further gate is added. The largest bounds left
+are ``u_egress.res_count`` (0.061 mW) and ``u_replica.rep_data`` (0.048
+mW), registers without an enable in the RTL.
 
 The 904.2 ps runs
 -----------------
@@ -334,7 +370,6 @@ What stays open
 ---------------
 
 - Flow-added cells above release 2.0's, by the hold buffers (above).
-- The bank table does not run on the new gates (above).
 - The divider gates' enable is a 9-cell zero test rather than a register
   (Y6); it keeps +121 ps or more at SS.
 - Hold at FF falls to +8.9 ps at LANES 6, still 2.9 ps above the 6 ps kept

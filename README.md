@@ -141,11 +141,6 @@ What stays open:
   scan chains' neighbours, and at LANES 8 the SRAM write pins take 418 of
   them. SLVT SRAM clock buffers were tried and gave 783 and 1,164 (design
   review Y2, `runs/power-recovery-2.2.rst`).
-- The bank table of `make power-analysis` does not run on release 2.2: its
-  check that no flop toggles more often than its bank's enable compares the
-  toggles per edge of a new bank gate's clock with the enable's duty per
-  cycle of the unit clock, and stops at ``u_discriminator.best_power``. The
-  gates' saving is read from the sign-off's power by group instead.
 - The 904.2 ps timing runs end SIGNOFF FAIL on the period goal alone, as
   they must; every slack item passes.
 - Hold at FF keeps 6 ps beyond the constraints for flat timing at the top
