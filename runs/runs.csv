@@ -95,3 +95,7 @@ tfe-lanes6,6,final,25.5,0.0,5620.2,8.9,0,0,46717,7757.2,bceb55d,"make signoff wi
 tfe-lanes8,8,final,24.1,0.0,5618.2,10.0,0,0,49900,8188.0,bceb55d,"make signoff LANES=8 with --record: SIGNOFF PASS 28, own checks pass, abstracts equal; own power 7.73 mW, leakage 0.33 mW, loops +84.6 and +86.2 ps",power-recovery-2.2.rst
 grade904-lanes6,6,final,115.9,0.0,,8.9,0,,46717,7757.2,bceb55d,"timing of the tfe-lanes6 layout at 904.2 ps: every slack item passes, the period goal of 0.8138 ns fails by construction",power-recovery-2.2.rst
 grade904-lanes8,8,final,114.5,0.0,,10.0,0,,49900,8188.0,bceb55d,"timing of the tfe-lanes8 layout at 904.2 ps: every slack item passes, the period goal of 0.8138 ns fails by construction",power-recovery-2.2.rst
+release-2.2-lanes6,6,final,25.5,0.0,5620.2,8.9,0,0,46717,7757.2,f31a181,"make signoff from a fresh clone: SIGNOFF PASS, record 16 of 16, own checks pass",release-2.2.rst
+release-2.2-lanes8,8,final,24.1,0.0,5618.2,10.0,0,0,49900,8188.0,f31a181,"make signoff LANES=8 from the same clone: SIGNOFF PASS, record 16 of 16, own checks pass",release-2.2.rst
+release-2.2-lanes6-bars,6,final,25.5,0.0,5620.2,8.9,0,0,46717,7757.2,f31a181,"signoff --release on the release build: SIGNOFF PASS",release-2.2.rst
+release-2.2-lanes8-bars,8,final,24.1,0.0,5618.2,10.0,0,0,49900,8188.0,f31a181,"signoff -D lanes=8 --release on the release build: SIGNOFF PASS",release-2.2.rst

@@ -47,12 +47,13 @@ The routed blocks are in [doc/layout.png](doc/layout.png) (LANES 6) and
 | 1.3 | 546900d | 6 and 8 | SIGNOFF PASS at both lane counts, own checks pass, release bars pass; metal-only change of release 1.2 | `runs/release-1.3.rst` |
 | 2.0 | 6c02cb1 | 6 and 8 | SIGNOFF PASS at both lane counts, own checks pass, release bars pass; full build in a new, smaller outline that does not fit a 1.x instance slot | `runs/release-2.0.rst` |
 | 2.1 | 682f548 | 6 and 8 | SIGNOFF PASS at both lane counts at 813.8 ps, own checks pass, release bars pass; the 1,228.8 MHz grade of release 2.0, in release 2.0's instance slot | `runs/release-2.1.rst` |
+| 2.2 | f31a181 | 6 and 8 | SIGNOFF PASS at both lane counts at 813.8 ps, own checks pass, release bars pass; power and leakage recovery of release 2.1, in release 2.1's instance slot | `runs/release-2.2.rst` |
 
 Each release is named by its commit, and a fresh clone of that commit
 rebuilds its figures with `make signoff` (and, from 1.1 on, `make signoff LANES=8`).
 The locked testbench holds the bench without its README, so every
 release commit passes the sign-off's lock check (`signoff lock` on fresh
-clones of 0d8fd8f, 38e459b, bb13e7a and dadd0c6, and the release runs of 546900d, 6c02cb1 and 682f548).
+clones of 0d8fd8f, 38e459b, bb13e7a and dadd0c6, and the release runs of 546900d, 6c02cb1, 682f548 and f31a181).
 Release 2.1 stays buildable at its commit: a fresh clone of 682f548
 rebuilds it with its own `make signoff` and `make signoff LANES=8` (its
 fresh-clone runs gave routed DEFs equal to its record runs'), and its
@@ -179,7 +180,7 @@ the supply grid.
 - `doc/interface.rst`: ports, packets, replies, records, updates, reset and the outcome of requests that meet.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
 - `doc/integration.rst`: the hand-off views, pins, clock, reset, supply, power and scan at the block boundary, for both lane counts.
-- `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`), a record of each run that decided something, among them the power analysis before the clock gates (`runs/power-analysis.rst`), the repair margins (`runs/repair-margins.rst`), the power and area recovery of release 1.2 (`runs/power-recovery.rst`), the metal-only change of release 1.3 (`runs/metal-eco.rst`), the area recovery of release 2.0 (`runs/area-recovery.rst`), the 1,228.8 MHz grade of release 2.1 (`runs/speed-grade.rst`) and the power and leakage recovery of release 2.2 (`runs/power-recovery-2.2.rst`), and the release records (`runs/release-1.0.rst` to `runs/release-2.1.rst`).
+- `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`), a record of each run that decided something, among them the power analysis before the clock gates (`runs/power-analysis.rst`), the repair margins (`runs/repair-margins.rst`), the power and area recovery of release 1.2 (`runs/power-recovery.rst`), the metal-only change of release 1.3 (`runs/metal-eco.rst`), the area recovery of release 2.0 (`runs/area-recovery.rst`), the 1,228.8 MHz grade of release 2.1 (`runs/speed-grade.rst`) and the power and leakage recovery of release 2.2 (`runs/power-recovery-2.2.rst`), and the release records (`runs/release-1.0.rst` to `runs/release-2.2.rst`).
 
 ## Building and testing
 
