@@ -145,8 +145,11 @@ tfe-lanes8 (``make signoff SIGNOFF_ARGS=--record`` and ``make signoff
 LANES=8 SIGNOFF_ARGS=--record``) and from the project's own checks that
 each make run ran on the same routed block. Both gave SIGNOFF PASS, on the
 routed DEFs with sha256 b9e5e778 and b7ec44ae, and every own check passed
-at both lane counts. Release 2.1's figures are those of its record runs
-(routed DEF sha256 feba8b1e and 076f3bd9). Every figure in the sections
+at both lane counts. The release build, both lane counts from one fresh
+clone of the release commit f31a181, gave the same routed DEFs and SIGNOFF
+PASS with the release bars (release record *Release 2.2*). Release 2.1's
+figures are those of its record runs (routed DEF sha256 feba8b1e and
+076f3bd9). Every figure in the sections
 below is from the release 2.2 runs unless it names another release.
 
 At LANES 6 the worst setup path at SS is ``upd_ready`` into the enable of
