@@ -43,7 +43,7 @@
 
 /* Build identification, read at target 8 */
 #define TFE_ID_FORMAT 1
-#define TFE_ID_BASE_REVISION 0x22
+#define TFE_ID_BASE_REVISION 0x23
 #define TFE_ID_METAL_REVISION 0
 
 /* Job kinds */

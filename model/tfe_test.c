@@ -460,7 +460,7 @@ static void test_identification(void)
     static const struct {
         int lanes;
         uint64_t word;
-    } builds[] = {{6, 0x0000000010002206ull}, {8, 0x0000000010002208ull}};
+    } builds[] = {{6, 0x0000000010002306ull}, {8, 0x0000000010002308ull}};
 
     for (size_t k = 0; k < sizeof builds / sizeof builds[0]; k++) {
         struct stim *stim = stim_new(builds[k].lanes, 7);

@@ -102,6 +102,7 @@ module tfe #(
 
   // Captures
   logic [1:0]   cap_full;
+  logic [1:0]   cap_full_next;
   logic [1:0]   cap_kind [2];
   logic [1:0]   cap_cp_long;
   logic [31:0]  cap_stamp [2];
@@ -140,6 +141,7 @@ module tfe #(
   logic         prefetch_request;
   logic [5:0]   prefetch_user;
   logic         prefetch_done;
+  logic         prefetch_skip;
   logic [255:0] prefetch_word;
   logic         prefetch_prompt_valid;
 
@@ -172,6 +174,7 @@ module tfe #(
   ) u_ingress (
     .clk           (clk_core),
     .rst           (rst),
+    .port_reset    (~rst_port_n),
     .test_enable   (scan_en),
     .s_axis_tdata  (s_axis_tdata),
     .s_axis_tuser  (s_axis_tuser),
@@ -218,6 +221,7 @@ module tfe #(
     .sample_marker (sample_marker),
     .sample_count  (sample_count),
     .full          (cap_full),
+    .full_next     (cap_full_next),
     .kind          (cap_kind),
     .cp_long       (cap_cp_long),
     .stamp         (cap_stamp),
@@ -238,6 +242,7 @@ module tfe #(
     .rst                   (rst),
     .test_enable           (scan_en),
     .cap_full              (cap_full),
+    .cap_full_next         (cap_full_next),
     .cap_kind              (cap_kind),
     .cap_cp_long           (cap_cp_long),
     .cap_stamp             (cap_stamp),
@@ -255,6 +260,7 @@ module tfe #(
     .prefetch_request      (prefetch_request),
     .prefetch_user         (prefetch_user),
     .prefetch_done         (prefetch_done),
+    .prefetch_skip         (prefetch_skip),
     .prefetch_word         (prefetch_word),
     .prefetch_prompt_valid (prefetch_prompt_valid),
     .upd_free              (upd_free),
@@ -308,6 +314,7 @@ module tfe #(
     .prefetch_request      (prefetch_request),
     .prefetch_user         (prefetch_user),
     .prefetch_done         (prefetch_done),
+    .prefetch_skip         (prefetch_skip),
     .prefetch_word         (prefetch_word),
     .prefetch_prompt_valid (prefetch_prompt_valid),
     .user_active           (user_active),

@@ -14,6 +14,7 @@ module tfe_capture (
   output logic [31:0]  sample_count,
 
   output logic [1:0]   full,
+  output logic [1:0]   full_next,
   output logic [1:0]   kind [2],
   output logic [1:0]   cp_long,
   output logic [31:0]  stamp [2],
@@ -190,6 +191,7 @@ module tfe_capture (
     assign first        = take & (take_buf == 1'(b));
     assign store        = in_valid & (filling[b] | first);
     assign slot         = first ? 2'd0 : position[b];
+    assign full_next[b] = ~first & store & (slot == 2'd3) & (words[b] == length_words - 9'd1);
 
     always_comb begin
       if (kind[b] == KIND_PRACH) begin
@@ -213,7 +215,7 @@ module tfe_capture (
         if (first) begin
           busy[b]    <= 1'b1;
           filling[b] <= 1'b1;
-        end else if (store & (slot == 2'd3) & (words[b] == length_words - 9'd1)) begin
+        end else if (full_next[b]) begin
           filling[b] <= 1'b0;
           full[b]    <= 1'b1;
         end

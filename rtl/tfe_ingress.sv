@@ -8,6 +8,7 @@ module tfe_ingress #(
 ) (
   input  logic         clk,
   input  logic         rst,
+  input  logic         port_reset,
   input  logic         test_enable,
 
   input  logic [31:0]  s_axis_tdata,
@@ -60,6 +61,8 @@ module tfe_ingress #(
   localparam logic [31:0] GAINS_RESET = {8'd16, 8'd128, 8'd16, 8'd128};
 
   // Port register
+  // Ready falls on the port's own reset register, one edge ahead of the units, so that no beat
+  // transfers at the edge where the units take their reset.
   logic        beat_valid;
   logic [31:0] beat_data;
   logic [3:0]  beat_user;
@@ -70,7 +73,7 @@ module tfe_ingress #(
       s_axis_tready <= 1'b0;
       beat_valid    <= 1'b0;
     end else begin
-      s_axis_tready <= 1'b1;
+      s_axis_tready <= ~port_reset;
       beat_valid    <= s_axis_tvalid & s_axis_tready;
     end
   end

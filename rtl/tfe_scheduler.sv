@@ -12,6 +12,7 @@ module tfe_scheduler #(
   input  logic         test_enable,
 
   input  logic [1:0]   cap_full,
+  input  logic [1:0]   cap_full_next,
   input  logic [1:0]   cap_kind [2],
   input  logic [1:0]   cap_cp_long,
   input  logic [31:0]  cap_stamp [2],
@@ -31,6 +32,7 @@ module tfe_scheduler #(
   output logic         prefetch_request,
   output logic [5:0]   prefetch_user,
   input  logic         prefetch_done,
+  input  logic         prefetch_skip,
   input  logic [255:0] prefetch_word,
   input  logic         prefetch_prompt_valid,
 
@@ -74,9 +76,13 @@ module tfe_scheduler #(
 
   // PRACH request
   // A pending request is attached to the next PRACH capture that becomes full, which frees the
-  // pending register for the next request.
+  // pending register for the next request. The full flag comes two cycles behind the capture's
+  // last sample, so a request whose last beat falls between the two already finds the pending
+  // one taken.
+  logic        pending;
   logic        attach;
   logic        attach_buf;
+  logic        prach_taking;
   logic [1:0]  attached;
   logic [5:0]  pending_user;
   logic [6:0]  pending_passes;
@@ -89,17 +95,21 @@ module tfe_scheduler #(
   logic [15:0] request_offset [2];
   logic [31:0] request_freq [2];
 
-  assign attach     = prach_pending
+  assign attach     = pending
                     & ((cap_full[0] & (cap_kind[0] == KIND_PRACH)) | (cap_full[1] & (cap_kind[1] == KIND_PRACH)));
   assign attach_buf = ~(cap_full[0] & (cap_kind[0] == KIND_PRACH));
 
+  assign prach_taking  = ((cap_full[0] | cap_full_next[0]) & (cap_kind[0] == KIND_PRACH))
+                       | ((cap_full[1] | cap_full_next[1]) & (cap_kind[1] == KIND_PRACH));
+  assign prach_pending = pending & ~prach_taking;
+
   always_ff @(posedge clk) begin
     if (rst) begin
-      prach_pending <= 1'b0;
+      pending <= 1'b0;
     end else if (prach_valid) begin
-      prach_pending <= 1'b1;
+      pending <= 1'b1;
     end else if (attach) begin
-      prach_pending <= 1'b0;
+      pending <= 1'b0;
     end
   end
 
@@ -305,7 +315,9 @@ module tfe_scheduler #(
           end
         end
         PREFETCH: begin
-          if (prefetch_done) begin
+          if (prefetch_done & prefetch_skip) begin
+            phase <= SCAN;
+          end else if (prefetch_done) begin
             phase <= OFFER;
             offer <= 1'b1;
           end
@@ -489,34 +501,46 @@ module tfe_scheduler #(
 
   // Longest DMRS job
   // A job counts from its stream start to the next job's stream start, and the last job of a
-  // capture to the end of its window.
-  logic        job_timing;
-  logic [31:0] job_cycles;
+  // capture to the end of its window. Each buffer has its own timer, because the next capture's
+  // first stream can start before the last window on the other buffer has ended.
   logic        start_dmrs;
+  logic        start_buf;
+  logic [1:0]  job_timing;
+  logic [31:0] job_cycles [2];
+  logic [31:0] start_cycles;
+  logic [31:0] end_cycles;
+  logic [31:0] finished_job;
 
   assign start_dmrs = stream_start & stream_dmrs[stream_start_ptr];
+  assign start_buf  = stream_buffer[stream_start_ptr];
 
-  logic longest_job_load;
-  logic longest_job_enable;
-  logic longest_job_clk;
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      job_timing <= 1'b0;
-      job_cycles <= '0;
-    end else begin
-      job_cycles <= job_cycles + 32'd1;
-      if (start_dmrs) begin
-        job_timing <= 1'b1;
-        job_cycles <= 32'd1;
-      end else if (done_last) begin
-        job_timing <= 1'b0;
+  for (genvar b = 0; b < 2; b++) begin : g_job_timer
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        job_timing[b] <= 1'b0;
+        job_cycles[b] <= '0;
+      end else if (start_dmrs & (start_buf == 1'(b))) begin
+        job_timing[b] <= 1'b1;
+        job_cycles[b] <= 32'd1;
+      end else begin
+        if (job_timing[b]) begin
+          job_cycles[b] <= job_cycles[b] + 32'd1;
+        end
+        if (done_last & (done_buf == 1'(b))) begin
+          job_timing[b] <= 1'b0;
+        end
       end
     end
   end
 
-  assign longest_job_load   = (start_dmrs | done_last) & job_timing & (job_cycles > longest_job);
-  assign longest_job_enable = rst | longest_job_load;
+  assign start_cycles = (start_dmrs & job_timing[start_buf]) ? job_cycles[start_buf] : 32'd0;
+  assign end_cycles   = (done_last & job_timing[done_buf]) ? job_cycles[done_buf] : 32'd0;
+  assign finished_job = (end_cycles > start_cycles) ? end_cycles : start_cycles;
+
+  logic longest_job_enable;
+  logic longest_job_clk;
+
+  assign longest_job_enable = rst | (finished_job > longest_job);
 
   tfe_clock_gate u_longest_job_clock_gate (
     .clk         (clk),
@@ -530,7 +554,7 @@ module tfe_scheduler #(
     if (rst) begin
       longest_job <= '0;
     end else begin
-      longest_job <= job_cycles;
+      longest_job <= finished_job;
     end
   end
 

@@ -2,7 +2,8 @@
 // One port serves configuration (user writes and reads for replies), job write-backs and
 // prefetches, in that order of priority. A user's word is in flight from its prefetch to its
 // write-back; a user write or seed to such a user goes into the user's hold entry and replaces the
-// write-back. Every reply passes the same two-stage pipeline, so replies leave in packet order.
+// write-back. A prefetch takes the user's active flag with the word, and a user found inactive there
+// gets no job. Every reply passes the same two-stage pipeline, so replies leave in packet order.
 module tfe_state #(
   parameter int SLOTS = 4,
   parameter int LANES = 6
@@ -30,6 +31,7 @@ module tfe_state #(
   input  logic         prefetch_request,
   input  logic [5:0]   prefetch_user,
   output logic         prefetch_done,
+  output logic         prefetch_skip,
   output logic [255:0] prefetch_word,
   output logic         prefetch_prompt_valid,
 
@@ -54,7 +56,7 @@ module tfe_state #(
   // The base revision names the release whose base layers the build uses. The metal revision comes
   // from four gates whose tie pins a metal-only change moves (tfe_metal_revision).
   localparam logic [3:0] ID_FORMAT      = 4'd1;
-  localparam logic [7:0] BASE_REVISION  = 8'h22;
+  localparam logic [7:0] BASE_REVISION  = 8'h23;
   localparam logic [3:0] METAL_REVISION = 4'd0;
 
   logic [3:0]  metal_revision;
@@ -111,6 +113,8 @@ module tfe_state #(
   logic wb_seed_hold;
   logic wb_write;
   logic prefetch_read;
+  logic prefetch_active;
+  logic prefetch_take;
 
   assign cfg_read      = cfg_valid & (cfg_cmd == CMD_READ) & (cfg_status == 2'd0) & (cfg_target[3:2] == 2'd0);
   assign cfg_write_now = cfg_write & (cfg_hit == '0);
@@ -123,6 +127,11 @@ module tfe_state #(
 
   assign prefetch_read = ~cfg_valid & ~pending_wb & pending_prefetch & ~slot_valid[slot_tail]
                        & (prefetch_hit == '0);
+
+  // No user write can change the flags in the cycle of a prefetch read, so the flag and the word
+  // are taken at one point.
+  assign prefetch_active = user_active[pending_prefetch_user];
+  assign prefetch_take   = prefetch_read & prefetch_active;
 
   // State SRAM
   logic         sram_ce;
@@ -209,7 +218,7 @@ module tfe_state #(
       slot_head  <= '0;
       slot_tail  <= '0;
     end else begin
-      if (prefetch_read) begin
+      if (prefetch_take) begin
         slot_valid[slot_tail] <= 1'b1;
         slot_held[slot_tail]  <= 1'b0;
         slot_tail             <= slot_tail + 1'b1;
@@ -227,7 +236,7 @@ module tfe_state #(
   end
 
   always_ff @(posedge clk) begin
-    if (prefetch_read) begin
+    if (prefetch_take) begin
       slot_user[slot_tail] <= pending_prefetch_user;
     end
   end
@@ -331,6 +340,7 @@ module tfe_state #(
   always_ff @(posedge clk) begin
     if (prefetch_read) begin
       prefetch_prompt_valid <= prompt_valid[pending_prefetch_user];
+      prefetch_skip         <= ~prefetch_active;
     end
   end
 
