@@ -110,7 +110,8 @@ own timing sessions on those layouts, and its findings are Y1 to Y8.
      - A PRACH job of two passes counts as a job of over 560 cycles.
      - medium
      - ``user_cycles`` counts DMRS jobs only. ``symbol_cycles`` spans DMRS and
-       PRACH captures.
+       PRACH captures, and its limit holds for a capture with no PRACH job
+       ahead of it.
      - bench run ``workload`` prints both figures
    * - S1
      - The prompt-valid flag is never cleared after use, so a second DMRS in

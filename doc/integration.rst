@@ -54,7 +54,7 @@ The changes that matter to the cluster are these:
   when the result FIFO pops. The pop comes from ``m_axis_tready`` through
   two gates, as the update port's gate takes ``upd_ready``. The register's
   load condition also stays on its data, so ``m_axis_tdata`` keeps its last
-  word while the port is idle and through reset, as before (TFE interface,
+  word while the port is idle outside reset, as before (TFE interface,
   section Reset). ``m_axis_tuser`` and ``m_axis_tlast`` stay on the
   free-running clock.
 * The scan chains hold the same 11,670 and 12,074 flops. With fewer cells
@@ -201,7 +201,8 @@ moved to a new outline of 218.592 by 149.04 um (32,579 um2, against release
 1.3's 34,398 um2) with 10 supply pins per net where release 1.3 had 11, so a
 release 2.0 block does not fit a release 1.x instance slot, and every view
 was new. ``upd_data[63:56]`` became constant zero outputs without timing
-arcs, and ``upd_data`` holds its last word while ``upd_valid`` is low. Target
+arcs, and ``upd_data`` holds its last word while ``upd_valid`` is low
+outside reset. Target
 8 reads ``64'h0000_0000_1000_2006`` and ``64'h0000_0000_1000_2008``. The
 block's own power fell from 7.86 to 7.74 mW at LANES 6 and from 8.41 to
 8.35 mW at LANES 8.
@@ -481,7 +482,7 @@ clock edge after it is sampled low, every valid, ``s_axis_tready``,
 that was waiting on an egress port is withdrawn. ``s_axis_tready`` rises at
 most three cycles after the reset ends, and a beat offered in that cycle is
 taken. The data outputs are not reset. ``upd_data`` holds its last word
-while ``upd_valid`` is low, so after power-on it stays unknown until the
+while ``upd_valid`` is low outside reset, so after power-on it stays unknown until the
 first update, as ``m_axis_tdata`` does until the first beat. ``make
 reset-sim`` ran the routed netlists from an unknown start and from three
 random starts at both lane counts. No control output was unknown or away

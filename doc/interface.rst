@@ -126,7 +126,8 @@ Command  Name             Beats  Words after the header
 
 A packet whose length differs from the table, or whose command is not listed,
 is discarded and answered with status 2. A replica write that ends early has
-already written the whole 128-bit words that it delivered. Marker bits
+already written the whole 128-bit words that it delivered. One longer than 65
+beats writes its first 64 data words and nothing more. Marker bits
 ``s_axis_tuser[3:1]`` on a packet beat are ignored. A header beat that arrives while a
 packet is still open (no ``s_axis_tlast`` yet) is taken as a word of that
 packet, so a lost ``s_axis_tlast`` costs exactly the packets up to the next
@@ -147,7 +148,8 @@ give the delay in 1/64 sample (signed), word 2 gives the NCO frequency word
 (signed, 2^-32 cycle per sample, so 1 Hz is about 279.62). The user's state
 word is written with this delay and frequency, NCO phase 0 at the current
 sample counter (the number of sample beats accepted before the packet's last
-beat), both loop integrators at 0 and the prompt-valid flag clear. Every job
+beat), both loop integrators at 0, every other bit zero and the prompt-valid
+flag clear. Every job
 of the user whose prefetch starts after the last beat sees the new state
 (see `Requests that meet`_).
 
@@ -206,9 +208,14 @@ Reply bits     Meaning
 [63:16]        zero
 =============  ==============================================
 
+Replies and records leave in the order in which they are written: a reply
+once its packet's last beat is taken, a record when its job ends. Records of
+jobs that end while a packet is open therefore leave before its reply.
+
 Space for the reply is reserved in the result FIFO when the header beat
 arrives. If there is none (the L1 controller has held ``m_axis_tready`` low
-for long enough to fill it), the packet is discarded unexecuted and the
+for long enough to fill it, or sends reads faster than the port sends their
+two-word replies), the packet is discarded unexecuted and the
 lost-reply count in status word 5 is incremented. The ingress is never
 stalled for this.
 
@@ -304,8 +311,14 @@ Back-pressure
 -------------
 
 Each egress port has its own FIFO: 8 words for updates and 16 for records
-and replies. A job starts only when both FIFOs have room for what it will
-write, so back-pressure delays jobs and never drops an update or a record.
+and replies, each with its port register besides (9 and 17 words in all). A
+word counts as free for a reservation from the second cycle after the edge
+at which the port register takes it from the FIFO, so a header beat that
+transfers at that edge does not yet see its room, and one that transfers at
+the next edge does. A job starts only when both FIFOs have room for what it
+will write (a job that writes an update and a record waits for one free
+update word and three free result words), so back-pressure delays jobs and
+never drops an update or a record.
 Held for long, it makes the jobs of a capture miss their deadline, and the
 next capture that finds both buffers busy is dropped and counted in status
 word 5. Back-pressure on one port never stalls the other port while the
@@ -320,8 +333,8 @@ the third clock edge after it is sampled low until at most three cycles after
 it rises, ``s_axis_tready``, ``upd_valid`` and ``m_axis_tvalid`` are low, and
 every clock gate is held open. Before that third edge a beat can still
 transfer. Reset clears every user's active and prompt-valid flag, both FIFOs,
-the captures in progress and waiting, a pending PRACH request, the status
-counters and the sample counter, and sets the default gains. It does not
+the captures in progress and waiting, a pending PRACH request, the counters
+of targets 5 and 6 and the sample counter, and sets the default gains. It does not
 clear the SRAMs: replicas and state words keep their contents but are not
 used until a user write activates the user again. A beat offered in the first
 cycle that ``s_axis_tready`` is high is accepted normally.
@@ -341,14 +354,19 @@ Output              In reset                    After reset, until the first bea
 ``m_axis_tuser``    0                           0
 ``upd_data``        a stale FIFO word,          unchanged
                     unknown after power-on
-``m_axis_tdata``    the last beat's word,       unchanged
-                    unknown after power-on
+``m_axis_tdata``    the last word loaded from   unchanged
+                    the FIFO (the next one,
+                    when a beat transfers at
+                    the edge where the port is
+                    withdrawn), unknown after
+                    power-on
 ``scan_out``        last flop of each chain     follows that flop
 ==================  ==========================  ==========================================
 
 Both egress ports load their registers only with a word that the FIFO
 holds, so ``m_axis_tdata``, ``m_axis_tuser``, ``m_axis_tlast`` and
-``upd_data`` keep the last beat's values while the port is idle. Up to
+``upd_data`` keep the last beat's values while the port is idle outside
+reset. Up to
 release 1.3 the update port reloaded ``upd_data`` from its FIFO in every
 cycle in which ``upd_valid`` was low, so ``upd_data`` could change while the
 port was idle. Bits 63 to 56 of ``upd_data`` are always zero.
@@ -357,8 +375,10 @@ Requests that meet
 ------------------
 
 **State write or PRACH seed to a user in flight.** A user's state word is in
-flight from its prefetch (during the previous job) to its write-back after the
-discriminator, up to about 1,600 cycles. tfe_state keeps one hold entry for
+flight from its prefetch (while the job two places before it streams) to its
+write-back after the discriminator, up to about 2,200 cycles without
+back-pressure (two jobs ahead of it and its own, up to 560 cycles each, and
+the discriminator's 500). tfe_state keeps one hold entry for
 each of the four places where a job can be (prefetched in the scheduler, in
 the grid and start-phase setup, streaming, in the discriminator). A
 user write or seed to a user in flight goes into that user's hold entry and
@@ -366,6 +386,8 @@ replaces the job's write-back, so the job itself runs on the old state, its
 update and record are sent as computed, and the next job sees the written
 state. A second write to the same held user replaces the first (the later
 one wins). A user write or seed to a user not in flight is written at once.
+A seed is written at its write-back, after the PRACH job, so it replaces a
+user write to its user that comes before then.
 
 **Loop gains changed mid-symbol.** A capture takes the gains in force when its
 last sample arrives. A gains packet that ends later applies from the next
@@ -379,7 +401,10 @@ word as it stands in the SRAM when the read is served.
 
 **Capture while both buffers are busy.** The capture is dropped and counted.
 When the dropped capture is a first DMRS, every user's prompt-valid flag is
-cleared, so no later second DMRS compares against a stale prompt.
+cleared, so no later second DMRS compares against a stale prompt. A
+first-DMRS capture still queued at the drop sets its users' flags again, and
+the next second DMRS then measures against that prompt over the time between
+the two captures.
 
 **Second DMRS without a valid first prompt.** The frequency loop holds and the
 record says so. The timing loop updates as usual. This covers a PRACH seed or

@@ -51,8 +51,11 @@ one, so 64 jobs leave 8,000 cycles of margin (3,616 at 1105.92 MHz), more than o
 discriminator and write-back. The deadline of a buffer is the first write of
 the capture that reuses it.
 
-The user's state word is read one job ahead (the prefetch), and the start
-phase multiply and the grid are computed while the previous user streams.
+The user's state word is read two jobs ahead (the prefetch), while the job
+two places before it streams, and the start phase multiply and the grid are
+computed while the previous user streams. The first job of a capture is
+prefetched once the capture is full, or, behind another capture, once that
+capture's last job has started.
 At the user boundary each lane reloads its accumulator with the first product
 of the new user and hands the finished sum to the discriminator in the same
 cycle, so the lanes never idle between users of one capture.
@@ -67,7 +70,9 @@ job, to the end of its switch). ``symbol_cycles`` is the longest time from a
 capture becoming full to the write-back of its last job, over DMRS and PRACH
 captures. Both are kept in counters that the read command returns (target 6),
 and are held to 560 and 39,456. The second is the symbol at 1105.92 MHz, so
-the same target holds at both clock grades.
+the same target holds at both clock grades. A capture that becomes full while
+a PRACH job runs waits for that job, up to 36,000 cycles, so 39,456 holds for
+a capture with no PRACH job ahead of it.
 
 Captures
 --------
@@ -85,9 +90,13 @@ prompt-valid flag.
 Sample ``i`` of a capture (counted from its first sample) is stored in word
 ``i / 4``, bits ``[32(i mod 4)+31 : 32(i mod 4)]``, with I in the low half.
 Full captures are queued in the order in which they became full, at most two.
+Two that become full on the same sample are queued in either order.
 A DMRS capture gets one job per user whose active flag is set at the job's
-prefetch. A PRACH capture gets the pending PRACH request's job, or none, in
-which case it is freed at once.
+prefetch. A PRACH capture gets the pending PRACH request's job, or none. A
+capture with no job (a PRACH capture without a request, a DMRS capture with no
+active user) is freed when the scheduler takes it from the queue. With the
+scheduler idle, a marker 7 cycles or more after its last sample finds the
+buffer free (5 for a PRACH capture).
 
 Arithmetic
 ----------
@@ -309,8 +318,9 @@ captured.
 - A PRACH job takes the best hypothesis ``h*`` over all passes (the first
   one found on a tie, passes and lanes in ascending order), and seeds the user
   with ``D = sat16(16 h* + offset)``, the request's frequency, phase 0 at the
-  PRACH capture's stamp and both integrators at 0. It sets the active flag,
-  clears the prompt-valid flag and writes one update and one PRACH record.
+  PRACH capture's stamp and both integrators at 0, and every other bit zero.
+  It sets the active flag, clears the prompt-valid flag and writes one update
+  and one PRACH record.
 
 Floorplan
 ---------
@@ -860,6 +870,9 @@ Figure             Limit       LANES 6     LANES 8
 ``symbol_cycles``  39,456      33,540      33,582
 =================  ==========  ==========  ==========
 
+The limit on ``symbol_cycles`` holds for a capture with no PRACH job ahead of
+it (section Schedule).
+
 The figures come from ``signoff run signoff/tfe.toml --only
 lock,design,bench`` on the RTL, testbench and cases of commit af58992, with
 ``-D lanes=8`` for the derivative (run tfe-lanes8). All twelve runs pass at
@@ -939,7 +952,7 @@ so that no flop loads a constant and no adder adds a zero product, and
 changes nothing else in the function. At the ports the build
 identification word changes, ``upd_data[63:56]``, which were always zero,
 are now wired to zero, and ``upd_data`` holds its last word while
-``upd_valid`` is low (section Tighter enables).
+``upd_valid`` is low outside reset (section Tighter enables).
 
 ========================================  ==========  ==============================
 Field                                     Flops out   Now
@@ -992,7 +1005,7 @@ and ``beat_user``,                 ``s_axis_tready``)
 The replica's delay line ``rep_data`` (16 flops) and the result FIFO's count
 (5 flops) stay as they were, since their enables would need more logic than
 the flops save. The update port now holds its last word while
-``upd_valid`` is low, where release 1.3 reloaded a stale FIFO word in
+``upd_valid`` is low outside reset, where release 1.3 reloaded a stale FIFO word in
 every such cycle (TFE interface, section Reset). The block has 86 clock
 gates.
 
@@ -1430,8 +1443,9 @@ and the banks' own logic changes too. The deepest enable arrives at about
 505 ps, inside the 587 ps of a bank gate's enable (section Enable timing).
 The result port's gate takes ``m_axis_tready`` as the update port's gate
 takes ``upd_ready``, through two gates. Its load condition stays on the
-data as well, so that ``m_axis_tdata`` keeps its last word through reset
-as the TFE interface says, while the reset term stays off the ready path.
+data as well, so that ``m_axis_tdata`` keeps its last word while the port
+is idle outside reset, as the TFE interface says, while the reset term stays
+off the ready path.
 The counters keep their saturation on the data, the peak and best banks
 their compares, and the divider's start tests the two powers for zero
 rather than their sum, which is the same because both are unsigned and
