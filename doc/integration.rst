@@ -476,12 +476,14 @@ pointer), and in both runs hold in the shift mode equals the func mode's.
 
 ``rst_core_n`` is synchronous and active low. It must be held low for at
 least 4 cycles of ``clk_core`` (TFE interface, section Reset), and it is
-timed like any other input, with 360 ps outside the block. From the third
-clock edge after it is sampled low, every valid, ``s_axis_tready``,
-``m_axis_tlast`` and ``m_axis_tuser`` are 0, also after power-on, and a beat
-that was waiting on an egress port is withdrawn. ``s_axis_tready`` rises at
-most three cycles after the reset ends, and a beat offered in that cycle is
-taken. The data outputs are not reset. ``upd_data`` holds its last word
+timed like any other input, with 360 ps outside the block. Counting from the
+edge E0 that samples it low, ``s_axis_tready`` falls at E0 + 1, so the last
+ingress beat can transfer there. At E0 + 2 the units take the reset, every
+valid, ``m_axis_tlast`` and ``m_axis_tuser`` are 0 from there on, also after
+power-on, and a beat that was waiting on an egress port is withdrawn (it can
+still transfer at E0 + 2). ``s_axis_tready`` rises at R0 + 2, two edges after
+the edge R0 that samples ``rst_core_n`` high, and a beat offered in that
+cycle is taken at R0 + 3. The data outputs are not reset. ``upd_data`` holds its last word
 while ``upd_valid`` is low outside reset, so after power-on it stays unknown until the
 first update, as ``m_axis_tdata`` does until the first beat. ``make
 reset-sim`` ran the routed netlists from an unknown start and from three

@@ -96,8 +96,9 @@ beat from reset (the first sample after reset has index 0), and a capture is
 stamped with the index of its first sample.
 
 The ingress never stalls a sample or a packet word for its own reasons.
-``s_axis_tready`` is low only during reset and for at most three cycles after
-``rst_core_n`` rises, so the channelizer needs no buffer of its own for
+``s_axis_tready`` is low only around a reset, from the edge after the one
+that samples ``rst_core_n`` low until two edges after the one that samples it
+high (section Reset), so the channelizer needs no buffer of its own for
 configuration traffic.
 
 Configuration packets
@@ -168,7 +169,10 @@ pending, when ``NP`` is 0 or over 64, or when a pass would read outside the
 capture (``W0 / 4`` below 1, or ``(W0 + LANES * (NP - 1)) / 4`` above 507,
 both rounded down). An accepted request is pending until the next PRACH capture
 that becomes full after its last beat takes it, and a new request can be
-accepted from then on, while the first job still runs. The job correlates the capture against the
+accepted from then on, while the first job still runs. The order is that of
+the beats: the capture takes a request whose last beat comes before its last
+sample, and a request whose last beat comes after that sample is no longer
+rejected for the one taken. The job correlates the capture against the
 replica stored for the named user, so the controller loads the preamble's
 reference into that user's replica first.
 
@@ -328,26 +332,37 @@ Reset
 -----
 
 ``rst_core_n`` is sampled by a register at the port and reaches the units
-through one more register. It must be held low for at least 4 cycles. From
-the third clock edge after it is sampled low until at most three cycles after
-it rises, ``s_axis_tready``, ``upd_valid`` and ``m_axis_tvalid`` are low, and
-every clock gate is held open. Before that third edge a beat can still
-transfer. Reset clears every user's active and prompt-valid flag, both FIFOs,
+through one more register. It must be held low for at least 4 cycles. Call E0
+the clock edge that samples it low and R0 the edge that samples it high
+again.
+
+===========  ==============================================================
+Edge         What happens
+===========  ==============================================================
+E0 + 1       ``s_axis_tready`` falls. An ingress beat can still transfer at
+             this edge, and none after it.
+E0 + 2       The units take the reset. ``upd_valid`` and ``m_axis_tvalid``
+             fall, and an egress beat can still transfer at this edge. Every
+             clock gate is held open from here.
+R0 + 2       The units leave the reset and ``s_axis_tready`` rises, so the
+             first ingress beat transfers at R0 + 3 at the earliest.
+===========  ==============================================================
+
+Reset clears every user's active and prompt-valid flag, both FIFOs,
 the captures in progress and waiting, a pending PRACH request, the counters
 of targets 5 and 6 and the sample counter, and sets the default gains. It does not
 clear the SRAMs: replicas and state words keep their contents but are not
 used until a user write activates the user again. A beat offered in the first
 cycle that ``s_axis_tready`` is high is accepted normally.
 
-Every control output has a known value from the third clock edge after
-``rst_core_n`` is sampled low, also after power-on, when the flops start
-unknown. The data outputs are not reset and carry meaning only with their
+Every control output has a known value from E0 + 2, also after power-on,
+when the flops start unknown. The data outputs are not reset and carry meaning only with their
 valid.
 
 ==================  ==========================  ==========================================
 Output              In reset                    After reset, until the first beat
 ==================  ==========================  ==========================================
-``s_axis_tready``   0                           1 from at most three cycles after the rise
+``s_axis_tready``   0                           1 from R0 + 2
 ``upd_valid``       0                           0
 ``m_axis_tvalid``   0                           0
 ``m_axis_tlast``    0                           0

@@ -92,7 +92,10 @@ Sample ``i`` of a capture (counted from its first sample) is stored in word
 Full captures are queued in the order in which they became full, at most two.
 Two that become full on the same sample are queued in either order.
 A DMRS capture gets one job per user whose active flag is set at the job's
-prefetch. A PRACH capture gets the pending PRACH request's job, or none. A
+prefetch. The prefetch reads the flag with the state word in one cycle, in
+which no user write can change either, so a write that clears the flag before
+it leaves the user without a job, and one after it goes to the user's hold
+entry. A PRACH capture gets the pending PRACH request's job, or none. A
 capture with no job (a PRACH capture without a request, a DMRS capture with no
 active user) is freed when the scheduler takes it from the queue. With the
 scheduler idle, a marker 7 cycles or more after its last sample finds the
