@@ -495,6 +495,7 @@ module tfe_tb;
   bit upd_take = 1'b0;
   bit m_take = 1'b0;
   int seen_since_release = 0;
+  int seen_low_cycles = 0;
   logic [63:0] seen_upd_data = '0;
   logic [65:0] seen_m_beat = '0;
   logic [63:0] before_upd_data = '0;
@@ -543,7 +544,7 @@ module tfe_tb;
     end
 
     if (reset_acted && loaded && !finished) begin
-      faults[TREADY_IN_RESET] = reset_low_cycles >= 4 && s_axis_tready;
+      faults[TREADY_IN_RESET] = reset_low_cycles >= 3 && s_axis_tready;
       faults[UPD_VALID_IN_RESET] = (reset_low_cycles >= 4 || awaiting_ready) && upd_valid;
       faults[M_VALID_IN_RESET] = (reset_low_cycles >= 4 || awaiting_ready) && m_axis_tvalid;
       faults[TREADY_LATE] = reset_low_cycles == 0 && cycles_since_release > 3 && !s_axis_tready;
@@ -569,6 +570,7 @@ module tfe_tb;
 
     if (reset_edge || faults != 0 || upd_take || m_take) begin
       seen_since_release = cycles_since_release;
+      seen_low_cycles = reset_low_cycles;
       seen_upd_data = upd_data;
       seen_m_beat = {m_axis_tlast, m_axis_tuser, m_axis_tdata};
       before_upd_data = last_upd_data;
@@ -612,7 +614,8 @@ module tfe_tb;
 
   task automatic report_faults();
     if (faults[TREADY_IN_RESET])
-      report_error("s_axis_tready high while rst_core_n has been low for 4 cycles");
+      report_error($sformatf("s_axis_tready high at edge %0d of a reset, where the units are already in reset",
+                             seen_low_cycles));
     if (faults[UPD_VALID_IN_RESET])
       report_error("upd_valid high during reset or before s_axis_tready has risen after it");
     if (faults[M_VALID_IN_RESET])
