@@ -107,3 +107,20 @@ BENCH_MODELS := $(abspath build/tb/models/fakeram_256x128.v) tb/models/fakeram7_
 bench:
 	rm -f build/tb/files.f
 	$(MAKE) --no-print-directory -f tb/Makefile verilator MODELS="$(BENCH_MODELS)"
+
+# Directed tests of single rules at both lane counts, each in a build of its own. They drive the
+# block from the bench and read no case. The lane count comes from a define ahead of the RTL.
+.PHONY: directed-bench
+DIRECTED_RUNS := test=write_prefetch test=prach_request test=longest_job test=reset_ingress
+DIRECTED_BUILD := $(abspath build/tb/directed)
+
+directed-bench: build/tb/models/fakeram_256x128.v
+	@failed=0; for lanes in 6 8; do \
+		dir=$(DIRECTED_BUILD)/lanes$$lanes; \
+		mkdir -p $$dir; \
+		echo '`define TFE_LANES '$$lanes > $$dir/lanes.sv; \
+		rm -f $$dir/files.f; \
+		echo "LANES $$lanes"; \
+		$(MAKE) --no-print-directory -f tb/Makefile verilator BUILD=$$dir RUNS="$(DIRECTED_RUNS)" \
+			MODELS="$$dir/lanes.sv $(BENCH_MODELS)" || failed=1; \
+	done; exit $$failed
