@@ -46,6 +46,7 @@ step "adder proofs fail on a broken adder" make adder-proof-fails
 # RTL, testbench and mutants
 step "sign-off lock, design, bench, coverage, mutants" \
     signoff_step build/signoff/ci_function --only lock,design,bench,coverage,mutants
+step "directed tests at both lane counts" make directed-bench
 
 # layout through global placement
 step "flow through global placement with its checks" make ci-flow THREADS="$threads"
