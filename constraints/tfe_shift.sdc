@@ -5,10 +5,6 @@ create_clock -name clk_core -period 10000 [get_ports clk_core]
 set_clock_uncertainty -setup 27 [get_clocks clk_core]
 set_clock_uncertainty -hold 8 [get_clocks clk_core]
 
-# Scan enable is held high while the chains shift, which also opens every
-# clock gate through its test enable.
-set_case_analysis 1 [get_ports scan_en]
-
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
@@ -27,6 +23,10 @@ source /opt/signoff/sdc.tcl
 set outside [at_mean_arrival clk_core]
 
 # Every port
+# scan_en is not held in this mode, so its paths to the SE pin of every scan
+# flop and to the test enable of every clock gate are timed with these
+# budgets, and so is the change between shift and capture. The functional
+# paths are timed here too, at 10 ns.
 set_input_delay {*}$outside -max 4000 [all_inputs -no_clocks]
 set_input_delay {*}$outside -min 0 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 4000 [all_outputs]
