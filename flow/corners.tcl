@@ -45,12 +45,13 @@ proc read_modes_after_tree {} {
 # clock gates (the ingress beat register, the chains' first flops), whose
 # clocks share only the trunk with the reference pin of the port delays, so
 # the extractions' difference on the tree does not cancel as it does between
-# two registers. Sign-off read the beat register's port hold 10 ps below this
-# extraction at 813.8 ps. The ready ports and the reset reach free-running
-# registers through logic, and release 2.1 held them at 27 ps or more at FF
-# in sign-off, so they take no margin.
+# two registers. scan_en reaches gated flops and the gates' own clock pins
+# alike, and takes the margin in the shift mode. Sign-off read the beat
+# register's port hold 10 ps below this extraction at 813.8 ps. The ready
+# ports and the reset reach free-running registers through logic, and release
+# 2.1 held them at 27 ps or more at FF in sign-off, so they take no margin.
 set port_hold_margin 10
-set early_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid scan_in[*]}
+set early_ports {s_axis_tdata[*] s_axis_tuser[*] s_axis_tlast s_axis_tvalid scan_in[*] scan_en}
 proc early_inputs {} {
     set inputs [get_ports $::early_ports]
     foreach mode {func shift} {
@@ -68,6 +69,8 @@ proc report_fast {stage} {
         puts $report [format "%-9s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" \
             $scene $wns $tns $whs $ths]
     }
+    puts $report [format "%-9s scan_en setup %s ps  hold %s ps" ff_shift \
+        [port_slack scan_en ff_shift max] [port_slack scan_en ff_shift min]]
     close $report
     foreach scene {ff_func ff_shift} {
         report_checks -scenes $scene -path_delay min -group_path_count 10 -fields {slew cap fanout} \

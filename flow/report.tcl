@@ -16,6 +16,15 @@ proc scene_slack {scene delay} {
     return [list $worst $total]
 }
 
+# Worst slack of the paths from one input port in one scene, or "none"
+proc port_slack {port scene delay} {
+    with_output_to_variable text {
+        report_checks -scenes $scene -path_delay $delay -from [get_ports $port] -format end
+    }
+    if {[regexp {\s(-?[0-9.]+) \((VIOLATED|MET)\)} $text -> slack]} { return $slack }
+    return none
+}
+
 proc report_stage {stage} {
     set block [ord::get_db_block]
     set report [open $::work/$stage.rpt w]
@@ -27,6 +36,8 @@ proc report_stage {stage} {
         puts $report [format "%-9s setup WNS %8.1f ps  TNS %10.1f ps  hold WNS %8.1f ps  TNS %10.1f ps" \
             $scene $wns $tns $whs $ths]
     }
+    puts $report [format "%-9s scan_en setup %s ps  hold %s ps" ss_shift \
+        [port_slack scan_en ss_shift max] [port_slack scan_en ss_shift min]]
 
     # Area and cells
     set core [$block getCoreArea]

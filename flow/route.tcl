@@ -34,22 +34,12 @@ set hold_margin 11
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
 
-# Scan enable slews
-# Both modes hold scan_en constant, which hides its tree's slews from the
-# repair, and a hold buffer left on the tree broke the slew limit at the
-# scan enable pins. The case analysis is lifted for one more repair_design.
-foreach mode {func shift} {
-    set_mode $mode
-    unset_case_analysis [get_ports scan_en]
-}
-set_mode func
+# Slews after the hold repair
+# A hold buffer left on the scan enable tree once broke the slew limit at the
+# scan enable pins. The shift mode times scan_en, so this repair sees that
+# tree's slews as it sees every other net's.
 repair_design
 report_check_types -max_slew -max_capacitance -violators
-set_mode func
-set_case_analysis 0 [get_ports scan_en]
-set_mode shift
-set_case_analysis 1 [get_ports scan_en]
-set_mode func
 
 detailed_placement
 global_route -end_incremental -congestion_report_file $work/route.congestion.rpt
