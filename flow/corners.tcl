@@ -45,8 +45,8 @@ proc read_modes_after_tree {} {
 # clock gates (the ingress beat register, the chains' first flops), whose
 # clocks share only the trunk with the reference pin of the port delays, so
 # the extractions' difference on the tree does not cancel as it does between
-# two registers. scan_en reaches gated flops and the gates' own clock pins
-# alike, and takes the margin in the shift mode. Sign-off read the beat
+# two registers. scan_en ends at gated flops and at the gates themselves, so
+# it takes the margin too, in the shift mode. Sign-off read the beat
 # register's port hold 10 ps below this extraction at 813.8 ps. The ready
 # ports and the reset reach free-running registers through logic, and release
 # 2.1 held them at 27 ps or more at FF in sign-off, so they take no margin.
