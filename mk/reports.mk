@@ -17,6 +17,8 @@ CLOSURE_THREADS ?= 2
 CLOSURE_MODES := func shift
 CLOSURE_CORNERS := SS TT FF
 CLOSURE_LOOP_MODES := func
+CLOSURE_SCAN_MODES := shift
+CLOSURE_SDC_DIR ?= constraints
 CLOSURE_RUNS := $(foreach mode,$(CLOSURE_MODES),$(foreach corner,$(CLOSURE_CORNERS),$(mode)-$(corner)))
 
 CLOSURE_LEFS := $(addprefix $(PLATFORM_DIR)/lef/,asap7_tech_1x_201209.lef asap7sc7p5t_28_L_1x_220121a.lef \
@@ -30,7 +32,7 @@ closure_mode = $(word 1,$(subst -, ,$*))
 closure_corner = $(word 2,$(subst -, ,$*))
 closure_spef = $(CLOSURE_SPEF_DIR)/$(closure_corner).spef
 closure_summary = python3 scripts/closure_summary.py --lanes $(LANES) --layout $(CLOSURE_DEF) \
-	--loop-modes "$(CLOSURE_LOOP_MODES)"
+	--loop-modes "$(CLOSURE_LOOP_MODES)" --scan-modes "$(CLOSURE_SCAN_MODES)"
 
 .PHONY: closure-paths closure-paths-fails
 
@@ -43,15 +45,16 @@ $(CLOSURE)/lib/%.lib: $(PLATFORM_DIR)/lib/NLDM/%.lib
 # A session runs again when the content of its inputs changes. A missing
 # layout or SPEF is left to the script, which stops on it.
 $(CLOSURE_OUT)/%/inputs.stamp: scripts/closure_paths.tcl $$(wildcard $$(CLOSURE_DEF) $$(closure_spef)) \
-		constraints/tfe_$$(closure_mode).sdc $$(call closure_libs,$$(closure_corner)) FORCE
+		$(CLOSURE_SDC_DIR)/tfe_$$(closure_mode).sdc $$(call closure_libs,$$(closure_corner)) FORCE
 	$(call stamp,$(CLOSURE_DEF) $(closure_spef) $(CLOSURE_NCO_STEM) $(CLOSURE_LANE_STEM) $(LANES))
 
 $(CLOSURE_OUT)/%/paths.rpt: $(CLOSURE_OUT)/%/inputs.stamp
 	@echo "timing $* of $(CLOSURE_DEF) with $(closure_spef) into $(@D)"
 	@CLOSURE_MODE=$(closure_mode) CLOSURE_CORNER=$(closure_corner) CLOSURE_OUT=$(@D) CLOSURE_DEF=$(CLOSURE_DEF) \
-	CLOSURE_SPEF=$(closure_spef) CLOSURE_SDC=constraints/tfe_$(closure_mode).sdc CLOSURE_LEFS="$(CLOSURE_LEFS)" \
+	CLOSURE_SPEF=$(closure_spef) CLOSURE_SDC=$(CLOSURE_SDC_DIR)/tfe_$(closure_mode).sdc CLOSURE_LEFS="$(CLOSURE_LEFS)" \
 	CLOSURE_LIBS="$(call closure_libs,$(closure_corner))" CLOSURE_LANES=$(LANES) \
 	CLOSURE_LOOPS=$(if $(filter $(closure_mode),$(CLOSURE_LOOP_MODES)),1,0) \
+	CLOSURE_SCAN_ENABLE=$(if $(filter $(closure_mode),$(CLOSURE_SCAN_MODES)),1,0) \
 	CLOSURE_NCO_STEM='$(CLOSURE_NCO_STEM)' CLOSURE_LANE_STEM='$(CLOSURE_LANE_STEM)' \
 	openroad -no_init -no_splash -exit -threads $(CLOSURE_THREADS) scripts/closure_paths.tcl > $(@D)/session.log 2>&1 \
 		|| { grep -E '^Error' $(@D)/session.log | tail -3; exit 1; }
@@ -66,10 +69,11 @@ closure-paths: $(foreach run,$(CLOSURE_RUNS),$(CLOSURE_OUT)/$(run)/paths.rpt) sc
 		|| { cat $(CLOSURE_OUT)/clock_levels.txt; exit 1; }
 
 # The reports have to fail on a lane pattern that matches no register, on a
-# missing SPEF, on a path cut short, on a missing section, risk group or gate section, on a worst slack
-# 5 ps off sign-off's and on a sign-off report of another layout. The clock
-# cost has to fail on a path without its capture clock, and the clock levels
-# on a netlist without the clock port.
+# missing SPEF, on a path cut short, on a missing section, risk group, gate
+# section or scan enable group, on a shift mode that holds scan_en again, on
+# a worst slack 5 ps off sign-off's and on a sign-off report of another
+# layout. The clock cost has to fail on a path without its capture clock, and
+# the clock levels on a netlist without the clock port.
 CLOSURE_BROKEN := $(CLOSURE_OUT)/broken
 
 # $(call closure_fails,CASE,COMMAND,MESSAGE)
@@ -80,7 +84,7 @@ define closure_fails
 	@echo "closure paths fail $(1) as they should: $$(grep -m1 '$(3)' $(CLOSURE_BROKEN)/$(1).log)"
 endef
 
-closure-paths-fails: $(CLOSURE_OUT)/func-SS/paths.rpt
+closure-paths-fails: $(CLOSURE_OUT)/func-SS/paths.rpt $(CLOSURE_OUT)/shift-SS/paths.rpt
 	@mkdir -p $(CLOSURE_BROKEN)/cut/func-SS $(CLOSURE_BROKEN)/unsectioned/func-SS
 	$(call closure_fails,lane_stem,$(MAKE) --no-print-directory $(CLOSURE_BROKEN)/lane_stem/func-SS/paths.rpt \
 		CLOSURE_OUT=$(CLOSURE_BROKEN)/lane_stem CLOSURE_LANE_STEM=u_lane.total \
@@ -106,6 +110,16 @@ closure-paths-fails: $(CLOSURE_OUT)/func-SS/paths.rpt
 	sed '/^## gates count /d' $< > $(CLOSURE_BROKEN)/no_gates/func-SS/paths.rpt
 	$(call closure_fails,no_gates,$(closure_summary) --out $(CLOSURE_BROKEN)/no_gates.rst \
 		$(CLOSURE_BROKEN)/no_gates/func-SS,gates section missing)
+	@mkdir -p $(CLOSURE_BROKEN)/no_scan_enable/shift-SS
+	sed '/^## scan_en gates /d' $(CLOSURE_OUT)/shift-SS/paths.rpt > $(CLOSURE_BROKEN)/no_scan_enable/shift-SS/paths.rpt
+	$(call closure_fails,no_scan_enable,$(closure_summary) --out $(CLOSURE_BROKEN)/no_scan_enable.rst \
+		$(CLOSURE_BROKEN)/no_scan_enable/shift-SS,scan_en gates missing)
+	@mkdir -p $(CLOSURE_BROKEN)/held/constraints
+	{ cat constraints/tfe_shift.sdc; echo; echo 'set_case_analysis 1 [get_ports scan_en]'; } \
+		> $(CLOSURE_BROKEN)/held/constraints/tfe_shift.sdc
+	$(call closure_fails,held,$(MAKE) --no-print-directory $(CLOSURE_BROKEN)/held/shift-SS/paths.rpt \
+		CLOSURE_OUT=$(CLOSURE_BROKEN)/held CLOSURE_SDC_DIR=$(CLOSURE_BROKEN)/held/constraints \
+		&& $(closure_summary) --out $(CLOSURE_BROKEN)/held.rst $(CLOSURE_BROKEN)/held/shift-SS,scan_en reaches 0 of)
 	python3 -c 'import hashlib, json, sys; report = json.load(open(sys.argv[1])); \
 		report["figures"]["setup_slack_func_SS_ns"] += 0.005; layout = hashlib.sha256(open(sys.argv[3], "rb").read()).hexdigest(); \
 		report["inputs"] = {name: layout if name.endswith("final.def") else value for name, value in report["inputs"].items()}; \

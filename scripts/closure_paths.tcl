@@ -235,6 +235,41 @@ if {[catch {
         }
     }
 
+    # Scan enable
+    # scan_en to the SE pins of the scan flops and to the test enables of the
+    # clock gates, in a mode that leaves it free. Each group counts its pins
+    # and those that scan_en reaches, then gives its worst path of each side.
+    # The spare flops are on no chain and their SE is tied.
+    if {[input SCAN_ENABLE]} {
+        set port [get_ports scan_en]
+        set reached [dict create]
+        foreach pin [get_fanout -from $port -flat -endpoints_only] { dict set reached [get_full_name $pin] 1 }
+        set enable_pins [dict create flops {} gates {}]
+        foreach cell [get_cells *] {
+            set master [get_property $cell ref_name]
+            if {[string match spare_* [get_full_name $cell]]} {
+                continue
+            } elseif {[string match ICG* $master]} {
+                set group gates
+            } elseif {[string match SDF* $master]} {
+                set group flops
+            } else {
+                continue
+            }
+            dict lappend enable_pins $group {*}[get_pins -of_objects $cell -filter "lib_pin_name == SE"]
+        }
+        dict for {group pins} $enable_pins {
+            set count 0
+            foreach pin $pins { if {[dict exists $reached [get_full_name $pin]]} { incr count } }
+            section scan_en $group pins [llength $pins] reached $count
+            if {![llength $pins]} continue
+            foreach side {max min} {
+                section path scan_en $group $side worst
+                report_checks -path_delay $side -from $port -to $pins -format full -digits 4 >> $report
+            }
+        }
+    }
+
     section end
 } message]} {
     puts "Error: $message"

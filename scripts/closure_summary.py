@@ -28,6 +28,12 @@ RISKS = {
     "lane_codes": "replica mux to every lane",
 }
 
+# Paths from scan_en, as closure_paths.tcl groups its enable pins
+SCAN_GROUPS = {
+    "flops": "SE pins of the scan flops",
+    "gates": "test enables of the clock gates",
+}
+
 PIN_LINE = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+([v^])\s+(\S+)\s+\((\S+)\)\s*$")
 EDGE_LINE = re.compile(r"^\s*(-?\d+\.\d+)\s+(-?\d+\.\d+)\s+clock (\S+) \((rise|fall) edge\)\s*$")
 ARRIVAL_LINE = re.compile(r"^\s*(-?\d+\.\d+)\s+data arrival time\s*$")
@@ -138,7 +144,7 @@ def kind(path, nco, lane):
     return "other"
 
 
-def read_run(folder, loops_expected, lanes):
+def read_run(folder, loops_expected, lanes, scan_expected=False):
     report = folder / "paths.rpt"
     if not report.is_file():
         raise ReportError(f"{report}: missing")
@@ -269,6 +275,29 @@ def read_run(folder, loops_expected, lanes):
                 raise ReportError(f"{report}: {name} holds {len(paths)} paths, one expected")
             entry[side] = check_cycle(paths[0], side, run, f"{report}, {name}")
         run["gates"] = entry
+    run["scan"] = {}
+    if scan_expected:
+        for group in SCAN_GROUPS:
+            header = [name for name in found if name.startswith(f"scan_en {group} ")]
+            if not header:
+                raise ReportError(f"{report}: scan_en {group} missing")
+            counts = dict(zip(header[0].split()[2::2], map(int, header[0].split()[3::2])))
+            if not counts.get("pins"):
+                raise ReportError(f"{report}: scan_en {group} found no pin ({header[0]})")
+            if counts.get("reached") != counts["pins"]:
+                raise ReportError(f"{report}: scan_en reaches {counts.get('reached')} of {counts['pins']} {group} pins")
+            entry = {"pins": counts["pins"]}
+            for side in ("max", "min"):
+                name = f"path scan_en {group} {side} worst"
+                if name not in found:
+                    raise ReportError(f"{report}: section {name} missing")
+                paths = parse_paths(found[name], f"{report}, {name}")
+                if len(paths) != 1:
+                    raise ReportError(f"{report}: {name} holds {len(paths)} paths, one expected")
+                if paths[0]["start"] != "scan_en":
+                    raise ReportError(f"{report}: {name} starts at {paths[0]['start']}, not scan_en")
+                entry[side] = check_cycle(paths[0], side, run, f"{report}, {name}")
+            run["scan"][group] = entry
     return run
 
 
@@ -326,6 +355,7 @@ def main():
     parser.add_argument("--signoff", help="sign-off report.json to compare worst slacks with")
     parser.add_argument("--layout", required=True)
     parser.add_argument("--loop-modes", default="func")
+    parser.add_argument("--scan-modes", default="shift")
     parser.add_argument("--nco", default=r"^u_derotator\.phase\[")
     parser.add_argument("--lane", default=r"^g_lane\[\d+\]\.u_lane\.sum_[iq]\[")
     parser.add_argument("--out", required=True)
@@ -337,7 +367,8 @@ def main():
     for folder in args.runs:
         try:
             mode = Path(folder).name.split("-")[0]
-            runs.append(read_run(Path(folder), mode in args.loop_modes.replace(",", " ").split(), args.lanes))
+            runs.append(read_run(Path(folder), mode in args.loop_modes.replace(",", " ").split(), args.lanes,
+                                 mode in args.scan_modes.replace(",", " ").split()))
         except ReportError as error:
             failures.append(str(error))
     if failures:
@@ -460,6 +491,21 @@ def main():
                 for name in sorted(gates, key=lambda name: gates[name][0])[:WORST_COUNT * 2]]
         out += table(["Gate", "Enable setup", "Enable hold"], rows)
         out.append("Every enable path above is timed in the clock's own group over one full period.")
+        out.append("")
+
+    # Paths from scan_en
+    scan_runs = [run for run in runs if run["scan"]]
+    if scan_runs:
+        title = f"Scan enable ({scan_runs[0]['mode']}, ps)"
+        out += [title, "-" * len(title), ""]
+        rows = []
+        for group, label in SCAN_GROUPS.items():
+            for run in scan_runs:
+                entry = run["scan"][group]
+                rows.append([label, entry["pins"], run["corner"], f"{entry['max']['slack']:.1f}",
+                             f"{entry['min']['slack']:.1f}", entry["max"]["end_pin"], entry["min"]["end_pin"]])
+        out += table(["Pins", "Count", "Corner", "Setup", "Hold", "Worst setup at", "Worst hold at"], rows)
+        out.append("Every path above starts at scan_en and is timed in the clock's own group over one full period.")
         out.append("")
 
     # Worst path of each kind
