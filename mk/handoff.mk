@@ -59,18 +59,18 @@ $(HANDOFF)/tfe_%.lib: $$(HANDOFF)/tfe_$$(handoff_corner).spef $$(HANDOFF)/model/
 MODEL_TOLERANCE ?= 3
 MODEL_INPUTS := s_axis_tdata s_axis_tuser s_axis_tlast s_axis_tvalid rst_core_n upd_ready m_axis_tready scan_en scan_in
 MODEL_OUTPUTS := s_axis_tready upd_data upd_valid m_axis_tdata m_axis_tuser m_axis_tlast m_axis_tvalid scan_out
-# scan_en is held at 0 in the func mode and at 1 in the shift mode, so
-# neither view has an arc from it.
+# scan_en is held at 0 in the func mode, so neither func view has an arc
+# from it. The shift mode leaves it free, and both shift views time it.
 # The update word's reserved top byte is wired to zero, so its ports have no arc
 MODEL_CONSTANT := $(foreach bit,56 57 58 59 60 61 62 63,upd_data[$(bit)])
 MODEL_UNTIMED_func := scan_en
-MODEL_UNTIMED_shift := scan_en
+MODEL_UNTIMED_shift :=
 HANDOFF_PORTS := $(foreach view,flat model,$(foreach model,$(HANDOFF_MODELS),$(HANDOFF)/ports/$(view)_$(model).tsv))
 
 # The flat view reads the sequential cells with the clock gates' clock to
-# output made unconditional, as in the libraries that sign-off reads.
-# Otherwise the timer passes no clock through a gate whose test enable is
-# held at 1, and the shift mode leaves most chains untimed.
+# output made unconditional, as in the libraries that sign-off reads. With
+# the kit's own views the timer passes no clock through a gate whose enable
+# or test enable is held at 1.
 unconditional_clock_gates = sed '/^ *timing_type : combinational/{n;s/^\( *\)when : "(ENA) + (!ENA \* SE)";$$/\1/}' $< > $@
 HANDOFF_SEQ_LIBS := $(foreach corner,SS TT FF,$(foreach vt,LVT RVT SLVT,$(HANDOFF)/lib/asap7sc7p5t_SEQ_$(vt)_$(corner)_nldm_220123.lib))
 
@@ -118,11 +118,11 @@ handoff-check: handoff $(HANDOFF_PORTS)
 
 # The check has to fail on each broken copy, for the reason in its .expect
 # file and not for one that the good views share: a func model without a pin,
-# a func model and a shift model each with one arc 10% slow, an abstract
-# taller than the die, one without its supply pins and one with M9 blocked
-# over them. Each copy's models are timed again, and the flat timing is the
-# good views' own.
-HANDOFF_BROKEN := lib_pin lib_arc shift_arc lef_size lef_pg lef_obs
+# a func model and a shift model each with one arc 10% slow, a shift model
+# without the arcs of scan_en, an abstract taller than the die, one without
+# its supply pins and one with M9 blocked over them. Each copy's models are
+# timed again, and the flat timing is the good views' own.
+HANDOFF_BROKEN := lib_pin lib_arc shift_arc shift_scan_en lef_size lef_pg lef_obs
 handoff-check-fails: handoff $(HANDOFF_PORTS)
 	python3 scripts/broken_views.py $(HANDOFF) $(HANDOFF)/broken
 	@$(call handoff_check,$(HANDOFF)) true

@@ -70,6 +70,19 @@ shift_model = (views / 'tfe_shift_ff.lib').read_text()
 copy_with('shift_arc', 'tfe_shift_ff.lib', slower_arc(shift_model, 'scan_out[3]', 'tfe_shift_ff.lib'),
           'model shift ff scan_out late')
 
+# The shift FF model with scan_en's pin but none of its arcs
+start, end = group(shift_model, 'pin("scan_en") {')
+pin = shift_model[start:end]
+arcs = 0
+while 'timing() {' in pin:
+    timing_start, timing_end = group(pin, 'timing() {')
+    pin = pin[:timing_start] + pin[timing_end:]
+    arcs += 1
+if not arcs:
+    sys.exit('no timing group at scan_en in tfe_shift_ff.lib')
+copy_with('shift_scan_en', 'tfe_shift_ff.lib', shift_model[:start] + pin + shift_model[end:],
+          'lib shift ff: no setup arc from clk_core to scan_en')
+
 # An abstract one row (0.27 um) taller than the die
 abstract = (views / 'tfe.lef').read_text()
 size = re.search(r'SIZE (\S+) BY (\S+) ;', abstract)

@@ -138,7 +138,7 @@ set modes {func shift}
 dict set required_arcs func {s_axis_tvalid setup s_axis_tvalid hold upd_ready setup m_axis_tready setup
                              m_axis_tvalid {Reg Clk to Q} upd_valid {Reg Clk to Q} s_axis_tready {Reg Clk to Q}}
 dict set required_arcs shift {scan_in[0] setup scan_in[0] hold scan_in[15] setup scan_in[15] hold
-                              scan_out[0] {Reg Clk to Q} scan_out[15] {Reg Clk to Q}}
+                              scan_en setup scan_en hold scan_out[0] {Reg Clk to Q} scan_out[15] {Reg Clk to Q}}
 foreach mode $modes {
     foreach corner $corners {
         set library tfe_${mode}_$corner

@@ -10,8 +10,8 @@ set kit_corner [string toupper $corner]
 
 # The sequential cells come from copies whose clock gates pass the clock
 # unconditionally, as in the libraries that sign-off reads. With the kit's
-# own views the timer stops the clock at every gate whose test enable is held
-# at 1, which leaves most chains untimed in the shift mode.
+# own views the timer stops the clock at every gate whose enable or test
+# enable is held at 1.
 set libs {}
 foreach vt {LVT RVT SLVT} {
     foreach {group date} {AO 211120 INVBUF 220122 OA 211120 SIMPLE 211120 SEQ 220123} {
