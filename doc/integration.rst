@@ -316,8 +316,9 @@ File                    Contents
 ======================  ==============================================================
 
 There is a timing model for each mode at each corner. The func models hold
-``scan_en`` at 0 and the shift models hold it at 1, and each carries its
-mode's output loads. The libraries are named after the file
+``scan_en`` at 0 and have no arc from it. The shift mode leaves it free, and
+the shift models carry its setup and hold against ``clk_core``. Each model
+carries its mode's output loads. The libraries are named after the file
 (``tfe_func_ss``, ``tfe_shift_ss`` and so on) and the cell is ``tfe`` in all
 of them, so the cluster reads the three models of the mode that it times.
 Each model is written in a session of its own with only its corner's
@@ -521,10 +522,11 @@ the func mode 5 fF on ``s_axis_tready`` and ``scan_out`` and 10 fF on the
 others, in the shift mode 5 fF on every output), and both see the same derates
 and clock uncertainty. The flat view reads the sequential cells with the clock
 gates' clock to output made unconditional, as the sign-off does. With the
-kit's own views OpenSTA passes no clock through a gate whose test enable is
-held at 1, and in the shift mode 12 of the 16 chains of release 1.0 then had
-no timed path at either end. The constraints are read before the clock is
-propagated, so every port delay counts from the edge at the ``clk_core`` pin
+kit's own views OpenSTA passes no clock through a gate whose enable or test
+enable is held at 1. While the shift mode still held ``scan_en`` at 1, 12 of
+the 16 chains of release 1.0 had no timed path at either end for that
+reason. The constraints are read before the clock is propagated, so every
+port delay counts from the edge at the ``clk_core`` pin
 rather than from the register that the sign-off takes as reference. We compare
 the figures that the model itself holds:
 
@@ -710,9 +712,25 @@ Port group            Model      Flat    Diff     Model      Flat    Diff
 ``scan_out``          264.2     263.8    +0.4     195.6     195.7    -0.0
 =================  ========  ========  ======  ========  ========  ======
 
-``scan_en`` has no arc in either view, since the func mode holds it at 0 and
-the shift mode at 1. ``upd_data[63:56]`` are wired to zero and have no arc
-in the models either. The ``upd_data`` rows cover bits 55 to 0.
+``scan_en`` has no arc in the func views, which hold it at 0. The tables
+above come from the release 2.2 record run, whose shift mode still held it at
+1, so their shift rows give it none either. With the shift constraints that
+leave it free, ``make handoff-check`` on a LANES 6 layout built with them
+(routed DEF sha256 c036c714) gives ``scan_en`` in the shift mode:
+
+======  ===========  ==========  ======  ==========  =========  ======
+Corner  Setup model  Setup flat  Diff    Hold model  Hold flat  Diff
+======  ===========  ==========  ======  ==========  =========  ======
+SS      1,210.0      1,210.0     -0.0    42.1        42.2       -0.1
+TT      787.2        786.9       +0.4    54.3        54.3       -0.0
+FF      552.0        551.6       +0.4    64.0        64.0       +0.0
+======  ===========  ==========  ======  ==========  =========  ======
+
+The setup time is large because ``scan_en`` passes a deep buffer tree inside
+the block (section Scan). Every other port of that layout agrees within
+0.5 ps in both modes at every corner. ``upd_data[63:56]`` are wired to zero
+and have no arc in the models either. The ``upd_data`` rows cover bits 55
+to 0.
 No path of any port group enters or leaves an SRAM, so no figure here rests
 on the typical SRAM views. Each SRAM clock pin loads a clock buffer of its
 own with its typical capacitance at every corner, and we have not separated
@@ -1209,3 +1227,32 @@ Each chain has its own ``scan_in`` and ``scan_out`` pin on the south edge,
 under the column of flops that it stitches. ``scan_en`` at 1 selects the
 shift mode (10 ns clock) and opens every clock gate, the bank gates
 included, and it must be held at 0 in functional operation.
+
+The shift constraints time ``scan_en`` like any other input, with at most
+4,000 ps and at least 0 ps outside the block, counted from the mean clock
+arrival. Its paths end at the SE pin of every scan flop and at the test
+enable of every clock gate, so a change of ``scan_en`` between the last shift
+edge and the capture edge is timed when both edges come at the 10 ns shift
+clock. At LANES 6 ``scan_en`` reaches its 11,777 pins through its port buffer
+and a tree of 826 buffers and inverters, 5 to 15 cells deep, and arrives at
+the last of them about 1.3 ns after the pin at SS. A capture at the func
+clock right after a change of ``scan_en`` (launch on shift) is therefore not
+possible, and no mode times one.
+
+``make closure-paths`` gives the worst paths from ``scan_en`` in the shift
+mode. The figures below come from a LANES 6 layout built with these
+constraints (routed DEF sha256 c036c714), not from the release 2.2 record
+run, and LANES 8 has not been built with them yet:
+
+===============================  ======  ========  ========  ========  =======  =======  =======
+Pins (slack in ps)               Count   Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
+===============================  ======  ========  ========  ========  =======  =======  =======
+SE pins of the scan flops        11,670  4,527.2   5,006.5   5,267.2   169.9    105.6    67.5
+test enables of the clock gates  107     4,503.9   4,987.5   5,256.4   296.7    198.5    142.9
+===============================  ======  ========  ========  ========  =======  =======  =======
+
+The worst hold at FF is at the SE pin of ``u_egress.res_reserved[0]``, and
+the worst setup at SS at the test enable of the discriminator's power gate
+(``u_discriminator.u_power_clock_gate``), whose clock pin sees the edge
+before the flops do. The flow repairs hold on ``scan_en`` against an input
+10 ps early, as on ``scan_in``, and the tree needed no hold buffer.

@@ -489,7 +489,8 @@ Clocking and reset
 ------------------
 
 ``clk_core`` is the only clock, at 813.8 ps in the func mode and at 10 ns in
-the shift mode (``scan_en`` at 1). Every flop is a scan flop on one of 16
+the shift mode, which covers the shift with ``scan_en`` at 1 and the changes
+of ``scan_en`` to and from the capture. Every flop is a scan flop on one of 16
 chains, stitched by location after global placement and balanced to within
 10% of each other. The streaming units (sample reader, derotator,
 interpolators, lanes) and the post-processing units (discriminator and loop
@@ -662,7 +663,8 @@ starts (the reset synchroniser). From then on every gate is open for the
 rest of the reset, so the reset runs of 4 cycles cover the gated banks as
 well. In the shift mode ``scan_en`` opens every gate, so every chain shifts
 through the gated banks. Moving between the modes changes only ``scan_en``,
-which the gates sample in their latches while the clock is low.
+which the gates sample in their latches while the clock is low. The shift
+mode times that change at the shift clock (section Timing budgets).
 
 Timing budgets
 --------------
@@ -696,6 +698,15 @@ sign-off does. The layout flow therefore repairs hold to 11 ps on global
 routes and to 12 ps on the routed block, which adds the 5 to 6 ps by which
 each stage's timing differed from the sign-off's (run record *Repair
 margins and the cells that the flow adds*).
+
+The shift mode runs at 10 ns with the same uncertainty and derates. Every
+input and output has 4,000 ps outside the block and a minimum delay of 0.
+The func mode holds ``scan_en`` at 0. The shift mode leaves it free, so its
+paths to the SE pin of every scan flop and to the test enable of every clock
+gate are timed for setup and hold, and so is the change between shift and
+capture when both edges come at the shift clock. The layout flow repairs
+hold on ``scan_en``, as on ``scan_in`` and the ingress ports, against an input
+that arrives 10 ps early, because it reaches flops behind clock gates.
 
 The two one-cycle loops are the NCO phase accumulate and each lane's
 accumulate with its reload at the user boundary. They take no timing
