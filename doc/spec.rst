@@ -1532,3 +1532,30 @@ at LANES 6 and 6 at LANES 8 whose gate would save more than it costs,
 
 The RTL of release 2.2 is frozen at both lane counts. All twelve bench runs
 pass at both lane counts against the locked testbench.
+
+Release 2.3, port mends
+-----------------------
+
+Release 2.3 keeps release 2.2's clock (813.8 ps), outline, pins and
+abstract, so it drops into the same instance slot, and mends four rules
+that release 2.2 broke at its ports. It also times ``scan_en`` in the shift
+mode (section Timing budgets). The run record *Port mends and scan enable
+timing: release 2.3* gives each defect with its cause and test.
+
+==========================  ====================================================
+Unit                        Change
+==========================  ====================================================
+tfe_state, tfe_scheduler    The prefetch takes the active flag with the word,
+                            and a user found inactive there gets no job
+                            (section Captures).
+tfe_capture,                The pending PRACH request counts as taken from the
+tfe_scheduler               cycle after the PRACH capture's last sample (TFE
+                            interface, section Configuration packets).
+tfe_scheduler               The longest-DMRS-job counter has a timer for each
+                            capture buffer, so another capture's last window
+                            no longer stops it (section Schedule).
+tfe_ingress, tfe            ``s_axis_tready`` falls from the port's reset
+                            register, one edge before the units take the reset
+                            (TFE interface, section Reset).
+tfe_state                   Base-layer revision 8'h23.
+==========================  ====================================================
