@@ -1559,3 +1559,26 @@ tfe_ingress, tfe            ``s_axis_tready`` falls from the port's reset
                             (TFE interface, section Reset).
 tfe_state                   Base-layer revision 8'h23.
 ==========================  ====================================================
+
+Both lane counts pass the sign-off at 813.8 ps (runs tfe-lanes6 and
+tfe-lanes8, make signoff with --record), and every own check passes:
+
+==================================  ==============  ==============
+Figure                              LANES 6         LANES 8
+==================================  ==============  ==============
+setup, func SS                      +20.3 ps        +20.7 ps
+hold, func FF                       +10.7 ps        +9.2 ps
+``scan_en``, setup SS and hold FF   +4,611.7,       +4,843.4,
+                                    +32.3 ps        +50.5 ps
+NCO phase loop, setup SS            +84.3 ps        +84.3 ps
+worst lane, setup SS                +86.1 ps        +85.7 ps
+own power                           7.25 mW         7.75 mW
+leakage                             0.31 mW         0.32 mW
+flow-added cells                    3,611           3,796
+start utilization                   52.28%          53.30%
+==================================  ==============  ==============
+
+The own power stays within release 2.2's aims of 8.0 and 8.7 mW. The
+flow-added cells rose with the placement that the timed ``scan_en`` net
+gives (run record *Port mends and scan enable timing: release 2.3*). All
+twelve bench runs and the four directed tests pass at both lane counts.

@@ -202,3 +202,20 @@ Two survivors are new, and both lie in the new gates:
 
 Neither can be seen at the ports, so neither has a test that could kill
 it.
+
+Release 2.3, port mends
+-----------------------
+
+The mutants check of the record run tfe-lanes6 of release 2.3 drew from the
+mended RTL and caught 27 of 30 and 16 of 20 in control (one more proved
+equivalent). The record run tfe-lanes8 caught 27 of 30 (one more proved
+equivalent) and 14 of 20 in control (one more proved equivalent), at the bar
+of 70%. Every survivor is one of release 2.2's: the loop filter's
+``state[0]``, lane 3's ``product_valid`` reset value, the scheduler's
+``next_found`` in the ``prefetch_user`` enable, ``grid_step``,
+``prefetch_reading``, ``res_pop`` in the result port's load condition and
+the divider gate's reset term at both lane counts, and at LANES 8 also
+``~wb_seed_hold`` and lane 6's ``sample_valid`` reset. None lies in the lines
+that release 2.3 changed. The testbench now holds directed tests of its own
+(``make directed-bench``), but the sign-off draws its mutants against the
+twelve runs of ``design.json`` alone, so these figures do not count them.

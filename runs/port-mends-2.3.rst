@@ -117,3 +117,106 @@ behind clock gates, and its stage reports give its worst setup at SS and
 hold at FF. ``make closure-paths`` reports the paths from ``scan_en`` to the
 SE pins and to the gates' test enables, and the shift models carry its
 arcs, which ``make handoff-check`` compares with flat timing.
+
+The scan enable's first layout
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new shift constraints were first tried on release 2.2's RTL at LANES 6
+(routed DEF sha256 c036c714, beside a rebuild of release 2.2's head that
+gave its record DEF b9e5e778 again). The sign-off's timing items passed, and
+the flow put no hold buffer on the ``scan_en`` tree: its hold at FF was
++57.7 ps in the flow with the 10 ps taken off, and +67.5 ps at the SE pins
+in the closure report. The layout cost more than the change itself:
+
+==========================  ===========  ===================
+Figure, LANES 6             Release 2.2  New shift constraints
+==========================  ===========  ===================
+func setup, SS              +25.5 ps     +21.6 ps
+hold, FF                    +8.9 ps      +9.3 ps
+cells added by the flow     2,795        3,647
+of which rebuilt gates      510          1,157
+of which hold buffers       748          1,033
+scan enable tree            714          826
+==========================  ===========  ===================
+
+Timing-driven placement now sees the ``scan_en`` net, so the placement
+differs from release 2.2's from global placement on, and the repair takes
+another course. No ``scan_en`` pin came near its hold margin and hold in the
+shift mode equals the func mode's at every corner, so we take the added
+cells to follow the new placement, not the scan enable's own paths. This
+rests on one run at each lane count, not on repeated trials.
+
+Layout and sign-off
+-------------------
+
+Both lane counts were built from one fresh clone of 7e0e195 with
+``make signoff SIGNOFF_ARGS=--record`` and ``make signoff LANES=8
+SIGNOFF_ARGS=--record`` on 8 threads, one after the other (58 and 64
+minutes with their own checks). The record runs tfe-lanes6 and tfe-lanes8
+wrote their rows into ``runs/signoff.csv``. Release 2.2's rows stand there as
+``tfe-lanes6-release-2.2`` and ``tfe-lanes8-release-2.2``::
+
+    SIGNOFF PASS tfe-lanes6: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+    SIGNOFF PASS tfe-lanes8: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every own check passed at both lane counts. The routed DEFs have sha256
+fd98ec26 (LANES 6) and 32502453 (LANES 8).
+
+=================================  ================  ================
+Figure, LANES 6 / LANES 8          Release 2.2       Release 2.3
+=================================  ================  ================
+setup, func SS (ps)                +25.5 / +24.1     +20.3 / +20.7
+hold, FF (ps)                      +8.9 / +10.0      +10.7 / +9.2
+setup, shift SS (ps)               +5,620.2 /        +4,611.7 /
+                                   +5,618.2          +4,843.4
+``scan_en`` setup SS, hold FF      not timed         +4,611.7, +32.3 /
+(ps)                                                 +4,843.4, +50.5
+NCO loop, worst lane, SS (ps)      +85.9, +84.3 /    +84.3, +86.1 /
+                                   +84.6, +86.2      +84.3, +85.7
+insertion, skew at SS (ps)         273.3, 57.0 /     267.8, 40.9 /
+                                   284.1, 50.7       282.4, 43.8
+own power (mW)                     7.04 / 7.73       7.25 / 7.75
+of which leakage (mW)              0.29 / 0.33       0.31 / 0.32
+cells added by the flow            2,795 / 3,574     3,611 / 3,796
+scan flops                         11,670 / 12,074   11,704 / 12,108
+routed cells                       46,717 / 49,900   47,404 / 50,161
+coverage, lines and branches (%)   99.4, 96.7        99.3, 96.6
+mutants caught                     27, 15 / 27, 14   27, 16 / 27, 14
+=================================  ================  ================
+
+The shift mode's worst setup is now ``scan_en`` into a gate's test enable,
+which arrives through a tree about 1.3 ns deep with 4,000 ps outside the
+block. The 34 new flops are the second job timer and the prefetch's skip
+flag. The mends' logic is not on a critical path: the worst enable of the
+longest-job gate keeps +31.2 and +27.8 ps at SS. The worst setup path is
+the loop filter's frequency steps at LANES 6 (+20.3 ps) and the reply
+reservation into the result FIFO's free count at LANES 8 (+20.7 ps), with
+the interpolator products within 1 and 8 ps of them, and the worst hold at
+FF is an SRAM write data pin at both lane counts (10.7 and 9.2 ps).
+
+Flow-added cells by class (``make unit-area``):
+
+========================  ===============  ===============
+Class, LANES 6 / LANES 8  Release 2.2      Release 2.3
+========================  ===============  ===============
+repair buffers            1,533 / 1,692    1,634 / 1,631
+rebuilt gates             510 / 674        1,260 / 963
+hold buffers              748 / 1,199      710 / 1,182
+slew repair buffers       4 / 9            7 / 20
+total                     2,795 / 3,574    3,611 / 3,796
+========================  ===============  ===============
+
+The rebuilt gates carry the rise, at LANES 6 mostly in the lanes and
+interpolators (387), the discriminator (247) and the derotator (226), where
+the repair rebuilt gates on paths that the new placement left longer. The
+aim of no more flow-added cells than release 2.0 (2,662 and 3,012) stays
+missed, now by more, and is given by class above.
+
+What was not checked
+--------------------
+
+The mends were not tried one at a time in layout, so the split of the
+setup change between the RTL and the new constraints rests on the trial
+above. The four directed tests are not among the sign-off's bench runs, so
+the sign-off's coverage and mutants do not count them. A change of
+``scan_en`` followed by a capture at the func clock is timed by no mode.

@@ -13,20 +13,20 @@ tfe,setup_slack_ns,0.043218
 tfe,synth_cells,53588
 tfe,timed_endpoints,50334
 tfe,wire_length_um,330549
-tfe-lanes6-release-2.2,bench_symbol_cycles,33540
-tfe-lanes6-release-2.2,bench_user_cycles,519
-tfe-lanes6-release-2.2,cell_area_um2,7757.2
-tfe-lanes6-release-2.2,core_area_um2,31789.5
-tfe-lanes6-release-2.2,die_area_um2,32579
-tfe-lanes6-release-2.2,excepted_endpoints,0
-tfe-lanes6-release-2.2,exceptions,2
-tfe-lanes6-release-2.2,hold_slack_ns,0.008949
-tfe-lanes6-release-2.2,period_ns,0.8138
-tfe-lanes6-release-2.2,power_mw,52.0888
-tfe-lanes6-release-2.2,setup_slack_ns,0.025495
-tfe-lanes6-release-2.2,synth_cells,42597
-tfe-lanes6-release-2.2,timed_endpoints,49276
-tfe-lanes6-release-2.2,wire_length_um,336674
+tfe-lanes6,bench_symbol_cycles,33540
+tfe-lanes6,bench_user_cycles,519
+tfe-lanes6,cell_area_um2,7825.48
+tfe-lanes6,core_area_um2,31789.5
+tfe-lanes6,die_area_um2,32579
+tfe-lanes6,excepted_endpoints,0
+tfe-lanes6,exceptions,1
+tfe-lanes6,hold_slack_ns,0.010673
+tfe-lanes6,period_ns,0.8138
+tfe-lanes6,power_mw,52.2937
+tfe-lanes6,setup_slack_ns,0.020312
+tfe-lanes6,synth_cells,42956
+tfe-lanes6,timed_endpoints,61223
+tfe-lanes6,wire_length_um,340545
 tfe-lanes6-release-1.1,bench_symbol_cycles,33540
 tfe-lanes6-release-1.1,bench_user_cycles,519
 tfe-lanes6-release-1.1,cell_area_um2,8922.93
@@ -97,20 +97,34 @@ tfe-lanes6-release-2.1,setup_slack_ns,0.023437
 tfe-lanes6-release-2.1,synth_cells,44984
 tfe-lanes6-release-2.1,timed_endpoints,49264
 tfe-lanes6-release-2.1,wire_length_um,347939
-tfe-lanes8-release-2.2,bench_symbol_cycles,33582
-tfe-lanes8-release-2.2,bench_user_cycles,519
-tfe-lanes8-release-2.2,cell_area_um2,8188.01
-tfe-lanes8-release-2.2,core_area_um2,31789.5
-tfe-lanes8-release-2.2,die_area_um2,32579
-tfe-lanes8-release-2.2,excepted_endpoints,0
-tfe-lanes8-release-2.2,exceptions,2
-tfe-lanes8-release-2.2,hold_slack_ns,0.010047
-tfe-lanes8-release-2.2,period_ns,0.8138
-tfe-lanes8-release-2.2,power_mw,52.7773
-tfe-lanes8-release-2.2,setup_slack_ns,0.024058
-tfe-lanes8-release-2.2,synth_cells,44916
-tfe-lanes8-release-2.2,timed_endpoints,50892
-tfe-lanes8-release-2.2,wire_length_um,347032
+tfe-lanes6-release-2.2,bench_symbol_cycles,33540
+tfe-lanes6-release-2.2,bench_user_cycles,519
+tfe-lanes6-release-2.2,cell_area_um2,7757.2
+tfe-lanes6-release-2.2,core_area_um2,31789.5
+tfe-lanes6-release-2.2,die_area_um2,32579
+tfe-lanes6-release-2.2,excepted_endpoints,0
+tfe-lanes6-release-2.2,exceptions,2
+tfe-lanes6-release-2.2,hold_slack_ns,0.008949
+tfe-lanes6-release-2.2,period_ns,0.8138
+tfe-lanes6-release-2.2,power_mw,52.0888
+tfe-lanes6-release-2.2,setup_slack_ns,0.025495
+tfe-lanes6-release-2.2,synth_cells,42597
+tfe-lanes6-release-2.2,timed_endpoints,49276
+tfe-lanes6-release-2.2,wire_length_um,336674
+tfe-lanes8,bench_symbol_cycles,33582
+tfe-lanes8,bench_user_cycles,519
+tfe-lanes8,cell_area_um2,8235.31
+tfe-lanes8,core_area_um2,31789.5
+tfe-lanes8,die_area_um2,32579
+tfe-lanes8,excepted_endpoints,0
+tfe-lanes8,exceptions,1
+tfe-lanes8,hold_slack_ns,0.00919
+tfe-lanes8,period_ns,0.8138
+tfe-lanes8,power_mw,52.7948
+tfe-lanes8,setup_slack_ns,0.020678
+tfe-lanes8,synth_cells,45335
+tfe-lanes8,timed_endpoints,63243
+tfe-lanes8,wire_length_um,355688
 tfe-lanes8-release-1.1,bench_symbol_cycles,33582
 tfe-lanes8-release-1.1,bench_user_cycles,519
 tfe-lanes8-release-1.1,cell_area_um2,9329.49
@@ -181,3 +195,17 @@ tfe-lanes8-release-2.1,setup_slack_ns,0.026066
 tfe-lanes8-release-2.1,synth_cells,47298
 tfe-lanes8-release-2.1,timed_endpoints,50880
 tfe-lanes8-release-2.1,wire_length_um,355853
+tfe-lanes8-release-2.2,bench_symbol_cycles,33582
+tfe-lanes8-release-2.2,bench_user_cycles,519
+tfe-lanes8-release-2.2,cell_area_um2,8188.01
+tfe-lanes8-release-2.2,core_area_um2,31789.5
+tfe-lanes8-release-2.2,die_area_um2,32579
+tfe-lanes8-release-2.2,excepted_endpoints,0
+tfe-lanes8-release-2.2,exceptions,2
+tfe-lanes8-release-2.2,hold_slack_ns,0.010047
+tfe-lanes8-release-2.2,period_ns,0.8138
+tfe-lanes8-release-2.2,power_mw,52.7773
+tfe-lanes8-release-2.2,setup_slack_ns,0.024058
+tfe-lanes8-release-2.2,synth_cells,44916
+tfe-lanes8-release-2.2,timed_endpoints,50892
+tfe-lanes8-release-2.2,wire_length_um,347032
