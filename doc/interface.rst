@@ -234,7 +234,7 @@ block's state, and reset does not change it.
 Bits       Field                                             LANES 6     LANES 8
 =========  ================================================  ==========  ==========
 [7:0]      lane count (``LANES``)                            8'h06       8'h08
-[15:8]     base-layer revision, major in [15:12] and minor   8'h22       8'h22
+[15:8]     base-layer revision, major in [15:12] and minor   8'h23       8'h23
            in [11:8]
 [19:16]    metal revision                                    4'h0        4'h0
 [27:20]    zero                                              8'h00       8'h00
@@ -242,13 +242,14 @@ Bits       Field                                             LANES 6     LANES 8
 [63:32]    zero                                              0           0
 =========  ================================================  ==========  ==========
 
-Release 2.2 therefore reads ``64'h0000_0000_1000_2206`` at LANES 6 and
-``64'h0000_0000_1000_2208`` at LANES 8. Release 2.1 read
+Release 2.3 therefore reads ``64'h0000_0000_1000_2306`` at LANES 6 and
+``64'h0000_0000_1000_2308`` at LANES 8. Release 2.2 read
+``64'h0000_0000_1000_2206`` and ``64'h0000_0000_1000_2208``, release 2.1 read
 ``64'h0000_0000_1000_2106`` and ``64'h0000_0000_1000_2108``, and release 2.0
 read ``64'h0000_0000_1000_2006`` and ``64'h0000_0000_1000_2008``. The
 base-layer revision names the release whose base layers (the cells, their
 places and the fill) the build uses, here its own. The metal revision counts
-the metal-only changes made on that base, 0 for releases 2.0, 2.1 and 2.2
+the metal-only changes made on that base, 0 for releases 2.0 to 2.3
 themselves. Release 1.3, a metal-only change of release 1.2, reads
 ``64'h0000_0000_1001_1206`` and ``64'h0000_0000_1001_1208``.
 A controller should check the word format before it reads the other fields,
