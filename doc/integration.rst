@@ -6,12 +6,180 @@ The TFE is one flat hard block, 218.592 by 149.04 um, with one clock
 chains. Its seven SRAMs stand in a band along the north edge and all signal
 pins are on the west, east and south edges. The cluster places 16 copies of
 it on the clock spine. These notes give what the cluster needs to place,
-route, time and power the block in release 2.2, the power and leakage
-recovery of the 1,228.8 MHz grade, at six lanes and at eight. The ports and
-their protocols are specified in the TFE interface document.
+route, time and power the block in release 2.3, which mends four port rules
+that release 2.2 broke and times the scan enable in the shift mode, at six
+lanes and at eight. The ports and their protocols are specified in the TFE
+interface document.
 
-Changes from release 2.1
+Changes from release 2.2
 ------------------------
+
+Release 2.3 runs ``clk_core`` at release 2.2's 813.8 ps and mends four rules
+of the TFE interface and the specification that release 2.2 broke at its
+ports (TFE specification, section Release 2.3, port mends). Each mend
+changes the RTL of one or two units and shows at the ports only in the case
+that its rule covers:
+
+=============================  ================================================
+Rule                           Release 2.3
+=============================  ================================================
+a user write against the       The state port takes the user's active flag with
+prefetch                       the prefetched word, in the same cycle, and a
+                               user found inactive there gets no job. A write
+                               that clears the flag either comes first and
+                               leaves no job, or stands after the job.
+a PRACH request just after     The pending request counts as taken from the
+the capture that takes the     cycle after the last sample of the PRACH capture
+pending one                    that takes it, so a new request that ends after
+                               that sample is accepted (TFE interface, section
+                               Configuration packets).
+the longest DMRS job           Each capture buffer has a timer of its own, so
+(target 6)                     the end of another capture's last window no
+                               longer stops the count.
+``s_axis_tready`` in reset     The port's own reset register drives it low from
+                               E0 + 1, one edge before the units take the
+                               reset, so no beat transfers into units in reset
+                               (TFE interface, section Reset).
+=============================  ================================================
+
+The shift constraints no longer hold ``scan_en``. The shift mode times its
+paths to the SE pin of every scan flop and to the test enable of every
+clock gate at 10 ns, with setup and hold, and the func mode still holds it
+at 0 (TFE specification, section Timing budgets). The layout flow repairs
+hold on ``scan_en`` against an input 10 ps early, as on ``scan_in``. The
+base-layer revision is 8'h23. The floorplan, the pin file, the power grid
+and the func constraints are those of release 2.2, and the mended RTL has
+34 more flops at each lane count and the same 107 clock gates.
+
+The changes that matter to the cluster are these:
+
+* The outline, the signal pins, the supply pins and the abstract are those
+  of release 2.2, so a release 2.3 block drops into release 2.2's instance
+  slot, and the cluster's floorplan and its grid over the block stay as
+  they are. The LANES 6 abstract places the signal pins where release 2.2's
+  did (see `Pins`_), and the LANES 8 abstract equals the LANES 6 abstract
+  shape for shape (see `Six lanes and eight`_).
+* The func clock stays at 813.8 ps and the shift mode at 10 ns. The port
+  budgets of the func mode are those of release 2.2 (TFE specification,
+  section Timing budgets). In the shift mode ``scan_en`` is now timed like
+  the other inputs, with 4,000 ps outside the block (see `Scan`_).
+* Every other view is new: the GDS, both netlists, the SPEF, the timing
+  models and the SDC (see `Views`_). The shift models now carry setup and
+  hold arcs from ``scan_en``, the clock insertion has moved by up to 5.5 ps
+  (table below) and the port figures of the models by up to 66 ps (see
+  `Timing models against the routed block`_), so a top that times the
+  block through a model must read the release 2.3 models.
+* A read of target 8 returns ``64'h0000_0000_1000_2306`` at LANES 6 and
+  ``64'h0000_0000_1000_2308`` at LANES 8, that is base-layer revision
+  8'h23, metal revision 0 and word format 1 (TFE interface, section Build
+  identification). The controller reads it as before and takes the lane
+  count from bits [7:0].
+* ``s_axis_tready`` now falls at E0 + 1 in every reset, one edge earlier
+  than in release 2.2, and rises at R0 + 2 as before (see `Clock and
+  reset`_). The other three mends show only in the outcomes that the
+  table above gives.
+* The scan chains hold 11,704 flops at LANES 6 and 12,108 at LANES 8, 34
+  more than in release 2.2, so one load takes 732 and 757 shift cycles (see
+  `Scan`_). The spare cells stand in 32 groups at both lane counts, where
+  release 2.2 had 26 at LANES 6 (see `Spare cells`_).
+* The block's own power rises from 7.04 to 7.25 mW at LANES 6 and from
+  7.73 to 7.75 mW at LANES 8 (table below).
+
+The power by group comes from the workload at SS, with each SRAM counted at
+the specification's 3 mW (see `Power`_), in mW:
+
+===============================  =============  =============
+Group, LANES 6 / LANES 8         Release 2.2    Release 2.3
+===============================  =============  =============
+clock tree                       2.16 / 2.26    2.30 / 2.25
+registers                        3.11 / 3.47    3.20 / 3.49
+logic                            1.77 / 2.01    1.75 / 2.01
+own power, the three above       7.04 / 7.73    7.25 / 7.75
+of which cell leakage            0.29 / 0.33    0.31 / 0.32
+dynamic, own power less leakage  6.75 / 7.40    6.93 / 7.43
+SRAMs (7)                        21.00 / 21.00  21.00 / 21.00
+budget total                     28.04 / 28.73  28.25 / 28.75
+===============================  =============  =============
+
+The figures are rounded one by one, so at LANES 6 the dynamic power reads
+6.93 mW where 7.25 less 0.31 would give 6.94. Both lane counts stay within
+the aims of release 2.2 (TFE specification, section Release 2.2, power and
+leakage recovery). ``make power-groups`` divides the cell leakage of release
+2.3 by threshold flavour, fill and taps aside:
+
+==========================  ===============  =============
+Flavour, LANES 6 / LANES 8  Cells            Leakage (mW)
+==========================  ===============  =============
+SLVT                        1,600 / 1,378    0.129 / 0.127
+LVT                         7,453 / 8,273    0.120 / 0.125
+RVT                         38,351 / 40,510  0.065 / 0.069
+==========================  ===============  =============
+
+SLVT takes 41.1% of the cell leakage at LANES 6 and 39.6% at LANES 8, and
+3.4% and 2.7% of the cells (release 2.2: 34.1% and 38.5% of the leakage,
+2.7% and 2.8% of the cells).
+
+====================================  ==================  ==================
+Figure, LANES 6 / LANES 8             Release 2.2         Release 2.3
+====================================  ==================  ==================
+clock period                          813.8 ps            813.8 ps
+setup at SS, worst endpoint           25.5 / 24.1 ps      20.3 / 20.7 ps
+hold at FF, worst endpoint            8.9 / 10.0 ps       10.7 / 9.2 ps
+NCO phase loop, setup at SS           85.9 / 84.6 ps      84.3 / 84.3 ps
+worst lane accumulate, setup at SS    84.3 / 86.2 ps      86.1 / 85.7 ps
+clock insertion inside the block, SS  273.3 / 284.1 ps    267.8 / 282.4 ps
+skew inside the block, SS             57.0 / 50.7 ps      40.9 / 43.8 ps
+clock slew at TT                      38.4 / 38.8 ps      38.2 / 39.5 ps
+power, workload at SS                 52.09 / 52.78 mW    52.29 / 52.79 mW
+own power                             7.04 / 7.73 mW      7.25 / 7.75 mW
+SLVT share of the cells               2.7 / 2.8%          3.4 / 2.7%
+IR drop, worst rail                   1.28 / 1.41%        1.28 / 1.40%
+scan flops                            11,670 / 12,074     11,704 / 12,108
+cells after synthesis                 42,597 / 44,916     42,956 / 45,335
+cells in the routed block             46,717 / 49,900     47,404 / 50,161
+flow-added cells                      2,795 / 3,574       3,611 / 3,796
+die area, both lane counts            32,579 um2          32,579 um2
+spare cell groups                     26 / 32             32 / 32
+spare cells                           442 / 544           544 / 544
+spare cells in use                    0 / 0               0 / 0
+clock gates                           107 / 107           107 / 107
+====================================  ==================  ==================
+
+The flow-added cells are the repair buffers, rebuilt gates, hold buffers and
+slew buffers of ``make unit-area`` on the routed block. At LANES 6 they
+count 1,634, 1,260, 710 and 7, and at LANES 8 1,631, 963, 1,182 and 20.
+
+Release 2.3's figures come from its record runs tfe-lanes6 and tfe-lanes8
+(``make signoff SIGNOFF_ARGS=--record THREADS=8`` and ``make signoff LANES=8
+SIGNOFF_ARGS=--record THREADS=8``), built from commit 7e0e195, and from the
+project's own checks that each make run ran on the same routed block. Both
+gave SIGNOFF PASS, on the routed DEFs with sha256 fd98ec26 and 32502453, and
+every own check passed at both lane counts. Release 2.2's figures are those
+of its record runs (see `Changes from release 2.1 to 2.2`_). Every figure in
+the sections below is from the release 2.3 runs unless it names another
+release.
+
+At LANES 6 the worst setup path at SS runs from
+``u_discriminator.disc_freq_error[3]`` into
+``u_loop_filter.freq_steps[19]``, at 20.3 ps, and the worst port path is
+``upd_ready`` into the update FIFO's read pointer, at 27.6 ps. The one-cycle
+loops keep 84.3 ps on the NCO phase and 86.1 ps on the worst lane accumulate
+(``make closure-paths``), above the leakage recovery's floor of 80 ps. Hold
+keeps 6 ps beyond the constraints' 8 ps of uncertainty at every endpoint,
+for a top that times the block flat (TFE specification, section Timing
+budgets). The worst hold at FF is 10.7 ps, on a write data pin of
+``u_cap0``, which rests on the SRAMs' typical-only views, and the worst
+hold into a register is 10.8 ps, from ``rst_core_n`` into the reset port
+register ``rst_port_n``. At LANES 8 the worst setup path at SS runs from
+``u_ingress.beat_data[28]`` into ``u_egress.res_free[4]``, at 20.7 ps, and
+the worst port path is ``upd_ready`` into ``u_egress.upd_valid``, at
+26.4 ps. The LANES 8 loops keep 84.3 ps on the NCO phase and 85.7 ps on the
+worst lane accumulate. The worst hold at FF is 9.2 ps, on a write data pin
+of ``u_rep0``, and the worst hold into a register is 10.6 ps, on the scan
+input of ``u_replica.g_bank_word[0].word[8]``.
+
+Changes from release 2.1 to 2.2
+-------------------------------
 
 Release 2.2 runs ``clk_core`` at release 2.1's 813.8 ps and spends less
 power on the same workload (TFE specification, section Release 2.2, power
@@ -57,9 +225,9 @@ The changes that matter to the cluster are these:
   word while the port is idle outside reset, as before (TFE interface,
   section Reset). ``m_axis_tuser`` and ``m_axis_tlast`` stay on the
   free-running clock.
-* The scan chains hold the same 11,670 and 12,074 flops. With fewer cells
-  the spare cells stand in 26 groups at LANES 6 and 32 at LANES 8, where
-  release 2.1 had 32 and 33 (see `Scan`_ and `Spare cells`_).
+* The scan chains held the same 11,670 and 12,074 flops. With fewer cells
+  the spare cells stood in 26 groups at LANES 6 and 32 at LANES 8, where
+  release 2.1 had 32 and 33.
 * The block's own power falls from 8.55 to 7.04 mW (18%) at LANES 6 and
   from 9.35 to 7.73 mW (17%) at LANES 8 (tables below).
 
@@ -140,36 +308,31 @@ spare cells in use                    0 / 0             0 / 0
 clock gates                           86 / 86           107 / 107
 ====================================  ================  ==================
 
-Release 2.2's figures come from its record runs tfe-lanes6 and
-tfe-lanes8 (``make signoff SIGNOFF_ARGS=--record`` and ``make signoff
-LANES=8 SIGNOFF_ARGS=--record``) and from the project's own checks that
-each make run ran on the same routed block. Both gave SIGNOFF PASS, on the
-routed DEFs with sha256 b9e5e778 and b7ec44ae, and every own check passed
-at both lane counts. The release build, both lane counts from one fresh
-clone of the release commit f31a181, gave the same routed DEFs and SIGNOFF
-PASS with the release bars (release record *Release 2.2*). Release 2.1's
-figures are those of its record runs (routed DEF sha256 feba8b1e and
-076f3bd9). Every figure in the sections
-below is from the release 2.2 runs unless it names another release.
+Release 2.2's figures come from its record runs, whose rows the sign-off
+record keeps as tfe-lanes6-release-2.2 and tfe-lanes8-release-2.2, and from
+the project's own checks that each make run ran on the same routed block.
+Both gave SIGNOFF PASS, on the routed DEFs with sha256 b9e5e778 and
+b7ec44ae, and every own check passed at both lane counts. The release build,
+both lane counts from one fresh clone of the release commit f31a181, gave
+the same routed DEFs and SIGNOFF PASS with the release bars (release record
+*Release 2.2*). Release 2.1's figures are those of its record runs (routed
+DEF sha256 feba8b1e and 076f3bd9).
 
-At LANES 6 the worst setup path at SS is ``upd_ready`` into the enable of
-the update port's clock gate, at 25.5 ps, and the worst register path is an
-interpolator product, at 26.7 ps. The one-cycle loops keep more than in
-release 2.1: 85.9 ps on the NCO phase and 84.3 ps on the worst lane
-accumulate (45.6 and 57.8 ps in release 2.1, ``make closure-paths``),
-which clears the leakage recovery's floor of 80 ps on them. Hold still keeps
-6 ps beyond the constraints' 8 ps of uncertainty at every endpoint, for a
-top that times the block flat (TFE specification, section Timing budgets).
-The worst hold at FF is 8.9 ps at LANES 6, from
+In release 2.2 the worst setup path at SS at LANES 6 was ``upd_ready`` into
+the enable of the update port's clock gate, at 25.5 ps, and the worst
+register path was an interpolator product, at 26.7 ps. The one-cycle loops
+kept more than in release 2.1: 85.9 ps on the NCO phase and 84.3 ps on the
+worst lane accumulate (45.6 and 57.8 ps in release 2.1, ``make
+closure-paths``), which cleared the leakage recovery's floor of 80 ps on
+them. The worst hold at FF was 8.9 ps at LANES 6, from
 ``u_capture.g_buffer[0].g_packed[2].sample[21]`` into the scan input of
-``u_derotator.x1[13]``, and the nearest SRAM pin is a write data pin of
-``u_rep0``, at 9.4 ps, which rests on the SRAMs' typical-only views. At
-LANES 8 the worst setup path at SS is ``upd_ready`` into
-``u_egress.upd_popped``, at 24.1 ps, and the worst hold at FF is 10.0 ps,
-from ``u_loop_filter.wb_fields[222]`` into
-``u_state_port.pending_wb_word[222]``. The LANES 8 loops keep 84.6 ps on
+``u_derotator.x1[13]``, and the nearest SRAM pin was a write data pin of
+``u_rep0``, at 9.4 ps. At LANES 8 the worst setup path at SS was
+``upd_ready`` into ``u_egress.upd_popped``, at 24.1 ps, and the worst hold
+at FF was 10.0 ps, from ``u_loop_filter.wb_fields[222]`` into
+``u_state_port.pending_wb_word[222]``. The LANES 8 loops kept 84.6 ps on
 the NCO phase and 86.2 ps on the worst lane accumulate, and the nearest SRAM
-pin is a write data pin of ``u_cap1``, at 10.7 ps.
+pin was a write data pin of ``u_cap1``, at 10.7 ps.
 
 Changes from release 2.0 to 2.1
 -------------------------------
@@ -230,7 +393,7 @@ Six lanes and eight
 -------------------
 
 Release 1.0 of the block has six correlator lanes (``LANES`` 6) and the
-derivative has eight (``LANES`` 8). In release 2.2, as before, either build
+derivative has eight (``LANES`` 8). In release 2.3, as before, either build
 fits the same instance slot. The two share the outline, every signal pin,
 the supply pins, the clock pin, the SRAM band, the ports and their
 protocols, the list of views and the constraints. ``make abstract-check``
@@ -246,7 +409,7 @@ scan chains, the spare cells and the IR drop. These notes give each such
 figure for both builds.
 
 The outline was sized from release 2.0's frozen netlists of both lane
-counts (TFE specification, section Floorplan). Releases 2.1 and 2.2 keep it,
+counts (TFE specification, section Floorplan). Releases 2.1 to 2.3 keep it,
 and the flow reads the signal pins from release 2.0's pin file, which was
 generated from the placements of both builds (TFE specification, section
 Hold and utilization). The flow builds the tree through the 107 clock gates,
@@ -267,25 +430,25 @@ SLVT share, the layout checks, closure paths, area by unit, supply current,
 power by group and the hand-off views with their read-back, and at LANES 8
 the comparison of the abstracts.
 
-=======  ==========  ==============================================  =================
-Build    Run         Command                                         Routed DEF sha256
-=======  ==========  ==============================================  =================
-LANES 6  tfe-lanes6  ``make signoff SIGNOFF_ARGS=--record``          b9e5e778
-LANES 8  tfe-lanes8  ``make signoff LANES=8 SIGNOFF_ARGS=--record``  b7ec44ae
-=======  ==========  ==============================================  =================
+=======  ==========  ==========================================================  =================
+Build    Run         Command                                                     Routed DEF sha256
+=======  ==========  ==========================================================  =================
+LANES 6  tfe-lanes6  ``make signoff SIGNOFF_ARGS=--record THREADS=8``            fd98ec26
+LANES 8  tfe-lanes8  ``make signoff LANES=8 SIGNOFF_ARGS=--record THREADS=8``    32502453
+=======  ==========  ==========================================================  =================
 
 ==============================================  ===========  ===========
 Figure (sign-off report)                        LANES 6      LANES 8
 ==============================================  ===========  ===========
-cells after synthesis                           42,597       44,916
-cells in the routed block, taps and fill aside  46,717       49,900
-cell area                                       7,757.2 um2  8,188.0 um2
-core filled by cells, taps and SRAMs            56.2%        57.5%
+cells after synthesis                           42,956       45,335
+cells in the routed block, taps and fill aside  47,404       50,161
+cell area                                       7,825.5 um2  8,235.3 um2
+core filled by cells, taps and SRAMs            56.4%        57.7%
 ==============================================  ===========  ===========
 
-The routed cells include the spare cells, 442 at LANES 6 and 544 at LANES 8.
-The layout check reads 52.09% of the core at the floorplan at LANES 6 and
-53.12% at LANES 8, both within its band of 53% +/- 1, and it has no open
+The routed cells include the spare cells, 544 at both lane counts. The
+layout check reads 52.28% of the core at the floorplan at LANES 6 and
+53.30% at LANES 8, both within its band of 53% +/- 1, and it has no open
 item at either lane count.
 
 Views
@@ -337,8 +500,8 @@ is an estimate.
 The SDC files are written by the timer and need nothing else to be read.
 Port delays in them refer to one register clock pin near the mean clock
 arrival (``-reference_pin``), as described in `Clock and reset`_. The pin is
-``u_replica.count[1]$_SDFFE_PP0P_/CLK`` at LANES 6 and
-``u_discriminator.lane_i[5][18]$_DFF_P_/CLK`` at LANES 8, in both the func
+``u_capture.in_index[17]$_DFF_P_/CLK`` at LANES 6 and
+``u_loop_filter.upd_fields[0]$_DFF_P_/CLK`` at LANES 8, in both the func
 and the shift SDC.
 
 Pins
@@ -393,41 +556,41 @@ cluster spine ends. The block's own tree then adds the insertion delay below,
 which the spine must allow for when it balances the 16 copies.
 
 The earliest and the latest sink bound what the spine sees. They and the
-skew come from ``make clock-check`` on the routed block, which counts 11,729
-clock sinks at LANES 6 and 12,145 at LANES 8. These are the 11,670 and
-12,074 scan flops, the 7 SRAM clock pins and the 52 and 64 spare flops (see
-`Spare cells`_). The last row is the mean clock arrival at the 209 port
-registers that the sign-off's clock check reads, from which the port delays
-of the SDC count.
+skew come from ``make clock-check`` on the routed block, which counts 11,775
+clock sinks at LANES 6 and 12,179 at LANES 8. These are the 11,704 and
+12,108 scan flops, the 7 SRAM clock pins and the 64 spare flops of each
+build (see `Spare cells`_). The last row is the mean clock arrival at the
+209 port registers that the sign-off's clock check reads, from which the
+port delays of the SDC count.
 
 =========================  =====  =====  =====  =====  =====  =====
 Lane count                 LANES 6              LANES 8
 -------------------------  -------------------  -------------------
 Figure (ps)                SS     TT     FF     SS     TT     FF
 =========================  =====  =====  =====  =====  =====  =====
-insertion delay, earliest  216.3  165.4  137.7  233.5  178.6  148.3
-insertion delay, latest    273.3  207.3  170.9  284.1  218.4  182.0
-skew inside the block      57.0   41.9   33.2   50.7   39.8   33.7
-port registers, mean       236.3  181.7  152.5  250.0  193.4  163.0
+insertion delay, earliest  226.9  173.1  143.3  238.6  182.5  151.1
+insertion delay, latest    267.8  203.9  171.4  282.4  214.7  178.4
+skew inside the block      40.9   30.8   28.1   43.8   32.2   27.3
+port registers, mean       243.6  188.1  158.3  253.5  195.7  164.7
 =========================  =====  =====  =====  =====  =====  =====
 
 The figures are from runs tfe-lanes6 and tfe-lanes8. Both stay inside the
 specification's 350 ps of insertion and 80 ps of skew. At every corner the
-earliest sink is an SRAM clock pin (``u_cap1`` at LANES 6, ``u_rep0`` at
-LANES 8). The flow hangs each SRAM's clock buffer on the free-running tree
-net that clocks the SRAM about 25 ps before the earliest register that
-writes it (TFE specification, section Register-bank clock gates), and the
-skew above includes that advance. The port registers sit within 7.0 ps of
-their mean at LANES 6 and 7.5 ps at LANES 8 (SS), against the sign-off's
-limit of 40.7 ps (5% of the period). The worst clock slew that the sign-off
-reads at TT is 38.4 ps at LANES 6 and 38.8 ps at LANES 8, against its limit
-of 60 ps. ``make clock-slews`` was not run on these layouts. The timing
-models hold a clock insertion at zero load of 265.6, 200.5 and 164.8 ps at
-SS, TT and FF at LANES 6 and 277.4, 212.8 and 177.5 ps at LANES 8 (func
-models, as ``make handoff-check`` prints them), and the shift models agree
-with these within 0.1 ps.
+earliest sink is an SRAM clock pin (``u_rep2`` at SS and ``u_state`` at TT
+and FF at LANES 6, ``u_rep1`` at LANES 8). The flow hangs each SRAM's clock
+buffer on the free-running tree net that clocks the SRAM about 25 ps before
+the earliest register that writes it (TFE specification, section
+Register-bank clock gates), and the skew above includes that advance. The
+port registers sit within 11.2 ps of their mean at LANES 6 and 13.6 ps at
+LANES 8 (SS), against the sign-off's limit of 40.7 ps (5% of the period).
+The worst clock slew that the sign-off reads at TT is 38.2 ps at LANES 6 and
+39.5 ps at LANES 8, against its limit of 60 ps. ``make clock-slews`` was not
+run on these layouts. The timing models hold a clock insertion at zero load
+of 264.7, 199.8 and 167.9 ps at SS, TT and FF at LANES 6 and 280.6, 210.6
+and 174.5 ps at LANES 8 (func models, as ``make handoff-check`` prints
+them), and the shift models give the same figures.
 
-Every scan flop sits 7 to 9 cells below the clock pin at LANES 6 and 7 or 8
+Every scan flop sits 7 or 8 cells below the clock pin at LANES 6 and 7 to 10
 at LANES 8, as ``make closure-paths`` counts them in its clock levels. The
 tree builder's leaves are all LVT ``BUFx12f``, and the registers of each
 one-cycle loop (the NCO's ``freq`` and ``phase``, the product and sum
@@ -436,11 +599,12 @@ registers of each rail of each lane) hang on a ``BUFx12f`` of their own:
 =====================================  =======  =======
 Clock path                             LANES 6  LANES 8
 =====================================  =======  =======
-flops 7 cells below the pin            4,561    7,327
-flops 8 cells below the pin            7,017    4,747
-flops 9 cells below the pin            92       0
-``BUFx12f`` leaves                     514      545
-clock gates that drive flops directly  23       24
+flops 7 cells below the pin            4,320    725
+flops 8 cells below the pin            7,384    10,314
+flops 9 cells below the pin            0        1,064
+flops 10 cells below the pin           0        5
+``BUFx12f`` leaves                     475      483
+clock gates that drive flops directly  23       21
 =====================================  =======  =======
 
 The port budgets are given in the TFE specification, section Timing budgets.
@@ -455,25 +619,26 @@ about 165 ps and 260 ps at SS after the gate's earlier clock and its setup.
 From release 2.2 ``m_axis_tready`` drives the enable of the result port
 register's gate in the same way, through the result FIFO's pop.
 At LANES 6 ``make closure-paths`` gives the update port gate's enable
-25.5 ps of setup at SS, which is the worst enable setup of all 107 gates and
-the block's worst setup path. The result port gate's enable keeps 29.0 ps
-and the beat gate's 148.7 ps. At FF the beat gate's enable keeps 56.4 ps of
-hold, the worst enable hold of all 107 gates, and the enables of the update
-port and result port gates keep 73.1 and 88.1 ps. At LANES 8 the update
-port gate's enable keeps 77.3 ps of setup at SS, the result port gate's
-45.8 ps and the beat gate's 170.7 ps. The worst enable setup of all 107
-gates is 32.3 ps there, on the gate of result FIFO entry 12
-(``u_egress.g_res_entry[12]``), whose enable comes from the FIFO's write
-pointer. At FF the beat gate's enable again keeps the worst enable hold, at
-42.9 ps, and the enables of the update port and result port gates keep 47.5
-and 83.2 ps.
+69.2 ps of setup at SS, the result port gate's 60.3 ps and the beat gate's
+142.7 ps. The worst enable setup of all 107 gates is 31.2 ps, on the gate of
+the longest-job register (``u_scheduler.u_longest_job_clock_gate``), whose
+enable comes from the scheduler's stream registers. At FF the beat gate's
+enable keeps 51.9 ps of hold, the worst enable hold of all 107 gates, and
+the enables of the update port and result port gates keep 55.0 and 71.1 ps.
+At LANES 8 the update port gate's enable keeps 34.7 ps of setup at SS, the
+result port gate's 58.6 ps and the beat gate's 80.6 ps, and the worst enable
+setup is again that of the longest-job register's gate, at 27.8 ps. At FF
+the worst enable hold is 63.5 ps, on the gate of ``u_discriminator.z_i``
+(``u_discriminator.u_z_i_clock_gate``), and the enables of the update port,
+result port and beat gates keep 68.9, 67.0 and 70.2 ps.
 
 In the shift mode (10 ns) every input and output has 4,000 ps outside the
 block and a minimum delay of 0, with the same uncertainty and derates as the
-func mode. The worst shift path has 5,620.2 ps of setup slack at SS at
-LANES 6 (``m_axis_tready`` into the result port gate's enable) and
-5,618.2 ps at LANES 8 (``m_axis_tready`` into the result FIFO's read
-pointer), and in both runs hold in the shift mode equals the func mode's.
+func mode. The worst shift path starts at ``scan_en``. It has 4,611.7 ps of
+setup slack at SS at LANES 6 (into the test enable of
+``u_scheduler.u_longest_job_clock_gate``) and 4,843.4 ps at LANES 8 (into
+the test enable of ``u_egress.g_upd_entry[4].u_clock_gate``), and in both
+runs hold in the shift mode equals the func mode's.
 
 ``rst_core_n`` is synchronous and active low. It must be held low for at
 least 4 cycles of ``clk_core`` (TFE interface, section Reset), and it is
@@ -550,10 +715,10 @@ output between the points of the model's load axis (1.44 or 2.88 fF and
 11.52 fF around the loads of either mode), and any difference between the
 router's timer, which writes the model, and OpenSTA. All three together stay
 within 0.5 ps on every port in both modes at every corner in the LANES 6 run
-and within 0.4 ps in the LANES 8 run.
-3 ps is six times that, and still small against the margins that the cluster
-adds at the ports (27 ps of setup and 8 ps of hold uncertainty), so a model
-within it cannot use up the cluster's margin.
+and within 0.6 ps in the LANES 8 run. 3 ps is five times that, and still
+small against the margins that the cluster adds at the ports (27 ps of setup
+and 8 ps of hold uncertainty), so a model within it cannot use up the
+cluster's margin.
 
 The model's setup and hold already include the block's derates (0.95 early,
 1.05 late). Its clock to output arcs do not, and the timer derates them as it
@@ -566,7 +731,7 @@ at 3.5 ps while the flat one fell to -7.6 ps, and the late clock to output of
 
 
 The figures below are from ``make handoff-check`` at LANES 6 on the routed
-block of run tfe-lanes6 (routed DEF with sha256 b9e5e778), in ps.
+block of run tfe-lanes6 (routed DEF with sha256 fd98ec26), in ps.
 For an input group the first three columns give the setup time and the last
 three the hold time. For an output group they give the late and the early
 clock to output. Diff is the model less the flat figure.
@@ -576,23 +741,23 @@ Func mode, SS (0.63 V, 100 C):
 =================  ========  ========  ======  ========  ========  ======
 Port group            Model      Flat    Diff     Model      Flat    Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``       40.5      40.4    +0.2     120.6     120.6    -0.0
-``s_axis_tuser``       10.9      10.8    +0.1     111.7     111.7    -0.1
-``s_axis_tlast``      -25.6     -25.6    +0.0     112.7     112.7    -0.0
-``s_axis_tvalid``      60.1      60.1    +0.0      80.2      80.2    -0.0
-``rst_core_n``        -28.9     -28.9    +0.0     111.9     111.9    -0.0
-``upd_ready``          61.2      61.1    +0.1     134.4     134.5    -0.1
-``m_axis_tready``     105.0     104.9    +0.1     112.2     112.3    -0.1
+``s_axis_tdata``       56.1      56.0    +0.2     144.8     144.8    +0.0
+``s_axis_tuser``       43.6      43.6    +0.0     122.5     122.5    +0.0
+``s_axis_tlast``       19.7      19.6    +0.1      82.7      82.7    +0.0
+``s_axis_tvalid``      31.3      31.3    +0.0     109.4     109.4    -0.0
+``rst_core_n``        -69.8     -69.8    -0.0     154.8     154.7    +0.0
+``upd_ready``          48.7      48.7    +0.0     161.5     161.6    -0.0
+``m_axis_tready``      93.2      93.2    -0.0     132.7     132.7    +0.0
 ``scan_en``              --        --                --        --
-``scan_in``            30.5      30.4    +0.1     123.4     123.4    +0.0
-``s_axis_tready``     470.3     470.1    +0.1     387.6     387.7    -0.1
-``upd_data``          501.4     501.2    +0.2     382.8     382.9    -0.1
-``upd_valid``         523.5     523.2    +0.3     420.8     420.9    -0.1
-``m_axis_tdata``      536.1     535.9    +0.2     393.5     393.6    -0.1
-``m_axis_tuser``      527.2     526.9    +0.3     424.7     424.8    -0.1
-``m_axis_tlast``      528.5     528.3    +0.3     424.8     424.9    -0.1
-``m_axis_tvalid``     505.0     504.8    +0.2     411.1     411.3    -0.1
-``scan_out``          489.0     488.8    +0.2     346.4     346.6    -0.2
+``scan_in``            -6.3      -6.3    +0.1     129.0     128.9    +0.0
+``s_axis_tready``     524.6     524.4    +0.1     438.4     438.4    +0.0
+``upd_data``          527.1     526.9    +0.2     400.4     400.5    -0.1
+``upd_valid``         512.1     511.8    +0.3     417.4     417.4    +0.0
+``m_axis_tdata``      561.0     560.7    +0.4     406.1     406.2    -0.0
+``m_axis_tuser``      556.5     556.2    +0.3     454.4     454.4    -0.0
+``m_axis_tlast``      534.9     534.6    +0.3     437.5     437.6    -0.0
+``m_axis_tvalid``     570.6     570.2    +0.4     457.0     457.0    -0.0
+``scan_out``          499.3     499.1    +0.2     336.1     336.2    -0.1
 =================  ========  ========  ======  ========  ========  ======
 
 Func mode, TT:
@@ -600,23 +765,23 @@ Func mode, TT:
 =================  ========  ========  ======  ========  ========  ======
 Port group            Model      Flat    Diff     Model      Flat    Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``       -2.9      -2.9    -0.0     104.5     104.5    +0.0
-``s_axis_tuser``      -19.1     -19.1    -0.0      99.5      99.5    +0.0
-``s_axis_tlast``      -39.6     -39.7    +0.0      99.3      99.3    +0.0
-``s_axis_tvalid``      15.9      15.9    +0.0      78.2      78.2    +0.0
-``rst_core_n``        -43.0     -43.0    +0.0     100.6     100.6    +0.0
-``upd_ready``          28.5      28.4    +0.1     112.2     112.2    +0.0
-``m_axis_tready``      54.4      54.4    -0.0     100.2     100.2    -0.0
+``s_axis_tdata``        6.7       6.8    -0.1     122.1     122.1    +0.0
+``s_axis_tuser``        0.3       0.4    -0.1     105.4     105.4    +0.0
+``s_axis_tlast``      -16.1     -16.0    -0.1      80.7      80.7    +0.0
+``s_axis_tvalid``      -3.9      -3.8    -0.1      99.5      99.5    +0.1
+``rst_core_n``        -71.4     -71.3    -0.1     130.3     130.2    +0.0
+``upd_ready``          12.1      12.1    +0.0     131.4     131.4    +0.0
+``m_axis_tready``      39.8      39.9    -0.0     113.1     113.1    +0.0
 ``scan_en``              --        --                --        --
-``scan_in``            -4.9      -5.0    +0.0     104.6     104.5    +0.1
-``s_axis_tready``     330.8     330.6    +0.2     279.8     279.9    -0.1
-``upd_data``          349.8     349.4    +0.3     275.0     275.0    -0.0
-``upd_valid``         363.7     363.3    +0.4     301.1     301.1    -0.0
-``m_axis_tdata``      373.2     372.9    +0.3     283.4     283.4    -0.0
-``m_axis_tuser``      368.1     367.7    +0.3     304.3     304.3    -0.0
-``m_axis_tlast``      369.3     369.0    +0.3     305.0     305.0    -0.0
-``m_axis_tvalid``     354.8     354.5    +0.3     294.7     294.7    -0.0
-``scan_out``          344.2     343.7    +0.5     249.3     249.3    -0.1
+``scan_in``           -29.6     -29.6    +0.0     109.2     109.3    -0.0
+``s_axis_tready``     366.7     366.5    +0.2     311.8     311.8    +0.0
+``upd_data``          369.0     368.6    +0.4     289.4     289.4    -0.0
+``upd_valid``         361.6     361.3    +0.4     302.1     302.1    -0.0
+``m_axis_tdata``      391.5     391.1    +0.4     294.1     294.1    -0.0
+``m_axis_tuser``      387.9     387.5    +0.4     325.6     325.6    +0.0
+``m_axis_tlast``      375.4     375.1    +0.4     314.4     314.4    -0.0
+``m_axis_tvalid``     396.4     395.9    +0.4     327.0     327.0    -0.0
+``scan_out``          354.4     354.0    +0.4     246.5     246.7    -0.2
 =================  ========  ========  ======  ========  ========  ======
 
 Func mode, FF:
@@ -624,23 +789,23 @@ Func mode, FF:
 =================  ========  ========  ======  ========  ========  ======
 Port group            Model      Flat    Diff     Model      Flat    Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``      -21.9     -21.9    -0.0      95.5      95.5    -0.0
-``s_axis_tuser``      -32.7     -32.7    +0.0      91.8      91.8    +0.0
-``s_axis_tlast``      -47.0     -47.0    +0.0      92.8      92.9    -0.0
-``s_axis_tvalid``      -7.7      -7.7    +0.0      80.8      80.8    -0.0
-``rst_core_n``        -50.5     -50.5    -0.0      94.3      94.3    +0.0
-``upd_ready``           7.4       7.4    +0.0     100.0     100.0    +0.0
-``m_axis_tready``      26.3      26.4    -0.0      91.9      92.0    -0.0
+``s_axis_tdata``      -17.2     -17.2    -0.0     108.1     108.1    +0.0
+``s_axis_tuser``      -19.5     -19.4    -0.0      97.8      97.8    +0.0
+``s_axis_tlast``      -32.0     -32.0    -0.0      80.9      80.9    +0.0
+``s_axis_tvalid``     -18.3     -18.3    -0.0      94.4      94.3    +0.1
+``rst_core_n``        -69.2     -69.2    +0.0     114.8     114.8    -0.0
+``upd_ready``          -4.6      -4.6    -0.0     114.7     114.8    -0.0
+``m_axis_tready``      14.5      14.4    +0.1     104.1     104.2    -0.0
 ``scan_en``              --        --                --        --
-``scan_in``           -22.0     -22.1    +0.0      98.7      98.6    +0.0
-``s_axis_tready``     253.8     253.6    +0.2     218.4     218.4    -0.0
-``upd_data``          266.0     265.7    +0.3     213.6     213.6    -0.0
-``upd_valid``         275.5     275.1    +0.4     233.5     233.5    +0.0
-``m_axis_tdata``      283.2     282.9    +0.3     220.9     220.9    -0.0
-``m_axis_tuser``      280.5     280.2    +0.3     236.6     236.6    -0.0
-``m_axis_tlast``      281.5     281.2    +0.3     237.3     237.3    +0.0
-``m_axis_tvalid``     271.3     271.1    +0.2     228.7     228.7    -0.0
-``scan_out``          264.2     263.8    +0.4     195.6     195.7    -0.0
+``scan_in``           -40.9     -41.0    +0.0     104.8     104.9    -0.0
+``s_axis_tready``     279.7     279.5    +0.2     239.5     239.6    -0.0
+``upd_data``          281.5     281.2    +0.3     226.7     226.7    +0.0
+``upd_valid``         277.8     277.5    +0.2     236.2     236.2    -0.0
+``m_axis_tdata``      298.0     297.7    +0.3     230.8     230.9    -0.0
+``m_axis_tuser``      294.9     294.7    +0.2     252.3     252.4    -0.0
+``m_axis_tlast``      287.6     287.3    +0.3     245.2     245.3    -0.0
+``m_axis_tvalid``     300.0     299.7    +0.3     252.9     252.9    +0.0
+``scan_out``          274.8     274.5    +0.4     197.8     197.8    +0.0
 =================  ========  ========  ======  ========  ========  ======
 
 Shift mode, SS (0.63 V, 100 C):
@@ -648,23 +813,23 @@ Shift mode, SS (0.63 V, 100 C):
 =================  ========  ========  ======  ========  ========  ======
 Port group            Model      Flat    Diff     Model      Flat    Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``       40.5      40.4    +0.2     120.6     120.6    -0.0
-``s_axis_tuser``       10.9      10.8    +0.1     111.7     111.7    -0.1
-``s_axis_tlast``      -25.6     -25.6    +0.0     112.7     112.7    -0.0
-``s_axis_tvalid``      60.1      60.1    +0.0      80.2      80.2    -0.0
-``rst_core_n``        -28.9     -28.9    +0.0     111.9     111.9    -0.0
-``upd_ready``          61.2      61.1    +0.1     134.4     134.5    -0.1
-``m_axis_tready``     105.0     104.9    +0.1     112.2     112.3    -0.1
-``scan_en``              --        --                --        --
-``scan_in``            30.5      30.4    +0.1     123.4     123.4    +0.0
-``s_axis_tready``     470.3     470.1    +0.1     387.6     387.7    -0.1
-``upd_data``          450.7     450.7    +0.0     348.1     348.3    -0.2
-``upd_valid``         472.7     472.7    +0.0     386.1     386.3    -0.2
-``m_axis_tdata``      485.4     485.4    +0.0     358.8     358.9    -0.2
-``m_axis_tuser``      476.5     476.4    +0.1     390.0     390.2    -0.2
-``m_axis_tlast``      477.8     477.7    +0.1     390.1     390.3    -0.2
-``m_axis_tvalid``     454.3     454.3    +0.0     376.4     376.6    -0.2
-``scan_out``          489.0     488.8    +0.2     346.4     346.6    -0.2
+``s_axis_tdata``       56.1      56.0    +0.2     144.8     144.8    +0.0
+``s_axis_tuser``       43.6      43.6    +0.0     122.5     122.5    +0.0
+``s_axis_tlast``       19.7      19.6    +0.1      82.7      82.7    +0.0
+``s_axis_tvalid``      31.3      31.3    +0.0     109.4     109.4    -0.0
+``rst_core_n``        -69.8     -69.8    -0.0     154.8     154.7    +0.0
+``upd_ready``          48.7      48.7    +0.0     161.5     161.6    -0.0
+``m_axis_tready``      93.2      93.2    -0.0     132.7     132.7    +0.0
+``scan_en``         1,118.9   1,119.0    -0.0     121.3     121.4    -0.0
+``scan_in``            -6.3      -6.3    +0.1     129.0     128.9    +0.0
+``s_axis_tready``     524.6     524.4    +0.1     438.4     438.4    +0.0
+``upd_data``          476.4     476.3    +0.1     365.6     365.8    -0.1
+``upd_valid``         471.8     471.7    +0.1     389.8     389.8    -0.1
+``m_axis_tdata``      510.2     510.1    +0.1     371.4     371.5    -0.1
+``m_axis_tuser``      505.7     505.6    +0.1     419.6     419.7    -0.1
+``m_axis_tlast``      484.2     484.1    +0.1     402.9     402.9    -0.1
+``m_axis_tvalid``     519.8     519.7    +0.2     422.3     422.4    -0.1
+``scan_out``          499.3     499.1    +0.2     336.1     336.2    -0.1
 =================  ========  ========  ======  ========  ========  ======
 
 Shift mode, TT:
@@ -672,23 +837,23 @@ Shift mode, TT:
 =================  ========  ========  ======  ========  ========  ======
 Port group            Model      Flat    Diff     Model      Flat    Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``       -2.9      -2.9    -0.0     104.5     104.5    +0.0
-``s_axis_tuser``      -19.1     -19.1    -0.0      99.5      99.5    +0.0
-``s_axis_tlast``      -39.6     -39.7    +0.0      99.3      99.3    +0.0
-``s_axis_tvalid``      15.9      15.9    +0.0      78.2      78.2    +0.0
-``rst_core_n``        -43.0     -43.0    +0.0     100.6     100.6    +0.0
-``upd_ready``          28.5      28.4    +0.1     112.2     112.2    +0.0
-``m_axis_tready``      54.4      54.4    -0.0     100.2     100.2    -0.0
-``scan_en``              --        --                --        --
-``scan_in``            -4.9      -5.0    +0.0     104.6     104.5    +0.1
-``s_axis_tready``     330.8     330.6    +0.2     279.8     279.9    -0.1
-``upd_data``          318.4     318.2    +0.2     251.7     251.7    -0.0
-``upd_valid``         332.3     332.1    +0.2     277.9     277.9    -0.1
-``m_axis_tdata``      341.9     341.7    +0.2     260.1     260.2    -0.1
-``m_axis_tuser``      336.7     336.5    +0.2     281.1     281.1    -0.1
-``m_axis_tlast``      337.9     337.8    +0.2     281.8     281.8    -0.1
-``m_axis_tvalid``     323.5     323.3    +0.2     271.4     271.4    -0.0
-``scan_out``          344.2     343.7    +0.5     249.3     249.3    -0.1
+``s_axis_tdata``        6.7       6.8    -0.1     122.1     122.1    +0.0
+``s_axis_tuser``        0.3       0.4    -0.1     105.4     105.4    +0.0
+``s_axis_tlast``      -16.1     -16.0    -0.1      80.7      80.7    +0.0
+``s_axis_tvalid``      -3.9      -3.8    -0.1      99.5      99.5    +0.1
+``rst_core_n``        -71.4     -71.3    -0.1     130.3     130.2    +0.0
+``upd_ready``          12.1      12.1    +0.0     131.4     131.4    +0.0
+``m_axis_tready``      39.8      39.9    -0.0     113.1     113.1    +0.0
+``scan_en``           734.6     734.5    +0.1     103.0     103.0    -0.0
+``scan_in``           -29.6     -29.6    +0.0     109.2     109.3    -0.0
+``s_axis_tready``     366.7     366.5    +0.2     311.8     311.8    +0.0
+``upd_data``          337.7     337.4    +0.3     266.1     266.1    -0.1
+``upd_valid``         335.5     335.2    +0.2     282.2     282.4    -0.2
+``m_axis_tdata``      360.1     359.9    +0.2     270.7     270.8    -0.2
+``m_axis_tuser``      356.4     356.2    +0.2     302.4     302.4    +0.0
+``m_axis_tlast``      344.1     343.8    +0.2     290.9     291.1    -0.2
+``m_axis_tvalid``     364.9     364.7    +0.2     303.8     303.9    -0.1
+``scan_out``          354.4     354.0    +0.4     246.5     246.7    -0.2
 =================  ========  ========  ======  ========  ========  ======
 
 Shift mode, FF:
@@ -696,57 +861,34 @@ Shift mode, FF:
 =================  ========  ========  ======  ========  ========  ======
 Port group            Model      Flat    Diff     Model      Flat    Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``      -21.9     -21.9    -0.0      95.5      95.5    -0.0
-``s_axis_tuser``      -32.7     -32.7    +0.0      91.8      91.8    +0.0
-``s_axis_tlast``      -47.0     -47.0    +0.0      92.8      92.9    -0.0
-``s_axis_tvalid``      -7.7      -7.7    +0.0      80.8      80.8    -0.0
-``rst_core_n``        -50.5     -50.5    -0.0      94.3      94.3    +0.0
-``upd_ready``           7.4       7.4    +0.0     100.0     100.0    +0.0
-``m_axis_tready``      26.3      26.4    -0.0      91.9      92.0    -0.0
-``scan_en``              --        --                --        --
-``scan_in``           -22.0     -22.1    +0.0      98.7      98.6    +0.0
-``s_axis_tready``     253.8     253.6    +0.2     218.4     218.4    -0.0
-``upd_data``          245.1     244.9    +0.2     196.9     197.0    -0.0
-``upd_valid``         254.6     254.3    +0.3     216.8     216.8    -0.0
-``m_axis_tdata``      262.3     262.1    +0.2     204.2     204.3    -0.2
-``m_axis_tuser``      259.6     259.4    +0.2     219.9     220.0    -0.0
-``m_axis_tlast``      260.6     260.3    +0.2     220.7     220.7    -0.0
-``m_axis_tvalid``     250.4     250.3    +0.2     212.0     212.1    -0.0
-``scan_out``          264.2     263.8    +0.4     195.6     195.7    -0.0
+``s_axis_tdata``      -17.2     -17.2    -0.0     108.1     108.1    +0.0
+``s_axis_tuser``      -19.5     -19.4    -0.0      97.8      97.8    +0.0
+``s_axis_tlast``      -32.0     -32.0    -0.0      80.9      80.9    +0.0
+``s_axis_tvalid``     -18.3     -18.3    -0.0      94.4      94.3    +0.1
+``rst_core_n``        -69.2     -69.2    +0.0     114.8     114.8    -0.0
+``upd_ready``          -4.6      -4.6    -0.0     114.7     114.8    -0.0
+``m_axis_tready``      14.5      14.4    +0.1     104.1     104.2    -0.0
+``scan_en``           518.4     518.3    +0.1      94.6      94.7    -0.1
+``scan_in``           -40.9     -41.0    +0.0     104.8     104.9    -0.0
+``s_axis_tready``     279.7     279.5    +0.2     239.5     239.6    -0.0
+``upd_data``          260.5     260.3    +0.2     210.0     210.0    -0.0
+``upd_valid``         259.5     259.3    +0.2     221.4     221.5    -0.2
+``m_axis_tdata``      277.0     276.8    +0.2     214.0     214.2    -0.2
+``m_axis_tuser``      273.8     273.7    +0.2     235.7     235.7    -0.0
+``m_axis_tlast``      266.7     266.5    +0.2     228.4     228.6    -0.2
+``m_axis_tvalid``     279.0     278.8    +0.2     236.2     236.2    -0.1
+``scan_out``          274.8     274.5    +0.4     197.8     197.8    +0.0
 =================  ========  ========  ======  ========  ========  ======
 
-``scan_en`` has no arc in the func views, which hold it at 0. The tables
-above come from the release 2.2 record run, whose shift mode still held it at
-1, so their shift rows give it none either. With the shift constraints that
-leave it free, ``make handoff-check`` on a LANES 6 layout built with them
-(routed DEF sha256 c036c714) gives ``scan_en`` in the shift mode:
-
-======  ===========  ==========  ======  ==========  =========  ======
-Corner  Setup model  Setup flat  Diff    Hold model  Hold flat  Diff
-======  ===========  ==========  ======  ==========  =========  ======
-SS      1,210.0      1,210.0     -0.0    42.1        42.2       -0.1
-TT      787.2        786.9       +0.4    54.3        54.3       -0.0
-FF      552.0        551.6       +0.4    64.0        64.0       +0.0
-======  ===========  ==========  ======  ==========  =========  ======
-
-The setup time is large because ``scan_en`` passes a deep buffer tree inside
-the block (section Scan). Every other port of that layout agrees within
-0.5 ps in both modes at every corner. ``upd_data[63:56]`` are wired to zero
-and have no arc in the models either. The ``upd_data`` rows cover bits 55
-to 0.
-No path of any port group enters or leaves an SRAM, so no figure here rests
-on the typical SRAM views. Each SRAM clock pin loads a clock buffer of its
-own with its typical capacitance at every corner, and we have not separated
-that from the clock delays in the tables.
-
 At LANES 6 every group and every single port agrees within 0.5 ps, in both
-modes at every corner, and the largest difference is that of ``scan_out`` at
-TT. In the shift mode the outputs that have 10 fF in the func mode come out
-16.6 to 50.8 ps earlier at their 5 fF, and every input group keeps exactly
+modes at every corner, and the largest difference of a single port is
+0.44 ps, on the late clock to output of ``m_axis_tvalid`` at TT. In the shift
+mode the outputs that have 10 fF in the func mode come out 14.8 to 50.8 ps
+earlier at their 5 fF, and every input group but ``scan_en`` keeps exactly
 its func figures.
 
 The figures below are from ``make handoff-check LANES=8`` on the routed
-block of run tfe-lanes8 (routed DEF with sha256 b7ec44ae), in ps and in the
+block of run tfe-lanes8 (routed DEF with sha256 32502453), in ps and in the
 same columns.
 
 Func mode, SS (0.63 V, 100 C):
@@ -754,23 +896,23 @@ Func mode, SS (0.63 V, 100 C):
 =================  ========  ========  ======  ========  ========  ======
 Port group            Model      Flat    Diff     Model      Flat    Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``       -1.3      -1.3    -0.0     132.9     132.8    +0.1
-``s_axis_tuser``      -16.4     -16.4    -0.0     130.9     130.8    +0.1
-``s_axis_tlast``      -45.6     -45.6    +0.0     141.4     141.3    +0.1
-``s_axis_tvalid``      13.8      13.8    -0.1     144.2     144.1    +0.1
-``rst_core_n``        -59.2     -59.1    -0.0     147.4     147.2    +0.1
-``upd_ready``          45.0      44.9    +0.0     162.5     162.6    -0.0
-``m_axis_tready``      91.3      91.2    +0.1     153.3     153.3    -0.0
+``s_axis_tdata``      -13.6     -13.6    +0.1     145.9     145.9    -0.1
+``s_axis_tuser``      -27.1     -27.1    +0.1     147.7     147.7    -0.1
+``s_axis_tlast``      -46.9     -46.9    +0.0     137.2     137.3    -0.0
+``s_axis_tvalid``      78.4      78.3    +0.1     124.2     124.3    -0.1
+``rst_core_n``        -46.6     -46.6    +0.0     132.1     132.2    -0.1
+``upd_ready``          36.2      36.1    +0.1     174.2     174.2    -0.0
+``m_axis_tready``      80.0      79.8    +0.1     142.9     142.9    -0.0
 ``scan_en``              --        --                --        --
-``scan_in``             0.0       0.0    +0.0     133.8     133.9    -0.1
-``s_axis_tready``     523.2     522.9    +0.3     446.9     446.9    +0.0
-``upd_data``          524.5     524.2    +0.3     398.0     398.1    -0.1
-``upd_valid``         473.4     473.4    +0.0     389.7     390.0    -0.3
-``m_axis_tdata``      534.6     534.2    +0.4     403.7     403.8    -0.1
-``m_axis_tuser``      529.2     528.9    +0.3     422.7     422.8    -0.1
-``m_axis_tlast``      535.1     534.7    +0.3     427.7     427.7    -0.1
-``m_axis_tvalid``     527.1     526.8    +0.3     424.6     424.6    -0.1
-``scan_out``          505.8     505.5    +0.2     323.0     323.1    -0.2
+``scan_in``            -7.5      -7.5    -0.0     135.2     135.2    +0.0
+``s_axis_tready``     514.2     514.1    +0.1     419.4     419.5    -0.1
+``upd_data``          528.0     527.7    +0.3     403.0     403.1    -0.1
+``upd_valid``         505.4     505.2    +0.2     413.5     413.8    -0.3
+``m_axis_tdata``      587.3     586.8    +0.5     415.4     415.5    -0.1
+``m_axis_tuser``      568.9     568.5    +0.4     455.4     455.5    -0.1
+``m_axis_tlast``      580.3     580.0    +0.4     468.5     468.7    -0.1
+``m_axis_tvalid``     547.3     547.0    +0.3     439.3     439.4    -0.1
+``scan_out``          493.2     493.2    +0.0     328.7     328.9    -0.1
 =================  ========  ========  ======  ========  ========  ======
 
 Func mode, TT:
@@ -778,23 +920,23 @@ Func mode, TT:
 =================  ========  ========  ======  ========  ========  ======
 Port group            Model      Flat    Diff     Model      Flat    Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``      -28.4     -28.4    +0.0     113.7     113.7    +0.0
-``s_axis_tuser``      -35.7     -35.8    +0.1     112.2     112.2    +0.0
-``s_axis_tlast``      -55.0     -55.0    +0.0     118.6     118.5    +0.0
-``s_axis_tvalid``     -14.7     -14.8    +0.1     118.9     118.9    -0.0
-``rst_core_n``        -62.0     -62.0    -0.0     119.9     119.9    -0.0
-``upd_ready``          12.3      12.3    +0.1     133.2     133.2    -0.0
-``m_axis_tready``      43.1      43.1    +0.0     126.3     126.4    -0.0
+``s_axis_tdata``      -35.6     -35.6    +0.1     124.7     124.7    -0.0
+``s_axis_tuser``      -45.2     -45.3    +0.1     123.6     123.6    -0.0
+``s_axis_tlast``      -55.9     -55.9    +0.1     117.6     117.7    -0.0
+``s_axis_tvalid``      23.8      23.8    +0.0     112.0     112.1    -0.0
+``rst_core_n``        -59.1     -59.2    +0.1     119.4     119.4    -0.0
+``upd_ready``           2.3       2.2    +0.1     141.6     141.6    -0.1
+``m_axis_tready``      32.6      32.6    -0.0     121.8     121.9    -0.1
 ``scan_en``              --        --                --        --
-``scan_in``           -26.6     -26.6    +0.1     112.9     112.9    -0.0
-``s_axis_tready``     365.0     364.7    +0.2     314.1     314.3    -0.2
-``upd_data``          369.6     369.4    +0.2     290.8     290.9    -0.1
-``upd_valid``         338.2     338.1    +0.2     283.4     283.5    -0.1
-``m_axis_tdata``      374.3     374.1    +0.3     291.7     291.8    -0.1
-``m_axis_tuser``      370.6     370.3    +0.3     305.1     305.2    -0.1
-``m_axis_tlast``      374.2     373.9    +0.3     308.3     308.3    -0.0
-``m_axis_tvalid``     369.8     369.4    +0.3     306.2     306.3    -0.0
-``scan_out``          361.2     360.9    +0.3     237.5     237.6    -0.1
+``scan_in``           -30.4     -30.5    +0.1     115.2     115.2    +0.0
+``s_axis_tready``     363.1     362.8    +0.2     303.9     304.0    -0.1
+``upd_data``          369.4     369.0    +0.4     290.6     290.6    +0.0
+``upd_valid``         357.4     357.3    +0.1     299.2     299.3    -0.1
+``m_axis_tdata``      405.2     404.7    +0.5     299.4     299.4    +0.0
+``m_axis_tuser``      395.6     395.1    +0.4     327.1     327.1    +0.0
+``m_axis_tlast``      403.1     402.6    +0.4     335.1     335.1    +0.0
+``m_axis_tvalid``     384.6     384.3    +0.4     316.5     316.5    +0.0
+``scan_out``          350.9     350.8    +0.2     245.4     245.6    -0.2
 =================  ========  ========  ======  ========  ========  ======
 
 Func mode, FF:
@@ -802,23 +944,23 @@ Func mode, FF:
 =================  ========  ========  ======  ========  ========  ======
 Port group            Model      Flat    Diff     Model      Flat    Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``      -38.0     -38.0    +0.0     104.9     105.0    -0.0
-``s_axis_tuser``      -42.8     -42.8    +0.0     103.9     103.9    -0.0
-``s_axis_tlast``      -57.9     -57.9    +0.0     107.7     107.8    -0.0
-``s_axis_tvalid``     -28.8     -28.8    +0.0     103.2     103.2    -0.0
-``rst_core_n``        -64.0     -64.0    +0.0     106.5     106.5    -0.0
-``upd_ready``          -4.7      -4.7    +0.0     114.0     114.1    -0.0
-``m_axis_tready``      18.9      18.8    +0.1     109.6     109.6    -0.0
+``s_axis_tdata``      -43.7     -43.7    +0.1     111.7     111.8    -0.1
+``s_axis_tuser``      -51.6     -51.6    +0.0     112.4     112.5    -0.1
+``s_axis_tlast``      -59.1     -59.2    +0.0     107.4     107.5    -0.1
+``s_axis_tvalid``      -3.2      -3.2    +0.0     106.3     106.4    -0.0
+``rst_core_n``        -61.0     -61.1    +0.1     111.1     111.2    -0.1
+``upd_ready``          -9.3      -9.3    +0.0     123.8     123.9    -0.1
+``m_axis_tready``      10.4      10.3    +0.0     112.0     112.0    -0.0
 ``scan_en``              --        --                --        --
-``scan_in``           -39.7     -39.8    +0.1     106.5     106.5    -0.0
-``s_axis_tready``     276.3     276.1    +0.2     239.2     239.4    -0.2
-``upd_data``          284.4     284.1    +0.3     230.2     230.2    -0.0
-``upd_valid``         262.7     262.4    +0.3     222.7     222.8    -0.1
-``m_axis_tdata``      286.7     286.4    +0.3     228.2     228.3    -0.1
-``m_axis_tuser``      283.4     283.1    +0.3     238.1     238.1    -0.0
-``m_axis_tlast``      285.2     284.8    +0.3     240.2     240.2    +0.0
-``m_axis_tvalid``     283.4     283.1    +0.3     239.0     239.0    -0.0
-``scan_out``          281.1     280.8    +0.4     190.4     190.5    -0.1
+``scan_in``           -41.7     -41.8    +0.1     110.6     110.7    -0.1
+``s_axis_tready``     279.3     279.1    +0.2     237.0     237.1    -0.1
+``upd_data``          281.6     281.4    +0.3     226.5     226.5    +0.0
+``upd_valid``         275.5     275.2    +0.3     233.6     233.7    -0.2
+``m_axis_tdata``      305.3     304.9    +0.4     233.9     233.9    -0.0
+``m_axis_tuser``      300.2     299.8    +0.4     254.1     254.2    -0.0
+``m_axis_tlast``      305.4     305.1    +0.4     258.9     258.9    +0.0
+``m_axis_tvalid``     295.2     294.9    +0.3     247.1     247.2    -0.0
+``scan_out``          272.0     271.8    +0.2     198.7     198.8    -0.1
 =================  ========  ========  ======  ========  ========  ======
 
 Shift mode, SS (0.63 V, 100 C):
@@ -826,23 +968,23 @@ Shift mode, SS (0.63 V, 100 C):
 =================  ========  ========  ======  ========  ========  ======
 Port group            Model      Flat    Diff     Model      Flat    Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``       -1.3      -1.3    -0.0     132.9     132.8    +0.1
-``s_axis_tuser``      -16.4     -16.4    -0.0     130.9     130.8    +0.1
-``s_axis_tlast``      -45.6     -45.6    +0.0     141.4     141.3    +0.1
-``s_axis_tvalid``      13.8      13.8    -0.1     144.2     144.1    +0.1
-``rst_core_n``        -59.2     -59.1    -0.0     147.4     147.2    +0.1
-``upd_ready``          45.0      44.9    +0.0     162.5     162.6    -0.0
-``m_axis_tready``      91.3      91.2    +0.1     153.3     153.3    -0.0
-``scan_en``              --        --                --        --
-``scan_in``             0.0       0.0    +0.0     133.8     133.9    -0.1
-``s_axis_tready``     523.2     522.9    +0.3     446.9     446.9    +0.0
-``upd_data``          473.8     473.6    +0.2     363.3     363.4    -0.1
-``upd_valid``         456.2     456.1    +0.1     377.8     377.9    -0.0
-``m_axis_tdata``      483.9     483.7    +0.2     369.0     369.2    -0.1
-``m_axis_tuser``      478.4     478.4    +0.1     388.1     388.1    -0.1
-``m_axis_tlast``      484.3     484.2    +0.1     393.0     393.1    -0.0
-``m_axis_tvalid``     476.4     476.3    +0.1     389.9     390.0    -0.1
-``scan_out``          505.8     505.5    +0.2     323.0     323.1    -0.2
+``s_axis_tdata``      -13.6     -13.6    +0.1     145.9     145.9    -0.1
+``s_axis_tuser``      -27.1     -27.1    +0.1     147.7     147.7    -0.1
+``s_axis_tlast``      -46.9     -46.9    +0.0     137.2     137.3    -0.0
+``s_axis_tvalid``      78.4      78.3    +0.1     124.2     124.3    -0.1
+``rst_core_n``        -46.6     -46.6    +0.0     132.1     132.2    -0.1
+``upd_ready``          36.2      36.1    +0.1     174.2     174.2    -0.0
+``m_axis_tready``      80.0      79.8    +0.1     142.9     142.9    -0.0
+``scan_en``           875.5     875.3    +0.2     115.9     115.8    +0.1
+``scan_in``            -7.5      -7.5    -0.0     135.2     135.2    +0.0
+``s_axis_tready``     514.2     514.1    +0.1     419.4     419.5    -0.1
+``upd_data``          477.3     477.2    +0.1     368.3     368.5    -0.2
+``upd_valid``         487.9     487.9    +0.0     401.5     401.6    -0.1
+``m_axis_tdata``      536.6     536.2    +0.4     380.7     380.8    -0.1
+``m_axis_tuser``      518.1     518.0    +0.1     420.7     420.9    -0.2
+``m_axis_tlast``      529.6     529.4    +0.1     433.8     434.0    -0.2
+``m_axis_tvalid``     496.5     496.5    +0.1     404.5     404.7    -0.2
+``scan_out``          493.2     493.2    +0.0     328.7     328.9    -0.1
 =================  ========  ========  ======  ========  ========  ======
 
 Shift mode, TT:
@@ -850,23 +992,23 @@ Shift mode, TT:
 =================  ========  ========  ======  ========  ========  ======
 Port group            Model      Flat    Diff     Model      Flat    Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``      -28.4     -28.4    +0.0     113.7     113.7    +0.0
-``s_axis_tuser``      -35.7     -35.8    +0.1     112.2     112.2    +0.0
-``s_axis_tlast``      -55.0     -55.0    +0.0     118.6     118.5    +0.0
-``s_axis_tvalid``     -14.7     -14.8    +0.1     118.9     118.9    -0.0
-``rst_core_n``        -62.0     -62.0    -0.0     119.9     119.9    -0.0
-``upd_ready``          12.3      12.3    +0.1     133.2     133.2    -0.0
-``m_axis_tready``      43.1      43.1    +0.0     126.3     126.4    -0.0
-``scan_en``              --        --                --        --
-``scan_in``           -26.6     -26.6    +0.1     112.9     112.9    -0.0
-``s_axis_tready``     365.0     364.7    +0.2     314.1     314.3    -0.2
-``upd_data``          338.3     338.1    +0.2     267.4     267.6    -0.2
-``upd_valid``         327.5     327.3    +0.2     275.0     275.2    -0.2
-``m_axis_tdata``      343.0     342.9    +0.1     268.3     268.5    -0.2
-``m_axis_tuser``      339.2     339.0    +0.2     281.7     281.9    -0.2
-``m_axis_tlast``      342.8     342.6    +0.2     285.0     285.1    -0.1
-``m_axis_tvalid``     338.4     338.2    +0.2     282.9     283.0    -0.1
-``scan_out``          361.2     360.9    +0.3     237.5     237.6    -0.1
+``s_axis_tdata``      -35.6     -35.6    +0.1     124.7     124.7    -0.0
+``s_axis_tuser``      -45.2     -45.3    +0.1     123.6     123.6    -0.0
+``s_axis_tlast``      -55.9     -55.9    +0.1     117.6     117.7    -0.0
+``s_axis_tvalid``      23.8      23.8    +0.0     112.0     112.1    -0.0
+``rst_core_n``        -59.1     -59.2    +0.1     119.4     119.4    -0.0
+``upd_ready``           2.3       2.2    +0.1     141.6     141.6    -0.1
+``m_axis_tready``      32.6      32.6    -0.0     121.8     121.9    -0.1
+``scan_en``           566.9     566.8    +0.1      90.0      90.0    -0.0
+``scan_in``           -30.4     -30.5    +0.1     115.2     115.2    +0.0
+``s_axis_tready``     363.1     362.8    +0.2     303.9     304.0    -0.1
+``upd_data``          338.1     337.8    +0.3     267.2     267.3    -0.0
+``upd_valid``         346.6     346.5    +0.2     290.8     291.1    -0.2
+``m_axis_tdata``      373.8     373.4    +0.3     275.9     276.1    -0.2
+``m_axis_tuser``      364.2     363.9    +0.2     304.0     304.0    +0.0
+``m_axis_tlast``      371.6     371.4    +0.2     311.9     311.9    -0.1
+``m_axis_tvalid``     353.2     353.0    +0.2     293.0     293.2    -0.2
+``scan_out``          350.9     350.8    +0.2     245.4     245.6    -0.2
 =================  ========  ========  ======  ========  ========  ======
 
 Shift mode, FF:
@@ -874,30 +1016,55 @@ Shift mode, FF:
 =================  ========  ========  ======  ========  ========  ======
 Port group            Model      Flat    Diff     Model      Flat    Diff
 =================  ========  ========  ======  ========  ========  ======
-``s_axis_tdata``      -38.0     -38.0    +0.0     104.9     105.0    -0.0
-``s_axis_tuser``      -42.8     -42.8    +0.0     103.9     103.9    -0.0
-``s_axis_tlast``      -57.9     -57.9    +0.0     107.7     107.8    -0.0
-``s_axis_tvalid``     -28.8     -28.8    +0.0     103.2     103.2    -0.0
-``rst_core_n``        -64.0     -64.0    +0.0     106.5     106.5    -0.0
-``upd_ready``          -4.7      -4.7    +0.0     114.0     114.1    -0.0
-``m_axis_tready``      18.9      18.8    +0.1     109.6     109.6    -0.0
-``scan_en``              --        --                --        --
-``scan_in``           -39.7     -39.8    +0.1     106.5     106.5    -0.0
-``s_axis_tready``     276.3     276.1    +0.2     239.2     239.4    -0.2
-``upd_data``          263.4     263.3    +0.2     213.4     213.6    -0.2
-``upd_valid``         255.3     255.1    +0.2     216.9     216.9    +0.0
-``m_axis_tdata``      265.8     265.6    +0.2     211.5     211.7    -0.2
-``m_axis_tuser``      262.5     262.3    +0.2     221.3     221.5    -0.2
-``m_axis_tlast``      264.2     264.0    +0.2     223.6     223.6    -0.0
-``m_axis_tvalid``     262.4     262.2    +0.2     222.2     222.4    -0.2
-``scan_out``          281.1     280.8    +0.4     190.4     190.5    -0.1
+``s_axis_tdata``      -43.7     -43.7    +0.1     111.7     111.8    -0.1
+``s_axis_tuser``      -51.6     -51.6    +0.0     112.4     112.5    -0.1
+``s_axis_tlast``      -59.1     -59.2    +0.0     107.4     107.5    -0.1
+``s_axis_tvalid``      -3.2      -3.2    +0.0     106.3     106.4    -0.0
+``rst_core_n``        -61.0     -61.1    +0.1     111.1     111.2    -0.1
+``upd_ready``          -9.3      -9.3    +0.0     123.8     123.9    -0.1
+``m_axis_tready``      10.4      10.3    +0.0     112.0     112.0    -0.0
+``scan_en``           393.1     393.1    -0.0      81.8      82.0    -0.1
+``scan_in``           -41.7     -41.8    +0.1     110.6     110.7    -0.1
+``s_axis_tready``     279.3     279.1    +0.2     237.0     237.1    -0.1
+``upd_data``          260.7     260.6    +0.2     209.9     209.9    -0.0
+``upd_valid``         268.1     267.9    +0.2     227.8     227.8    +0.0
+``m_axis_tdata``      284.3     284.0    +0.3     217.1     217.2    -0.2
+``m_axis_tuser``      279.2     278.9    +0.2     237.5     237.6    -0.0
+``m_axis_tlast``      284.4     284.2    +0.2     242.3     242.3    -0.0
+``m_axis_tvalid``     274.2     274.0    +0.2     230.3     230.5    -0.2
+``scan_out``          272.0     271.8    +0.2     198.7     198.8    -0.1
 =================  ========  ========  ======  ========  ========  ======
 
-At LANES 8 every group and every single port agrees within 0.4 ps, in both
-modes at every corner, and the largest group differences are the late clock
-to output of ``m_axis_tdata`` at SS and of ``scan_out`` at FF. In the shift
-mode the outputs that have 10 fF in the func mode come out 5.8 to 50.8 ps
-earlier, and the input groups again keep their func figures.
+At LANES 8 every group and every single port agrees within 0.6 ps, in both
+modes at every corner. The largest group differences, 0.5 ps, are the late
+clock to output of ``m_axis_tdata`` at SS and TT in the func mode, and the
+largest of a single port is 0.53 ps, on ``m_axis_tdata[29]`` at TT. In the
+shift mode the outputs that have 10 fF in the func mode come out 5.8 to
+50.8 ps earlier, and the input groups but ``scan_en`` again keep their func
+figures.
+
+``scan_en`` has no arc in the func views, which hold it at 0. The shift mode
+leaves it free, and the shift models carry its setup and hold against
+``clk_core`` at both lane counts:
+
+=======  ======  ===========  ==========  ======  ==========  =========  ======
+Build    Corner  Setup model  Setup flat  Diff    Hold model  Hold flat  Diff
+=======  ======  ===========  ==========  ======  ==========  =========  ======
+LANES 6  SS      1,118.9      1,119.0     -0.0    121.3       121.4      -0.0
+LANES 6  TT      734.6        734.5       +0.1    103.0       103.0      -0.0
+LANES 6  FF      518.4        518.3       +0.1    94.6        94.7       -0.1
+LANES 8  SS      875.5        875.3       +0.2    115.9       115.8      +0.1
+LANES 8  TT      566.9        566.8       +0.1    90.0        90.0       -0.0
+LANES 8  FF      393.1        393.1       -0.0    81.8        82.0       -0.1
+=======  ======  ===========  ==========  ======  ==========  =========  ======
+
+The setup time is large because ``scan_en`` passes a deep buffer tree inside
+the block (see `Scan`_). ``upd_data[63:56]`` are wired to zero and have no
+arc in the models either. The ``upd_data`` rows cover bits 55 to 0.
+No path of any port group enters or leaves an SRAM, so no figure here rests
+on the typical SRAM views. Each SRAM clock pin loads a clock buffer of its
+own with its typical capacitance at every corner, and we have not separated
+that from the clock delays in the tables.
 
 Both ready inputs fan out to the load enables of a whole port register, and
 from release 2.0 ``upd_ready`` and ``s_axis_tvalid`` also reach a clock
@@ -924,10 +1091,11 @@ the supply. The worst drop on each rail is:
 ====  ==============  =================  ==============  =================
 Rail  LANES 6         Where              LANES 8         Where
 ====  ==============  =================  ==============  =================
-VDD   8.06 mV, 1.28%  ``u_state`` SRAM   8.06 mV, 1.28%  ``u_state`` SRAM
-                      at (200.9, 124.5)                  at (200.9, 124.5)
-VSS   8.01 mV, 1.27%  ``u_state`` SRAM   8.86 mV, 1.41%  clock leaf buffer
-                      at (200.9, 124.9)                  at (31.0, 96.1)
+VDD   8.05 mV, 1.28%  ``u_state`` SRAM   8.80 mV, 1.40%  ``AO332x1`` logic
+                      at (200.9, 124.5)                  cell at
+                                                         (80.5, 76.4)
+VSS   8.00 mV, 1.27%  ``u_state`` SRAM   8.01 mV, 1.27%  ``u_state`` SRAM
+                      at (200.9, 124.9)                  at (200.9, 124.9)
 ====  ==============  =================  ==============  =================
 
 The LANES 6 figures are from run tfe-lanes6 and the LANES 8 figures from run
@@ -939,7 +1107,7 @@ against the specification's 3 mW.
 The specification's 2% per rail is the block's own limit, and both builds
 keep within it. In a hierarchy the drops of the levels add, so the SoC's
 IR-drop limit is shared out between them. The block takes at most 1.28% of
-the supply at LANES 6 and 1.41% at LANES 8, counted from its own M9 pins.
+the supply at LANES 6 and 1.40% at LANES 8, counted from its own M9 pins.
 The drop of the cluster's grid, from the SoC's supply down to those pins,
 adds on top of it, and the two together must fit the SoC's budget. We have no
 figure for the cluster's grid.
@@ -998,32 +1166,33 @@ Current in the supply grid
 The current in the block's own grid comes from the same static IR-drop runs
 (``make supply-current`` in runs tfe-lanes6 and tfe-lanes8), with the top
 taken to hold every M9 strap at the supply over its whole length. The pins
-carry 82.68 mA per net at LANES 6 and 83.77 mA at LANES 8. No limit is
+carry 83.01 mA per net at LANES 6 and 83.80 mA at LANES 8. No limit is
 applied, because the kit publishes no electromigration rules. The cluster
 should compare these figures with its own rules, and note that the current
 along each M9 strap depends on how it is connected. Fed from one end, the
-busiest strap would carry 11.90 mA (7.4 mA/um) at LANES 6 and 12.12 mA (7.6
-mA/um) at LANES 8, in both builds the third ``VSS`` strap from the west.
+busiest strap would carry 11.98 mA (7.48 mA/um) at LANES 6 and 12.08 mA
+(7.55 mA/um) at LANES 8, in both builds the third ``VSS`` strap from the
+west.
 
 =====  ============  ============  ==========================
 Layer  LANES 6       LANES 8       Where
 =====  ============  ============  ==========================
-M1     0.953 mA/um   1.058 mA/um   rail
-M2     1.344 mA/um   1.409 mA/um   rail
-M4     2.869 mA/um   2.879 mA/um   ``u_rep0`` VSS pin
-M5     3.122 mA/um   3.149 mA/um   strap
-M6     0.713 mA/um   0.713 mA/um   strap
-M7     3.007 mA/um   3.008 mA/um   stack pad over ``u_state``
-M8     1.239 mA/um   1.240 mA/um   strap
+M1     0.9789 mA/um  0.7978 mA/um  rail
+M2     1.3839 mA/um  1.1417 mA/um  rail
+M4     2.8781 mA/um  2.8802 mA/um  ``u_rep0`` VSS pin
+M5     3.1342 mA/um  3.1392 mA/um  strap
+M6     0.7188 mA/um  0.7177 mA/um  strap
+M7     3.0037 mA/um  3.0075 mA/um  stack pad over ``u_state``
+M8     1.2370 mA/um  1.2390 mA/um  strap
 M9     not resolved  not resolved  pin over the strap
-V1     0.00324 mA    0.00375 mA    rail
-V2     0.01193 mA    0.01327 mA    rail stack
-V3     0.01790 mA    0.01990 mA    rail stack
-V4     0.17575 mA    0.17580 mA    ``u_state`` VSS pin
-V5     0.14403 mA    0.14407 mA    M5 to M8 stack
-V6     0.14403 mA    0.14407 mA    M5 to M8 stack
-V7     0.14402 mA    0.14408 mA    M5 to M8 stack
-V8     0.02311 mA    0.02312 mA    M8 to M9 array
+V1     0.00404 mA    0.00482 mA    rail
+V2     0.01125 mA    0.01335 mA    rail stack
+V3     0.01688 mA    0.02002 mA    rail stack
+V4     0.17550 mA    0.17575 mA    ``u_state`` VSS pin
+V5     0.14385 mA    0.14403 mA    M5 to M8 stack
+V6     0.14385 mA    0.14403 mA    M5 to M8 stack
+V7     0.14385 mA    0.14404 mA    M5 to M8 stack
+V8     0.02308 mA    0.02312 mA    M8 to M9 array
 =====  ============  ============  ==========================
 
 The via figures are per cut. At LANES 8 the peaks on M1, M2 and V1 to V3
@@ -1034,17 +1203,17 @@ Lane count  LANES 6         LANES 8
 ----------  --------------  --------------
 Strap (mA)  VDD     VSS     VDD     VSS
 ==========  ======  ======  ======  ======
-1           11.651  10.831  11.803  10.972
-2           10.598  9.497   10.762  9.642
-3           11.521  11.901  11.746  12.115
-4           8.783   9.043   9.013   9.291
-5           10.836  10.926  10.969  11.074
-6           7.725   7.832   7.744   7.849
-7           7.438   7.644   7.483   7.689
-8           3.600   3.898   3.724   4.024
-9           4.589   4.210   4.633   4.281
-10          5.942   6.898   5.896   6.836
-Sum         82.683  82.680  83.773  83.773
+1           11.669  10.850  11.804  10.969
+2           10.642  9.527   10.758  9.647
+3           11.591  11.975  11.702  12.080
+4           8.822   9.094   9.019   9.271
+5           10.874  10.965  11.056  11.161
+6           7.819   7.913   7.879   7.996
+7           7.452   7.671   7.523   7.744
+8           3.533   3.838   3.636   3.928
+9           4.615   4.234   4.563   4.203
+10          5.989   6.940   5.862   6.802
+Sum         83.006  83.007  83.802  83.801
 ==========  ======  ======  ======  ======
 
 Straps are numbered from the west edge. VDD strap n spans x = 12.88 + 21.6
@@ -1078,29 +1247,29 @@ Leakage is not a group of its own. Each group's figure holds the leakage of
 its cells, and the SRAM group that of the SRAMs' Liberty views, so leakage
 is already in the total and must not be added to it. The sign-off's
 internal, switching and leakage power add up to the total less the 21 mW
-that the configuration adds to the SRAMs (27.45, 2.45 and 1.19 mW, or 31.09
-mW, at LANES 6, and 27.84, 2.71 and 1.23 mW, or 31.78 mW, at LANES 8). The
-budget keeps what the cells leak and replaces the SRAMs' 0.90 mW with their
-3 mW each.
+that the configuration adds to the SRAMs (27.581, 2.497 and 1.216 mW, or
+31.294 mW, at LANES 6, and 27.833, 2.738 and 1.224 mW, or 31.795 mW, at
+LANES 8). The budget keeps what the cells leak and replaces the SRAMs'
+0.90 mW with their 3 mW each.
 
-The figures are from runs tfe-lanes6 (routed DEF with sha256 b9e5e778) and
-tfe-lanes8 (routed DEF with sha256 b7ec44ae), in mW, as ``make power-groups``
+The figures are from runs tfe-lanes6 (routed DEF with sha256 fd98ec26) and
+tfe-lanes8 (routed DEF with sha256 32502453), in mW, as ``make power-groups``
 divides them.
 
 ================  ==============  ================  ==============  ================
 Group             LANES 6 budget  LANES 6 sign-off  LANES 8 budget  LANES 8 sign-off
 ================  ==============  ================  ==============  ================
-clock tree                  2.16              2.16            2.26              2.26
-registers                   3.11              3.11            3.47              3.47
-logic                       1.77              1.77            2.01              2.01
+clock tree                  2.30              2.30            2.25              2.25
+registers                   3.20              3.20            3.49              3.49
+logic                       1.75              1.75            2.01              2.01
 SRAMs (7)                  21.00             45.05           21.00             45.05
-total                      28.04             52.09           28.73             52.78
-of which leakage            0.29              1.19            0.33              1.23
+total                      28.25             52.29           28.75             52.79
+of which leakage            0.31              1.22            0.32              1.22
 ================  ==============  ================  ==============  ================
 
-The comparison with release 2.1 and the cell leakage by threshold flavour
-are given in `Changes from release 2.1`_. The SRAMs' budget is unchanged, so
-the budget falls with the block's own power alone.
+The comparison with release 2.2 and the cell leakage by threshold flavour
+are given in `Changes from release 2.2`_. The SRAMs' budget is unchanged, so
+the budget moves with the block's own power alone.
 
 GDS and SRAMs
 -------------
@@ -1131,11 +1300,12 @@ and ``make clock-check`` counts them among its sinks. Their ``D``, ``SI`` and
 and the layout check count them apart from the scan flops.
 
 The groups stand on a square grid over the rows, about 1% of the placed
-cells in all. The SRAMs fill the die north of 63.96 um up to the channel in
-front of ``u_state``, so the groups of the north third stand in that
-channel. At LANES 6 the grid's third row falls at 63.4 um, inside the 2 um
-keep-out below the band, so the middle third holds only the groups east of
-the band. At LANES 8 that row lies at 61.2 um and holds a group in every
+cells in all, with nine columns and six rows. The SRAMs fill the die north
+of 63.96 um, so the groups of the upper rows stand in the gaps of the band:
+east of the band below ``u_state``, in the channel in front of ``u_state``
+and, at LANES 6, in the channel west of ``u_rep3``. The grid's third row
+lies just below the band, at 59.4 um at LANES 6, where two of its columns
+hold no group, and at 61.2 um at LANES 8, where it holds a group in every
 column. ``make spare-cells`` lists every group by region, the die being cut
 in thirds each way:
 
@@ -1145,21 +1315,21 @@ Region      LANES 6  LANES 8
 south-west  6        6
 south       6        6
 south-east  6        6
-west        0        3
-centre      0        3
-east        6        6
-north       0        0
+west        3        3
+centre      2        3
+east        5        6
+north       2        0
 north-east  2        2
-groups      26       32
-cells       442      544
+groups      32       32
+cells       544      544
 ==========  =======  =======
 
-The groups lie about 24.9 um apart at LANES 6 and 24.0 um at LANES 8, by
-the positions that ``make spare-cells`` lists, and the spare cells are 0.96%
+The groups lie about 23.2 um apart at LANES 6 and 24.0 um at LANES 8, by
+the positions that ``make spare-cells`` lists, and the spare cells are 1.16%
 and 1.10% of the other cells of the routed blocks of runs tfe-lanes6 and
-tfe-lanes8 (46,275 and 49,356 cells). Release 2.2 has fewer cells than
-release 2.1, so it has fewer groups on a wider grid (32 and 33 groups in
-release 2.1). No spare cell is in use in release 2.2, and every group is
+tfe-lanes8 (46,860 and 49,617 cells). At LANES 6 the grid is finer than in
+release 2.2, which had 26 groups 24.9 um apart, and LANES 8 keeps release
+2.2's 32 groups. No spare cell is in use in release 2.3, and every group is
 whole.
 
 A metal-only change uses a spare by lifting the inputs that it needs off the
@@ -1174,17 +1344,17 @@ instantiated (TFE specification, section Metal revision). Each gate has a
 tie cell of its own on each input, a ``TIELOx1`` on pin A and a ``TIEHIx1``
 on pin B, and the three stand beside the reply value register of the bit
 (``reply_value[16]`` to ``reply_value[19]``) and are kept as placed. In
-release 2.2 every pin A is on its tie-low cell, so the metal revision reads
+release 2.3 every pin A is on its tie-low cell, so the metal revision reads
 0. ``make spare-cells`` lists them as follows (positions and the distance of
 each tie from its gate in um):
 
 ===  ==============  ============  ==============  ============
 Bit  LANES 6 gate    Tie A, tie B  LANES 8 gate    Tie A, tie B
 ===  ==============  ============  ==============  ============
-0    (167.0, 119.9)  0.3, 1.2      (166.1, 121.0)  0.3, 0.5
-1    (165.1, 122.6)  0.4, 0.6      (166.0, 122.0)  0.6, 0.8
-2    (165.0, 126.4)  0.3, 0.5      (166.2, 122.8)  0.3, 0.5
-3    (167.1, 122.6)  0.3, 0.5      (167.7, 123.4)  0.3, 0.5
+0    (157.7, 120.4)  0.3, 0.5      (157.1, 128.5)  0.6, 0.8
+1    (157.6, 121.2)  0.9, 1.0      (158.9, 129.9)  0.3, 0.5
+2    (156.3, 123.7)  0.3, 0.5      (157.4, 129.3)  0.3, 0.5
+3    (156.3, 122.3)  0.3, 0.5      (157.6, 130.9)  0.3, 0.5
 ===  ==============  ============  ==============  ============
 
 All gates are named ``u_state_port.u_metal_revision.g_bit[n].u_gate`` and
@@ -1194,7 +1364,7 @@ its tie-low cell and wiring it onto the net of the tie-high cell that
 drives pin B, a wire of a few um on M1 and M2 beside the gate. The tie-low
 cell is left unconnected and no cell moves. A block with metal revision 1
 therefore has pin A of gate 0 on ``metal_revision_tie_0_b``'s net, and its
-word reads ``64'h0000_0000_1001_2206`` at LANES 6. A change on new base
+word reads ``64'h0000_0000_1001_2306`` at LANES 6. A change on new base
 layers gives the base-layer revision of its own release instead.
 
 Scan
@@ -1208,23 +1378,23 @@ inverted at ``scan_out``. One load or unload takes as many shift cycles as the
 longest chain holds flops. ``make scan-sim`` traces each chain of the routed
 netlist, says which chains invert and shifts a pattern through all of them.
 
-===========================  ===================  ================================
-Figure                       LANES 6              LANES 8
-===========================  ===================  ================================
-flops                        11,670               12,074
-spare flops, on no chain     52                   64
-flops in a chain             729 or 730           754 or 755
-chains of the longer         2, 5, 7, 10, 13, 15  1, 3, 4, 6, 7, 9, 11, 12, 14, 15
-chains that invert           the other ten        1, 3, 4, 6, 7, 9, 11, 12, 14, 15
-shift cycles of one load     730 (7.30 us)        755 (7.55 us)
-cycles of ``make scan-sim``  1,596                1,646
-===========================  ===================  ================================
+===========================  =========================  ==========================
+Figure                       LANES 6                    LANES 8
+===========================  =========================  ==========================
+flops                        11,704                     12,108
+spare flops, on no chain     64                         64
+flops in a chain             731 or 732                 756 or 757
+chains of the longer         1, 3, 5, 7, 9, 11, 13, 15  all but 0, 4, 8, 12
+chains that invert           0, 2, 4, 6, 8, 10, 12, 14  all but 0, 4, 8, 12
+shift cycles of one load     732 (7.32 us)              757 (7.57 us)
+cycles of ``make scan-sim``  1,600                      1,650
+===========================  =========================  ==========================
 
 The figures are from ``make scan-sim`` in runs tfe-lanes6 and tfe-lanes8,
 whose trace printed::
 
-    trace: 11670 of 11670 scan flops on 16 chains, 52 spare flops off them
-    trace: 12074 of 12074 scan flops on 16 chains, 64 spare flops off them
+    trace: 11704 of 11704 scan flops on 16 chains, 64 spare flops off them
+    trace: 12108 of 12108 scan flops on 16 chains, 64 spare flops off them
 
 Each chain has its own ``scan_in`` and ``scan_out`` pin on the south edge,
 under the column of flops that it stitches. ``scan_en`` at 1 selects the
@@ -1234,28 +1404,32 @@ included, and it must be held at 0 in functional operation.
 The shift constraints time ``scan_en`` like any other input, with at most
 4,000 ps and at least 0 ps outside the block, counted from the mean clock
 arrival. Its paths end at the SE pin of every scan flop and at the test
-enable of every clock gate, so a change of ``scan_en`` between the last shift
-edge and the capture edge is timed when both edges come at the 10 ns shift
-clock. At LANES 6 ``scan_en`` reaches its 11,777 pins through its port buffer
-and a tree of 826 buffers and inverters, 5 to 15 cells deep, and arrives at
-the last of them about 1.3 ns after the pin at SS. A capture at the func
-clock right after a change of ``scan_en`` (launch on shift) is therefore not
-possible, and no mode times one.
+enable of every clock gate, so a change of ``scan_en`` between the last
+shift edge and the capture edge is timed when both edges come at the 10 ns
+shift clock. ``scan_en`` reaches its 11,811 pins at LANES 6 and 12,215 at
+LANES 8 through its port buffer and a tree of 730 and 713 buffers and
+inverters (``make unit-area``). At SS the paths that ``make closure-paths``
+reports reach their pins up to about 1.2 ns after a change at the pin at
+LANES 6, and 0.9 ns at LANES 8. A capture at the func clock right after a
+change of ``scan_en`` (launch on shift) is therefore not possible, and no
+mode times one.
 
 ``make closure-paths`` gives the worst paths from ``scan_en`` in the shift
-mode. The figures below come from a LANES 6 layout built with these
-constraints (routed DEF sha256 c036c714), not from the release 2.2 record
-run, and LANES 8 has not been built with them yet:
+mode:
 
-===============================  ======  ========  ========  ========  =======  =======  =======
-Pins (slack in ps)               Count   Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
-===============================  ======  ========  ========  ========  =======  =======  =======
-SE pins of the scan flops        11,670  4,527.2   5,006.5   5,267.2   169.9    105.6    67.5
-test enables of the clock gates  107     4,503.9   4,987.5   5,256.4   296.7    198.5    142.9
-===============================  ======  ========  ========  ========  =======  =======  =======
+===============================  =======  ======  ========  ========  ========  =======  =======  =======
+Pins (slack in ps)               Build    Count   Setup SS  Setup TT  Setup FF  Hold SS  Hold TT  Hold FF
+===============================  =======  ======  ========  ========  ========  =======  =======  =======
+SE pins of the scan flops        LANES 6  11,704  4,624.0   5,053.4   5,297.1   85.6     51.8     32.3
+test enables of the clock gates  LANES 6  107     4,611.7   5,051.8   5,300.6   173.2    115.6    86.3
+SE pins of the scan flops        LANES 8  12,108  4,948.4   5,275.5   5,463.1   99.6     71.2     50.5
+test enables of the clock gates  LANES 8  107     4,843.4   5,209.1   5,415.1   239.9    159.1    115.1
+===============================  =======  ======  ========  ========  ========  =======  =======  =======
 
-The worst hold at FF is at the SE pin of ``u_egress.res_reserved[0]``, and
-the worst setup at SS at the test enable of the discriminator's power gate
-(``u_discriminator.u_power_clock_gate``), whose clock pin sees the edge
-before the flops do. The flow repairs hold on ``scan_en`` against an input
-10 ps early, as on ``scan_in``, and the tree needed no hold buffer.
+The worst hold at FF is at the SE pin of ``u_egress.g_res_entry[9].word[23]``
+at LANES 6 and of ``u_loop_filter.freq_steps[16]`` at LANES 8. The worst
+setup at SS is at a clock gate's test enable in both builds
+(``u_scheduler.u_longest_job_clock_gate`` and
+``u_egress.g_upd_entry[4].u_clock_gate``), because a gate's clock pin sees
+the edge before the flops do. The flow repairs hold on ``scan_en`` against
+an input 10 ps early, as on ``scan_in``.
