@@ -103,3 +103,6 @@ scan-trial-lanes6,6,final,21.6,0.0,4503.9,9.3,0,,47173,,08384e2,"release 2.2's R
 tfe-lanes6,6,final,20.3,0.0,4611.7,10.7,0,0,47404,7825.5,7e0e195,"release 2.3, make signoff SIGNOFF_ARGS=--record from a fresh clone: SIGNOFF PASS, recorded, own checks pass",port-mends-2.3.rst
 tfe-lanes8,8,final,20.7,0.0,4843.4,9.2,0,0,50161,8235.3,7e0e195,"release 2.3, make signoff LANES=8 SIGNOFF_ARGS=--record from the same clone: SIGNOFF PASS, recorded, own checks pass (abstracts equal to LANES 6's)",port-mends-2.3.rst
 grade904-lanes6,6,final,110.7,0.0,4611.7,10.7,0,,47404,7825.5,7e0e195,"timing of the tfe-lanes6 layout at 904.2 ps: every slack item passes, the period target of 0.8138 ns fails by construction",port-mends-2.3.rst
+grade904-lanes8,8,final,111.1,0.0,4843.4,9.2,0,,50161,8235.3,7e0e195,"timing of the tfe-lanes8 layout at 904.2 ps: every slack item passes, the period target of 0.8138 ns fails by construction",port-mends-2.3.rst
+release-2.3-lanes6-bars,6,final,20.3,0.0,4611.7,10.7,0,0,47404,7825.5,7e0e195,"signoff --release on the record build: SIGNOFF PASS, record 16 of 16",release-2.3.rst
+release-2.3-lanes8-bars,8,final,20.7,0.0,4843.4,9.2,0,0,50161,8235.3,7e0e195,"signoff -D lanes=8 --release on the record build: SIGNOFF PASS, record 16 of 16",release-2.3.rst

@@ -13,15 +13,20 @@ and with the same pins, so that either drops into the same instance slot. A
 read of target 8 returns a build identification word (lane count,
 base-layer and metal revision).
 
-Release 2.2 is the power and leakage recovery of release 2.1 at the same
-clock: the same outline, pins and abstract, so it drops into release 2.1's
-instance slot, and the same function against the locked testbench
-(`runs/power-recovery-2.2.rst`). It adds 21 register-bank clock gates,
-builds the clock tree of LVT buffers below an SLVT trunk, writes the NCO's
-and the lanes' adders as operators again, and swaps cells with slack to a
-higher threshold flavour after routing, in a stage of its own. Its RTL is
-frozen at both lane counts (specification, section Release 2.2). Release
-2.1 was the 1,228.8 MHz grade of release 2.0 (`runs/speed-grade.rst`), and
+Release 2.3 mends four rules that release 2.2 broke at its ports and times
+the scan enable in the shift mode (`runs/port-mends-2.3.rst`, specification,
+section Release 2.3). A prefetch now takes the user's active flag with its
+state word, a PRACH request whose last beat follows the last sample of the
+capture that takes the pending one is accepted, the longest-DMRS-job counter
+keeps a timer per capture buffer, and `s_axis_tready` falls one edge before
+the units take a reset. The shift mode leaves `scan_en` free, so its paths
+to every scan enable and clock gate test enable are timed, repaired and
+carried in the shift models. Release 2.3 keeps release 2.2's clock, outline,
+pins and abstract, so it drops into the same instance slot. Release 2.2 was
+the power and leakage recovery of release 2.1 at the same clock
+(`runs/power-recovery-2.2.rst`): 21 more register-bank clock gates, an LVT
+clock tree below an SLVT trunk, the adders as operators and a leakage
+recovery stage after routing. Release 2.1 was the 1,228.8 MHz grade of release 2.0 (`runs/speed-grade.rst`), and
 release 2.0, the 1105.92 MHz grade, was a full build with a smaller outline
 than release 1.x (`runs/area-recovery.rst`). A 2.x block does not drop into
 the instance slot of releases 1.0 to 1.3, nor the reverse.
@@ -48,12 +53,17 @@ The routed blocks are in [doc/layout.png](doc/layout.png) (LANES 6) and
 | 2.0 | 6c02cb1 | 6 and 8 | SIGNOFF PASS at both lane counts, own checks pass, release bars pass; full build in a new, smaller outline that does not fit a 1.x instance slot | `runs/release-2.0.rst` |
 | 2.1 | 682f548 | 6 and 8 | SIGNOFF PASS at both lane counts at 813.8 ps, own checks pass, release bars pass; the 1,228.8 MHz grade of release 2.0, in release 2.0's instance slot | `runs/release-2.1.rst` |
 | 2.2 | f31a181 | 6 and 8 | SIGNOFF PASS at both lane counts at 813.8 ps, own checks pass, release bars pass; power and leakage recovery of release 2.1, in release 2.1's instance slot | `runs/release-2.2.rst` |
+| 2.3 | 7e0e195 | 6 and 8 | SIGNOFF PASS at both lane counts at 813.8 ps, own checks pass, release bars pass; port mends of release 2.2 and `scan_en` timed in the shift mode, in release 2.1's instance slot | `runs/release-2.3.rst` |
 
 Each release is named by its commit, and a fresh clone of that commit
 rebuilds its figures with `make signoff` (and, from 1.1 on, `make signoff LANES=8`).
 The locked testbench holds the bench without its README, so every
 release commit passes the sign-off's lock check (`signoff lock` on fresh
-clones of 0d8fd8f, 38e459b, bb13e7a and dadd0c6, and the release runs of 546900d, 6c02cb1, 682f548 and f31a181).
+clones of 0d8fd8f, 38e459b, bb13e7a and dadd0c6, and the release runs of 546900d, 6c02cb1, 682f548 and f31a181, and the record runs of release 2.3).
+Release 2.2 stays buildable at its commit: a fresh clone of f31a181 rebuilds
+it with its own `make signoff` and `make signoff LANES=8`, and its figures
+stand in `runs/signoff.csv` under `tfe-lanes6-release-2.2` and
+`tfe-lanes8-release-2.2`.
 Release 2.1 stays buildable at its commit: a fresh clone of 682f548
 rebuilds it with its own `make signoff` and `make signoff LANES=8` (its
 fresh-clone runs gave routed DEFs equal to its record runs'), and its
@@ -64,7 +74,7 @@ Release 2.0 stays buildable at its commit as the 1105.92 MHz grade: a
 fresh clone of 6c02cb1 rebuilds it, RTL, 904.2 ps constraints and all, with
 its own `make signoff` and `make signoff LANES=8`, and its figures stand in
 `runs/signoff.csv` under `tfe-lanes6-release-2.0` and
-`tfe-lanes8-release-2.0`. The head builds release 2.2. Release 1.3 and the earlier
+`tfe-lanes8-release-2.0`. The head builds release 2.3. Release 1.3 and the earlier
 releases stay buildable at their commits: a fresh clone of 546900d rebuilds
 release 1.3, base build, patch and all, with its own `make signoff`. A
 release 2.0 block needs the new instance slot, so it does not replace a 1.x
@@ -80,50 +90,50 @@ spare cells, so its figures differ from both earlier releases.
 
 ## Targets
 
-Both lane counts of release 2.2 pass the sign-off command at 813.8 ps
-(SIGNOFF PASS, runs tfe-lanes6 and tfe-lanes8 at bceb55d, recorded in
-`runs/signoff.csv`) and the project's own checks. The table gives each
+Both lane counts of release 2.3 pass the sign-off command at 813.8 ps
+(SIGNOFF PASS, runs tfe-lanes6 and tfe-lanes8 built at 7e0e195, recorded
+in `runs/signoff.csv`) and the project's own checks. The table gives each
 target of the specification against the measured figure of each build and
-the run or check that gave it. Release 2.1's and 2.0's figures, where an aim
-is set against them, are those of their record runs
-(`runs/power-recovery-2.2.rst`).
+the run or check that gave it. Release 2.2's, 2.1's and 2.0's figures,
+where an aim is set against them, are those of their record runs.
 
 | Target | Limit | LANES 6 | LANES 8 | Run |
 |---|---|---|---|---|
-| Setup, func, SS (813.8 ps, 27 ps uncertainty, 5% OCV) | WNS >= 0, and +10 ps kept in release 2.2 | +25.5 ps (TT +119.6, FF +173.1) | +24.1 ps (TT +119.0, FF +172.4) | tfe-lanes6, tfe-lanes8 |
-| Setup, shift, SS (10 ns) | WNS >= 0 | +5,620.2 ps (TT +5,730.6, FF +5,791.0) | +5,618.2 ps (TT +5,727.5, FF +5,787.5) | tfe-lanes6, tfe-lanes8 |
-| Hold, FF (8 ps uncertainty), both modes | WNS >= 0, and 6 ps kept for flat timing at the top | +8.9 ps (SS +29.1, TT +18.1) | +10.0 ps (SS +27.8, TT +17.8) | tfe-lanes6, tfe-lanes8 |
-| The same layouts timed at 904.2 ps (1105.92 MHz) | WNS >= 0 | setup +115.9 ps at SS (TT +210.0, FF +263.5), hold +8.9 ps at FF | setup +114.5 ps at SS (TT +209.4, FF +262.8), hold +10.0 ps at FF | grade904-lanes6, grade904-lanes8 (timing only; the period goal fails by construction) |
-| Build identification, read target 8 | status 0 and the word | 64'h0000_0000_1000_2206 | 64'h0000_0000_1000_2208 | tfe-lanes6, tfe-lanes8, test=config_traffic |
-| NCO phase accumulate in one cycle, no exception | met, at least release 2.1's +45.6 / +46.6 ps | +85.9 ps setup at SS, +31.7 ps hold at FF | +84.6 ps setup at SS, +34.9 ps hold at FF | `make closure-paths` |
-| Each lane's accumulate with reload in one cycle, no exception | met, at least release 2.1's +57.8 / +74.2 ps | worst lane +84.3 ps setup at SS, +29.7 ps hold at FF | worst lane +86.2 ps setup at SS, +30.1 ps hold at FF | `make closure-paths` |
-| Clock cost of the loops' worst paths | (release 2.1: NCO 1.5 / -0.4 ps, lanes 0.8 / 1.7 ps) | lanes 0.6 ps on average, worst lane 0.3 ps | lanes 1.4 ps on average, worst lane 0.2 ps | `make closure-paths` |
+| Setup, func, SS (813.8 ps, 27 ps uncertainty, 5% OCV) | WNS >= 0, and +10 ps kept since release 2.2 | +20.3 ps (TT +126.1, FF +177.1) | +20.7 ps (TT +124.6, FF +172.8) | tfe-lanes6, tfe-lanes8 |
+| Setup, shift, SS (10 ns), `scan_en` timed | WNS >= 0 | +4,611.7 ps (TT +5,051.8, FF +5,297.1) | +4,843.4 ps (TT +5,209.1, FF +5,415.1) | tfe-lanes6, tfe-lanes8 |
+| Hold, FF (8 ps uncertainty), both modes | WNS >= 0, and 6 ps kept for flat timing at the top | +10.7 ps (SS +30.1, TT +18.2) | +9.2 ps (SS +27.0, TT +17.2) | tfe-lanes6, tfe-lanes8 |
+| `scan_en` to the scan enables and gate test enables, shift | WNS >= 0 | setup +4,611.7 ps at SS, hold +32.3 ps at FF | setup +4,843.4 ps at SS, hold +50.5 ps at FF | `make closure-paths` |
+| The same layouts timed at 904.2 ps (1105.92 MHz) | WNS >= 0 | setup +110.7 ps at SS (TT +216.5, FF +267.5), hold +10.7 ps at FF | setup +111.1 ps at SS (TT +215.0, FF +263.2), hold +9.2 ps at FF | grade904-lanes6, grade904-lanes8 (timing only; the period target of 813.8 ps fails by construction) |
+| Build identification, read target 8 | status 0 and the word | 64'h0000_0000_1000_2306 | 64'h0000_0000_1000_2308 | tfe-lanes6, tfe-lanes8, test=config_traffic |
+| Port rules of release 2.3 (prefetch against a user write, PRACH request after a capture, longest DMRS job, ingress at reset) | each directed test passes | pass | pass | `make directed-bench` |
+| NCO phase accumulate in one cycle, no exception | met, at least release 2.1's +45.6 / +46.6 ps | +84.3 ps setup at SS, +38.4 ps hold at FF | +84.3 ps setup at SS, +32.3 ps hold at FF | `make closure-paths` |
+| Each lane's accumulate with reload in one cycle, no exception | met, at least release 2.1's +57.8 / +74.2 ps | worst lane +86.1 ps setup at SS, +29.9 ps hold at FF | worst lane +85.7 ps setup at SS, +38.3 ps hold at FF | `make closure-paths` |
 | Adders equal to release 2.0's arithmetic | proved | pass | pass | `make adder-proof` |
-| Sample broadcast and replica bank mux (known risks) | met | +248.3 ps setup at SS, +13.5 ps hold at FF, worst hops | +141.8 ps setup at SS, +14.0 ps hold at FF, worst hops | `make closure-paths` |
-| Clock gate enables (107 gates) | met | +25.5 ps setup at SS (`upd_ready` to the update port gate), +56.4 ps hold at FF | +32.3 ps setup at SS, +42.9 ps hold at FF | `make closure-paths` |
-| Port registers about the mean clock arrival | within 5% of the period (40.7 ps) | 7.0 ps | 7.5 ps | tfe-lanes6, tfe-lanes8 |
+| Sample broadcast and replica bank mux (known risks) | met | +193.4 ps setup at SS, +23.0 ps hold at FF, worst hops | +265.9 ps setup at SS, +15.8 ps hold at FF, worst hops | `make closure-paths` |
+| Clock gate enables (107 gates) | met | +31.2 ps setup at SS (the longest-job counter's gate, from the stream start pointer), +51.9 ps hold at FF | +27.8 ps setup at SS, +63.5 ps hold at FF | `make closure-paths` |
+| Port registers about the mean clock arrival | within 5% of the period (40.7 ps) | 14.1 ps | 14.4 ps | tfe-lanes6, tfe-lanes8 |
 | One user's DMRS job (`bench_user_cycles`) | 560 cycles | 519 | 519 | tfe-lanes6, tfe-lanes8, test=workload |
-| 64 users in one symbol (`bench_symbol_cycles`) | 39,456 cycles | 33,540 | 33,582 | tfe-lanes6, tfe-lanes8, test=workload |
-| Insertion delay, clock pin to every flop and SRAM | 350 ps | 273.3 ps at SS, 207.3 at TT, 170.9 at FF | 284.1 ps at SS, 218.4 at TT, 182.0 at FF | `make clock-check` |
-| Clock skew | 80 ps | 57.0 ps at SS, 41.9 at TT, 33.2 at FF | 50.7 ps at SS, 39.8 at TT, 33.7 at FF | `make clock-check` |
-| Clock slew at the registers (sign-off limit at TT) | 60 ps | 38.4 ps | 38.8 ps | tfe-lanes6, tfe-lanes8 |
-| SLVT share | at most 25% of cells | 2.7% | 2.8% | `make slvt-check` |
-| Static IR drop, SRAMs at 3 mW | 2% per rail | 1.28% | 1.41% | tfe-lanes6, tfe-lanes8 |
-| Own power (clock tree, registers, logic; workload, SS) | at most 8.0 and 8.7 mW (release 2.1: 8.55, 9.35) | 7.04 mW | 7.73 mW | `make power-groups` |
-| Own dynamic power (own power less leakage) | no more energy per cycle than release 2.0 (7.96, 8.66 mW) | 6.75 mW | 7.40 mW | `make power-groups` |
-| Own leakage by threshold flavour | at most release 2.0's 0.58 and 0.56 mW | 0.29 mW: SLVT 0.098, LVT 0.125, RVT 0.065 | 0.33 mW: SLVT 0.127, LVT 0.136, RVT 0.067 | `make power-groups` |
-| Power, all (workload, SS) | no limit | 52.1 mW, 28.0 mW with each SRAM at 3 mW | 52.8 mW, 28.7 mW with each SRAM at 3 mW | `make power-groups` |
-| Repair, rebuilt and hold cells added by the layout flow | no more than release 2.0 (2,662, 3,012), or given by class | 2,795 (repair 1,533, rebuilt 510, hold 748, slew 4) | 3,574 (repair 1,692, rebuilt 674, hold 1,199, slew 9) | `make unit-area`, `runs/power-recovery-2.2.rst` |
-| Placed cells | about 50,000 | 45,336 placed (442 spares), 46,717 routed | 47,841 placed (544 spares), 49,900 routed | tfe-lanes6, tfe-lanes8, `make unit-area` |
-| Utilization at the start | 53% +/- 1 | 52.09% at floorplan, 56.2% routed | 53.12% at floorplan, 57.5% routed | `make layout-check`, tfe-lanes6, tfe-lanes8 |
-| Outline | about 1.5:1, long side east-west | release 2.0's and 2.1's: core 216.432 x 146.880 um (1.47:1), die 32,579 um2 (locked bar at most 34,400) | the same | tfe-lanes6, tfe-lanes8 |
+| 64 users in one symbol (`bench_symbol_cycles`) | 39,456 cycles, for a capture with no PRACH job ahead of it | 33,540 | 33,582 | tfe-lanes6, tfe-lanes8, test=workload |
+| Insertion delay, clock pin to every flop and SRAM | 350 ps | 267.8 ps at SS, 203.9 at TT, 171.4 at FF | 282.4 ps at SS, 214.7 at TT, 178.4 at FF | `make clock-check` |
+| Clock skew | 80 ps | 40.9 ps at SS, 30.8 at TT, 28.1 at FF | 43.8 ps at SS, 32.2 at TT, 27.3 at FF | `make clock-check` |
+| Clock slew at the registers (sign-off limit at TT) | 60 ps | 38.2 ps | 39.5 ps | tfe-lanes6, tfe-lanes8 |
+| SLVT share | at most 25% of cells | 3.4% | 2.7% | `make slvt-check` |
+| Static IR drop, SRAMs at 3 mW | 2% per rail | 1.28% | 1.40% | tfe-lanes6, tfe-lanes8 |
+| Own power (clock tree, registers, logic; workload, SS) | at most 8.0 and 8.7 mW (release 2.2: 7.04, 7.73) | 7.25 mW | 7.75 mW | `make power-groups` |
+| Own dynamic power (own power less leakage) | no more energy per cycle than release 2.0 (7.96, 8.66 mW) | 6.94 mW | 7.43 mW | `make power-groups` |
+| Own leakage by threshold flavour | at most release 2.0's 0.58 and 0.56 mW | 0.31 mW: SLVT 0.129, LVT 0.120, RVT 0.065 | 0.32 mW: SLVT 0.127, LVT 0.125, RVT 0.069 | `make power-groups` |
+| Power, all (workload, SS) | no limit | 52.29 mW, 28.25 mW with each SRAM at 3 mW | 52.79 mW, 28.75 mW with each SRAM at 3 mW | `make power-groups` |
+| Repair, rebuilt and hold cells added by the layout flow | no more than release 2.0 (2,662, 3,012), or given by class | 3,611 (repair 1,634, rebuilt 1,260, hold 710, slew 7) | 3,796 (repair 1,631, rebuilt 963, hold 1,182, slew 20) | `make unit-area`, `runs/port-mends-2.3.rst` |
+| Placed cells | about 50,000 | 45,892 placed (544 spares), 47,404 routed | 48,282 placed (544 spares), 50,161 routed | tfe-lanes6, tfe-lanes8, `make unit-area` |
+| Utilization at the start | 53% +/- 1 | 52.28% at floorplan, 56.4% routed | 53.30% at floorplan, 57.7% routed | `make layout-check`, tfe-lanes6, tfe-lanes8 |
+| Outline | about 1.5:1, long side east-west | release 2.0's to 2.2's: core 216.432 x 146.880 um (1.47:1), die 32,579 um2 (locked bar at most 34,400) | the same | tfe-lanes6, tfe-lanes8 |
 | Pins | ingress west, egress east, scan south, clock at the southwest corner; release 2.0's positions | as stated | the same pins, abstracts equal | `make layout-check`, `make abstract-check` |
 | Signal layers | M1 to M7, supply on M8 and M9 | as stated | as stated | tfe-lanes6, tfe-lanes8 (routing) |
-| Coverage | 90% of lines and branches | 99.4% and 96.7% | 99.4% and 96.7% | tfe-lanes6, tfe-lanes8 |
-| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 15 of 20 | 27 of 30, 14 of 20 | tfe-lanes6, tfe-lanes8 |
-| Scan shift through all 16 chains | every chain intact, balanced within 10% | pass, chains of 729 to 730 | pass, chains of 754 to 755 | `make scan-sim` |
+| Coverage | 90% of lines and branches | 99.3% and 96.6% | 99.3% and 96.6% | tfe-lanes6, tfe-lanes8 |
+| Mutants caught | 26 of 30, 14 of 20 in control | 27 of 30, 16 of 20 | 27 of 30, 14 of 20 | tfe-lanes6, tfe-lanes8 |
+| Scan shift through all 16 chains | every chain intact, balanced within 10% | pass, chains of 731 to 732 | pass, chains of 756 to 757 | `make scan-sim` |
 | Four-state reset, no control output unknown | pass | pass, also from three random starts | pass, also from three random starts | `make reset-sim`, `make reset-sim-random` |
-| Timing models against the routed block, func and shift | agree with flat timing | every port within 0.5 ps | every port within 0.4 ps | `make handoff-check` |
+| Timing models against the routed block, func and shift | agree with flat timing | every port within 0.5 ps, `scan_en` in shift included | every port within 0.6 ps | `make handoff-check` |
 
 The placed cell count is near the plan's 50,000 at both lane counts. Nothing
 was added or cut to reach a size. Figures that touch the SRAMs rest on their
@@ -135,18 +145,23 @@ were measured the same way.
 
 What stays open:
 
-- The layout flow adds 2,795 and 3,574 repair, rebuilt and hold cells
-  against release 2.0's 2,662 and 3,012 (release 2.1: 3,371 and 3,748).
-  Repair and rebuilt cells fell below release 2.1's, but hold buffers rose
-  to 748 and 1,199: the LVT leaves moved the clock at the SRAMs and the
-  scan chains' neighbours, and at LANES 8 the SRAM write pins take 418 of
-  them. SLVT SRAM clock buffers were tried and gave 783 and 1,164 (design
-  review Y2, `runs/power-recovery-2.2.rst`).
+- The layout flow adds 3,611 and 3,796 repair, rebuilt and hold cells
+  against release 2.0's 2,662 and 3,012 (release 2.2: 2,795 and 3,574).
+  With `scan_en` timed in the shift mode the timing-driven placement sees
+  its net, the placement differs from release 2.2's from global placement
+  on, and the rebuilt gates rose to 1,260 and 963. No
+  `scan_en` pin came near its hold margin, and a LANES 6 layout of
+  release 2.2's RTL with the new constraints alone added 3,647, so the rise
+  follows the constraints, not the mends (`runs/port-mends-2.3.rst`).
 - The 904.2 ps timing runs end SIGNOFF FAIL on the period goal alone, as
   they must; every slack item passes.
 - Hold at FF keeps 6 ps beyond the constraints for flat timing at the top
-  (+8.9 and +10.0 ps); the 6 ps rest on the general figure of 4 to 6 ps,
+  (+10.7 and +9.2 ps); the 6 ps rest on the general figure of 4 to 6 ps,
   not on a top built with this block.
+- A capture at the func clock right after a change of `scan_en` (launch on
+  shift) is not timed by any mode: `scan_en` reaches its last pin about
+  1.3 ns after the port at SS, so it needs the shift clock on both edges
+  (integration notes, section Scan).
 - The DRC deck reads a sample of the die, so markers outside its windows are
   not seen.
 - The SRAMs have typical-only views, so every timing and power figure that
@@ -154,10 +169,9 @@ What stays open:
 - The kit has one set of RC rules, so the three SPEF corners are one
   extraction, and it gives no metal thickness or electromigration rule, so
   the supply current is reported per um of width and not judged.
-- Some mutants survive the testbench at each lane count (eight at LANES 6,
-  nine at LANES 8), listed with their reasons in `runs/mutants.rst`. The
-  testbench is locked, so none got a new run. The two new in release 2.2
-  lie in the new gates and change only power.
+- Some mutants survive the testbench at each lane count (seven at LANES 6,
+  nine at LANES 8), listed with their reasons in `runs/mutants.rst`. None is
+  new in release 2.3, and none lies in the lines that it changed.
 - Data symbols next to a DMRS move the frequency reading by up to 7 Hz in the
   model (specification, section Known properties).
 - Release 1.3's metal-only change routed every patched net again whole, so
@@ -180,7 +194,7 @@ the supply grid.
 - `doc/interface.rst`: ports, packets, replies, records, updates, reset and the outcome of requests that meet.
 - `doc/design_review.rst`: the review findings, their fixes and the tests that cover them.
 - `doc/integration.rst`: the hand-off views, pins, clock, reset, supply, power and scan at the block boundary, for both lane counts.
-- `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`), a record of each run that decided something, among them the power analysis before the clock gates (`runs/power-analysis.rst`), the repair margins (`runs/repair-margins.rst`), the power and area recovery of release 1.2 (`runs/power-recovery.rst`), the metal-only change of release 1.3 (`runs/metal-eco.rst`), the area recovery of release 2.0 (`runs/area-recovery.rst`), the 1,228.8 MHz grade of release 2.1 (`runs/speed-grade.rst`) and the power and leakage recovery of release 2.2 (`runs/power-recovery-2.2.rst`), and the release records (`runs/release-1.0.rst` to `runs/release-2.2.rst`).
+- `runs/`: the table of runs (`runs/runs.csv`), the sign-off figures (`runs/signoff.csv`), a record of each run that decided something, among them the power analysis before the clock gates (`runs/power-analysis.rst`), the repair margins (`runs/repair-margins.rst`), the power and area recovery of release 1.2 (`runs/power-recovery.rst`), the metal-only change of release 1.3 (`runs/metal-eco.rst`), the area recovery of release 2.0 (`runs/area-recovery.rst`), the 1,228.8 MHz grade of release 2.1 (`runs/speed-grade.rst`) the power and leakage recovery of release 2.2 (`runs/power-recovery-2.2.rst`) and the port mends and scan enable timing of release 2.3 (`runs/port-mends-2.3.rst`), and the release records (`runs/release-1.0.rst` to `runs/release-2.3.rst`).
 
 ## Building and testing
 
@@ -191,7 +205,8 @@ The test command, which CI runs on every landing, is
 It runs the model tests, the proofs of the NCO's and lanes' adders against
 release 2.0's arithmetic and their failing copies (`make adder-proof`,
 `make adder-proof-fails`), the sign-off command on the RTL and testbench
-(lock, design, bench, coverage and mutants), the flow through global
+(lock, design, bench, coverage and mutants), the directed tests at both
+lane counts (`make directed-bench`), the flow through global
 placement with its checks, the layout check and its failing copies, the
 equivalence check of the placed netlist with the RTL and the early sign-off
 on the placed layout, and then for the derivative the lock, design and
@@ -206,7 +221,8 @@ derivative and also compares its abstract with LANES 6's
 (`make abstract-check`). The layout flow ends with a leakage recovery stage (`make recover`,
 `flow/recover.tcl`) between the routed repair and the final database.
 `make place` builds the layout through detailed
-placement, and `make bench` runs the testbench alone in Verilator (the
+placement, `make directed-bench` runs the testbench's four directed tests
+of single rules at both lane counts, and `make bench` runs the testbench alone in Verilator (the
 testbench's own makefile names only the kit's sequential cell models, and
 the metal revision gates are kit AND cells, so `make bench` adds the
 combinational ones).
