@@ -320,10 +320,11 @@ and replies, each with its port register besides (9 and 17 words in all). A
 word counts as free for a reservation from the second cycle after the edge
 at which the port register takes it from the FIFO, so a header beat that
 transfers at that edge does not yet see its room, and one that transfers at
-the next edge does. A job starts only when both FIFOs have room for what it
-will write (a job that writes an update and a record waits for one free
-update word and three free result words), so back-pressure delays jobs and
-never drops an update or a record.
+the next edge does. A job is handed to the setup place, as soon as the job
+before it starts to stream (at once with the engine idle), only when both
+FIFOs have room for what it will write (one free update word and three free
+result words for a job that writes an update and a record), and it takes that
+room then, so back-pressure delays jobs and never drops an update or a record.
 Held for long, it makes the jobs of a capture miss their deadline, and the
 next capture that finds both buffers busy is dropped and counted in status
 word 5. Back-pressure on one port never stalls the other port while the
@@ -371,11 +372,14 @@ Output              In reset                    After reset, until the first bea
 ``upd_data``        a stale FIFO word,          unchanged
                     unknown after power-on
 ``m_axis_tdata``    the last word loaded from   unchanged
-                    the FIFO (the next one,
-                    when a beat transfers at
-                    the edge where the port is
-                    withdrawn), unknown after
-                    power-on
+                    the FIFO, unknown after
+                    power-on. At E0 + 2 it
+                    still takes the FIFO's
+                    next word, when a beat
+                    transfers there or when
+                    the port was idle and a
+                    word reached the FIFO at
+                    E0 + 1.
 ``scan_out``        last flop of each chain     follows that flop
 ==================  ==========================  ==========================================
 
